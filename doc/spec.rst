@@ -1,0 +1,531 @@
+Lauter-TICAL specification
+==========================
+
+Lauter-TICAL is the calibration back end of an 8-channel time-interleaved
+digitizer. It takes snapshots of the merged sample stream, transforms each
+snapshot with a windowed 512-point FFT, tracks the strongest input tones,
+resolves every tone into eight per-channel complex amplitudes, averages them
+over a programmed number of blocks and fits each channel's offset, gain and
+skew error by least squares. The results leave on the coefficient port towards
+the correction filters. The block is one flat level, ``tical``, in IHP SG13G2,
+with a 140 MHz main clock ``clk`` and a 50 MHz register-ring clock
+``ring_clk``.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. The ports and registers, with every ordering rule,
+are in the interface description (:doc:`interface`). The faults found in the
+review of the plan, and the tests that cover them, are in :doc:`design_review`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Operation
+---------
+
+You use the block in this order:
+
+1. Release both resets. The engine is stopped and the window is invalid.
+2. Load the 256-word half window through the register ring
+   (``WINDOW_ADDRESS``, ``WINDOW_DATA_LOW``, ``WINDOW_DATA_HIGH``).
+3. Program ``AVERAGE``, ``GUARD``, ``FLOOR``, ``SKIP_FRACTION`` and
+   ``OFFSET_LIMIT`` if the reset values do not suit the window.
+4. Set ``CTRL.ACCUMULATE`` and ``CTRL.RUN``.
+
+The engine then processes one snapshot per block, back to back while samples
+keep arriving. Averaging runs follow each other as long as ``ACCUMULATE`` is
+set. At the end of every run the solver sends eight coefficient words, one per
+channel.
+
+
+Data flow
+---------
+
+Snapshots and blocks
+~~~~~~~~~~~~~~~~~~~~
+
+The sample bus carries eight 12-bit two's-complement samples per ``clk``
+cycle. Sample ``n`` of a snapshot is channel ``n mod 8`` of bus cycle
+``n div 8``, so channel ``c`` is in bits ``12c+11:12c``. A snapshot is 512
+consecutive valid samples, that is 64 consecutive cycles with ``smp_valid``
+high. A cycle with ``smp_valid`` low, while a snapshot is being taken,
+restarts the snapshot at the next valid cycle, because a gap breaks the uniform
+sampling that the spur analysis relies on.
+
+The capture unit is armed when the engine starts and again as soon as stage 1
+of a block has read the capture memories. Once armed, it takes the next 64
+consecutive valid cycles, and then holds the snapshot until it is armed again.
+A block starts when the engine is running, the previous block has finished and
+a snapshot is held. A block is numbered by the snapshot it transforms, and its
+result is called the spectrum of that block.
+
+Block timing
+~~~~~~~~~~~~
+
+The engine performs 9 radix-2 stages. Each stage issues 256 butterflies, one a
+cycle, and needs 8 more cycles until its last result is written, so a stage
+takes 264 cycles and a block takes 9 x 264 = 2,376 cycles. With samples
+arriving without gaps, blocks start every 2,376 cycles, which is the sustained
+throughput of the block. The specification's bound is 2,380 cycles between two
+block starts, and the workload run prints the longest interval it sees.
+
+Because the capture unit is re-armed right after stage 1, the next snapshot is
+complete about 330 cycles into a block, long before the block ends. Back-to-back
+snapshots therefore start exactly 2,376 cycles, or 19,008 samples, apart.
+
+Capture memories
+~~~~~~~~~~~~~~~~
+
+The snapshot is stored in two 64x64 SRAMs, four samples a word in bits 47:0
+(sample ``4q+k`` in bits ``12k+11:12k`` of word ``q``). Word ``q`` (0 to 127)
+lies in SRAM ``q[0] xor q[6]`` at address ``q[6:1]``. The two words of one bus
+cycle then go to different SRAMs at the same address, and samples ``n`` and
+``n+256``, which stage 1 pairs, always lie in different SRAMs. Bits 63:48 are
+written as zero.
+
+FFT
+~~~
+
+The engine computes, for the snapshot ``x[n]`` and the window ``w[n]``,
+
+.. math::
+
+   X[k] \approx \frac{1}{32} \sum_{n=0}^{511} x[n]\, \frac{w[n]}{65536}\, e^{-j 2\pi n k / 512}
+
+in the fixed-point steps below. It uses decimation in time with bit-reversed
+input order. Position ``p`` of the data array (0 to 511) holds ``x[rev9(p)]``
+at the start, where ``rev9`` reverses 9 bits.
+
+*Window.* The window SRAM holds ``w[0]`` to ``w[255]``, unsigned 16-bit values
+that stand for ``w/65536``. The second half mirrors the first,
+``w[511-n] = w[n]``.
+
+*Stage 1* pairs positions ``2r'`` and ``2r'+1``, which hold samples ``r`` and
+``r+256`` for ``r = rev9(2r')``, with ``r`` from 0 to 255. Sample ``r+256``
+takes ``w[255-r]``. Both products are exact, and the butterfly is
+
+.. code-block:: text
+
+   a  = x[r]     * w[r]              (12-bit signed x 16-bit unsigned)
+   b  = x[r+256] * w[255-r]
+   A  = sat16((a + b + 2^12) >>> 13)  real part of position 2r'
+   B  = sat16((a - b + 2^12) >>> 13)  real part of position 2r'+1
+
+with zero imaginary parts. ``>>>`` is an arithmetic shift (floor), so every
+rounding in this document is round half up. ``sat16`` clips to -32768 to
+32767.
+
+*Stages s = 2 to 9* pair positions ``i`` and ``i+h`` with ``h = 2^(s-1)``,
+for every ``i`` whose bit ``s-1`` is zero. The twiddle index is
+``t = (i mod h) * 2^(9-s)``, and the twiddle table gives
+``C[t] = round(32767 cos(2 pi t / 512))`` and
+``S[t] = round(32767 sin(2 pi t / 512))`` (Python's ``round``; the exact
+table is the one that the reference model prints). With ``a`` the value at
+``i`` and ``b`` the value at ``i+h``:
+
+.. code-block:: text
+
+   pr = b.re * C[t] + b.im * S[t]          product b * (C - jS), exact
+   pi = b.im * C[t] - b.re * S[t]
+   X[i].re   = sat16((a.re * 2^15 + pr + 2^15) >>> 16)
+   X[i].im   = sat16((a.im * 2^15 + pi + 2^15) >>> 16)
+   X[i+h].re = sat16((a.re * 2^15 - pr + 2^15) >>> 16)
+   X[i+h].im = sat16((a.im * 2^15 - pi + 2^15) >>> 16)
+
+After stage 9 position ``k`` holds ``X[k]`` in natural order. Every stage
+halves, and stage 1 gains 8 from the window scaling, so the overall scale is
+1/32. A full-scale sine of amplitude 2047 gives 16,376 in its bin with a flat
+window, and about half of that with a Hann window. Because every stage halves,
+no saturation happens unless a value reaches the 16-bit limit through rounding.
+
+Twiddles come from a constant table of the first octant (``t`` from 0 to 64)
+and octant symmetry.
+
+Stage memories
+~~~~~~~~~~~~~~
+
+Each of the two stage memories is two 256x32 banks. Element ``i`` of the array
+lives in bank ``parity(i)`` at address ``i >> 1``, where ``parity`` is the XOR
+of all nine bits. Bits 31:16 of a word hold the real part and bits 15:0 the
+imaginary part. The two operands of every butterfly differ in one bit, so they
+always lie in different banks, and so do its two results. Each stage reads
+one memory and writes the other. Stage 1 of block ``k`` writes memory
+``k mod 2``, so a spectrum is in memory ``k mod 2`` and block ``k+1`` does not
+overwrite it before stage 2 of that block writes its first result, 272 cycles
+after the block starts.
+
+Engine pipeline
+~~~~~~~~~~~~~~~
+
+The butterfly loop is 8 cycles from read address to written result:
+
+=====  ============================================================
+cycle  work
+=====  ============================================================
+0      address, bank select and twiddle index registered at the bank pins
+1      SRAM read; data registered beside the bank pins at the end of the cycle
+2      bank swap and stage-1 source select
+3, 4   16x16 complex multiply in two stages
+5      add, subtract, round, saturate
+6      write swap; write data and address registered at the bank pins
+7      SRAM write at the next edge
+=====  ============================================================
+
+Stage 1 reads the capture SRAMs on the same schedule. It issues butterflies
+in the order ``r = 0, 255, 1, 254, 2, 253, ...``, because butterflies ``r``
+and ``255-r`` use the same two window words ``w[r]`` and ``w[255-r]``. Each
+window word is read once, one cycle ahead, and held for both butterflies.
+
+Peak search
+~~~~~~~~~~~
+
+The peak search sees the first output ``X[i]`` of every stage-9 butterfly,
+that is bins 0 to 255 in order, and considers bins 1 to 255. For every bin it
+forms the magnitude estimate
+
+.. code-block:: text
+
+   M(b) = max(|re|, |im|) + (min(|re|, |im|) >> 1)      17-bit unsigned
+
+and the group key ``g(b) = min(b mod 64, 64 - b mod 64)``, from 0 to 32. A
+tone at bin ``b`` and all its interleave images ``b + 64m`` and
+``-b + 64m`` fall into one group. For each group it keeps the largest member
+(the smaller bin on a tie) as that group's candidate.
+
+When the spectrum is complete, candidates are taken in order of decreasing
+magnitude (the smaller group key first on a tie). A candidate at bin ``b``
+with magnitude ``M`` is rejected if
+
+* ``M < 128 * FLOOR``,
+* ``2 |b - 32m| <= D`` for some integer ``m`` (within D/2 of a multiple of 32),
+* ``|s - 64m| <= D`` for some ``m``, with ``s = b + b'`` or ``s = |b - b'|``,
+  for a bin ``b'`` already accepted (a pair rule against stronger tones).
+
+Accepted candidates fill slots 1, 2, ... of the list until ``TONES`` slots are
+used or the candidates run out. Unused slots hold bin 0 and stay empty. ``D``
+is the ``GUARD`` register.
+
+In every spectrum, the peak search also raises the offset flag if any bin
+``b`` from 1 to 255 with ``|b - 64m| <= D`` for some ``m`` has
+``M(b) > 16 * OFFSET_LIMIT``. Such a line would leak into the offset group.
+Bins that are exact multiples of 64 count too, since a tone there cannot be
+told from an offset pattern, so ``OFFSET_LIMIT`` must be set above the largest
+offset spur that you expect.
+
+Readout
+~~~~~~~
+
+For a group whose tone bin is ``b``, the readout reads the eight bins
+``e_k = 64k + (b mod 64)`` for ``k`` from 0 to 7, two a cycle, in four cycles.
+With ``Y_m`` the bin ``(b + 64m) mod 512``, it forms the 8-point inverse DFT
+across the images, without the 1/8:
+
+.. code-block:: text
+
+   T_c = sum over m of Y_m * K(c*m mod 8)          exact complex integer
+   K(q) = 2^15 * e^(+j 2 pi q / 8), rounded        components 0, +-32768, +-23170
+   Z_c = (T_c + 2^14 (1 + j)) >>> 15               per component, 20-bit signed
+
+``Z_c`` is the amplitude of channel ``c``, and ``Y_0``, the tone bin, is the
+sum of the eight channel amplitudes. For a tone group the readout aligns each
+channel to the tone's phase in this block:
+
+.. code-block:: text
+
+   mx = max(|Y_0.re|, |Y_0.im|);  e = floor(log2(mx)) if mx > 0, else 0
+   A_c = (Z_c * conj(Y_0)) >>> (e + 1)              per component
+
+``A_c`` is then at amplitude scale, between 0.5 and 1.42 times ``|Y_0|`` for
+equal channels, independent of the tone's phase, so that sums over blocks do
+not cancel. The offset group (``b = 0``) is accumulated without alignment,
+``A_c = Z_c``.
+
+A tone group is skipped in a block if any of its seven other bins has
+``256 * M(Y_m) > SKIP_FRACTION * M(Y_0)``, because a second line then shares
+the group's bins. The offset group is skipped in a block whose spectrum raised
+the offset flag. A skipped group leaves its accumulator words unchanged.
+
+Averaging runs
+~~~~~~~~~~~~~~
+
+A run takes ``1 + 2^n`` spectra, where ``n`` is ``AVERAGE`` (0 to 6; 7 counts
+as 6). The first spectrum of a run is the survey: its peak search result is
+latched as the run's tone list, and the readout zeroes all
+``(TONES + 1) * 8`` accumulator words while that spectrum would be read. The
+next ``2^n`` spectra are accumulated with the latched list. The list cannot be
+used for the survey spectrum itself, because the selection finishes after that
+spectrum's readout window has closed.
+
+Zeroing at every run start means that a run never adds to the sums of an
+earlier run, whether that run was solved, skipped or cut by a reset.
+
+The accumulator SRAM holds word ``8s + c`` for slot ``s`` (0 for the offset
+group, 1 to ``TONES`` for the tones) and channel ``c``: the real sum in bits
+47:24 and the imaginary sum in bits 23:0, both signed and saturated at 24 bits.
+Slot 0 is accumulated in every block that does not raise the offset flag, and
+a counter keeps the number of blocks added to it.
+
+With ``TONES`` above 16, slots 1 to ``ceil(TONES/2)`` are accumulated in the
+even blocks of a run (counted from 0) and the other slots in the odd ones,
+because only 16 tone groups fit in the readout window. ``AVERAGE`` = 0 then
+counts as 1.
+
+When the last block of a run has been accumulated, the solver starts, unless
+the coefficient port still holds unsent words from the previous solve. In that
+case the solve is skipped, and ``SKIPPED_SOLVES`` counts it. The spectrum that
+completes while the solver works is the next run's survey. A run starts at the
+first spectrum that completes with ``CTRL.ACCUMULATE`` set and the solver
+idle.
+
+Readout window
+~~~~~~~~~~~~~~
+
+The readout reads a spectrum in the 272 cycles after it completes, before
+stage 2 of the next block writes that memory. It handles one group every 16
+cycles, the offset group first, and reads a group's 8 bins in its first 4
+cycles. Group ``j`` (0 for the offset group) reads from cycle ``16j + 1``, so
+16 tone groups end their reads at cycle 16 x 16 + 4 = 260, inside the window.
+At ``TONES`` = 24 the 12 groups of a half end at cycle 196.
+
+Solver
+~~~~~~
+
+The solver reads the run's sums ``R[s][c] + j I[s][c]`` and the list bins
+``b_s``. Empty slots (``b_s = 0``) are left out. It first finds the shift
+``k = max(0, bitlen(Q) - 15)``, where ``Q`` is the largest ``|R|`` or ``|I|``
+of the listed tone slots and ``bitlen(Q)`` is the number of bits of ``Q``,
+so that every scaled value fits 16 bits. Then, over the listed slots:
+
+.. code-block:: text
+
+   R' = R >>> k,  I' = I >>> k
+   M_s = sum over c of R'[s][c]
+   V_s = M_s * b_s
+   NG[c] = sum over s of M_s * (8 R'[s][c] - M_s)      DG = sum over s of M_s^2
+   NS[c] = sum over s of V_s * 8 I'[s][c]              DS = sum over s of V_s^2
+
+These are the least-squares fits of ``8R = M (1 + g_c)`` and
+``8I = M (2 pi b / 512) tau_c`` over the tones. The results are
+
+.. code-block:: text
+
+   gain[c]   = div(NG[c] * 2^20, DG)                     gain error, units of 2^-20
+   skew[c]   = div(NS[c] * 5215, DS)                     skew, units of 2^-16 sample periods
+   offset[c] = div(R[0][c] * 2^28, count0 * WSUM)        offset, units of 2^-8 LSB
+
+where ``div(p, q) = sign(p) * min(floor(|p| / q), 2^19 - 1)``, ``5215`` is
+``2^6 * 512 / (2 pi)`` rounded, ``count0`` is the number of blocks added to
+slot 0 and ``WSUM`` is the sum of the 256 loaded window words. The offset
+formula follows from the FFT scale: a constant offset ``o`` in channel ``c``
+gives ``Z_c = o * WSUM / 2^20`` in each block.
+
+A result has data when its denominator is nonzero. A result without data is
+not sent as zero: the channel's last value that had data is sent again, or zero
+before the first one. Gain error and skew are relative to the mean of the eight
+channels, so they add up to zero over the channels apart from rounding. A
+positive skew means that the channel samples late.
+
+The solver finishes within 2,000 cycles of its start.
+
+Coefficient words
+~~~~~~~~~~~~~~~~~
+
+After a solve the block sends eight words, channel 0 first:
+
+=======  ============================================
+bits     field
+=======  ============================================
+63:61    channel number
+60       last word of the set (channel 7)
+59:40    offset, signed, 2^-8 LSB
+39:20    gain error, signed, 2^-20
+19:0     skew, signed, 2^-16 sample periods
+=======  ============================================
+
+A set is unsent from the end of the solve until its last word has been
+accepted.
+
+
+Clocks and resets
+-----------------
+
+=============  =======  ==========================================
+clock          period   use
+=============  =======  ==========================================
+``clk``        7.142 ns every unit but the ring node
+``ring_clk``   20 ns    ring node; asynchronous to ``clk``
+both, shift    40 ns    scan shift at 25 MHz
+=============  =======  ==========================================
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-flop reset synchronizer in their own domain. In scan
+mode (``scan_mode`` = 1) the synchronizers are bypassed, so the tester drives
+the resets directly.
+
+Each reset must be held for at least four ``ring_clk`` cycles (80 ns). That
+covers the ring node's two-flop copy of ``rst_n`` and one more cycle to
+withdraw a request, and the main domain's two-flop request synchronizer and
+acknowledge, so every handshake is idle when either reset ends. What each
+reset does alone is in the interface description.
+
+Register-ring crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ring access crosses into the main domain as a four-phase request and
+acknowledge, each through a two-flop synchronizer. The ring node holds the
+command, register address and write data in registers without reset, loaded
+only when a request starts, and the main domain holds the read data in a
+register loaded only when it acknowledges. The receiving side samples these
+fields only after its synchronizer has shown the handshake edge, at least two
+cycles after they were loaded. Every path from held fields to the other domain
+is bounded at one ``clk`` period (7.142 ns), so the fields have settled for at
+least one cycle of the capturing clock when they are sampled.
+
+The round trip is about 8 ``ring_clk`` cycles, longer than a frame, so a
+read returns its data in the next frame addressed to this node.
+
+
+Clock gating and scan
+---------------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test
+enable on ``scan_en``. The gated groups are the FFT datapath, the readout, the
+peak search, the solver and the capture registers. Each gate is open in
+exactly the cycles in which a register behind it can change.
+
+Scan inserts eight chains after the floorplan. Chain 7 holds the ring domain
+and chains 0 to 6 the main domain, balanced by location. No chain mixes clock
+domains or ends on the first stage of a synchronizer. In mode ``shift`` both
+clocks run at 25 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode``
+only bypasses the reset synchronizers.
+
+
+Derived sizes
+-------------
+
+Fixed-point widths
+~~~~~~~~~~~~~~~~~~
+
+=======================  ======  ==============================================
+value                    bits    reason
+=======================  ======  ==============================================
+stage data               16 + 16 every stage halves, so magnitudes stay below 2^15
+twiddle                  16      ``round(32767 cos)``, no value of 32768
+inverse DFT ``Z_c``      20 + 20 at most 8 x 46,341 x 1.0 < 2^19
+alignment product        37      20-bit by 16-bit complex
+``A_c``                  18 + 18 at most 2.83 x 46,341 < 2^17
+accumulator              24 + 24 ``2^6`` blocks of ``|A| < 2^17`` fit 2^23
+solver sums              64      ``DS`` is at most 24 x 2^52
+=======================  ======  ==============================================
+
+A real tone keeps ``|Z_c|`` near ``|Y_0|``, so in practice ``A_c`` stays
+below 2^16 and the accumulator keeps a factor of two in hand. The saturation
+only matters for inputs that no digitizer produces.
+
+Guard width
+~~~~~~~~~~~
+
+The guard ``D`` must cover the main lobe of the window, because a line closer
+than its main lobe to the tone's own image set leaks into the read bins. For
+a Hann window the main lobe is 2 bins wide on each side, and ``D`` = 4 keeps
+every rejected leakage term below the window's side lobes at 4 bins, which
+is the reset value. For a flat window, use ``D`` = 2.
+
+Readout and solver budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===========  =========================================
+item                   cycles       limit
+=====================  ===========  =========================================
+block                  2,376        2,380 between block starts
+readout reads, 16      260          272 (stage 2 of the next block)
+readout reads, 24      196          272 (alternate halves)
+peak selection         about 1,600  2,112 (stage 9 of the next block)
+zeroing, 24 tones      200          2,376
+solver                 about 1,500  2,000
+=====================  ===========  =========================================
+
+The peak selection scans the 33 group candidates once for each slot that it
+fills or candidate that it rejects, so it takes at most 33 x (33 + 4) cycles.
+
+
+Floorplan
+---------
+
+The floorplan is in :doc:`floorplan`, which derives the outline from the
+synthesized area and places the SRAMs along the data flow.
+
+
+Unit partition
+--------------
+
+Each unit is a module of its own file, and its name begins with ``tical_``.
+Only the top module connects units. Every SRAM input comes straight from a
+register of the unit that drives it, and every SRAM output is registered in the
+unit that reads it, close to the SRAM. The SRAM wrappers are instantiated at
+the top as ``u_cap_ram0``, ``u_cap_ram1``, ``u_win_ram``, ``u_stage_ram0`` to
+``u_stage_ram3`` (memory ``m`` bank ``p`` is ``u_stage_ram(2m+p)``) and
+``u_acc_ram``. The kit macro inside each wrapper is ``u_macro``.
+
+===============  ========  ==============================================
+unit             clock     job
+===============  ========  ==============================================
+capture          clk       input registers, snapshot into the capture SRAMs,
+                           stage-1 read port
+fft              clk       engine sequencer, window port, stage banks, twiddle
+                           table, butterfly, stage-9 stream, spectrum reads
+peak             clk       group candidates, tone list, offset flag
+readout          clk       run sequencing, inverse DFT, alignment,
+                           accumulation, accumulator SRAM port
+solver           clk       least-squares fit, divider, result registers
+coef_out         clk       coefficient port
+regs             clk       register file, window loading, ring access
+ring_node        ring_clk  frame parsing and forwarding, crossing to regs
+===============  ========  ==============================================
+
+Timing contracts between units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All signals are synchronous to ``clk`` and active high unless named ``_n``.
+A read port that takes an index in cycle ``t`` returns its data, registered
+inside the unit that owns the SRAM, in cycle ``t + 3``.
+
+* capture to fft: ``snapshot_ready`` is high while a complete snapshot is held.
+  A one-cycle ``capture_arm`` discards it and starts a new one. The read port
+  takes a butterfly index ``r`` (0 to 255) and returns samples ``r`` and
+  ``r + 256``.
+* fft to peak: ``stream_valid`` with ``stream_bin``, ``stream_re`` and
+  ``stream_im`` carries ``X[0]`` to ``X[255]`` in order during stage 9.
+  ``spectrum_done`` pulses once after the last result of stage 9 is written.
+* readout to fft: the spectrum read port takes two bins in different banks and
+  is used only in the 272 cycles after ``spectrum_done``.
+* readout to peak: ``survey`` pulses in the cycle after ``spectrum_done`` of
+  a survey spectrum. The peak search drops ``list_valid``, selects from that
+  spectrum's candidates, and raises ``list_valid`` with the new list within
+  2,000 cycles. ``tone_bins`` holds slot ``s`` (1 to ``TONES``) in bits
+  ``8s-1:8s-8``. ``offset_flag`` holds the flag of the last spectrum from the
+  cycle after its ``spectrum_done`` until the next one.
+* readout to solver: ``solve_start`` pulses when a run's sums are complete,
+  and ``solve_skipped`` instead when ``coef_pending`` is high then. The solver
+  raises ``solver_busy`` in the next cycle and owns the accumulator read port
+  (``solver_acc_enable`` and ``solver_acc_address``, data in ``t + 3``) until
+  it drops ``solver_busy``. ``offset_count`` holds the run's slot-0 block count
+  from ``solve_start`` until the next survey.
+* solver to coef_out: ``publish`` pulses when the result registers hold a new
+  set, and the registers do not change again until the next solve.
+  ``results`` holds channel ``c`` in bits ``60c+59:60c`` in the layout of
+  coefficient-word bits 59:0. ``coef_pending`` rises in the cycle after
+  ``publish`` and falls when the last word is accepted.
+* fft to readout and peak: ``spectrum_done`` comes at least two cycles after
+  the last ``stream_valid`` and no later than cycle 2 of the next block.
+* regs to ring_node: ``ring_request`` is a level from a ring-domain register,
+  and ``ring_read``, ``ring_address`` and ``ring_write_data`` are held ring
+  registers. The register file synchronizes the request with a ``tical_sync``,
+  executes the access in the cycle after the synchronized request rises, loads
+  ``ring_read_data`` in that cycle and raises ``ring_acknowledge`` with it. It
+  drops the acknowledge when the synchronized request falls. The ring node
+  synchronizes ``ring_acknowledge`` and ``main_rst_n`` with ``tical_sync``.
+* regs to fft: ``engine_enable`` is ``CTRL.RUN`` and ``WINDOW_VALID``.
+* regs to fft: ``window_write`` pulses with address and data, accepted only
+  while the engine is stopped.
