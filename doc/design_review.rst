@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second review of
+the plan added the cases R2-1 to R2-6. Every fault below was fixed in the plan
+or in the specification, and the last column names the test or run that
+covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
+``model`` means the reference model's own tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Snapshots start 19,008 samples apart, so a tone at bin 37 turns by
+       225 degrees a block and a plain sum over eight blocks cancels.
+     - serious
+     - Each channel amplitude is aligned to the conjugate of its tone bin in
+       the same block before it is accumulated; offsets stay raw.
+     - ``+test=drift`` (bins 37 and 37.3 over 8 blocks, words equal to the
+       model's); model test of the estimates against the injected mismatch
+   * - DR-2
+     - Two equal tones swap rank from block to block, so accumulator slots
+       mix tones and the skew comes out 16% low.
+     - serious
+     - The tone list is latched at the survey of each run and held until the
+       solve.
+     - ``+test=rank`` (tones at 20.3 and 52.3 with level wander, list read
+       back in every block)
+   * - DR-3
+     - With the plain ``b mod 64`` key, the images of one tone take a second
+       slot whose channel mean is near zero.
+     - serious
+     - Group key ``min(b mod 64, 64 - b mod 64)``; the largest member is the
+       tone.
+     - ``+test=images`` (one tone at bin 10, one list entry); model test
+   * - DR-4
+     - Lines near a multiple of 32, pairs whose sum or difference is near a
+       multiple of 64, a tone near the offset bins and two tones in one group
+       corrupt the estimates.
+     - serious
+     - D/2 rule, pair rule and floor in the peak search; the readout skips a
+       group whose other bins exceed a fraction of the tone; the offset flag
+       skips the offset group.
+     - ``+test=guard`` (bins 32.457, 20.3 with 110.3, 64.457, 10 with 74);
+       model test
+   * - DR-5
+     - A ring read cannot return its data in its own frame, and a second
+       frame meets an open handshake.
+     - serious
+     - Posted reads returned in the next frame to this node; BUSY for a frame
+       that meets an open access.
+     - ``+test=ring`` (back-to-back frames, read after write, other nodes'
+       frames, several clock phases)
+   * - DR-6
+     - Only 16 tone groups fit in the readout window, but the requirements
+       allow up to 24 tones.
+     - serious
+     - Above 16 tones the two halves of the list are accumulated on alternate
+       blocks.
+     - Builds at ``TONES`` = 8 and 24 compared with the model
+       (``make tones-check``)
+   * - DR-7
+     - A ring reset cleared the held fields of a write that the main domain
+       had already seen; a main reset left a raised request that was
+       executed on fresh registers.
+     - serious
+     - The held fields have no reset; the ring node withdraws a request when
+       its copy of ``rst_n`` shows the main domain in reset and reports it as
+       dropped.
+     - ``+test=resets`` (each reset alone and both, at 80 ns, in every cycle
+       of a transfer, first access after each reset)
+   * - DR-8
+     - SRAM setup and hold were swapped; with a balanced tree about 372 SRAM
+       input pins miss hold.
+     - serious
+     - SRAM clock pins scheduled 0.6 to 0.8 ns ahead of the flip-flops.
+     - Post-tree timing at both corners and the hold-buffer count in the runs
+       table
+   * - DR-9
+     - A 60 um capture channel holds less cell area than its registers need.
+     - serious
+     - 100 um channel, 5 um halos on pin faces, an open west mouth.
+     - Floorplan check (density in the channel) and input-path slack after
+       placement
+   * - DR-10
+     - The first outline missed 50% and 1.6:1, and a keep-out taken from the
+       narrow core would expose part of the fuse bank.
+     - moderate
+     - Outline sized from the synthesized area; the keep-out is fixed in size
+       and position in both outlines.
+     - Floorplan check for both outlines
+   * - DR-11
+     - A crossing bound of 20 ns is looser than the synchronizer's two clk
+       periods, so held fields could be captured unsettled.
+     - moderate
+     - Every crossing path is bounded at one ``clk`` period.
+     - The crossing paths in the timing reports, in both directions
+   * - DR-12
+     - The clock-gate test pin was named two ways.
+     - moderate
+     - The test pin is on ``scan_en``; ``scan_mode`` only bypasses the reset
+       synchronizers.
+     - Scan shift simulation through every chain
+   * - DR-13
+     - Ports were unconstrained in mode ``shift`` and ``scan_out`` in
+       ``func``.
+     - moderate
+     - Every port is constrained in ``shift``; ``scan_out`` has a false path
+       with its reason in ``func``.
+     - Early sign-off in both modes with no unconstrained endpoint
+   * - DR-14
+     - A node reset mid-frame loses byte alignment for every later frame.
+     - moderate
+     - Frames are separated by an idle cycle, which always starts the next
+       frame.
+     - ``+test=resets`` (ring reset mid-frame, then a complete access)
+   * - R2-1
+     - Accumulators keep old sums after a skipped solve, a reset or at
+       power-up, so the next run adds to them.
+     - serious
+     - All accumulator words are zeroed at the survey of every run.
+     - ``+test=skip`` (a skipped solve, then a run that must equal a fresh
+       one)
+   * - R2-2
+     - A tone at a multiple of 64 bins is rejected by the peak search but
+       accumulated coherently as an offset.
+     - serious
+     - The offset flag, raised by any line within D of a multiple of 64 above
+       ``OFFSET_LIMIT``, skips the offset group in that block.
+     - ``+test=offset`` (tone at bin 64 with D = 4); model test
+   * - R2-3
+     - A correction with no data is sent as zero or as 0/0 and replaces a good
+       one.
+     - serious
+     - A result without data repeats the channel's last value with data, or
+       zero before the first.
+     - ``+test=nodata`` (tone at bin 67 with D = 4, no input above the floor)
+   * - R2-4
+     - The offset passes through the window, whose gain the solver did not
+       know, so a Hann window halves it.
+     - serious
+     - The window sum is taken while loading, and the offset is divided by it
+       and by the number of blocks.
+     - ``+test=offset`` (Hann window, 20 LSB offset); model test
+   * - R2-5
+     - A main reset during an SRAM access can disturb the window SRAM.
+     - moderate
+     - ``rst_n`` clears WINDOW_VALID, and the engine does not run until all
+       256 words are loaded again.
+     - ``+test=window``
+   * - R2-6
+     - A ring reset released mid-frame forwards a headless frame that a later
+       node can execute.
+     - serious
+     - After a ring reset the node neither parses nor forwards until an idle
+       cycle; an access starts only after the fourth byte.
+     - ``+test=resets``
