@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import scenarios
 import tical_model as model
 
 # Per-component error of the fixed-point FFT against the scaled float DFT,
@@ -204,3 +205,269 @@ def test_skip_fraction():
     spectrum = spectrum_with({20: 10000, 84: 626})
     _, skipped = model.readout_group(spectrum, 20, 16)
     assert skipped
+
+
+# Solver and words
+
+def test_divide_saturates_and_keeps_sign():
+    assert model.divide(7, 2) == 3
+    assert model.divide(-7, 2) == -3
+    assert model.divide(1 << 40, 1) == (1 << 19) - 1
+    assert model.divide(-(1 << 40), 1) == -((1 << 19) - 1)
+
+
+def test_coefficient_word_layout():
+    results = [(c - 4, -c, 3 * c) for c in range(8)]
+    words = model.coefficient_words(results)
+    for c, word in enumerate(words):
+        fields = model.decode_word(word)
+        assert fields["channel"] == c
+        assert fields["last"] == (1 if c == 7 else 0)
+        assert (fields["offset"], fields["gain"], fields["skew"]) == results[c]
+    assert words[1] == (1 << 61) | (0xFFFFD << 40) | (0xFFFFF << 20) | 3
+
+
+def test_solver_without_data_repeats_last_values():
+    sums = [[(0, 0)] * 8 for _ in range(17)]
+    last = [(c, 2 * c, 3 * c) for c in range(8)]
+    results, kept = model.solve(sums, [0] * 16, 0, 256 * 65535, last)
+    assert results == last
+    assert kept == last
+
+
+def test_solver_scale_shift_and_gain():
+    sums = [[(0, 0)] * 8 for _ in range(17)]
+    sums[1] = [(4_000_000 * (1 + (c - 3.5) / 1000), 0) for c in range(8)]
+    sums[1] = [(int(re), 0) for re, _ in sums[1]]
+    bins = [37] + [0] * 15
+    results, _ = model.solve(sums, bins, 0, 0)
+    for c, (_, gain, skew) in enumerate(results):
+        assert abs(gain / 2 ** 20 - (c - 3.5) / 1000) < 2e-5
+        assert skew == 0
+
+
+def test_accumulator_saturates():
+    tical = model.Tical()
+    tical.sums[1] = [((1 << 23) - 10, -(1 << 23) + 10)] * 8
+    tical.add(1, [(100, -100)] * 8)
+    assert tical.sums[1][0] == ((1 << 23) - 1, -(1 << 23))
+
+
+# Run sequencing
+
+def snapshots_for(blocks, tones, seed=0):
+    return model.make_snapshots(blocks, [(b, a, 0.4) for b, a in tones],
+                                *scenarios.draw_mismatch(seed), noise=1.0, seed=seed)
+
+
+def test_runs_follow_back_to_back():
+    tical = model.Tical(average=1, window=model.hann_window())
+    events = tical.process(snapshots_for(9, [(13.3, 1500)]))
+    roles = [event["role"] for event in events]
+    assert roles == ["survey", "accumulate", "accumulate"] * 3
+    assert [event["solve"] is not None for event in events] == [False, False, True] * 3
+    progress("runs of 1 + 2 blocks follow each other")
+
+
+def test_busy_port_skips_solve_and_next_run_starts_from_zero():
+    snapshots = snapshots_for(9, [(13.3, 1500)])
+    tical = model.Tical(average=1, window=model.hann_window())
+    events = tical.process(snapshots, busy_runs={1})
+    records = scenarios.solves(events)
+    assert [record["status"] for record in records] == ["solved", "skipped", "solved"]
+    assert records[1]["skipped_solves"] == 1
+    assert tical.last == records[2]["results"]
+
+    fresh = model.Tical(average=1, window=model.hann_window())
+    alone = scenarios.solves(fresh.process(snapshots[6:9]))[0]
+    assert alone["accumulators"] == records[2]["accumulators"]
+
+
+def test_accumulate_cleared_lets_run_finish():
+    tical = model.Tical(average=1, window=model.hann_window(),
+                        accumulate=lambda block: block < 1)
+    events = tical.process(snapshots_for(6, [(13.3, 1500)]))
+    assert [event["role"] for event in events] == ["survey", "accumulate", "accumulate",
+                                                  "idle", "idle", "idle"]
+    assert events[2]["solve"]["status"] == "solved"
+
+
+def test_alternate_halves_above_sixteen_tones():
+    snapshots = snapshots_for(3, [(13.3, 1500)])
+    tical = model.Tical(tones=24, average=0, window=model.hann_window())
+    assert tical.half_slots(0) == list(range(1, 13))
+    assert tical.half_slots(1) == list(range(13, 25))
+    events = tical.process(snapshots)
+    record = events[2]["solve"]
+    assert record["count0"] == 2
+    spectrum = model.fft512(snapshots[1], tical.window)
+    expected, _ = model.readout_group(spectrum, 13, tical.skip_fraction)
+    assert record["accumulators"][1] == expected
+    progress("slot 1 holds only the first accumulated block at 24 tones")
+
+
+def test_eight_tones():
+    tical = model.Tical(tones=8, average=0, window=model.hann_window())
+    events = tical.process(snapshots_for(2, [(13.3, 1500)]))
+    assert len(events[0]["tone_list"]) == 8
+    assert events[1]["solve"]["tone_data"]
+
+
+# Design-review cases
+#
+# Tolerances hold for 8 accumulated blocks, tones of 800 LSB or more, 1 LSB rms
+# noise, offsets up to 30 LSB, gain errors up to 1% and skews up to 0.01 sample
+# periods. Over 30 mismatch draws the worst errors were 0.77 LSB, 6.1e-4 and
+# 0.068/b sample periods (measure_accuracy.py).
+
+OFFSET_TOLERANCE = 1.0
+GAIN_TOLERANCE = 1e-3
+SKEW_TOLERANCE_BINS = 0.1
+
+SEEDS = [0, 1]
+
+
+def listed(bins):
+    return [b for b in bins if b]
+
+
+def assert_estimates(record, mismatch, tone_bin, offsets=True, tones=True):
+    offset_error, gain_error, skew_error = scenarios.estimate_errors(
+        record["results"], *mismatch)
+    progress(f"  errors: offset {offset_error:.3f} LSB, gain {gain_error:.2e},"
+             f" skew {skew_error:.2e} periods")
+    if offsets:
+        assert record["offset_data"]
+        assert offset_error <= OFFSET_TOLERANCE
+    if tones:
+        assert record["tone_data"]
+        assert gain_error <= GAIN_TOLERANCE
+        assert skew_error <= SKEW_TOLERANCE_BINS / tone_bin
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+@pytest.mark.parametrize("tone_bin", [37, 37.3])
+def test_dr1_aligned_sums_do_not_cancel(tone_bin, seed):
+    progress(f"DR-1 tone at {tone_bin}, seed {seed}")
+    tical, events = scenarios.case_dr1(seed, tone_bin)
+    record = scenarios.solves(events)[-1]
+    assert listed(record["bins"]) == [37]
+    assert_estimates(record, scenarios.draw_mismatch(seed), 37)
+
+    # Show that a plain sum of the tone bin cancels at bin 37
+    if tone_bin == 37:
+        snapshots = model.make_snapshots(8, [(37, 1500, 0.0)])
+        bins = [model.fft512(x, tical.window)[37] for x in snapshots]
+        total = abs(complex(sum(re for re, _ in bins), sum(im for _, im in bins)))
+        assert total < 0.01 * sum(abs(complex(*y)) for y in bins)
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_dr2_list_latched_through_rank_swaps(seed):
+    progress(f"DR-2 equal tones at 20.3 and 52.3 with wander, seed {seed}")
+    tical, events = scenarios.case_dr2(seed)
+    record = scenarios.solves(events)[-1]
+    leaders = {event["peak_bins"][0] for event in events}
+    assert leaders == {20, 52}
+    assert all(event["tone_list"] == events[0]["peak_bins"] for event in events)
+    assert sorted(listed(record["bins"])) == [20, 52]
+    assert_estimates(record, scenarios.draw_mismatch(seed), 52)
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_dr3_one_group_per_tone(seed):
+    progress(f"DR-3 tone at 10, seed {seed}")
+    tical, events = scenarios.case_dr3(seed)
+    record = scenarios.solves(events)[-1]
+    assert listed(record["bins"]) == [10]
+    assert_estimates(record, scenarios.draw_mismatch(seed), 10)
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_dr4_tone_near_multiple_of_32_rejected(seed):
+    progress(f"DR-4 tones at 32.457 and 13.3, seed {seed}")
+    tical, events = scenarios.case_dr4_half_guard(seed)
+    record = scenarios.solves(events)[-1]
+    assert listed(record["bins"]) == [13]
+    assert_estimates(record, scenarios.draw_mismatch(seed), 13)
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_dr4_pair_rejected_and_leaking_group_skipped(seed):
+    progress(f"DR-4 tones at 20.3 and 110.3, seed {seed}")
+    tical, events = scenarios.run_case([(20.3, 1000), (110.3, 1000)], seed=seed,
+                                       skip_fraction=4)
+    record = scenarios.solves(events)[-1]
+    assert len(listed(record["bins"])) == 1
+    assert listed(record["bins"])[0] in (20, 110)
+    accumulated = [event for event in events if event["role"] == "accumulate"]
+    assert all(1 in event["skipped_groups"] for event in accumulated)
+    assert not record["tone_data"]
+    assert all(gain == 0 and skew == 0 for _, gain, skew in record["results"])
+    assert_estimates(record, scenarios.draw_mismatch(seed), 20, tones=False)
+
+
+@pytest.mark.xfail(strict=True, reason="the pair rule leaves the stronger tone's read "
+                   "bins 2.3 bins from the weaker tone's line, and the reset "
+                   "SKIP_FRACTION does not catch it")
+def test_dr4_pair_stronger_tone_estimates():
+    tical, events = scenarios.case_dr4_pair(0)
+    record = scenarios.solves(events)[-1]
+    assert_estimates(record, scenarios.draw_mismatch(0), 20)
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_dr4_offset_line_skips_offset_group(seed):
+    progress(f"DR-4 tones at 64.457 and 13.3, seed {seed}")
+    tical, events = scenarios.case_dr4_offset_line(seed)
+    record = scenarios.solves(events)[-1]
+    assert all(event["offset_flag"] for event in events)
+    assert record["count0"] == 0
+    assert not record["offset_data"]
+    assert all(offset == 0 for offset, _, _ in record["results"])
+    assert listed(record["bins"]) == [13]
+    assert_estimates(record, scenarios.draw_mismatch(seed), 13, offsets=False)
+
+
+def test_dr4_two_tones_in_one_group():
+    progress("DR-4 tones at 10 and 74")
+    tical, events = scenarios.case_dr4_one_group(0)
+    record = scenarios.solves(events)[-1]
+    assert listed(record["bins"]) == [10]
+    accumulated = [event for event in events if event["role"] == "accumulate"]
+    assert all(1 in event["skipped_groups"] for event in accumulated)
+    assert not record["tone_data"]
+
+
+def test_tone_at_64_raises_offset_flag():
+    progress("tone at bin 64 with D 4")
+    tical, events = scenarios.case_tone_at_64(0)
+    record = scenarios.solves(events)[-1]
+    assert all(event["offset_flag"] for event in events)
+    assert record["count0"] == 0
+    assert listed(record["bins"]) == [13]
+
+
+def test_last_valid_values_are_sent():
+    progress("clean run, tone at 67 with D 4, then input below the floor")
+    tical, events, mismatch = scenarios.case_last_valid(3)
+    clean, offset_line, quiet = scenarios.solves(events)
+    assert_estimates(clean, mismatch, 13)
+
+    assert listed(offset_line["bins"]) == [67]
+    assert not offset_line["offset_data"]
+    assert [r[0] for r in offset_line["results"]] == [r[0] for r in clean["results"]]
+    assert_estimates(offset_line, mismatch, 67, offsets=False)
+
+    assert listed(quiet["bins"]) == []
+    assert not quiet["tone_data"]
+    assert [r[1:] for r in quiet["results"]] == [r[1:] for r in offset_line["results"]]
+    assert_estimates(quiet, mismatch, 1, tones=False)
+
+
+def test_hann_offset_uses_window_sum():
+    progress("Hann window with 20 LSB offsets")
+    tical, events = scenarios.case_hann_offset(0)
+    record = scenarios.solves(events)[-1]
+    for offset, _, _ in record["results"]:
+        assert abs(offset / 256 - 20) <= OFFSET_TOLERANCE

@@ -251,6 +251,11 @@ def divide(numerator, denominator):
 
 
 def solve(sums, bins, count0, window_sum, last=None):
+    results, last, _, _ = solve_with_flags(sums, bins, count0, window_sum, last)
+    return results, last
+
+
+def solve_with_flags(sums, bins, count0, window_sum, last=None):
     if last is None:
         last = [(0, 0, 0)] * CHANNELS
     if len(bins) == len(sums):
@@ -291,7 +296,7 @@ def solve(sums, bins, count0, window_sum, last=None):
         if skew_denominator:
             skew = divide(skew_numerators[c] * SKEW_CONSTANT << 10, skew_denominator)
         results.append((offset, gain, skew))
-    return results, list(results)
+    return results, list(results), offset_denominator != 0, gain_denominator != 0
 
 
 def coefficient_words(results):
@@ -320,7 +325,7 @@ def decode_word(word):
 # Block sequencing
 
 class Tical:
-    def __init__(self, tones=16, average=3, guard=4, floor=2, skip_fraction=16,
+    def __init__(self, tones=16, average=3, guard=4, floor=16, skip_fraction=64,
                  offset_limit=16, window=None, accumulate=True):
         self.tones = tones
         self.average = average
@@ -333,11 +338,13 @@ class Tical:
         self.block = 0
         self.run_index = 0
         self.run_position = None
+        self.run_blocks = 0
         self.tone_list = [0] * tones
         self.sums = self.empty_sums()
         self.count0 = 0
         self.last = [(0, 0, 0)] * CHANNELS
         self.skipped_solves = 0
+        self.solve_count = 0
 
     def empty_sums(self):
         return [[(0, 0)] * CHANNELS for _ in range(self.tones + 1)]
@@ -390,6 +397,7 @@ class Tical:
                     self.sums = self.empty_sums()
                     self.count0 = 0
                     self.run_position = 0
+                    self.run_blocks = self.run_length()
                     event["role"] = "survey"
                     event["run"] = self.run_index
             else:
@@ -401,7 +409,7 @@ class Tical:
             event["offset_count"] = self.count0
             events.append(event)
             self.block += 1
-            if event["role"] == "accumulate" and self.run_position == self.run_length():
+            if event["role"] == "accumulate" and self.run_position == self.run_blocks:
                 event["solve"] = self.finish_run(self.run_index in busy_runs)
         return events
 
@@ -439,12 +447,16 @@ class Tical:
             self.skipped_solves += 1
             record["status"] = "skipped"
         else:
-            results, self.last = solve(self.sums, self.tone_list, self.count0,
-                                       sum(self.window), self.last)
+            results, self.last, offset_data, tone_data = solve_with_flags(
+                self.sums, self.tone_list, self.count0, sum(self.window), self.last)
+            self.solve_count += 1
             record["status"] = "solved"
             record["results"] = results
             record["words"] = coefficient_words(results)
+            record["offset_data"] = offset_data
+            record["tone_data"] = tone_data
         record["skipped_solves"] = self.skipped_solves
+        record["solve_count"] = self.solve_count
         self.run_position = None
         self.run_index += 1
         return record
