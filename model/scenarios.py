@@ -97,12 +97,12 @@ def case_hann_offset(seed):
 
 
 def case_last_valid(seed):
-    """Run a clean tone, then a tone at bin 67, then input below the floor, on one model."""
+    """Run a clean tone, a tone at bin 67, input below the floor and a weak tone at 67."""
     offsets, gains, skews = draw_mismatch(seed)
     generator = numpy.random.default_rng(seed)
     tical = model.Tical(average=2, guard=4, window=model.hann_window())
     length = 1 + tical.run_length()
-    stages = [[(13.3, 1500)], [(67, 1500)], [(21.7, 40)]]
+    stages = [[(13.3, 1500)], [(67, 1500)], [(21.7, 40)], [(67, 250)]]
     events = []
     for index, tones in enumerate(stages):
         phased = [(b, a, generator.uniform(0, 2 * math.pi)) for b, a in tones]

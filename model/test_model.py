@@ -449,9 +449,9 @@ def test_tone_at_64_raises_offset_flag():
 
 
 def test_last_valid_values_are_sent():
-    progress("clean run, tone at 67 with D 4, then input below the floor")
+    progress("clean run, tone at 67 with D 4, input below the floor, weak tone at 67")
     tical, events, mismatch = scenarios.case_last_valid(3)
-    clean, offset_line, quiet = scenarios.solves(events)
+    clean, offset_line, quiet, weak = scenarios.solves(events)
     assert_estimates(clean, mismatch, 13)
 
     assert listed(offset_line["bins"]) == [67]
@@ -464,6 +464,12 @@ def test_last_valid_values_are_sent():
     assert [r[1:] for r in quiet["results"]] == [r[1:] for r in offset_line["results"]]
     assert_estimates(quiet, mismatch, 1, tones=False)
 
+    # Check a run in which no result has data
+    assert listed(weak["bins"]) == []
+    assert weak["count0"] == 0
+    assert not weak["offset_data"] and not weak["tone_data"]
+    assert weak["results"] == quiet["results"]
+
 
 def test_hann_offset_uses_window_sum():
     progress("Hann window with 20 LSB offsets")
@@ -471,3 +477,17 @@ def test_hann_offset_uses_window_sum():
     record = scenarios.solves(events)[-1]
     for offset, _, _ in record["results"]:
         assert abs(offset / 256 - 20) <= OFFSET_TOLERANCE
+
+
+# Vector files
+
+def test_vector_files(tmp_path):
+    import write_vectors
+
+    assert write_vectors.main(["--case", "images", "--average", "1", "--runs", "2",
+                               "--busy", "1", "--out", str(tmp_path)]) == 0
+    samples = (tmp_path / "samples.hex").read_text().split()
+    words = (tmp_path / "coefficients.hex").read_text().split()
+    assert len(samples) == 6 * 64
+    assert len(words) == 8
+    assert "solve 1 skipped" in (tmp_path / "events.txt").read_text()
