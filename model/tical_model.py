@@ -293,6 +293,7 @@ def solve_with_flags(sums, bins, count0, window_sum, last=None):
             offset = divide(sums[0][c][0] << 28, offset_denominator)
         if gain_denominator:
             gain = divide(gain_numerators[c] << 20, gain_denominator)
+        # Scale the skew by 2^10 as well, because 5215 alone gives 2^-6 sample periods
         if skew_denominator:
             skew = divide(skew_numerators[c] * SKEW_CONSTANT << 10, skew_denominator)
         results.append((offset, gain, skew))
@@ -444,7 +445,7 @@ class Tical:
             "count0": self.count0,
         }
         if port_busy:
-            self.skipped_solves += 1
+            self.skipped_solves = min(255, self.skipped_solves + 1)
             record["status"] = "skipped"
         else:
             results, self.last, offset_data, tone_data = solve_with_flags(
