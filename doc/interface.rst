@@ -213,7 +213,8 @@ solver and readout on the accumulator SRAM      never overlap: the solver runs i
 ``coef_ready`` held low                         the set waits, later solves are skipped
 sample-bus gap during a snapshot                snapshot restarts at the next valid cycle
 sample-bus gap between snapshots                blocks start later; nothing else changes
-AVERAGE, GUARD or limits written during a run   peak search limits apply from the next
+AVERAGE, GUARD or limits written during a run   GUARD, FLOOR, OFFSET_LIMIT and
+                                                SKIP_FRACTION apply from the next
                                                 spectrum; AVERAGE from the next run
 ==============================================  =============================================
 

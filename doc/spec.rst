@@ -136,8 +136,10 @@ table is the one that the reference model prints). With ``a`` the value at
 After stage 9 position ``k`` holds ``X[k]`` in natural order. Every stage
 halves, and stage 1 gains 8 from the window scaling, so the overall scale is
 1/32. A full-scale sine of amplitude 2047 gives 16,376 in its bin with a flat
-window, and about half of that with a Hann window. Because every stage halves,
-no saturation happens unless a value reaches the 16-bit limit through rounding.
+window, and about half of that with a Hann window. Because the input is
+limited to 12 bits, the magnitude of every stage output stays below 2^15, and
+saturation only catches rounding at the limit (an input of -2048 in every
+sample gives -32,767 at bin 0).
 
 Twiddles come from a constant table of the first octant (``t`` from 0 to 64)
 and octant symmetry.
@@ -186,7 +188,7 @@ forms the magnitude estimate
 
 .. code-block:: text
 
-   M(b) = max(|re|, |im|) + (min(|re|, |im|) >> 1)      17-bit unsigned
+   M(b) = max(|re|, |im|) + (min(|re|, |im|) >> 1)      16-bit unsigned, at most 49,152
 
 and the group key ``g(b) = min(b mod 64, 64 - b mod 64)``, from 0 to 32. A
 tone at bin ``b`` and all its interleave images ``b + 64m`` and
@@ -195,16 +197,18 @@ tone at bin ``b`` and all its interleave images ``b + 64m`` and
 
 When the spectrum is complete, candidates are taken in order of decreasing
 magnitude (the smaller group key first on a tie). A candidate at bin ``b``
-with magnitude ``M`` is rejected if
+with magnitude ``M`` is passed over if ``M < 128 * FLOOR`` or if
+``2 |b - 32m| <= D`` for some integer ``m`` (within D/2 of a multiple of 32).
+A candidate within ``D`` bins of a line already kept is part of that line's
+main lobe and is passed over too. Every other candidate is kept as a line.
 
-* ``M < 128 * FLOOR``,
-* ``2 |b - 32m| <= D`` for some integer ``m`` (within D/2 of a multiple of 32),
-* ``|s - 64m| <= D`` for some ``m``, with ``s = b + b'`` or ``s = |b - b'|``,
-  for a bin ``b'`` already accepted (a pair rule against stronger tones).
-
-Accepted candidates fill slots 1, 2, ... of the list until ``TONES`` slots are
-used or the candidates run out. Unused slots hold bin 0 and stay empty. ``D``
-is the ``GUARD`` register.
+Two lines ``b`` and ``b'`` disturb each other if ``|s - 64m| <= D`` for some
+``m``, with ``s = b + b'`` or ``s = |b - b'|``, because each then lies near
+the other's read bins. Both lines of such a pair are left out of the list,
+since leaving out only the weaker one would still corrupt the stronger one's
+estimates. The remaining lines fill slots 1, 2, ... of the list in order of
+magnitude until ``TONES`` slots are used. Unused slots hold bin 0 and stay
+empty. ``D`` is the ``GUARD`` register.
 
 In every spectrum, the peak search also raises the offset flag if any bin
 ``b`` from 1 to 255 with ``|b - 64m| <= D`` for some ``m`` has
@@ -227,15 +231,16 @@ across the images, without the 1/8:
    K(q) = 2^15 * e^(+j 2 pi q / 8), rounded        components 0, +-32768, +-23170
    Z_c = (T_c + 2^14 (1 + j)) >>> 15               per component, 20-bit signed
 
-``Z_c`` is the amplitude of channel ``c``, and ``Y_0``, the tone bin, is the
-sum of the eight channel amplitudes. For a tone group the readout aligns each
+``Z_c`` is the amplitude of channel ``c``, scaled like the bins, so the tone
+bin ``Y_0`` is the mean of the eight ``Z_c``. For a tone group the readout aligns each
 channel to the tone's phase in this block:
 
 .. code-block:: text
 
    mx = max(|Y_0.re|, |Y_0.im|);  e = floor(log2(mx)) if mx > 0, else 0
-   A_c = (Z_c * conj(Y_0)) >>> (e + 1)              per component
+   A_c = (Z_c * conj(Y_0)) >>> (e + 1)              per component, truncated
 
+This shift is the one rounding that truncates rather than rounding half up.
 ``A_c`` is then at amplitude scale, between 0.5 and 1.42 times ``|Y_0|`` for
 equal channels, independent of the tone's phase, so that sums over blocks do
 not cancel. The offset group (``b = 0``) is accumulated without alignment,
@@ -267,7 +272,8 @@ Slot 0 is accumulated in every block that does not raise the offset flag, and
 a counter keeps the number of blocks added to it.
 
 With ``TONES`` above 16, slots 1 to ``ceil(TONES/2)`` are accumulated in the
-even blocks of a run (counted from 0) and the other slots in the odd ones,
+even blocks of a run and the other slots in the odd ones, counting the first
+accumulated spectrum (the one after the survey) as block 0,
 because only 16 tone groups fit in the readout window. ``AVERAGE`` = 0 then
 counts as 1.
 
@@ -287,6 +293,30 @@ cycles, the offset group first, and reads a group's 8 bins in its first 4
 cycles. Group ``j`` (0 for the offset group) reads from cycle ``16j + 1``, so
 16 tone groups end their reads at cycle 16 x 16 + 4 = 260, inside the window.
 At ``TONES`` = 24 the 12 groups of a half end at cycle 196.
+
+Accuracy
+~~~~~~~~
+
+The reference model gives these errors against the injected mismatch, over
+30 random mismatch draws of 8 accumulated blocks with tones of 800 to 1,500
+LSB and 1 LSB rms noise. The testbench holds the design's results to the
+model's bit for bit, and the model's own tests hold the estimates to the
+tolerances in the last row.
+
+==============================  ========  ========  =====================
+case                            offset    gain      skew (sample periods)
+==============================  ========  ========  =====================
+tone at bin 37, Blackman-Harris 0.70 LSB  3.8e-4    1.15e-3
+tone at bin 37.3                0.77 LSB  3.9e-4    1.03e-3
+equal tones at 20.3 and 52.3    0.51 LSB  2.2e-4    8.1e-4
+tone at bin 10                  0.67 LSB  3.2e-4    3.0e-3
+Hann window, 20 LSB offsets     0.41 LSB  3.7e-4    3.0e-3
+tolerance                       1.0 LSB   1e-3      0.1 / b
+==============================  ========  ========  =====================
+
+The offset error comes from the 16-bit rounding inside the FFT, which
+repeats from block to block, so longer runs do not reduce it. Gain improves
+to about 1.2e-4 over 64 blocks.
 
 Solver
 ~~~~~~
@@ -311,11 +341,11 @@ These are the least-squares fits of ``8R = M (1 + g_c)`` and
 .. code-block:: text
 
    gain[c]   = div(NG[c] * 2^20, DG)                     gain error, units of 2^-20
-   skew[c]   = div(NS[c] * 5215, DS)                     skew, units of 2^-16 sample periods
+   skew[c]   = div(NS[c] * 5215 * 2^10, DS)              skew, units of 2^-16 sample periods
    offset[c] = div(R[0][c] * 2^28, count0 * WSUM)        offset, units of 2^-8 LSB
 
-where ``div(p, q) = sign(p) * min(floor(|p| / q), 2^19 - 1)``, ``5215`` is
-``2^6 * 512 / (2 pi)`` rounded, ``count0`` is the number of blocks added to
+where ``div(p, q) = sign(p) * min(floor(|p| / q), 2^19 - 1)``, ``5215 * 2^10``
+stands for ``2^16 * 512 / (2 pi)`` (within 4 parts in 10^5), ``count0`` is the number of blocks added to
 slot 0 and ``WSUM`` is the sum of the 256 loaded window words. The offset
 formula follows from the FFT scale: a constant offset ``o`` in channel ``c``
 gives ``Z_c = o * WSUM / 2^20`` in each block.
@@ -414,9 +444,11 @@ stage data               16 + 16 every stage halves, so magnitudes stay below 2^
 twiddle                  16      ``round(32767 cos)``, no value of 32768
 inverse DFT ``Z_c``      20 + 20 at most 8 x 46,341 x 1.0 < 2^19
 alignment product        37      20-bit by 16-bit complex
-``A_c``                  18 + 18 at most 2.83 x 46,341 < 2^17
+``A_c``                  18 + 18 ``|A_c| < 1.42 |Z_c|``, and ``|Z_c|`` stays near 32,768
 accumulator              24 + 24 ``2^6`` blocks of ``|A| < 2^17`` fit 2^23
-solver sums              64      ``DS`` is at most 24 x 2^52
+gain dividend            64      ``NG * 2^20`` is below 2^62 at 24 tones
+skew dividend            72      ``NS * 5215 * 2^10`` is below 2^71 at 24 tones
+skew divisor ``DS``      58      24 x (2^18 x 255)^2
 =======================  ======  ==============================================
 
 A real tone keeps ``|Z_c|`` near ``|Y_0|``, so in practice ``A_c`` stays
@@ -430,7 +462,8 @@ The guard ``D`` must cover the main lobe of the window, because a line closer
 than its main lobe to the tone's own image set leaks into the read bins. For
 a Hann window the main lobe is 2 bins wide on each side, and ``D`` = 4 keeps
 every rejected leakage term below the window's side lobes at 4 bins, which
-is the reset value. For a flat window, use ``D`` = 2.
+is the reset value. For a flat window, use ``D`` = 2, and for a 4-term Blackman-Harris window,
+whose main lobe is 4 bins wide on each side, ``D`` = 8.
 
 Readout and solver budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,13 +474,14 @@ item                   cycles       limit
 block                  2,376        2,380 between block starts
 readout reads, 16      260          272 (stage 2 of the next block)
 readout reads, 24      196          272 (alternate halves)
-peak selection         about 1,600  2,112 (stage 9 of the next block)
+peak selection         at most 1,300 2,000 (stage 9 of the next block at 2,112)
 zeroing, 24 tones      200          2,376
 solver                 about 1,500  2,000
 =====================  ===========  =========================================
 
-The peak selection scans the 33 group candidates once for each slot that it
-fills or candidate that it rejects, so it takes at most 33 x (33 + 4) cycles.
+The peak selection scans the 33 group candidates once for each candidate
+that it takes in order, and compares each with at most 33 kept lines, so a
+sequential design takes at most 33 x (33 + 4) = 1,221 cycles.
 
 
 Floorplan

@@ -75,7 +75,8 @@ def case_dr4_half_guard(seed):
 
 
 def case_dr4_pair(seed, skip_fraction=64):
-    return run_case([(20.3, 1200), (110.3, 800)], seed=seed, skip_fraction=skip_fraction)
+    return run_case([(20.3, 700), (110.3, 500), (13.3, 700)], seed=seed,
+                    skip_fraction=skip_fraction)
 
 
 def case_dr4_offset_line(seed):

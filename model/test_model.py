@@ -138,10 +138,10 @@ def test_half_guard_rule():
     assert bins == [29, 41, 0, 0]
 
 
-def test_pair_rule_against_stronger_tone():
-    spectrum = spectrum_with({20: 5000, 110: 4000, 80: 3000, 50: 2000})
+def test_pair_rule_drops_both_tones():
+    spectrum = spectrum_with({20: 5000, 110: 4000, 13: 2000, 21: 2500})
     bins, _ = model.peak_search(spectrum, guard=4, floor=1, offset_limit=16, tones=4)
-    assert bins == [20, 50, 0, 0]
+    assert bins == [13, 0, 0, 0]
 
 
 def test_tone_count_limit():
@@ -393,27 +393,22 @@ def test_dr4_tone_near_multiple_of_32_rejected(seed):
 
 
 @pytest.mark.parametrize("seed", SEEDS)
-def test_dr4_pair_rejected_and_leaking_group_skipped(seed):
-    progress(f"DR-4 tones at 20.3 and 110.3, seed {seed}")
-    tical, events = scenarios.run_case([(20.3, 1000), (110.3, 1000)], seed=seed,
-                                       skip_fraction=4)
+def test_dr4_pair_rejected(seed):
+    progress(f"DR-4 tones at 20.3 and 110.3 beside 13.3, seed {seed}")
+    tical, events = scenarios.case_dr4_pair(seed)
     record = scenarios.solves(events)[-1]
-    assert len(listed(record["bins"])) == 1
-    assert listed(record["bins"])[0] in (20, 110)
-    accumulated = [event for event in events if event["role"] == "accumulate"]
-    assert all(1 in event["skipped_groups"] for event in accumulated)
+    assert listed(record["bins"]) == [13]
+    assert_estimates(record, scenarios.draw_mismatch(seed), 13)
+
+
+def test_dr4_pair_alone_gives_no_tone_data():
+    progress("DR-4 tones at 20.3 and 110.3 alone")
+    tical, events = scenarios.run_case([(20.3, 1000), (110.3, 1000)], seed=0)
+    record = scenarios.solves(events)[-1]
+    assert listed(record["bins"]) == []
     assert not record["tone_data"]
     assert all(gain == 0 and skew == 0 for _, gain, skew in record["results"])
-    assert_estimates(record, scenarios.draw_mismatch(seed), 20, tones=False)
-
-
-@pytest.mark.xfail(strict=True, reason="the pair rule leaves the stronger tone's read "
-                   "bins 2.3 bins from the weaker tone's line, and the reset "
-                   "SKIP_FRACTION does not catch it")
-def test_dr4_pair_stronger_tone_estimates():
-    tical, events = scenarios.case_dr4_pair(0)
-    record = scenarios.solves(events)[-1]
-    assert_estimates(record, scenarios.draw_mismatch(0), 20)
+    assert_estimates(record, scenarios.draw_mismatch(0), 20, tones=False)
 
 
 @pytest.mark.parametrize("seed", SEEDS)

@@ -161,23 +161,27 @@ def peak_search(spectrum, guard, floor, offset_limit, tones):
     candidates = group_candidates(spectrum)
     order = sorted(candidates.items(), key=lambda item: (-item[1][1], item[0]))
 
-    # Accept candidates in order of decreasing magnitude
-    accepted = []
+    # Walk the candidates from the strongest, merging main lobes into lines
+    lines = []
+    conflicted = []
     for _, (b, level) in order:
-        if len(accepted) == tones:
-            break
         if level < 128 * floor:
             continue
         if 2 * distance_to_multiple(b, 32) <= guard:
             continue
+        if any(abs(b - line) <= guard for line in lines):
+            continue
         paired = False
-        for other in accepted:
-            for pair_sum in (b + other, abs(b - other)):
+        for index, line in enumerate(lines):
+            for pair_sum in (b + line, abs(b - line)):
                 if distance_to_multiple(pair_sum, 64) <= guard:
                     paired = True
-        if paired:
-            continue
-        accepted.append(b)
+                    conflicted[index] = True
+        lines.append(b)
+        conflicted.append(paired)
+
+    # List the strongest lines that no other line disturbs
+    accepted = [line for line, bad in zip(lines, conflicted) if not bad][:tones]
 
     bins = accepted + [0] * (tones - len(accepted))
     return bins, offset_flag(spectrum, guard, offset_limit)
