@@ -1,0 +1,17 @@
+# Tool commands and the flow variables that name the tools
+
+# Synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_CMD = $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# Place and route
+# The flow runs every OpenROAD step in this tool, which reads the same
+# commands and Tcl.
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+# Equivalence check
+EQUIV_CMD = $(PROJECT_ROOT)/tools/equivalence.sh
+
+# Simulation
+SIM_EXE ?= poppy
