@@ -1,0 +1,61 @@
+# Flow settings for tical
+
+export DESIGN_NAME = tical
+export DESIGN_NICKNAME = tical
+export PLATFORM = ihp-sg13g2
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# Netlist and constraints
+export VERILOG_FILES = $(PROJECT_ROOT)/build/synth/tical.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tical_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SCAN_ENABLE_FREE = 1
+
+# SRAMs
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan
+export FLOORPLAN_RECORD = $(OBJECTS_DIR)/outline.tcl
+export FLOORPLAN_UTILIZATION = 50
+export FLOORPLAN_ASPECT_RATIO = 1.6
+export FLOORPLAN_CORE_MARGIN = 20.16 22.68
+export FLOORPLAN_KEEPOUT_WIDTH_SHARE = 0.2
+export FLOORPLAN_KEEPOUT_HEIGHT_SHARE = 0.25
+export FLOORPLAN_STRIP_SHARE ?= 0
+export FLOORPLAN_MACRO_HALO = 20
+export FLOORPLAN_PIN_FACE_HALO = 5
+export FLOORPLAN_CAPTURE_CHANNEL = 100
+export FLOORPLAN_DATAPATH_CHANNEL = 150
+export FLOORPLAN_TOP_BAND = 60
+export FLOORPLAN_WINDOW_GAP = 40
+export FLOORPLAN_COEF_PIN_CENTER = 0.33
+export FLOORPLAN_RING_PIN_OFFSET = 60
+export FLOORPLAN_NORTH_PIN_FIRST = 0.10
+export FLOORPLAN_NORTH_PIN_LAST = 0.80
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/routing_layers.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/keepout.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,127 @@
+# Synthesis and physical flow targets
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
+FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tical/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/tical/$(FLOW_VARIANT)
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+DESIGN_PARAMETERS ?=
+FUNC_SDC = $(PROJECT_ROOT)/constraints/tical_func.sdc
+SHIFT_SDC = $(PROJECT_ROOT)/constraints/tical_shift.sdc
+COMMON_SDC = $(PROJECT_ROOT)/constraints/tical_common.sdc
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Run the stock flow on the team's settings
+# The flow starts from the netlist that synthesis leaves in its results
+# folder. Marking that netlist and its constraints as old stops the flow
+# from running its own synthesis, and the synth target below refreshes
+# its database whenever they change.
+ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+       -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place check-placed equivalence check-floorplan signoff-early flow-clean
+
+# Synthesize the RTL at the slow corner
+$(SYNTH_DIR)/tical.v: $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_ROOT) && \
+	DESIGN_NAME=tical SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	RTL_FILES="$(RTL_FILES)" DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" SDC_FILE=$(FUNC_SDC) \
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	tail -5 $(SYNTH_DIR)/synth.log
+
+# Hand the netlist to the flow
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/tical.v
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) $(COMMON_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FUNC_SDC) $@
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# Restart the flow at a step whose own scripts changed
+# The flow follows its inputs by time, but not all of the team's hooks, so
+# the database of such a step is removed and the steps after it follow.
+FLOW_DIR = $(PROJECT_ROOT)/flow
+STEP_SCRIPTS = \
+	2_1_floorplan:$(FLOW_DIR)/config.mk,$(FLOW_DIR)/outline.tcl,$(FLOW_DIR)/tracks.tcl,$(FLOW_DIR)/routing_layers.tcl,$(FLOW_DIR)/scan_replace.tcl \
+	2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
+	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl
+define restart_changed_steps
+	@for entry in $(STEP_SCRIPTS); do \
+	    database=$(FLOW_RESULTS)/$${entry%%:*}.odb; \
+	    for script in $$(echo $${entry#*:} | tr , ' '); do \
+	        if [ -f $$database ] && [ $$script -nt $$database ]; then \
+	            echo "flow: $$(basename $$script) changed, redoing $${entry%%:*}"; rm -f $$database; \
+	        fi; \
+	    done; \
+	done
+endef
+
+# Floorplan, SRAMs, pins, keep-out, power grid and scan flip-flops
+floorplan: synth
+	$(restart_changed_steps)
+	$(ORFS) floorplan
+
+# Global placement, scan stitching, repair and detailed placement
+place: floorplan
+	$(restart_changed_steps)
+	$(ORFS) place
+	$(ORFS) 3_place.odb.def 3_place.odb.v
+
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Check the placed design for open constraints, illegal macros and open supplies
+check-placed: place
+	cd $(PROJECT_ROOT) && RESULTS_DIR=$(FLOW_RESULTS) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" $(OPENROAD_EXE) -exit $(PROJECT_ROOT)/flow/check_placed.tcl \
+	    > $(FLOW_LOGS)/check_placed.log 2>&1; status=$$?; \
+	grep -v "^read \|generated-by\|^\[INFO ODB" $(FLOW_LOGS)/check_placed.log; \
+	if grep -q "STA-.*\(not found\|no valid objects\)" $(FLOW_LOGS)/check_placed.log; then \
+	    echo "check_placed: FAIL a constraint matches nothing"; exit 1; fi; \
+	exit $$status
+
+# Prove the placed netlist equal to the RTL
+equivalence: place
+	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
+	$(EQUIV_CMD) $(PROJECT_ROOT)/build/equivalence/$(FLOW_VARIANT) $(FLOW_RESULTS)/3_place.odb.v \
+	    $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: place
+	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
+	    --def $(FLOW_RESULTS)/3_place.odb.def \
+	    --record $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)/outline.tcl
+
+# Judge the constraints of every mode on the placed layout
+signoff-early: place
+	cd $(PROJECT_ROOT) && signoff run signoff/tical.toml --early $(FLOW_RESULTS)/3_place.odb.def
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \
+	       $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)

@@ -1,0 +1,9 @@
+# Routing tracks
+
+# Match the tracks to the cell pins
+# The cells put their pins on a 0.48 um grid across and 0.42 um along the
+# rows, while the platform's own tracks miss it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
