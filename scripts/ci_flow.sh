@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Flow checks for continuous integration
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${FLOW_THREADS:-8}
+passed=0
+failed=0
+
+# Run one step, report it and go on
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "ci_flow: $name"
+    if "$@"; then
+        echo "ci_flow: $name passed in $((SECONDS - started)) s"
+        passed=$((passed + 1))
+    else
+        echo "ci_flow: $name FAILED after $((SECONDS - started)) s"
+        failed=$((failed + 1))
+    fi
+}
+
+# Synthesize and place
+# Placement needs the netlist, so the later checks stop if this fails.
+step "synthesis and placement" make -f flow/flow.mk place FLOW_THREADS="$threads"
+if [ $failed -ne 0 ]; then
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
+
+# Check the placed design
+step "placed design" make -f flow/flow.mk check-placed FLOW_THREADS="$threads"
+step "equivalence" make -f flow/flow.mk equivalence FLOW_THREADS="$threads"
+step "early sign-off" make -f flow/flow.mk signoff-early FLOW_THREADS="$threads"
+step "floorplan and scan" make -f flow/flow.mk check-floorplan FLOW_THREADS="$threads"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
