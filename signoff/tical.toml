@@ -1,0 +1,40 @@
+# Lauter-TICAL sign-off configuration
+
+include = "signoff/tical.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/tical.v"
+def = "build/flow/results/ihp-sg13g2/tical/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/tical/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tical_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tical_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight scan chains are stitched after the first global placement"
+
+[power]
+workload = "test=workload"
