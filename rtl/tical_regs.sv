@@ -60,7 +60,7 @@ module tical_regs #(
 
   localparam logic [7:0] BLOCK_ID = 8'h7C;
 
-  // Request synchronizer
+  // Synchronize the request
   logic request_seen;
 
   tical_sync u_request_sync (
@@ -70,7 +70,7 @@ module tical_regs #(
     .q     (request_seen)
   );
 
-  // Handshake
+  // Execute on the request edge
   logic execute;
 
   assign execute = request_seen && !ring_acknowledge;
@@ -83,7 +83,7 @@ module tical_regs #(
     end
   end
 
-  // Write strobes
+  // Decode the writes
   logic write_enable;
   logic write_ctrl;
   logic write_average;
@@ -108,7 +108,7 @@ module tical_regs #(
   assign write_window_high = write_enable && ring_address == ADDR_WINDOW_DATA_HIGH;
   assign write_tone_select = write_enable && ring_address == ADDR_TONE_SELECT;
 
-  // Control registers
+  // Hold the settings
   logic       run;
   logic [4:0] tone_select;
 
@@ -170,7 +170,7 @@ module tical_regs #(
     end
   end
 
-  // Window loading
+  // Load the window
   logic       engine_stopped;
   logic       window_store;
   logic [7:0] window_pointer;
@@ -223,7 +223,7 @@ module tical_regs #(
     end
   end
 
-  // Window port
+  // Drive the window port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_write <= 1'b0;
@@ -253,7 +253,7 @@ module tical_regs #(
 
   assign engine_enable = run && window_valid;
 
-  // Event counters
+  // Count events
   logic [7:0] block_count;
   logic [7:0] skipped_solves;
   logic [7:0] solve_count;
@@ -288,7 +288,7 @@ module tical_regs #(
     end
   end
 
-  // Tone list read-back
+  // Select the tone bin
   logic [7:0] selected_bin;
 
   always_comb begin
@@ -300,7 +300,7 @@ module tical_regs #(
     end
   end
 
-  // Read multiplexer
+  // Multiplex the read data
   logic [7:0] status;
   logic [7:0] read_value;
 

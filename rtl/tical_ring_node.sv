@@ -25,7 +25,7 @@ module tical_ring_node #(
   localparam logic [2:0] BYTE_EXTRA   = 3'd4;
   localparam logic [2:0] UNALIGNED    = 3'd5;
 
-  // Crossing synchronizers
+  // Synchronize the acknowledge and the main reset
   logic acknowledge_seen;
   logic main_ready;
 
@@ -51,7 +51,7 @@ module tical_ring_node #(
     previous_valid <= ring_in_valid;
   end
 
-  // Byte position
+  // Track the byte position
   logic [2:0] next_position;
   logic [2:0] position;
   logic       parse;
@@ -67,7 +67,7 @@ module tical_ring_node #(
     end
   end
 
-  // Frame fields
+  // Capture the frame fields
   logic       own_frame;
   logic       frame_read;
   logic [7:0] frame_address;
@@ -93,7 +93,7 @@ module tical_ring_node #(
     end
   end
 
-  // Access control
+  // Start, complete and withdraw accesses
   logic access_open;
   logic frame_end;
   logic start;
@@ -126,7 +126,7 @@ module tical_ring_node #(
     end
   end
 
-  // Posted read data
+  // Hold the posted read data
   logic [7:0] posted_data;
   logic       read_pending;
   logic       returned;
@@ -155,7 +155,7 @@ module tical_ring_node #(
     end
   end
 
-  // Dropped access
+  // Report a dropped access
   logic dropped;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
@@ -168,7 +168,7 @@ module tical_ring_node #(
     end
   end
 
-  // Forwarding
+  // Forward parsed bytes
   logic [7:0] status;
   logic [7:0] forward_data;
 
