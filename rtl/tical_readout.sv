@@ -1,0 +1,420 @@
+// Readout and accumulators
+
+module tical_readout #(
+  parameter int TONES = 16
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  input  logic               accumulate,
+  input  logic [2:0]         average_log2,
+  input  logic [7:0]         skip_fraction,
+
+  input  logic               spectrum_done,
+  output logic               spectrum_read,
+  output logic [8:0]         spectrum_bin_a,
+  output logic [8:0]         spectrum_bin_b,
+  input  logic [31:0]        spectrum_data_a,
+  input  logic [31:0]        spectrum_data_b,
+
+  output logic               survey,
+  input  logic               list_valid,
+  input  logic [8*TONES-1:0] tone_bins,
+  input  logic               offset_flag,
+
+  input  logic               coef_pending,
+  output logic               solve_start,
+  output logic               solve_skipped,
+  input  logic               solver_busy,
+  output logic               run_active,
+  output logic [6:0]         offset_count,
+  input  logic               solver_acc_enable,
+  input  logic [7:0]         solver_acc_address,
+  output logic [47:0]        solver_acc_data,
+
+  output logic               acc_ram_enable,
+  output logic               acc_ram_write,
+  output logic [7:0]         acc_ram_address,
+  output logic [47:0]        acc_ram_write_data,
+  input  logic [47:0]        acc_ram_read_data
+);
+
+  // Above 16 tones the halves of the list take alternate blocks
+  localparam int HALF = (TONES + 1) / 2;
+  localparam int GROUPS = TONES > 16 ? HALF : TONES;
+  localparam int WORDS = 8 * (TONES + 1);
+  localparam int LAST_CYCLE = 16 * GROUPS + 31;
+
+  // Clock gate
+  logic window;
+  logic read_pending;
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = spectrum_done || window || solver_busy || read_pending;
+
+  tical_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  function automatic logic [15:0] absolute(logic [15:0] value);
+    absolute = value[15] ? 16'd0 - value : value;
+  endfunction
+
+  function automatic logic [23:0] saturate(logic [24:0] value);
+    if (value[24] != value[23]) begin
+      saturate = value[24] ? 24'h800000 : 24'h7FFFFF;
+    end else begin
+      saturate = value[23:0];
+    end
+  endfunction
+
+  // Run sequencing
+  logic       start_survey;
+  logic       start_accumulation;
+  logic [8:0] cycle;
+  logic       zero_window;
+  logic [6:0] blocks_left;
+  logic [2:0] run_log2;
+  logic       window_end;
+
+  assign start_survey = spectrum_done && !run_active && accumulate && !solver_busy;
+  assign start_accumulation = spectrum_done && run_active;
+  assign window_end = window && cycle == 9'(LAST_CYCLE);
+
+  always_comb begin
+    run_log2 = average_log2 == 3'd7 ? 3'd6 : average_log2;
+    if (TONES > 16 && run_log2 == 3'd0) begin
+      run_log2 = 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 1'b0;
+      cycle <= '0;
+      zero_window <= 1'b0;
+      run_active <= 1'b0;
+      blocks_left <= '0;
+      survey <= 1'b0;
+      solve_start <= 1'b0;
+      solve_skipped <= 1'b0;
+    end else begin
+      survey <= start_survey;
+      solve_start <= window_end && blocks_left == '0 && !coef_pending;
+      solve_skipped <= window_end && blocks_left == '0 && coef_pending;
+      if (start_survey || start_accumulation) begin
+        window <= 1'b1;
+        cycle <= 9'd1;
+        zero_window <= start_survey;
+      end else if (window_end) begin
+        window <= 1'b0;
+      end else if (window) begin
+        cycle <= cycle + 9'd1;
+      end
+      if (start_survey) begin
+        run_active <= 1'b1;
+        blocks_left <= 7'd1 << run_log2;
+      end else if (start_accumulation) begin
+        blocks_left <= blocks_left - 7'd1;
+      end else if (window_end && blocks_left == '0) begin
+        run_active <= 1'b0;
+      end
+    end
+  end
+
+  // The peak search finishes the survey's selection about 1,100 cycles after the survey
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_count <= '0;
+    end else begin
+      if (start_accumulation) begin
+        assert (list_valid);
+      end
+      if (start_survey) begin
+        offset_count <= '0;
+      end else if (window && !zero_window && cycle == 9'd11 && !offset_flag) begin
+        offset_count <= offset_count + 7'd1;
+      end
+    end
+  end
+
+  // Half of the list for this block, the first accumulated block being even
+  logic upper_half;
+
+  if (TONES > 16) begin : g_halves
+    logic odd_block;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd_block <= 1'b0;
+      end else if (start_survey) begin
+        odd_block <= 1'b1;
+      end else if (start_accumulation) begin
+        odd_block <= !odd_block;
+      end
+    end
+
+    assign upper_half = odd_block;
+  end else begin : g_whole
+    assign upper_half = 1'b0;
+  end
+
+  // Group j, loaded at cycle 16j: slot, tone bin and whether it is accumulated
+  logic [4:0] next_group;
+  logic [4:0] next_slot;
+  logic [7:0] next_bin;
+  logic [4:0] group_slot;
+  logic [7:0] group_bin;
+  logic       group_active;
+
+  assign next_group = cycle[8:4];
+  assign next_slot = next_group + (upper_half ? 5'(HALF) : 5'd0);
+
+  always_comb begin
+    next_bin = '0;
+    for (int slot = 1; slot <= TONES; slot++) begin
+      if (next_slot == 5'(slot)) begin
+        next_bin = tone_bins[8*slot-1 -: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_active <= 1'b0;
+    end else if (spectrum_done) begin
+      group_active <= run_active;
+    end else if (window && cycle[3:0] == 4'd0) begin
+      group_active <= !zero_window && next_group <= 5'(GROUPS) && next_bin != 8'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (spectrum_done) begin
+      group_slot <= '0;
+      group_bin <= '0;
+    end else if (window && cycle[3:0] == 4'd0) begin
+      group_slot <= next_slot;
+      group_bin <= next_bin;
+    end
+  end
+
+  // Spectrum reads in cycles 16j+1 to 16j+4, pair r reading e_2r and e_2r+1
+  logic [3:0] read_phase;
+
+  assign read_phase = cycle[3:0] - 4'd1;
+  assign spectrum_read = group_active && read_phase[3:2] == 2'd0;
+  assign spectrum_bin_a = {read_phase[1:0], 1'b0, group_bin[5:0]};
+  assign spectrum_bin_b = {read_phase[1:0], 1'b1, group_bin[5:0]};
+
+  // Inverse DFT, data of pair r in cycle 16j+4+r, Z_c a component a cycle from 16j+12
+  logic signed [19:0] amplitude;
+
+  tical_readout_inverse_dft u_inverse_dft (
+    .clk       (gated_clk),
+    .phase     (cycle[3:0]),
+    .rotation  (group_bin[7:6]),
+    .data_a    (spectrum_data_a),
+    .data_b    (spectrum_data_b),
+    .amplitude (amplitude)
+  );
+
+  // Magnitudes of the arriving images, the tone being pair rotation[1]'s even image
+  logic        tone_arrival;
+  logic [31:0] tone_value;
+  logic [31:0] even_value;
+  logic [31:0] odd_value;
+  logic [15:0] even_abs_re;
+  logic [15:0] even_abs_im;
+  logic [15:0] odd_abs_re;
+  logic [15:0] odd_abs_im;
+
+  assign tone_arrival = cycle[3:0] == {3'b010, group_bin[7]};
+  assign even_value = group_bin[6] ? spectrum_data_b : spectrum_data_a;
+  assign odd_value = group_bin[6] ? spectrum_data_a : spectrum_data_b;
+
+  always_ff @(posedge gated_clk) begin
+    if (tone_arrival) begin
+      tone_value <= even_value;
+    end
+    even_abs_re <= absolute(even_value[31:16]);
+    even_abs_im <= absolute(even_value[15:0]);
+    odd_abs_re <= absolute(odd_value[31:16]);
+    odd_abs_im <= absolute(odd_value[15:0]);
+  end
+
+  logic [15:0] even_larger;
+  logic [15:0] even_smaller;
+  logic [15:0] odd_larger;
+  logic [15:0] odd_smaller;
+  logic [15:0] even_level;
+  logic [15:0] even_peak;
+  logic [15:0] odd_level;
+
+  assign even_larger = even_abs_re > even_abs_im ? even_abs_re : even_abs_im;
+  assign even_smaller = even_abs_re > even_abs_im ? even_abs_im : even_abs_re;
+  assign odd_larger = odd_abs_re > odd_abs_im ? odd_abs_re : odd_abs_im;
+  assign odd_smaller = odd_abs_re > odd_abs_im ? odd_abs_im : odd_abs_re;
+
+  always_ff @(posedge gated_clk) begin
+    even_level <= even_larger + (even_smaller >> 1);
+    even_peak <= even_larger;
+    odd_level <= odd_larger + (odd_smaller >> 1);
+  end
+
+  // Largest image and the tone level, from the levels of cycles 16j+6 to 16j+9
+  logic        level_phase;
+  logic        level_first;
+  logic        level_tone;
+  logic [15:0] image_level;
+  logic [15:0] tone_level;
+  logic [15:0] tone_peak;
+  logic [15:0] level_even_image;
+  logic [15:0] level_pair;
+  logic [15:0] level_base;
+
+  assign level_phase = cycle[3:0] >= 4'd6 && cycle[3:0] <= 4'd9;
+  assign level_first = cycle[3:0] == 4'd6;
+  assign level_tone = cycle[3:0] == {3'b011, group_bin[7]};
+  assign level_even_image = level_tone ? 16'd0 : even_level;
+  assign level_pair = level_even_image > odd_level ? level_even_image : odd_level;
+  assign level_base = level_first ? 16'd0 : image_level;
+
+  always_ff @(posedge gated_clk) begin
+    if (level_phase) begin
+      image_level <= level_pair > level_base ? level_pair : level_base;
+    end
+    if (level_tone) begin
+      tone_level <= even_level;
+      tone_peak <= even_peak;
+    end
+  end
+
+  // Skip rule, 256 M(Y_m) > SKIP_FRACTION M(Y_0) for an image m, taken at cycle 16j+11
+  logic [7:0]  window_skip_fraction;
+  logic [23:0] skip_limit;
+  logic        skip;
+
+  always_ff @(posedge gated_clk) begin
+    if (spectrum_done) begin
+      window_skip_fraction <= skip_fraction;
+    end
+    skip_limit <= window_skip_fraction * tone_level;
+  end
+
+  assign skip = group_slot == 5'd0 ? offset_flag : {image_level, 8'd0} > skip_limit;
+
+  // Alignment, A_c a cycle after each Z_c.im, from cycle 16j+16
+  logic signed [20:0] aligned_re;
+  logic signed [20:0] aligned_im;
+
+  tical_readout_alignment u_alignment (
+    .clk          (gated_clk),
+    .phase        (cycle[3:0]),
+    .offset_group (group_slot == 5'd0),
+    .tone_value   (tone_value),
+    .tone_peak    (tone_peak),
+    .amplitude    (amplitude),
+    .aligned_re   (aligned_re),
+    .aligned_im   (aligned_im)
+  );
+
+  // Accumulator read slots in odd cycles 16j+13 to 16j+27 and write slots in
+  // even cycles 16j+16 to 16j+30, so a group's reads and writes interleave
+  // with its neighbours' on the single port
+  logic [4:0] read_slot;
+  logic       read_enable;
+  logic [4:0] write_slot;
+  logic       write_enable;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      if (cycle[3:0] == 4'd11) begin
+        read_enable <= group_active && !skip;
+      end
+      if (cycle[3:0] == 4'd15) begin
+        write_enable <= read_enable;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (cycle[3:0] == 4'd11) begin
+      read_slot <= group_slot;
+    end
+    if (cycle[3:0] == 4'd15) begin
+      write_slot <= read_slot;
+    end
+  end
+
+  // Channel of each slot in the order 0, 4, 1, 5, 2, 6, 3, 7
+  logic [2:0] read_index;
+  logic [2:0] read_channel;
+  logic [2:0] write_channel;
+  logic       zeroing;
+
+  assign read_index = cycle[3:1] + 3'd2;
+  assign read_channel = {read_index[0], read_index[2:1]};
+  assign write_channel = {cycle[1], cycle[3:2]};
+  assign zeroing = zero_window && cycle <= 9'(WORDS);
+
+  // Accumulator SRAM inputs, all from registers
+  logic       next_enable;
+  logic       next_write;
+  logic [7:0] next_address;
+  logic [23:0] sum_re;
+  logic [23:0] sum_im;
+  logic [47:0] acc_read_data;
+
+  assign sum_re = saturate(25'(signed'(acc_read_data[47:24])) + 25'(aligned_re));
+  assign sum_im = saturate(25'(signed'(acc_read_data[23:0])) + 25'(aligned_im));
+
+  always_comb begin
+    if (solver_busy) begin
+      next_enable = solver_acc_enable;
+      next_write = 1'b0;
+      next_address = solver_acc_address;
+    end else if (zeroing) begin
+      next_enable = 1'b1;
+      next_write = 1'b1;
+      next_address = 8'(cycle - 9'd1);
+    end else if (cycle[0]) begin
+      next_enable = read_enable;
+      next_write = 1'b0;
+      next_address = {read_slot, read_channel};
+    end else begin
+      next_enable = write_enable;
+      next_write = 1'b1;
+      next_address = {write_slot, write_channel};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_ram_enable <= 1'b0;
+      acc_ram_write <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      acc_ram_enable <= next_enable;
+      acc_ram_write <= next_write;
+      read_pending <= acc_ram_enable && !acc_ram_write;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    acc_ram_address <= next_address;
+    acc_ram_write_data <= zeroing ? 48'd0 : {sum_re, sum_im};
+    acc_read_data <= acc_ram_read_data;
+  end
+
+  assign solver_acc_data = acc_read_data;
+
+endmodule
