@@ -328,12 +328,12 @@ module tical_fft (
   );
 
   // Apply the twiddle sign
-  logic [16:0] cosine;
-  logic [16:0] sine;
+  logic [15:0] cosine;
+  logic [14:0] sine;
 
   always_ff @(posedge datapath_clk) begin
-    cosine <= twiddle_negate ? 17'd0 - {2'b00, twiddle_cosine} : {2'b00, twiddle_cosine};
-    sine <= {2'b00, twiddle_sine};
+    cosine <= twiddle_negate ? 16'd0 - {1'b0, twiddle_cosine} : {1'b0, twiddle_cosine};
+    sine <= twiddle_sine;
   end
 
   // Swap the banks and select the stage-1 sources
@@ -348,7 +348,7 @@ module tical_fft (
   logic [15:0] b_re;
   logic [15:0] b_im;
   logic [16:0] coefficient_c;
-  logic [16:0] coefficient_s;
+  logic [15:0] coefficient_s;
 
   assign window_stage = pipe_stage[2] == 4'd1;
   assign even_slot = !pipe_index[2][7];
@@ -363,8 +363,8 @@ module tical_fft (
   assign a_im = window_stage ? 16'd0 : first_element[15:0];
   assign b_re = window_stage ? 16'(signed'(capture_sample_high)) : second_element[31:16];
   assign b_im = window_stage ? 16'(signed'(capture_sample_low)) : second_element[15:0];
-  assign coefficient_c = window_stage ? {1'b0, even_slot ? window_data : window_older} : cosine;
-  assign coefficient_s = window_stage ? {1'b0, window_held} : sine;
+  assign coefficient_c = window_stage ? {1'b0, even_slot ? window_data : window_older} : {cosine[15], cosine};
+  assign coefficient_s = window_stage ? window_held : {1'b0, sine};
 
   // Multiply, add and round
   logic [15:0] sum_re;

@@ -8,7 +8,7 @@ module tical_fft_butterfly (
   input  logic [15:0] b_re,
   input  logic [15:0] b_im,
   input  logic [16:0] coefficient_c,
-  input  logic [16:0] coefficient_s,
+  input  logic [15:0] coefficient_s,
   output logic [15:0] sum_re,
   output logic [15:0] sum_im,
   output logic [15:0] difference_re,
@@ -21,7 +21,7 @@ module tical_fft_butterfly (
   logic signed [15:0] operand_b_re;
   logic signed [15:0] operand_b_im;
   logic        [16:0] operand_c;
-  logic        [16:0] operand_s;
+  logic        [15:0] operand_s;
   logic               window_operands;
 
   always_ff @(posedge clk) begin
@@ -36,19 +36,20 @@ module tical_fft_butterfly (
 
   // Form the partial products
   // Each coefficient splits into a signed high part and an unsigned low byte.
+  // C lies in -32767 to 65535 and S in 0 to 65535, so every partial product fits 24 bits.
   logic signed [8:0]  c_high;
   logic signed [8:0]  c_low;
   logic signed [8:0]  s_high;
   logic signed [8:0]  s_low;
-  logic signed [24:0] high_product [4];
-  logic signed [24:0] low_product [4];
+  logic signed [23:0] high_product [4];
+  logic signed [23:0] low_product [4];
   logic signed [16:0] a_re_rounding;
   logic signed [16:0] a_im_rounding;
   logic               window_products;
 
   assign c_high = $signed(operand_c[16:8]);
   assign c_low = $signed({1'b0, operand_c[7:0]});
-  assign s_high = $signed(operand_s[16:8]);
+  assign s_high = $signed({1'b0, operand_s[15:8]});
   assign s_low = $signed({1'b0, operand_s[7:0]});
 
   always_ff @(posedge clk) begin
