@@ -239,15 +239,29 @@ module tical_regs #(
     end
   end
 
-  // Add the stored word one cycle after the access, from the window port
-  // registers, to keep the adder off the crossing paths.
+  // Add the stored word from the window port registers in the next cycle and
+  // its carry into the upper byte one cycle later. This keeps the adder off the
+  // crossing paths and short, and window writes are far apart.
+  logic [16:0] low_sum;
+  logic        sum_carry;
+
+  assign low_sum = {1'b0, window_sum[15:0]} + {1'b0, window_write_data};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_sum <= 24'd0;
+      sum_carry <= 1'b0;
     end else if (write_window_address) begin
       window_sum <= 24'd0;
-    end else if (window_write) begin
-      window_sum <= window_sum + 24'(window_write_data);
+      sum_carry <= 1'b0;
+    end else begin
+      if (window_write) begin
+        window_sum[15:0] <= low_sum[15:0];
+      end
+      if (sum_carry) begin
+        window_sum[23:16] <= window_sum[23:16] + 8'd1;
+      end
+      sum_carry <= window_write && low_sum[16];
     end
   end
 
