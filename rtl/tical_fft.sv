@@ -140,17 +140,17 @@ module tical_fft (
 
   // Place a butterfly's two elements in the banks
   function automatic logic [15:0] element_addresses(input logic [3:0] element_stage, input logic [7:0] index);
+    logic [7:0] reversed;
     logic [7:0] upper_mask;
     logic [7:0] lower_mask;
     logic [7:0] first;
-    if (element_stage == 4'd1) begin
-      first = {index[0], index[1], index[2], index[3], index[4], index[5], index[6], index[7]};
-      return {first, first};
-    end
+    logic [7:0] second;
+    reversed = {index[0], index[1], index[2], index[3], index[4], index[5], index[6], index[7]};
     upper_mask = 8'hFF << (element_stage - 4'd1);
     lower_mask = ~(8'hFF << (element_stage - 4'd2));
     first = (index & upper_mask) | ((index >> 1) & lower_mask);
-    return {first | (8'd1 << (element_stage - 4'd2)), first};
+    second = first | (8'd1 << (element_stage - 4'd2));
+    return element_stage == 4'd1 ? {reversed, reversed} : {second, first};
   endfunction
 
   // Track each butterfly through the pipeline
