@@ -103,10 +103,17 @@ bit   name          meaning
 
 An access is started only once all four bytes of the frame have arrived.
 An access stays open until the main domain has acknowledged it and the
-acknowledge has been withdrawn again, about 8 ``ring_clk`` cycles. A frame for
-this node that arrives while an access is open gets BUSY and is not executed,
-so a controller can send frames back to back and repeat the ones that came
-back busy.
+acknowledge has been withdrawn again, 6 to 7 ``ring_clk`` cycles after the
+fourth byte in simulation and at most 8 when a synchronizer resolves late. A
+frame for this node that arrives while an access is open gets BUSY and is not
+executed, so a controller can send frames back to back and repeat the ones
+that came back busy. Frames for this node that start 8 cycles apart never get
+BUSY.
+
+BUSY and NOT_READY can be set together. Posted data and DROPPED are also
+returned in a BUSY or NOT_READY frame. Posted data is cleared only when the
+fourth byte of the frame that returns it has arrived, so a frame cut after
+byte 2 leaves the data for the next frame.
 
 Posted reads
 ~~~~~~~~~~~~
@@ -135,7 +142,7 @@ addr   name                access  reset    fields
 0x00   ID                  RO      0x7C     block identifier
 0x01   CTRL                RW      0x00     bit 0 RUN, bit 1 ACCUMULATE
 0x02   STATUS              RO      0x00     see below
-0x03   AVERAGE             RW      0x03     bits 2:0, run length 2^n spectra (7 counts as 6)
+0x03   AVERAGE             RW      0x03     bits 2:0, run length 2^n spectra (7 reads back as 7 and counts as 6)
 0x04   GUARD               RW      0x04     bits 4:0, guard width D in bins
 0x05   FLOOR               RW      0x10     tone floor, magnitude 128 x FLOOR
 0x06   SKIP_FRACTION       RW      0x40     image limit, SKIP_FRACTION / 256 of the tone
@@ -144,7 +151,7 @@ addr   name                access  reset    fields
 0x09   WINDOW_DATA_LOW     RW      0x00     low byte of the next window word
 0x0A   WINDOW_DATA_HIGH    WO               high byte; a write stores the word
 0x0B   TONE_SELECT         RW      0x00     bits 4:0, list slot 1 to TONES for TONE_BIN
-0x0C   TONE_BIN            RO      0x00     bin of the held list's selected slot, 0 if empty
+0x0C   TONE_BIN            RO      0x00     bin of the held list's selected slot, 0 if empty or no list
 0x0D   BLOCK_COUNT         RO      0x00     spectra completed, modulo 256
 0x0E   SKIPPED_SOLVES      RO      0x00     solves skipped, saturates at 255
 0x0F   SOLVE_COUNT         RO      0x00     solves completed, modulo 256
@@ -176,8 +183,12 @@ WINDOW_VALID, the load count and the window sum, and clears WINDOW_ERROR.
 A write to WINDOW_DATA_HIGH stores ``{HIGH, WINDOW_DATA_LOW}`` as ``w[pointer]``,
 adds it to the window sum and increments the pointer (modulo 256) and the load
 count. When the count reaches 256, every word has been written once and
-WINDOW_VALID is set. A WINDOW_DATA_HIGH write while the engine is not stopped is
-ignored and sets WINDOW_ERROR.
+WINDOW_VALID is set. Write exactly 256 words after each WINDOW_ADDRESS write:
+a further word overwrites the word at the pointer and is added to the window
+sum again, and WINDOW_VALID stays set, so the offsets would be scaled wrongly.
+A WINDOW_DATA_HIGH write while the engine is not stopped is ignored and sets
+WINDOW_ERROR. A WINDOW_ADDRESS write is always accepted and clears
+WINDOW_VALID, which stops the engine after its current block.
 
 The engine runs only while RUN and WINDOW_VALID are both set. A main-domain
 reset clears WINDOW_VALID, because a reset asserted during an SRAM access can
@@ -241,10 +252,11 @@ after ``ring_rst_n``      the node neither parses nor forwards bytes until it ha
 both low                  as each alone
 ========================  =========================================================
 
-Each reset must be held low for at least four ``ring_clk`` cycles (80 ns). The
-first access after a reset ends can be in the first cycle after it: a ring
-frame in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is parsed if
-the input was idle in that cycle's predecessor or the frame starts after an
-idle cycle, and a main-domain access is accepted as soon as the ring node's
-copy of ``rst_n`` has risen, two ``ring_clk`` cycles later; frames before that
-get NOT_READY.
+Each reset must be held low for at least four ``ring_clk`` cycles (80 ns).
+The ring node samples its input again from the third ``ring_clk`` edge after
+``ring_rst_n`` rises, and a frame whose first byte arrives then is parsed if
+the input was idle at the edge before. A frame in flight when the reset ends
+is dropped. After ``rst_n`` alone the node accepts an access from 2 to 7
+``ring_clk`` edges after the release, once its copy of ``rst_n`` has risen;
+frames before that get NOT_READY. After ``ring_rst_n`` or both resets, the
+first fourth byte accepted comes 5 to 9 edges after the release.
