@@ -195,15 +195,15 @@ module tical_fft (
   end
 
   // Register the stage memory pins
-  logic       write_memory;
-  logic       write_swap;
+  logic        write_memory;
+  logic        write_swap;
   logic [15:0] write_addresses;
-  logic       read_swap;
+  logic        read_swap;
   logic [15:0] read_addresses;
-  logic       spectrum_memory;
-  logic       spectrum_swap;
-  logic [1:0] memory_enable;
-  logic [1:0] memory_write;
+  logic        spectrum_memory;
+  logic        spectrum_swap;
+  logic [1:0]  memory_enable;
+  logic [1:0]  memory_write;
   logic [31:0] write_word [2];
 
   assign write_memory = block_odd ^ !pipe_stage[6][0];
@@ -217,18 +217,18 @@ module tical_fft (
   for (genvar memory = 0; memory < 2; memory++) begin : g_memory
     logic engine_read;
     logic engine_write;
-    logic outside_read;
+    logic readout_read;
 
     assign engine_read = butterfly_issue && read_memory == memory[0];
     assign engine_write = valid[6] && write_memory == memory[0];
-    assign outside_read = spectrum_read && spectrum_memory == memory[0];
+    assign readout_read = spectrum_read && spectrum_memory == memory[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         memory_enable[memory] <= 1'b0;
         memory_write[memory] <= 1'b0;
       end else begin
-        memory_enable[memory] <= engine_read || engine_write || outside_read;
+        memory_enable[memory] <= engine_read || engine_write || readout_read;
         memory_write[memory] <= engine_write;
       end
     end
@@ -358,7 +358,7 @@ module tical_fft (
   assign second_element = bank_data[{operand_memory, !operand_swap}];
 
   // Stage 1 enters x[r] and x[r+256] as b.im and b.re with w[r] and w[255-r] as S and C.
-  // The real product is then the windowed sum a + b of the specification's stage 1.
+  // The real product is then the windowed sum a + b, and the imaginary product the difference a - b.
   assign a_re = window_stage ? 16'd0 : first_element[31:16];
   assign a_im = window_stage ? 16'd0 : first_element[15:0];
   assign b_re = window_stage ? 16'(signed'(capture_sample_high)) : second_element[31:16];
