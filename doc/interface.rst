@@ -198,8 +198,10 @@ disturb the window SRAM. The window must therefore be loaded again after every
 Run control
 ~~~~~~~~~~~
 
-Setting RUN starts the engine, and it begins with the next snapshot that
-arrives after that. Clearing RUN lets the current block finish and starts no
+Setting RUN while the engine is idle starts it, and it begins with the next
+snapshot that arrives after that. If RUN is cleared and set again while a
+block is running, the engine goes on with the snapshot taken after that
+block's stage 1, which may have begun before RUN was set again. Clearing RUN lets the current block finish and starts no
 other. ACCUMULATE lets runs start. Clearing it lets the current run finish,
 including its solve. The held tone list can be read back in every block through
 TONE_SELECT and TONE_BIN. It changes only at the survey of a new run.

@@ -526,14 +526,17 @@ A read port that takes an index in cycle ``t`` returns its data, registered
 inside the unit that owns the SRAM, in cycle ``t + 3``.
 
 * capture to fft: ``snapshot_ready`` is high while a complete snapshot is held.
-  A one-cycle ``capture_arm`` discards it and starts a new one. The read port
+  A one-cycle ``capture_arm`` discards it and starts a new one. The bus cycle
+  in which ``capture_arm`` is high is the first that can enter the new
+  snapshot. The read port
   takes a butterfly index ``r`` (0 to 255) and returns samples ``r`` and
   ``r + 256``.
 * fft to peak: ``stream_valid`` with ``stream_bin``, ``stream_re`` and
   ``stream_im`` carries ``X[0]`` to ``X[255]`` in order during stage 9.
   ``spectrum_done`` pulses once after the last result of stage 9 is written.
 * readout to fft: the spectrum read port takes two bins in different banks and
-  is used only in the 272 cycles after ``spectrum_done``.
+  is used only in the 270 cycles after ``spectrum_done``, because stage 2 of
+  the next block drives its first write at the bank pins in block cycle 272.
 * readout to peak: ``survey`` pulses in the cycle after ``spectrum_done`` of
   a survey spectrum. The peak search drops ``list_valid``, selects from that
   spectrum's candidates, and raises ``list_valid`` with the new list within
