@@ -41,9 +41,10 @@ module tical_peak #(
   logic gate_enable;
   logic gated_clk;
   logic bin_valid;
+  logic pair_valid;
   logic level_valid;
 
-  assign gate_enable = stream_valid || bin_valid || level_valid || survey || select_state != SELECT_IDLE;
+  assign gate_enable = stream_valid || bin_valid || pair_valid || level_valid || survey || select_state != SELECT_IDLE;
 
   tical_clock_gate u_clock_gate (
     .clk         (clk),
@@ -93,34 +94,51 @@ module tical_peak #(
     bin_abs_im <= absolute(stream_im);
   end
 
-  // Stream stage 2: magnitude estimate and group key
-  logic [15:0] bin_larger;
-  logic [15:0] bin_smaller;
+  // Stream stage 2: larger and smaller part, group key
+  logic [15:0] larger;
+  logic [15:0] smaller;
+  logic [5:0]  pair_key;
+  logic [2:0]  pair_member;
+  logic        pair_near;
   logic [5:0]  bin_key;
-  logic [15:0] level;
-  logic [5:0]  level_key;
-  logic [2:0]  level_member;
-  logic        level_near;
 
-  assign bin_larger = bin_abs_re > bin_abs_im ? bin_abs_re : bin_abs_im;
-  assign bin_smaller = bin_abs_re > bin_abs_im ? bin_abs_im : bin_abs_re;
   assign bin_key = fold(bin_index[5:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      level_valid <= bin_valid;
+      pair_valid <= bin_valid;
     end
   end
 
   // Bits 7:5 of a bin number its member within the group (0 to 7 in bin order),
   // which with the key gives the bin back.
   always_ff @(posedge gated_clk) begin
-    level <= bin_larger + (bin_smaller >> 1);
-    level_key <= bin_key;
-    level_member <= bin_index[7:5];
-    level_near <= bin_index != 8'd0 && bin_key <= {1'b0, spectrum_guard};
+    larger <= bin_abs_re > bin_abs_im ? bin_abs_re : bin_abs_im;
+    smaller <= bin_abs_re > bin_abs_im ? bin_abs_im : bin_abs_re;
+    pair_key <= bin_key;
+    pair_member <= bin_index[7:5];
+    pair_near <= bin_index != 8'd0 && bin_key <= {1'b0, spectrum_guard};
+  end
+
+  // Stream stage 3: magnitude estimate
+  logic [15:0] level;
+  logic [5:0]  level_key;
+  logic [2:0]  level_member;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_valid <= 1'b0;
+    end else begin
+      level_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    level <= larger + (smaller >> 1);
+    level_key <= pair_key;
+    level_member <= pair_member;
   end
 
   // Candidate table, the first member of a group loads unconditionally
@@ -149,11 +167,12 @@ module tical_peak #(
     end
   end
 
-  // Offset flag
+  // Offset flag, from stage 2 so that the last bin counts two cycles later
   logic offset_hit;
   logic offset_seen;
 
-  assign offset_hit = level_valid && level_near && level > {4'd0, spectrum_offset_limit, 4'd0};
+  assign offset_hit = pair_valid && pair_near
+                   && {1'b0, larger} + {2'b00, smaller[15:1]} > {5'd0, spectrum_offset_limit, 4'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
