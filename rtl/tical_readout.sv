@@ -44,7 +44,8 @@ module tical_readout #(
   localparam int HALF = (TONES + 1) / 2;
   localparam int GROUPS = TONES > 16 ? HALF : TONES;
   localparam int WORDS = 8 * (TONES + 1);
-  localparam int LAST_CYCLE = 16 * GROUPS + 31;
+  localparam int LAST_CYCLE = 16 * GROUPS + 32;
+  localparam logic [2:0] LEAST_LOG2 = TONES > 16 ? 3'd1 : 3'd0;
 
   // Clock gate
   logic window;
@@ -66,11 +67,7 @@ module tical_readout #(
   endfunction
 
   function automatic logic [23:0] saturate(logic [24:0] value);
-    if (value[24] != value[23]) begin
-      saturate = value[24] ? 24'h800000 : 24'h7FFFFF;
-    end else begin
-      saturate = value[23:0];
-    end
+    saturate = value[24] == value[23] ? value[23:0] : {value[24], {23{!value[24]}}};
   endfunction
 
   // Run sequencing
@@ -79,6 +76,7 @@ module tical_readout #(
   logic [8:0] cycle;
   logic       zero_window;
   logic [6:0] blocks_left;
+  logic [2:0] average_clamped;
   logic [2:0] run_log2;
   logic       window_end;
 
@@ -86,12 +84,9 @@ module tical_readout #(
   assign start_accumulation = spectrum_done && run_active;
   assign window_end = window && cycle == 9'(LAST_CYCLE);
 
-  always_comb begin
-    run_log2 = average_log2 == 3'd7 ? 3'd6 : average_log2;
-    if (TONES > 16 && run_log2 == 3'd0) begin
-      run_log2 = 3'd1;
-    end
-  end
+  // Run length 2^n blocks, AVERAGE 7 counting as 6 and, with halves, 0 as 1
+  assign average_clamped = average_log2 == 3'd7 ? 3'd6 : average_log2;
+  assign run_log2 = average_clamped == 3'd0 ? LEAST_LOG2 : average_clamped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,23 +199,34 @@ module tical_readout #(
     end
   end
 
+  // Cycle within the group, 0 in cycle 16j+1
+  logic [3:0] group_phase;
+
+  assign group_phase = cycle[3:0] - 4'd1;
+
   // Spectrum reads in cycles 16j+1 to 16j+4, pair r reading e_2r and e_2r+1
-  logic [3:0] read_phase;
+  assign spectrum_read = group_active && group_phase[3:2] == 2'd0;
+  assign spectrum_bin_a = {group_phase[1:0], 1'b0, group_bin[5:0]};
+  assign spectrum_bin_b = {group_phase[1:0], 1'b1, group_bin[5:0]};
 
-  assign read_phase = cycle[3:0] - 4'd1;
-  assign spectrum_read = group_active && read_phase[3:2] == 2'd0;
-  assign spectrum_bin_a = {read_phase[1:0], 1'b0, group_bin[5:0]};
-  assign spectrum_bin_b = {read_phase[1:0], 1'b1, group_bin[5:0]};
+  // Register the spectrum data at the input, pair r in cycle 16j+5+r
+  logic [31:0] data_a;
+  logic [31:0] data_b;
 
-  // Inverse DFT, data of pair r in cycle 16j+4+r, Z_c a component a cycle from 16j+12
+  always_ff @(posedge gated_clk) begin
+    data_a <= spectrum_data_a;
+    data_b <= spectrum_data_b;
+  end
+
+  // Inverse DFT, data of pair r in cycle 16j+5+r, Z_c a component a cycle from 16j+13
   logic signed [19:0] amplitude;
 
   tical_readout_inverse_dft u_inverse_dft (
     .clk       (gated_clk),
-    .phase     (cycle[3:0]),
+    .phase     (group_phase),
     .rotation  (group_bin[7:6]),
-    .data_a    (spectrum_data_a),
-    .data_b    (spectrum_data_b),
+    .data_a    (data_a),
+    .data_b    (data_b),
     .amplitude (amplitude)
   );
 
@@ -234,9 +240,9 @@ module tical_readout #(
   logic [15:0] odd_abs_re;
   logic [15:0] odd_abs_im;
 
-  assign tone_arrival = cycle[3:0] == {3'b010, group_bin[7]};
-  assign even_value = group_bin[6] ? spectrum_data_b : spectrum_data_a;
-  assign odd_value = group_bin[6] ? spectrum_data_a : spectrum_data_b;
+  assign tone_arrival = group_phase == {3'b010, group_bin[7]};
+  assign even_value = group_bin[6] ? data_b : data_a;
+  assign odd_value = group_bin[6] ? data_a : data_b;
 
   always_ff @(posedge gated_clk) begin
     if (tone_arrival) begin
@@ -267,7 +273,7 @@ module tical_readout #(
     odd_level <= odd_larger + (odd_smaller >> 1);
   end
 
-  // Largest image and the tone level, from the levels of cycles 16j+6 to 16j+9
+  // Largest image and the tone level, from the levels of cycles 16j+7 to 16j+10
   logic        level_phase;
   logic        level_first;
   logic        level_tone;
@@ -278,9 +284,9 @@ module tical_readout #(
   logic [15:0] level_pair;
   logic [15:0] level_base;
 
-  assign level_phase = cycle[3:0] >= 4'd6 && cycle[3:0] <= 4'd9;
-  assign level_first = cycle[3:0] == 4'd6;
-  assign level_tone = cycle[3:0] == {3'b011, group_bin[7]};
+  assign level_phase = group_phase >= 4'd6 && group_phase <= 4'd9;
+  assign level_first = group_phase == 4'd6;
+  assign level_tone = group_phase == {3'b011, group_bin[7]};
   assign level_even_image = level_tone ? 16'd0 : even_level;
   assign level_pair = level_even_image > odd_level ? level_even_image : odd_level;
   assign level_base = level_first ? 16'd0 : image_level;
@@ -295,7 +301,7 @@ module tical_readout #(
     end
   end
 
-  // Skip rule, 256 M(Y_m) > SKIP_FRACTION M(Y_0) for an image m, taken at cycle 16j+11
+  // Skip rule, 256 M(Y_m) > SKIP_FRACTION M(Y_0) for an image m, taken at cycle 16j+12
   logic [7:0]  window_skip_fraction;
   logic [23:0] skip_limit;
   logic        skip;
@@ -309,13 +315,13 @@ module tical_readout #(
 
   assign skip = group_slot == 5'd0 ? offset_flag : {image_level, 8'd0} > skip_limit;
 
-  // Alignment, A_c a cycle after each Z_c.im, from cycle 16j+16
+  // Alignment, A_c a cycle after each Z_c.im, from cycle 16j+17
   logic signed [20:0] aligned_re;
   logic signed [20:0] aligned_im;
 
   tical_readout_alignment u_alignment (
     .clk          (gated_clk),
-    .phase        (cycle[3:0]),
+    .phase        (group_phase),
     .offset_group (group_slot == 5'd0),
     .tone_value   (tone_value),
     .tone_peak    (tone_peak),
@@ -324,8 +330,8 @@ module tical_readout #(
     .aligned_im   (aligned_im)
   );
 
-  // Accumulator read slots in odd cycles 16j+13 to 16j+27 and write slots in
-  // even cycles 16j+16 to 16j+30, so a group's reads and writes interleave
+  // Accumulator read slots in even cycles 16j+14 to 16j+28 and write slots in
+  // odd cycles 16j+17 to 16j+31, so a group's reads and writes interleave
   // with its neighbours' on the single port
   logic [4:0] read_slot;
   logic       read_enable;
@@ -337,20 +343,20 @@ module tical_readout #(
       read_enable <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      if (cycle[3:0] == 4'd11) begin
+      if (group_phase == 4'd11) begin
         read_enable <= group_active && !skip;
       end
-      if (cycle[3:0] == 4'd15) begin
+      if (group_phase == 4'd15) begin
         write_enable <= read_enable;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (cycle[3:0] == 4'd11) begin
+    if (group_phase == 4'd11) begin
       read_slot <= group_slot;
     end
-    if (cycle[3:0] == 4'd15) begin
+    if (group_phase == 4'd15) begin
       write_slot <= read_slot;
     end
   end
@@ -361,9 +367,9 @@ module tical_readout #(
   logic [2:0] write_channel;
   logic       zeroing;
 
-  assign read_index = cycle[3:1] + 3'd2;
+  assign read_index = group_phase[3:1] + 3'd2;
   assign read_channel = {read_index[0], read_index[2:1]};
-  assign write_channel = {cycle[1], cycle[3:2]};
+  assign write_channel = {group_phase[1], group_phase[3:2]};
   assign zeroing = zero_window && cycle <= 9'(WORDS);
 
   // Accumulator SRAM inputs, all from registers
@@ -386,7 +392,7 @@ module tical_readout #(
       next_enable = 1'b1;
       next_write = 1'b1;
       next_address = 8'(cycle - 9'd1);
-    end else if (cycle[0]) begin
+    end else if (group_phase[0]) begin
       next_enable = read_enable;
       next_write = 1'b0;
       next_address = {read_slot, read_channel};

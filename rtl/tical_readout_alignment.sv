@@ -21,42 +21,47 @@ module tical_readout_alignment (
     end
   endfunction
 
-  // Load the group's factors. The offset group multiplies by 1 and shifts
-  // by 0, which passes Z_c through unchanged.
-  logic signed [16:0] factor_re;
-  logic signed [16:0] factor_im;
-  logic signed [16:0] factor_negated_im;
+  // Load the group's factors and swap them in every cycle, so that
+  // multiplier a sees Y.re and Y.im and multiplier b sees -Y.im and Y.re in
+  // turn, while Z.re arrives in even phases and Z.im in odd ones. Sum a then
+  // collects Z.re * Y.re + Z.im * Y.im and sum b Z.im * Y.re - Z.re * Y.im.
+  // The offset group multiplies by 1 and shifts by 0, which passes Z_c
+  // through unchanged.
+  logic signed [16:0] factor_a;
+  logic signed [16:0] factor_a_next;
+  logic signed [16:0] factor_b;
+  logic signed [16:0] factor_b_next;
   logic [4:0]         factor_shift;
 
   always_ff @(posedge clk) begin
     if (phase == 4'd11) begin
       if (offset_group) begin
-        factor_re <= 17'sd1;
-        factor_im <= '0;
-        factor_negated_im <= '0;
+        factor_a <= 17'sd1;
+        factor_a_next <= '0;
+        factor_b <= '0;
+        factor_b_next <= 17'sd1;
         factor_shift <= '0;
       end else begin
-        factor_re <= 17'(signed'(tone_value[31:16]));
-        factor_im <= 17'(signed'(tone_value[15:0]));
-        factor_negated_im <= 17'sd0 - 17'(signed'(tone_value[15:0]));
+        factor_a <= 17'(signed'(tone_value[31:16]));
+        factor_a_next <= 17'(signed'(tone_value[15:0]));
+        factor_b <= 17'sd0 - 17'(signed'(tone_value[15:0]));
+        factor_b_next <= 17'(signed'(tone_value[31:16]));
         factor_shift <= alignment_shift(tone_peak);
       end
+    end else begin
+      factor_a <= factor_a_next;
+      factor_a_next <= factor_a;
+      factor_b <= factor_b_next;
+      factor_b_next <= factor_b;
     end
   end
 
-  // Multiply, first half. Z.re arrives in even cycles and Z.im in odd ones.
-  // Sum a collects Z.re * Y.re + Z.im * Y.im and sum b collects
-  // Z.im * Y.re - Z.re * Y.im. Each factor is split into a signed high
-  // byte and an unsigned low byte.
-  logic signed [16:0] factor_a;
-  logic signed [16:0] factor_b;
+  // Multiply, first half, with each factor split into a signed high byte
+  // and an unsigned low byte
   logic signed [28:0] product_a_high;
   logic signed [28:0] product_a_low;
   logic signed [28:0] product_b_high;
   logic signed [28:0] product_b_low;
-
-  assign factor_a = phase[0] ? factor_im : factor_re;
-  assign factor_b = phase[0] ? factor_re : factor_negated_im;
 
   always_ff @(posedge clk) begin
     product_a_high <= amplitude * signed'(factor_a[16:8]);
