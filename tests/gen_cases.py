@@ -1,0 +1,673 @@
+"""Testbench cases from the reference model"""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import scenarios
+import tical_model as model
+
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 tests/gen_cases.py"
+
+# Cycles between snapshot starts in the bench
+PACE = 2560
+
+# Estimate tolerances of the specification, section Accuracy
+OFFSET_TOLERANCE = 1.0
+GAIN_TOLERANCE = 1e-3
+SKEW_TOLERANCE_BINS = 0.1
+
+# Delivery modes, coefficient-ready modes and solve outcomes, as the bench numbers them
+PLAIN, RESTART, INSIDE_GAP, OVERLONG, JUNK_AFTER, IGNORED = range(6)
+READY_LOW, READY_HIGH, READY_HALF, READY_SPARSE = range(4)
+SENT, SKIPPED, DISCARDED = 1, 2, 3
+
+# Registers and STATUS bits
+CTRL, AVERAGE, GUARD, FLOOR, SKIP_FRACTION, OFFSET_LIMIT = 0x01, 0x03, 0x04, 0x05, 0x06, 0x07
+WINDOW_DATA_HIGH = 0x0A
+
+# Plan writes to this address pulse ring_rst_n instead
+RING_RESET = 0xFE
+ENGINE_BUSY, WINDOW_VALID, RUN_ACTIVE, SOLVER_BUSY = 0, 1, 2, 3
+COEF_PENDING, WINDOW_ERROR, LIST_VALID, OFFSET_FLAG = 4, 5, 6, 7
+
+TONES = 16
+MAX_BLOCKS = 40
+MAX_SOLVES = 16
+
+
+def progress(text):
+    print(text, flush=True)
+
+
+def bus_word(samples, cycle):
+    word = 0
+    for c in range(model.CHANNELS):
+        word |= model.to_unsigned(samples[8 * cycle + c], 12) << (12 * c)
+    return word
+
+
+def phased(tones, generator):
+    return [(b, a, generator.uniform(0, 2 * math.pi)) for b, a in tones]
+
+
+def listed(bins):
+    return [b for b in bins if b]
+
+
+def assert_estimates(record, mismatch, tone_bin, offsets=True, tones=True):
+    offset_error, gain_error, skew_error = scenarios.estimate_errors(record["results"], *mismatch)
+    progress(f"  run {record['run']}: offset error {offset_error:.3f} LSB, gain error"
+             f" {gain_error:.2e}, skew error {skew_error:.2e} periods")
+    if offsets:
+        assert record["offset_data"]
+        assert offset_error <= OFFSET_TOLERANCE
+    if tones:
+        assert record["tone_data"]
+        assert gain_error <= GAIN_TOLERANCE
+        assert skew_error <= SKEW_TOLERANCE_BINS / tone_bin
+
+
+class Block:
+    def __init__(self, samples, mode, ready, writes, extra):
+        self.samples = samples
+        self.cut = False
+        self.mode = mode
+        self.ready = ready
+        self.writes = list(writes)
+        self.extra = extra
+        self.event = None
+        self.segment = None
+
+
+class Segment:
+    """Blocks between two main-domain resets, with the model that follows them."""
+
+    def __init__(self, window, registers):
+        self.window = window
+        self.registers = dict(registers)
+        self.blocks = []
+
+
+class Case:
+    def __init__(self, name, note):
+        self.name = name
+        self.note = note
+        self.segments = []
+        self.window_error_from = None
+
+    def segment(self, window, average=3, guard=4, floor=16, skip_fraction=64, offset_limit=16):
+        registers = {AVERAGE: average, GUARD: guard, FLOOR: floor,
+                     SKIP_FRACTION: skip_fraction, OFFSET_LIMIT: offset_limit, CTRL: 3}
+        self.segments.append(Segment(window, registers))
+        return self.segments[-1]
+
+    def add(self, snapshots, mode=PLAIN, ready=READY_HIGH, writes=(), extra=0):
+        segment = self.segments[-1]
+        for index, samples in enumerate(snapshots):
+            block = Block(samples, mode if not callable(mode) else mode(index),
+                          ready if not callable(ready) else ready(index),
+                          writes if index == 0 else (), extra if index == 0 else 0)
+            block.segment = segment
+            segment.blocks.append(block)
+
+    def blocks(self):
+        return [block for segment in self.segments for block in segment.blocks]
+
+    # Run the model over each segment, deciding skipped solves from the ready plan
+    def run_model(self):
+        self.records = []
+        for segment in self.segments:
+            registers = segment.registers
+            tical = model.Tical(tones=TONES, average=registers[AVERAGE], guard=registers[GUARD],
+                                floor=registers[FLOOR], skip_fraction=registers[SKIP_FRACTION],
+                                offset_limit=registers[OFFSET_LIMIT], window=segment.window)
+            running = self.running(segment)
+            readies = [block.ready for block in running]
+            published = []
+            segment.records = []
+            for index, block in enumerate(running):
+                if block.cut:
+                    continue
+                accumulate = True
+                for address, value in block.writes:
+                    if address == AVERAGE:
+                        tical.average = value
+                    elif address == GUARD:
+                        tical.guard = value
+                    elif address == FLOOR:
+                        tical.floor = value
+                    elif address == SKIP_FRACTION:
+                        tical.skip_fraction = value
+                    elif address == OFFSET_LIMIT:
+                        tical.offset_limit = value
+                    elif address == CTRL:
+                        accumulate = bool(value & 2)
+                        segment.accumulate_cleared = not accumulate
+                if getattr(segment, "accumulate_cleared", False):
+                    tical.accumulate = False
+
+                # A solve is skipped while the last set waits under a low coef_ready
+                busy = set()
+                finishing = (tical.run_position is not None
+                             and tical.run_position + 1 == tical.run_blocks)
+                if finishing:
+                    decision = index + 1
+                    for publish in published:
+                        window = [readies[min(j, len(readies) - 1)] for j in range(publish, decision + 1)]
+                        if all(mode == READY_LOW for mode in window):
+                            busy = {tical.run_index}
+                event = tical.process([block.samples], busy_runs=busy)[0]
+                block.event = event
+                record = event["solve"]
+                if record is not None:
+                    record["last_block"] = index
+                    segment.records.append(record)
+                    if record["status"] == "solved":
+                        published.append(index + 1)
+            segment.tical = tical
+            self.records += segment.records
+
+    # Expected STATUS of block k, read 564 cycles after its snapshot starts
+    def block_status(self, segment, position, running_index, events):
+        expected = 0
+        mask = 0
+
+        def put(bit, value):
+            nonlocal expected, mask
+            mask |= 1 << bit
+            expected |= int(bool(value)) << bit
+
+        block = segment.blocks[position]
+        previous = events[running_index - 1] if running_index > 0 else None
+        current = block.event or {"role": "cut", "run": None, "solve": None}
+        put(ENGINE_BUSY, block.mode != IGNORED)
+        put(WINDOW_VALID, block.mode != IGNORED or getattr(segment, "window_valid", True))
+        if previous and current and previous["role"] == "accumulate" and current["role"] == "accumulate" \
+                and previous["run"] == current["run"]:
+            put(RUN_ACTIVE, 1)
+        if running_index == 0 or (previous and previous["role"] == "idle" and current
+                                  and current["role"] == "idle" and previous["solve"] is None):
+            put(RUN_ACTIVE, 0)
+        put(WINDOW_ERROR, self.window_error_from is not None
+            and segment is self.segments[0] and position > self.window_error_from)
+        surveys = [i for i in range(running_index) if events[i]["role"] == "survey"]
+        if not surveys:
+            put(LIST_VALID, 0)
+        elif surveys[-1] <= running_index - 2:
+            put(LIST_VALID, 1)
+        put(OFFSET_FLAG, previous["offset_flag"] if previous else 0)
+
+        # A published set waits only while coef_ready stays low
+        pending = None
+        for record in segment.records:
+            if record["status"] != "solved":
+                continue
+            publish = record["last_block"] + 1
+            if publish == running_index:
+                pending = "unknown"
+            elif publish < running_index:
+                readies = [events_block.ready for events_block in self.running(segment)]
+                window = [readies[min(j, len(readies) - 1)] for j in range(publish, running_index + 1)]
+                if all(mode == READY_LOW for mode in window) and pending != "unknown":
+                    pending = True
+        if pending != "unknown":
+            put(COEF_PENDING, pending is True)
+        return expected, mask
+
+    def running(self, segment):
+        return [block for block in segment.blocks if block.mode != IGNORED]
+
+    # Plan lines, one a block
+    def plan_lines(self):
+        lines = []
+        for segment in self.segments:
+            running = self.running(segment)
+            events = [block.event for block in running]
+            running_index = 0
+            for position, block in enumerate(segment.blocks):
+                if block.mode == IGNORED:
+                    status, mask = self.ignored_status(segment, events, running_index)
+                    count = running_index
+                    list_bins = events[running_index - 1]["tone_list"] if running_index else [0] * TONES
+                    check = 0
+                else:
+                    status, mask = self.block_status(segment, position, running_index, events)
+                    count = running_index
+                    surveys = [i for i in range(running_index) if events[i]["role"] == "survey"]
+                    list_bins = events[running_index - 1]["tone_list"] if surveys else [0] * TONES
+                    check = 0
+                    if surveys:
+                        check = 2 if running_index == surveys[-1] + 2 else 1
+                    running_index += 1
+                word = 0
+                for slot, value in enumerate(list_bins):
+                    word |= value << (128 + 8 * slot)
+                word |= status << 120 | mask << 112 | (count & 0xFF) << 104 | check << 96
+                word |= block.mode << 88 | block.ready << 80
+                writes = list(block.writes) + [(0xFF, 0)] * 2
+                word |= writes[0][0] << 72 | writes[0][1] << 64 | writes[1][0] << 56 | writes[1][1] << 48
+                word |= block.extra << 32
+                lines.append(f"{word:064x}")
+        return lines
+
+    def ignored_status(self, segment, events, running_index):
+        if running_index == 0:
+            valid = getattr(segment, "window_valid", True)
+            return int(valid) << WINDOW_VALID, 0xFF
+        expected = 1 << WINDOW_VALID | 1 << LIST_VALID
+        if events[running_index - 1]["offset_flag"]:
+            expected |= 1 << OFFSET_FLAG
+        mask = 1 << ENGINE_BUSY | 1 << WINDOW_VALID | 1 << LIST_VALID | 1 << OFFSET_FLAG
+        return expected, mask
+
+    # Solve records: a header and eight words each
+    def solve_lines(self):
+        lines = []
+        for segment in self.segments:
+            for record in segment.records:
+                status = SKIPPED if record["status"] == "skipped" else SENT
+                if record.get("discarded"):
+                    status = DISCARDED
+                result = 0
+                if status != SKIPPED:
+                    result = int(record["offset_data"]) | int(record["tone_data"]) << 1
+                header = status | result << 8 | (record["solve_count"] & 0xFF) << 16
+                header |= min(record["skipped_solves"], 255) << 24 | record["last_block"] << 32
+                lines.append(f"{header:016x}")
+                words = record.get("words", [0] * 8)
+                lines += [f"{word:016x}" for word in words]
+        return lines
+
+    def setup_lines(self, final_status, final_mask):
+        segment = self.segments[-1]
+        registers = self.segments[0].registers
+        later = self.segments[-1].registers
+        solved = [record for record in segment.records if record["status"] == "solved"]
+        result = 0
+        if solved:
+            result = int(solved[-1]["offset_data"]) | int(solved[-1]["tone_data"]) << 1
+        values = [
+            len(self.blocks()),
+            len(self.records),
+            PACE,
+            segment.tical.solve_count & 0xFF,
+            min(segment.tical.skipped_solves, 255),
+            result,
+            final_status,
+            final_mask,
+            registers[CTRL],
+            registers[AVERAGE],
+            registers[GUARD],
+            registers[FLOOR],
+            registers[SKIP_FRACTION],
+            registers[OFFSET_LIMIT],
+            later[CTRL],
+            later[AVERAGE],
+            later[GUARD],
+            later[FLOOR],
+            later[SKIP_FRACTION],
+            later[OFFSET_LIMIT],
+        ]
+        return [f"{value:08x}" for value in values]
+
+    def final_status(self):
+        segment = self.segments[-1]
+        events = [block.event for block in self.running(segment) if block.event]
+        expected = 1 << WINDOW_VALID | 1 << LIST_VALID
+        if events and events[-1]["offset_flag"]:
+            expected |= 1 << OFFSET_FLAG
+        if segment.tical.run_position is not None:
+            expected |= 1 << RUN_ACTIVE
+        if self.window_error_from is not None and len(self.segments) == 1:
+            expected |= 1 << WINDOW_ERROR
+        return expected, 0xFF
+
+    def write(self):
+        assert len(self.blocks()) <= MAX_BLOCKS and len(self.records) <= MAX_SOLVES
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = f"// generated by {COMMAND} --case {self.name}: {self.note}"
+        final_status, final_mask = self.final_status()
+        files = {
+            "setup.hex": self.setup_lines(final_status, final_mask),
+            "window.hex": [f"{word:04x}" for word in self.segments[0].window],
+            "snapshots.hex": [f"{bus_word(block.samples, cycle):024x}"
+                              for block in self.blocks() for cycle in range(64)],
+            "plan.hex": self.plan_lines(),
+            "solves.hex": self.solve_lines(),
+        }
+        if len(self.segments) > 1:
+            files["window2.hex"] = [f"{word:04x}" for word in self.segments[-1].window]
+        for name, lines in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(header + "\n" + "\n".join(lines) + "\n")
+        with open(os.path.join(folder, "summary.txt"), "w") as handle:
+            handle.write(header.replace("// ", "") + "\n" + self.summary())
+        progress(f"{self.name}: {len(self.blocks())} blocks, {len(self.records)} solves")
+
+    def summary(self):
+        lines = []
+        number = 0
+        for segment_index, segment in enumerate(self.segments):
+            for block in segment.blocks:
+                event = block.event
+                if event is None:
+                    lines.append(f"block {number} ignored")
+                else:
+                    lines.append(f"block {number} {event['role']} run {event['run']} flag"
+                                 f" {int(event['offset_flag'])} list {listed(event['tone_list'])}"
+                                 f" peak {listed(event['peak_bins'])[:4]} skipped {event['skipped_groups']}")
+                number += 1
+            for record in segment.records:
+                lines.append(f"segment {segment_index} run {record['run']} {record['status']}"
+                             f" count0 {record['count0']} bins {listed(record['bins'])}")
+                for c, (offset, gain, skew) in enumerate(record.get("results", [])):
+                    lines.append(f"  channel {c}: offset {offset / 256:8.3f} LSB, gain"
+                                 f" {gain / 2 ** 20:+.5f}, skew {skew / 2 ** 16:+.5f}")
+        return "\n".join(lines) + "\n"
+
+
+def snapshots_for(tones, blocks, mismatch, seed, start_block=0, wander=0.0, noise=1.0):
+    generator = numpy.random.default_rng(seed)
+    return model.make_snapshots(blocks, phased(tones, generator), *mismatch, noise=noise,
+                                wander=wander, seed=seed,
+                                start=start_block * model.SNAPSHOT_SPACING)
+
+
+def solved(case):
+    return [record for record in case.records if record["status"] == "solved"]
+
+
+# DR-1: tones at bins 37 and 37.3 averaged over 8 blocks
+def case_drift():
+    case = Case("drift", "DR-1, tones at bins 37 and 37.3 over 8 blocks each")
+    mismatch = scenarios.draw_mismatch(0)
+    case.segment(model.blackman_harris_window(), average=3, guard=8)
+    case.add(snapshots_for([(37, 1500)], 9, mismatch, 0))
+    case.add(snapshots_for([(37.3, 1500)], 9, mismatch, 1, start_block=9))
+    case.run_model()
+    for record in solved(case):
+        assert listed(record["bins"]) == [37]
+        assert_estimates(record, mismatch, 37)
+    return case
+
+
+# DR-2: equal tones at 20.3 and 52.3 with level wander, list read in every block
+def case_rank():
+    case = Case("rank", "DR-2, equal tones at bins 20.3 and 52.3 with 0.5% level wander")
+    mismatch = scenarios.draw_mismatch(2)
+    case.segment(model.hann_window(), average=3)
+    case.add(snapshots_for([(20.3, 950), (52.3, 950)], 10, mismatch, 2, wander=0.005))
+    case.run_model()
+    events = [block.event for block in case.blocks()]
+    leaders = {event["peak_bins"][0] for event in events}
+    assert leaders == {20, 52}, leaders
+    record = solved(case)[0]
+    assert sorted(listed(record["bins"])) == [20, 52]
+    assert_estimates(record, mismatch, 52)
+    return case
+
+
+# DR-3: one tone at bin 10; ACCUMULATE cleared in mid-run lets the run finish
+def case_images():
+    case = Case("images", "DR-3, one tone at bin 10, then ACCUMULATE cleared during the run")
+    mismatch = scenarios.draw_mismatch(3)
+    case.segment(model.hann_window(), average=3)
+    snapshots = snapshots_for([(10, 1500)], 10, mismatch, 3)
+    case.add(snapshots[:4])
+    case.add(snapshots[4:5], writes=[(CTRL, 1)])
+    case.add(snapshots[5:])
+    case.run_model()
+    record = solved(case)[0]
+    assert listed(record["bins"]) == [10]
+    assert_estimates(record, mismatch, 10)
+    assert case.blocks()[-1].event["role"] == "idle"
+    return case
+
+
+# DR-4: lines near a multiple of 32, a disturbing pair, a line near the offset bins, one group
+def case_guard():
+    case = Case("guard", "DR-4, bins 32.457, 20.3 with 110.3, 64.457, 10 with 74")
+    mismatch = scenarios.draw_mismatch(4)
+    case.segment(model.hann_window(), average=1)
+    inputs = [
+        [(32.457, 1200), (13.3, 800)],
+        [(20.3, 700), (110.3, 500), (13.3, 700)],
+        [(64.457, 1200), (13.3, 800)],
+        [(10, 1000), (74, 700)],
+    ]
+    for index, tones in enumerate(inputs):
+        case.add(snapshots_for(tones, 3, mismatch, 40 + index, start_block=3 * index))
+    case.run_model()
+    records = solved(case)
+    assert [listed(record["bins"]) for record in records] == [[13], [13], [13], [10]]
+    blocks = case.blocks()
+    assert all(block.event["offset_flag"] for block in blocks[6:9])
+    assert records[2]["count0"] == 0 and not records[2]["offset_data"]
+    assert all(1 in block.event["skipped_groups"] for block in blocks[10:12])
+    assert not records[3]["tone_data"]
+    return case
+
+
+# Second review: a skipped solve, then a run that equals a fresh one
+def case_skip():
+    case = Case("skip", "R2-1, coef_ready held low across a solve, then a fresh run")
+    mismatch = scenarios.draw_mismatch(5)
+    case.segment(model.hann_window(), average=1)
+    case.add(snapshots_for([(13.3, 1500)], 3, mismatch, 50), ready=READY_LOW)
+    case.add(snapshots_for([(21.7, 1500), (13.3, 400)], 3, mismatch, 51, start_block=3),
+             ready=READY_LOW)
+    later = snapshots_for([(13.3, 1200), (29.6, 900)], 3, mismatch, 52, start_block=6)
+    case.add(later[:1], ready=READY_LOW)
+    case.add(later[1:], ready=lambda index: READY_HALF if index == 0 else READY_SPARSE)
+    case.run_model()
+    statuses = [record["status"] for record in case.records]
+    assert statuses == ["solved", "skipped", "solved"], statuses
+
+    fresh = model.Tical(tones=TONES, average=1, window=model.hann_window())
+    alone = scenarios.solves(fresh.process(later))[0]
+    assert alone["accumulators"] == case.records[2]["accumulators"]
+    assert alone["words"] == case.records[2]["words"]
+    return case
+
+
+# Second review: tone at bin 64 with D = 4, and a 20 LSB offset through a Hann window
+def case_offset():
+    case = Case("offset", "R2-2 and R2-4, 20 LSB offset on channel 3, tone at bin 64 in some blocks")
+    _, gains, skews = scenarios.draw_mismatch(6)
+    offsets = numpy.zeros(model.CHANNELS)
+    offsets[3] = 20.0
+    mismatch = (offsets, gains, skews)
+    case.segment(model.hann_window(), average=2)
+    case.add(snapshots_for([(13.3, 1500)], 5, mismatch, 60))
+    case.add(snapshots_for([(64, 1200), (13.3, 800)], 5, mismatch, 61, start_block=5))
+    mixed = []
+    for index in range(5):
+        tones = [(64, 1200), (13.3, 800)] if index in (1, 3) else [(13.3, 800)]
+        mixed += snapshots_for(tones, 1, mismatch, 62 + index, start_block=10 + index)
+    case.add(mixed)
+    case.run_model()
+    first, second, third = solved(case)
+    assert_estimates(first, mismatch, 13)
+    assert second["count0"] == 0 and not second["offset_data"]
+    assert [r[0] for r in second["results"]] == [r[0] for r in first["results"]]
+    assert third["count0"] == 2
+    assert_estimates(third, mismatch, 13)
+    return case
+
+
+# Second review: results without data repeat the last values
+def case_nodata():
+    case = Case("nodata", "R2-3, clean tone, tone at bin 67 with D 4, input below the floor, weak tone at 67")
+    mismatch = scenarios.draw_mismatch(7)
+    case.segment(model.hann_window(), average=1)
+    stages = [[(13.3, 1500)], [(67, 1500)], [(21.7, 40)], [(67, 250)]]
+    for index, tones in enumerate(stages):
+        case.add(snapshots_for(tones, 3, mismatch, 70 + index, start_block=3 * index))
+    case.run_model()
+    clean, offset_line, quiet, weak = solved(case)
+    assert clean["offset_data"] and clean["tone_data"]
+    assert not offset_line["offset_data"] and offset_line["tone_data"]
+    assert [r[0] for r in offset_line["results"]] == [r[0] for r in clean["results"]]
+    assert quiet["offset_data"] and not quiet["tone_data"]
+    assert [r[1:] for r in quiet["results"]] == [r[1:] for r in offset_line["results"]]
+    assert not weak["offset_data"] and not weak["tone_data"]
+    assert weak["results"] == quiet["results"]
+    return case
+
+
+# Sample-bus gaps, junk while no snapshot is taken, and full-scale input
+def case_gaps():
+    case = Case("gaps", "gaps inside and between snapshots, junk samples, full-scale input")
+    mismatch = scenarios.draw_mismatch(8)
+    case.segment(model.flat_window(), average=1, guard=2)
+    first = snapshots_for([(13, 1500), (29, 600)], 3, mismatch, 80)
+    case.add(first[:1], mode=RESTART)
+    case.add(first[1:2], mode=INSIDE_GAP, ready=READY_HALF)
+    case.add(first[2:], mode=OVERLONG, extra=3000)
+    offsets, gains, skews = mismatch
+    loud = (offsets + 30.0 * numpy.sign(offsets), gains, skews)
+    full = snapshots_for([(21, 2047)], 3, loud, 81, start_block=3)
+    assert max(max(samples) for samples in full) == 2047
+    assert min(min(samples) for samples in full) == -2048
+    case.add(full, mode=lambda index: JUNK_AFTER if index < 2 else PLAIN,
+             ready=lambda index: READY_SPARSE)
+    case.run_model()
+    assert len(solved(case)) == 2
+    return case
+
+
+# Window loading, refused writes, a reset that discards a set, and reloading
+def case_window():
+    case = Case("window", "R2-5, window loading, refused write, rst_n with a set waiting, reload")
+    mismatch = scenarios.draw_mismatch(9)
+    first = case.segment(model.hann_window(), average=1)
+    snapshots = snapshots_for([(13.3, 1500), (41.6, 500)], 7, mismatch, 90)
+    case.add(snapshots[:1])
+    case.add(snapshots[1:2], writes=[(WINDOW_DATA_HIGH, 0x12), (RING_RESET, 0)])
+    case.add(snapshots[2:6])
+    case.add(snapshots[6:7], ready=READY_LOW)
+    first.blocks[-1].cut = True
+    case.window_error_from = 1
+
+    # Snapshots the engine must ignore without a window
+    second = case.segment(model.blackman_harris_window(), average=1, guard=8)
+    second.window_valid = False
+    junk = snapshots_for([(13.3, 1500)], 3, mismatch, 91, start_block=20)
+    case.add(junk, mode=IGNORED)
+
+    # Reloaded window, RUN cleared in the last block
+    reloaded = snapshots_for([(13.3, 1500), (41.6, 500)], 4, mismatch, 92, start_block=30)
+    case.add(reloaded[:2])
+    case.add(reloaded[2:3], writes=[(CTRL, 2)])
+    case.add(reloaded[3:4], mode=IGNORED)
+    case.run_model()
+
+    # The block in which rst_n arrives never completes
+    records = first.records
+    assert [record["status"] for record in records] == ["solved", "solved"]
+    records[1]["discarded"] = True
+    assert len(second.records) == 1
+    return case
+
+
+# Sustained stream for the workload run
+def rotated(pattern, cycles):
+    return [pattern[(8 * cycles + n) % model.POINTS] for n in range(model.POINTS)]
+
+
+def write_workload():
+    average = 1
+    guard = 2
+    sets = 5
+    mismatch = scenarios.draw_mismatch(10)
+    tones = [(13, 1000), (29, 600)]
+    generator = numpy.random.default_rng(100)
+    pattern = model.make_snapshots(1, phased(tones, generator), *mismatch)[0]
+    window = model.flat_window()
+    blocks = 1 + (1 << average)
+
+    # Words for every alignment of the run's first snapshot in the 64-cycle pattern
+    step = 2376 % 64
+    candidates = []
+    for rotation in range(64):
+        tical = model.Tical(tones=TONES, average=average, guard=guard, window=window)
+        snapshots = [rotated(pattern, rotation + step * block) for block in range(blocks)]
+        record = scenarios.solves(tical.process(snapshots))[0]
+        assert listed(record["bins"]) == [13, 29], record["bins"]
+        if rotation == 0:
+            assert_estimates(record, mismatch, 13)
+        candidates.append(record)
+
+    # Bounds of each field from the injected mismatch and the tolerances
+    offsets, gains, skews = mismatch
+    expected_gain = (1 + gains) / numpy.mean(1 + gains) - 1
+    expected_skew = skews - numpy.mean(skews)
+    bounds = []
+    for c in range(model.CHANNELS):
+        centres = [offsets[c] * 256, expected_gain[c] * 2 ** 20, expected_skew[c] * 2 ** 16]
+        margins = [OFFSET_TOLERANCE * 256, GAIN_TOLERANCE * 2 ** 20,
+                   SKEW_TOLERANCE_BINS / tones[0][0] * 2 ** 16]
+        for field, (centre, margin) in enumerate(zip(centres, margins)):
+            low = math.floor(centre - margin)
+            high = math.ceil(centre + margin)
+            values = [record["results"][c][field] for record in candidates]
+            assert low <= min(values) and max(values) <= high, (c, field, low, high, values)
+            bounds += [low, high]
+
+    folder = os.path.join(CASES, "workload")
+    os.makedirs(folder, exist_ok=True)
+    header = (f"// generated by {COMMAND} --case workload: tones at bins 13 and 29 repeating every"
+              f" 64 cycles, flat window")
+    files = {
+        "setup.hex": [f"{value:08x}" for value in
+                      (sets, blocks, step, 0, 0, 0, 0, 0, 3, average, guard, 16, 64, 16)],
+        "window.hex": [f"{word:04x}" for word in window],
+        "stream.hex": [f"{bus_word(pattern, cycle):024x}" for cycle in range(64)],
+        "candidates.hex": [f"{word:016x}" for record in candidates for word in record["words"]],
+        "bounds.hex": [f"{model.to_unsigned(value, 32):08x}" for value in bounds],
+    }
+    for name, lines in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(header + "\n" + "\n".join(lines) + "\n")
+    distinct = len({tuple(record["words"]) for record in candidates})
+    progress(f"workload: {distinct} distinct word sets over 64 alignments")
+
+
+MAKERS = {
+    "drift": case_drift,
+    "rank": case_rank,
+    "images": case_images,
+    "guard": case_guard,
+    "skip": case_skip,
+    "offset": case_offset,
+    "nodata": case_nodata,
+    "gaps": case_gaps,
+    "window": case_window,
+}
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--case", choices=sorted(MAKERS) + ["workload"], action="append")
+    options = parser.parse_args(arguments)
+    names = options.case or sorted(MAKERS) + ["workload"]
+    for name in names:
+        progress(f"case {name}")
+        if name == "workload":
+            write_workload()
+        else:
+            MAKERS[name]().write()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
