@@ -65,6 +65,8 @@ module tical_solver #(
   logic [4:0]             step;
   logic [2:0]             channel;
   logic                   first_slot;
+  logic                   slot_done;
+  logic                   product_phase;
   logic [7:0]             bin_table [SLOT_COUNT];
   logic                   slot_listed;
   logic [7:0]             slot_bin;
@@ -84,7 +86,6 @@ module tical_solver #(
 
   logic [23:15]           magnitude_bits;
   logic [3:0]             shift;
-  logic [3:0]             shift_next;
   logic signed [15:0]     scaled_real;
   logic signed [15:0]     scaled_imag;
   logic signed [18:0]     slot_sum;
@@ -114,12 +115,9 @@ module tical_solver #(
   field_t                 prepare_field;
   logic [2:0]             divide_channel;
   field_t                 divide_field;
-  logic                   divide_active;
-  logic                   read_numerator;
   logic                   take_numerator;
   logic                   divide_start;
   logic                   division_last;
-  logic                   result_write;
   logic signed [49:0]     dividend_source;
   logic [49:0]            dividend_magnitude;
   logic                   dividend_negative;
@@ -153,12 +151,20 @@ module tical_solver #(
 
   assign slot_listed = |bin_table[slot];
 
-  // Prepare each dividend in the last steps of the previous division
-  assign read_numerator  = state == DIVIDE && step == 5'd15;
-  assign take_numerator  = state == DIVIDE && step == 5'd19;
-  assign divide_start    = state == DIVIDE && step == 5'd20;
-  assign result_write    = divide_start && divide_active;
-  assign division_last   = result_write && divide_channel == 3'd7 && divide_field == FIELD_SKEW;
+  // Time the division periods
+  // Each dividend is prepared in the last steps of the previous division, and
+  // each start also stores the result of the previous division. The first
+  // start has no result, but it stores the divider's stale quotient as offset
+  // 0, because the division registers hold that field after a reset and after
+  // every solve. The next start overwrites it.
+  assign take_numerator = state == DIVIDE && step == 5'd19;
+  assign divide_start   = state == DIVIDE && step == 5'd20;
+  assign division_last  = divide_start && divide_channel == 3'd7 && divide_field == FIELD_SKEW;
+
+  // Time the slot reads
+  // Product reads go on the odd steps from 11 to 25.
+  assign slot_done     = step == 5'd26;
+  assign product_phase = step[4:1] >= 4'd5;
 
   // Sequence
   always_comb begin
@@ -212,7 +218,7 @@ module tical_solver #(
   // weight is out of the multiplier before the first skew product needs it.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot            <= '0;
+      slot            <= SLOT_BITS'(1);
       step            <= '0;
       channel         <= '0;
       first_slot      <= 1'b0;
@@ -220,35 +226,35 @@ module tical_solver #(
       prepare_field   <= FIELD_OFFSET;
       divide_channel  <= '0;
       divide_field    <= FIELD_OFFSET;
-      divide_active   <= 1'b0;
     end else begin
       case (state)
+        // Restart the divisions, whose channel count has wrapped to 0
         START: begin
-          slot            <= SLOT_BITS'(1);
-          prepare_channel <= '0;
-          prepare_field   <= FIELD_OFFSET;
-          divide_active   <= 1'b0;
+          prepare_field <= FIELD_OFFSET;
         end
         SCAN: begin
           if (slot_listed) begin
             channel <= channel + 3'd1;
           end
-          if (!slot_listed || channel == 3'd7) begin
+          if (slot == END_SLOT) begin
+            slot <= SLOT_BITS'(1);
+          end else if (!slot_listed || channel == 3'd7) begin
             slot <= slot + SLOT_BITS'(1);
           end
         end
         SCAN_WAIT: begin
-          slot       <= SLOT_BITS'(1);
           first_slot <= 1'b1;
         end
         FIT: begin
           if (read_request) begin
             channel <= channel + 3'd1;
           end
-          if (!slot_listed || step == 5'd26) begin
+          if (slot == END_SLOT) begin
+            slot <= SLOT_BITS'(1);
+          end else if (!slot_listed || slot_done) begin
             slot <= slot + SLOT_BITS'(1);
           end
-          if (step == 5'd26) begin
+          if (slot_done) begin
             step       <= '0;
             first_slot <= 1'b0;
           end else if (slot_listed) begin
@@ -258,7 +264,6 @@ module tical_solver #(
         DIVIDE: begin
           if (divide_start) begin
             step           <= '0;
-            divide_active  <= 1'b1;
             divide_channel <= prepare_channel;
             divide_field   <= prepare_field;
             case (prepare_field)
@@ -284,6 +289,8 @@ module tical_solver #(
   end
 
   // Issue accumulator reads
+  // Every division period reads the offset sum of its channel, and only the
+  // offset periods use it.
   always_comb begin
     read_request = 1'b0;
     read_kind    = READ_SCAN;
@@ -293,11 +300,15 @@ module tical_solver #(
         read_request = slot_listed;
       end
       FIT: begin
-        read_request = slot_listed && (step < 5'd8 || (step >= 5'd11 && step[0]));
-        read_kind    = step < 5'd8 ? READ_SUM : READ_PRODUCT;
+        read_request = slot_listed && (step < 5'd8 || (product_phase && step[0]));
+        if (product_phase) begin
+          read_kind = READ_PRODUCT;
+        end else begin
+          read_kind = READ_SUM;
+        end
       end
       DIVIDE: begin
-        read_request = read_numerator && prepare_field == FIELD_OFFSET;
+        read_request = step == 5'd15;
         read_kind    = READ_OFFSET;
         read_address = 8'(prepare_channel);
       end
@@ -338,23 +349,20 @@ module tical_solver #(
   assign real_magnitude = 9'((acc_real[23] ? -acc_real : acc_real) >> 15);
   assign imag_magnitude = 9'((acc_imag[23] ? -acc_imag : acc_imag) >> 15);
 
-  always_comb begin
-    shift_next = 4'd0;
-    for (int bit_index = 15; bit_index < 24; bit_index++) begin
-      if (magnitude_bits[bit_index]) begin
-        shift_next = 4'(bit_index - 14);
-      end
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
     if (state == START) begin
       magnitude_bits <= '0;
     end else if (tag_valid[3] && tag_kind[3] == READ_SCAN) begin
       magnitude_bits <= magnitude_bits | real_magnitude | imag_magnitude;
     end
-    if (state == SCAN_WAIT) begin
-      shift <= shift_next;
+  end
+
+  always_comb begin
+    shift = 4'd0;
+    for (int bit_index = 15; bit_index < 24; bit_index++) begin
+      if (magnitude_bits[bit_index]) begin
+        shift = 4'(bit_index - 14);
+      end
     end
   end
 
@@ -374,6 +382,8 @@ module tical_solver #(
 
   // Select the multiplier operation
   // The read schedule keeps these cases apart, so at most one holds in a cycle.
+  // The weight is formed after every word of the slot sum, and the last one,
+  // with the complete sum, is the weight that the skew products use.
   always_comb begin
     operation = MULTIPLY_NONE;
     if (state == START) begin
@@ -382,7 +392,7 @@ module tical_solver #(
       operation = MULTIPLY_GAIN;
     end else if (tag_valid[5] && tag_kind[5] == READ_PRODUCT) begin
       operation = MULTIPLY_SKEW;
-    end else if (tag_valid[5] && tag_kind[5] == READ_SUM && tag_last_word[5]) begin
+    end else if (tag_valid[5] && tag_kind[5] == READ_SUM) begin
       operation = MULTIPLY_WEIGHT;
     end else if (tag_valid[6] && tag_kind[6] == READ_SUM && tag_last_word[6]) begin
       operation = MULTIPLY_GAIN_DENOMINATOR;
@@ -467,11 +477,12 @@ module tical_solver #(
 
   // Accumulate the numerators in two rings, channel 0 at the head
   // Each listed slot adds one product per channel, so the rings are back in
-  // channel order after every slot. The division rotates them once per channel.
+  // channel order after every slot. The division takes each head once and
+  // rotates the ring, so what a rotation loads into the tail is never used.
   assign gain_rotate = take_numerator && prepare_field == FIELD_GAIN;
   assign skew_rotate = take_numerator && prepare_field == FIELD_SKEW;
-  assign gain_tail   = gain_rotate ? gain_numerator[0] : (operation_first[2] ? 43'sd0 : gain_numerator[0]) + product[42:0];
-  assign skew_tail   = skew_rotate ? skew_numerator[0] : (operation_first[2] ? 50'sd0 : skew_numerator[0]) + product[49:0];
+  assign gain_tail   = (operation_first[2] ? 43'sd0 : gain_numerator[0]) + product[42:0];
+  assign skew_tail   = (operation_first[2] ? 50'sd0 : skew_numerator[0]) + product[49:0];
 
   always_ff @(posedge gated_clk) begin
     if (operation_stage[2] == MULTIPLY_GAIN || gain_rotate) begin
@@ -567,7 +578,7 @@ module tical_solver #(
       offset_had_data <= 1'b0;
       slope_had_data  <= 1'b0;
     end else begin
-      if (result_write) begin
+      if (divide_start) begin
         case (divide_field)
           FIELD_OFFSET: begin
             if (offset_valid) begin
