@@ -47,19 +47,30 @@ module tical_readout #(
   localparam int LAST_CYCLE = 16 * GROUPS + 32;
   localparam logic [2:0] LEAST_LOG2 = TONES > 16 ? 3'd1 : 3'd0;
 
-  // Clock gate
+  // Clock gates, one for the window's datapath and one for the SRAM port,
+  // which also serves the solver
   logic window;
   logic read_pending;
   logic gate_enable;
   logic gated_clk;
+  logic port_enable;
+  logic port_clk;
 
-  assign gate_enable = spectrum_done || window || solver_busy || read_pending;
+  assign gate_enable = spectrum_done || window;
+  assign port_enable = window || solver_busy || read_pending;
 
   tical_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  tical_clock_gate u_port_clock_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
   );
 
   function automatic logic [15:0] absolute(logic [15:0] value);
@@ -415,7 +426,7 @@ module tical_readout #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge port_clk) begin
     acc_ram_address <= next_address;
     acc_ram_write_data <= zeroing ? 48'd0 : {sum_re, sum_im};
     acc_read_data <= acc_ram_read_data;
