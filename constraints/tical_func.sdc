@@ -55,10 +55,13 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
 # Scan ports
 # Chain 7 holds the ring_clk registers and chains 0 to 6 the clk registers.
+# The tester changes scan_in at mid-cycle, away from the clock edges.
 set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$main_clock 0.0 $main_scan_inputs
-set_input_delay {*}$ring_clock 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$main_clock -max 3.571 $main_scan_inputs
+set_input_delay {*}$main_clock -min 0.0 $main_scan_inputs
+set_input_delay {*}$ring_clock -max 3.571 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$main_clock 0.0 $main_scan_outputs
 set_output_delay {*}$ring_clock 0.0 [get_ports {scan_out[7]}]
 
