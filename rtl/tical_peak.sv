@@ -279,6 +279,9 @@ module tical_peak #(
   logic [15:0]   best_level;
   logic [4:0]    best_key;
   logic [7:0]    best_bin;
+  logic          entry_taken;
+  logic          entry_line;
+  logic          entry_conflicted;
   logic [4:0]    half_distance;
   logic          eligible;
   logic          better;
@@ -287,13 +290,26 @@ module tical_peak #(
   logic          merge;
   logic          conflict;
 
+  always_comb begin
+    entry_taken = 1'b0;
+    entry_line = 1'b0;
+    entry_conflicted = 1'b0;
+    for (int key = 1; key <= KEYS; key++) begin
+      if (entry_key == 5'(key)) begin
+        entry_taken = taken[key];
+        entry_line = line[key];
+        entry_conflicted = conflicted[key];
+      end
+    end
+  end
+
   assign half_distance = entry_key[4] ? 5'd0 - entry_key : entry_key;
-  assign eligible = !taken[entry_key]
+  assign eligible = !entry_taken
                  && entry_level[15:7] >= {1'b0, spectrum_floor}
                  && {half_distance, 1'b0} > {1'b0, spectrum_guard};
   assign better = eligible && (!best_valid || entry_level > best_level);
 
-  assign compare_line = trial_valid && line[entry_key];
+  assign compare_line = trial_valid && entry_line;
   assign bin_distance = trial_bin > entry_bin ? trial_bin - entry_bin : entry_bin - trial_bin;
   assign merge = bin_distance <= {3'd0, spectrum_guard};
   assign conflict = fold(trial_bin[5:0] + entry_bin[5:0]) <= {1'b0, spectrum_guard}
@@ -384,7 +400,7 @@ module tical_peak #(
     end else if (survey) begin
       filled <= '0;
       tone_bins <= '0;
-    end else if (entry_valid && select_state == SELECT_LIST && !conflicted[entry_key] && filled < 5'(TONES)) begin
+    end else if (entry_valid && select_state == SELECT_LIST && !entry_conflicted && filled < 5'(TONES)) begin
       filled <= filled + 5'd1;
       tone_bins[8*filled +: 8] <= entry_bin;
     end
