@@ -133,19 +133,22 @@ module tical_readout #(
     end
   end
 
-  // The peak search finishes the survey's selection about 1,100 cycles after the survey
+  // Count the blocks added to slot 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_count <= '0;
-    end else begin
-      if (start_accumulation) begin
-        assert (list_valid);
-      end
-      if (start_survey) begin
-        offset_count <= '0;
-      end else if (window && !zero_window && cycle == 9'd11 && !offset_flag) begin
-        offset_count <= offset_count + 7'd1;
-      end
+    end else if (start_survey) begin
+      offset_count <= '0;
+    end else if (window && !zero_window && cycle == 9'd11 && !offset_flag) begin
+      offset_count <= offset_count + 7'd1;
+    end
+  end
+
+  // The selection ends about 1,100 cycles after the survey, so the list is
+  // held long before the first accumulated spectrum
+  always_ff @(posedge clk) begin
+    if (start_accumulation) begin
+      assert (list_valid);
     end
   end
 
