@@ -63,7 +63,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring",
+      "+test=resets",
+      "+test=drift",
+      "+test=rank",
+      "+test=images",
+      "+test=guard",
+      "+test=skip",
+      "+test=offset",
+      "+test=nodata",
+      "+test=window",
+      "+test=gaps"
     ]
   },
   "spec": "doc/spec.rst",
