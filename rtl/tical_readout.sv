@@ -48,16 +48,16 @@ module tical_readout #(
   localparam logic [2:0] LEAST_LOG2 = TONES > 16 ? 3'd1 : 3'd0;
 
   // Clock gates, one for the window's datapath and one for the SRAM port,
-  // which also serves the solver
+  // which also serves the solver. The solver stays busy until the data of
+  // its last read have arrived.
   logic window;
-  logic read_pending;
   logic gate_enable;
   logic gated_clk;
   logic port_enable;
   logic port_clk;
 
   assign gate_enable = spectrum_done || window;
-  assign port_enable = window || solver_busy || read_pending;
+  assign port_enable = window || solver_busy;
 
   tical_clock_gate u_clock_gate (
     .clk         (clk),
@@ -421,11 +421,9 @@ module tical_readout #(
     if (!rst_n) begin
       acc_ram_enable <= 1'b0;
       acc_ram_write <= 1'b0;
-      read_pending <= 1'b0;
     end else begin
       acc_ram_enable <= next_enable;
       acc_ram_write <= next_write;
-      read_pending <= acc_ram_enable && !acc_ram_write;
     end
   end
 
