@@ -193,21 +193,18 @@ module tical_readout #(
     end
   end
 
+  // Reset the bin too, because it drives the spectrum port
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_active <= 1'b0;
+      group_slot <= '0;
+      group_bin <= '0;
     end else if (spectrum_done) begin
       group_active <= run_active;
-    end else if (window && cycle[3:0] == 4'd0) begin
-      group_active <= !zero_window && next_group <= 5'(GROUPS) && next_bin != 8'd0;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (spectrum_done) begin
       group_slot <= '0;
       group_bin <= '0;
     end else if (window && cycle[3:0] == 4'd0) begin
+      group_active <= !zero_window && next_group <= 5'(GROUPS) && next_bin != 8'd0;
       group_slot <= next_slot;
       group_bin <= next_bin;
     end
