@@ -37,9 +37,8 @@ gatesyn ref --top tical "${library_flags[@]}" "${parameters[@]}" --remove-port s
 
 # Copy the netlist with scan_out turned into an inner wire
 echo "equivalence: copying the netlist without scan_out"
-sed -E -e 's/^(\s*)output (\[7:0\] )?scan_out;/\1wire \2scan_out;/' \
-    -e '/^module tical/,/\);/{s/^\s*scan_out,?\s*$//; s/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//}' \
-    "$netlist" > "$inputs/net.v"
+perl -0pe 's/(module\s+tical\s*\([^;]*?),\s*scan_out\b/$1/s; s/(module\s+tical\s*\([^;]*?)\bscan_out\s*,\s*/$1/s;
+          s/^(\s*)output\s+(\[7:0\]\s*)?scan_out\s*;/$1wire $2scan_out;/m' "$netlist" > "$inputs/net.v"
 cp -r "$stages" "$inputs/stages"
 
 # Write the job
@@ -55,6 +54,8 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
