@@ -55,6 +55,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -34,8 +34,14 @@ ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 .PHONY: synth floorplan place check-placed equivalence check-floorplan signoff-early flow-clean
 
 # Synthesize the RTL at the slow corner
+# Synthesis reads a copy of the sources, which the equivalence check of the
+# same netlist reads again.
+SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
 $(SYNTH_DIR)/tical.v: $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(PROJECT_ROOT)/tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	cd $(PROJECT_ROOT) && \
 	DESIGN_NAME=tical SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -43,7 +49,7 @@ $(SYNTH_DIR)/tical.v: $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(PROJECT_ROOT)/too
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-	RTL_FILES="$(RTL_FILES)" DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" SDC_FILE=$(FUNC_SDC) \
+	RTL_FILES="$(SYNTH_SOURCES)" DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" SDC_FILE=$(FUNC_SDC) \
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	tail -5 $(SYNTH_DIR)/synth.log
 
@@ -68,7 +74,8 @@ FLOW_DIR = $(PROJECT_ROOT)/flow
 STEP_SCRIPTS = \
 	2_1_floorplan:$(FLOW_DIR)/config.mk,$(FLOW_DIR)/outline.tcl,$(FLOW_DIR)/tracks.tcl,$(FLOW_DIR)/routing_layers.tcl,$(FLOW_DIR)/scan_replace.tcl \
 	2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
-	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl
+	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
+	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl
 define restart_changed_steps
 	@for entry in $(STEP_SCRIPTS); do \
 	    database=$(FLOW_RESULTS)/$${entry%%:*}.odb; \
@@ -110,7 +117,7 @@ equivalence: place
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
 	$(EQUIV_CMD) $(PROJECT_ROOT)/build/equivalence/$(FLOW_VARIANT) $(FLOW_RESULTS)/3_place.odb.v \
-	    $(SYNTH_DIR)/stages $(RTL_FILES)
+	    $(SYNTH_DIR)/stages $(SYNTH_SOURCES)
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: place

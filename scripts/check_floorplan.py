@@ -17,7 +17,7 @@ SRAMS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.re
 SRAM_MACROS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
                "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
-BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
 # North pins stay west of this share of the full width, as in the plan
 NORTH_PIN_LIMIT = 1450.0 / 1690.0
@@ -273,7 +273,7 @@ def loads_behind_buffers(net):
             if not iterm.isInputSignal():
                 continue
             if inst.getMaster().getName().startswith(BUFFERS):
-                pending.append(inst.findITerm("X").getNet())
+                pending.append((inst.findITerm("X") or inst.findITerm("Y")).getNet())
             elif inst.getMaster().getName() in SCAN_FLOPS and iterm.getMTerm().getName() == "SCD":
                 found.append(inst)
     return found
