@@ -269,25 +269,27 @@ module tical_readout #(
   logic [15:0] even_smaller;
   logic [15:0] odd_larger;
   logic [15:0] odd_smaller;
-  logic [15:0] even_level;
-  logic [15:0] even_peak;
-  logic [15:0] odd_level;
 
-  assign even_larger = even_abs_re > even_abs_im ? even_abs_re : even_abs_im;
-  assign even_smaller = even_abs_re > even_abs_im ? even_abs_im : even_abs_re;
-  assign odd_larger = odd_abs_re > odd_abs_im ? odd_abs_re : odd_abs_im;
-  assign odd_smaller = odd_abs_re > odd_abs_im ? odd_abs_im : odd_abs_re;
+  always_ff @(posedge gated_clk) begin
+    even_larger <= even_abs_re > even_abs_im ? even_abs_re : even_abs_im;
+    even_smaller <= even_abs_re > even_abs_im ? even_abs_im : even_abs_re;
+    odd_larger <= odd_abs_re > odd_abs_im ? odd_abs_re : odd_abs_im;
+    odd_smaller <= odd_abs_re > odd_abs_im ? odd_abs_im : odd_abs_re;
+  end
+
+  logic [15:0] even_level;
+  logic [15:0] odd_level;
 
   always_ff @(posedge gated_clk) begin
     even_level <= even_larger + (even_smaller >> 1);
-    even_peak <= even_larger;
     odd_level <= odd_larger + (odd_smaller >> 1);
   end
 
-  // Largest image and the tone level, from the levels of cycles 16j+7 to 16j+10
+  // Largest image and the tone level, from the levels of cycles 16j+8 to 16j+11
   logic        level_phase;
   logic        level_first;
   logic        level_tone;
+  logic        peak_tone;
   logic [15:0] image_level;
   logic [15:0] tone_level;
   logic [15:0] tone_peak;
@@ -295,9 +297,10 @@ module tical_readout #(
   logic [15:0] level_pair;
   logic [15:0] level_base;
 
-  assign level_phase = group_phase >= 4'd6 && group_phase <= 4'd9;
-  assign level_first = group_phase == 4'd6;
-  assign level_tone = group_phase == {3'b011, group_bin[7]};
+  assign level_phase = group_phase >= 4'd7 && group_phase <= 4'd10;
+  assign level_first = group_phase == 4'd7;
+  assign level_tone = group_phase == 4'd7 + {3'd0, group_bin[7]};
+  assign peak_tone = group_phase == {3'b011, group_bin[7]};
   assign level_even_image = level_tone ? 16'd0 : even_level;
   assign level_pair = level_even_image > odd_level ? level_even_image : odd_level;
   assign level_base = level_first ? 16'd0 : image_level;
@@ -308,11 +311,13 @@ module tical_readout #(
     end
     if (level_tone) begin
       tone_level <= even_level;
-      tone_peak <= even_peak;
+    end
+    if (peak_tone) begin
+      tone_peak <= even_larger;
     end
   end
 
-  // Skip rule, 256 M(Y_m) > SKIP_FRACTION M(Y_0) for an image m, taken at cycle 16j+12
+  // Skip rule, 256 M(Y_m) > SKIP_FRACTION M(Y_0) for an image m, taken at cycle 16j+13
   logic [7:0]  window_skip_fraction;
   logic [23:0] skip_limit;
   logic        skip;
@@ -354,7 +359,7 @@ module tical_readout #(
       read_enable <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      if (group_phase == 4'd11) begin
+      if (group_phase == 4'd12) begin
         read_enable <= group_active && !skip;
       end
       if (group_phase == 4'd15) begin
@@ -364,7 +369,7 @@ module tical_readout #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (group_phase == 4'd11) begin
+    if (group_phase == 4'd12) begin
       read_slot <= group_slot;
     end
     if (group_phase == 4'd15) begin
