@@ -23,8 +23,8 @@ module tical_peak #(
   output logic               offset_flag
 );
 
-  // Keys 0 and 32 lie on multiples of 32, where the D/2 rule passes over
-  // every candidate for any guard, so the table holds keys 1 to 31 only.
+  // Store keys 1 to 31 only. Keys 0 and 32 lie on multiples of 32, where the
+  // D/2 rule passes over every candidate for any guard.
   localparam int KEYS = 31;
   localparam int LAST_ENTRY_STEP = KEYS - 1;
   localparam int COMMIT_STEP = KEYS + 1;
@@ -37,7 +37,7 @@ module tical_peak #(
 
   select_state_t select_state;
 
-  // Clock gate
+  // Gate the clock
   logic gate_enable;
   logic gated_clk;
   logic bin_valid;
@@ -57,12 +57,12 @@ module tical_peak #(
     absolute = value[15] ? 16'd0 - value : value;
   endfunction
 
-  // Distance of a 6-bit residue to the nearest multiple of 64
+  // Fold a 6-bit residue to its distance from a multiple of 64
   function automatic logic [5:0] fold(logic [5:0] residue);
     fold = residue[5] ? 6'd0 - residue : residue;
   endfunction
 
-  // Latch the limits at bin 0, so that a write during a spectrum applies from the next one
+  // Latch the limits at bin 0, so that a write applies from the next spectrum
   logic [4:0] spectrum_guard;
   logic [7:0] spectrum_floor;
   logic [7:0] spectrum_offset_limit;
@@ -75,7 +75,7 @@ module tical_peak #(
     end
   end
 
-  // Stream stage 1: absolute values
+  // Take absolute values
   logic [7:0]  bin_index;
   logic [15:0] bin_abs_re;
   logic [15:0] bin_abs_im;
@@ -94,7 +94,7 @@ module tical_peak #(
     bin_abs_im <= absolute(stream_im);
   end
 
-  // Stream stage 2: larger and smaller part, group key
+  // Order the parts and fold the key
   logic [15:0] larger;
   logic [15:0] smaller;
   logic [5:0]  pair_key;
@@ -112,8 +112,8 @@ module tical_peak #(
     end
   end
 
-  // Bits 7:5 of a bin number its member within the group (0 to 7 in bin order),
-  // which with the key gives the bin back.
+  // Keep bits 7:5 of the bin, which number its member within the group (0 to
+  // 7 in bin order) and give the bin back with the key.
   always_ff @(posedge gated_clk) begin
     larger <= bin_abs_re > bin_abs_im ? bin_abs_re : bin_abs_im;
     smaller <= bin_abs_re > bin_abs_im ? bin_abs_im : bin_abs_re;
@@ -122,7 +122,7 @@ module tical_peak #(
     pair_near <= bin_index != 8'd0 && bin_key <= {1'b0, spectrum_guard};
   end
 
-  // Stream stage 3: magnitude estimate
+  // Estimate the magnitude
   logic [15:0] level;
   logic [5:0]  level_key;
   logic [2:0]  level_member;
@@ -141,7 +141,7 @@ module tical_peak #(
     level_member <= pair_member;
   end
 
-  // Candidate table, the first member of a group loads unconditionally
+  // Update the candidates, loading a group's first member unconditionally
   logic [15:0] candidate_level [1:KEYS];
   logic [2:0]  candidate_member [1:KEYS];
   logic [15:0] stored_level;
@@ -167,7 +167,7 @@ module tical_peak #(
     end
   end
 
-  // Offset flag, from stage 2 so that the last bin counts two cycles later
+  // Raise the offset flag from stage 2, so that the last bin counts two cycles later
   logic offset_hit;
   logic offset_seen;
 
@@ -186,7 +186,7 @@ module tical_peak #(
     end
   end
 
-  // Selection sequencer
+  // Sequence the selection
   logic [5:0] select_step;
   logic [4:0] line_count;
   logic       scan_issue;
@@ -220,7 +220,7 @@ module tical_peak #(
     end
   end
 
-  // Entry read, by key in a scan and by line order in the list pass
+  // Read an entry by key in a scan and by line order in the list pass
   logic [4:0] line_order [KEYS];
   logic [4:0] read_key;
   logic [15:0] read_level;
@@ -267,7 +267,7 @@ module tical_peak #(
     entry_bin <= {read_member[2:1], read_member[0] ? 6'd0 - {1'b0, read_key} : {1'b0, read_key}};
   end
 
-  // Entry rules against the floor, multiples of 32 and the trial line
+  // Apply the floor, the D/2 rule and the tests against the trial line
   logic [KEYS:1] taken;
   logic [KEYS:1] line;
   logic [KEYS:1] conflicted;
@@ -315,7 +315,7 @@ module tical_peak #(
   assign conflict = fold(trial_bin[5:0] + entry_bin[5:0]) <= {1'b0, spectrum_guard}
                  || fold(trial_bin[5:0] - entry_bin[5:0]) <= {1'b0, spectrum_guard};
 
-  // Scan: find the next candidate and test the trial line against every line
+  // Find the next candidate and test the trial line against every line
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
@@ -357,7 +357,7 @@ module tical_peak #(
     end
   end
 
-  // Commit: keep the trial line unless it merges into a line's main lobe
+  // Keep the trial line unless it merges into a line's main lobe
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       taken <= '0;
@@ -390,7 +390,7 @@ module tical_peak #(
     end
   end
 
-  // List pass: undisturbed lines fill the slots in order of magnitude
+  // Fill the slots with undisturbed lines in order of magnitude
   logic [4:0] filled;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -40,16 +40,16 @@ module tical_readout #(
   input  logic [47:0]        acc_ram_read_data
 );
 
-  // Above 16 tones the halves of the list take alternate blocks
+  // Size the window, with the halves of the list on alternate blocks above 16 tones
   localparam int HALF = (TONES + 1) / 2;
   localparam int GROUPS = TONES > 16 ? HALF : TONES;
   localparam int WORDS = 8 * (TONES + 1);
   localparam int LAST_CYCLE = 16 * GROUPS + 32;
   localparam logic [2:0] LEAST_LOG2 = TONES > 16 ? 3'd1 : 3'd0;
 
-  // Clock gates, one for the window's datapath and one for the SRAM port,
-  // which also serves the solver. The solver stays busy until the data of
-  // its last read have arrived.
+  // Gate the datapath for the window, and the SRAM port for the window and
+  // the solver. The solver stays busy until the data of its last read have
+  // arrived.
   logic window;
   logic gate_enable;
   logic gated_clk;
@@ -81,7 +81,7 @@ module tical_readout #(
     saturate = value[24] == value[23] ? value[23:0] : {value[24], {23{!value[24]}}};
   endfunction
 
-  // Run sequencing
+  // Sequence the runs
   logic       start_survey;
   logic       start_accumulation;
   logic [8:0] cycle;
@@ -95,7 +95,7 @@ module tical_readout #(
   assign start_accumulation = spectrum_done && run_active;
   assign window_end = window && cycle == 9'(LAST_CYCLE);
 
-  // Run length 2^n blocks, AVERAGE 7 counting as 6 and, with halves, 0 as 1
+  // Take 2^n blocks, with AVERAGE 7 counting as 6 and, with halves, 0 as 1
   assign average_clamped = average_log2 == 3'd7 ? 3'd6 : average_log2;
   assign run_log2 = average_clamped == 3'd0 ? LEAST_LOG2 : average_clamped;
 
@@ -144,15 +144,15 @@ module tical_readout #(
     end
   end
 
-  // The selection ends about 1,100 cycles after the survey, so the list is
-  // held long before the first accumulated spectrum
+  // Check that the survey's list is held when accumulation starts. The
+  // selection ends about 1,100 cycles after the survey.
   always_ff @(posedge clk) begin
     if (start_accumulation) begin
       assert (list_valid);
     end
   end
 
-  // Half of the list for this block, the first accumulated block being even
+  // Alternate the halves, the first accumulated block being even
   logic upper_half;
 
   if (TONES > 16) begin : g_halves
@@ -173,7 +173,7 @@ module tical_readout #(
     assign upper_half = 1'b0;
   end
 
-  // Group j, loaded at cycle 16j: slot, tone bin and whether it is accumulated
+  // Load group j at cycle 16j: slot, tone bin and whether it is accumulated
   logic [4:0] next_group;
   logic [4:0] next_slot;
   logic [7:0] next_bin;
@@ -210,12 +210,12 @@ module tical_readout #(
     end
   end
 
-  // Cycle within the group, 0 in cycle 16j+1
+  // Count the cycles of a group, 0 in cycle 16j+1
   logic [3:0] group_phase;
 
   assign group_phase = cycle[3:0] - 4'd1;
 
-  // Spectrum reads in cycles 16j+1 to 16j+4, pair r reading e_2r and e_2r+1
+  // Read pair r, bins e_2r and e_2r+1, in cycle 16j+1+r
   assign spectrum_read = group_active && group_phase[3:2] == 2'd0;
   assign spectrum_bin_a = {group_phase[1:0], 1'b0, group_bin[5:0]};
   assign spectrum_bin_b = {group_phase[1:0], 1'b1, group_bin[5:0]};
@@ -229,7 +229,7 @@ module tical_readout #(
     data_b <= spectrum_data_b;
   end
 
-  // Inverse DFT, data of pair r in cycle 16j+5+r, Z_c a component a cycle from 16j+13
+  // Transform across the images, Z_c a component a cycle from 16j+13
   logic signed [19:0] amplitude;
 
   tical_readout_inverse_dft u_inverse_dft (
@@ -241,7 +241,7 @@ module tical_readout #(
     .amplitude (amplitude)
   );
 
-  // Magnitudes of the arriving images, the tone being pair rotation[1]'s even image
+  // Take the magnitudes of the images, the tone being pair rotation[1]'s even image
   logic        tone_arrival;
   logic [31:0] tone_value;
   logic [31:0] even_value;
@@ -285,7 +285,7 @@ module tical_readout #(
     odd_level <= odd_larger + (odd_smaller >> 1);
   end
 
-  // Largest image and the tone level, from the levels of cycles 16j+8 to 16j+11
+  // Find the largest image and the tone level in cycles 16j+8 to 16j+11
   logic        level_phase;
   logic        level_first;
   logic        level_tone;
@@ -317,7 +317,7 @@ module tical_readout #(
     end
   end
 
-  // Skip rule, 256 M(Y_m) > SKIP_FRACTION M(Y_0) for an image m, taken at cycle 16j+13
+  // Skip a group with 256 M(Y_m) > SKIP_FRACTION M(Y_0) for an image m, in cycle 16j+13
   logic [7:0]  window_skip_fraction;
   logic [23:0] skip_limit;
   logic        skip;
@@ -331,7 +331,7 @@ module tical_readout #(
 
   assign skip = group_slot == 5'd0 ? offset_flag : {image_level, 8'd0} > skip_limit;
 
-  // Alignment, A_c a cycle after each Z_c.im, from cycle 16j+17
+  // Align each channel, A_c a cycle after each Z_c.im from cycle 16j+17
   logic signed [20:0] aligned_re;
   logic signed [20:0] aligned_im;
 
@@ -346,9 +346,9 @@ module tical_readout #(
     .aligned_im   (aligned_im)
   );
 
-  // Accumulator read slots in even cycles 16j+14 to 16j+28 and write slots in
-  // odd cycles 16j+17 to 16j+31, so a group's reads and writes interleave
-  // with its neighbours' on the single port
+  // Read the accumulators at the SRAM in odd cycles 16j+15 to 16j+29 and
+  // write them in even cycles 16j+18 to 16j+32, so that a group's reads and
+  // writes interleave with its neighbours' on the single port
   logic [4:0] read_slot;
   logic       read_enable;
   logic [4:0] write_slot;
@@ -377,7 +377,7 @@ module tical_readout #(
     end
   end
 
-  // Channel of each slot in the order 0, 4, 1, 5, 2, 6, 3, 7
+  // Order the channels 0, 4, 1, 5, 2, 6, 3, 7
   logic [2:0] read_index;
   logic [2:0] read_channel;
   logic [2:0] write_channel;
@@ -388,7 +388,7 @@ module tical_readout #(
   assign write_channel = {group_phase[1], group_phase[3:2]};
   assign zeroing = zero_window && cycle <= 9'(WORDS);
 
-  // Accumulator SRAM inputs, all from registers
+  // Drive the SRAM inputs from registers
   logic       next_enable;
   logic       next_write;
   logic [7:0] next_address;

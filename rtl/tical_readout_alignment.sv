@@ -11,7 +11,7 @@ module tical_readout_alignment (
   output logic signed [20:0] aligned_im
 );
 
-  // Shift e + 1 with e = floor(log2(peak)), and 1 for a peak of 0
+  // Shift by e + 1 with e = floor(log2(peak)), and by 1 for a peak of 0
   function automatic logic [4:0] alignment_shift(logic [15:0] peak);
     alignment_shift = 5'd1;
     for (int bit_index = 1; bit_index < 16; bit_index++) begin
