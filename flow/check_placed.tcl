@@ -68,7 +68,18 @@ foreach net {VDD VSS} {
     }
 }
 
-# Report the placed timing at the slow corner
+# Report the cells and the placed timing at the slow corner
+set cells 0
+set cell_area 0.0
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr cells
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+puts [format "check_placed: %d cells, %.0f um2" $cells $cell_area]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
