@@ -444,16 +444,20 @@ stage data               16 + 16 every stage halves, so magnitudes stay below 2^
 twiddle                  16      ``round(32767 cos)``, no value of 32768
 inverse DFT ``Z_c``      20 + 20 at most 8 x 46,341 x 1.0 < 2^19
 alignment product        37      20-bit by 16-bit complex
-``A_c``                  18 + 18 ``|A_c| < 1.42 |Z_c|``, and ``|Z_c|`` stays near 32,768
-accumulator              24 + 24 ``2^6`` blocks of ``|A| < 2^17`` fit 2^23
+``A_c``                  21 + 21 ``|A_c| < 1.42 |Z_c| <= 1.42 x 8 x 46,341 = 2^19``
+accumulator              24 + 24 saturating; a real tone keeps ``|A_c|`` below 2^16
+solver ``R'``, ``I'``    16      after the shift ``k``
+solver ``M``, ``V``      19, 27  sums of eight ``R'``, times an 8-bit bin
+solver ``NG``, ``DG``    43, 41
+solver ``NS``            50
 gain dividend            64      ``NG * 2^20`` is below 2^62 at 24 tones
 skew dividend            72      ``NS * 5215 * 2^10`` is below 2^71 at 24 tones
-skew divisor ``DS``      58      24 x (2^18 x 255)^2
+skew divisor ``DS``      57      24 x (2^18 x 255)^2 < 2^57
 =======================  ======  ==============================================
 
 A real tone keeps ``|Z_c|`` near ``|Y_0|``, so in practice ``A_c`` stays
-below 2^16 and the accumulator keeps a factor of two in hand. The saturation
-only matters for inputs that no digitizer produces.
+below 2^16, and 2^6 blocks fit the 24-bit accumulator with a factor of two in
+hand. The saturation only matters for inputs that no digitizer produces.
 
 Guard width
 ~~~~~~~~~~~
@@ -468,16 +472,17 @@ whose main lobe is 4 bins wide on each side, ``D`` = 8.
 Readout and solver budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================  ===========  =========================================
-item                   cycles       limit
-=====================  ===========  =========================================
-block                  2,376        2,380 between block starts
-readout reads, 16      260          272 (stage 2 of the next block)
-readout reads, 24      196          272 (alternate halves)
-peak selection         at most 1,300 2,000 (stage 9 of the next block at 2,112)
-zeroing, 24 tones      200          2,376
-solver                 about 1,500  2,000
-=====================  ===========  =========================================
+=====================  ==============  ======================================
+item                   cycles          limit
+=====================  ==============  ======================================
+block                  2,376           2,380 between block starts
+readout reads, 16      260             270 (stage 2 of the next block)
+readout reads, 24      196             270 (alternate halves)
+peak selection         at most 1,221   2,000 (stage 9 of the next block at 2,112)
+zeroing, 24 tones      200             2,376
+solver, 16 tones       at most 1,094   2,000
+solver, 24 tones       at most 1,374   2,000
+=====================  ==============  ======================================
 
 The peak selection scans the 33 group candidates once for each candidate
 that it takes in order, and compares each with at most 33 kept lines, so a
@@ -548,9 +553,12 @@ inside the unit that owns the SRAM, in cycle ``t + 3``.
   raises ``solver_busy`` in the next cycle and owns the accumulator read port
   (``solver_acc_enable`` and ``solver_acc_address``, data in ``t + 3``) until
   it drops ``solver_busy``. ``offset_count`` holds the run's slot-0 block count
-  from ``solve_start`` until the next survey.
-* solver to coef_out: ``publish`` pulses when the result registers hold a new
-  set, and the registers do not change again until the next solve.
+  from ``solve_start`` until the next survey, and ``tone_bins`` holds from
+  ``solve_start`` until ``solver_busy`` falls.
+* solver to coef_out: ``publish`` pulses in the last busy cycle of a solve,
+  on the edge that loads the result registers and the two data flags, which do
+  not change again until the next solve. ``solver_busy`` falls and
+  ``coef_pending`` rises in the next cycle.
   ``results`` holds channel ``c`` in bits ``60c+59:60c`` in the layout of
   coefficient-word bits 59:0. ``coef_pending`` rises in the cycle after
   ``publish`` and falls when the last word is accepted.
