@@ -205,6 +205,8 @@ block's stage 1, which may have begun before RUN was set again. Clearing RUN let
 other. ACCUMULATE lets runs start. Clearing it lets the current run finish,
 including its solve. The held tone list can be read back in every block through
 TONE_SELECT and TONE_BIN. It changes only at the survey of a new run.
+RUN_ACTIVE rises at the survey and falls when the run's sums are complete,
+whether the solve then starts or is skipped.
 
 
 Where requests meet
@@ -226,9 +228,14 @@ solver and readout on the accumulator SRAM      never overlap: the solver runs i
 ``coef_ready`` held low                         the set waits, later solves are skipped
 sample-bus gap during a snapshot                snapshot restarts at the next valid cycle
 sample-bus gap between snapshots                blocks start later; nothing else changes
-AVERAGE, GUARD or limits written during a run   GUARD, FLOOR, OFFSET_LIMIT and
-                                                SKIP_FRACTION apply from the next
-                                                spectrum; AVERAGE from the next run
+AVERAGE, GUARD or limits written during a run   GUARD, FLOOR and OFFSET_LIMIT are
+                                                taken at bin 0 of each spectrum's
+                                                stream, SKIP_FRACTION when a
+                                                spectrum completes, AVERAGE at the
+                                                survey of the next run
+TONE_BIN read during a survey's selection       0, or a partly filled list, until
+                                                LIST_VALID rises (at most 1,100
+                                                cycles after the survey spectrum)
 ==============================================  =============================================
 
 

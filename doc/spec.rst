@@ -550,7 +550,8 @@ inside the unit that owns the SRAM, in cycle ``t + 3``.
   cycle after its ``spectrum_done`` until the next one.
 * readout to solver: ``solve_start`` pulses when a run's sums are complete,
   and ``solve_skipped`` instead when ``coef_pending`` is high then. The solver
-  raises ``solver_busy`` in the next cycle and owns the accumulator read port
+  raises ``solver_busy`` in the next cycle, keeps it high until the data of
+  its last read have arrived, and owns the accumulator read port
   (``solver_acc_enable`` and ``solver_acc_address``, data in ``t + 3``) until
   it drops ``solver_busy``. ``offset_count`` holds the run's slot-0 block count
   from ``solve_start`` until the next survey, and ``tone_bins`` holds from
