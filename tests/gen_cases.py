@@ -187,15 +187,12 @@ class Case:
 
         block = segment.blocks[position]
         previous = events[running_index - 1] if running_index > 0 else None
-        current = block.event or {"role": "cut", "run": None, "solve": None}
         put(ENGINE_BUSY, block.mode != IGNORED)
         put(WINDOW_VALID, block.mode != IGNORED or getattr(segment, "window_valid", True))
-        if previous and current and previous["role"] == "accumulate" and current["role"] == "accumulate" \
-                and previous["run"] == current["run"]:
-            put(RUN_ACTIVE, 1)
-        if running_index == 0 or (previous and previous["role"] == "idle" and current
-                                  and current["role"] == "idle" and previous["solve"] is None):
-            put(RUN_ACTIVE, 0)
+        # RUN_ACTIVE rises at the survey and falls once the last sums of the run are complete
+        put(RUN_ACTIVE, previous is not None and (previous["role"] == "survey"
+                                                  or previous["role"] == "accumulate"
+                                                  and previous["solve"] is None))
         put(WINDOW_ERROR, self.window_error_from is not None
             and segment is self.segments[0] and position > self.window_error_from)
         surveys = [i for i in range(running_index) if events[i]["role"] == "survey"]
