@@ -95,21 +95,51 @@ lappend chains [concat \
     [serpentine [lmap entry [lrange $by_x $half end] {lindex $entry 1}] 1]]
 
 # Keep each synchronizer's first stage just ahead of its second stage
-# A first stage samples another domain or a constant. Its output must reach
-# nothing but the second stage, so no chain may continue from it elsewhere
-# or end on it. The first stage joins the chain of its second stage.
+# A first stage samples a constant or, through a few gates at most, another
+# domain. Its output must reach nothing but the second stage, so no chain
+# may continue from it elsewhere or end on it. The first stage joins the
+# chain of its second stage.
 set domain {}
 foreach inst $main_flops {dict set domain $inst clk}
 foreach inst $ring_flops {dict set domain $inst ring_clk}
+# Collect the flip-flops that reach an input through a few gates
+# Buffers and inverters do not count towards the depth.
+proc cone_drivers {iterm depth} {
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} {
+        return $found
+    }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend found $inst
+            continue
+        }
+        set step [expr {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] ? 0 : 1}]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend found {*}[cone_drivers $input [expr {$depth - $step}]]
+            }
+        }
+    }
+    return $found
+}
+
 set pairs {}
 foreach inst [concat $main_flops $ring_flops] {
-    set source [[[$inst findITerm D] getNet] getITerms]
-    set driver [lindex [lmap term $source {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-    if {$driver eq ""} {
-        continue
+    set data [$inst findITerm D]
+    set direct [lmap term [[$data getNet] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}]
+    set sampled [expr {[llength $direct] && [string match sg13g2_tie* [[[lindex $direct 0] getMaster] getName]]}]
+    foreach driver [cone_drivers $data 6] {
+        if {[dict exists $domain $driver] && [dict get $domain $driver] ne [dict get $domain $inst]} {
+            set sampled 1
+        }
     }
-    set crossing [expr {[dict exists $domain $driver] && [dict get $domain $driver] ne [dict get $domain $inst]}]
-    if {$crossing || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    if {$sampled} {
         set second [single_flop_load $inst]
         if {$second ne ""} {
             lappend pairs $inst $second

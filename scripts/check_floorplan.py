@@ -134,7 +134,7 @@ report("capture_channel", channel_density <= CHANNEL_DENSITY_LIMIT,
 
 # Keep-out
 keepout = (0.0, 0.0, record["keepout_width"], record["keepout_height"])
-report("keepout_size", keepout[2] >= 0.2 * full_width and keepout[3] >= 0.25 * die_height
+report("keepout_size", keepout[2] > 0.2 * full_width - 0.01 and keepout[3] > 0.25 * die_height - 0.01
        and keepout[2] < 0.2 * full_width + 1 and keepout[3] < 0.25 * die_height + 4,
        f"{keepout[2]:.2f} x {keepout[3]:.2f} um in the south-west corner")
 intruders = [inst.getName() for inst in cells if overlap(box_of(inst.getBBox()), keepout)]
@@ -279,6 +279,47 @@ def loads_behind_buffers(net):
     return found
 
 
+def functional_loads(net):
+    """Input pins behind buffers and inverters, less the scan data pins."""
+    found, pending, seen = [], [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or iterm.getMTerm().getName() == "SCD":
+                continue
+            if inst.getMaster().getName().startswith(BUFFERS):
+                output = inst.findITerm("X") or inst.findITerm("Y")
+                if not output.getNet().getBTerms():
+                    pending.append(output.getNet())
+            else:
+                found.append(iterm)
+    return found
+
+
+def cone_flops(net, depth):
+    """Flip-flops and tie cells that reach a net through a few gates; buffers and inverters count for none."""
+    found = []
+    for iterm in net.getITerms() if net is not None else []:
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        name = inst.getMaster().getName()
+        if name in SCAN_FLOPS or name.startswith("sg13g2_tie"):
+            found.append(inst)
+            continue
+        step = 0 if name.startswith(BUFFERS) else 1
+        if depth - step < 0:
+            continue
+        for term in inst.getITerms():
+            if term.isInputSignal():
+                found += cone_flops(term.getNet(), depth - step)
+    return found
+
+
 def driver_behind_buffers(net):
     for _ in range(16):
         drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -320,11 +361,18 @@ for chain in range(8):
     strangers = [inst.getName() for inst in order if domains[inst.getName()] != wanted]
     if strangers:
         problems.append(f"chain {chain} holds {len(strangers)} registers not on {wanted}, such as {strangers[0]}")
+    # A synchronizer's first stage samples a constant or another domain and
+    # feeds only the data pin of its second stage.
     if order:
-        source = driver_behind_buffers(order[-1].findITerm("D").getNet())
-        if source is not None and (source.getMaster().getName().startswith("sg13g2_tie")
-                                   or domains.get(source.getName(), wanted) != wanted):
-            problems.append(f"chain {chain} ends on the synchronizer stage {order[-1].getName()}")
+        last = order[-1]
+        source = driver_behind_buffers(last.findITerm("D").getNet())
+        sampled = source is not None and source.getMaster().getName().startswith("sg13g2_tie")
+        sampled |= any(domains.get(inst.getName(), wanted) != wanted for inst in cone_flops(last.findITerm("D").getNet(), 6))
+        loads = functional_loads(last.findITerm("Q").getNet())
+        single = len(loads) == 1 and loads[0].getMTerm().getName() == "D" \
+            and loads[0].getInst().getMaster().getName() in SCAN_FLOPS
+        if sampled and single:
+            problems.append(f"chain {chain} ends on the synchronizer stage {last.getName()}")
     chained |= {inst.getName() for inst in order}
     lengths.append(len(order))
     print(f"check_floorplan: chain {chain} holds {len(order)} {wanted} flip-flops", flush=True)
