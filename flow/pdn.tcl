@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails feed the rows and TopMetal1 straps run north to south over
 # them. The ring sits on Metal5 and TopMetal1, and the TopMetal1 straps are
 # the block's supply pins. TopMetal2 stays empty. Over the rows Metal5 has no
-# straps: they would run parallel to the rails and reach none of them, and
-# the router keeps the layer for signals.
+# straps, because they would run parallel to the rails and the grid generator
+# could not connect the rails under them. The router keeps the layer for
+# signals there.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
