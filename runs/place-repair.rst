@@ -4,7 +4,8 @@ Setup repair after placement
 The first placement of the full design (commit ``ba3c0b3``) repaired only
 slew, capacitance and fanout after global placement. At the slow corner, with
 ideal clocks and the early SRAM clock schedule, it missed the clock by
-3.07 ns, with 236.76 ns of total negative slack on 115 endpoints.
+3.07 ns, with 236.76 ns of total negative slack. The repair found 703 failing
+endpoints.
 
 ::
 

@@ -1,5 +1,5 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilization_pct,note
-synth-first,2026-12-25,ba3c0b3,synth,0.09,,,,,628029,42010,,"first full synthesis at TONES 16, 5968 registers, slack by the synthesis estimate; see synth-first.rst"
+synth-first,2026-12-25,ba3c0b3,synth,0.13,,,,,628429,42105,,"first full synthesis at TONES 16, 5968 registers, slack by the synthesis estimate; see synth-first.rst"
 floorplan-metal5-straps,2026-12-25,ba3c0b3,floorplan,,,,,,,,,"grid failed with PDN-0179 on 55 rail channels; Metal5 straps kept to the SRAMs; see floorplan-metal5-straps.rst"
 place-no-repair,2026-12-25,ba3c0b3,place,-3.07,-236.76,-0.03,0.0994,,764124,47647,53.4,"no setup repair after placement; see place-repair.rst"
 place-repair,2026-12-25,ba3c0b3,place,0.59,0.00,-0.03,0.0994,,757046,47237,52.9,"setup repair after detailed placement"

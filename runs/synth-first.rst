@@ -34,5 +34,5 @@ Outcome
 
 The outline step sized the die at 1,808.64 x 1,130.22 um for 50.0%
 utilization, 7% wider than the plan's 1,690 um. The capture and datapath
-channels keep the plan's heights. Synthesis estimated the clock as met with
-0.09 ns to spare.
+channels keep the plan's heights. The flat build estimated the clock as met
+with 0.13 ns to spare.
