@@ -3,7 +3,9 @@
 export DESIGN_NAME = tical
 export DESIGN_NICKNAME = tical
 export PLATFORM = ihp-sg13g2
-export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef PROJECT_ROOT
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
 
 # Netlist and constraints
 export VERILOG_FILES = $(PROJECT_ROOT)/build/synth/tical.v
@@ -56,6 +58,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+
+# Clock tree
+# Timing repair waits until the constraints are read again with the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,6 +1,8 @@
 # Synthesis and physical flow targets
 
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 include $(PROJECT_ROOT)/tools/tools.mk
 
 FLOW_VARIANT ?= base
@@ -31,7 +33,7 @@ ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-placed equivalence check-floorplan signoff-early flow-clean
+.PHONY: synth floorplan place cts check-placed equivalence check-floorplan signoff-early flow-clean
 
 # Synthesize the RTL at the slow corner
 # Synthesis reads a copy of the sources, which the equivalence check of the
@@ -75,7 +77,8 @@ STEP_SCRIPTS = \
 	2_1_floorplan:$(FLOW_DIR)/config.mk,$(FLOW_DIR)/outline.tcl,$(FLOW_DIR)/tracks.tcl,$(FLOW_DIR)/routing_layers.tcl,$(FLOW_DIR)/scan_replace.tcl \
 	2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
-	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl
+	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
+	4_1_cts:$(FLOW_DIR)/cts_post.tcl
 define restart_changed_steps
 	@for entry in $(STEP_SCRIPTS); do \
 	    database=$(FLOW_RESULTS)/$${entry%%:*}.odb; \
@@ -97,6 +100,10 @@ place: floorplan
 	$(restart_changed_steps)
 	$(ORFS) place
 	$(ORFS) 3_place.odb.def 3_place.odb.v
+
+# Clock tree, with the constraints read again and timing repaired after it
+cts: place
+	$(ORFS) cts
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
