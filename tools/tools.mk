@@ -15,3 +15,4 @@ EQUIV_CMD = $(PROJECT_ROOT)/tools/equivalence.sh
 
 # Simulation
 SIM_EXE ?= poppy
+SIM_BENCH = env SIM_EXE=$(SIM_EXE) $(PROJECT_ROOT)/tools/simulate.sh
