@@ -42,6 +42,9 @@ TONES = 16
 MAX_BLOCKS = 40
 MAX_SOLVES = 16
 
+# Tone slots that a plan line of the bench holds
+PLAN_SLOTS = 16
+
 
 def progress(text):
     print(text, flush=True)
@@ -244,8 +247,10 @@ class Case:
                     if surveys:
                         check = 2 if running_index == surveys[-1] + 2 else 1
                     running_index += 1
+                # Check that a longer list fits the plan line
+                assert not any(list_bins[PLAN_SLOTS:]), list_bins
                 word = 0
-                for slot, value in enumerate(list_bins):
+                for slot, value in enumerate(list_bins[:PLAN_SLOTS]):
                     word |= value << (128 + 8 * slot)
                 word |= status << 120 | mask << 112 | (count & 0xFF) << 104 | check << 96
                 word |= block.mode << 88 | block.ready << 80
@@ -449,7 +454,9 @@ def case_guard():
     blocks = case.blocks()
     assert all(block.event["offset_flag"] for block in blocks[6:9])
     assert records[2]["count0"] == 0 and not records[2]["offset_data"]
-    assert all(1 in block.event["skipped_groups"] for block in blocks[10:12])
+    # Above 16 tones slot 1 is read in the first of the two blocks only
+    reading = blocks[10:12] if TONES <= 16 else blocks[10:11]
+    assert all(1 in block.event["skipped_groups"] for block in reading)
     assert not records[3]["tone_data"]
     return case
 
@@ -653,10 +660,23 @@ MAKERS = {
 
 
 def main(arguments):
+    global TONES, CASES, COMMAND
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("--case", choices=sorted(MAKERS) + ["workload"], action="append")
+    parser.add_argument("--tones", type=int, default=TONES, choices=range(8, 25), metavar="N",
+                        help="tone count of the design, 8 to 24 (default %(default)s)")
+    parser.add_argument("--out", default=CASES, metavar="DIR",
+                        help="folder of the case folders (default tests/cases)")
     options = parser.parse_args(arguments)
     names = options.case or sorted(MAKERS) + ["workload"]
+
+    # Set the tone count and the output folder for every case
+    TONES = options.tones
+    CASES = os.path.abspath(options.out)
+    if TONES != 16:
+        COMMAND = f"{COMMAND} --tones {TONES}"
+    progress(f"{TONES} tones, cases in {CASES}")
+
     for name in names:
         progress(f"case {name}")
         if name == "workload":
