@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/tical_func.sdc",
-      "constraints/tical_shift.sdc"
+      "constraints/tical_func.sdc"
     ]
   },
   "goal": {

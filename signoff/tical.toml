@@ -9,6 +9,26 @@ synth = "build/synth/tical.v"
 def = "build/flow/results/ihp-sg13g2/tical/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/tical/base/6_final.gds"
 
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports in functional use
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.571]
+output_ns = [0.0, 0.0]
+
+# Every port against the 25 MHz shift clocks
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tical_func.sdc"]
