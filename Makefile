@@ -1,0 +1,33 @@
+# Lauter-TICAL build
+
+include flow/flow.mk
+
+THREADS ?= 8
+CHECKS ?= lock,design,bench
+
+.PHONY: test ci model-test function sim tones-check flow-ci
+
+# Run what continuous integration runs
+test: ci
+
+ci: model-test function flow-ci
+
+# Test the reference model
+model-test:
+	python3 -m pytest -q model
+
+# Judge the design description and the testbench on the RTL
+function:
+	signoff run signoff/tical.toml --only $(CHECKS) -j $(THREADS) --out build/signoff/function
+
+# Take the design through global placement and check it
+flow-ci:
+	FLOW_THREADS=$(THREADS) bash scripts/ci_flow.sh
+
+# Run every testbench run in the simulator
+sim:
+	$(SIM_BENCH) $(PROJECT_ROOT)/build/sim
+
+# Compare the smallest and largest tone counts with the reference model
+tones-check:
+	SIM_BENCH="$(SIM_BENCH)" bash scripts/tones_check.sh $(PROJECT_ROOT)/build/tones
