@@ -16,3 +16,6 @@ EQUIV_CMD = $(PROJECT_ROOT)/tools/equivalence.sh
 # Simulation
 SIM_EXE ?= poppy
 SIM_BENCH = env SIM_EXE=$(SIM_EXE) $(PROJECT_ROOT)/tools/simulate.sh
+
+# Simulation of the scan shift and unknown-state checks
+SIM_TEST = env SIM_EXE=$(SIM_EXE) $(PROJECT_ROOT)/tools/run_simulation.sh
