@@ -33,7 +33,8 @@ ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts check-placed equivalence check-floorplan signoff-early flow-clean
+.PHONY: synth floorplan place cts route final eco check-placed equivalence check-floorplan \
+        signoff-early signoff-full flow-clean
 
 # Synthesize the RTL at the slow corner
 # Synthesis reads a copy of the sources, which the equivalence check of the
@@ -78,7 +79,8 @@ STEP_SCRIPTS = \
 	2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
 	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
-	4_1_cts:$(FLOW_DIR)/cts_post.tcl
+	4_1_cts:$(FLOW_DIR)/cts_post.tcl \
+	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
 define restart_changed_steps
 	@for entry in $(STEP_SCRIPTS); do \
 	    database=$(FLOW_RESULTS)/$${entry%%:*}.odb; \
@@ -103,7 +105,36 @@ place: floorplan
 
 # Clock tree, with the constraints read again and timing repaired after it
 cts: place
+	$(restart_changed_steps)
 	$(ORFS) cts
+
+# Global routing with repair and antenna diodes, detailed routing and fill
+route: cts
+	$(restart_changed_steps)
+	$(ORFS) route
+
+# Extract, report and merge the GDS
+final: route
+	$(ORFS) finish
+
+# Repair what the routed design still misses
+# The ECO works on a copy of the final database in a flow variant of its
+# own, so the routed stages stay as they are, and the flow then reports and
+# merges the GDS of that variant.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tical/$(ECO_VARIANT)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS_DIR=$(ECO_RESULTS)
+	cp $(FLOW_LOGS)/eco.log $(ECO_LOGS)/eco.log
+
+eco: final $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -135,6 +166,14 @@ check-floorplan: place
 # Judge the constraints of every mode on the placed layout
 signoff-early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/tical.toml --early $(FLOW_RESULTS)/3_place.odb.def
+
+# Build everything again from the sources and judge the result
+signoff-full:
+	rm -rf $(SYNTH_DIR)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco
+	cd $(PROJECT_ROOT) && signoff run signoff/tical.toml --out build/signoff/full -j $(FLOW_THREADS)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \

@@ -1,0 +1,92 @@
+# Post-route timing ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set out_dir $::env(ECO_RESULTS_DIR)
+
+# Time the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/eco_input.spef
+read_spef $out_dir/eco_input.spef
+
+# Count what is left to repair
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                            + [sta::max_fanout_violation_count]}]
+puts [format "eco: before setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout misses" \
+          [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $electrical_count]
+
+# Leave a clean design as it is
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_count == 0} {
+    puts "eco: nothing to repair"
+    orfs_write_db $out_dir/6_1_fill.odb
+    return
+}
+
+# Note every net's pins and their places
+# A net whose pins change or move loses its wires and is routed again.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set places {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend places "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $places]
+    }
+    return $pins
+}
+
+# Open the rows and the global routes for changes
+remove_fillers
+global_route -start_incremental
+set pins_before [net_pins]
+
+# Repair slew, capacitance and fanout, then setup and hold
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Remove the wires of changed nets
+set changed 0
+set block [ord::get_db_block]
+dict for {name places} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+repair_antennas
+check_antennas
+
+# Fill the rows again and connect the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Report the repaired design
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/eco_output.spef
+read_spef $out_dir/eco_output.spef
+puts [format "eco: after setup %.3f ns, hold %.3f ns" \
+          [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+orfs_write_db $out_dir/6_1_fill.odb
