@@ -19,3 +19,10 @@ SIM_BENCH = env SIM_EXE=$(SIM_EXE) $(PROJECT_ROOT)/tools/simulate.sh
 
 # Simulation of the scan shift and unknown-state checks
 SIM_TEST = env SIM_EXE=$(SIM_EXE) $(PROJECT_ROOT)/tools/run_simulation.sh
+
+# Clock tree
+# laypnr's own -latency_as_skew builds the early SRAM clock latency of the
+# constraints into the tree and then removes it. CTS_ARGS replaces the flow's
+# CTS_CLUSTER_SIZE, so the cluster size is repeated. A buffer distance made the
+# tree twice as deep and is left out.
+export CTS_ARGS ?= -sink_clustering_size 8 -latency_as_skew
