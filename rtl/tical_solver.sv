@@ -130,9 +130,12 @@ module tical_solver #(
   logic [19:0]            skew_result [8];
 
   // Clock gate
+  // The gate is also open during reset, so that the registers behind it take
+  // their reset values in simulation when rst_n is low from the start and
+  // never falls.
   tical_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (solver_busy),
+    .enable      (solver_busy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
