@@ -146,11 +146,7 @@ module tical_readout #(
 
   // Check that the survey's list is held when accumulation starts. The
   // selection ends about 1,100 cycles after the survey.
-  always_ff @(posedge clk) begin
-    if (start_accumulation) begin
-      assert (list_valid);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !start_accumulation || list_valid);
 
   // Alternate the halves, the first accumulated block being even
   logic upper_half;
