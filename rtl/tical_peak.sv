@@ -391,6 +391,9 @@ module tical_peak #(
   end
 
   // Fill the slots with undisturbed lines in order of magnitude
+  // The slot is decoded rather than used as a part-select offset, because the
+  // netlist that Yosys writes for a variable offset into the list simulates
+  // with every slot after the first left at zero.
   logic [4:0] filled;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -402,7 +405,11 @@ module tical_peak #(
       tone_bins <= '0;
     end else if (entry_valid && select_state == SELECT_LIST && !entry_conflicted && filled < 5'(TONES)) begin
       filled <= filled + 5'd1;
-      tone_bins[8*filled +: 8] <= entry_bin;
+      for (int slot = 0; slot < TONES; slot++) begin
+        if (filled == 5'(slot)) begin
+          tone_bins[8*slot +: 8] <= entry_bin;
+        end
+      end
     end
   end
 
