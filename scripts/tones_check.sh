@@ -11,7 +11,7 @@ bench=${SIM_BENCH:-$project/tools/simulate.sh}
 passed=0
 failed=0
 
-for tones in ${TONE_COUNTS:-8 24}; do
+for tones in ${TONE_COUNTS:-8 16 24}; do
     root="$build/$tones"
     rm -rf "$root"
     mkdir -p "$root/tests"
@@ -38,9 +38,15 @@ for tones in ${TONE_COUNTS:-8 24}; do
         failed=$((failed + 1))
         continue
     fi
-    echo "tones_check: cases written ($(ls "$root/tests/cases" | wc -l) data runs)"
+    echo "tones_check: cases written ($(ls "$root/tests/cases" | wc -l) runs)"
 
-    # Run every data run
+    # Compare the committed cases with the generator's at the default tone count
+    if [ "$tones" -eq 16 ] && ! diff -rq tests/cases "$root/tests/cases"; then
+        echo "tones_check: the committed cases differ from what tests/gen_cases.py writes"
+        failed=$((failed + 1))
+    fi
+
+    # Run every run that has a case folder
     mapfile -t runs < <(ls "$root/tests/cases")
     $bench "$root/sim" "$root" "${runs[@]}" | tee "$root/sim.log"
     status=${PIPESTATUS[0]}
