@@ -529,9 +529,10 @@ def case_nodata():
     return case
 
 
-# Sample-bus gaps, junk while no snapshot is taken, and full-scale input
+# Sample-bus gaps, junk while no snapshot is taken, full-scale input, then a full tone list
 def case_gaps():
-    case = Case("gaps", "gaps inside and between snapshots, junk samples, full-scale input")
+    case = Case("gaps", "gaps inside and between snapshots, junk samples, full-scale input,"
+                        " a full tone list")
     mismatch = scenarios.draw_mismatch(8)
     case.segment(model.flat_window(), average=1, guard=2)
     first = snapshots_for([(13, 1500), (29, 600)], 3, mismatch, 80)
@@ -543,10 +544,21 @@ def case_gaps():
     full = snapshots_for([(21, 2047)], 3, loud, 81, start_block=3)
     assert max(max(samples) for samples in full) == 2047
     assert min(min(samples) for samples in full) == -2048
-    case.add(full, mode=lambda index: JUNK_AFTER if index < 2 else PLAIN,
-             ready=lambda index: READY_SPARSE)
+    case.add(full[:2], mode=JUNK_AFTER, ready=READY_SPARSE)
+
+    # AVERAGE written in the last block of a run applies from the next survey
+    case.add(full[2:], ready=READY_SPARSE, writes=[(AVERAGE, 2)])
+
+    # 24 lines at bins 3 to 26, with no guard, fill every slot at any tone count
+    lines = [(3 + index, 70 + 7 * index % 13) for index in range(24)]
+    crowded = snapshots_for(lines, 5, scenarios.draw_mismatch(11), 82, start_block=6)
+    case.add(crowded, writes=[(GUARD, 0), (FLOOR, 2)])
     case.run_model()
-    assert len(solved(case)) == 2
+    records = solved(case)
+    assert len(records) == 3
+    assert all(records[2]["bins"]), records[2]["bins"]
+    assert set(records[2]["bins"]) <= set(range(3, 27))
+    assert records[2]["offset_data"] and records[2]["tone_data"]
     return case
 
 
