@@ -11,4 +11,20 @@ read_sdc $::env(FLOW_SDC_FILE)
 # Repair timing against the propagated clocks
 estimate_parasitics -placement
 repair_timing_helper
+
+# Buffer the inputs that repair left bare
+# Setup repair may take out an input's buffer and wire the port straight to
+# the logic. Each input gets its buffer back, and its port net is kept, so
+# that the repairs at global routing leave that buffer in place.
+foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    set logic_loads [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"] \
+                         -filter "ref_name !~ sg13g2_buf_* && ref_name !~ sg13g2_dlygate*"]
+    if {[llength $logic_loads] > 0} {
+        set label input_[regsub -all {\W} [get_full_name $port] _]
+        puts "Buffering $label"
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name $label -net_name $label
+    }
+    set_dont_touch $net
+}
 detailed_placement

@@ -24,7 +24,7 @@ puts [format "eco: before setup %.3f ns, hold %.3f ns, %d slew, capacitance or f
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_count == 0} {
     puts "eco: nothing to repair"
     orfs_write_db $out_dir/6_1_fill.odb
-    return
+    exit
 }
 
 # Note every net's pins and their places
@@ -74,8 +74,11 @@ puts "eco: $changed nets to route again"
 
 # Route the changed nets
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-repair_antennas
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
 check_antennas
 
 # Fill the rows again and connect the new cells to the supplies

@@ -34,7 +34,7 @@ ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final eco check-placed equivalence check-floorplan \
-        signoff-early signoff-full flow-clean
+        signoff-early signoff-full layout-image flow-clean
 
 # Synthesize the RTL at the slow corner
 # Synthesis reads a copy of the sources, which the equivalence check of the
@@ -135,6 +135,14 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
 
 eco: final $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# Draw the final layout for the documents
+# The picture is drawn by OpenROAD, since the router writes no pictures.
+layout-image:
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(PROJECT_ROOT)/doc/layout.png IMAGE_WIDTH=500 \
+	openroad -exit $(FLOW_DIR)/layout_image.tcl
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
