@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/synth/tical.v"
-def = "build/flow/results/ihp-sg13g2/tical/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/tical/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/tical/base_eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/tical/base_eco/6_final.gds"
 
 # Drivers and loads at every port
 [[timing.port]]
@@ -58,3 +58,38 @@ reason = "the eight scan chains are stitched after the first global placement"
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ring_acknowledge", "u_ring_node.request"]
+reason = "the ring request and its acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address", "u_ring_node.read", "u_ring_node.write_data"]
+reason = "the ring node loads its command, address and data only when a request starts and holds them until the acknowledge, and the register file reads them only behind its synchronized copy of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_read_data"]
+to = ["u_ring_node.posted_data"]
+reason = "the register file loads the read data as it executes the access and holds them, and the ring node takes them only behind its synchronized copy of the acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.released", "u_main_reset.stage"]
+reason = "rst_n is asserted asynchronously and released through the main domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.released", "u_ring_reset.stage"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset.released"]
+reason = "the synchronized main reset enters the ring domain through a two-flop synchronizer, so the ring node sees when the main domain is in reset"
