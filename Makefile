@@ -3,7 +3,7 @@
 include flow/flow.mk
 
 THREADS ?= 8
-CHECKS ?= lock,design,bench
+CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci model-test function sim tones-check flow-ci
 
