@@ -422,7 +422,9 @@ Clock gating and scan
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test
 enable on ``scan_en``. The gated groups are the FFT datapath, the readout, the
 peak search, the solver and the capture registers. Each gate is open in
-exactly the cycles in which a register behind it can change.
+the cycles in which a register behind it can change. The solver's gate is
+also open while ``rst_n`` is low, because its registers have an asynchronous
+reset that must take effect even when the reset was already low at power-up.
 
 Scan inserts eight chains after the floorplan. Chain 7 holds the ring domain
 and chains 0 to 6 the main domain, balanced by location. No chain mixes clock
