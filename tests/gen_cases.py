@@ -550,14 +550,17 @@ def case_gaps():
     case.add(full[2:], ready=READY_SPARSE, writes=[(AVERAGE, 2)])
 
     # 24 lines at bins 3 to 26, with no guard, fill every slot at any tone count
-    lines = [(3 + index, 70 + 7 * index % 13) for index in range(24)]
+    # The strongest line is at bin 255, the last bin of the peak search's
+    # stream, so that its group's candidate is the last one updated.
+    lines = [(3 + index, 70 + 7 * index % 13) for index in range(24)] + [(255, 90)]
     crowded = snapshots_for(lines, 5, scenarios.draw_mismatch(11), 82, start_block=6)
     case.add(crowded, writes=[(GUARD, 0), (FLOOR, 2)])
     case.run_model()
     records = solved(case)
     assert len(records) == 3
     assert all(records[2]["bins"]), records[2]["bins"]
-    assert set(records[2]["bins"]) <= set(range(3, 27))
+    assert records[2]["bins"][0] == 255
+    assert set(records[2]["bins"]) <= set(range(3, 27)) | {255}
     assert records[2]["offset_data"] and records[2]["tone_data"]
     return case
 
