@@ -7,3 +7,12 @@ place-timing-driven,2026-12-25,ba3c0b3,place,0.79,0.00,-0.03,0.0987,,754812,4719
 place-narrow,2026-12-25,ba3c0b3,place,0.84,0.00,-0.03,0.0989,,751165,47092,57.7,"narrow outline with the east edge 118.56 um in; same scripts"
 equivalence-sources,2026-12-25,ba3c0b3,equivalence,,,,,,,,,"inconclusive, then not equivalent, while the RTL changed under the check; equal once synthesis kept its sources; see equivalence-sources.rst"
 place-base,2026-12-25,7f47860,place,1.12,0.00,-0.04,0.0996,,753838,46910,52.2,"slow corner, ideal clocks with the early SRAM schedule; hold not judged before the tree"
+cts-first,2026-12-25,7f47860,cts,0.92,0.00,0.05,,,,,,"stock tree; the SRAM clock pins kept their -0.7 ns latency as ideal clocks; 25 hold cells; see cts-sram-schedule.rst"
+cts-distance,2026-12-25,7f47860,cts,1.08,0.00,0.10,,,780486,48778,54.0,"leaves of 8 sinks, 100 um buffer distance, early SRAM clocks built: 23 to 34 levels, 2.9 ns insertion; 378 hold cells"
+cts-no-schedule,2026-12-25,7f47860,cts,0.87,0.00,0.10,,,775487,48858,53.7,"leaves of 8 sinks, 100 um buffer distance, SRAM clocks not scheduled; 428 hold cells"
+cts-base,2026-12-25,7f47860,cts,1.09,0.00,0.10,,,772410,48315,53.5,"leaves of 8 sinks, early SRAM clocks built: 6 to 13 levels, 1.5 ns insertion, SRAMs 0.70 to 0.75 ns early; 321 hold cells; adopted"
+route-first,2026-12-25,60508e9,final,1.13,0.00,0.06,0,0,775184,48591,53.7,"first routed GDS; no overflow over the real tracks; see route-base.rst"
+signoff-first,2026-12-25,60508e9,signoff,1.085,0.00,0.053,0,0,775180,,53.7,"SIGNOFF FAIL: crossings unlisted, ring_in_valid without a port buffer, RTL newer than the layout, no record; DRC and LVS clean; see signoff-first.rst"
+route-base,2026-12-25,f087595,final,0.71,0.00,0.08,0,0,779192,48773,54.0,"RTL of 497bc1c, input buffers restored after the tree; see route-base.rst"
+eco-base,2026-12-25,f087595,eco,0.71,0.00,0.08,0,0,779192,48773,54.0,"the scripted ECO found nothing to repair"
+slack-base,2026-12-25,f087595,signoff,0.615,0.00,0.069,,,779192,48773,54.0,"sign-off slack and electrical checks on eco-base: both pass"
