@@ -550,17 +550,24 @@ def case_gaps():
     case.add(full[2:], ready=READY_SPARSE, writes=[(AVERAGE, 2)])
 
     # 24 lines at bins 3 to 26, with no guard, fill every slot at any tone count
-    # The strongest line is at bin 255, the last bin of the peak search's
-    # stream, so that its group's candidate is the last one updated.
-    lines = [(3 + index, 70 + 7 * index % 13) for index in range(24)] + [(255, 90)]
+    # Bin 255 is the last bin of the peak search's stream, so its group's
+    # candidate is the last one updated. Bin 2 is stronger than all the images
+    # of bin 255, which share group 1.
+    lines = [(3 + index, 70 + 7 * index % 13) for index in range(24)] + [(2, 100), (255, 90)]
     crowded = snapshots_for(lines, 5, scenarios.draw_mismatch(11), 82, start_block=6)
     case.add(crowded, writes=[(GUARD, 0), (FLOOR, 2)])
+
+    # A single sample gives a flat spectrum of odd magnitude 63, so every group
+    # member ties and so does every candidate
+    impulse = [2015] + [0] * (model.POINTS - 1)
+    case.add([impulse] * 3, writes=[(FLOOR, 0), (AVERAGE, 0)])
     case.run_model()
     records = solved(case)
-    assert len(records) == 3
+    assert len(records) == 4
     assert all(records[2]["bins"]), records[2]["bins"]
-    assert records[2]["bins"][0] == 255
-    assert set(records[2]["bins"]) <= set(range(3, 27)) | {255}
+    assert records[2]["bins"][:2] == [2, 255]
+    assert set(records[2]["bins"]) <= set(range(2, 27)) | {255}
+    assert records[3]["bins"] == list(range(1, TONES + 1)), records[3]["bins"]
     assert records[2]["offset_data"] and records[2]["tone_data"]
     return case
 
