@@ -1,0 +1,66 @@
+# The project's own checks
+
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+ifndef SIM_TEST
+include $(PROJECT_ROOT)/tools/tools.mk
+endif
+CHECK_RESULTS ?= $(or $(FLOW_RESULTS),$(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical/base)
+CHECK_REPORTS ?= $(or $(FLOW_REPORTS),$(PROJECT_ROOT)/build/flow/reports/ihp-sg13g2/tical/base)
+CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Inputs, the final layout by default
+SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(CHECK_REPORTS)/scan_chains.txt
+XPROP_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CLOCK_LAYOUT ?= $(CHECK_RESULTS)/6_final.def
+LAYER_GDS ?= $(CHECK_RESULTS)/6_final.gds
+LAYER_DEF ?= $(CHECK_RESULTS)/6_final.def
+
+OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run every check, also after one has failed
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Shift a pattern through every scan chain of the netlist
+check-scan-shift:
+	cd $(PROJECT_ROOT) && python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --build $(CHECK_BUILD)/scan_shift --simulator "$(SIM_TEST)"
+
+# Check the control outputs after reset on the RTL and the netlist
+check-xprop:
+	cd $(PROJECT_ROOT) && python3 scripts/xprop.py --netlist $(XPROP_NETLIST) \
+	    --build $(CHECK_BUILD)/xprop --simulator "$(SIM_TEST)"
+
+# Measure the clock tree and the placement at both corners
+# OpenROAD reads the DEF. A database of the flow is read by the flow's own
+# executable, because OpenROAD cannot read it.
+CLOCK_TOOL = $(if $(filter %.odb,$(CLOCK_LAYOUT)),$(OPENROAD_EXE),openroad)
+
+check-clocks:
+	@mkdir -p $(CHECK_BUILD)/clocks
+	@cd $(PROJECT_ROOT) && failed=0; \
+	for corner in slow fast; do \
+	    CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_CORNER=$$corner CHECK_SDC=constraints/tical_func.sdc \
+	    CHECK_REPORT=$(CHECK_BUILD)/clocks/sinks_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(CLOCK_TOOL) -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/clocks/$$corner.log 2>&1; \
+	    status=$$?; \
+	    grep -h "^check_clocks\|skew$$\|^Clock" $(CHECK_BUILD)/clocks/$$corner.log; \
+	    [ $$status -eq 0 ] || { echo "check_clocks: $$corner exit $$status ($(CHECK_BUILD)/clocks/$$corner.log)"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Check layers, keep-out and pin edges on the GDS
+check-layers:
+	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_layers.py --gds $(LAYER_GDS) --def $(LAYER_DEF)
