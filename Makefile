@@ -1,11 +1,12 @@
 # Lauter-TICAL build
 
 include flow/flow.mk
+include scripts/checks.mk
 
 THREADS ?= 8
 CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci model-test function sim tones-check flow-ci
+.PHONY: test ci model-test function sim tones-check flow-ci signoff
 
 # Run what continuous integration runs
 test: ci
@@ -31,3 +32,12 @@ sim:
 # Compare the smallest and largest tone counts with the reference model
 tones-check:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/tones_check.sh $(PROJECT_ROOT)/build/tones
+
+# Rebuild to GDS, run the sign-off command and every own check
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory tones-check || status=1; \
+	$(MAKE) --no-print-directory sim || status=1; \
+	exit $$status
