@@ -529,10 +529,10 @@ def case_nodata():
     return case
 
 
-# Sample-bus gaps, junk while no snapshot is taken, full-scale input, then a full tone list
+# Sample-bus gaps, junk while no snapshot is taken, full-scale input, a full tone list, ties
 def case_gaps():
     case = Case("gaps", "gaps inside and between snapshots, junk samples, full-scale input,"
-                        " a full tone list")
+                        " a full tone list, a single sample")
     mismatch = scenarios.draw_mismatch(8)
     case.segment(model.flat_window(), average=1, guard=2)
     first = snapshots_for([(13, 1500), (29, 600)], 3, mismatch, 80)
@@ -549,7 +549,7 @@ def case_gaps():
     # AVERAGE written in the last block of a run applies from the next survey
     case.add(full[2:], ready=READY_SPARSE, writes=[(AVERAGE, 2)])
 
-    # 24 lines at bins 3 to 26, with no guard, fill every slot at any tone count
+    # Lines at bins 2 to 26 and 255, with no guard, fill every slot at any tone count
     # Bin 255 is the last bin of the peak search's stream, so its group's
     # candidate is the last one updated. Bin 2 is stronger than all the images
     # of bin 255, which share group 1.
