@@ -41,6 +41,11 @@ gcell edges over reserve    227           248
 router violations           0             0
 ==========================  ============  ==========
 
+``scan_en`` reaches its 6,015 flip-flops and 8 clock gates through a buffer
+tree of its own, 5 to 14 levels deep, which the electrical repair builds to
+the fanout limit of 8. Its latest path, to the FFT datapath's clock gate,
+meets the mid-cycle budget by 1.61 ns at the slow corner.
+
 Slacks are the flow's, with the extraction rules at nominal and the
 derates of the constraints. The sign-off's own timing of route-base, with
 12% more and less capacitance at the slow and fast corners, gives +0.61 ns

@@ -16,3 +16,4 @@ signoff-first,2026-12-25,60508e9,signoff,1.085,0.00,0.053,0,0,775180,,53.7,"SIGN
 route-base,2026-12-25,f087595,final,0.71,0.00,0.08,0,0,779192,48773,54.0,"RTL of 497bc1c, input buffers restored after the tree; see route-base.rst"
 eco-base,2026-12-25,f087595,eco,0.71,0.00,0.08,0,0,779192,48773,54.0,"the scripted ECO found nothing to repair"
 slack-base,2026-12-25,f087595,signoff,0.615,0.00,0.069,,,779192,48773,54.0,"sign-off slack and electrical checks on eco-base: both pass"
+signoff-base,2026-12-25,f087595,signoff,0.615,0.00,0.069,0,0,779192,48773,54.0,"SIGNOFF PASS with 29 checks; figures recorded in signoff.csv; see signoff-base.rst"
