@@ -1,5 +1,6 @@
 # Post-route timing ECO
 
+# Load the routed design
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
