@@ -142,7 +142,7 @@ addr   name                access  reset    fields
 0x00   ID                  RO      0x7C     block identifier
 0x01   CTRL                RW      0x00     bit 0 RUN, bit 1 ACCUMULATE
 0x02   STATUS              RO      0x00     see below
-0x03   AVERAGE             RW      0x03     bits 2:0, run length 2^n spectra (7 reads back as 7 and counts as 6)
+0x03   AVERAGE             RW      0x03     bits 2:0, a run accumulates 2^n spectra after its survey (7 reads back as 7 and counts as 6)
 0x04   GUARD               RW      0x04     bits 4:0, guard width D in bins
 0x05   FLOOR               RW      0x10     tone floor, magnitude 128 x FLOOR
 0x06   SKIP_FRACTION       RW      0x40     image limit, SKIP_FRACTION / 256 of the tone
@@ -177,18 +177,21 @@ bit  name             meaning
 Window loading
 ~~~~~~~~~~~~~~
 
-The window is loaded while the engine is stopped, that is with ``CTRL.RUN``
-low and ENGINE_BUSY low. A write to WINDOW_ADDRESS sets the pointer, clears
-WINDOW_VALID, the load count and the window sum, and clears WINDOW_ERROR.
+The window is loaded while the engine is stopped and the solver is idle,
+that is with ``CTRL.RUN``, ENGINE_BUSY and SOLVER_BUSY all low. A
+WINDOW_ADDRESS or WINDOW_DATA_HIGH write at any other time is ignored and sets
+WINDOW_ERROR, because the solver divides the offsets by the window sum and the
+engine reads the window. An accepted write to WINDOW_ADDRESS sets the pointer,
+clears WINDOW_VALID, the load count, the window sum and WINDOW_ERROR, and ends
+an averaging run in progress without a solve, since that run's sums were taken
+with the old window. The next run starts with a survey under the new window.
 A write to WINDOW_DATA_HIGH stores ``{HIGH, WINDOW_DATA_LOW}`` as ``w[pointer]``,
 adds it to the window sum and increments the pointer (modulo 256) and the load
 count. When the count reaches 256, every word has been written once and
 WINDOW_VALID is set. Write exactly 256 words after each WINDOW_ADDRESS write:
 a further word overwrites the word at the pointer and is added to the window
 sum again, and WINDOW_VALID stays set, so the offsets would be scaled wrongly.
-A WINDOW_DATA_HIGH write while the engine is not stopped is ignored and sets
-WINDOW_ERROR. A WINDOW_ADDRESS write is always accepted and clears
-WINDOW_VALID, which stops the engine after its current block.
+
 
 The engine runs only while RUN and WINDOW_VALID are both set. A main-domain
 reset clears WINDOW_VALID, because a reset asserted during an SRAM access can
@@ -220,7 +223,10 @@ ring access while the engine runs               executed at once; control regist
 frame for this node while an access is open     BUSY, not executed
 two frames back to back                         first accepted, second BUSY
 read after write to one register                returns the written value
-window write while the engine runs              ignored, WINDOW_ERROR set
+window write while the engine runs or the      ignored, WINDOW_ERROR set
+solver works
+WINDOW_ADDRESS write during an averaging run    the run ends without a solve; the next
+                                                run starts with a survey
 RUN cleared during a block                      the block completes, no new block starts
 solve due while a set is unsent                 solve skipped, SKIPPED_SOLVES counts it
 solver and readout on the accumulator SRAM      never overlap: the solver runs in the block
@@ -234,7 +240,7 @@ AVERAGE, GUARD or limits written during a run   GUARD, FLOOR and OFFSET_LIMIT ar
                                                 spectrum completes, AVERAGE at the
                                                 survey of the next run
 TONE_BIN read during a survey's selection       0, or a partly filled list, until
-                                                LIST_VALID rises (at most 1,100
+                                                LIST_VALID rises (at most 1,221
                                                 cycles after the survey spectrum)
 ==============================================  =============================================
 
@@ -245,7 +251,7 @@ Resets
 ========================  =========================================================
 event                     what happens
 ========================  =========================================================
-``rst_n`` low             every main-domain register returns to its reset value,
+``rst_n`` low             every main-domain register but the ring read data returns to its reset value,
                           the engine stops, the window becomes invalid, unsent
                           coefficients are dropped, ``coef_valid`` is low and
                           ``smp_valid`` is ignored. The ring node sees a synchronized
