@@ -262,6 +262,10 @@ next ``2^n`` spectra are accumulated with the latched list. The list cannot be
 used for the survey spectrum itself, because the selection finishes after that
 spectrum's readout window has closed.
 
+An accepted WINDOW_ADDRESS write ends a run in progress without a solve, and
+window writes are refused while the engine runs or the solver works, so every
+run's sums and the window sum that divides them belong to one window.
+
 Zeroing at every run start means that a run never adds to the sums of an
 earlier run, whether that run was solved, skipped or cut by a reset.
 
@@ -406,7 +410,9 @@ A ring access crosses into the main domain as a four-phase request and
 acknowledge, each through a two-flop synchronizer. The ring node holds the
 command, register address and write data in registers without reset, loaded
 only when a request starts, and the main domain holds the read data in a
-register loaded only when it acknowledges. The receiving side samples these
+register without reset, loaded only when it acknowledges. A main reset that
+falls after the ring node's synchronizer has seen the acknowledge therefore
+cannot turn the returned data into zero. The receiving side samples these
 fields only after its synchronizer has shown the handshake edge, at least two
 cycles after they were loaded. Every path from held fields to the other domain
 is bounded at one ``clk`` period (7.142 ns), so the fields have settled for at
