@@ -33,9 +33,20 @@ arrival, inside the 0.6 to 0.8 ns that the design review asks for, and keeps
 the registers of ``clk`` within 0.09 ns of each other. No hold cell is needed
 at any SRAM input.
 
-After routing and extraction the same tree gives 1.40 ns of mean insertion
-delay at the registers of ``clk`` (1.37 to 1.48 ns) and 0.68 to 0.73 ns at the
-SRAM clock pins, and 0.79 ns at the 66 registers of ``ring_clk``. The routed
-design holds 386 hold cells, repaired to the 0.1 ns margin at both corners.
-They end on 104 data inputs and 27 scan inputs of flip-flops, and the others
-drive further hold cells.
+After routing and extraction the same settings give these trees:
+
+=====================================  ===========  ==========
+figure, slow corner                    route-first  route-base
+=====================================  ===========  ==========
+``clk`` registers, mean, ns            1.40         1.73
+``clk`` registers, range, ns           1.37-1.48    1.67-1.84
+SRAM clock pins, ns                    0.68-0.73    0.97-1.08
+SRAMs ahead of the mean, ns            0.68-0.73    0.65-0.76
+``ring_clk`` registers, mean, ns       0.79         0.71
+hold cells                             386          505
+=====================================  ===========  ==========
+
+The hold cells are repaired to the 0.1 ns margin at both corners. In
+route-first they end on 104 data inputs and 27 scan inputs of flip-flops,
+and the others drive further hold cells. The sign-off of route-base reads
+1.76 ns of clock latency and 0.18 ns of skew.
