@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second review of
-the plan added the cases R2-1 to R2-6. Every fault below was fixed in the plan
-or in the specification, and the last column names the test or run that
-covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
+the plan added the cases R2-1 to R2-6. The changes that the specification
+later made to the plan (the survey spectrum, the line and pair rules of the
+peak search, the power grid and the ring status) had the same kind of review,
+which gave R3-1 to R3-5. Every fault below was fixed in the plan
+or in the specification unless its fix says open, and the last column names
+the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
 ``model`` means the reference model's own tests.
 
 .. list-table::
@@ -163,3 +166,44 @@ covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
      - After a ring reset the node neither parses nor forwards until an idle
        cycle; an access starts only after the fourth byte.
      - ``+test=resets``
+   * - R3-1
+     - The window can be reloaded during a run or a solve. A reload while the
+       solver divides makes the window sum a few thousand, so the offset
+       clips at 2,048 LSB with its data flag set; a run that spans two windows
+       is divided by the second window's sum alone (25% error).
+     - serious
+     - Window writes are refused while the engine runs or the solver works,
+       and an accepted WINDOW_ADDRESS write ends the run in progress without
+       a solve.
+     - ``+test=window`` (refused reloads, a reload after RUN is cleared in
+       mid-run, then a fresh run under the new window)
+   * - R3-2
+     - A group keeps only its largest member, so the main-lobe skirt of a
+       strong tone (bin 22 of a Hann tone at 20.5) can hide a real tone of
+       the same group (at 106.4), which then never meets the pair rule and
+       leaks into the strong tone's read bins (about 4e-3 on gain and skew).
+     - moderate
+     - Open. A candidate should be a bin with no larger bin within D/2 of it,
+       so that the hidden tone wins its group and the pair rule drops both.
+     - None yet
+   * - R3-3
+     - The offset flag uses the guard D, which is narrower than the reach of
+       a Hann window's leakage into bin 0: a 1,500 LSB tone at bin 6.465 adds
+       about 1.8 LSB to every offset while no checked bin exceeds the limit.
+     - moderate
+     - Open. The offset flag needs its own wider guard, or a limit that grows
+       with the distance from a multiple of 64, set to suit the window.
+     - None yet
+   * - R3-4
+     - A main reset that falls after the ring node has seen an acknowledge
+       resets the posted read data, so the next frame returns 0x00 with
+       READ_VALID.
+     - moderate
+     - The main domain's read-data register has no reset.
+     - ``+test=resets`` (reset swept across the acknowledge of a read of ID)
+   * - R3-5
+     - The interface gave the run length as 2^n spectra and the selection time
+       as 1,100 cycles, against 1 + 2^n and 1,221 in the specification.
+     - minor
+     - Both documents give 1 + 2^n spectra (2^n accumulated) and 1,221 cycles.
+     - Document change
