@@ -249,6 +249,7 @@ module tical #(
 
   // Readout and accumulators
   logic        accumulate;
+  logic        window_reload;
   logic [2:0]  average_log2;
   logic [7:0]  skip_fraction;
   logic        coef_pending;
@@ -273,6 +274,7 @@ module tical #(
     .rst_n              (main_rst_n),
     .scan_en            (scan_en),
     .accumulate         (accumulate),
+    .window_reload      (window_reload),
     .average_log2       (average_log2),
     .skip_fraction      (skip_fraction),
     .spectrum_done      (spectrum_done),
@@ -378,6 +380,7 @@ module tical #(
     .window_write         (window_write),
     .window_write_address (window_write_address),
     .window_write_data    (window_write_data),
+    .window_reload        (window_reload),
     .window_sum           (window_sum),
     .engine_busy          (engine_busy),
     .spectrum_done        (spectrum_done),

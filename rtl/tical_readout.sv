@@ -8,6 +8,7 @@ module tical_readout #(
   input  logic               scan_en,
 
   input  logic               accumulate,
+  input  logic               window_reload,
   input  logic [2:0]         average_log2,
   input  logic [7:0]         skip_fraction,
 
@@ -56,7 +57,7 @@ module tical_readout #(
   logic port_enable;
   logic port_clk;
 
-  assign gate_enable = spectrum_done || window;
+  assign gate_enable = spectrum_done || window || window_reload;
   assign port_enable = window || solver_busy;
 
   tical_clock_gate u_clock_gate (
@@ -90,10 +91,12 @@ module tical_readout #(
   logic [2:0] average_clamped;
   logic [2:0] run_log2;
   logic       window_end;
+  logic       run_end;
 
-  assign start_survey = spectrum_done && !run_active && accumulate && !solver_busy;
-  assign start_accumulation = spectrum_done && run_active;
+  assign start_survey = spectrum_done && !run_active && accumulate && !solver_busy && !window_reload;
+  assign start_accumulation = spectrum_done && run_active && !window_reload;
   assign window_end = window && cycle == 9'(LAST_CYCLE);
+  assign run_end = window_end && blocks_left == '0 && !window_reload;
 
   // Take 2^n blocks, with AVERAGE 7 counting as 6 and, with halves, 0 as 1
   assign average_clamped = average_log2 == 3'd7 ? 3'd6 : average_log2;
@@ -111,12 +114,15 @@ module tical_readout #(
       solve_skipped <= 1'b0;
     end else begin
       survey <= start_survey;
-      solve_start <= window_end && blocks_left == '0 && !coef_pending;
-      solve_skipped <= window_end && blocks_left == '0 && coef_pending;
+      solve_start <= run_end && !coef_pending;
+      solve_skipped <= run_end && coef_pending;
       if (start_survey || start_accumulation) begin
         window <= 1'b1;
         cycle <= 9'd1;
         zero_window <= start_survey;
+      end else if (window_reload) begin
+        window <= 1'b0;
+        zero_window <= 1'b0;
       end else if (window_end) begin
         window <= 1'b0;
       end else if (window) begin
@@ -127,7 +133,7 @@ module tical_readout #(
         blocks_left <= 7'd1 << run_log2;
       end else if (start_accumulation) begin
         blocks_left <= blocks_left - 7'd1;
-      end else if (window_end && blocks_left == '0) begin
+      end else if (run_end || window_reload) begin
         run_active <= 1'b0;
       end
     end
@@ -195,6 +201,8 @@ module tical_readout #(
       group_active <= 1'b0;
       group_slot <= '0;
       group_bin <= '0;
+    end else if (window_reload) begin
+      group_active <= 1'b0;
     end else if (spectrum_done) begin
       group_active <= run_active;
       group_slot <= '0;
@@ -354,6 +362,9 @@ module tical_readout #(
     if (!rst_n) begin
       read_enable <= 1'b0;
       write_enable <= 1'b0;
+    end else if (window_reload) begin
+      read_enable <= 1'b0;
+      write_enable <= 1'b0;
     end else begin
       if (group_phase == 4'd12) begin
         read_enable <= group_active && !skip;
@@ -432,5 +443,10 @@ module tical_readout #(
   end
 
   assign solver_acc_data = acc_read_data;
+
+  // Check that both SRAM ports rest outside the window and the solve, also
+  // after a window reload has ended a run
+  assert property (@(posedge clk) disable iff (!rst_n) !next_enable || window || solver_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) !spectrum_read || window);
 
 endmodule

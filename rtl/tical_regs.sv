@@ -23,6 +23,7 @@ module tical_regs #(
   output logic               window_write,
   output logic [7:0]         window_write_address,
   output logic [15:0]        window_write_data,
+  output logic               window_reload,
   output logic [23:0]        window_sum,
 
   input  logic               engine_busy,
@@ -171,16 +172,32 @@ module tical_regs #(
   end
 
   // Load the window
-  logic       engine_stopped;
+  logic       run_was_active;
+  logic       solve_starting;
+  logic       window_idle;
   logic       window_store;
+  logic       window_refused;
   logic [7:0] window_pointer;
   logic [7:0] window_count;
   logic [7:0] window_low;
   logic       window_valid;
   logic       window_error;
 
-  assign engine_stopped = !run && !engine_busy;
-  assign window_store = write_window_high && engine_stopped;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_was_active <= 1'b0;
+    end else begin
+      run_was_active <= run_active;
+    end
+  end
+
+  // Refuse window writes also in the cycle after RUN_ACTIVE falls. A solve may
+  // start in that cycle, and SOLVER_BUSY rises only in the next one.
+  assign solve_starting = run_was_active && !run_active;
+  assign window_idle = !run && !engine_busy && !solver_busy && !solve_starting;
+  assign window_reload = write_window_address && window_idle;
+  assign window_store = write_window_high && window_idle;
+  assign window_refused = (write_window_address || write_window_high) && !window_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +211,7 @@ module tical_regs #(
     if (!rst_n) begin
       window_pointer <= 8'h00;
       window_count <= 8'h00;
-    end else if (write_window_address) begin
+    end else if (window_reload) begin
       window_pointer <= ring_write_data;
       window_count <= 8'h00;
     end else if (window_store) begin
@@ -206,7 +223,7 @@ module tical_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
-    end else if (write_window_address) begin
+    end else if (window_reload) begin
       window_valid <= 1'b0;
     end else if (window_store && window_count == 8'hFF) begin
       window_valid <= 1'b1;
@@ -216,9 +233,9 @@ module tical_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_error <= 1'b0;
-    end else if (write_window_address) begin
+    end else if (window_reload) begin
       window_error <= 1'b0;
-    end else if (write_window_high && !engine_stopped) begin
+    end else if (window_refused) begin
       window_error <= 1'b1;
     end
   end
@@ -251,7 +268,7 @@ module tical_regs #(
     if (!rst_n) begin
       window_sum <= 24'd0;
       sum_carry <= 1'b0;
-    end else if (write_window_address) begin
+    end else if (window_reload) begin
       window_sum <= 24'd0;
       sum_carry <= 1'b0;
     end else begin
