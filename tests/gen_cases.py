@@ -31,7 +31,7 @@ SENT, SKIPPED, DISCARDED = 1, 2, 3
 
 # Registers and STATUS bits
 CTRL, AVERAGE, GUARD, FLOOR, SKIP_FRACTION, OFFSET_LIMIT = 0x01, 0x03, 0x04, 0x05, 0x06, 0x07
-WINDOW_DATA_HIGH = 0x0A
+WINDOW_ADDRESS, WINDOW_DATA_HIGH = 0x08, 0x0A
 
 # Plan writes to this address pulse ring_rst_n instead
 RING_RESET = 0xFE
@@ -91,11 +91,13 @@ class Block:
 
 
 class Segment:
-    """Blocks between two main-domain resets, with the model that follows them."""
+    """Blocks between two main-domain resets or window reloads, with the model that follows them."""
 
-    def __init__(self, window, registers):
+    def __init__(self, window, registers, reload):
         self.window = window
         self.registers = dict(registers)
+        self.reload = reload
+        self.window_error_from = None
         self.blocks = []
 
 
@@ -104,12 +106,13 @@ class Case:
         self.name = name
         self.note = note
         self.segments = []
-        self.window_error_from = None
 
-    def segment(self, window, average=3, guard=4, floor=16, skip_fraction=64, offset_limit=16):
+    # A reload segment follows a window reload without a reset, so the counters go on
+    def segment(self, window, average=3, guard=4, floor=16, skip_fraction=64, offset_limit=16,
+                reload=False):
         registers = {AVERAGE: average, GUARD: guard, FLOOR: floor,
                      SKIP_FRACTION: skip_fraction, OFFSET_LIMIT: offset_limit, CTRL: 3}
-        self.segments.append(Segment(window, registers))
+        self.segments.append(Segment(window, registers, reload))
         return self.segments[-1]
 
     def add(self, snapshots, mode=PLAIN, ready=READY_HIGH, writes=(), extra=0):
@@ -132,6 +135,15 @@ class Case:
             tical = model.Tical(tones=TONES, average=registers[AVERAGE], guard=registers[GUARD],
                                 floor=registers[FLOOR], skip_fraction=registers[SKIP_FRACTION],
                                 offset_limit=registers[OFFSET_LIMIT], window=segment.window)
+
+            # Carry the counters and the last results across a window reload
+            segment.blocks_before = 0
+            if segment.reload:
+                previous = self.segments[self.segments.index(segment) - 1]
+                tical.solve_count = previous.tical.solve_count
+                tical.skipped_solves = previous.tical.skipped_solves
+                tical.last = previous.tical.last
+                segment.blocks_before = previous.blocks_before + len(self.running(previous))
             running = self.running(segment)
             readies = [block.ready for block in running]
             published = []
@@ -196,14 +208,16 @@ class Case:
         put(RUN_ACTIVE, previous is not None and (previous["role"] == "survey"
                                                   or previous["role"] == "accumulate"
                                                   and previous["solve"] is None))
-        put(WINDOW_ERROR, self.window_error_from is not None
-            and segment is self.segments[0] and position > self.window_error_from)
+        put(WINDOW_ERROR, segment.window_error_from is not None and position > segment.window_error_from)
+
+        # After a reload the list and the flag of the ended run are held until the next survey
         surveys = [i for i in range(running_index) if events[i]["role"] == "survey"]
-        if not surveys:
+        if not surveys and not segment.reload:
             put(LIST_VALID, 0)
-        elif surveys[-1] <= running_index - 2:
+        elif surveys and surveys[-1] <= running_index - 2:
             put(LIST_VALID, 1)
-        put(OFFSET_FLAG, previous["offset_flag"] if previous else 0)
+        if previous or not segment.reload:
+            put(OFFSET_FLAG, previous["offset_flag"] if previous else 0)
 
         # A published set waits only while coef_ready stays low
         pending = None
@@ -235,12 +249,12 @@ class Case:
             for position, block in enumerate(segment.blocks):
                 if block.mode == IGNORED:
                     status, mask = self.ignored_status(segment, events, running_index)
-                    count = running_index
+                    count = segment.blocks_before + running_index
                     list_bins = events[running_index - 1]["tone_list"] if running_index else [0] * TONES
                     check = 0
                 else:
                     status, mask = self.block_status(segment, position, running_index, events)
-                    count = running_index
+                    count = segment.blocks_before + running_index
                     surveys = [i for i in range(running_index) if events[i]["role"] == "survey"]
                     list_bins = events[running_index - 1]["tone_list"] if surveys else [0] * TONES
                     check = 0
@@ -328,7 +342,7 @@ class Case:
             expected |= 1 << OFFSET_FLAG
         if segment.tical.run_position is not None:
             expected |= 1 << RUN_ACTIVE
-        if self.window_error_from is not None and len(self.segments) == 1:
+        if segment.window_error_from is not None:
             expected |= 1 << WINDOW_ERROR
         return expected, 0xFF
 
@@ -347,8 +361,8 @@ class Case:
             "solves.hex": self.solve_lines(),
             "tones.hex": [f"{TONES:08x}"],
         }
-        if len(self.segments) > 1:
-            files["window2.hex"] = [f"{word:04x}" for word in self.segments[-1].window]
+        for number, segment in enumerate(self.segments[1:], start=2):
+            files[f"window{number}.hex"] = [f"{word:04x}" for word in segment.window]
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(header + "\n" + "\n".join(lines) + "\n")
@@ -572,18 +586,20 @@ def case_gaps():
     return case
 
 
-# Window loading, refused writes, a reset that discards a set, and reloading
+# Window loading, refused writes, a reset that discards a set, and reloads
 def case_window():
-    case = Case("window", "R2-5, window loading, refused write, rst_n with a set waiting, reload")
+    case = Case("window", "R2-5 and R3-1, window loading, refused writes, rst_n with a set waiting,"
+                          " reloads")
     mismatch = scenarios.draw_mismatch(9)
     first = case.segment(model.hann_window(), average=1)
     snapshots = snapshots_for([(13.3, 1500), (41.6, 500)], 7, mismatch, 90)
     case.add(snapshots[:1])
-    case.add(snapshots[1:2], writes=[(WINDOW_DATA_HIGH, 0x12), (RING_RESET, 0)])
-    case.add(snapshots[2:6])
+    case.add(snapshots[1:2], writes=[(WINDOW_ADDRESS, 0x40), (RING_RESET, 0)])
+    case.add(snapshots[2:3], writes=[(WINDOW_DATA_HIGH, 0x12)])
+    case.add(snapshots[3:6])
     case.add(snapshots[6:7], ready=READY_LOW)
     first.blocks[-1].cut = True
-    case.window_error_from = 1
+    first.window_error_from = 1
 
     # Snapshots the engine must ignore without a window
     second = case.segment(model.blackman_harris_window(), average=1, guard=8)
@@ -591,18 +607,43 @@ def case_window():
     junk = snapshots_for([(13.3, 1500)], 3, mismatch, 91, start_block=20)
     case.add(junk, mode=IGNORED)
 
-    # Reloaded window, RUN cleared in the last block
+    # Reloaded window, RUN cleared in the last block, a reload refused while the solver works
     reloaded = snapshots_for([(13.3, 1500), (41.6, 500)], 4, mismatch, 92, start_block=30)
     case.add(reloaded[:2])
     case.add(reloaded[2:3], writes=[(CTRL, 2)])
-    case.add(reloaded[3:4], mode=IGNORED)
+    second.window_error_from = len(second.blocks) - 1
+    case.add(reloaded[3:4], mode=IGNORED, writes=[(CTRL, 3)])
+
+    # RUN cleared in the first accumulated block of the next run
+    halted = snapshots_for([(21.7, 1500), (41.6, 500)], 3, mismatch, 93, start_block=40)
+    case.add(halted[:1])
+    case.add(halted[1:2], writes=[(CTRL, 2)])
+    case.add(halted[2:3], mode=IGNORED)
+
+    # A window reloaded after that run, and a fresh run under it
+    third = case.segment(model.hann_window(), average=1, guard=8, reload=True)
+    fresh_snapshots = snapshots_for([(13.3, 1500), (29.6, 700)], 3, mismatch, 94, start_block=50)
+    case.add(fresh_snapshots)
     case.run_model()
 
     # The block in which rst_n arrives never completes
     records = first.records
     assert [record["status"] for record in records] == ["solved", "solved"]
     records[1]["discarded"] = True
+
+    # The halted run ends without a solve
     assert len(second.records) == 1
+    assert second.tical.run_position == 1
+    assert third.registers == second.registers
+
+    # The run after the reload equals a fresh one
+    assert len(third.records) == 1
+    record = third.records[0]
+    assert record["offset_data"] and record["tone_data"]
+    assert record["solve_count"] == 2 and record["skipped_solves"] == 0
+    fresh = model.Tical(tones=TONES, average=1, guard=8, window=model.hann_window())
+    alone = scenarios.solves(fresh.process(fresh_snapshots))[0]
+    assert alone["words"] == record["words"]
     return case
 
 
