@@ -178,7 +178,9 @@ Window loading
 ~~~~~~~~~~~~~~
 
 The window is loaded while the engine is stopped and the solver is idle,
-that is with ``CTRL.RUN``, ENGINE_BUSY and SOLVER_BUSY all low. A
+that is with ``CTRL.RUN``, ENGINE_BUSY and SOLVER_BUSY all low, and not in
+the cycle after RUN_ACTIVE falls, in which a solve may start before
+SOLVER_BUSY rises. A
 WINDOW_ADDRESS or WINDOW_DATA_HIGH write at any other time is ignored and sets
 WINDOW_ERROR, because the solver divides the offsets by the window sum and the
 engine reads the window. An accepted write to WINDOW_ADDRESS sets the pointer,

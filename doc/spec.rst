@@ -581,5 +581,9 @@ inside the unit that owns the SRAM, in cycle ``t + 3``.
   drops the acknowledge when the synchronized request falls. The ring node
   synchronizes ``ring_acknowledge`` and ``main_rst_n`` with ``tical_sync``.
 * regs to fft: ``engine_enable`` is ``CTRL.RUN`` and ``WINDOW_VALID``.
+* regs to readout: ``window_reload`` is high in the cycle in which an
+  accepted WINDOW_ADDRESS write executes. The readout ends the run at the next
+  edge, starts no survey or accumulation in that cycle, and leaves both SRAM
+  ports idle from the cycle after.
 * regs to fft: ``window_write`` pulses with address and data, accepted only
-  while the engine is stopped.
+  while the engine is stopped and the solver is idle.
