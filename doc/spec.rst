@@ -497,6 +497,16 @@ that it takes in order, and compares each with at most 33 kept lines, so a
 sequential design takes at most 33 x (33 + 4) = 1,221 cycles.
 
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``2fe4609``. At that commit the scan-inserted
+netlist holds 6,016 flip-flops and 719,745 um2 of standard cells, and the
+outline that gives 50% utilization is a die of 1,814.40 x 1,134.00 um
+(2.058 mm2, 1.600:1), in which the cells fill 49.8% of the 1,444,037 um2 of
+free area (run ``signoff-freeze``). A later RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names it.
+
 Floorplan
 ---------
 
