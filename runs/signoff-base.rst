@@ -37,6 +37,11 @@ Both checks that failed in the first sign-off on the layout itself now pass:
 The rtl check passes because the layout was built from the RTL it was judged
 against.
 
+``make signoff-full`` was then run in a fresh clone of commit ``9022f5c``. It
+synthesized the RTL, took it to the GDS and the ECO stage and ran the full
+sign-off in 21 minutes, with the same figures and ``SIGNOFF PASS tical: 30
+passed``, the record check among them.
+
 The DRC decks did not check metal density, since the configuration does not
 ask for it, and no fill beyond the filler cells is drawn. The narrow outline
 was not routed or signed off in this run.
