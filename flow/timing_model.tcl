@@ -1,0 +1,49 @@
+# Timing model of one corner
+
+# Load one corner alone
+# With several corners in one session the fast model takes the slow
+# clock-to-output times, so each corner has a session of its own.
+set corner $::env(HANDOFF_CORNER)
+define_corners $corner
+foreach library $::env(HANDOFF_LIBS) {
+    read_liberty -corner $corner $library
+}
+read_db $::env(HANDOFF_DB)
+
+# Time the routed layout with this corner's parasitics
+# The constraints carry no driving cell, which the model would otherwise add
+# to every arc from an input.
+read_sdc $::env(HANDOFF_SDC)
+read_spef -corner $corner $::env(HANDOFF_SPEF)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# Report the corner's worst paths
+puts [format "timing_model: %s setup slack %.3f ns, hold slack %.3f ns" $corner \
+          [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# Write the model
+set model $::env(HANDOFF_MODEL)
+write_timing_model -corner $corner -library_name tical_$corner $model
+
+# Name the corner's operating conditions in the model
+# The model carries only the nominal process, voltage and temperature, so
+# they are added as an operating condition under the corner's name.
+set file [open $model]
+set text [read $file]
+close $file
+regexp {nom_process : ([-0-9.]+);} $text -> process
+regexp {nom_temperature : ([-0-9.]+);} $text -> temperature
+regexp {nom_voltage : ([-0-9.]+);} $text -> voltage
+set conditions [join [list \
+    "  operating_conditions ($corner) \{" \
+    "    process : $process;" \
+    "    temperature : $temperature;" \
+    "    voltage : $voltage;" \
+    "  \}" \
+    "  default_operating_conditions : $corner;"] "\n"]
+regsub {(nom_voltage : [-0-9.]+;\n)} $text "\\1\n$conditions\n" text
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "timing_model: wrote $model at $voltage V and $temperature C"
