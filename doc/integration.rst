@@ -15,6 +15,8 @@ Delivered views
 
 ``make handoff`` writes the views to ``build/handoff/``. They are made from
 the layout of the ECO stage, which is the layout that the sign-off judges.
+The target rebuilds neither the layout nor the sign-off run, so you run
+``make signoff`` first, and ``make handoff`` stops if an input is missing.
 
 ==============================  ============================================================
 file                            contents
