@@ -9,27 +9,27 @@ registers is in the specification (:doc:`spec`).
 Ports
 -----
 
-=================  ===  =====  =====  ========  ==============================================
-port               dir  width  edge   clock     use
-=================  ===  =====  =====  ========  ==============================================
-``clk``            in   1      north            main clock, 140 MHz
-``ring_clk``       in   1      north            register-ring clock, 50 MHz
-``rst_n``          in   1      north            main-domain reset, active low
-``ring_rst_n``     in   1      north            ring-domain reset, active low
-``smp_valid``      in   1      west   clk       qualifies ``smp_data``; no back-pressure
-``smp_data``       in   96     west   clk       eight 12-bit samples, channel c in bits 12c+11:12c
-``coef_valid``     out  1      east   clk       coefficient word valid
-``coef_ready``     in   1      east   clk       the correction filters accept the word
-``coef_data``      out  64     east   clk       coefficient word
-``ring_in_valid``  in   1      south  ring_clk  byte from the upstream ring node
-``ring_in_data``   in   8      south  ring_clk
-``ring_out_valid`` out  1      south  ring_clk  byte to the downstream ring node
-``ring_out_data``  out  8      south  ring_clk
-``scan_en``        in   1      north            scan shift enable and clock-gate test enable
-``scan_mode``      in   1      north            static test mode; bypasses the reset synchronizers
-``scan_in``        in   8      north            scan chain inputs
-``scan_out``       out  8      north            scan chain outputs
-=================  ===  =====  =====  ========  ==============================================
+===================  ===  =====  =====  ========  ==============================================
+port                 dir  width  edge   clock     use
+===================  ===  =====  =====  ========  ==============================================
+``clk``              in   1      north            main clock, 140 MHz
+``ring_clk``         in   1      north            register-ring clock, 50 MHz
+``rst_n``            in   1      north            main-domain reset, active low
+``ring_rst_n``       in   1      north            ring-domain reset, active low
+``smp_valid``        in   1      west   clk       qualifies ``smp_data``; no back-pressure
+``smp_data``         in   96     west   clk       eight 12-bit samples, channel c in bits 12c+11:12c
+``coef_valid``       out  1      east   clk       coefficient word valid
+``coef_ready``       in   1      east   clk       the correction filters accept the word
+``coef_data``        out  64     east   clk       coefficient word
+``ring_in_valid``    in   1      south  ring_clk  byte from the upstream ring node
+``ring_in_data``     in   8      south  ring_clk
+``ring_out_valid``   out  1      south  ring_clk  byte to the downstream ring node
+``ring_out_data``    out  8      south  ring_clk
+``scan_en``          in   1      north            scan shift enable and clock-gate test enable
+``scan_mode``        in   1      north            static test mode; bypasses the reset synchronizers
+``scan_in``          in   8      north            scan chain inputs
+``scan_out``         out  8      north            scan chain outputs
+===================  ===  =====  =====  ========  ==============================================
 
 The top module has two parameters: ``TONES``, the number of tracked tones
 (8 to 24, 16 by default), and ``NODE_ADDR``, the 7-bit ring node address
@@ -225,8 +225,7 @@ ring access while the engine runs               executed at once; control regist
 frame for this node while an access is open     BUSY, not executed
 two frames back to back                         first accepted, second BUSY
 read after write to one register                returns the written value
-window write while the engine runs or the      ignored, WINDOW_ERROR set
-solver works
+window write while the engine or solver works    ignored, WINDOW_ERROR set
 WINDOW_ADDRESS write during an averaging run    the run ends without a solve; the next
                                                 run starts with a survey
 RUN cleared during a block                      the block completes, no new block starts

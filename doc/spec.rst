@@ -307,16 +307,16 @@ LSB and 1 LSB rms noise. The testbench holds the design's results to the
 model's bit for bit, and the model's own tests hold the estimates to the
 tolerances in the last row.
 
-==============================  ========  ========  =====================
-case                            offset    gain      skew (sample periods)
-==============================  ========  ========  =====================
-tone at bin 37, Blackman-Harris 0.70 LSB  3.8e-4    1.15e-3
-tone at bin 37.3                0.77 LSB  3.9e-4    1.03e-3
-equal tones at 20.3 and 52.3    0.51 LSB  2.2e-4    8.1e-4
-tone at bin 10                  0.67 LSB  3.2e-4    3.0e-3
-Hann window, 20 LSB offsets     0.41 LSB  3.7e-4    3.0e-3
-tolerance                       1.0 LSB   1e-3      0.1 / b
-==============================  ========  ========  =====================
+================================  ========  ========  =====================
+case                              offset    gain      skew (sample periods)
+================================  ========  ========  =====================
+tone at bin 37, Blackman-Harris   0.70 LSB  3.8e-4    1.15e-3
+tone at bin 37.3                  0.77 LSB  3.9e-4    1.03e-3
+equal tones at 20.3 and 52.3      0.51 LSB  2.2e-4    8.1e-4
+tone at bin 10                    0.67 LSB  3.2e-4    3.0e-3
+Hann window, 20 LSB offsets       0.41 LSB  3.7e-4    3.0e-3
+tolerance                         1.0 LSB   1e-3      0.1 / b
+================================  ========  ========  =====================
 
 The offset error comes from the 16-bit rounding inside the FFT, which
 repeats from block to block, so longer runs do not reduce it. Gain improves
@@ -384,13 +384,13 @@ accepted.
 Clocks and resets
 -----------------
 
-=============  =======  ==========================================
-clock          period   use
-=============  =======  ==========================================
-``clk``        7.142 ns every unit but the ring node
-``ring_clk``   20 ns    ring node; asynchronous to ``clk``
-both, shift    40 ns    scan shift at 25 MHz
-=============  =======  ==========================================
+=============  ========  ==========================================
+clock          period    use
+=============  ========  ==========================================
+``clk``        7.142 ns  every unit but the ring node
+``ring_clk``   20 ns     ring node; asynchronous to ``clk``
+both, shift    40 ns     scan shift at 25 MHz
+=============  ========  ==========================================
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through a two-flop reset synchronizer in their own domain. In scan
@@ -445,23 +445,23 @@ Derived sizes
 Fixed-point widths
 ~~~~~~~~~~~~~~~~~~
 
-=======================  ======  ==============================================
-value                    bits    reason
-=======================  ======  ==============================================
-stage data               16 + 16 every stage halves, so magnitudes stay below 2^15
-twiddle                  16      ``round(32767 cos)``, no value of 32768
-inverse DFT ``Z_c``      20 + 20 at most 8 x 46,341 x 1.0 < 2^19
-alignment product        37      20-bit by 16-bit complex
-``A_c``                  21 + 21 ``|A_c| < 1.42 |Z_c| <= 1.42 x 8 x 46,341 = 2^19``
-accumulator              24 + 24 saturating; a real tone keeps ``|A_c|`` below 2^16
-solver ``R'``, ``I'``    16      after the shift ``k``
-solver ``M``, ``V``      19, 27  sums of eight ``R'``, times an 8-bit bin
-solver ``NG``, ``DG``    43, 41
-solver ``NS``            50
-gain dividend            64      ``NG * 2^20`` is below 2^62 at 24 tones
-skew dividend            72      ``NS * 5215 * 2^10`` is below 2^71 at 24 tones
-skew divisor ``DS``      57      24 x (2^18 x 255)^2 < 2^57
-=======================  ======  ==============================================
+=======================  =======  ==============================================
+value                    bits     reason
+=======================  =======  ==============================================
+stage data               16 + 16  every stage halves, so magnitudes stay below 2^15
+twiddle                  16       ``round(32767 cos)``, no value of 32768
+inverse DFT ``Z_c``      20 + 20  at most 8 x 46,341 x 1.0 < 2^19
+alignment product        37       20-bit by 16-bit complex
+``A_c``                  21 + 21  ``|A_c| < 1.42 |Z_c| <= 1.42 x 8 x 46,341 = 2^19``
+accumulator              24 + 24  saturating; a real tone keeps ``|A_c|`` below 2^16
+solver ``R'``, ``I'``    16       after the shift ``k``
+solver ``M``, ``V``      19, 27   sums of eight ``R'``, times an 8-bit bin
+solver ``NG``, ``DG``    43, 41   sums over the listed tones
+solver ``NS``            50       sum over the listed tones
+gain dividend            64       ``NG * 2^20`` is below 2^62 at 24 tones
+skew dividend            72       ``NS * 5215 * 2^10`` is below 2^71 at 24 tones
+skew divisor ``DS``      57       24 x (2^18 x 255)^2 < 2^57
+=======================  =======  ==============================================
 
 A real tone keeps ``|Z_c|`` near ``|Y_0|``, so in practice ``A_c`` stays
 below 2^16, and 2^6 blocks fit the 24-bit accumulator with a factor of two in

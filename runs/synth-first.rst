@@ -6,9 +6,9 @@ place, at ``TONES`` = 16, from commit ``ba3c0b3``. The units were kept as
 modules for this count only, so that their cells can be told apart. The flat
 build that the flow uses gives 42,105 cells and 5,968 registers.
 
-=============  ======  =========  =========
+=============  ======  =========  ==========
 unit           cells   registers  area, um2
-=============  ======  =========  =========
+=============  ======  =========  ==========
 solver         13,191  1,893      196,464
 readout        11,772  1,254      161,214
 fft             8,614    997      121,372
@@ -18,8 +18,8 @@ regs              824    152       13,783
 coef_out          549     65        8,298
 ring_node         235     64        4,572
 top                38      4      398,316
-total          42,010  5,968    1,025,938
-=============  ======  =========  =========
+total          42,010  5,968      1,025,938
+=============  ======  =========  ==========
 
 The top holds the eight SRAMs (397,909 um2), the two reset synchronizers and
 the wrappers. The standard cells take 628,029 um2 before scan, against the
