@@ -8,7 +8,7 @@ the plan added the cases R2-1 to R2-6. The changes that the specification
 later made to the plan (the survey spectrum, the line and pair rules of the
 peak search, the power grid and the ring status) had the same kind of review,
 which gave R3-1 to R3-5. Every fault below was fixed in the plan
-or in the specification unless its fix says open, and the last column names
+or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
 ``model`` means the reference model's own tests.
 
@@ -183,17 +183,18 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        the same group (at 106.4), which then never meets the pair rule and
        leaks into the strong tone's read bins (about 4e-3 on gain and skew).
      - moderate
-     - Open. A candidate should be a bin with no larger bin within D/2 of it,
-       so that the hidden tone wins its group and the pair rule drops both.
-     - None yet
+     - A group's candidate is its largest local peak, so the skirt bin is
+       passed over, the hidden tone becomes a line and the pair rule drops
+       both.
+     - ``+test=guard`` (Hann tones at 20.5 and 106.4); model test
    * - R3-3
      - The offset flag uses the guard D, which is narrower than the reach of
        a Hann window's leakage into bin 0: a 1,500 LSB tone at bin 6.465 adds
        about 1.8 LSB to every offset while no checked bin exceeds the limit.
      - moderate
-     - Open. The offset flag needs its own wider guard, or a limit that grows
-       with the distance from a multiple of 64, set to suit the window.
-     - None yet
+     - The offset flag has its own guard, OFFSET_GUARD, 8 bins at reset,
+       which keeps the leakage of a 1,500 LSB Hann line below 0.5 LSB.
+     - ``+test=offset`` (Hann tone at bin 6.465); model test
    * - R3-4
      - A main reset that falls after the ring node has seen an acknowledge
        resets the posted read data, so the next frame returns 0x00 with

@@ -157,6 +157,7 @@ addr   name                access  reset    fields
 0x0F   SOLVE_COUNT         RO      0x00     solves completed, modulo 256
 0x10   TONE_COUNT          RO      TONES    the TONES parameter
 0x11   RESULT              RO      0x00     bit 0 offset had data, bit 1 gain and skew had data, in the last solve
+0x12   OFFSET_GUARD        RW      0x08     bits 4:0, guard of the offset flag in bins
 =====  ==================  ======  =======  ===========================================
 
 STATUS bits:
@@ -236,7 +237,8 @@ solver and readout on the accumulator SRAM      never overlap: the solver runs i
 ``coef_ready`` held low                         the set waits, later solves are skipped
 sample-bus gap during a snapshot                snapshot restarts at the next valid cycle
 sample-bus gap between snapshots                blocks start later; nothing else changes
-AVERAGE, GUARD or limits written during a run   GUARD, FLOOR and OFFSET_LIMIT are
+AVERAGE, GUARD or limits written during a run   GUARD, FLOOR, OFFSET_LIMIT and
+                                                OFFSET_GUARD are
                                                 taken at bin 0 of each spectrum's
                                                 stream, SKIP_FRACTION when a
                                                 spectrum completes, AVERAGE at the

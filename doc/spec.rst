@@ -192,8 +192,13 @@ forms the magnitude estimate
 
 and the group key ``g(b) = min(b mod 64, 64 - b mod 64)``, from 0 to 32. A
 tone at bin ``b`` and all its interleave images ``b + 64m`` and
-``-b + 64m`` fall into one group. For each group it keeps the largest member
-(the smaller bin on a tie) as that group's candidate.
+``-b + 64m`` fall into one group. A bin is a local peak if its magnitude is
+at least that of both neighbouring bins (bin 0 is the left neighbour of
+bin 1, and bin 255 is compared with bin 254 alone). For each group the peak
+search keeps the largest local peak (the smaller bin on a tie) as that
+group's candidate. A bin on the skirt of a stronger neighbour is never a local
+peak, so it cannot hide a weaker tone of its own group from the pair rule
+below.
 
 When the spectrum is complete, candidates are taken in order of decreasing
 magnitude (the smaller group key first on a tie). A candidate at bin ``b``
@@ -211,8 +216,8 @@ magnitude until ``TONES`` slots are used. Unused slots hold bin 0 and stay
 empty. ``D`` is the ``GUARD`` register.
 
 In every spectrum, the peak search also raises the offset flag if any bin
-``b`` from 1 to 255 with ``|b - 64m| <= D`` for some ``m`` has
-``M(b) > 16 * OFFSET_LIMIT``. Such a line would leak into the offset group.
+``b`` from 1 to 255 with ``|b - 64m| <= G`` for some ``m`` has
+``M(b) > 16 * OFFSET_LIMIT``, where ``G`` is the ``OFFSET_GUARD`` register. Such a line would leak into the offset group.
 Bins that are exact multiples of 64 count too, since a tone there cannot be
 told from an offset pattern, so ``OFFSET_LIMIT`` must be set above the largest
 offset spur that you expect.
@@ -474,8 +479,17 @@ The guard ``D`` must cover the main lobe of the window, because a line closer
 than its main lobe to the tone's own image set leaks into the read bins. For
 a Hann window the main lobe is 2 bins wide on each side, and ``D`` = 4 keeps
 every rejected leakage term below the window's side lobes at 4 bins, which
-is the reset value. For a flat window, use ``D`` = 2, and for a 4-term Blackman-Harris window,
-whose main lobe is 4 bins wide on each side, ``D`` = 8.
+is the reset value. For a flat window, use ``D`` = 2, and for a 4-term
+Blackman-Harris window, whose main lobe is 4 bins wide on each side, ``D`` = 8.
+
+The offset guard ``G`` must reach further than ``D``, because every channel's
+offset is read from bin 0 and its images, and the leakage of a strong line
+adds to all of them alike. A Hann line of 1,500 LSB gives 6,000 in its bin,
+and its side lobe at 6.5 bins puts about 7 into bin 0 from each of its two
+conjugate lines, which is 1.8 LSB of offset. At 8 bins the side lobe is below
+0.0005 and the error below 0.5 LSB, within the 1.0 LSB tolerance, so the
+reset value of ``G`` is 8. A tone closer than ``G`` to a multiple of 64 then
+stops offset measurement while it lasts.
 
 Readout and solver budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
