@@ -37,14 +37,16 @@ def estimate_errors(results, offsets, gains, skews):
 
 
 def run_case(tones, window="hann", guard=4, average=3, seed=0, wander=0.0, noise=1.0,
-             tone_count=16, skip_fraction=64, floor=16, mismatch=None, runs=1):
+             tone_count=16, skip_fraction=64, floor=16, offset_guard=8, mismatch=None,
+             runs=1):
     if mismatch is None:
         mismatch = draw_mismatch(seed)
     offsets, gains, skews = mismatch
     generator = numpy.random.default_rng(seed)
     phased = [(b, a, generator.uniform(0, 2 * math.pi)) for b, a in tones]
     tical = model.Tical(tones=tone_count, average=average, guard=guard, floor=floor,
-                        skip_fraction=skip_fraction, window=WINDOWS[window]())
+                        skip_fraction=skip_fraction, offset_guard=offset_guard,
+                        window=WINDOWS[window]())
     blocks = runs * (1 + tical.run_length())
     snapshots = model.make_snapshots(blocks, phased, offsets, gains, skews,
                                      noise=noise, wander=wander, seed=seed)
@@ -95,6 +97,14 @@ def case_hann_offset(seed):
     offsets = numpy.full(model.CHANNELS, 20.0)
     _, gains, skews = draw_mismatch(seed)
     return run_case([(13.3, 1500)], seed=seed, mismatch=(offsets, gains, skews))
+
+
+def case_hidden_tone(seed):
+    return run_case([(20.5, 2000), (106.4, 300)], floor=4, seed=seed)
+
+
+def case_offset_leakage(seed, offset_guard=8):
+    return run_case([(6.465, 1500)], seed=seed, offset_guard=offset_guard)
 
 
 def case_last_valid(seed):

@@ -133,7 +133,7 @@ def test_floor_boundary():
 
 
 def test_half_guard_rule():
-    spectrum = spectrum_with({30: 5000, 29: 4000, 98: 3000, 41: 2000})
+    spectrum = spectrum_with({34: 5000, 29: 4000, 98: 3000, 41: 2000})
     bins, _ = model.peak_search(spectrum, guard=4, floor=1, offset_limit=16, tones=4)
     assert bins == [29, 41, 0, 0]
 
@@ -151,16 +151,49 @@ def test_tone_count_limit():
     assert bins == [3, 5, 7]
 
 
-def test_offset_flag():
-    def flag_for(levels):
-        return model.peak_search(spectrum_with(levels), guard=4, floor=1,
-                                 offset_limit=10, tones=4)[1]
+def test_local_peaks_choose_candidates():
+    spectrum = spectrum_with({20: 8000, 21: 7000, 22: 1500, 106: 1100})
+    bins, _ = model.peak_search(spectrum, guard=4, floor=1, offset_limit=16, tones=4)
+    assert bins == [0, 0, 0, 0]
 
-    assert flag_for({68: 161})
-    assert not flag_for({68: 160})
-    assert not flag_for({69: 5000})
+    spectrum = spectrum_with({20: 8000, 22: 1500, 106: 1100})
+    bins, _ = model.peak_search(spectrum, guard=4, floor=1, offset_limit=16, tones=4)
+    assert bins == [20, 0, 0, 0]
+
+
+def test_local_peak_edges_and_ties():
+    spectrum = spectrum_with({1: 3000, 2: 2000, 254: 2400, 255: 3100,
+                              12: 3500, 140: 3500, 141: 3500})
+    candidates = model.group_candidates(spectrum)
+    assert candidates[1] == (255, 3100)
+    assert candidates[2] == (62, 0)
+    assert candidates[12] == (12, 3500)
+    assert candidates[13] == (141, 3500)
+
+    spectrum = spectrum_with({b: 700 for b in range(256)})
+    candidates = model.group_candidates(spectrum)
+    assert sorted(candidates) == list(range(33))
+    assert all(b == key or (key == 0 and b == 64) for key, (b, _) in candidates.items())
+
+    spectrum = spectrum_with({0: 600, 1: 500})
+    assert model.group_candidates(spectrum)[1] == (63, 0)
+
+
+def test_offset_flag():
+    def flag_for(levels, offset_guard=8):
+        return model.peak_search(spectrum_with(levels), guard=4, floor=1,
+                                 offset_limit=10, tones=4, offset_guard=offset_guard)[1]
+
+    assert flag_for({72: 161})
+    assert not flag_for({72: 160})
+    assert not flag_for({73: 5000})
     assert flag_for({128: 200})
     assert not flag_for({0: 30000})
+    assert flag_for({58: 5000})
+    assert not flag_for({58: 5000}, offset_guard=4)
+    assert flag_for({68: 161}, offset_guard=4)
+    assert not flag_for({69: 5000}, offset_guard=4)
+    assert flag_for({191: 161}, offset_guard=31)
 
 
 # Readout
@@ -472,6 +505,47 @@ def test_hann_offset_uses_window_sum():
     record = scenarios.solves(events)[-1]
     for offset, _, _ in record["results"]:
         assert abs(offset / 256 - 20) <= OFFSET_TOLERANCE
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_r3_skirt_does_not_hide_tone(seed):
+    progress(f"R3-2 Hann tones at 20.5 and 106.4 with D 4 and FLOOR 4, seed {seed}")
+
+    # Show that the weak tone's bin lies below the strong tone's skirt bin
+    snapshots = model.make_snapshots(1, [(20.5, 2000, 0.3), (106.4, 300, 1.1)])
+    spectrum = model.fft512(snapshots[0], model.hann_window())
+    assert model.group_key(22) == model.group_key(106)
+    assert model.magnitude(*spectrum[106]) < model.magnitude(*spectrum[22])
+
+    tical, events = scenarios.case_hidden_tone(seed)
+    record = scenarios.solves(events)[-1]
+    assert all(listed(event["peak_bins"]) == [] for event in events)
+    assert listed(record["bins"]) == []
+    assert not record["tone_data"]
+
+
+def test_r3_narrow_offset_guard_misses_leakage():
+    progress("R3-3 Hann tone at 6.465 with the offset guard at 4")
+    tical, events = scenarios.case_offset_leakage(0, offset_guard=4)
+    record = scenarios.solves(events)[-1]
+    assert not any(event["offset_flag"] for event in events)
+    offset_error, _, _ = scenarios.estimate_errors(record["results"],
+                                                   *scenarios.draw_mismatch(0))
+    progress(f"  offset error {offset_error:.2f} LSB")
+    assert offset_error > OFFSET_TOLERANCE
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_r3_offset_guard_flags_leakage(seed):
+    progress(f"R3-3 Hann tone at 6.465 with the offset guard at 8, seed {seed}")
+    tical, events = scenarios.case_offset_leakage(seed)
+    record = scenarios.solves(events)[-1]
+    assert all(event["offset_flag"] for event in events)
+    assert record["count0"] == 0
+    assert not record["offset_data"]
+    assert all(offset == 0 for offset, _, _ in record["results"])
+    assert listed(record["bins"]) == [6]
+    assert_estimates(record, scenarios.draw_mismatch(seed), 6, offsets=False)
 
 
 # Vector files

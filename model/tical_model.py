@@ -139,25 +139,33 @@ def distance_to_multiple(value, period):
     return min(residue, period - residue)
 
 
-def offset_flag(spectrum, guard, offset_limit):
+def offset_flag(spectrum, offset_guard, offset_limit):
     for b in range(1, 256):
-        if distance_to_multiple(b, 64) <= guard:
+        if distance_to_multiple(b, 64) <= offset_guard:
             if magnitude(*spectrum[b]) > 16 * offset_limit:
                 return True
     return False
 
 
+def is_local_peak(levels, b):
+    if levels[b] < levels[b - 1]:
+        return False
+    return b == 255 or levels[b] >= levels[b + 1]
+
+
 def group_candidates(spectrum):
+    levels = [magnitude(*spectrum[b]) for b in range(256)]
     candidates = {}
     for b in range(1, 256):
-        level = magnitude(*spectrum[b])
+        if not is_local_peak(levels, b):
+            continue
         key = group_key(b)
-        if key not in candidates or level > candidates[key][1]:
-            candidates[key] = (b, level)
+        if key not in candidates or levels[b] > candidates[key][1]:
+            candidates[key] = (b, levels[b])
     return candidates
 
 
-def peak_search(spectrum, guard, floor, offset_limit, tones):
+def peak_search(spectrum, guard, floor, offset_limit, tones, offset_guard=8):
     candidates = group_candidates(spectrum)
     order = sorted(candidates.items(), key=lambda item: (-item[1][1], item[0]))
 
@@ -184,7 +192,7 @@ def peak_search(spectrum, guard, floor, offset_limit, tones):
     accepted = [line for line, bad in zip(lines, conflicted) if not bad][:tones]
 
     bins = accepted + [0] * (tones - len(accepted))
-    return bins, offset_flag(spectrum, guard, offset_limit)
+    return bins, offset_flag(spectrum, offset_guard, offset_limit)
 
 
 # Readout
@@ -331,13 +339,14 @@ def decode_word(word):
 
 class Tical:
     def __init__(self, tones=16, average=3, guard=4, floor=16, skip_fraction=64,
-                 offset_limit=16, window=None, accumulate=True):
+                 offset_limit=16, offset_guard=8, window=None, accumulate=True):
         self.tones = tones
         self.average = average
         self.guard = guard
         self.floor = floor
         self.skip_fraction = skip_fraction
         self.offset_limit = offset_limit
+        self.offset_guard = offset_guard
         self.window = list(window) if window is not None else flat_window()
         self.accumulate = accumulate
         self.block = 0
@@ -384,7 +393,7 @@ class Tical:
         for samples in snapshots:
             spectrum = fft512(samples, self.window)
             found, flag = peak_search(spectrum, self.guard, self.floor,
-                                      self.offset_limit, self.tones)
+                                      self.offset_limit, self.tones, self.offset_guard)
             event = {
                 "block": self.block,
                 "peak_bins": found,
