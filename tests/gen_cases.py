@@ -31,7 +31,7 @@ SENT, SKIPPED, DISCARDED = 1, 2, 3
 
 # Registers and STATUS bits
 CTRL, AVERAGE, GUARD, FLOOR, SKIP_FRACTION, OFFSET_LIMIT = 0x01, 0x03, 0x04, 0x05, 0x06, 0x07
-WINDOW_ADDRESS, WINDOW_DATA_HIGH = 0x08, 0x0A
+WINDOW_ADDRESS, WINDOW_DATA_HIGH, OFFSET_GUARD = 0x08, 0x0A, 0x12
 
 # Plan writes to this address pulse ring_rst_n instead
 RING_RESET = 0xFE
@@ -109,9 +109,9 @@ class Case:
 
     # A reload segment follows a window reload without a reset, so the counters go on
     def segment(self, window, average=3, guard=4, floor=16, skip_fraction=64, offset_limit=16,
-                reload=False):
-        registers = {AVERAGE: average, GUARD: guard, FLOOR: floor,
-                     SKIP_FRACTION: skip_fraction, OFFSET_LIMIT: offset_limit, CTRL: 3}
+                offset_guard=8, reload=False):
+        registers = {AVERAGE: average, GUARD: guard, FLOOR: floor, SKIP_FRACTION: skip_fraction,
+                     OFFSET_LIMIT: offset_limit, OFFSET_GUARD: offset_guard, CTRL: 3}
         self.segments.append(Segment(window, registers, reload))
         return self.segments[-1]
 
@@ -134,7 +134,8 @@ class Case:
             registers = segment.registers
             tical = model.Tical(tones=TONES, average=registers[AVERAGE], guard=registers[GUARD],
                                 floor=registers[FLOOR], skip_fraction=registers[SKIP_FRACTION],
-                                offset_limit=registers[OFFSET_LIMIT], window=segment.window)
+                                offset_limit=registers[OFFSET_LIMIT],
+                                offset_guard=registers[OFFSET_GUARD], window=segment.window)
 
             # Carry the counters and the last results across a window reload
             segment.blocks_before = 0
@@ -163,6 +164,8 @@ class Case:
                         tical.skip_fraction = value
                     elif address == OFFSET_LIMIT:
                         tical.offset_limit = value
+                    elif address == OFFSET_GUARD:
+                        tical.offset_guard = value
                     elif address == CTRL:
                         accumulate = bool(value & 2)
                         segment.accumulate_cleared = not accumulate
@@ -331,6 +334,8 @@ class Case:
             later[FLOOR],
             later[SKIP_FRACTION],
             later[OFFSET_LIMIT],
+            registers[OFFSET_GUARD],
+            later[OFFSET_GUARD],
         ]
         return [f"{value:08x}" for value in values]
 
@@ -548,7 +553,9 @@ def case_gaps():
     case = Case("gaps", "gaps inside and between snapshots, junk samples, full-scale input,"
                         " a full tone list, a single sample")
     mismatch = scenarios.draw_mismatch(8)
-    case.segment(model.flat_window(), average=1, guard=2)
+
+    # Check the offset bins alone, since the crowded lines below lie near bins 0 and 64
+    case.segment(model.flat_window(), average=1, guard=2, offset_guard=0)
     first = snapshots_for([(13, 1500), (29, 600)], 3, mismatch, 80)
     case.add(first[:1], mode=RESTART)
     case.add(first[1:2], mode=INSIDE_GAP, ready=READY_HALF)
@@ -563,11 +570,14 @@ def case_gaps():
     # AVERAGE written in the last block of a run applies from the next survey
     case.add(full[2:], ready=READY_SPARSE, writes=[(AVERAGE, 2)])
 
-    # Lines at bins 2 to 26 and 255, with no guard, fill every slot at any tone count
-    # Bin 255 is the last bin of the peak search's stream, so its group's
-    # candidate is the last one updated. Bin 2 is stronger than all the images
-    # of bin 255, which share group 1.
-    lines = [(3 + index, 70 + 7 * index % 13) for index in range(24)] + [(2, 100), (255, 90)]
+    # Lines two bins apart in 30 groups, with no guard, fill every slot at any tone count
+    # A line on each bin would leave only the local peaks as candidates. Even
+    # bins 2 to 30 and odd bins 35 to 61 take distinct groups, and no image of
+    # one line falls on another. Bin 255 is the last bin of the peak search's
+    # stream, so its group's candidate is the last one updated. Bin 2 is
+    # stronger than all the images of bin 255, which share group 1.
+    spread = list(range(4, 31, 2)) + list(range(35, 62, 2))
+    lines = [(b, 70 + 7 * index % 13) for index, b in enumerate(spread)] + [(2, 100), (255, 90)]
     crowded = snapshots_for(lines, 5, scenarios.draw_mismatch(11), 82, start_block=6)
     case.add(crowded, writes=[(GUARD, 0), (FLOOR, 2)])
 
@@ -580,7 +590,7 @@ def case_gaps():
     assert len(records) == 4
     assert all(records[2]["bins"]), records[2]["bins"]
     assert records[2]["bins"][:2] == [2, 255]
-    assert set(records[2]["bins"]) <= set(range(2, 27)) | {255}
+    assert set(records[2]["bins"]) <= set(spread) | {2, 255}
     assert records[3]["bins"] == list(range(1, TONES + 1)), records[3]["bins"]
     assert records[2]["offset_data"] and records[2]["tone_data"]
     return case
@@ -706,7 +716,8 @@ def write_workload():
               f" 64 cycles, flat window")
     files = {
         "setup.hex": [f"{value:08x}" for value in
-                      (sets, blocks, step, 0, 0, 0, 0, 0, 3, average, guard, 16, 64, 16)],
+                      (sets, blocks, step, 0, 0, 0, 0, 0, 3, average, guard, 16, 64, 16,
+                       3, average, guard, 16, 64, 16, 8, 8)],
         "window.hex": [f"{word:04x}" for word in window],
         "stream.hex": [f"{bus_word(pattern, cycle):024x}" for cycle in range(64)],
         "candidates.hex": [f"{word:016x}" for record in candidates for word in record["words"]],
