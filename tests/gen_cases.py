@@ -456,8 +456,10 @@ def case_images():
 
 
 # DR-4: lines near a multiple of 32, a disturbing pair, a line near the offset bins, one group
+# R3-2: a weak tone of the same group as the skirt of a strong one
 def case_guard():
-    case = Case("guard", "DR-4, bins 32.457, 20.3 with 110.3, 64.457, 10 with 74")
+    case = Case("guard", "DR-4 and R3-2, bins 32.457, 20.3 with 110.3, 64.457, 10 with 74,"
+                         " 20.5 with 106.4")
     mismatch = scenarios.draw_mismatch(4)
     case.segment(model.hann_window(), average=1)
     inputs = [
@@ -468,9 +470,17 @@ def case_guard():
     ]
     for index, tones in enumerate(inputs):
         case.add(snapshots_for(tones, 3, mismatch, 40 + index, start_block=3 * index))
+
+    # Skirt of a strong tone in the group of a weak one
+    # Bin 22 on the skirt of the tone at 20.5 is no local peak, so bin 106
+    # leads group 22 and the pair rule drops both tones (20 + 106 lies within
+    # D of 128). A search that kept the largest member would take bin 22 and
+    # list the strong tone alone.
+    skirt = snapshots_for([(20.5, 2000), (106.4, 300)], 3, mismatch, 44, start_block=12)
+    case.add(skirt, writes=[(FLOOR, 4)])
     case.run_model()
     records = solved(case)
-    assert [listed(record["bins"]) for record in records] == [[13], [13], [13], [10]]
+    assert [listed(record["bins"]) for record in records] == [[13], [13], [13], [10], []]
     blocks = case.blocks()
     assert all(block.event["offset_flag"] for block in blocks[6:9])
     assert records[2]["count0"] == 0 and not records[2]["offset_data"]
@@ -478,6 +488,7 @@ def case_guard():
     reading = blocks[10:12] if TONES <= 16 else blocks[10:11]
     assert all(1 in block.event["skipped_groups"] for block in reading)
     assert not records[3]["tone_data"]
+    assert not records[4]["tone_data"] and records[4]["offset_data"]
     return case
 
 
@@ -504,8 +515,10 @@ def case_skip():
 
 
 # Second review: tone at bin 64 with D = 4, and a 20 LSB offset through a Hann window
+# R3-3: a Hann tone whose side lobes reach the offset bins from beyond D
 def case_offset():
-    case = Case("offset", "R2-2 and R2-4, 20 LSB offset on channel 3, tone at bin 64 in some blocks")
+    case = Case("offset", "R2-2, R2-4 and R3-3, 20 LSB offset on channel 3, tone at bin 64 in some"
+                          " blocks, tone at bin 6.465")
     _, gains, skews = scenarios.draw_mismatch(6)
     offsets = numpy.zeros(model.CHANNELS)
     offsets[3] = 20.0
@@ -518,13 +531,22 @@ def case_offset():
         tones = [(64, 1200), (13.3, 800)] if index in (1, 3) else [(13.3, 800)]
         mixed += snapshots_for(tones, 1, mismatch, 62 + index, start_block=10 + index)
     case.add(mixed)
+
+    # Tone inside OFFSET_GUARD but outside GUARD
+    # A flag on the guard D would stay low while the side lobes move every
+    # offset by about 1.8 LSB.
+    near = snapshots_for([(6.465, 1500)], 5, mismatch, 67, start_block=15)
+    case.add(near)
     case.run_model()
-    first, second, third = solved(case)
+    first, second, third, fourth = solved(case)
     assert_estimates(first, mismatch, 13)
     assert second["count0"] == 0 and not second["offset_data"]
     assert [r[0] for r in second["results"]] == [r[0] for r in first["results"]]
     assert third["count0"] == 2
     assert_estimates(third, mismatch, 13)
+    assert all(block.event["offset_flag"] for block in case.blocks()[15:])
+    assert fourth["count0"] == 0 and not fourth["offset_data"]
+    assert [r[0] for r in fourth["results"]] == [r[0] for r in third["results"]]
     return case
 
 
