@@ -16,6 +16,7 @@ module tical_peak #(
   input  logic [4:0]         guard,
   input  logic [7:0]         tone_floor,
   input  logic [7:0]         offset_limit,
+  input  logic [4:0]         offset_guard,
 
   input  logic               survey,
   output logic               list_valid,
@@ -41,10 +42,10 @@ module tical_peak #(
   logic gate_enable;
   logic gated_clk;
   logic bin_valid;
-  logic pair_valid;
   logic level_valid;
+  logic held_valid;
 
-  assign gate_enable = stream_valid || bin_valid || pair_valid || level_valid || survey || select_state != SELECT_IDLE;
+  assign gate_enable = stream_valid || bin_valid || level_valid || held_valid || survey || select_state != SELECT_IDLE;
 
   tical_clock_gate u_clock_gate (
     .clk         (clk),
@@ -66,12 +67,14 @@ module tical_peak #(
   logic [4:0] spectrum_guard;
   logic [7:0] spectrum_floor;
   logic [7:0] spectrum_offset_limit;
+  logic [4:0] spectrum_offset_guard;
 
   always_ff @(posedge gated_clk) begin
     if (stream_valid && stream_bin == 8'd0) begin
       spectrum_guard <= guard;
       spectrum_floor <= tone_floor;
       spectrum_offset_limit <= offset_limit;
+      spectrum_offset_guard <= offset_guard;
     end
   end
 
@@ -94,85 +97,119 @@ module tical_peak #(
     bin_abs_im <= absolute(stream_im);
   end
 
-  // Order the parts and fold the key
-  logic [15:0] larger;
-  logic [15:0] smaller;
-  logic [5:0]  pair_key;
-  logic [2:0]  pair_member;
-  logic        pair_near;
+  // Estimate the magnitude and fold the key
+  // Both sums are formed beside the comparison, so that the stage holds one
+  // adder and a multiplexer.
+  logic [15:0] re_major;
+  logic [15:0] im_major;
   logic [5:0]  bin_key;
+  logic [15:0] level;
+  logic [5:0]  level_key;
+  logic [2:0]  level_member;
+  logic        level_last;
+  logic        level_near;
 
+  assign re_major = bin_abs_re + (bin_abs_im >> 1);
+  assign im_major = bin_abs_im + (bin_abs_re >> 1);
   assign bin_key = fold(bin_index[5:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
+      level_valid <= 1'b0;
     end else begin
-      pair_valid <= bin_valid;
+      level_valid <= bin_valid;
     end
   end
 
   // Keep bits 7:5 of the bin, which number its member within the group (0 to
   // 7 in bin order) and give the bin back with the key.
   always_ff @(posedge gated_clk) begin
-    larger <= bin_abs_re > bin_abs_im ? bin_abs_re : bin_abs_im;
-    smaller <= bin_abs_re > bin_abs_im ? bin_abs_im : bin_abs_re;
-    pair_key <= bin_key;
-    pair_member <= bin_index[7:5];
-    pair_near <= bin_index != 8'd0 && bin_key <= {1'b0, spectrum_guard};
+    level <= bin_abs_re > bin_abs_im ? re_major : im_major;
+    level_key <= bin_key;
+    level_member <= bin_index[7:5];
+    level_last <= bin_index == 8'd255;
+    level_near <= bin_index != 8'd0 && bin_key <= {1'b0, spectrum_offset_guard};
   end
 
-  // Estimate the magnitude
-  logic [15:0] level;
-  logic [5:0]  level_key;
-  logic [2:0]  level_member;
+  // Hold each bin until its right neighbour arrives
+  logic [15:0] held_level;
+  logic [5:0]  held_key;
+  logic [2:0]  held_member;
+  logic        held_last;
+  logic        held_rise;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level_valid <= 1'b0;
+      held_valid <= 1'b0;
+      held_last <= 1'b0;
     end else begin
-      level_valid <= pair_valid;
+      held_valid <= level_valid;
+      if (level_valid) begin
+        held_last <= level_last;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    level <= larger + (smaller >> 1);
-    level_key <= pair_key;
-    level_member <= pair_member;
+    if (level_valid) begin
+      held_level <= level;
+      held_key <= level_key;
+      held_member <= level_member;
+      held_rise <= level >= held_level;
+    end
   end
 
-  // Update the candidates, loading a group's first member unconditionally
+  // Decide whether the held bin is a local peak
+  // Bin 255 has no right neighbour and is decided in the cycle after it is
+  // held. Bin 0 is decided too, but its key 0 matches no entry.
+  logic decide;
+  logic local_peak;
+
+  assign decide = (level_valid && !held_last) || (held_valid && held_last);
+  assign local_peak = held_rise && (held_last || held_level >= level);
+
+  // Update the candidates, starting each group afresh at its first member
   logic [15:0] candidate_level [1:KEYS];
   logic [2:0]  candidate_member [1:KEYS];
+  logic [KEYS:1] candidate_found;
   logic [15:0] stored_level;
+  logic        stored_found;
+  logic        first_member;
   logic        replace;
+  logic        clear;
 
   always_comb begin
     stored_level = '0;
+    stored_found = 1'b0;
     for (int key = 1; key <= KEYS; key++) begin
-      if (level_key == 6'(key)) begin
+      if (held_key == 6'(key)) begin
         stored_level = candidate_level[key];
+        stored_found = candidate_found[key];
       end
     end
   end
 
-  assign replace = level_valid && (level_member == 3'd0 || level > stored_level);
+  assign first_member = held_member == 3'd0;
+  assign replace = decide && local_peak && (first_member || !stored_found || held_level > stored_level);
+  assign clear = decide && !local_peak && first_member;
 
   always_ff @(posedge gated_clk) begin
     for (int key = 1; key <= KEYS; key++) begin
-      if (replace && level_key == 6'(key)) begin
-        candidate_level[key] <= level;
-        candidate_member[key] <= level_member;
+      if (replace && held_key == 6'(key)) begin
+        candidate_level[key] <= held_level;
+        candidate_member[key] <= held_member;
+        candidate_found[key] <= 1'b1;
+      end else if (clear && held_key == 6'(key)) begin
+        candidate_found[key] <= 1'b0;
       end
     end
   end
 
-  // Raise the offset flag from stage 2, so that the last bin counts two cycles later
+  // Raise the offset flag from the level stage, two cycles after the bin
   logic offset_hit;
   logic offset_seen;
 
-  assign offset_hit = pair_valid && pair_near
-                   && {1'b0, larger} + {2'b00, smaller[15:1]} > {5'd0, spectrum_offset_limit, 4'd0};
+  assign offset_hit = level_valid && level_near && level > {4'd0, spectrum_offset_limit, 4'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +262,9 @@ module tical_peak #(
   logic [4:0] read_key;
   logic [15:0] read_level;
   logic [2:0]  read_member;
+  logic        read_found;
   logic        entry_valid;
+  logic        entry_found;
   logic [4:0]  entry_key;
   logic [15:0] entry_level;
   logic [7:0]  entry_bin;
@@ -245,10 +284,12 @@ module tical_peak #(
   always_comb begin
     read_level = '0;
     read_member = '0;
+    read_found = 1'b0;
     for (int key = 1; key <= KEYS; key++) begin
       if (read_key == 5'(key)) begin
         read_level = candidate_level[key];
         read_member = candidate_member[key];
+        read_found = candidate_found[key];
       end
     end
   end
@@ -263,6 +304,7 @@ module tical_peak #(
 
   always_ff @(posedge gated_clk) begin
     entry_key <= read_key;
+    entry_found <= read_found;
     entry_level <= read_level;
     entry_bin <= {read_member[2:1], read_member[0] ? 6'd0 - {1'b0, read_key} : {1'b0, read_key}};
   end
@@ -304,7 +346,8 @@ module tical_peak #(
   end
 
   assign half_distance = entry_key[4] ? 5'd0 - entry_key : entry_key;
-  assign eligible = !entry_taken
+  assign eligible = entry_found
+                 && !entry_taken
                  && entry_level[15:7] >= {1'b0, spectrum_floor}
                  && {half_distance, 1'b0} > {1'b0, spectrum_guard};
   assign better = eligible && (!best_valid || entry_level > best_level);
