@@ -222,6 +222,7 @@ module tical #(
   logic [4:0]         guard;
   logic [7:0]         tone_floor;
   logic [7:0]         offset_limit;
+  logic [4:0]         offset_guard;
   logic               survey;
   logic               list_valid;
   logic [8*TONES-1:0] tone_bins;
@@ -241,6 +242,7 @@ module tical #(
     .guard         (guard),
     .tone_floor    (tone_floor),
     .offset_limit  (offset_limit),
+    .offset_guard  (offset_guard),
     .survey        (survey),
     .list_valid    (list_valid),
     .tone_bins     (tone_bins),
@@ -377,6 +379,7 @@ module tical #(
     .tone_floor           (tone_floor),
     .skip_fraction        (skip_fraction),
     .offset_limit         (offset_limit),
+    .offset_guard         (offset_guard),
     .window_write         (window_write),
     .window_write_address (window_write_address),
     .window_write_data    (window_write_data),

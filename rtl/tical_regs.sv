@@ -20,6 +20,7 @@ module tical_regs #(
   output logic [7:0]         tone_floor,
   output logic [7:0]         skip_fraction,
   output logic [7:0]         offset_limit,
+  output logic [4:0]         offset_guard,
   output logic               window_write,
   output logic [7:0]         window_write_address,
   output logic [15:0]        window_write_data,
@@ -58,6 +59,7 @@ module tical_regs #(
   localparam logic [7:0] ADDR_SOLVE_COUNT      = 8'h0F;
   localparam logic [7:0] ADDR_TONE_COUNT       = 8'h10;
   localparam logic [7:0] ADDR_RESULT           = 8'h11;
+  localparam logic [7:0] ADDR_OFFSET_GUARD     = 8'h12;
 
   localparam logic [7:0] BLOCK_ID = 8'h7C;
 
@@ -92,6 +94,7 @@ module tical_regs #(
   logic write_floor;
   logic write_skip_fraction;
   logic write_offset_limit;
+  logic write_offset_guard;
   logic write_window_address;
   logic write_window_low;
   logic write_window_high;
@@ -104,6 +107,7 @@ module tical_regs #(
   assign write_floor = write_enable && ring_address == ADDR_FLOOR;
   assign write_skip_fraction = write_enable && ring_address == ADDR_SKIP_FRACTION;
   assign write_offset_limit = write_enable && ring_address == ADDR_OFFSET_LIMIT;
+  assign write_offset_guard = write_enable && ring_address == ADDR_OFFSET_GUARD;
   assign write_window_address = write_enable && ring_address == ADDR_WINDOW_ADDRESS;
   assign write_window_low = write_enable && ring_address == ADDR_WINDOW_DATA_LOW;
   assign write_window_high = write_enable && ring_address == ADDR_WINDOW_DATA_HIGH;
@@ -160,6 +164,14 @@ module tical_regs #(
       offset_limit <= 8'h10;
     end else if (write_offset_limit) begin
       offset_limit <= ring_write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_guard <= 5'd8;
+    end else if (write_offset_guard) begin
+      offset_guard <= ring_write_data[4:0];
     end
   end
 
@@ -357,6 +369,7 @@ module tical_regs #(
       ADDR_SOLVE_COUNT:     read_value = solve_count;
       ADDR_TONE_COUNT:      read_value = 8'(TONES);
       ADDR_RESULT:          read_value = {6'd0, result_slope, result_offset};
+      ADDR_OFFSET_GUARD:    read_value = {3'd0, offset_guard};
       default:              read_value = 8'h00;
     endcase
   end
