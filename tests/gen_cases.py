@@ -31,7 +31,7 @@ SENT, SKIPPED, DISCARDED = 1, 2, 3
 
 # Registers and STATUS bits
 CTRL, AVERAGE, GUARD, FLOOR, SKIP_FRACTION, OFFSET_LIMIT = 0x01, 0x03, 0x04, 0x05, 0x06, 0x07
-WINDOW_ADDRESS, WINDOW_DATA_HIGH = 0x08, 0x0A
+WINDOW_ADDRESS, WINDOW_DATA_HIGH, OFFSET_GUARD = 0x08, 0x0A, 0x12
 
 # Plan writes to this address pulse ring_rst_n instead
 RING_RESET = 0xFE
@@ -109,9 +109,9 @@ class Case:
 
     # A reload segment follows a window reload without a reset, so the counters go on
     def segment(self, window, average=3, guard=4, floor=16, skip_fraction=64, offset_limit=16,
-                reload=False):
-        registers = {AVERAGE: average, GUARD: guard, FLOOR: floor,
-                     SKIP_FRACTION: skip_fraction, OFFSET_LIMIT: offset_limit, CTRL: 3}
+                offset_guard=8, reload=False):
+        registers = {AVERAGE: average, GUARD: guard, FLOOR: floor, SKIP_FRACTION: skip_fraction,
+                     OFFSET_LIMIT: offset_limit, OFFSET_GUARD: offset_guard, CTRL: 3}
         self.segments.append(Segment(window, registers, reload))
         return self.segments[-1]
 
@@ -134,7 +134,8 @@ class Case:
             registers = segment.registers
             tical = model.Tical(tones=TONES, average=registers[AVERAGE], guard=registers[GUARD],
                                 floor=registers[FLOOR], skip_fraction=registers[SKIP_FRACTION],
-                                offset_limit=registers[OFFSET_LIMIT], window=segment.window)
+                                offset_limit=registers[OFFSET_LIMIT],
+                                offset_guard=registers[OFFSET_GUARD], window=segment.window)
 
             # Carry the counters and the last results across a window reload
             segment.blocks_before = 0
@@ -163,6 +164,8 @@ class Case:
                         tical.skip_fraction = value
                     elif address == OFFSET_LIMIT:
                         tical.offset_limit = value
+                    elif address == OFFSET_GUARD:
+                        tical.offset_guard = value
                     elif address == CTRL:
                         accumulate = bool(value & 2)
                         segment.accumulate_cleared = not accumulate
@@ -331,6 +334,8 @@ class Case:
             later[FLOOR],
             later[SKIP_FRACTION],
             later[OFFSET_LIMIT],
+            registers[OFFSET_GUARD],
+            later[OFFSET_GUARD],
         ]
         return [f"{value:08x}" for value in values]
 
@@ -451,8 +456,10 @@ def case_images():
 
 
 # DR-4: lines near a multiple of 32, a disturbing pair, a line near the offset bins, one group
+# R3-2: a weak tone of the same group as the skirt of a strong one
 def case_guard():
-    case = Case("guard", "DR-4, bins 32.457, 20.3 with 110.3, 64.457, 10 with 74")
+    case = Case("guard", "DR-4 and R3-2, bins 32.457, 20.3 with 110.3, 64.457, 10 with 74,"
+                         " 20.5 with 106.4")
     mismatch = scenarios.draw_mismatch(4)
     case.segment(model.hann_window(), average=1)
     inputs = [
@@ -463,9 +470,17 @@ def case_guard():
     ]
     for index, tones in enumerate(inputs):
         case.add(snapshots_for(tones, 3, mismatch, 40 + index, start_block=3 * index))
+
+    # Skirt of a strong tone in the group of a weak one
+    # Bin 22 on the skirt of the tone at 20.5 is no local peak, so bin 106
+    # leads group 22 and the pair rule drops both tones (20 + 106 lies within
+    # D of 128). A search that kept the largest member would take bin 22 and
+    # list the strong tone alone.
+    skirt = snapshots_for([(20.5, 2000), (106.4, 300)], 3, mismatch, 44, start_block=12)
+    case.add(skirt, writes=[(FLOOR, 4)])
     case.run_model()
     records = solved(case)
-    assert [listed(record["bins"]) for record in records] == [[13], [13], [13], [10]]
+    assert [listed(record["bins"]) for record in records] == [[13], [13], [13], [10], []]
     blocks = case.blocks()
     assert all(block.event["offset_flag"] for block in blocks[6:9])
     assert records[2]["count0"] == 0 and not records[2]["offset_data"]
@@ -473,6 +488,7 @@ def case_guard():
     reading = blocks[10:12] if TONES <= 16 else blocks[10:11]
     assert all(1 in block.event["skipped_groups"] for block in reading)
     assert not records[3]["tone_data"]
+    assert not records[4]["tone_data"] and records[4]["offset_data"]
     return case
 
 
@@ -499,8 +515,10 @@ def case_skip():
 
 
 # Second review: tone at bin 64 with D = 4, and a 20 LSB offset through a Hann window
+# R3-3: a Hann tone whose side lobes reach the offset bins from beyond D
 def case_offset():
-    case = Case("offset", "R2-2 and R2-4, 20 LSB offset on channel 3, tone at bin 64 in some blocks")
+    case = Case("offset", "R2-2, R2-4 and R3-3, 20 LSB offset on channel 3, tone at bin 64 in some"
+                          " blocks, tone at bin 6.465")
     _, gains, skews = scenarios.draw_mismatch(6)
     offsets = numpy.zeros(model.CHANNELS)
     offsets[3] = 20.0
@@ -513,13 +531,22 @@ def case_offset():
         tones = [(64, 1200), (13.3, 800)] if index in (1, 3) else [(13.3, 800)]
         mixed += snapshots_for(tones, 1, mismatch, 62 + index, start_block=10 + index)
     case.add(mixed)
+
+    # Tone inside OFFSET_GUARD but outside GUARD
+    # A flag on the guard D would stay low while the side lobes move every
+    # offset by about 1.8 LSB.
+    near = snapshots_for([(6.465, 1500)], 5, mismatch, 67, start_block=15)
+    case.add(near)
     case.run_model()
-    first, second, third = solved(case)
+    first, second, third, fourth = solved(case)
     assert_estimates(first, mismatch, 13)
     assert second["count0"] == 0 and not second["offset_data"]
     assert [r[0] for r in second["results"]] == [r[0] for r in first["results"]]
     assert third["count0"] == 2
     assert_estimates(third, mismatch, 13)
+    assert all(block.event["offset_flag"] for block in case.blocks()[15:])
+    assert fourth["count0"] == 0 and not fourth["offset_data"]
+    assert [r[0] for r in fourth["results"]] == [r[0] for r in third["results"]]
     return case
 
 
@@ -548,7 +575,9 @@ def case_gaps():
     case = Case("gaps", "gaps inside and between snapshots, junk samples, full-scale input,"
                         " a full tone list, a single sample")
     mismatch = scenarios.draw_mismatch(8)
-    case.segment(model.flat_window(), average=1, guard=2)
+
+    # Check the offset bins alone, since the crowded lines below lie near bins 0 and 64
+    case.segment(model.flat_window(), average=1, guard=2, offset_guard=0)
     first = snapshots_for([(13, 1500), (29, 600)], 3, mismatch, 80)
     case.add(first[:1], mode=RESTART)
     case.add(first[1:2], mode=INSIDE_GAP, ready=READY_HALF)
@@ -563,11 +592,14 @@ def case_gaps():
     # AVERAGE written in the last block of a run applies from the next survey
     case.add(full[2:], ready=READY_SPARSE, writes=[(AVERAGE, 2)])
 
-    # Lines at bins 2 to 26 and 255, with no guard, fill every slot at any tone count
-    # Bin 255 is the last bin of the peak search's stream, so its group's
-    # candidate is the last one updated. Bin 2 is stronger than all the images
-    # of bin 255, which share group 1.
-    lines = [(3 + index, 70 + 7 * index % 13) for index in range(24)] + [(2, 100), (255, 90)]
+    # Lines two bins apart in 30 groups, with no guard, fill every slot at any tone count
+    # A line on each bin would leave only the local peaks as candidates. Even
+    # bins 2 to 30 and odd bins 35 to 61 take distinct groups, and no image of
+    # one line falls on another. Bin 255 is the last bin of the peak search's
+    # stream, so its group's candidate is the last one updated. Bin 2 is
+    # stronger than all the images of bin 255, which share group 1.
+    spread = list(range(4, 31, 2)) + list(range(35, 62, 2))
+    lines = [(b, 70 + 7 * index % 13) for index, b in enumerate(spread)] + [(2, 100), (255, 90)]
     crowded = snapshots_for(lines, 5, scenarios.draw_mismatch(11), 82, start_block=6)
     case.add(crowded, writes=[(GUARD, 0), (FLOOR, 2)])
 
@@ -580,7 +612,7 @@ def case_gaps():
     assert len(records) == 4
     assert all(records[2]["bins"]), records[2]["bins"]
     assert records[2]["bins"][:2] == [2, 255]
-    assert set(records[2]["bins"]) <= set(range(2, 27)) | {255}
+    assert set(records[2]["bins"]) <= set(spread) | {2, 255}
     assert records[3]["bins"] == list(range(1, TONES + 1)), records[3]["bins"]
     assert records[2]["offset_data"] and records[2]["tone_data"]
     return case
@@ -706,7 +738,8 @@ def write_workload():
               f" 64 cycles, flat window")
     files = {
         "setup.hex": [f"{value:08x}" for value in
-                      (sets, blocks, step, 0, 0, 0, 0, 0, 3, average, guard, 16, 64, 16)],
+                      (sets, blocks, step, 0, 0, 0, 0, 0, 3, average, guard, 16, 64, 16,
+                       3, average, guard, 16, 64, 16, 8, 8)],
         "window.hex": [f"{word:04x}" for word in window],
         "stream.hex": [f"{bus_word(pattern, cycle):024x}" for cycle in range(64)],
         "candidates.hex": [f"{word:016x}" for record in candidates for word in record["words"]],
