@@ -7,12 +7,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 ifndef SIM_TEST
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
-CHECK_RESULTS ?= $(or $(FLOW_RESULTS),$(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical/base)
+CHECK_RESULTS ?= $(or $(ECO_RESULTS),$(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical/base_eco)
 CHECK_REPORTS ?= $(or $(FLOW_REPORTS),$(PROJECT_ROOT)/build/flow/reports/ihp-sg13g2/tical/base)
 CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Inputs, the final layout by default
+# Inputs, the signed-off layout of the ECO stage by default
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(CHECK_REPORTS)/scan_chains.txt
 XPROP_NETLIST ?= $(CHECK_RESULTS)/6_final.v
