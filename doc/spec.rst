@@ -514,12 +514,15 @@ sequential design takes at most 33 x (33 + 4) = 1,221 cycles.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``2fe4609``. At that commit the scan-inserted
-netlist holds 6,016 flip-flops and 719,745 um2 of standard cells, and the
-outline that gives 50% utilization is a die of 1,814.40 x 1,134.00 um
-(2.058 mm2, 1.600:1), in which the cells fill 49.8% of the 1,444,037 um2 of
-free area (run ``signoff-freeze``). A later RTL change needs a reason from a
-report, a review finding or a failing test, and its commit names it.
+The RTL was frozen at commit ``2fe4609``. Two findings of the design review,
+R3-2 and R3-3, then changed the peak search and the register file at commits
+``bd51a2e`` and ``db4d658``, which name them. The outline follows the
+scan-inserted netlist, so the frozen outline is that of ``db4d658``: 6,046
+flip-flops and 724,307 um2 of standard cells in a die of 1,820.64 x
+1,137.78 um (2.071 mm2, 1.600:1), where the cells fill 49.8% of the
+1,455,883 um2 of free area (run ``signoff-final``). A later RTL change needs
+a reason from a report, a review finding or a failing test, and its commit
+names it.
 
 Floorplan
 ---------
