@@ -27,7 +27,7 @@ figure                      signoff-freeze  signoff-final
 setup slack, slow, ns       +0.529          +0.899
 hold slack, fast, ns        +0.055          +0.043
 clock latency, skew, ns     1.60, 0.15      1.65, 0.15
-SRAM clock lead, slow, ns   0.66 to 0.73    0.66 to 0.73
+SRAM clock lead, slow, ns   not read        0.66 to 0.73
 synthesized cells           42,361          42,791
 placed cells                48,423          49,662
 cell area, um2              777,376         784,908
