@@ -20,74 +20,79 @@ the channels between them. The picture is drawn from the final DEF by
 
 ## Targets and results
 
-The figures come from the full sign-off run `signoff-base` (RTL of commit
-`497bc1c`, flow of commit `f087595`), recorded in `runs/signoff-base.rst`,
-unless the last column names another run.
+The figures come from run `signoff-final`: a clean clone of commit `d94fc8d`
+rebuilt to GDS and judged by the full sign-off, which gave `SIGNOFF PASS`
+(`runs/signoff-final.rst`). Where the last column names another source, the
+figure comes from there, on the same layout.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| main clock, slow corner with 5% OCV | 7.142 ns (140 MHz), setup uncertainty 0.21 ns | setup slack +0.615 ns | signoff-base |
-| hold, fast corner | hold uncertainty 0.05 ns | hold slack +0.069 ns (func and shift) | signoff-base |
-| ring clock | 20 ns, asynchronous | met, crossings bounded at 7.142 ns | signoff-base |
-| scan shift | 25 MHz on both clocks | met | signoff-base |
-| port budgets | 3.2 ns in (`smp_`), 2.9 ns in and out (`coef_`), 10 ns (`ring_`) | met, port register skew 0.05 ns | signoff-base |
-| sustained throughput | at most 2,380 cycles between block starts | 2,376 cycles | bench workload |
-| outline | rectangle 1.6:1, 50% utilization at RTL freeze | 1,814.40 x 1,134.00 um (2.058 mm2), 1.600:1, 49.7% | floorplan of signoff-base |
-| routed utilization and density | | 54.0% of the free area, 60.3% density | route-base |
-| keep-out | south-west, a fifth of the width by a quarter of the height | 362.88 x 283.50 um, no cells, no Metal1 to Metal4 | own layer check |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified | own layer check |
-| static IR drop | 3% per rail | 0.09% (0.88 mV VDD, 1.04 mV VSS) | signoff-base |
-| cells | about 32,000 (limit 64,000) | 42,286 synthesized, 48,773 routed | synth-first, route-base |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | signoff-base |
-| power | | 38.1 mW at the typical corner with the workload | signoff-base |
+| main clock, slow corner, 5% OCV | 7.142 ns (140 MHz), setup uncertainty 0.21 ns | setup slack +0.899 ns, TNS 0 | signoff-final |
+| hold, fast corner | hold uncertainty 0.05 ns | hold slack +0.043 ns in both modes | signoff-final |
+| ring clock | 20 ns, asynchronous | setup slack +0.899 ns overall; crossings bounded at 7.142 ns | signoff-final |
+| scan shift | 25 MHz on both clocks | setup +1.60 ns, hold +0.043 ns | signoff-final |
+| port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met; port register skew 0.058 ns | signoff-final |
+| sustained throughput | at most 2,380 cycles between block starts | 2,376 cycles | bench run `workload` |
+| outline | rectangle, 1.6:1, 50% utilization at RTL freeze | 1,820.64 x 1,137.78 um (2.071 mm2), 1.600:1, 49.8% | floorplan of signoff-final |
+| routed utilization, density | | 53.9% of the free area, 60.2% density | `make own-checks` |
+| edges | `smp_` west, `coef_` east, ring south, clocks, resets and scan north | as specified, `smp_` pins above the keep-out | `make own-checks` |
+| keep-out | south-west, a fifth of the width by a quarter of the height | 364.32 x 287.28 um, no cells, nothing on Metal1 to Metal4 | `make own-checks` |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified | `make own-checks` |
+| static IR drop | 3% per rail | 0.09% (1.06 mV) | signoff-final |
+| clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | latency 1.65 ns, skew 0.15 ns; SRAM clocks 0.66 to 0.73 ns early at slow | signoff-final, `make own-checks` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | signoff-final |
+| cells | about 32,000 (limit 64,000) | 42,791 synthesized, 49,662 placed | signoff-final |
+| power | | 37.6 mW at the typical corner with the workload | signoff-final |
+| verification | 90% lines and branches, mutant bars | 99.8% lines, 99.5% branches, 93% and 95% of mutants | signoff-final |
 
-The planned count of 32,000 cells was an estimate. Synthesis gives 42,286
-cells at `TONES` = 16, of which 5,812 inverters and 1,748 buffers, and
-41,771 at `TONES` = 8, so the tone count moves the size by about 1%. The
-tone count stays at the planned 16, because 8 tones would halve the number
-of tones the solver can fit for a saving of 515 cells.
+The planned 32,000 cells were an estimate. The first synthesis gave 42,286
+cells at `TONES` = 16, 5,812 of them inverters and 1,748 buffers, and 41,771
+at `TONES` = 8, so the tone count moves the size by about 1%. `TONES` stays at
+the planned 16, because 8 tones would halve what the solver can fit for a
+saving of 515 cells.
 
 ## Status
 
-The RTL is frozen at commit `2fe4609` (see the specification, section RTL
-freeze). The wide outline is routed to GDS and passed the full sign-off
-(`SIGNOFF PASS`) in run `signoff-base` on the RTL of commit `497bc1c`;
-`signoff-freeze` repeats it on the frozen RTL. `make signoff` rebuilds
-everything from a clean checkout and runs the sign-off command, the own
-checks, the tone-count check and the simulator runs.
+The design is signed off on the wide outline: `SIGNOFF PASS` in run
+`signoff-final`, and the project's own checks (`make own-checks`), the
+tone-count check and the hand-off views pass on the same build. The RTL was
+frozen at commit `2fe4609`, and two review findings changed it afterwards
+(the specification, section RTL freeze).
 
 Closed:
 
 - The specification, interface description, reference model, RTL and
-  testbench; all 12 testbench runs pass in Verilator and in the simulator,
-  at 8, 16 and 24 tones, with 100% line and 99.6% branch coverage and the
-  mutant bars met.
-- Every fault of the design review, apart from the two below, with the test
-  or run that covers it (`doc/design_review.rst`).
+  testbench. All 12 testbench runs pass in Verilator and in the simulator,
+  at 8, 16 and 24 tones.
+- Every fault of the design review (`doc/design_review.rst`), each with the
+  test or run that covers it.
 - Constraints for the `func` and `shift` modes, the designed floorplan,
-  power grid, scan chains, clock tree with the early SRAM clock schedule,
-  routing, the scripted ECO stage and GDS.
-- The project's own checks: scan shift through all eight chains, the
-  four-state reset check, clock skew and insertion delay, and the layer and
-  pin check on the GDS (`runs/own-checks.rst`).
+  power grid, scan chains, the clock tree with the early SRAM clock
+  schedule, routing, the scripted ECO stage, GDS and the hand-off views
+  (`make handoff`: GDS, LEF, Liberty for three corners, netlists, SPEF,
+  constraints and the netlist's equivalence proof).
+- The own checks: scan shift through all eight chains, the four-state reset
+  check, clock skew and insertion delay, and the layer and pin check on the
+  GDS (`runs/own-checks.rst`).
 
 Open:
 
-- Design review R3-2 and R3-3 (moderate): a main-lobe skirt can hide a
-  disturbing tone from the pair rule, and the offset flag's guard is
-  narrower than a Hann window's leakage into bin 0. Both are listed with
-  their failing cases and suggested fixes, and no test covers them yet.
-- The outline change for the east neighbour: the narrow outline has been
-  placed with the same scripts (run `place-narrow`) but not routed or signed
-  off, and no script yet compares the pin coordinates of the two outlines.
-- The hand-off views (LEF, Liberty timing model, SPEF and SDC as make
-  targets) are not built yet.
-- The plan asked for Metal5 straps across the core; the grid tool failed on
-  them, so Metal5 straps cover only the SRAMs and the core ring
-  (`runs/floorplan-metal5-straps.rst`).
-- Two mutant survivors are left that no port-level test reaches (a divider
+- The outline change for the east neighbour. The narrow outline has been
+  placed with the same scripts (run `place-narrow`, 54.9% utilization), but
+  it is not routed or signed off, it has no hand-off views, and no script yet
+  compares the north, west and south pin coordinates of the two outlines.
+- The plan asked for Metal5 straps across the core. The grid tool failed on
+  them, so Metal5 straps cover only the SRAMs and the core ring, and the
+  TopMetal1 straps feed the cell rails (`runs/floorplan-metal5-straps.rst`).
+  The IR drop stays at 0.09%.
+- Metal density was not checked and no metal fill is drawn.
+- Two mutant survivors remain that no port-level test can reach: a divider
   sign register that reloads an equal value, and a ring address register
-  that only a main clock 2.5 times slower than the ring clock would expose).
+  that only a main clock 2.5 times slower than the ring clock would expose.
+  The lobe-merging rule of the peak search is covered by no run since the
+  local-peak fix (`rtl/tical_peak.sv`, two lines).
+- `make signoff-full` synthesizes the RTL of the working tree, so run it on a
+  clean checkout.
 
 ## Using the repository
 
@@ -103,7 +108,9 @@ project's sign-off.
 | `make sim` | every testbench run in the simulator |
 | `make tones-check` | the testbench at 8 and 24 tracked tones against the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database |
-| `make signoff` | the whole flow from a clean checkout to GDS and the full sign-off |
+| `make signoff` | the whole flow from a clean checkout to GDS, the full sign-off, the own checks, the tone-count check and the simulator runs |
+| `make handoff` | the hand-off views in `build/handoff`, checked against the layout |
+| `make own-checks` | the project's own checks on the final layout |
 
 Build results go to `build/`, which is never committed.
 
@@ -115,6 +122,8 @@ Build results go to `build/`, which is never committed.
   where requests meet.
 - `doc/floorplan.rst`: outline, keep-out, SRAM and pin placement, and the
   power grid.
+- `doc/integration.rst`: the hand-off views and what chip integration must
+  know.
 - `doc/design_review.rst`: the faults found in the review of the plan and
   the test or run that covers each.
 - `runs/`: the table of runs and a record of each run that decided
