@@ -12,7 +12,7 @@ ring controls the block. It is one flat level, `tical`, in IHP SG13G2 at
 
 ![Routed layout of tical](doc/layout.png)
 
-The routed block, 1,814 x 1,134 um: the capture SRAMs on the west above
+The routed block, 1,821 x 1,138 um: the capture SRAMs on the west above
 the fuse-bank keep-out (hatched, south-west), the window and stage SRAMs in
 the north half and the accumulator SRAM in the south-east, with the logic in
 the channels between them. The picture is drawn from the final DEF by
