@@ -32,19 +32,19 @@ cell pins fall on the routing tracks, and both leave room for the core ring.
 =============================================  ======================
 figure                                         value
 =============================================  ======================
-standard cells with scan (6,015 flip-flops)    718,907 um2
+standard cells with scan (6,046 flip-flops)    724,307 um2
 SRAMs                                          397,909 um2
-die                                            1,814.40 x 1,134.00 um
-core                                           1,774.08 x 1,088.64 um
-keep-out                                       362.88 x 283.50 um
-free area                                      1,444,037 um2
+die                                            1,820.64 x 1,137.78 um
+core                                           1,780.32 x 1,092.42 um
+keep-out                                       364.32 x 287.28 um
+free area                                      1,455,883 um2
 utilization                                    49.8%
-cells after placement and repair               753,838 um2, 52.2%
-placement density outside keep-out and halos   58.0%
+cells after placement and repair               758,996 um2, 52.1%
+placement density outside keep-out and halos   57.8%
 =============================================  ======================
 
-The figures are those of the synthesis at ``TONES`` = 16 recorded in the run
-table. The floorplan step prints them again at every run (``Outline:`` lines
+The figures are those of run signoff-final, the synthesis of the final RTL
+at ``TONES`` = 16. The floorplan step prints them again at every run (``Outline:`` lines
 in the floorplan log) and writes them to ``outline.tcl`` in the flow's
 objects folder, which the later steps and the check read.
 

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The block ``tical`` is delivered to chip integration as a hard macro of
-1,814.40 x 1,134.00 um with 203 signal pins on its edges and its supplies on
+1,820.64 x 1,137.78 um with 203 signal pins on its edges and its supplies on
 TopMetal1 straps. Its ports are those of the interface document, section
 Ports, and its clocks and resets those of the specification, section Clocks
 and resets. You build the views with ``make handoff``,
@@ -98,24 +98,24 @@ mean register arrivals are those that the sign-off measures.
 figure                                    slow       typical    fast
 ========================================  =========  =========  =========
 timing arcs                               408        408        408
-``clk`` tree delay in the model, ns       1.795      1.156      0.828
-mean ``clk`` register arrival, ns         1.758      1.134      0.786
-mean ``ring_clk`` arrival, ns             0.741      0.498      0.364
-``smp_data[0]`` setup, ns                 -0.654     -0.440     -0.309
-``smp_data[0]`` hold, ns                  0.965      0.634      0.442
-``coef_data[0]`` clock to output, ns      2.356      1.476      0.988
+``clk`` tree delay in the model, ns       1.678      1.104      0.780
+mean ``clk`` register arrival, ns         1.650      1.078      0.753
+mean ``ring_clk`` arrival, ns             0.906      0.581      0.401
+``smp_data[0]`` setup, ns                 -0.824     -0.567     -0.406
+``smp_data[0]`` hold, ns                  1.095      0.737      0.524
+``coef_data[0]`` clock to output, ns      2.277      1.443      0.981
 ========================================  =========  =========  =========
 
 The clock latency inside the block is long, and you must plan the top's
 clock for it. At the slow corner ``clk`` reaches the block's registers about
-1.76 ns after its pin, so the block's inputs need 0.44 ns (fast) to 0.97 ns
+1.65 ns after its pin, so the block's inputs need 0.52 ns (fast) to 1.10 ns
 (slow) of hold after the edge at the clock pin. The models carry
 these delays as clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so a top that reads them can balance its tree to
 them.
 
 The SRAM clock pins are clocked about 0.7 ns ahead of the block's registers
-at the slow corner (0.65 to 0.76 ns measured on the routed layout) and about
+at the slow corner (0.66 to 0.73 ns measured on the routed layout) and about
 0.3 ns ahead at the fast corner. This schedule is built into the block's
 tree and covers the SRAMs' long input hold time. You must not balance it away
 at the top, and no SRAM pin is reachable from a port without a register in
