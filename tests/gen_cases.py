@@ -457,9 +457,10 @@ def case_images():
 
 # DR-4: lines near a multiple of 32, a disturbing pair, a line near the offset bins, one group
 # R3-2: a weak tone of the same group as the skirt of a strong one
+# Lobe merge: a local peak within D of a stronger line
 def case_guard():
     case = Case("guard", "DR-4 and R3-2, bins 32.457, 20.3 with 110.3, 64.457, 10 with 74,"
-                         " 20.5 with 106.4")
+                         " 20.5 with 106.4, 20 with 23")
     mismatch = scenarios.draw_mismatch(4)
     case.segment(model.hann_window(), average=1)
     inputs = [
@@ -478,9 +479,21 @@ def case_guard():
     # list the strong tone alone.
     skirt = snapshots_for([(20.5, 2000), (106.4, 300)], 3, mismatch, 44, start_block=12)
     case.add(skirt, writes=[(FLOOR, 4)])
+
+    # Merge a separate peak into a stronger line
+    # Bin 23 is a local peak and leads its group, but lies within D of the
+    # line at bin 20 and is merged into it. Kept as a line of its own, it
+    # would pair with bin 20 (23 - 20 lies within D of 0) and empty the list.
+    # The levels keep the sum of both tones inside full scale, because a
+    # clipped input raises the offset flag and leaves the run without offsets.
+    lobe = snapshots_for([(20, 1500), (23, 450)], 3, mismatch, 45, start_block=15)
+    for samples in lobe:
+        candidates = model.group_candidates(model.fft512(samples, model.hann_window()))
+        assert candidates[23][0] == 23 and candidates[23][1] >= 128 * 4
+    case.add(lobe)
     case.run_model()
     records = solved(case)
-    assert [listed(record["bins"]) for record in records] == [[13], [13], [13], [10], []]
+    assert [listed(record["bins"]) for record in records] == [[13], [13], [13], [10], [], [20]]
     blocks = case.blocks()
     assert all(block.event["offset_flag"] for block in blocks[6:9])
     assert records[2]["count0"] == 0 and not records[2]["offset_data"]
@@ -489,6 +502,7 @@ def case_guard():
     assert all(1 in block.event["skipped_groups"] for block in reading)
     assert not records[3]["tone_data"]
     assert not records[4]["tone_data"] and records[4]["offset_data"]
+    assert_estimates(records[5], mismatch, 20)
     return case
 
 
