@@ -621,9 +621,27 @@ def case_gaps():
     # member ties and so does every candidate
     impulse = [2015] + [0] * (model.POINTS - 1)
     case.add([impulse] * 3, writes=[(FLOOR, 0), (AVERAGE, 0)])
+
+    # Two local peaks of group 31, the later one larger, with no guard
+    # Group 31 is eligible only for D below 2, so no other spectrum updates its
+    # candidate. Bin 31 is the group's first member and bin 33 must replace it.
+    # Bin 31 stays below a quarter of bin 33, whose readout bins it shares, so
+    # that the group is not skipped. Up to 16 tones the first block ends the
+    # run of the single sample.
+    pair = snapshots_for([(33, 1200), (31, 200), (13, 500)], 3, mismatch, 83, start_block=14)
+    assert max(max(abs(value) for value in samples) for samples in pair) < 2047
+    for samples in pair:
+        spectrum = model.fft512(samples, model.flat_window())
+        levels = [model.magnitude(*value) for value in spectrum]
+        assert model.is_local_peak(levels, 31) and levels[31] >= 128 * 2
+        assert model.group_candidates(spectrum)[31][0] == 33
+    case.add(pair, writes=[(FLOOR, 2)])
     case.run_model()
     records = solved(case)
-    assert len(records) == 4
+    # Above 16 tones each run takes twice the blocks, and the pair leads its own survey
+    assert len(records) == (6 if TONES <= 16 else 5)
+    assert listed(records[-1]["bins"]) == [33, 13], records[-1]["bins"]
+    assert records[-1]["offset_data"] and records[-1]["tone_data"]
     assert all(records[2]["bins"]), records[2]["bins"]
     assert records[2]["bins"][:2] == [2, 255]
     assert set(records[2]["bins"]) <= set(spread) | {2, 255}
