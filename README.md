@@ -43,7 +43,7 @@ figure comes from there, on the same layout.
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | signoff-final |
 | cells | about 32,000 (limit 64,000) | 42,791 synthesized, 49,662 placed | signoff-final |
 | power | | 37.6 mW at the typical corner with the workload | signoff-final |
-| verification | 90% lines and branches, mutant bars | 99.8% lines, 99.5% branches, 93% and 95% of mutants | signoff-final |
+| verification | 90% lines and branches, mutant bars (85% and 70%) | 100% lines, 99.7% branches, 97% and 95% of mutants | CI run on commit `26e23bd` |
 
 The planned 32,000 cells were an estimate. The first synthesis gave 42,286
 cells at `TONES` = 16, 5,812 of them inverters and 1,748 buffers, and 41,771
@@ -89,8 +89,9 @@ Open:
 - Two mutant survivors remain that no port-level test can reach: a divider
   sign register that reloads an equal value, and a ring address register
   that only a main clock 2.5 times slower than the ring clock would expose.
-  The lobe-merging rule of the peak search is covered by no run since the
-  local-peak fix (`rtl/tical_peak.sv`, two lines).
+  Two branches are not covered: the accumulator's saturation, which no
+  digitizer input reaches, and the `scan_mode` side of the reset
+  synchronizer, which the functional bench holds at 0.
 - `make signoff-full` synthesizes the RTL of the working tree, so run it on a
   clean checkout.
 
