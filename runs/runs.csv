@@ -20,3 +20,4 @@ signoff-base,2026-12-25,f087595,signoff,0.615,0.00,0.069,0,0,779192,48773,54.0,"
 signoff-clean,2026-12-25,9022f5c,signoff,0.615,0.00,0.069,0,0,779192,48773,54.0,"make signoff-full in a fresh clone: synthesis to GDS and the full sign-off in 21 minutes; SIGNOFF PASS with 30 checks, record included"
 signoff-freeze,2026-12-25,0b865e5,signoff,0.529,0.00,0.055,0,0,777376,48423,53.8,"make signoff-full in a clean clone at the frozen RTL 2fe4609: every check passes but record (excepted endpoints 738 against 554, from the window-reload path of R3-1); see signoff-freeze.rst"
 signoff-final,2026-12-25,d94fc8d,signoff,0.899,0.00,0.043,0,0,784908,49662,53.9,"clean clone, RTL after R3-2 and R3-3, flow to the ECO stage and full sign-off with --record: SIGNOFF PASS; see signoff-final.rst"
+ci-place,2026-12-25,26e23bd,place,0.92,0.00,-0.03,,,758996,47278,52.1,"continuous-integration flow in a clean clone with an empty home: placement, placed-design check, equivalence, early sign-off and floorplan check pass; hold is not judged before the tree"

@@ -28,6 +28,7 @@ figure comes from there, on the same layout.
 | target | specification | measured | source |
 |---|---|---|---|
 | main clock, slow corner, 5% OCV | 7.142 ns (140 MHz), setup uncertainty 0.21 ns | setup slack +0.899 ns, TNS 0 | signoff-final |
+| placed design (ideal clocks, SRAM schedule modelled) | WNS no worse than -0.36 ns | 47,278 cells, 758,996 um2 (52.1% of the free area), WNS +0.92 ns, TNS 0 | CI run on commit `26e23bd` |
 | hold, fast corner | hold uncertainty 0.05 ns | hold slack +0.043 ns in both modes | signoff-final |
 | ring clock | 20 ns, asynchronous | setup slack +0.899 ns overall; crossings bounded at 7.142 ns | signoff-final |
 | scan shift | 25 MHz on both clocks | setup +1.60 ns, hold +0.043 ns | signoff-final |
