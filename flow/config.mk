@@ -28,13 +28,16 @@ export LOAD_ADDITIONAL_FILES = 0
 export CORNERS = slow fast
 
 # Floorplan
+# The die, core margins and keep-out were fixed at RTL freeze. Chip
+# integration plans on them, so the outline step only checks the
+# synthesized area against them.
 export FLOORPLAN_RECORD = $(OBJECTS_DIR)/outline.tcl
-export FLOORPLAN_UTILIZATION = 50
-export FLOORPLAN_ASPECT_RATIO = 1.6
+export FLOORPLAN_DIE_SIZE = 1820.64 1137.78
 export FLOORPLAN_CORE_MARGIN = 20.16 22.68
-export FLOORPLAN_KEEPOUT_WIDTH_SHARE = 0.2
-export FLOORPLAN_KEEPOUT_HEIGHT_SHARE = 0.25
-export FLOORPLAN_STRIP_SHARE ?= 0
+export FLOORPLAN_KEEPOUT_SIZE = 364.32 287.28
+export FLOORPLAN_ASPECT_RATIO = 1.6
+export FLOORPLAN_UTILIZATION = 50
+export FLOORPLAN_UTILIZATION_TOLERANCE = 1
 export FLOORPLAN_MACRO_HALO = 20
 export FLOORPLAN_PIN_FACE_HALO = 5
 export FLOORPLAN_CAPTURE_CHANNEL = 100

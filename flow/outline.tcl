@@ -1,12 +1,8 @@
-# Outline from the synthesized area
+# Outline check against the frozen outline
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 lassign $::env(FLOORPLAN_CORE_MARGIN) margin_x margin_y
-set aspect $::env(FLOORPLAN_ASPECT_RATIO)
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set keepout_x_share $::env(FLOORPLAN_KEEPOUT_WIDTH_SHARE)
-set keepout_y_share $::env(FLOORPLAN_KEEPOUT_HEIGHT_SHARE)
 set site_width 0.48
 set row_height 3.78
 
@@ -36,39 +32,31 @@ foreach inst [$block getInsts] {
 }
 puts "Outline: $flops flip-flops, cell area [format %.0f $cell_area] um2 with scan, macro area [format %.0f $macro_area] um2"
 
-# Solve for the die width that gives the target utilization
+# Take the outline fixed at RTL freeze
+lassign $::env(FLOORPLAN_DIE_SIZE) die_width die_height
+lassign $::env(FLOORPLAN_KEEPOUT_SIZE) keepout_width keepout_height
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+foreach {name length step} [list "core width" $core_width $site_width "core height" $core_height $row_height \
+        "keep-out width" [expr {$keepout_width - $margin_x}] $site_width \
+        "keep-out height" [expr {$keepout_height - $margin_y}] $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        utl::error FLW 905 "The $name of [format %.3f $length] um is not a whole number of [format %.2f $step] um steps."
+    }
+}
+
+# Stop unless the synthesized area fits the outline
 # The free area is the core less the macros and less the part of the
-# keep-out that lies inside the core. It grows with the width squared.
-set free_target [expr {$cell_area / $utilization}]
-set quadratic [expr {(1.0 - $keepout_x_share * $keepout_y_share) / $aspect}]
-set linear [expr {-(2.0 * $margin_y + 2.0 * $margin_x / $aspect) + $keepout_x_share * $margin_y + $keepout_y_share * $margin_x / $aspect}]
-set constant [expr {3.0 * $margin_x * $margin_y - $macro_area - $free_target}]
-set width [expr {(-$linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
-
-# Round the core up to whole rows and sites
-# The margins are whole rows and sites too, so the rows start at the core
-# edge and the cell pins fall on the routing tracks.
-set core_height [expr {ceil(($width / $aspect - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-
-# Size the keep-out from the full outline
-# It covers a fifth of the width and a quarter of the height of this die,
-# rounded out to whole sites and rows, and keeps that size when the east
-# edge later moves in.
-set keepout_width [expr {$margin_x + ceil(($keepout_x_share * $die_width - $margin_x) / $site_width) * $site_width}]
-set keepout_height [expr {$margin_y + ceil(($keepout_y_share * $die_height - $margin_y) / $row_height) * $row_height}]
+# keep-out that lies inside the core.
 set keepout_core_area [expr {($keepout_width - $margin_x) * ($keepout_height - $margin_y)}]
 set free_area [expr {$core_width * $core_height - $macro_area - $keepout_core_area}]
-
-# Move the east edge in for the narrow outline
-# The strip is the share of the free area given by FLOORPLAN_STRIP_SHARE,
-# taken over the full core height.
-set strip [expr {round($::env(FLOORPLAN_STRIP_SHARE) * $free_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$die_width - $strip}]
-set core_width [expr {$core_width - $strip}]
-set free_area [expr {$free_area - $strip * $core_height}]
+set reached [expr {100.0 * $cell_area / $free_area}]
+set target $::env(FLOORPLAN_UTILIZATION)
+set tolerance $::env(FLOORPLAN_UTILIZATION_TOLERANCE)
+if {abs($reached - $target) > $tolerance} {
+    utl::error FLW 906 [format "Utilization %.1f%% is more than %s points from the frozen outline's %s%%." \
+        $reached $tolerance $target]
+}
 
 # Place the capture channel above the keep-out
 # The lower capture SRAM stands one halo above the keep-out, and the channel
@@ -82,14 +70,14 @@ set channel_high [expr {$channel_low + $::env(FLOORPLAN_CAPTURE_CHANNEL)}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
-puts [format "Outline: aspect %.3f, free area %.0f um2, utilization %.1f%%, strip %.2f um" \
-    [expr {$die_width / $die_height}] $free_area [expr {100.0 * $cell_area / $free_area}] $strip]
+puts [format "Outline: aspect %.3f, free area %.0f um2, utilization %.1f%%, keep-out %.2f x %.2f um" \
+    [expr {$die_width / $die_height}] $free_area $reached $keepout_width $keepout_height]
 
 # Record the outline for the later steps and the floorplan check
 set record [open $::env(FLOORPLAN_RECORD) w]
 foreach {key value} [list \
     die_width $die_width die_height $die_height margin_x $margin_x margin_y $margin_y \
-    keepout_width $keepout_width keepout_height $keepout_height strip $strip \
+    keepout_width $keepout_width keepout_height $keepout_height \
     capture_low_y $capture_low_y channel_low $channel_low channel_high $channel_high \
     cell_area $cell_area macro_area $macro_area free_area $free_area flops $flops] {
     puts $record [format "set ::floorplan(%s) %.3f" $key $value]

@@ -3,7 +3,6 @@
 source $::env(FLOORPLAN_RECORD)
 set die_width $::floorplan(die_width)
 set die_height $::floorplan(die_height)
-set full_width [expr {$die_width + $::floorplan(strip)}]
 
 # Place a row of pins evenly along one edge
 # Positions run west to east or south to north and are snapped to the
@@ -68,12 +67,11 @@ set ring_first [expr {$::floorplan(keepout_width) + $::env(FLOORPLAN_RING_PIN_OF
 place_pin_row $ring_pins south $ring_first [expr {$ring_first + 8.0 * ([llength $ring_pins] - 1)}]
 
 # Clocks, resets and scan on the north edge
-# Positions are shares of the full outline's width, so they stay put when
-# the east edge moves in. Each chain has its input and output side by side.
+# Each chain has its input and output side by side.
 set north_pins {ring_clk ring_rst_n scan_in[7] scan_out[7] scan_mode scan_en rst_n clk}
 for {set chain 0} {$chain < 7} {incr chain} {
     lappend north_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_pin_row $north_pins north \
-    [expr {$::env(FLOORPLAN_NORTH_PIN_FIRST) * $full_width}] \
-    [expr {$::env(FLOORPLAN_NORTH_PIN_LAST) * $full_width}]
+    [expr {$::env(FLOORPLAN_NORTH_PIN_FIRST) * $die_width}] \
+    [expr {$::env(FLOORPLAN_NORTH_PIN_LAST) * $die_width}]

@@ -19,7 +19,7 @@ SRAM_MACROS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bis
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
-# North pins stay west of this share of the full width, as in the plan
+# North pins stay west of this share of the width, as in the plan
 NORTH_PIN_LIMIT = 1450.0 / 1690.0
 # Density allowed in the capture channel
 CHANNEL_DENSITY_LIMIT = 0.65
@@ -43,7 +43,8 @@ def require(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", default=os.path.join(RESULTS, "3_place.odb.def"))
 parser.add_argument("--record", default=os.path.join(OBJECTS, "outline.tcl"))
-parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+parser.add_argument("--config", nargs="+", default=[os.path.join(ROOT, "flow/config.mk")],
+                    help="flow settings of the outline, later files overriding earlier ones")
 parser.add_argument("--limits", default=os.path.join(ROOT, "signoff/tical.limits.toml"))
 arguments = parser.parse_args()
 
@@ -53,10 +54,12 @@ for line in open(require(arguments.record)):
     if match:
         record[match[1]] = float(match[2])
 settings = {}
-for line in open(require(arguments.config)):
-    match = re.match(r"export (\w+) \??= (.*)", line)
-    if match:
-        settings[match[1]] = match[2].strip()
+for config in arguments.config:
+    for line in open(require(config)):
+        match = re.match(r"export (\w+) \??=(.*)", line)
+        if match:
+            settings[match[1]] = match[2].strip()
+print(f"check_floorplan: settings from {', '.join(arguments.config)}", flush=True)
 with open(require(arguments.limits), "rb") as handle:
     limits = tomllib.load(handle)
 
@@ -88,15 +91,23 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-# Outline and aspect ratio
+# Outline against the frozen figures of this outline
 die = box_of(block.getDieArea())
 core = box_of(block.getCoreArea())
 die_width, die_height = die[2] - die[0], die[3] - die[1]
-full_width = die_width + record["strip"]
-aspect = full_width / die_height
-target_aspect = float(settings["FLOORPLAN_ASPECT_RATIO"])
-report("aspect", abs(aspect / target_aspect - 1) <= 0.01,
-       f"die {die_width:.2f} x {die_height:.2f} um, full outline {aspect:.3f}:1 against {target_aspect}:1")
+frozen_width, frozen_height = (float(value) for value in settings["FLOORPLAN_DIE_SIZE"].split())
+margin_x, margin_y = (float(value) for value in settings["FLOORPLAN_CORE_MARGIN"].split())
+report("outline", abs(die_width - frozen_width) < 0.001 and abs(die_height - frozen_height) < 0.001
+       and abs(core[0] - margin_x) < 0.001 and abs(core[1] - margin_y) < 0.001
+       and abs(die[2] - core[2] - margin_x) < 0.001 and abs(die[3] - core[3] - margin_y) < 0.001,
+       f"die {die_width:.2f} x {die_height:.2f} um against {frozen_width:.2f} x {frozen_height:.2f} um, "
+       f"core margins {core[0]:.2f} and {core[1]:.2f} um")
+aspect = die_width / die_height
+if settings.get("FLOORPLAN_ASPECT_RATIO"):
+    target_aspect = float(settings["FLOORPLAN_ASPECT_RATIO"])
+    report("aspect", abs(aspect / target_aspect - 1) <= 0.01, f"{aspect:.3f}:1 against {target_aspect}:1")
+else:
+    print(f"check_floorplan: aspect {aspect:.3f}:1, not a target of this outline", flush=True)
 
 # Utilization and density
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
@@ -104,13 +115,11 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
 free_area = record["free_area"]
 target = float(settings["FLOORPLAN_UTILIZATION"]) / 100
+tolerance = float(settings["FLOORPLAN_UTILIZATION_TOLERANCE"]) / 100
 sized = record["cell_area"] / free_area
-if record["strip"] == 0:
-    report("utilization", abs(sized - target) <= 0.01,
-           f"synthesized cells {record['cell_area']:.0f} um2 over free area {free_area:.0f} um2 = {100 * sized:.1f}% against {100 * target:.0f}%")
-else:
-    report("utilization", sized <= 0.60,
-           f"synthesized cells {record['cell_area']:.0f} um2 over free area {free_area:.0f} um2 = {100 * sized:.1f}% in the narrow outline")
+report("utilization", abs(sized - target) <= tolerance,
+       f"cells {record['cell_area']:.0f} um2 over free area {free_area:.0f} um2 = {100 * sized:.1f}% "
+       f"against {100 * target:.1f}% +- {100 * tolerance:.0f}")
 blocked = [box_of(blockage.getBBox()) for blockage in block.getBlockages()]
 halo_area = sum((min(box[2], core[2]) - max(box[0], core[0])) * (min(box[3], core[3]) - max(box[1], core[1]))
                 for box in blocked if overlap(box, core))
@@ -133,10 +142,12 @@ report("capture_channel", channel_density <= CHANNEL_DENSITY_LIMIT,
        f"{100 * channel_density:.1f}% of the channel between the capture SRAMs, at most {100 * CHANNEL_DENSITY_LIMIT:.0f}%")
 
 # Keep-out
-keepout = (0.0, 0.0, record["keepout_width"], record["keepout_height"])
-report("keepout_size", keepout[2] > 0.2 * full_width - 0.01 and keepout[3] > 0.25 * die_height - 0.01
-       and keepout[2] < 0.2 * full_width + 1 and keepout[3] < 0.25 * die_height + 4,
-       f"{keepout[2]:.2f} x {keepout[3]:.2f} um in the south-west corner")
+keepout_width, keepout_height = (float(value) for value in settings["FLOORPLAN_KEEPOUT_SIZE"].split())
+keepout = (0.0, 0.0, keepout_width, keepout_height)
+drawn = [box for box in blocked if abs(box[0]) < 0.001 and abs(box[1]) < 0.001]
+report("keepout_size", len(drawn) == 1 and all(abs(a - b) < 0.001 for a, b in zip(drawn[0], keepout))
+       and abs(record["keepout_width"] - keepout_width) < 0.001 and abs(record["keepout_height"] - keepout_height) < 0.001,
+       f"blockage {drawn} in the south-west corner against {keepout_width:.2f} x {keepout_height:.2f} um")
 intruders = [inst.getName() for inst in cells if overlap(box_of(inst.getBBox()), keepout)]
 report("keepout_cells", not intruders, f"{len(intruders)} cells inside {intruders[:3]}")
 rows = [row.getName() for row in block.getRows() if overlap(box_of(row.getBBox()), keepout)]
@@ -174,8 +185,8 @@ for bterm in block.getBTerms():
             misplaced.append(f"{name} on the keep-out")
     else:
         wanted_side = "north"
-        if x > NORTH_PIN_LIMIT * full_width:
-            misplaced.append(f"{name} east of {NORTH_PIN_LIMIT * full_width:.0f} um")
+        if x > NORTH_PIN_LIMIT * die_width:
+            misplaced.append(f"{name} east of {NORTH_PIN_LIMIT * die_width:.0f} um")
     if side != wanted_side:
         misplaced.append(f"{name} on the {side} edge")
     edges[wanted_side] = edges.get(wanted_side, 0) + 1
