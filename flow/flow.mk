@@ -5,7 +5,19 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 include $(PROJECT_ROOT)/tools/tools.mk
 
+# Outline
+# The wide outline is built from the RTL. The narrow one is an ECO of the
+# wide layout, in a flow variant of its own.
+OUTLINE ?= tical
+ifeq ($(OUTLINE),tical_narrow)
+FLOW_VARIANT = narrow
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/narrow.mk
+FLOW_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(FLOW_CONFIG)
+else
 FLOW_VARIANT ?= base
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/config.mk
+FLOW_CONFIG_FILES = $(FLOW_CONFIG)
+endif
 FLOW_THREADS ?= 8
 SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
 FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
@@ -27,11 +39,13 @@ SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
 # The flow starts from the netlist that synthesis leaves in its results
 # folder. Marking that netlist and its constraints as old stops the flow
 # from running its own synthesis, and the synth target below refreshes
-# its database whenever they change.
+# its database whenever they change. The narrow outline starts from its
+# own floorplan database in the same way.
 ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
-       -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+       -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc \
+       $(if $(filter tical_narrow,$(OUTLINE)),-o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/2_floorplan.sdc)
 
 .PHONY: synth floorplan place cts route final eco check-placed equivalence check-floorplan \
         signoff-early signoff-full layout-image flow-clean
@@ -92,10 +106,42 @@ define restart_changed_steps
 	done
 endef
 
+ifeq ($(OUTLINE),tical_narrow)
+
+# Start the narrow outline from the wide layout
+# The start is the wide database after the scan chains are stitched and
+# before any repair, and the pins, SRAMs and keep-out come from the wide
+# final layout. A new floorplan removes every later stage of the variant,
+# and the start is written as a DEF for the sign-off's frozen check.
+WIDE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/base
+WIDE_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tical/base_eco
+WIDE_RECORD = $(FLOW_WORK)/objects/ihp-sg13g2/tical/base/outline.tcl
+NARROW_INPUTS = $(WIDE_RESULTS)/3_3_place_gp.odb $(WIDE_RESULTS)/2_floorplan.sdc $(WIDE_FINAL)/6_final.def $(WIDE_RECORD) \
+                $(addprefix $(FLOW_DIR)/,narrow_floorplan.tcl narrow.mk config.mk tracks.tcl keepout.tcl pdn.tcl)
+
+$(WIDE_RESULTS)/3_3_place_gp.odb $(WIDE_RESULTS)/2_floorplan.sdc $(WIDE_FINAL)/6_final.def $(WIDE_RECORD):
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=tical
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(NARROW_INPUTS)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(WIDE_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/2_floorplan.sdc
+	rm -f $(WIDE_RESULTS)/3_3_place_gp.odb.def
+	$(ORFS) FLOW_VARIANT=base DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk $(WIDE_RESULTS)/3_3_place_gp.odb.def
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/narrow_floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan \
+	    NARROW_START_DB=$(WIDE_RESULTS)/3_3_place_gp.odb WIDE_FINAL_DEF=$(WIDE_FINAL)/6_final.def WIDE_RECORD=$(WIDE_RECORD)
+	test -s $@
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+else
+
 # Floorplan, SRAMs, pins, keep-out, power grid and scan flip-flops
 floorplan: synth
 	$(restart_changed_steps)
 	$(ORFS) floorplan
+
+endif
 
 # Global placement, scan stitching, repair and detailed placement
 place: floorplan
@@ -169,11 +215,11 @@ equivalence: place
 check-floorplan: place
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
 	    --def $(FLOW_RESULTS)/3_place.odb.def \
-	    --record $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)/outline.tcl
+	    --record $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)/outline.tcl --config $(FLOW_CONFIG_FILES)
 
 # Judge the constraints of every mode on the placed layout
 signoff-early: place
-	cd $(PROJECT_ROOT) && signoff run signoff/tical.toml --early $(FLOW_RESULTS)/3_place.odb.def
+	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
 # Build everything again from the sources and judge the result
 signoff-full:
