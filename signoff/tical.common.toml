@@ -1,0 +1,89 @@
+# Lauter-TICAL sign-off settings of both outlines
+
+design = "design.json"
+patience = 4
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports in functional use
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.571]
+output_ns = [0.0, 0.0]
+
+# Every port against the 25 MHz shift clocks
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tical_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tical_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight scan chains are stitched after the first global placement"
+
+[power]
+workload = "test=workload"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ring_acknowledge", "u_ring_node.request"]
+reason = "the ring request and its acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address", "u_ring_node.read", "u_ring_node.write_data"]
+reason = "the ring node loads its command, address and data only when a request starts and holds them until the acknowledge, and the register file reads them only behind its synchronized copy of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_read_data"]
+to = ["u_ring_node.posted_data"]
+reason = "the register file loads the read data as it executes the access and holds them, and the ring node takes them only behind its synchronized copy of the acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.released", "u_main_reset.stage"]
+reason = "rst_n is asserted asynchronously and released through the main domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.released", "u_ring_reset.stage"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset.released"]
+reason = "the synchronized main reset enters the ring domain through a two-flop synchronizer, so the ring node sees when the main domain is in reset"
