@@ -127,7 +127,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(NARROW_INPUTS)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp $(WIDE_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/2_floorplan.sdc
 	rm -f $(WIDE_RESULTS)/3_3_place_gp.odb.def
-	$(ORFS) FLOW_VARIANT=base DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk $(WIDE_RESULTS)/3_3_place_gp.odb.def
+	$(ORFS) FLOW_VARIANT=base DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk 3_3_place_gp.odb.def
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/narrow_floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan \
 	    NARROW_START_DB=$(WIDE_RESULTS)/3_3_place_gp.odb WIDE_FINAL_DEF=$(WIDE_FINAL)/6_final.def WIDE_RECORD=$(WIDE_RECORD)
 	test -s $@
