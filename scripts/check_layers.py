@@ -67,7 +67,15 @@ def where(region, limit=3):
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", default=os.path.join(RESULTS, "6_final.gds"))
 parser.add_argument("--def", dest="def_file", default=os.path.join(RESULTS, "6_final.def"))
+parser.add_argument("--config", nargs="+", default=[os.path.join(ROOT, "flow/config.mk")],
+                    help="flow settings of the outline, later files overriding earlier ones")
 arguments = parser.parse_args()
+settings = {}
+for config in arguments.config:
+    for line in open(require(config)):
+        match = re.match(r"export (\w+) \??=(.*)", line)
+        if match:
+            settings[match[1]] = match[2].strip()
 
 # Read the GDS
 print(f"check_layers: reading {arguments.gds}", flush=True)
@@ -111,13 +119,13 @@ for line in (blockages[1].strip().splitlines() if blockages else []):
         keepout = db.DBox(*(int(value) / scale for value in match.groups()))
     elif not match and not re.fullmatch(r"\s*- (LAYER \w+|PLACEMENT)( \+ \w+)* RECT \( .* \) ;", line):
         stop(f"unparsed blockage: {line.strip()}")
-required = db.DBox(die_left, die_bottom, die_left + die_width / 5, die_bottom + die_height / 4)
+keepout_width, keepout_height = (float(value) for value in settings["FLOORPLAN_KEEPOUT_SIZE"].split())
+required = db.DBox(die_left, die_bottom, die_left + keepout_width, die_bottom + keepout_height)
 if keepout is None:
-    keepout = required
-    print("check_layers: the DEF has no keep-out blockage, so it is recomputed from the die", flush=True)
-report("keepout_size", keepout.contains(required.p1) and keepout.contains(required.p2),
+    stop("the DEF has no keep-out blockage at the die corner")
+report("keepout_size", keepout == required,
        f"{keepout.width():.2f} x {keepout.height():.2f} um from the south-west corner, "
-       f"at least {required.width():.2f} x {required.height():.2f} um")
+       f"against {required.width():.2f} x {required.height():.2f} um of the outline's settings")
 
 # Nothing on TopMetal2 or TopVia2, in the block or in any cell
 for name, number in [("TopMetal2", METALS["TopMetal2"]), ("TopVia2", VIAS["TopVia2"])]:

@@ -7,9 +7,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 ifndef SIM_TEST
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
-CHECK_RESULTS ?= $(or $(ECO_RESULTS),$(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical/base_eco)
-CHECK_REPORTS ?= $(or $(FLOW_REPORTS),$(PROJECT_ROOT)/build/flow/reports/ihp-sg13g2/tical/base)
-CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks
+
+# Layout of each outline
+# Both outlines hold the scan chains that the wide flow stitched, so the
+# chain report of the wide flow serves both.
+OUTLINE ?= tical
+OUTLINES = tical tical_narrow
+CHECK_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
+CHECK_FLOW = $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical
+CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_eco
+CHECK_REPORTS ?= $(PROJECT_ROOT)/build/flow/reports/ihp-sg13g2/tical/base
+CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks/$(OUTLINE)
+CHECK_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(if $(filter tical_narrow,$(OUTLINE)),$(PROJECT_ROOT)/flow/narrow.mk)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Inputs, the signed-off layout of the ECO stage by default
@@ -20,18 +29,40 @@ CLOCK_LAYOUT ?= $(CHECK_RESULTS)/6_final.def
 LAYER_GDS ?= $(CHECK_RESULTS)/6_final.gds
 LAYER_DEF ?= $(CHECK_RESULTS)/6_final.def
 
-OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers
+OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks own-checks-outline compare-pins check-outline-floorplan $(OWN_CHECKS)
 
-# Run every check, also after one has failed
+# Run every check of both outlines, also after one has failed
 own-checks:
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed=$$((failed + 1)); \
+	for outline in $(OUTLINES); do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks-outline OUTLINE=$$outline || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks: $$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) compare-pins || failed=$$((failed + 1)); \
+	echo "own checks: $$failed of $(words $(OUTLINES)) outlines and the pin comparison failed"; \
 	[ $$failed -eq 0 ]
+
+own-checks-outline:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own checks: $$check of $(OUTLINE)"; \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check OUTLINE=$(OUTLINE) || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks of $(OUTLINE): $$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Compare the pins of the two final layouts
+compare-pins:
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_eco/6_final.def \
+	    --narrow $(CHECK_FLOW)/narrow_eco/6_final.def
+
+# Hold the placed layout to the floorplan and scan targets of its outline
+check-outline-floorplan:
+	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
+	    --def $(CHECK_FLOW)/$(CHECK_VARIANT)/3_place.odb.def \
+	    --record $(PROJECT_ROOT)/build/flow/objects/ihp-sg13g2/tical/$(CHECK_VARIANT)/outline.tcl \
+	    --config $(CHECK_CONFIG_FILES)
 
 # Shift a pattern through every scan chain of the netlist
 check-scan-shift:
@@ -63,4 +94,5 @@ check-clocks:
 
 # Check layers, keep-out and pin edges on the GDS
 check-layers:
-	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_layers.py --gds $(LAYER_GDS) --def $(LAYER_DEF)
+	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_layers.py --gds $(LAYER_GDS) --def $(LAYER_DEF) \
+	    --config $(CHECK_CONFIG_FILES)
