@@ -33,10 +33,11 @@ sim:
 tones-check:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/tones_check.sh $(PROJECT_ROOT)/build/tones
 
-# Rebuild to GDS, run the sign-off command and every own check
+# Rebuild both outlines to GDS, run the sign-off command and every own check
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-full || status=1; \
+	$(MAKE) --no-print-directory signoff-full OUTLINE=tical || status=1; \
+	$(MAKE) --no-print-directory signoff-full OUTLINE=tical_narrow || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory tones-check || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \

@@ -7,7 +7,9 @@ through it and reported the faults that they could show. A second review of
 the plan added the cases R2-1 to R2-6. The changes that the specification
 later made to the plan (the survey spectrum, the line and pair rules of the
 peak search, the power grid and the ring status) had the same kind of review,
-which gave R3-1 to R3-5. Every fault below was fixed in the plan
+which gave R3-1 to R3-5. The outline change had its own review, given the
+requirements and the plan's outline-change section, which gave OC-1 to OC-3.
+Every fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
 ``model`` means the reference model's own tests.
@@ -208,3 +210,38 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - minor
      - Both documents give 1 + 2^n spectra (2^n accumulated) and 1,221 cycles.
      - Document change
+   * - OC-1
+     - A script that derives every position from the core gives the narrow
+       die (1,700.64 um) a keep-out of a fifth of its width, 340.32 um
+       instead of 364.32 um, and moves a ring pin at core x 700 um to
+       652.8 um and a north pin at 1,450 um to 1,352.3 um.
+     - serious
+     - The narrow floorplan takes the north, west and south pins, the
+       keep-out and the capture SRAMs from the wide final layout unchanged,
+       and moves only the east pins and the east-tied SRAMs, by exactly the
+       120.00 um strip.
+     - Pin comparison of both final layouts (``make compare-pins``); floorplan
+       and layer checks of the narrow layout (keep-out size and position)
+   * - OC-2
+     - The narrow die is 1,700.64 x 1,137.78 um, 1.495:1, at 54.7%
+       utilization, with the keep-out 21.4% of its width, so a check that
+       holds it to 1.6:1, 50% or a keep-out of a fifth of its own width fails
+       it without any fault.
+     - serious
+     - The locked outline entry is only the ceiling on die area. The ratio
+       and 50% are targets of the wide outline, the floorplan and layer checks
+       take each outline's figures from its own settings, and the narrow
+       configuration has its own die-area goal.
+     - ``signoff run`` of ``tical_narrow``; floorplan check of both layouts
+   * - OC-3
+     - The wide final netlist, with fill and buffers removed, still holds the
+       wide repair's sizes and antenna diodes, and the narrow routing adds
+       its own diodes, which a rule of "only buffers and sizes may change"
+       forbids.
+     - minor
+     - The start is the scan-inserted netlist after stitching and before
+       repair. The specification lists what the layout may add (buffers,
+       clock-tree cells, antenna diodes, tie cells, fill, and resizing as
+       repair).
+     - ``[frozen]`` check of ``tical_narrow``; equivalence proof of the
+       narrow netlist against the RTL

@@ -394,6 +394,7 @@ clock          period    use
 =============  ========  ==========================================
 ``clk``        7.142 ns  every unit but the ring node
 ``ring_clk``   20 ns     ring node; asynchronous to ``clk``
+``clk``, slow  13.33 ns  longest period, 2/3 of ``ring_clk``
 both, shift    40 ns     scan shift at 25 MHz
 =============  ========  ==========================================
 
@@ -425,6 +426,20 @@ least one cycle of the capturing clock when they are sampled.
 
 The round trip is about 8 ``ring_clk`` cycles, longer than a frame, so a
 read returns its data in the next frame addressed to this node.
+
+The ``clk`` period can lie between 7.142 ns and two thirds of the
+``ring_clk`` period, which allows a main clock of 75 to 140 MHz with
+``ring_clk`` at 50 MHz. The main domain answers each edge of the request
+within three ``clk`` cycles (two synchronizer stages and the acknowledge
+register). While three ``clk`` periods fit into two ``ring_clk`` periods, each
+half of the round trip takes at most four ``ring_clk`` cycles, so an access
+closes within 8 cycles and a reset of four ``ring_clk`` cycles finds every
+handshake idle. A slower main clock keeps an access open longer, and frames 8
+cycles apart can then come back BUSY, so for bring-up you slow ``ring_clk``
+down with ``clk``. Beyond one ``ring_clk`` period, a reset of four
+``ring_clk`` cycles can also end before the main domain has dropped its
+acknowledge. The lower end is the timed period of the main clock, which is
+also the bound on the paths of the held fields.
 
 
 Clock gating and scan
@@ -458,7 +473,9 @@ twiddle                  16       ``round(32767 cos)``, no value of 32768
 inverse DFT ``Z_c``      20 + 20  at most 8 x 46,341 x 1.0 < 2^19
 alignment product        37       20-bit by 16-bit complex
 ``A_c``                  21 + 21  ``|A_c| < 1.42 |Z_c| <= 1.42 x 8 x 46,341 = 2^19``
-accumulator              24 + 24  saturating; a real tone keeps ``|A_c|`` below 2^16
+accumulator              24 + 24  saturating; 12-bit samples keep ``|Z_c|``
+                                  within 2^15 and ``|A_c|`` below 2^16, so
+                                  2^6 blocks stay below 2^22
 solver ``R'``, ``I'``    16       after the shift ``k``
 solver ``M``, ``V``      19, 27   sums of eight ``R'``, times an 8-bit bin
 solver ``NG``, ``DG``    43, 41   sums over the listed tones
@@ -520,15 +537,42 @@ R3-2 and R3-3, then changed the peak search and the register file at commits
 scan-inserted netlist, so the frozen outline is that of ``db4d658``: 6,046
 flip-flops and 724,307 um2 of standard cells in a die of 1,820.64 x
 1,137.78 um (2.071 mm2, 1.600:1), where the cells fill 49.8% of the
-1,455,883 um2 of free area (run ``signoff-final``). A later RTL change needs
-a reason from a report, a review finding or a failing test, and its commit
-names it.
+1,455,883 um2 of free area (run ``signoff-final``). From then on the die,
+the core margins (20.16 and 22.68 um) and the keep-out (364.32 x 287.28 um)
+are settings of the flow, and synthesis is only checked against them. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names it.
+
+
+Outline change
+--------------
+
+The east neighbour needs a strip of the block's width, so the block is
+delivered in two outlines with the same netlist and ports. ``tical`` is the
+wide outline above. ``tical_narrow`` moves the east edge in by 120.00 um, so
+its die is 1,700.64 x 1,137.78 um, and the north, west and south pins keep
+their coordinates while the east pins keep their order and heights.
+
+The narrow layout is an ECO of the wide one. Its start is the scan-inserted
+netlist of the wide flow, after the chains are stitched and before any
+repair. Nothing is synthesized or stitched again, and no logic is rebuilt.
+The narrow layout may add only the following to that netlist:
+
+* buffers and inverter pairs, in repair and on ports,
+* clock-tree buffers and clock gates' copies made by the tree,
+* antenna diodes,
+* tie cells,
+* fill cells,
+* other sizes of the same cells, as repair.
+
+The sign-off configuration of the narrow outline holds its final layout to
+the start with a frozen check of the ports, the logic and the pin order.
 
 Floorplan
 ---------
 
 The floorplan is in :doc:`floorplan`, which derives the outline from the
-synthesized area and places the SRAMs along the data flow.
+synthesized area and places the SRAMs along the data flow, in both outlines.
 
 
 Unit partition

@@ -40,12 +40,14 @@ SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
 # folder. Marking that netlist and its constraints as old stops the flow
 # from running its own synthesis, and the synth target below refreshes
 # its database whenever they change. The narrow outline starts from its
-# own floorplan database in the same way.
+# own floorplan database in the same way. The team's scripts are marked
+# old too, because the steps that use them are redone by content below.
 ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc \
-       $(if $(filter tical_narrow,$(OUTLINE)),-o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/2_floorplan.sdc)
+       $(if $(filter tical_narrow,$(OUTLINE)),-o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/2_floorplan.sdc) \
+       $(addprefix -o ,$(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 
 .PHONY: synth floorplan place cts route final eco check-placed equivalence check-floorplan \
         signoff-early signoff-full layout-image flow-clean
@@ -55,7 +57,17 @@ ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 # same netlist reads again.
 SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
-$(SYNTH_DIR)/tical.v: $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+# Follow the sources by content
+# content_stamp gives a file whose date moves only when the content of the
+# listed files or the extra text changes, so a checkout that only touches
+# dates redoes nothing.
+STAMP_DIR = $(PROJECT_ROOT)/build/stamps
+content_stamp = $(shell mkdir -p $(STAMP_DIR) && digest=$$({ cat $(2); echo "$(3)"; } | sha1sum | cut -c1-40) && \
+    { [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$digest" ] || echo $$digest > $(STAMP_DIR)/$(1); } && \
+    echo $(STAMP_DIR)/$(1))
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+
+$(SYNTH_DIR)/tical.v: $(call content_stamp,synth,$(SYNTH_INPUTS),$(DESIGN_PARAMETERS) $(SYNTH_EFFORT))
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -86,23 +98,27 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 
 # Restart the flow at a step whose own scripts changed
 # The flow follows its inputs by time, but not all of the team's hooks, so
-# the database of such a step is removed and the steps after it follow.
+# the database of a step whose scripts changed in content is removed and
+# the steps after it follow.
 FLOW_DIR = $(PROJECT_ROOT)/flow
 STEP_SCRIPTS = \
-	2_1_floorplan:$(FLOW_DIR)/config.mk,$(FLOW_DIR)/outline.tcl,$(FLOW_DIR)/tracks.tcl,$(FLOW_DIR)/routing_layers.tcl,$(FLOW_DIR)/scan_replace.tcl \
+	2_1_floorplan:$(FLOW_DIR)/config.mk,$(FLOW_DIR)/outline.tcl,$(FLOW_DIR)/tracks.tcl,$(FLOW_DIR)/routing_layers.tcl,$(FLOW_DIR)/pins.tcl,$(FLOW_DIR)/scan_replace.tcl \
 	2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
+	2_3_floorplan_tapcell:$(FLOW_DIR)/keepout.tcl \
+	2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
 	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
 	4_1_cts:$(FLOW_DIR)/cts_post.tcl \
 	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
 define restart_changed_steps
+	@mkdir -p $(FLOW_RESULTS)
 	@for entry in $(STEP_SCRIPTS); do \
-	    database=$(FLOW_RESULTS)/$${entry%%:*}.odb; \
-	    for script in $$(echo $${entry#*:} | tr , ' '); do \
-	        if [ -f $$database ] && [ $$script -nt $$database ]; then \
-	            echo "flow: $$(basename $$script) changed, redoing $${entry%%:*}"; rm -f $$database; \
-	        fi; \
-	    done; \
+	    step=$${entry%%:*}; database=$(FLOW_RESULTS)/$$step.odb; stamp=$(FLOW_RESULTS)/$$step.inputs; \
+	    digest=$$(cat $$(echo $${entry#*:} | tr , ' ') | sha1sum | cut -c1-40); \
+	    if [ -f $$database ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$digest" ]; then \
+	        echo "flow: the scripts of $$step changed, redoing it"; rm -f $$database; \
+	    fi; \
+	    echo $$digest > $$stamp; \
 	done
 endef
 
@@ -116,8 +132,9 @@ ifeq ($(OUTLINE),tical_narrow)
 WIDE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/base
 WIDE_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tical/base_eco
 WIDE_RECORD = $(FLOW_WORK)/objects/ihp-sg13g2/tical/base/outline.tcl
+NARROW_SCRIPTS = $(addprefix $(FLOW_DIR)/,narrow_floorplan.tcl narrow.mk config.mk tracks.tcl keepout.tcl pdn.tcl)
 NARROW_INPUTS = $(WIDE_RESULTS)/3_3_place_gp.odb $(WIDE_RESULTS)/2_floorplan.sdc $(WIDE_FINAL)/6_final.def $(WIDE_RECORD) \
-                $(addprefix $(FLOW_DIR)/,narrow_floorplan.tcl narrow.mk config.mk tracks.tcl keepout.tcl pdn.tcl)
+                $(call content_stamp,narrow_floorplan,$(NARROW_SCRIPTS))
 
 $(WIDE_RESULTS)/3_3_place_gp.odb $(WIDE_RESULTS)/2_floorplan.sdc $(WIDE_FINAL)/6_final.def $(WIDE_RECORD):
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=tical
@@ -222,12 +239,15 @@ signoff-early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
 # Build everything again from the sources and judge the result
+# The narrow outline is built again from the wide layout, which the wide
+# sign-off run before it has just rebuilt.
+SIGNOFF_RECORD ?=
 signoff-full:
-	rm -rf $(SYNTH_DIR)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean FLOW_VARIANT=$(ECO_VARIANT)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco
-	cd $(PROJECT_ROOT) && signoff run signoff/tical.toml --out build/signoff/full -j $(FLOW_THREADS)
+	$(if $(filter tical_narrow,$(OUTLINE)),,rm -rf $(SYNTH_DIR) $(STAMP_DIR))
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=$(OUTLINE)
+	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --out build/signoff/$(OUTLINE) -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \

@@ -34,6 +34,10 @@ fi
 step "placed design" make -f flow/flow.mk check-placed FLOW_THREADS="$threads"
 step "equivalence" make -f flow/flow.mk equivalence FLOW_THREADS="$threads"
 step "early sign-off" make -f flow/flow.mk signoff-early FLOW_THREADS="$threads"
+
+# Hold the narrow configuration to the lock on the same placed netlist
+step "early sign-off, narrow configuration" \
+    signoff run signoff/tical_narrow.toml --early build/flow/results/ihp-sg13g2/tical/base/3_place.odb.def
 step "floorplan and scan" make -f flow/flow.mk check-floorplan FLOW_THREADS="$threads"
 
 echo "$passed passed, $failed failed"
