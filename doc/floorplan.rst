@@ -142,18 +142,298 @@ straps across the core     TopMetal1             2.2 um wide, 75.6 um pitch, VDD
 straps across each SRAM    Metal5                2.0 um wide, VDD every 16 um, VSS 8 um beside it
 =========================  ====================  ======================================================
 
-The TopMetal1 straps meet the Metal1 rails through via stacks and are the
-block's supply pins. Nothing is drawn on TopMetal2. The SRAMs bring their
-supplies up as Metal4 stripes (``VDD!`` in the lower 38.8 um, ``VDDARRAY!``
-from 45.5 um up, ``VSS!`` full height), and the Metal5 straps of each SRAM's
-own grid cross them and reach up to the TopMetal1 straps. At a 16 um pitch at
-least one VDD strap lands on the 18.9 um of ``VDDARRAY!`` stripes of a 64x64
-macro in either orientation, which the check confirms for every SRAM.
+The TopMetal1 straps run over the full core height and are the block's supply
+pins. The first VSS strap is centred 13.6 um and the first VDD strap 51.4 um
+east of the core edge, and both repeat every 75.6 um. VDD and VSS straps are
+therefore 37.8 um apart, and every rail meets a strap of its own net every
+75.6 um, where a via stack from Via1 to TopVia1 joins them. Nothing is drawn
+on TopMetal2, because the chip's TopMetal2 grid crosses the straps and feeds
+them through TopVia2.
+
+The SRAMs bring their supplies up as Metal4 stripes (``VDD!`` in the lower
+38.8 um, ``VDDARRAY!`` from 45.5 um up, ``VSS!`` full height), and the Metal5
+straps of each SRAM's own grid cross them and reach up to the TopMetal1
+straps. At a 16 um pitch at least one VDD strap lands on the 18.9 um of
+``VDDARRAY!`` stripes of a 64x64 macro in either orientation, which the check
+confirms for every SRAM.
 
 Over the rows Metal5 carries no straps. They would run parallel to the Metal1
 rails and reach none of them, and the grid generator could not connect the
 rails under them, so Metal5 stays free for signals there. Signals route on
 Metal2 to Metal5.
+
+The width and pitch of the TopMetal1 straps follow from the static drop, the
+current density, the tracks that the via stacks take from the router and the
+chip's TopMetal2 grid. The solver figures below are those of run
+pdn-derivation.
+
+Drop budget
+~~~~~~~~~~~
+
+The static drops of the block and of the chip add on each rail, so the 3%
+limit per rail is shared. The block takes 1%, and the chip's TopMetal2 grid,
+its pads and the package keep the other 2%. The grid is sized with the largest
+current, that of the fast corner, against the smallest share, 1% of the slow
+corner's 1.08 V (10.8 mV), so that it holds at every corner.
+
+=======================  ======  =======  ======
+figure                   slow    typical  fast
+=======================  ======  =======  ======
+supply, V                1.08    1.20     1.32
+standard cells, mW       16.6    21.5     30.8
+SRAMs, mW                13.4    16.1     20.2
+current, mA              27.7    31.3     38.6
+standard-cell current    0.86    1        1.30
+SRAM current             0.92    1        1.14
+=======================  ======  =======  ======
+
+The typical figures are those of run signoff-final, at 140 MHz with the
+workload's activity. For the other corners each instance's typical power is
+scaled with the kit's Liberty files at the same clock and activity. Internal
+power follows the ratio of the cell's mean internal energy, switching power the
+square of the supply, and leakage the cell's own leakage ratio. The current is
+the power over the corner's supply, and leakage stays below 0.05 mW at every
+corner. The currents below are those of the signoff-final layout, and the fast
+figures are these times 1.30. For the narrow outline they are also multiplied
+by 1.108, the ratio of the two free areas, because the same cells stand closer.
+
+Worst path
+~~~~~~~~~~
+
+The worst path runs from a TopMetal2 line through its TopVia2 cuts, along the
+strap to halfway to the next feed, down the via stack and along the rail to
+halfway to the next strap. A line of sheet resistance :math:`R_s` and width
+:math:`w` that carries a uniform load of :math:`i` per um and is fed at both
+ends, a span :math:`S` apart, drops at its middle
+
+.. math::
+
+   \Delta V = \frac{R_s}{w} \, i \, \frac{S^2}{8}
+
+The rail takes :math:`S` as the strap pitch of one net, and the strap takes
+the pitch of the chip's TopMetal2 lines of one net. A via level drops its
+current times the cut resistance over the number of cuts. An array of cut
+size :math:`c`, cut space :math:`s` and enclosure :math:`e` holds
+
+.. math::
+
+   n = \left\lfloor \frac{w - 2e + s}{c + s} \right\rfloor
+
+cuts across a width :math:`w`. Under a 2.2 um strap that is 5 cuts on each of
+Via1 to Via4 and 2 on TopVia1, so a stack has 18 ohm.
+
+===========================  ==============  ==================  =============
+resistance                   technology LEF  extraction rules    setRC.tcl
+===========================  ==============  ==================  =============
+Metal1, ohm/sq               0.135           0.110
+Metal2 to Metal5, ohm/sq     0.103           0.088
+TopMetal1, ohm/sq            0.021           0.018
+TopMetal2, ohm/sq            0.0145          0.011
+Via1 to Via4, ohm a cut      20                                  2.0
+TopVia1, ohm a cut           4.0                                 0.4
+TopVia2, ohm a cut           2.2                                 0.22
+===========================  ==============  ==================  =============
+
+The derivation takes the technology LEF's values, as the sign-off does. The
+extraction rules and the via values of ``setRC.tcl`` give 0.58 mV on the same
+layout where the LEF values give 1.42 mV. The per-length values of
+``setRC.tcl`` for the routing layers are correlation figures for signal wires,
+not sheet resistances. Note that the flow writes them into its database, so an
+analysis of that database must set the LEF values first.
+
+=============================  ===========  ========
+worst path, fast, wide         current      drop, mV
+=============================  ===========  ========
+Metal1 rail, span 75.6 um      0.99 uA/um   0.22
+via stack, 18 ohm              75 uA        1.34
+TopMetal1 strap, span 75.6 um  7.0 uA/um    0.05
+TopVia2, one cut, 2.2 ohm      0.53 mA      1.16
+sum                                         2.77
+=============================  ===========  ========
+
+The table takes the chip's TopMetal2 lines of each net every 75.6 um and the
+hottest places of the layout. The hottest stack collects 57 uA (typical) from
+75.6 um of rail, and the hottest 75.6 um of strap, over an SRAM, takes 0.41 mA.
+The solver gives 1.42 mV (VSS, typical) for everything but the TopVia2 cut.
+That includes the rails that end at an SRAM halo up to 59.6 um past their last
+stack, and the SRAMs' Metal5 straps. With the TopVia2 cut added and scaled to
+the fast corner, the block drops 2.9 mV in the wide outline and 3.2 mV in the
+narrow one, 30% of its share. The sign-off reads 1.06 mV at the typical
+corner, with every strap taken whole as the supply.
+
+Strap width
+~~~~~~~~~~~
+
+=======================================  =========  ============================================
+lower limit                              width, um  from
+=======================================  =========  ============================================
+current density, fast, narrow            0.19       2.8 mA at 15 mA/um
+TopMetal1 minimum width (TM1.a)          1.64       kit rule
+one TopVia2 cut from the chip            1.90       0.9 um cut, 0.5 um enclosure (TV2.a, TV2.c)
+two TopVia1 cuts onto the SRAM straps    2.10       0.42 um cuts, space and enclosure (TV1.a to d)
+=======================================  =========  ============================================
+
+The last limit binds. Below 2.1 um only one TopVia1 cut fits across the strap,
+and the grid generator then makes none of the 657 TopVia1 arrays on the 2 um
+Metal5 straps of the SRAMs (``PDN-0110``), so every SRAM is cut off from the
+grid. At 2.2 um the TopVia1 enclosure has 0.05 um to spare, and the chip's
+TopVia2 cut lands with 0.15 um to either side. A wider strap buys little. At
+4.4 um the stack has 11 cuts a level and the block drops 2.6 mV instead of
+3.2 mV, but every stack then blocks 10 or 11 Metal2 and Metal4 tracks instead
+of 5. The width stays at 2.2 um.
+
+Strap pitch
+~~~~~~~~~~~
+
+The grid was rebuilt at other pitches on the signoff-final layout before
+detailed routing and solved with the same powers, with the chip's lines every
+75.6 um. The fast column is the block's drop at the fast corner in the narrow
+outline, with one TopVia2 cut.
+
+=========  ======  ======  ===========  ==========  ================
+pitch, um  straps  stacks  typical, mV  fast, mV    Metal2, Metal4
+                                                    tracks blocked
+=========  ======  ======  ===========  ==========  ================
+37.8       94      10,145  0.76         1.7         482 (13.0%)
+75.6       47      5,125   1.42         3.2         235 (6.3%)
+151.2      24      2,666   3.44         7.4         120 (3.2%)
+226.8      16      1,842   5.89         12.2        80 (2.2%)
+302.4      12      1,377   8.61         18.2        60 (1.6%)
+=========  ======  ======  ===========  ==========  ================
+
+The drop grows faster than the pitch, because the rail part grows with its
+square and every stack collects a longer piece of rail. The share allows
+151.2 um, and 226.8 um only with two TopVia2 cuts on every crossing
+(10.4 mV). The narrowest SRAM sets a limit of its own. The window SRAM is
+236.8 um wide, so a pitch above 234.6 um can leave it without a strap of one
+net. Current density sets none, since even at 302.4 um the largest strap
+carries 12 mA of its 33 mA.
+
+The pitch stays at 75.6 um. The rest of the share is left for the dynamic
+drop, which was not analysed, and for the narrow outline, whose figures are
+scaled and not solved. The router does not need the tracks that a
+larger pitch would free (see Router cost below). If it ever does, 151.2 um is
+the next step within the share.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The limits are the technology LEF's ``DCCURRENTDENSITY AVERAGE``, per um of
+width for a metal and per cut for a via.
+
+===================================  =======  ========  ============  ====
+element                              limit    typical   fast, narrow  use
+===================================  =======  ========  ============  ====
+TopMetal1 strap, 2.2 um              33 mA    1.94 mA   2.79 mA       8%
+TopVia2 feed, one cut                10 mA    0.41 mA   0.59 mA       6%
+TopVia1 onto an SRAM strap, 2 cuts   2.8 mA   0.14 mA   0.20 mA       7%
+rail stack, Via1 to Via4, 5 cuts     2.0 mA   57 uA     83 uA         4%
+Metal1 rail, 0.44 um                 0.44 mA  19 uA     27 uA         6%
+Metal5 SRAM strap, 2.0 um            4.0 mA   0.10 mA   0.15 mA       4%
+===================================  =======  ========  ============  ====
+
+The strap figure is the whole current of the busiest strap, as if it were fed
+at one end, so every piece between two feeds carries less. No element comes
+near a tenth of its limit.
+
+Router cost
+~~~~~~~~~~~
+
+The grid generator draws a via array on every level of a stack, and each
+array leaves a pad on Metal2 to Metal5.
+
+=======  ===========  ==========  ===================================================
+layer    pad, um      direction   tracks taken
+=======  ===========  ==========  ===================================================
+Metal2   1.84 x 0.29  vertical    5 under every strap, over the full core height
+Metal3   1.93 x 0.20  horizontal  1, the track over the rail, cut at every stack
+Metal4   1.84 x 0.29  vertical    5 under every strap, over the full core height
+Metal5   1.93 x 0.62  horizontal  3, the rail's track and its neighbours, cut at every stack
+=======  ===========  ==========  ===================================================
+
+A vertical track under a strap meets a pad of the strap's net at every second
+rail, 7.56 um apart, so it is lost for routing across the rows. Each strap
+thus costs 5 Metal2 and 5 Metal4 tracks, 235 of the 3,709 tracks over the
+core on each layer (6.3%). On the horizontal layers one Metal3 track in nine and one Metal5
+track in three are cut every 75.6 um. In run signoff-final the router put
+10.5 mm of Metal2 on the blocked tracks, in short pieces between the pads,
+against 485 mm on the others. Metal2 and Metal4 then fill about 12% and 11% of
+their tracks, and the route has no overflow.
+
+Chip grid on TopMetal2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's TopMetal2 supply lines run east to west across the block, each over
+every strap of both nets, and land on the straps of their own net through
+TopVia2. The 2.2 um strap takes one column of TopVia2 cuts, and the line's
+width sets the rows by the cut formula above (0.9 um cuts, 1.06 um space,
+0.5 um enclosure). A line gets one cut from 2.0 um and two from 3.86 um.
+Every TopMetal2 line over the block runs beside its neighbours for its full
+length, so rule TM2.bR applies to every line wider than 5.0 um and keeps
+5 um to both neighbours, signals included. A line of 5.0 um or less needs only
+the 2 um of TM2.b.
+
+=====================  =============  ===========  ============
+pitch of one net, um   feeds a strap  one cut, mV  two cuts, mV
+=====================  =============  ===========  ============
+37.8                   29 or 30       2.7          2.3
+75.6                   14 or 15       3.2          2.6
+151.2                  7 or 8         4.2          3.1
+302.4                  3 or 4         7.8          5.5
+567.0                  2              10.2         7.3
+=====================  =============  ===========  ============
+
+The table gives the block's drop at the fast corner in the narrow outline on
+the present grid. The strap adds little along its length, so the pitch of
+the lines matters mainly through the current of each TopVia2 cut. You must
+run the lines of each net at most 302.4 um apart if they are 3.86 um to 5.0 um
+wide, and at most 151.2 um apart if they are narrower. Every strap then has at
+least 3 feeds of two cuts or 7 feeds of one, and the block stays within about
+half its share. The platform's own chip grid, 2.2 um lines at 75.6 um, gives
+14 or 15 feeds a strap and 3.2 mV. The chip's own drop along TopMetal2 counts
+in its 2% and is not derived here.
+
+The grid covers about 7% of the die with TopMetal1, against the 25% minimum
+global density of rule TM1.c, and the block draws no fill. The density rules
+were not checked, so the fill over the block is still open.
+
+Straps in the narrow outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The straps keep their x positions when the east edge moves in, and the three
+eastmost ones drop out. The ring moves with the edge and feeds the rail ends
+there, 35.8 um (VDD) and 66.6 um (VSS) past the last straps, both within one
+pitch. Every SRAM is at least 236.8 um wide and keeps at least three straps
+of each net in either outline.
+
+=========================  ===========================  ===========================
+figure                     wide                         narrow
+=========================  ===========================  ===========================
+core, x                    20.16 to 1,800.48 um         20.16 to 1,680.96 um
+VDD straps                 23, 71.56 to 1,734.76 um     22, 71.56 to 1,659.16 um
+VSS straps                 24, 33.76 to 1,772.56 um     22, 33.76 to 1,621.36 um
+longest rail span          79.72 um, VDD to the ring    75.6 um
+Metal2, Metal4 tracks      235 of 3,709 (6.3%)          220 of 3,460 (6.4%)
+block drop, fast           2.9 mV                       3.2 mV
+=========================  ===========================  ===========================
+
+The narrow figures are scaled from the wide layout and were not solved on a
+narrow one.
+
+Result
+~~~~~~
+
+=======  =======  ==================  ==============================================
+figure   present  supported           bound by
+=======  =======  ==================  ==============================================
+width    2.2 um   2.1 um and more     two TopVia1 cuts onto the SRAMs' Metal5 straps
+pitch    75.6 um  up to 151.2 um      the block's 1% share at the fast corner
+=======  =======  ==================  ==============================================
+
+Both figures stay as they are. The derivation gives no reason to change them,
+because the drop stays well within the block's share and no element reaches a
+tenth of its current limit, while a larger pitch would free tracks that the
+router does not need.
 
 
 Scan chains
