@@ -1,12 +1,35 @@
 # Hand-off views for chip integration
-# The views are made from the layout that the sign-off judges. The flow
-# extracts once, with typical rules, so each corner's parasitics are taken
-# from the sign-off's extraction, and the check holds that run to this layout.
-HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
-HANDOFF_WORK ?= $(PROJECT_ROOT)/build/handoff_work
-HANDOFF_LAYOUT ?= $(ECO_RESULTS)
-SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/full
+
+HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
+HANDOFF_OUTLINES = tical tical_narrow
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Take each outline's views from the layout that its own sign-off judged
+# The flow extracts once, with typical rules, so each corner's parasitics are
+# taken from the sign-off's extraction, and the check holds that run to this
+# layout.
+HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_eco
+SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical
+HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_eco
+SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow
+
+# Take the die and the keep-out from each outline's flow settings
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_DIR)/$(2))
+FLOORPLAN_KEEPOUT_SIZE ?= $(call flow_setting,FLOORPLAN_KEEPOUT_SIZE,config.mk)
+HANDOFF_DIE_tical ?= $(call flow_setting,FLOORPLAN_DIE_SIZE,config.mk)
+HANDOFF_DIE_tical_narrow ?= $(call flow_setting,FLOORPLAN_DIE_SIZE,narrow.mk)
+
+# Open the keep-out of the abstract below Metal5
+# The fuse bank that chip integration places there routes up to Metal4.
+KEEPOUT_OPEN_BELOW = Metal5
+
+# The outline that the step targets work on
+HANDOFF_OUTLINE ?= tical
+HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_OUTLINE)
+HANDOFF_WORK = $(HANDOFF_WORK_ROOT)/$(HANDOFF_OUTLINE)
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_OUTLINE))
+SIGNOFF_RUN = $(SIGNOFF_RUN_$(HANDOFF_OUTLINE))
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds def sdc) $(SIGNOFF_RUN)/report.json \
                  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUN)/parasitics/$(corner).spef)
 
@@ -17,17 +40,29 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(firstword $(subst _, ,$(1)))).lib)
 
-.PHONY: handoff handoff-collect handoff-abstract handoff-timing handoff-equivalence check-handoff
+HANDOFF_TARGETS = $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
+.PHONY: handoff $(HANDOFF_TARGETS) handoff-collect handoff-abstract handoff-timing handoff-equivalence \
+        check-handoff
+
+# Make the wide outline's views first
+# The narrow outline's check compares its pins with the wide abstract.
 handoff:
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-collect
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-abstract
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-timing
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-equivalence
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk check-handoff
+	rm -rf $(HANDOFF_ROOT) $(HANDOFF_WORK_ROOT)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-tical
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-tical_narrow
+
+$(HANDOFF_TARGETS): handoff-%:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-collect HANDOFF_OUTLINE=$*
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-abstract HANDOFF_OUTLINE=$*
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-timing HANDOFF_OUTLINE=$*
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-equivalence HANDOFF_OUTLINE=$*
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk check-handoff HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints and parasitics
 handoff-collect:
+	@[ -n "$(HANDOFF_LAYOUT)" ] && [ -n "$(SIGNOFF_RUN)" ] \
+	    || { echo "handoff: FAIL no layout or sign-off run for the outline $(HANDOFF_OUTLINE)"; exit 1; }
 	@for input in $(HANDOFF_INPUTS); do \
 	    [ -s $$input ] || { echo "handoff: FAIL missing $$input"; exit 1; }; \
 	done
@@ -42,7 +77,8 @@ handoff-collect:
 # Write the abstract, the netlists and the shift constraints
 handoff-abstract:
 	cd $(PROJECT_ROOT) && HANDOFF_LIBS="$(call corner_libs,slow_1p08V_125C)" \
-	HANDOFF_DB=$(HANDOFF_LAYOUT)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_DB=$(HANDOFF_LAYOUT)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	HANDOFF_KEEPOUT="$(FLOORPLAN_KEEPOUT_SIZE)" KEEPOUT_OPEN_BELOW=$(KEEPOUT_OPEN_BELOW) \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/tical_slow_1p08V_125C.spef SHIFT_SDC=$(SHIFT_SDC) \
 	$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
@@ -66,8 +102,12 @@ handoff-timing:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call write_timing_model,$(corner)))
 
 # Prove the hand-off netlist equal to the RTL that synthesis read
+# The checker takes no supply pins on the cells, so only tical.v is proved.
+# The check then holds tical.pg.v to it connection by connection, and the
+# netlist's hash ties the verdict to the view.
 handoff-equivalence:
 	mkdir -p $(HANDOFF_DIR)/equivalence
+	cd $(HANDOFF_DIR) && sha256sum tical.v > equivalence/netlist.sha256
 	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
@@ -77,8 +117,14 @@ handoff-equivalence:
 	cat $(HANDOFF_DIR)/equivalence/verdict.log; \
 	exit $$status
 
-# Check the views against the layout
+# Check the views against the layout and the outline
 check-handoff:
 	cd $(PROJECT_ROOT) && python3 scripts/check_handoff.py --views $(HANDOFF_DIR) \
 	    --def $(HANDOFF_LAYOUT)/6_final.def --signoff-report $(SIGNOFF_RUN)/report.json \
+	    --outline $(HANDOFF_DIE_$(HANDOFF_OUTLINE)) --keepout $(FLOORPLAN_KEEPOUT_SIZE) \
+	    --open-below $(KEEPOUT_OPEN_BELOW) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --layer-map $(PLATFORM_DIR)/sg13g2.map \
+	    --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical/tical.lef \
+	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) \
 	    --corners $(HANDOFF_CORNERS) --synth-rtl $(SYNTH_DIR)/rtl --rtl $(RTL_FILES)

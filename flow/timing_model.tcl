@@ -43,7 +43,19 @@ set conditions [join [list \
     "  \}" \
     "  default_operating_conditions : $corner;"] "\n"]
 regsub {(nom_voltage : [-0-9.]+;\n)} $text "\\1\n$conditions\n" text
+
+# Give the model the die's area
+# The writer gives the area of the placed cells, which leaves out the
+# keep-out, the halos and the channels that the block covers all the same.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set pattern [format {(cell \("%s"\) \{\s*area : )[0-9.]+;} [$block getName]]
+if {![regsub $pattern $text "\\1$die_area;" text]} {
+    utl::error FLW 945 "The model has no area for the cell [$block getName]."
+}
 set file [open $model w]
 puts -nonewline $file $text
 close $file
-puts "timing_model: wrote $model at $voltage V and $temperature C"
+puts "timing_model: wrote $model at $voltage V and $temperature C, area $die_area um2"

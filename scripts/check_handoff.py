@@ -11,6 +11,10 @@ import sys
 import klayout.db as db
 
 SUPPLIES = {"VDD", "VSS"}
+SUPPLY_NET = {"POWER": "VDD", "GROUND": "VSS"}
+# Coordinates are compared in integer nm
+DBU = 1000
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBdDhHoO][0-9a-fA-FxXzZ_?]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
 results = []
 
@@ -21,7 +25,7 @@ def report(name, passed, detail):
 
 
 def read_text(path):
-    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+    if not path or not os.path.isfile(path) or os.path.getsize(path) == 0:
         report("input", False, f"missing or empty {path}")
         return None
     with open(path, errors="replace") as file:
@@ -53,91 +57,436 @@ def liberty_pin(text, pin):
     return text[start:end if end > 0 else len(text)]
 
 
+def nm(value):
+    return round(float(value) * DBU)
+
+
+def region(boxes):
+    shapes = db.Region()
+    for box in boxes:
+        shapes.insert(db.Box(*box))
+    return shapes.merged()
+
+
+def describe(shapes):
+    box = shapes.bbox()
+    return (f"{shapes.area() / DBU ** 2:.3f} um2 within ({box.left / DBU:g} {box.bottom / DBU:g}) "
+            f"({box.right / DBU:g} {box.top / DBU:g})")
+
+
+def read_layers(path):
+    text = read_text(path)
+    if text is None:
+        return {}
+    return {name: kind for name, kind in re.findall(r"^LAYER (\S+)\s+TYPE\s+(\w+)\s*;", text, re.M)
+            if kind in ("ROUTING", "CUT", "MASTERSLICE")}
+
+
+def read_lef_macro(text):
+    macro = {"size": None, "pins": {}, "obstructions": {}, "unparsed": []}
+    match = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.M)
+    if match:
+        macro["size"] = (nm(match.group(1)), nm(match.group(2)))
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", text, re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+)", body)
+        shapes = []
+        layer = None
+        for line in re.findall(r"^\s*(?:LAYER|RECT|POLYGON|VIA).*$", body, re.M):
+            words = line.split()
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and len(words) == 6 and layer:
+                shapes.append((layer, tuple(nm(value) for value in words[1:5])))
+            else:
+                macro["unparsed"].append(line.strip())
+        macro["pins"][name] = {"direction": direction.group(1).lower() if direction else None, "shapes": shapes}
+    obstruction = re.search(r"^  OBS\n(.*?)^  END\s*$", text, re.M | re.S)
+    layer = None
+    for line in (obstruction.group(1).splitlines() if obstruction else []):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 3:
+            layer = words[1]
+            macro["obstructions"].setdefault(layer, [])
+        elif words[0] == "RECT" and len(words) == 6 and layer:
+            macro["obstructions"][layer].append(tuple(nm(value) for value in words[1:5]))
+        else:
+            macro["unparsed"].append(line.strip())
+    return macro
+
+
+def read_def_layout(path):
+    text = read_text(path)
+    if text is None:
+        return None
+    layout = {"pins": {}, "unparsed": [], "keepout": None}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        return layout | {"die": None}
+    scale = DBU / int(units.group(1))
+    layout["die"] = tuple(round(int(value) * scale) for value in die.groups())
+    pins = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    for entry in re.split(r"^    - ", pins.group(1) if pins else "", flags=re.M)[1:]:
+        name = entry.split()[0].replace("\\", "")
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        shapes = []
+        for port in re.split(r"\+ PORT\b", entry)[1:] or [entry]:
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            layers = re.findall(r"\+ LAYER (\w+)(?: \+ \w+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            if not place or place.group(3) != "N" or re.search(r"\+ (POLYGON|VIA|MASK)\b", port):
+                layout["unparsed"].append(f"pin {name}")
+                continue
+            x, y = int(place.group(1)), int(place.group(2))
+            for layer, x1, y1, x2, y2 in layers:
+                shapes.append((layer, tuple(round(value * scale) for value in
+                                            (x + int(x1), y + int(y1), x + int(x2), y + int(y2)))))
+        layout["pins"][name] = {"direction": direction.group(1).lower() if direction else None, "shapes": shapes}
+    blockages = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for x1, y1, x2, y2 in re.findall(r"- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;",
+                                     blockages.group(1) if blockages else ""):
+        box = tuple(round(int(value) * scale) for value in (x1, y1, x2, y2))
+        if box[:2] == layout["die"][:2]:
+            layout["keepout"] = box
+    return layout
+
+
+def file_hash(path):
+    with open(path, "rb") as file:
+        return hashlib.sha256(file.read()).hexdigest()
+
+
+def read_supply_pins(paths):
+    pins = {}
+    for path in paths:
+        text = read_text(path)
+        if text is None:
+            return None
+        for master, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1\s*$", text, re.M | re.S):
+            pins[master] = {}
+            for name, pin in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", body, re.M | re.S):
+                use = re.search(r"^\s*USE (POWER|GROUND)\s*;", pin, re.M)
+                if use:
+                    pins[master][name] = use.group(1)
+    return pins
+
+
+def read_netlist(text):
+    tokens = [token for token in TOKEN.findall(text) if not token.startswith(("//", "/*"))]
+    netlist = {"module": None, "ports": [], "declarations": set(), "assigns": [], "instances": {}, "unparsed": []}
+    statement = []
+    for token in tokens:
+        if token == "endmodule":
+            continue
+        if token != ";":
+            statement.append(token)
+            continue
+        read_statement(netlist, statement)
+        statement = []
+    if statement:
+        netlist["unparsed"].append(" ".join(statement[:8]))
+    return netlist
+
+
+def read_statement(netlist, words):
+    if not words:
+        return
+    keyword = words[0]
+    if keyword == "module":
+        if netlist["module"] is not None:
+            netlist["unparsed"].append(f"second module {words[1]}")
+        netlist["module"] = words[1]
+        netlist["ports"] = [word for word in words[3:-1] if word != ","]
+    elif keyword in ("input", "output", "inout", "wire"):
+        width = ""
+        names = words[1:]
+        if names and names[0] == "[":
+            end = names.index("]")
+            width = "".join(names[:end + 1])
+            names = names[end + 1:]
+        for name in names:
+            if name != ",":
+                netlist["declarations"].add((keyword, width, name))
+    elif keyword == "assign":
+        netlist["assigns"].append(" ".join(words[1:]))
+    elif len(words) >= 4 and words[2] == "(" and words[-1] == ")":
+        connections = {}
+        index = 3
+        while index < len(words) - 1:
+            if words[index] == ",":
+                index += 1
+                continue
+            if words[index] != "." or words[index + 2] != "(":
+                netlist["unparsed"].append(" ".join(words[:8]))
+                return
+            pin = words[index + 1].lstrip("\\")
+            depth = 0
+            end = index + 2
+            while end < len(words):
+                depth += {"(": 1, ")": -1}.get(words[end], 0)
+                if depth == 0:
+                    break
+                end += 1
+            if end >= len(words) - 1:
+                netlist["unparsed"].append(" ".join(words[:8]))
+                return
+            connections[pin] = " ".join(words[index + 3:end])
+            index = end + 1
+        netlist["instances"][words[1]] = (words[0], connections)
+    else:
+        netlist["unparsed"].append(" ".join(words[:8]))
+
+
+def check_supply_netlist(plain, powered, supply_pins):
+    differences = []
+    if plain["unparsed"] or powered["unparsed"]:
+        differences.append(f"unparsed {(plain['unparsed'] + powered['unparsed'])[:2]}")
+    if powered["module"] != "tical" or plain["module"] != "tical":
+        differences.append(f"modules {plain['module']} and {powered['module']}")
+    if [port for port in powered["ports"] if port not in SUPPLIES] != plain["ports"]:
+        differences.append("port lists")
+    if {entry for entry in powered["declarations"] if entry[2] not in SUPPLIES} != plain["declarations"]:
+        differences.append("declarations")
+    if ({("inout", "", name) for name in SUPPLIES} - powered["declarations"]
+            or any(entry[2] in SUPPLIES for entry in plain["declarations"])):
+        differences.append("supply ports")
+    if powered["assigns"] != plain["assigns"]:
+        differences.append("assignments")
+    if set(powered["instances"]) != set(plain["instances"]):
+        names = set(powered["instances"]) ^ set(plain["instances"])
+        differences.append(f"{len(names)} instances in one netlist only, such as {sorted(names)[:2]}")
+    tied = 0
+    for name in sorted(set(powered["instances"]) & set(plain["instances"])):
+        master, connections = powered["instances"][name]
+        if master not in supply_pins:
+            differences.append(f"no LEF for {master}")
+            break
+        supplies = supply_pins[master]
+        signals = {pin: net for pin, net in connections.items() if pin not in supplies}
+        if (master, signals) != plain["instances"][name]:
+            differences.append(f"connections of {name}")
+            break
+        wrong = [pin for pin, use in supplies.items() if connections.get(pin) != SUPPLY_NET[use]]
+        if wrong:
+            differences.append(f"supply pins {wrong} of {name}")
+            break
+        tied += len(supplies)
+    if any(net.strip("\\ ") in SUPPLIES for _, connections in plain["instances"].values()
+           for net in connections.values()):
+        differences.append("supply nets in tical.v")
+    return differences, tied
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True)
+parser.add_argument("--lef", help="abstract to check, tical.lef of the views unless given")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--signoff-report", required=True)
+parser.add_argument("--outline", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+parser.add_argument("--keepout", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+parser.add_argument("--open-below", required=True)
+parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--layer-map", required=True)
+parser.add_argument("--cell-lefs", nargs="+", required=True)
+parser.add_argument("--wide-lef")
+parser.add_argument("--east-strip", type=float)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--synth-rtl", required=True)
 parser.add_argument("--rtl", nargs="+", required=True)
 args = parser.parse_args()
 views = args.views
+if bool(args.wide_lef) != (args.east_strip is not None):
+    parser.error("--wide-lef and --east-strip go together")
 
-# Read the die and the pins of the layout
+# Read the die, the keep-out and the pins of the layout
 print(f"check_handoff: reading {args.def_file}", flush=True)
-die = None
-def_pins = {}
-if os.path.isfile(args.def_file):
-    with open(args.def_file) as file:
-        in_pins = False
-        for line in file:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                die = ((numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units)
-            elif line.startswith("PINS"):
-                in_pins = True
-            elif line.startswith("END PINS"):
-                break
-            elif in_pins:
-                match = re.match(r"\s*- (\S+) .*\+ DIRECTION (\w+)", line)
-                if match and match.group(1) not in SUPPLIES:
-                    def_pins[match.group(1).replace("\\", "")] = match.group(2).lower()
-report("layout", die is not None and bool(def_pins),
-       f"die {die[0]} x {die[1]} um, {len(def_pins)} signal pins" if die else f"no die in {args.def_file}")
-if die is None:
+layout = read_def_layout(args.def_file)
+if layout is None or layout["die"] is None:
+    report("layout", False, f"no die in {args.def_file}")
     sys.exit(1)
+die = layout["die"]
+die_size = (die[2] - die[0], die[3] - die[1])
+def_pins = {name: pin["direction"] for name, pin in layout["pins"].items() if name not in SUPPLIES}
+report("layout", die[:2] == (0, 0) and bool(def_pins) and not layout["unparsed"],
+       f"die ({die[0] / DBU:g} {die[1] / DBU:g}) ({die[2] / DBU:g} {die[3] / DBU:g}) um, {len(def_pins)} signal pins"
+       + (f", unparsed {layout['unparsed'][:3]}" if layout["unparsed"] else ""))
+
+# Hold the layout to the outline and the keep-out of the flow settings
+outline = tuple(nm(value) for value in args.outline)
+report("outline", die_size == outline,
+       f"die {die_size[0] / DBU:g} x {die_size[1] / DBU:g} um against the outline "
+       f"{outline[0] / DBU:g} x {outline[1] / DBU:g} um")
+keepout = (die[0], die[1], die[0] + nm(args.keepout[0]), die[1] + nm(args.keepout[1]))
+keepout_region = region([keepout])
+blocked = layout["keepout"]
+reach = f"reaches ({blocked[2] / DBU:g} {blocked[3] / DBU:g}) um" if blocked else "is missing"
+report("layout keep-out", blocked is not None and (keepout_region - region([blocked])).is_empty(),
+       f"the placement blockage at the die origin {reach}, the keep-out is "
+       f"{args.keepout[0]:g} x {args.keepout[1]:g} um")
+layers = read_layers(args.tech_lef)
+layer_order = list(layers)
+if args.open_below not in layers:
+    report("layers", False, f"no layer {args.open_below} in {args.tech_lef}")
+    sys.exit(1)
+below = set(layer_order[:layer_order.index(args.open_below)])
 
 # Read the top's ports from the netlist
 ports = {}
-netlist = read_text(os.path.join(views, "tical.v"))
+netlist_text = read_text(os.path.join(views, "tical.v"))
+netlist = read_netlist(netlist_text) if netlist_text is not None else None
 if netlist is not None:
-    header = netlist[netlist.find("module tical"):]
-    header = header[:re.search(r"^\s*\w+\s+\S+\s*\(\s*$|^\s*\w+ \S+ \(\.", header, re.M).start()]
-    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;",
-                                                header, re.M):
-        if msb:
-            for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
-                ports[f"{name}[{bit}]"] = direction
+    for direction, width, name in netlist["declarations"]:
+        if direction == "wire":
+            continue
+        bits = re.fullmatch(r"\[(\d+):(\d+)\]", width)
+        if bits:
+            low, high = sorted((int(bits.group(1)), int(bits.group(2))))
+            ports.update({f"{name}[{bit}]": direction for bit in range(low, high + 1)})
         else:
             ports[name] = direction
     compare_ports("netlist", ports, def_pins)
-report("netlist with supplies", read_text(os.path.join(views, "tical.pg.v")) is not None, "tical.pg.v")
 
-# Check the GDS against the die
+# Hold the netlist with supplies to the proved one
+# The equivalence checker takes no supply pins on the cells, so tical.pg.v is
+# covered by the proof of tical.v when both hold the same instances with the
+# same signal connections, and every supply pin is tied to its own rail.
+powered_text = read_text(os.path.join(views, "tical.pg.v"))
+supply_pins = read_supply_pins(args.cell_lefs)
+if netlist is not None and powered_text is not None and supply_pins is not None:
+    differences, tied = check_supply_netlist(netlist, read_netlist(powered_text), supply_pins)
+    report("netlist with supplies", not differences,
+           f"tical.pg.v differs from tical.v in {', '.join(differences)}" if differences else
+           f"tical.pg.v holds the {len(netlist['instances'])} instances of tical.v with the same signal "
+           f"connections and {tied} supply pins tied to VDD and VSS")
+
+# Check the GDS against the die and the keep-out
 gds_path = os.path.join(views, "tical.gds")
-if os.path.isfile(gds_path):
-    layout = db.Layout()
-    layout.read(gds_path)
-    top = layout.top_cell()
-    box = top.dbbox()
-    size = (round(box.width(), 3), round(box.height(), 3))
-    report("gds", top.name == "tical" and size == die, f"top cell {top.name}, {size[0]} x {size[1]} um")
+layer_map = read_text(args.layer_map)
+if os.path.isfile(gds_path) and layer_map is not None:
+    print(f"check_handoff: reading {gds_path}", flush=True)
+    gds = db.Layout()
+    gds.read(gds_path)
+    tops = gds.top_cells()
+    top = tops[0] if tops else gds.create_cell("empty")
+    box = top.bbox()
+    scale = gds.dbu * DBU
+    gds_box = tuple(round(value * scale) for value in (box.left, box.bottom, box.right, box.top))
+    report("gds", len(tops) == 1 and top.name == "tical" and gds_box == die,
+           f"top cells {[cell.name for cell in tops]}, ({gds_box[0] / DBU:g} {gds_box[1] / DBU:g}) "
+           f"({gds_box[2] / DBU:g} {gds_box[3] / DBU:g}) um")
+    mapped = re.findall(r"^(\w+)\s+\S+\s+(\d+)\s+\d+\s*$", layer_map, re.M)
+    numbers = {int(number) for name, number in mapped if name in below}
+    gds_keepout = db.Box(*(round(value / scale) for value in keepout))
+    drawn = []
+    unmapped = []
+    for index in gds.layer_indexes():
+        info = gds.get_info(index)
+        inside = db.Region(top.begin_shapes_rec_touching(index, gds_keepout)) & db.Region(gds_keepout)
+        if inside.is_empty():
+            continue
+        entry = f"{info.layer}/{info.datatype} {describe(inside.transformed(db.ICplxTrans(scale)))}"
+        if info.layer in numbers:
+            drawn.append(entry)
+        elif info.layer not in {int(number) for _, number in mapped}:
+            unmapped.append(entry)
+    report("gds keep-out", bool(numbers) and not drawn,
+           f"{', '.join(drawn[:4])} drawn inside" if drawn else
+           f"nothing on the {len(numbers)} layers below {args.open_below} (GDS "
+           f"{', '.join(str(number) for number in sorted(numbers))}) inside the keep-out")
+    if unmapped:
+        print(f"check_handoff: device layers inside the keep-out: {'; '.join(unmapped)}", flush=True)
 else:
     report("input", False, f"missing {gds_path}")
 
-# Check the abstract
-lef = read_text(os.path.join(views, "tical.lef"))
+# Check the abstract against the die and the pins of the layout
+lef_path = args.lef or os.path.join(views, "tical.lef")
+lef_text = read_text(lef_path)
+lef = read_lef_macro(lef_text) if lef_text is not None else None
 if lef is not None:
-    match = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", lef)
-    size = (float(match.group(1)), float(match.group(2))) if match else None
-    report("lef size", size == die, f"SIZE {size} against die {die}")
-    lef_pins = {}
-    pin_layers = {}
-    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", lef, re.M | re.S):
-        pin_layers[name] = sorted(set(re.findall(r"LAYER (\w+) ;", body)))
-        if name not in SUPPLIES:
-            lef_pins[name] = re.search(r"DIRECTION (\w+)", body).group(1).lower()
+    print(f"check_handoff: reading {lef_path}", flush=True)
+    size = lef["size"]
+    report("lef size", size == die_size, f"SIZE {size[0] / DBU:g} BY {size[1] / DBU:g} against the die"
+           if size else "no SIZE")
+    report("lef syntax", "MACRO tical\n" in lef_text and not lef["unparsed"],
+           f"unparsed {lef['unparsed'][:3]}" if lef["unparsed"] else "macro tical, every pin and obstruction read")
+    lef_pins = {name: pin["direction"] for name, pin in lef["pins"].items() if name not in SUPPLIES}
     compare_ports("lef pins", lef_pins, ports)
-    supplies = {name: pin_layers.get(name) for name in sorted(SUPPLIES)}
+    moved = sorted(name for name in set(lef["pins"]) & set(layout["pins"])
+                   if sorted(lef["pins"][name]["shapes"]) != sorted(layout["pins"][name]["shapes"]))
+    report("lef pin shapes", set(lef["pins"]) == set(layout["pins"]) and not moved,
+           f"{len(lef['pins'])} pins, shapes differ from the DEF on {moved[:4]}" if moved else
+           f"{len(lef['pins'])} pins with the DEF's shapes")
+    supplies = {name: sorted({layer for layer, _ in lef["pins"].get(name, {"shapes": []})["shapes"]})
+                for name in sorted(SUPPLIES)}
     report("lef supplies", all(layers == ["TopMetal1"] for layers in supplies.values()), f"layers {supplies}")
-    obstruction = re.search(r"^  OBS\n(.*?)^  END", lef, re.M | re.S)
-    blocked = re.findall(r"LAYER (\w+) ;", obstruction.group(1)) if obstruction else []
-    report("lef obstructions", bool(blocked), f"layers {', '.join(blocked)}")
-    with_antenna = sum("ANTENNA" in body for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", lef, re.M | re.S))
+    obstructions = lef["obstructions"]
+    report("lef obstructions", bool(obstructions), f"layers {', '.join(obstructions)}")
+    with_antenna = sum("ANTENNA" in body for name, body in
+                       re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", lef_text, re.M | re.S) if name not in SUPPLIES)
     print(f"check_handoff: the abstract gives antenna areas on {with_antenna} of {len(lef_pins)} signal pins",
           flush=True)
+
+    # Hold the abstract's keep-out open below Metal5 and closed above
+    die_region = region([die])
+    outside = die_region - keepout_region
+    open_layers = [layer for layer in layer_order if layer in below and layer in obstructions]
+    intruding = []
+    for layer in [layer for layer in layer_order if layer in below]:
+        shapes = region(obstructions.get(layer, [])) & keepout_region
+        pins = region([box for pin in lef["pins"].values() for shape_layer, box in pin["shapes"]
+                       if shape_layer == layer]) & keepout_region
+        if not shapes.is_empty():
+            intruding.append(f"{layer} obstruction {describe(shapes)}")
+        if not pins.is_empty():
+            intruding.append(f"{layer} pin {describe(pins)}")
+    report("lef keep-out open", not intruding,
+           "; ".join(intruding) if intruding else
+           f"no obstruction or pin below {args.open_below} inside ({keepout[2] / DBU:g} {keepout[3] / DBU:g}) um"
+           f" on {', '.join(open_layers)}")
+    gaps = [layer for layer in open_layers if not (outside - region(obstructions[layer])).is_empty()]
+    report("lef outside keep-out", bool(open_layers) and not gaps,
+           f"open outside the keep-out on {', '.join(gaps)}" if gaps else
+           f"{', '.join(open_layers)} closed over the rest of the die")
+    used = [layer for layer in layer_order
+            if layer in obstructions or any(shape_layer == layer for pin in lef["pins"].values()
+                                            for shape_layer, _ in pin["shapes"])]
+    closed = [layer for layer in layer_order[layer_order.index(args.open_below):layer_order.index(used[-1]) + 1]
+              if layers[layer] == "ROUTING"] if used else []
+    uncovered = [layer for layer in closed if not (die_region - region(obstructions.get(layer, []))).is_empty()]
+    report("lef keep-out closed", bool(closed) and not uncovered,
+           f"{', '.join(uncovered)} leave part of the die open" if uncovered else
+           f"{', '.join(closed)} closed over the whole die, keep-out included")
+
+# Compare the pins with those of the wide outline
+# The north, west and south pins stay where they are, and the east pins keep
+# their heights on the moved east edge.
+if args.wide_lef and lef is not None:
+    wide_text = read_text(args.wide_lef)
+    if wide_text is not None:
+        wide = read_lef_macro(wide_text)
+        strip = nm(args.east_strip)
+        expected_size = (wide["size"][0] - strip, wide["size"][1]) if wide["size"] else None
+        report("outline against the wide one", lef["size"] is not None and lef["size"] == expected_size,
+               f"SIZE {lef['size'][0] / DBU:g} BY {lef['size'][1] / DBU:g}, the wide one less "
+               f"{args.east_strip:g} um" if lef["size"] else "no SIZE")
+        mismatched = []
+        east = 0
+        for name, pin in sorted(wide["pins"].items()):
+            if name in SUPPLIES:
+                continue
+            shapes = []
+            for layer, (x1, y1, x2, y2) in pin["shapes"]:
+                if wide["size"] and x2 == wide["size"][0]:
+                    shapes.append((layer, (x1 - strip, y1, x2 - strip, y2)))
+                    east += 1
+                else:
+                    shapes.append((layer, (x1, y1, x2, y2)))
+            if sorted(shapes) != sorted(lef["pins"].get(name, {"shapes": []})["shapes"]):
+                mismatched.append(name)
+        report("pins against the wide outline", not mismatched,
+               f"{len(mismatched)} pins differ, such as {mismatched[:4]}" if mismatched else
+               f"every signal pin in place, {east} of them moved with the east edge")
 
 # Check each corner's timing model and parasitics
 for corner in args.corners:
@@ -151,6 +500,12 @@ for corner in args.corners:
                  and float(condition.group(2)) == temperature and float(condition.group(3)) == voltage
                  and f"default_operating_conditions : {corner};" in liberty)
         report(f"{corner} conditions", named, f"{voltage} V, {temperature} C" if named else "not named")
+        cell = re.search(r'cell \("(\w+)"\) \{\s*area : ([0-9.]+);', liberty)
+        die_area = die_size[0] * die_size[1] / DBU ** 2
+        report(f"{corner} cell", cell is not None and cell.group(1) == "tical"
+               and abs(float(cell.group(2)) - die_area) < 0.01,
+               f"cell {cell.group(1)}, area {cell.group(2)} um2 against the die's {die_area:.3f}"
+               if cell else "no cell with an area")
         lib_pins = dict(re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction : (\w+);', liberty))
         compare_ports(f"{corner} liberty pins", lib_pins, ports)
         sample = liberty_pin(liberty, "smp_data[0]")
@@ -174,10 +529,8 @@ for corner in args.corners:
 # Hold the sign-off's parasitics to this layout
 signoff = read_text(args.signoff_report)
 if signoff is not None:
-    with open(args.def_file, "rb") as file:
-        layout_hash = hashlib.sha256(file.read()).hexdigest()
     run = json.loads(signoff)
-    report("parasitics source", layout_hash in run.get("inputs", {}).values(),
+    report("parasitics source", file_hash(args.def_file) in run.get("inputs", {}).values(),
            f"the sign-off run ({run.get('verdict')}) read this DEF")
 
 # Check the constraints of both modes
@@ -188,10 +541,15 @@ for mode in ("func", "shift"):
         report(f"{mode} sdc", set(clocks) == {"clk", "ring_clk"},
                ", ".join(f"{name} {period} ns" for name, period in sorted(clocks.items())))
 
-# Check the equivalence verdict
+# Check the equivalence verdict and that it is of this netlist
 verdict = read_text(os.path.join(views, "equivalence", "verdict.log"))
-if verdict is not None:
-    report("equivalence", "equivalence: PASS" in verdict, verdict.strip().splitlines()[-1])
+proved = read_text(os.path.join(views, "equivalence", "netlist.sha256"))
+if verdict is not None and proved is not None and netlist_text is not None:
+    same = proved.split()[0] == file_hash(os.path.join(views, "tical.v"))
+    outcome = re.search(r"Verdict: (\w+ \(exit \d+\))", verdict)
+    report("equivalence", "equivalence: PASS" in verdict and same,
+           f"tical.v {outcome.group(1) if outcome else verdict.strip().splitlines()[-1]}"
+           + (" and proved as it stands" if same else ", but the proof was of another tical.v"))
 
 # Check that the layout was built from the checkout's RTL
 stale = [os.path.basename(path) for path in args.rtl
