@@ -36,6 +36,14 @@ The top module has two parameters: ``TONES``, the number of tracked tones
 (``7'h15`` by default). In functional use ``scan_en`` and ``scan_mode`` are
 held at 0.
 
+``clk`` and ``ring_clk`` are asynchronous. The ring timing in this document
+holds while the ``clk`` period is at most two thirds of the ``ring_clk``
+period, that is with a main clock of 75 MHz or more at a 50 MHz ``ring_clk``.
+If you run ``clk`` slower, for bring-up or a slower grade, slow ``ring_clk``
+down in proportion (a 50 MHz ``clk`` with ``ring_clk`` at 33.3 MHz, for
+example). Beyond that ratio an access stays open longer, and frames for this
+node that start 8 cycles apart can come back BUSY.
+
 Sample bus
 ~~~~~~~~~~
 

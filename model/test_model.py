@@ -286,6 +286,49 @@ def test_accumulator_saturates():
     assert tical.sums[1][0] == ((1 << 23) - 1, -(1 << 23))
 
 
+def test_accumulator_rails_per_component():
+    high = (1 << 23) - 1
+    low = -(1 << 23)
+    tical = model.Tical()
+
+    # Reach both rails exactly, then pass them
+    tical.sums[2] = [(high - 5, low + 5)] * 8
+    tical.add(2, [(5, -5)] * 8)
+    assert tical.sums[2] == [(high, low)] * 8
+    tical.add(2, [(1, -1)] * 8)
+    assert tical.sums[2] == [(high, low)] * 8
+
+    # Clip one component and channel, leave the others
+    tical.sums[3] = [(high - 3, -(1 << 20))] * 8
+    tical.add(3, [((1 << 20) - 1, -(1 << 20))] + [(3, 0)] * 7)
+    assert tical.sums[3] == [(high, -(1 << 21))] + [(high, -(1 << 20))] * 7
+
+    # Leave the rail on the next opposite amplitude
+    tical.add(3, [(-7, 0)] * 8)
+    assert tical.sums[3][0] == (high - 7, -(1 << 21))
+    progress("accumulator words clip at 2^23 - 1 and -2^23, each component alone")
+
+
+def test_full_scale_runs_stay_below_saturation():
+    # A square wave at bin 16 gives the largest tone amplitude, because each
+    # channel sees it at only four phases. SKIP_FRACTION 255 keeps its odd
+    # harmonics, which lie on the group's other bins, from skipping the group.
+    square = [2047 if numpy.cos(2 * numpy.pi * 16 * n / 512 + numpy.pi / 4) >= 0 else -2048
+              for n in range(512)]
+    inputs = {
+        "constant -2048": ([-2048] * 512, 0),
+        "square wave at bin 16": (square, 16),
+    }
+    for name, (samples, tone_bin) in inputs.items():
+        tical = model.Tical(average=6, skip_fraction=255, window=model.flat_window())
+        record = tical.process([samples] * 65)[-1]["solve"]
+        assert record["count0"] == 64
+        assert record["bins"][0] == tone_bin
+        largest = max(max(abs(re), abs(im)) for slot in record["accumulators"] for re, im in slot)
+        progress(f"{name}: largest sum {largest:,} after 64 blocks, limit {(1 << 23) - 1:,}")
+        assert largest < 1 << 22
+
+
 # Run sequencing
 
 def snapshots_for(blocks, tones, seed=0):

@@ -87,3 +87,16 @@ reason = "ring_rst_n is asserted asynchronously and released through the ring do
 scheme = "reset"
 from = ["u_main_reset.released"]
 reason = "the synchronized main reset enters the ring domain through a two-flop synchronizer, so the ring node sees when the main domain is in reset"
+
+# Ring crossing at the slowest main clock, two thirds of the ring_clk period
+[[extra_bench]]
+top = "tical_tb"
+files = ["tb/tical_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=ring +period_ns=13.33",
+  "+test=resets +period_ns=13.33",
+  "+test=ring +period_ns=20 +ring_period_ns=30",
+  "+test=resets +period_ns=20 +ring_period_ns=30",
+]
