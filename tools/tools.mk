@@ -26,3 +26,8 @@ SIM_TEST = env SIM_EXE=$(SIM_EXE) $(PROJECT_ROOT)/tools/run_simulation.sh
 # CTS_CLUSTER_SIZE, so the cluster size is repeated. A buffer distance made the
 # tree twice as deep and is left out.
 export CTS_ARGS ?= -sink_clustering_size 8 -latency_as_skew
+
+# Frozen logic of an ECO
+# laypnr's own -keep_logic stops repair from rebuilding logic. The narrow
+# outline's floorplan sources this hook, so its database carries the setting.
+export KEEP_LOGIC_TCL ?= $(PROJECT_ROOT)/tools/keep_logic.tcl
