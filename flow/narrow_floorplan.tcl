@@ -235,8 +235,8 @@ source $::env(PDN_TCL)
 pdngen
 
 # Keep the frozen logic through every later repair
-# The setting is stored in the database, so placement, the tree, routing
-# and the ECO stage only size and buffer, and rebuild no logic.
-set_opt_config -keep_logic 1
+# The router's hook stores the setting in the database, so placement, the
+# tree, routing and the ECO stage only size and buffer.
+source $::env(KEEP_LOGIC_TCL)
 
 orfs_write_db $::env(RESULTS_DIR)/2_floorplan.odb

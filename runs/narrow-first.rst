@@ -24,8 +24,9 @@ no ``remap`` cell, the database after detailed placement holds 134 and the one
 after the tree 285, all made by ``repair_timing`` after placement and after
 the tree. A rebuilt cone is a logic change, which the outline change does not
 allow (specification, section Outline change). The narrow floorplan now
-stores ``set_opt_config -keep_logic 1`` in the database, so that every later
-step of the variant only sizes and buffers. The record check needs a first
+stores the router's setting that keeps the logic in the database (the hook
+``KEEP_LOGIC_TCL``, see ``tools/``), so that every later step of the variant
+only sizes and buffers. The record check needs a first
 run with ``--record``.
 
 The second build (clone of ``244cce8``) placed no ``remap`` cell, and
@@ -33,7 +34,7 @@ The second build (clone of ``244cce8``) placed no ``remap`` cell, and
 checks (the frozen check in 32 s).
 
 =============================  ==============  ==============
-figure                         first build     keep_logic
+figure                         first build     logic kept
 =============================  ==============  ==============
 setup slack at placement, ns   +0.83           +0.82
 ECO stage setup, hold, ns      +0.938, +0.063  +0.731, +0.068

@@ -23,5 +23,5 @@ signoff-final,2026-12-25,d94fc8d,signoff,0.899,0.00,0.043,0,0,784908,49662,53.9,
 ci-place,2026-12-25,26e23bd,place,0.92,0.00,-0.03,,,758996,47278,52.1,"continuous-integration flow in a clean clone with an empty home: placement, placed-design check, equivalence, early sign-off and floorplan check pass; hold is not judged before the tree"
 outline-frozen,2026-12-25,2560fd4,eco,0.95,0.00,0.04,,,,,49.8,"die, margins and keep-out from the settings; final DEF byte-identical to signoff-final; a 47% target stops with FLW-0906; see outline-frozen.rst"
 narrow-first,2026-12-25,b9c559e,signoff,0.927,0.00,0.049,0,0,779366,48875,54.7,"narrow outline, first build: SIGNOFF FAIL on frozen (285 remap cells from setup repair) and record; all else passes; see narrow-first.rst"
-narrow-keep-logic,2026-12-25,244cce8,eco,0.731,0.00,0.068,0,0,,,54.7,"narrow floorplan stores keep_logic: no remap cell, frozen and equiv pass; see narrow-first.rst"
+narrow-keep-logic,2026-12-25,244cce8,eco,0.731,0.00,0.068,0,0,,,54.7,"narrow floorplan keeps the logic through repair: no remap cell, frozen and equiv pass; see narrow-first.rst"
 pdn-derivation,2026-12-25,d94fc8d,floorplan,,,,,,,,,"TopMetal1 straps derived on the signoff-final layout: 2.2 um and 75.6 um kept; static drop 1.42 mV typical, 3.2 mV fast in the narrow outline with one TopVia2 cut; see pdn-derivation.rst"
