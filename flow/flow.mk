@@ -50,7 +50,7 @@ ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
        $(addprefix -o ,$(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 
 .PHONY: synth floorplan place cts route final eco check-placed equivalence check-floorplan \
-        signoff-early signoff-full layout-image flow-clean
+        signoff-early signoff-full layout-image pin-table flow-clean
 
 # Synthesize the RTL at the slow corner
 # Synthesis reads a copy of the sources, which the equivalence check of the
@@ -199,13 +199,28 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
 eco: final $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
-# Draw the final layout for the documents
-# The picture is drawn by OpenROAD, since the router writes no pictures.
+# Draw the final layouts for the documents
+# The pictures are drawn by OpenROAD from the DEFs, since the router writes
+# no pictures.
+LAYOUT_IMAGES = doc/layout.png:500:base_eco doc/layout_tical.png:1000:base_eco \
+                doc/layout_tical_narrow.png:1000:narrow_eco
 layout-image:
-	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
-	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(PROJECT_ROOT)/doc/layout.png IMAGE_WIDTH=500 \
-	openroad -exit $(FLOW_DIR)/layout_image.tcl
+	@cd $(PROJECT_ROOT) && for image in $(LAYOUT_IMAGES); do \
+	    file=$${image%%:*}; rest=$${image#*:}; \
+	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	    DEF_FILE=$(FLOW_WORK)/results/ihp-sg13g2/tical/$${rest#*:}/6_final.def \
+	    IMAGE_FILE=$(PROJECT_ROOT)/$$file IMAGE_WIDTH=$${rest%%:*} \
+	    openroad -gui -exit $(FLOW_DIR)/layout_image.tcl > $(FLOW_WORK)/layout_image.log 2>&1 \
+	        || { tail -20 $(FLOW_WORK)/layout_image.log; exit 1; }; \
+	    echo "layout-image: wrote $$file"; \
+	done
+
+# Write the pin table of both outlines for the integration notes
+pin-table:
+	cd $(PROJECT_ROOT) && python3 scripts/pin_table.py \
+	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_eco/6_final.def \
+	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_eco/6_final.def --output doc/pins.rst
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -254,3 +269,4 @@ flow-clean:
 	       $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)
 
 include $(PROJECT_ROOT)/flow/handoff.mk
+include $(PROJECT_ROOT)/flow/reports.mk
