@@ -6,8 +6,9 @@ scan-inserted standard cells fill half of the free area. The eight SRAMs sit
 on the west and east sides of a central band of logic, with their pin faces
 turned to the channels that carry their traffic. A keep-out in the south-west
 corner is left to the ADC trim fuse bank. The floorplan scripts find every
-object by query and derive every position from the core outline, so the
-narrow outline reuses them unchanged.
+object by query and derive every position from the core outline. The narrow
+outline, made for the east neighbour, is an ECO of the wide layout that keeps
+everything but the east edge and what is tied to it.
 
 You build the floorplan with ``make floorplan`` and the placed design with
 ``make place``. ``make check-floorplan`` holds the placed design to the
@@ -17,13 +18,18 @@ figures below.
 Outline
 -------
 
-The outline follows from the synthesized netlist, not from a fixed size. The
-floorplan step sums the cell area with every flip-flop counted as its scan
-twin, because the flip-flops are swapped right after the floorplan. The free
-area is the core less the SRAMs and less the part of the keep-out that lies
-inside the core. The step solves for the die width that makes the free area
-twice the cell area at an aspect ratio of 1.6, then rounds the core up to
-whole rows (3.78 um) and sites (0.48 um).
+The outline was sized from the synthesized netlist of the RTL freeze and is
+fixed since. Up to the freeze the floorplan step solved for the die width
+that makes the free area twice the cell area at an aspect ratio of 1.6, with
+every flip-flop counted as its scan twin because the flip-flops are swapped
+right after the floorplan, and rounded the core up to whole rows (3.78 um)
+and sites (0.48 um). The free area is the core less the SRAMs and less the
+part of the keep-out that lies inside the core. Chip integration and the east
+neighbour plan on the result, so the die, the core margins and the keep-out
+are now settings of the flow (``FLOORPLAN_DIE_SIZE``,
+``FLOORPLAN_CORE_MARGIN``, ``FLOORPLAN_KEEPOUT_SIZE`` in ``flow/config.mk``).
+The floorplan step only checks the synthesized area against them and stops
+(``FLW-0906``) unless utilization is within one point of 50%.
 
 The core margin is 20.16 um at the sides and 22.68 um at the top and bottom.
 Both are whole sites and rows, so that the rows start at the core edge and the
@@ -44,7 +50,7 @@ placement density outside keep-out and halos   57.8%
 =============================================  ======================
 
 The figures are those of run signoff-final, the synthesis of the final RTL
-at ``TONES`` = 16. The floorplan step prints them again at every run (``Outline:`` lines
+at ``TONES`` = 16, which every later rebuild repeats (run outline-frozen). The floorplan step prints them again at every run (``Outline:`` lines
 in the floorplan log) and writes them to ``outline.tcl`` in the flow's
 objects folder, which the later steps and the check read.
 
@@ -52,10 +58,10 @@ objects folder, which the later steps and the check read.
 Keep-out
 --------
 
-The keep-out covers a fifth of the die width and a quarter of its height from
-the south-west die corner, rounded out to whole sites and rows. It is sized
-from the full outline and keeps its size and position when the east edge moves
-in. Inside it there are no rows, a hard placement blockage, and routing
+The keep-out covers a fifth of the wide die's width and a quarter of its
+height from the south-west die corner, rounded out to whole sites and rows,
+so it is 364.32 x 287.28 um. It keeps its size and position in the narrow
+outline, where it is 21.4% of the width. Inside it there are no rows, a hard placement blockage, and routing
 obstructions on Metal1 to Metal4. The core ring and the TopMetal1 straps cross
 it, which the fuse bank allows above Metal4. No pin stands on its edges.
 
@@ -118,16 +124,16 @@ pins                                             edge   layer   position
 ``smp_data``, ``smp_valid``                      west   Metal3  spread over the capture channel mouth, 5 um from its ends
 ``coef_ready``, ``coef_valid``, ``coef_data``    east   Metal3  2 um apart, centred at a third of the die height
 ``ring_in_*``, ``ring_out_*``                    south  Metal2  8 um apart, from 60 um east of the keep-out
-clocks, resets, scan                             north  Metal2  spread from 10% to 80% of the full outline's width
+clocks, resets, scan                             north  Metal2  spread from 10% to 80% of the wide die's width
 ===============================================  =====  ======  ==========================================================
 
 The sample bus therefore lands just above the keep-out. On the north edge the
 order from west to east is ``ring_clk``, ``ring_rst_n``, ``scan_in[7]``,
 ``scan_out[7]``, ``scan_mode``, ``scan_en``, ``rst_n``, ``clk`` and then the
 input and output of chains 0 to 6 side by side. Every pin sits on a routing
-track. North, west and south positions are measured from the west and south
-edges and from shares of the full outline, so they do not move in the narrow
-outline, and the east pins keep their heights and order on the new edge.
+track. In the narrow outline the north, west and south pins keep their
+coordinates and the east pins their heights and order. The integration
+notes list every pin of both outlines.
 
 
 Power grid
@@ -453,36 +459,81 @@ last flip-flop of each chain.
 Narrow outline
 --------------
 
-The east edge moves in by a strip equal to 9% of the free area, taken over the
-full core height. For the figures above that is 119.52 um, and utilization
-rises to 54.7% of the remaining 1,313,923 um2. You build it as another flow
-variant::
+The east neighbour's filter grew, so the east edge moves in by a strip whose
+area over the core height is 9% of the wide free area:
 
-    make place FLOW_VARIANT=narrow FLOORPLAN_STRIP_SHARE=0.09
+.. math::
 
-The outline step computes the full outline first, keeps the keep-out and the
-pins measured from it, and then moves the east edge. The stage banks, window
-SRAM and accumulator move west with the edge, the capture SRAMs stay. The
-check compares the aspect ratio and the keep-out with the full outline.
+   w_{strip} = \frac{0.09 \times 1{,}455{,}883\ \mathrm{um^2}}{1{,}092.42\ \mathrm{um}}
+   = 119.94\ \mathrm{um} \approx 250 \times 0.48\ \mathrm{um} = 120.00\ \mathrm{um}
+
+The strip is rounded to whole sites so that the rows and tracks keep their
+grid. The narrow die is 1,700.64 x 1,137.78 um (1.495:1), the free area
+1,455,883 - 120.00 x 1,092.42 = 1,324,793 um2, and the same 724,307 um2 of
+cells fill 54.7% of it.
+
+You build it with ``make eco OUTLINE=tical_narrow``, after the wide flow. Its
+floorplan step (``flow/narrow_floorplan.tcl``) starts from the wide database
+after the scan chains are stitched and before any repair, so the netlist is
+the wide one (specification, section Outline change). It reads the pins, SRAM
+positions and blockages of the wide final DEF and places them again:
+
+=========================================  =============================================
+object                                     narrow position
+=========================================  =============================================
+north, west and south pins                 the wide coordinates and layers, unchanged
+east pins                                  120.00 um west, same heights and order
+keep-out                                   the wide blockage, 364.32 x 287.28 um
+``u_cap_ram0``, ``u_cap_ram1``             unchanged, so the capture channel stays
+``u_win_ram``, ``u_stage_ram0`` to ``3``,  120.00 um west, same heights, so every
+``u_acc_ram``                              channel keeps its height
+halos                                      moved with their SRAM
+=========================================  =============================================
+
+A script that derived these positions from the narrow core, as the wide
+floorplan does, would shrink the keep-out to 340.32 um and move the ring and
+north pins. The rows, the keep-out's row cut and obstructions and the power
+grid are then made by the same scripts as in the wide floorplan, so the
+TopMetal1 straps keep their x positions and the eastmost ones drop out.
+Placement, the clock tree with the early SRAM schedule, routing and the ECO
+stage then run as in the wide flow, except that the chains are not stitched
+again and repair only sizes and buffers.
+
+==============================================  ===================  ===================
+figure                                          wide                 narrow
+==============================================  ===================  ===================
+die, um                                         1,820.64 x 1,137.78  1,700.64 x 1,137.78
+free area, um2                                  1,455,883            1,324,793
+utilization, synthesized cells                  49.8%                54.7%
+cells after placement and repair, um2           758,996 (52.1%)      756,989 (57.1%)
+placement density outside keep-out and halos    57.8%                64.1%
+capture channel density                         57.3%                62.8%
+==============================================  ===================  ===================
+
+The placed figures come from ``make check-floorplan`` on each outline's
+placed DEF (runs signoff-both and narrow-first).
 
 
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed
-DEF and the flow settings. It reports each check as it runs and fails if an
-input is missing.
+``make check-floorplan`` (``OUTLINE=tical_narrow`` for the narrow outline)
+runs ``scripts/check_floorplan.py`` on the placed DEF and that outline's flow
+settings. It reports each check as it runs and fails if an input is missing.
 
 ==================  ==========================================================================
 check               rule
 ==================  ==========================================================================
-aspect              full outline 1.6:1 within 1%
-utilization         synthesized cells over free area within one point of 50% (at most 60% narrow)
+outline             die and core margins equal the outline's settings
+aspect              1.6:1 within 1%, wide outline only
+utilization         synthesized cells over free area within one point of the outline's
+                    target (50% wide, 54.7% narrow)
 density             placed cells over the area outside keep-out and halos, at most 65%
 capture_channel     placed cells in the capture channel, at most 65%
-keepout_*           size, no cell, no row, a placement blockage, obstructions on Metal1 to Metal4
+keepout_*           the settings' size at the die corner, no cell, no row, a placement
+                    blockage, obstructions on Metal1 to Metal4
 pins                each port on its edge, the sample bus in the capture channel, ring pins
-                    east of the keep-out, north pins west of 1450/1690 of the full width
+                    east of the keep-out, north pins west of 1450/1690 of the die width
 macros              orientations as above, both channel heights, all SRAMs fixed, no overlap
 sram_straps         a Metal5 VDD strap over every ``VDD!`` and ``VDDARRAY!`` pin
 routing_layers      signals up to Metal5, supply on TopMetal1, nothing on TopMetal2
