@@ -11,7 +11,7 @@ CHECKS ?= lock,design,bench,coverage,mutants
 # Run what continuous integration runs
 test: ci
 
-ci: model-test function flow-ci
+ci: model-test function unit-tests flow-ci
 
 # Test the reference model
 model-test:

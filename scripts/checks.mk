@@ -96,3 +96,42 @@ check-clocks:
 check-layers:
 	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_layers.py --gds $(LAYER_GDS) --def $(LAYER_DEF) \
 	    --config $(CHECK_CONFIG_FILES)
+
+# Unit testbenches
+# Every tb/unit/NAME_tb.sv holds the module NAME_tb and is built with the
+# whole RTL and the kit's models, since the units instantiate the kit's clock
+# gate.
+UNIT_BUILD ?= $(PROJECT_ROOT)/build/unit
+UNIT_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+UNIT_BENCHES = $(wildcard $(PROJECT_ROOT)/tb/unit/*_tb.sv)
+UNIT_KIT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+UNIT_MACROS = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["macros"])' $(PROJECT_ROOT)/design.json)
+UNIT_MODELS = $(foreach macro,$(UNIT_MACROS),$(UNIT_KIT)/sg13g2_sram/verilog/$(macro).v) \
+    $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: unit-tests
+
+# Run every unit testbench, also after one has failed
+# A bench passes only on exit 0 with its line UNIT PASS NAME_tb in the log.
+unit-tests:
+	@[ -n "$(UNIT_BENCHES)" ] || { echo "unit tests: no testbench in tb/unit"; exit 1; }; \
+	failed=0; \
+	for source in $(UNIT_BENCHES); do \
+	    bench=$$(basename $$source .sv); \
+	    build=$(UNIT_BUILD)/$$bench; \
+	    mkdir -p $$build; \
+	    printf '%s\n' +define+FUNCTIONAL $$source $(UNIT_RTL) $(UNIT_MODELS) > $$build/files.f; \
+	    echo "unit tests: $$bench"; \
+	    $(SIM_TEST) $$build $$build/files.f $$bench; \
+	    status=$$?; \
+	    grep -h "checks, [0-9]* failures" $$build/$$bench.log | sed 's/^/    /'; \
+	    if [ $$status -eq 0 ] && grep -qx "UNIT PASS $$bench" $$build/$$bench.log; then \
+	        echo "unit tests: $$bench PASS"; \
+	    else \
+	        echo "unit tests: $$bench FAIL, exit $$status ($$build/$$bench.log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "unit tests: $$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

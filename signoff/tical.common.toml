@@ -100,3 +100,17 @@ plusargs = [
   "+test=ring +period_ns=20 +ring_period_ns=30",
   "+test=resets +period_ns=20 +ring_period_ns=30",
 ]
+
+# Resets in scan mode, which bypasses both reset synchronizers
+[[extra_bench]]
+top = "tical_tb"
+files = ["tb/tical_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resets +scan_mode=1"]
+
+# Accumulator clipping, which no port input reaches
+[[coverage.exclude]]
+module = "tical_readout"
+text = ["saturate = value[24] == value[23]"]
+reason = "12-bit samples keep |Z_c| within 2^15, so 2^6 blocks keep every accumulator word below 2^22 and no port input reaches the clipping arm of saturate. The unit testbench readout_saturation_tb drives each channel and component of the accumulator to both rails and checks every word."
