@@ -1,22 +1,38 @@
 Integration notes
 =================
 
-The block ``tical`` is delivered to chip integration as a hard macro of
-1,820.64 x 1,137.78 um with 203 signal pins on its edges and its supplies on
-TopMetal1 straps. Its ports are those of the interface document, section
+The block ``tical`` is delivered to chip integration as a hard macro in two
+outlines of the same netlist, until the floorplan owner approves the outline
+change for the east neighbour. Both have 203 signal pins on their edges, their
+supplies on TopMetal1 straps and a keep-out for the fuse bank in the
+south-west corner. Its ports are those of the interface document, section
 Ports, and its clocks and resets those of the specification, section Clocks
-and resets. You build the views with ``make handoff``,
-which takes about a minute on four threads (``FLOW_THREADS=4``) and ends with
-the check described below.
+and resets.
+
+================  =====================  ==========  ==========================================
+outline           die, um                area, mm2   use
+================  =====================  ==========  ==========================================
+``tical``         1,820.64 x 1,137.78    2.071       the outline of the RTL freeze
+``tical_narrow``  1,700.64 x 1,137.78    1.935       east edge 120.00 um further west
+================  =====================  ==========  ==========================================
+
+Both outlines have the same height, west and south edges, keep-out and north,
+west and south pins. Only the east edge and its pins move. You build the views
+of both with ``make handoff``, which takes about a minute on eight threads and
+ends with the check described below.
 
 
 Delivered views
 ---------------
 
-``make handoff`` writes the views to ``build/handoff/``. They are made from
-the layout of the ECO stage, which is the layout that the sign-off judges.
-The target rebuilds neither the layout nor the sign-off run, so you run
+``make handoff`` writes the views of each outline to its own folder,
+``build/handoff/tical/`` and ``build/handoff/tical_narrow/``. Each is made
+from the layout of that outline's ECO stage, which is the layout that its
+sign-off judges (``build/signoff/tical`` and ``build/signoff/tical_narrow``).
+The target rebuilds neither the layouts nor the sign-off runs, so you run
 ``make signoff`` first, and ``make handoff`` stops if an input is missing.
+The file names are the same in both folders, and the cell is ``tical`` in
+every view.
 
 ==============================  ============================================================
 file                            contents
@@ -47,17 +63,147 @@ corner               supply   temperature  use
 ===================  =======  ===========  ========================================
 
 Each Liberty file names its corner as its operating condition and as its
-library (``tical_slow_1p08V_125C`` and so on). The kit characterizes the
-SRAMs' fast corner at -55 C, and the fast model uses those views with the
-standard cells at -40 C, as the sign-off does.
+library (``tical_slow_1p08V_125C`` and so on), and gives the die area as the
+cell's area. The kit characterizes the SRAMs' fast corner at -55 C, and the
+fast model uses those views with the standard cells at -40 C, as the
+sign-off does.
+
+
+Clocks
+------
+
+``clk`` runs at up to 140 MHz and ``ring_clk`` at 50 MHz, asynchronous to
+each other. The register-ring crossing works for a ``clk`` period from
+7.142 ns up to two thirds of the ``ring_clk`` period, so with the ring at
+50 MHz the main clock can run from 75 to 140 MHz (specification, section
+Clocks and resets). Scan shift runs both clocks at 25 MHz.
+
+The clock latency inside the block is long, and you must plan the top's
+clock for it. The figures below are the mean arrivals at the registers that
+the sign-off measures on each routed layout.
+
+=====================================  ==============  ==============
+figure                                 ``tical``       ``tical_narrow``
+=====================================  ==============  ==============
+``clk`` at the registers, slow, ns     1.650           1.541
+``clk`` at the registers, fast, ns     0.753           0.696
+``ring_clk`` at the registers, slow    0.906           0.741
+``clk`` register skew, ns              0.151           0.087
+SRAM clock lead at slow, ns            0.66 to 0.73    0.63 to 0.66
+=====================================  ==============  ==============
+
+The SRAM clock pins are clocked ahead of the block's registers, by about
+0.7 ns at the slow corner and 0.3 ns at the fast corner. This schedule is
+built into the block's tree and covers the SRAMs' long input hold time. You
+must not balance it away at the top, and no SRAM pin is reachable from a port
+without a register in between. The SRAM lead is measured by
+``make own-checks`` (clock check) on each layout.
+
+
+Timing figures
+--------------
+
+The figures below are read from the timing models at the smallest input slew
+and load. Setup and hold are against the rising edge of ``clk`` at its port.
+Every timing model has 408 arcs.
+
+Each cell gives the wide outline's figure, then the narrow one's, in ns.
+
+==================================  ================  ================  ================
+figure                              slow              typical           fast
+==================================  ================  ================  ================
+``clk`` tree delay in the model     1.678 / 1.520     1.104 / 0.997     0.780 / 0.716
+``smp_data[0]`` setup               -0.824 / -0.725   -0.567 / -0.491   -0.406 / -0.348
+``smp_data[0]`` hold                1.095 / 0.986     0.737 / 0.654     0.524 / 0.460
+``coef_data[0]`` clock to output    2.277 / 2.178     1.443 / 1.360     0.981 / 0.907
+==================================  ================  ================  ================
+
+The block's inputs therefore need 0.46 to 1.10 ns of hold after the edge at
+the clock pin. The models carry the tree delays as clock tree paths
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so a top that reads
+them can balance its tree to them. The narrow outline's tree is shorter,
+because its registers lie closer together, so a top that changes outline must
+take its figures from that outline's models.
+
+Every figure that involves an SRAM pin (the SRAMs' clock to output, setup
+and hold, the paths through them, the hold margin that the SRAM clock lead
+buys, and the SRAMs' share of the power) rests on the kit's timing views of
+the SRAMs, which are not checked against a simulation of the SRAMs.
+
+
+Pins
+----
+
+Each signal pin is 0.2 um wide and reaches 0.8 um into the die, on a routing
+track. North and south pins are on Metal2, east and west pins on Metal3. The
+table gives the centre of the first and last pin of each bus in the wide
+outline, from west to east or from south to north, and how the pin moves in
+the narrow outline. It is written by ``make pin-table`` from both final
+layouts, and ``make compare-pins`` checks that the two layouts differ only
+so.
+
+.. include:: pins.rst
+
+
+Keep-out
+--------
+
+The keep-out is the rectangle from (0, 0) to (364.32, 287.28) um, at the
+south-west corner of the die in both outlines. The block places no cell there
+and draws nothing on Metal1 to Metal4, so you can place the fuse bank there
+with its own routing up to Metal4. Above it the block draws:
+
+* the core ring on Metal5 and TopMetal1, 5 um wide, along the west and south
+  sides in the core margin, 4.5 um outside the core edge,
+* the TopMetal1 supply straps that cross it from north to south,
+* signal wires on Metal5, which the router may run across it.
+
+The LEF therefore leaves the keep-out free of obstructions on Metal1 to
+Metal4 and closes Metal5 and TopMetal1 over the whole die, the keep-out
+included. The fuse bank's connections must leave the keep-out below Metal5.
+
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are block pins on the TopMetal1 straps. The straps are
+2.2 um wide, run north to south at a 75.6 um pitch starting 13.6 um east of
+the core's west edge, and alternate between the two nets. In the narrow outline they keep
+their x positions and the eastmost ones drop out. You connect them from the
+chip's TopMetal2 grid through TopVia2 wherever a TopMetal2 line of the same
+net crosses a strap. Nothing of the block is drawn on TopMetal2.
+
+The floorplan document, section Power grid, derives what the chip grid must
+give: the block takes 1% of the 3% static drop per rail and the chip's grid
+and bumps the other 2%. TopMetal2 lines of each net must cross the straps at
+most 302.4 um apart (3.86 to 5.0 um wide), or at most 151.2 um apart if
+narrower, and keep 5 um between lines wider than 5 um that run side by side
+for over 50 um (the kit's TM2.bR). The sign-off measured a static drop of
+0.09% (1.06 mV) in the wide outline and 0.07% (0.84 mV) in the narrow one,
+with every strap taken as a supply point. The drop through TopVia2 and along
+the straps between chip feeds is in the derivation, not in these figures.
+
+
+Metal fill
+----------
+
+The block carries no metal fill and no density was checked on it, so chip fill
+must bring every layer to the kit's density rules over the block. Chip fill
+may fill Metal1 to Metal5 and TopMetal1 wherever the block draws nothing,
+keeping the kit's spacing to the block's shapes, and TopMetal2 freely except
+where the chip grid runs. Over the keep-out, chip fill must keep to the fuse
+bank's own rules below Metal5, since the fuse bank owns those layers there.
+TopMetal1 covers about 7% of the die with the supply straps alone, so it
+needs fill to reach the kit's minimum global density.
 
 
 How the views are made
 ----------------------
 
-The router writes the abstract from the final database. Each routing layer
-that the block uses is closed over the whole die, from Metal1 to TopMetal1,
-so you route across the block only on TopMetal2. The pins keep their exact
+The router writes the abstract from the final database, and each routing
+layer that the block uses is first closed over the whole die. The hand-off
+step then cuts the keep-out out of the obstructions on Metal1 to Metal4, and
+writes the LEF with a header line that says so. The pins keep their exact
 shapes, and every signal pin carries its gate, diffusion and metal antenna
 areas.
 
@@ -82,90 +228,42 @@ In mode ``func`` ``scan_mode`` is held at 0 and ``scan_out`` is a false path.
 ``scan_en`` is given a mid-cycle input delay, so that the timing models also
 contain its setup and hold.
 
-The netlist is proved equal to the RTL that synthesis read, with ``scan_en``
+``tical.v`` is proved equal to the RTL that synthesis read, with ``scan_en``
 held at 0 and ``scan_out`` taken off both sides, because scan stitching
-drives it after synthesis. The proof takes about half a minute.
-
-
-Timing figures
---------------
-
-The figures below are read from the models at the smallest input slew and
-load. Setup and hold are against the rising edge of ``clk`` at its port. The
-mean register arrivals are those that the sign-off measures.
-
-========================================  =========  =========  =========
-figure                                    slow       typical    fast
-========================================  =========  =========  =========
-timing arcs                               408        408        408
-``clk`` tree delay in the model, ns       1.678      1.104      0.780
-mean ``clk`` register arrival, ns         1.650      1.078      0.753
-mean ``ring_clk`` arrival, ns             0.906      0.581      0.401
-``smp_data[0]`` setup, ns                 -0.824     -0.567     -0.406
-``smp_data[0]`` hold, ns                  1.095      0.737      0.524
-``coef_data[0]`` clock to output, ns      2.277      1.443      0.981
-========================================  =========  =========  =========
-
-The clock latency inside the block is long, and you must plan the top's
-clock for it. At the slow corner ``clk`` reaches the block's registers about
-1.65 ns after its pin, so the block's inputs need 0.52 ns (fast) to 1.10 ns
-(slow) of hold after the edge at the clock pin. The models carry
-these delays as clock tree paths (``min_clock_tree_path`` and
-``max_clock_tree_path``), so a top that reads them can balance its tree to
-them.
-
-The SRAM clock pins are clocked about 0.7 ns ahead of the block's registers
-at the slow corner (0.66 to 0.73 ns measured on the routed layout) and about
-0.3 ns ahead at the fast corner. This schedule is built into the block's
-tree and covers the SRAMs' long input hold time. You must not balance it away
-at the top, and no SRAM pin is reachable from a port without a register in
-between.
-
-
-Pins and supplies
------------------
-
-=====================================================================  =====  ======
-pins                                                                   edge   layer
-=====================================================================  =====  ======
-``smp_data``, ``smp_valid``                                            west   Metal3
-``coef_ready``, ``coef_valid``, ``coef_data``                          east   Metal3
-``ring_in_*``, ``ring_out_*``                                          south  Metal2
-clocks, resets, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``  north  Metal2
-=====================================================================  =====  ======
-
-Each signal pin is 0.2 um wide and reaches 0.8 um into the die, on a routing
-track. The positions are those of the floorplan document, section Pins.
-
-``VDD`` and ``VSS`` are block pins on the TopMetal1 straps. The straps are
-2.2 um wide, run north to south at a 75.6 um pitch and alternate between
-the two nets. You connect them from TopMetal2 through TopVia2. Nothing of the
-block is drawn on TopMetal2. The block's own IR drop at the typical corner is
-0.09%, with every TopMetal1 strap taken as a supply point, and the chip's grid
-must keep its own drop within what is left of the 3% per rail.
+drives it after synthesis. The proof takes about half a minute. The
+equivalence checker does not read the supply pins of ``tical.pg.v``, so the
+check compares that netlist with the proved one instance by instance and
+every supply pin with its rail.
 
 
 Checking the views
 ------------------
 
-``make check-handoff`` checks the views against the layout and reports each
-item as it goes:
+``make check-handoff`` (``HANDOFF_OUTLINE=tical_narrow`` for the narrow
+outline) checks the views against the layout and reports each item as it
+goes:
 
 * every view exists and is not empty,
-* the GDS top cell is ``tical`` and has the die's size,
-* the LEF size equals the die, and its supply pins lie on TopMetal1 alone,
-* the pins of the LEF, of each Liberty file and of the netlist equal the
-  layout's ports, with the same directions,
+* the GDS top cell is ``tical``, has the outline's die and draws nothing on
+  Metal1 to Metal4 in the keep-out,
+* the LEF size equals the outline, its pins equal the layout's, its supply
+  pins lie on TopMetal1 alone, no obstruction below Metal5 reaches into the
+  keep-out, and Metal5 and TopMetal1 are closed over the whole die,
+* the pins of each Liberty file and of the netlist equal the layout's ports,
+  with the same directions, and the Liberty area is the die's,
 * each Liberty file names its corner's operating condition with the corner's
   supply and temperature,
 * each SPEF is of ``tical``, and the sign-off run that wrote them read the
   same DEF,
 * both SDC files create ``clk`` and ``ring_clk``,
-* the equivalence proof passed,
-* the RTL that synthesis read equals the RTL of the checkout.
+* the equivalence proof passed on this ``tical.v``, and ``tical.pg.v`` is the
+  same netlist with its supplies tied,
+* the RTL that synthesis read equals the RTL of the checkout,
+* for the narrow outline, its LEF is the wide one's with the east edge and the
+  east pins 120.00 um further west.
 
-It fails on a missing or empty input. You point it at other views with
-``HANDOFF_DIR=...`` and at another layout with ``HANDOFF_LAYOUT=...``.
+It fails on a missing or empty input. The keep-out check was seen to fail on
+the abstract as the router writes it, before the keep-out is opened.
 
 
 What is not checked
@@ -173,11 +271,13 @@ What is not checked
 
 The timing models are not compared with flat timing of a top that holds the
 block. Their sessions print their own worst slack, which at the fast corner
-reads up to 0.03 ns less hold slack than the sign-off, mainly because the
+reads up to 0.04 ns less hold slack than the sign-off, mainly because the
 inputs switch without the driving cell. The sign-off's figures are the
 block's.
 
 The LEF is not compared with the GDS shape by shape, and no LVS is run on the
 abstract. The antenna data of the pins are as the router computed them, and
-no antenna check is run across the block's edge. The narrow outline has no
-views yet, because its layout has not been signed off.
+no antenna check is run across the block's edge. Cells next to the keep-out
+reach into it with their implant and well shapes by up to 0.24 um, which the
+fuse bank's placement must allow for. The metal density of the block was not
+checked.
