@@ -25,3 +25,6 @@ outline-frozen,2026-12-25,2560fd4,eco,0.95,0.00,0.04,,,,,49.8,"die, margins and 
 narrow-first,2026-12-25,b9c559e,signoff,0.927,0.00,0.049,0,0,779366,48875,54.7,"narrow outline, first build: SIGNOFF FAIL on frozen (285 remap cells from setup repair) and record; all else passes; see narrow-first.rst"
 narrow-keep-logic,2026-12-25,244cce8,eco,0.731,0.00,0.068,0,0,,,54.7,"narrow floorplan keeps the logic through repair: no remap cell, frozen and equiv pass; see narrow-first.rst"
 pdn-derivation,2026-12-25,d94fc8d,floorplan,,,,,,,,,"TopMetal1 straps derived on the signoff-final layout: 2.2 um and 75.6 um kept; static drop 1.42 mV typical, 3.2 mV fast in the narrow outline with one TopVia2 cut; see pdn-derivation.rst"
+signoff-both,2026-12-25,dfc89cb,signoff,0.899,0.00,0.043,0,0,784908,49662,49.8,"tical: make signoff --record in a clean clone, SIGNOFF PASS 29 checks; own checks pass; see signoff-both.rst"
+signoff-both-narrow,2026-12-25,dfc89cb,signoff,0.721,0.00,0.062,0,0,781478,49433,54.7,"tical_narrow from the same make signoff: SIGNOFF PASS 30 checks, frozen passes; own checks and pin comparison pass; see signoff-both.rst"
+handoff-both,2026-12-25,4d83589,handoff,,,,,,,,,"make handoff on the layouts of signoff-both: views of both outlines, 33 and 35 check items pass, keep-out open below Metal5"
