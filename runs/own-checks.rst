@@ -169,8 +169,24 @@ clock tree      placed DEF, before the tree                       exit 1: both c
 layers          routed GDS with a TopMetal2 square, a             exit 1: the four checks concerned fail, the other 12 pass
                 TopMetal1 stub, a Metal3 box in the keep-out
                 and ``smp_valid`` moved to the south edge
+pin comparison  the narrow final DEF with ``ring_in_data[3]``       exit 1: ``ring_in_data[3]`` moved, 1 difference
+                moved one track (0.48 um) east
+layers, narrow  the narrow layout against the wide settings'      (not run; the keep-out size is read from each outline's
+                keep-out                                          settings, so both outlines pass with the same keep-out)
 every check     a missing input file                              exit 2, naming the file
 ==============  ================================================  ===============================================================
+
+
+Both outlines
+-------------
+
+Since the outline change, ``make own-checks`` runs every check on each
+outline's final layout (``OUTLINE=tical`` and ``OUTLINE=tical_narrow``), adds
+the floorplan check of each placed layout, and ends with the pin comparison
+of the two final DEFs (``scripts/compare_pins.py``). In run signoff-both all
+five checks passed on each outline and the comparison passed. The scan
+shift check of the narrow outline uses the wide flow's chain report, since
+the narrow layout keeps the wide chains.
 
 
 Not covered
