@@ -171,8 +171,6 @@ layers          routed GDS with a TopMetal2 square, a             exit 1: the fo
                 and ``smp_valid`` moved to the south edge
 pin comparison  the narrow final DEF with ``ring_in_data[3]``       exit 1: ``ring_in_data[3]`` moved, 1 difference
                 moved one track (0.48 um) east
-layers, narrow  the narrow layout against the wide settings'      (not run; the keep-out size is read from each outline's
-                keep-out                                          settings, so both outlines pass with the same keep-out)
 every check     a missing input file                              exit 2, naming the file
 ==============  ================================================  ===============================================================
 
