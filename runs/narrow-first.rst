@@ -49,3 +49,9 @@ The congestion figures are the total overflow against the reduced capacity
 of the global router's layer adjustments and the fill of its tightest gcell
 against what detailed routing can use. Less than 0.1% of the die is above
 100% in both builds.
+
+
+Paths and congestion of the first build
+---------------------------------------
+
+.. include:: excerpts/narrow-first.rst

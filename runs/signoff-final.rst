@@ -43,3 +43,7 @@ The setup slack moved by 0.37 ns between two builds of nearly the same
 netlist, because placement and repair start from a different outline and
 the worst path changes with them. The metal density rules were not checked,
 since the configuration does not ask for them, and no metal fill is drawn.
+
+The worst paths of each clock group and the congestion of this layout are
+given in run signoff-both, whose wide final DEF is byte-identical to this
+run's.
