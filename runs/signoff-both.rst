@@ -44,9 +44,11 @@ frozen ports, logic, pin order                            pass
 
 The narrow outline meets timing with 0.18 ns less setup slack than the wide
 one, and its worst path lies in the FFT's butterfly multiplier (from
-``operand_s`` to ``high_product``) instead of the readout's inverse DFT. The
-cause was not analysed further, since both meet the period with margin. Its
-clock tree is shorter, as the registers fill a narrower core. Both layouts
+``operand_s`` to ``high_product``) instead of the readout's inverse DFT. Most
+of the difference comes from the frozen logic: the first narrow build, whose
+repair could still rebuild logic, reached +0.927 ns on the same outline (run
+narrow-first), while repair that only sizes and buffers reaches +0.721 ns.
+Its clock tree is shorter, as the registers fill a narrower core. Both layouts
 route with no detailed-routing violation.
 
 
