@@ -28,3 +28,7 @@ pdn-derivation,2026-12-25,d94fc8d,floorplan,,,,,,,,,"TopMetal1 straps derived on
 signoff-both,2026-12-25,dfc89cb,signoff,0.899,0.00,0.043,0,0,784908,49662,49.8,"tical: make signoff --record in a clean clone, SIGNOFF PASS 29 checks; own checks pass; see signoff-both.rst"
 signoff-both-narrow,2026-12-25,dfc89cb,signoff,0.721,0.00,0.062,0,0,781478,49433,54.7,"tical_narrow from the same make signoff: SIGNOFF PASS 30 checks, frozen passes; own checks and pin comparison pass; see signoff-both.rst"
 handoff-both,2026-12-25,4d83589,handoff,,,,,,,,,"make handoff on the layouts of signoff-both: views of both outlines, 33 and 35 check items pass, keep-out open below Metal5"
+ci-release,2026-12-25,c069b8e,place,0.92,0.00,,,,,,52.1,"continuous integration in a clean clone with an empty home: model, unit bench, lock/design/bench/coverage/mutants, placement, checks, equivalence, early sign-off of both configurations; passed in 4 min 18 s"
+signoff-release,2026-12-25,c069b8e,signoff,0.899,0.00,0.043,0,0,784908,49662,49.8,"tical: make signoff in a clean clone, SIGNOFF PASS 30 checks with the record; DEF identical to signoff-both; see signoff-release.rst"
+signoff-release-narrow,2026-12-25,c069b8e,signoff,0.721,0.00,0.062,0,0,781478,49433,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 31 checks; own checks, pin comparison, tones and simulator pass"
+handoff-release,2026-12-25,c069b8e,handoff,,,,,,,,,"make handoff on the layouts of signoff-release: 33 and 35 check items pass"
