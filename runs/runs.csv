@@ -32,3 +32,5 @@ ci-release,2026-12-25,c069b8e,place,0.92,0.00,,,,,,52.1,"continuous integration 
 signoff-release,2026-12-25,c069b8e,signoff,0.899,0.00,0.043,0,0,784908,49662,49.8,"tical: make signoff in a clean clone, SIGNOFF PASS 30 checks with the record; DEF identical to signoff-both; see signoff-release.rst"
 signoff-release-narrow,2026-12-25,c069b8e,signoff,0.721,0.00,0.062,0,0,781478,49433,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 31 checks; own checks, pin comparison, tones and simulator pass"
 handoff-release,2026-12-25,c069b8e,handoff,,,,,,,,,"make handoff on the layouts of signoff-release: 33 and 35 check items pass"
+release-1.0,2026-12-25,c069b8e,release,0.899,0.00,0.043,0,0,784908,49662,49.8,"signoff run --release on tical: SIGNOFF PASS; see release-1.0.rst"
+release-1.0-narrow,2026-12-25,c069b8e,release,0.721,0.00,0.062,0,0,781478,49433,54.7,"signoff run --release on tical_narrow: SIGNOFF PASS; see release-1.0.rst"
