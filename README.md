@@ -8,43 +8,55 @@ amplitudes, averages them over a programmed number of blocks and fits every
 channel's offset, gain and skew by least squares. The results leave on a
 64-bit valid/ready port to the correction filters, and a byte-wide register
 ring controls the block. It is one flat level, `tical`, in IHP SG13G2 at
-140 MHz, with eight kit SRAMs, two clocks, full scan and clock gating.
+140 MHz, with eight kit SRAMs, two clocks, full scan and clock gating. It is
+delivered in two outlines of the same netlist: the wide `tical` and the
+narrow `tical_narrow`, whose east edge is 120 um further west for the east
+neighbour.
 
 ![Routed layout of tical](doc/layout.png)
 
-The routed block, 1,821 x 1,138 um: the capture SRAMs on the west above
-the fuse-bank keep-out (hatched, south-west), the window and stage SRAMs in
-the north half and the accumulator SRAM in the south-east, with the logic in
-the channels between them. The picture is drawn from the final DEF by
-`make layout-image`.
+The routed wide outline, 1,821 x 1,138 um, with the cells coloured by unit:
+the capture SRAMs on the west above the fuse-bank keep-out (grey, south-west),
+the window and stage SRAMs in the north half and the accumulator SRAM in the
+south-east, with the logic in the channels between them. The floorplan
+document shows both outlines. `make layout-image` draws the pictures from
+the final DEFs.
+
+## Release 1.0
+
+Version 1.0 is the hand-off of both outlines. Its figures come from commit
+`c069b8e`: run `signoff-release` rebuilt both outlines there from a clean
+clone with `make signoff` and gave `SIGNOFF PASS` for `tical` and for
+`tical_narrow`, with every own check passing, and `signoff run --release`
+passed on both layouts (`runs/release-1.0.rst`). The release note is
+`doc/release.rst`. To rebuild it, run `make signoff` and then `make handoff`
+on a clean checkout of that commit.
 
 ## Targets and results
 
-The figures come from run `signoff-final`: a clean clone of commit `d94fc8d`
-rebuilt to GDS and judged by the full sign-off, which gave `SIGNOFF PASS`
-(`runs/signoff-final.rst`). Where the last column names another source, the
-figure comes from there, on the same layout.
+Each figure comes from run `signoff-release` unless the last column names
+another source on the same layouts.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| main clock, slow corner, 5% OCV | 7.142 ns (140 MHz), setup uncertainty 0.21 ns | setup slack +0.899 ns, TNS 0 | signoff-final |
-| placed design (ideal clocks, SRAM schedule modelled) | WNS no worse than -0.36 ns | 47,278 cells, 758,996 um2 (52.1% of the free area), WNS +0.92 ns, TNS 0 | CI run on commit `26e23bd` |
-| hold, fast corner | hold uncertainty 0.05 ns | hold slack +0.043 ns in both modes | signoff-final |
-| ring clock | 20 ns, asynchronous | setup slack +0.899 ns overall; crossings bounded at 7.142 ns | signoff-final |
-| scan shift | 25 MHz on both clocks | setup +1.60 ns, hold +0.043 ns | signoff-final |
-| port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met; port register skew 0.058 ns | signoff-final |
-| sustained throughput | at most 2,380 cycles between block starts | 2,376 cycles | bench run `workload` |
-| outline | rectangle, 1.6:1, 50% utilization at RTL freeze | 1,820.64 x 1,137.78 um (2.071 mm2), 1.600:1, 49.8% | floorplan of signoff-final |
-| routed utilization, density | | 53.9% of the free area, 60.2% density | `make own-checks` |
-| edges | `smp_` west, `coef_` east, ring south, clocks, resets and scan north | as specified, `smp_` pins above the keep-out | `make own-checks` |
-| keep-out | south-west, a fifth of the width by a quarter of the height | 364.32 x 287.28 um, no cells, nothing on Metal1 to Metal4 | `make own-checks` |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified | `make own-checks` |
-| static IR drop | 3% per rail | 0.09% (1.06 mV) | signoff-final |
-| clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | latency 1.65 ns, skew 0.15 ns; SRAM clocks 0.66 to 0.73 ns early at slow | signoff-final, `make own-checks` |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean | signoff-final |
-| cells | about 32,000 (limit 64,000) | 42,791 synthesized, 49,662 placed | signoff-final |
-| power | | 37.6 mW at the typical corner with the workload | signoff-final |
-| verification | 90% lines and branches, mutant bars (85% and 70%) | 100% lines, 99.7% branches, 97% and 95% of mutants | CI run on commit `26e23bd` |
+| target | specification | `tical` | `tical_narrow` | source |
+|---|---|---|---|---|
+| main clock, slow corner, 5% OCV | 7.142 ns (140 MHz), setup uncertainty 0.21 ns | setup slack +0.899 ns, TNS 0 | +0.721 ns, TNS 0 | |
+| hold, fast corner | hold uncertainty 0.05 ns | +0.043 ns in both modes | +0.062 ns | |
+| ring clock | 20 ns, asynchronous | met, crossings bounded at 7.142 ns | met | |
+| scan shift | 25 MHz on both clocks | setup +1.60 ns | setup +2.11 ns | |
+| port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met, port register skew 0.058 ns | met, 0.045 ns | |
+| sustained throughput | at most 2,380 cycles between block starts | 2,376 cycles | same netlist | bench run `workload` |
+| outline | die area at most 2,071,500 um2; wide 1.6:1 at 50% | 1,820.64 x 1,137.78 um, 1.600:1, 49.8% | 1,700.64 x 1,137.78 um, 1.495:1, 54.7% | floorplan check |
+| routed utilization | | 53.9% of the free area | 59.0% | |
+| outline change | east edge in by 9% of the free area; north, west and south pins fixed, east pins in order | | strip 120.00 um; pin comparison passes | `make own-checks` |
+| frozen netlist | only repair and clock buffers added | | ports, logic and pin order unchanged from the wide start; 6,070 cells added, 947 resized | frozen check |
+| keep-out | south-west, fixed at RTL freeze | 364.32 x 287.28 um, no cells, nothing on Metal1 to Metal4 | the same | `make own-checks` |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified | as specified | `make own-checks` |
+| static IR drop | 3% per rail | 0.09% (1.06 mV) | 0.07% (0.84 mV) | |
+| clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | latency 1.65 ns, skew 0.15 ns, SRAMs 0.66 to 0.73 ns early | 1.54 ns, 0.09 ns, 0.63 to 0.66 ns early | `make own-checks` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | |
+| cells | about 32,000 (limit 64,000) | 42,791 synthesized, 49,662 placed | 49,433 placed | |
+| power | | 37.6 mW, typical corner, workload | 37.3 mW | |
+| verification | 90% lines and branches, mutant bars 85% and 70% | 100% lines, 100% branches with 2 points excluded (99.8% by the design's own bench, which binds at a release), 97% and 95% of mutants | same bench | |
 
 The planned 32,000 cells were an estimate. The first synthesis gave 42,286
 cells at `TONES` = 16, 5,812 of them inverters and 1,748 buffers, and 41,771
@@ -54,47 +66,52 @@ saving of 515 cells.
 
 ## Status
 
-The design is signed off on the wide outline: `SIGNOFF PASS` in run
-`signoff-final`, and the project's own checks (`make own-checks`), the
-tone-count check and the hand-off views pass on the same build. The RTL was
-frozen at commit `2fe4609`, and two review findings changed it afterwards
-(the specification, section RTL freeze).
+Both outlines are signed off: `SIGNOFF PASS` for `tical` and `tical_narrow`
+in one `make signoff` from a clean checkout, with the own checks of both
+layouts and the pin comparison passing. The RTL was frozen at commit
+`2fe4609`, and two review findings changed it afterwards (the specification,
+section RTL freeze). The outline is fixed in the flow settings since then.
 
 Closed:
 
 - The specification, interface description, reference model, RTL and
   testbench. All 12 testbench runs pass in Verilator and in the simulator,
-  at 8, 16 and 24 tones.
-- Every fault of the design review (`doc/design_review.rst`), each with the
-  test or run that covers it.
+  at 8, 16 and 24 tones, and five more runs check the clock-ratio range and
+  the scan-mode reset bypass.
+- Every fault of the design review (`doc/design_review.rst`), the outline
+  change's OC-1 to OC-3 included, each with the test or run that covers it.
 - Constraints for the `func` and `shift` modes, the designed floorplan,
-  power grid, scan chains, the clock tree with the early SRAM clock
-  schedule, routing, the scripted ECO stage, GDS and the hand-off views
-  (`make handoff`: GDS, LEF, Liberty for three corners, netlists, SPEF,
-  constraints and the netlist's equivalence proof).
+  power grid (with its strap width and pitch derived in the floorplan
+  document), scan chains, the clock tree with the early SRAM clock schedule,
+  routing, the scripted ECO stage and GDS.
+- The narrow outline as an ECO of the wide layout (`OUTLINE=tical_narrow`),
+  started from the scan-stitched wide database before repair.
+- The hand-off views of both outlines (`make handoff`: GDS, LEF with the
+  keep-out open below Metal5, Liberty for three corners, netlists with and
+  without supplies with the equivalence proof, SPEF, constraints), checked
+  against each layout.
 - The own checks: scan shift through all eight chains, the four-state reset
-  check, clock skew and insertion delay, and the layer and pin check on the
-  GDS (`runs/own-checks.rst`).
+  check, clock skew and insertion delay, the layer and pin check on the GDS,
+  the floorplan check and the pin comparison (`runs/own-checks.rst`), and a
+  unit testbench of the accumulator's saturation.
 
 Open:
 
-- The outline change for the east neighbour. The narrow outline has been
-  placed with the same scripts (run `place-narrow`, 54.9% utilization), but
-  it is not routed or signed off, it has no hand-off views, and no script yet
-  compares the north, west and south pin coordinates of the two outlines.
 - The plan asked for Metal5 straps across the core. The grid tool failed on
   them, so Metal5 straps cover only the SRAMs and the core ring, and the
   TopMetal1 straps feed the cell rails (`runs/floorplan-metal5-straps.rst`).
-  The IR drop stays at 0.09%.
-- Metal density was not checked and no metal fill is drawn.
-- Two mutant survivors remain that no port-level test can reach: a divider
-  sign register that reloads an equal value, and a ring address register
-  that only a main clock 2.5 times slower than the ring clock would expose.
-  Two branches are not covered: the accumulator's saturation, which no
-  digitizer input reaches, and the `scan_mode` side of the reset
-  synchronizer, which the functional bench holds at 0.
-- `make signoff-full` synthesizes the RTL of the working tree, so run it on a
-  clean checkout.
+- Metal density was not checked and the block carries no fill. The
+  integration notes say what chip fill must do.
+- Two mutant survivors remain. A divider sign register reloads a value that
+  is always equal, so the mutant is equivalent. A ring address register
+  shows only with a main clock over 4/3 times slower than the ring clock,
+  outside the supported ratio of 2/3 (`tests/README.rst`).
+- The accumulator's saturation cannot be reached from the ports, so its
+  branch is excluded from the sign-off's coverage and tested by a unit
+  testbench instead.
+- The sign-off judges the static drop against the locked 3% per rail, not
+  against the 1% share that the floorplan document derives for the block.
+  The block meets both.
 
 ## Using the repository
 
@@ -106,28 +123,32 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | what continuous integration runs: the model's tests, the design description and testbench under `signoff`, synthesis and placement, the placed-design checks, equivalence of the placed netlist with the RTL, the early sign-off in both modes, and the floorplan and scan check |
+| `make test` | what continuous integration runs: the model's tests, the design description and testbench under `signoff`, the unit testbenches, synthesis and placement, the placed-design checks, equivalence of the placed netlist with the RTL, the early sign-off of both configurations and the floorplan and scan check |
 | `make sim` | every testbench run in the simulator |
 | `make tones-check` | the testbench at 8 and 24 tracked tones against the reference model |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database |
-| `make signoff` | the whole flow from a clean checkout to GDS, the full sign-off, the own checks, the tone-count check and the simulator runs |
-| `make handoff` | the hand-off views in `build/handoff`, checked against the layout |
-| `make own-checks` | the project's own checks on the final layout |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database (`OUTLINE=tical_narrow` for the narrow outline) |
+| `make eco OUTLINE=tical_narrow` | the narrow outline from the wide layout, to GDS |
+| `make signoff` | both outlines from a clean checkout to GDS, both sign-offs, the own checks of both layouts, the pin comparison, the tone-count check and the simulator runs |
+| `make handoff` | the hand-off views of both outlines in `build/handoff/`, checked against the layouts |
+| `make own-checks` | the project's own checks on both final layouts |
+| `make layout-report` | worst paths and congestion of a layout, for run records |
 
-Build results go to `build/`, which is never committed.
+Build results go to `build/`, which is never committed. `tools/README.rst`
+says which tool runs each step.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the data path, fixed-point
-  formats, clocks, derived sizes and unit contracts.
+  formats, clocks, derived sizes, the outline change and unit contracts.
 - `doc/interface.rst`: ports, the register ring, registers and every case
   where requests meet.
-- `doc/floorplan.rst`: outline, keep-out, SRAM and pin placement, and the
-  power grid.
-- `doc/integration.rst`: the hand-off views and what chip integration must
-  know.
-- `doc/design_review.rst`: the faults found in the review of the plan and
-  the test or run that covers each.
+- `doc/floorplan.rst`: outline, keep-out, SRAM and pin placement of both
+  outlines, and the power grid with its derivation.
+- `doc/integration.rst`: the hand-off views of both outlines and what chip
+  integration must know.
+- `doc/release.rst`: the release note of version 1.0.
+- `doc/design_review.rst`: the faults found in the reviews and the test or
+  run that covers each.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tools/README.rst`: which tool runs each step.
