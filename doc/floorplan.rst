@@ -14,6 +14,19 @@ You build the floorplan with ``make floorplan`` and the placed design with
 ``make place``. ``make check-floorplan`` holds the placed design to the
 figures below.
 
+.. figure:: layout_tical.png
+   :width: 100%
+
+   The routed wide outline, with the supply straps hidden and the cells
+   coloured by unit, from run signoff-release (``make layout-image``).
+
+.. figure:: layout_tical_narrow.png
+   :width: 94%
+
+   The routed narrow outline at the same scale. The keep-out, the capture
+   SRAMs and the north, west and south pins stay where they are, and the
+   other SRAMs moved west with the east edge.
+
 
 Outline
 -------
