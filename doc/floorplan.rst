@@ -18,7 +18,8 @@ figures below.
    :width: 100%
 
    The routed wide outline, with the supply straps hidden and the cells
-   coloured by unit, from run signoff-release (``make layout-image``).
+   coloured by unit (``make layout-image`` on the layout of run
+   signoff-both, which run signoff-release rebuilt byte for byte).
 
 .. figure:: layout_tical_narrow.png
    :width: 94%
