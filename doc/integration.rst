@@ -187,14 +187,16 @@ the straps between chip feeds is in the derivation, not in these figures.
 Metal fill
 ----------
 
-The block carries no metal fill and no density was checked on it, so chip fill
-must bring every layer to the kit's density rules over the block. Chip fill
+The block carries no metal fill, so chip fill must bring every layer to the
+kit's density rules over the block. Chip fill
 may fill Metal1 to Metal5 and TopMetal1 wherever the block draws nothing,
 keeping the kit's spacing to the block's shapes, and TopMetal2 freely except
 where the chip grid runs. Over the keep-out, chip fill must keep to the fuse
 bank's own rules below Metal5, since the fuse bank owns those layers there.
-TopMetal1 covers about 7% of the die with the supply straps alone, so it
-needs fill to reach the kit's minimum global density.
+Without fill the block is under the kit's global minimum on Activ
+(31% against 35%), on Metal1 to Metal5 (12 to 28% against 35%) and on
+TopMetal1 (7% against 25%), and over no maximum, in both outlines
+(``make density-report``, run density). Chip fill must close these.
 
 
 How the views are made
@@ -279,5 +281,5 @@ The LEF is not compared with the GDS shape by shape, and no LVS is run on the
 abstract. The antenna data of the pins are as the router computed them, and
 no antenna check is run across the block's edge. Cells next to the keep-out
 reach into it with their implant and well shapes by up to 0.24 um, which the
-fuse bank's placement must allow for. The metal density of the block was not
-checked.
+fuse bank's placement must allow for. The block's density was measured but
+not closed, since it carries no fill.

@@ -60,8 +60,9 @@ DRC, LVS                           clean           clean
 Known limits and open items
 ---------------------------
 
-* The block carries no metal fill and its metal density was not checked.
-  Chip fill must bring every layer to the kit's density rules over the block
+* The block carries no metal fill, so alone it is under the kit's minimum
+  density on Activ, Metal1 to Metal5 and TopMetal1 (run density). Chip fill
+  must bring every layer to the kit's density rules over the block
   (integration notes, section Metal fill).
 * Metal5 carries supply only in the core ring and over the SRAMs, because
   the grid generator could not join core-wide Metal5 straps to the rails.

@@ -34,3 +34,4 @@ signoff-release-narrow,2026-12-25,c069b8e,signoff,0.721,0.00,0.062,0,0,781478,49
 handoff-release,2026-12-25,c069b8e,handoff,,,,,,,,,"make handoff on the layouts of signoff-release: 33 and 35 check items pass"
 release-1.0,2026-12-25,c069b8e,release,0.899,0.00,0.043,0,0,784908,49662,49.8,"signoff run --release on tical: SIGNOFF PASS; see release-1.0.rst"
 release-1.0-narrow,2026-12-25,c069b8e,release,0.721,0.00,0.062,0,0,781478,49433,54.7,"signoff run --release on tical_narrow: SIGNOFF PASS; see release-1.0.rst"
+density,2026-12-25,c069b8e,density,,,,,,,,,"kit density rules alone on both final GDS files: every metal layer, TopMetal1 and Activ under their global minimum without fill, none over a maximum; see density.rst"

@@ -73,6 +73,7 @@ kept after repair.
 What was not checked
 --------------------
 
-Metal density was not checked and the block carries no fill. The block's
+The block carries no fill, and its metal density was measured later (run
+density). The block's
 static drop is judged against the locked 3% per rail, not against the 1%
 share that the floorplan document derives for it, which it also meets.

@@ -135,3 +135,23 @@ unit-tests:
 	done; \
 	echo "unit tests: $$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Metal density of both final layouts
+# The block carries no fill, so the kit's density rules are expected to
+# fail on it alone. The target reports the global densities for chip
+# integration and fails only if the deck does not run or prints none.
+DENSITY_DECK = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_THREADS ?= 8
+
+.PHONY: density-report
+density-report:
+	@for outline in $(OUTLINES); do \
+	    variant=$$( [ $$outline = tical_narrow ] && echo narrow || echo base ); \
+	    work=$(PROJECT_ROOT)/build/density/$$outline; rm -rf $$work; mkdir -p $$work; \
+	    echo "density: $$outline"; \
+	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_eco/6_final.gds --topcell=tical \
+	        --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$$work > $$work/density.log 2>&1; \
+	    grep -q "Density % =" $$work/density.log || { echo "density: FAIL no density figures in $$work/density.log"; exit 1; }; \
+	    grep "Density % =" $$work/density.log | sed 's/.*: /density: /'; \
+	    grep "Violated rules" $$work/density.log | sed 's/.*: /density: rules missed without fill: /'; \
+	done

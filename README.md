@@ -100,8 +100,10 @@ Open:
 - The plan asked for Metal5 straps across the core. The grid tool failed on
   them, so Metal5 straps cover only the SRAMs and the core ring, and the
   TopMetal1 straps feed the cell rails (`runs/floorplan-metal5-straps.rst`).
-- Metal density was not checked and the block carries no fill. The
-  integration notes say what chip fill must do.
+- The block carries no fill, so alone it is under the kit's minimum
+  density on Activ, Metal1 to Metal5 and TopMetal1 in both outlines
+  (`runs/density.rst`, `make density-report`). The integration notes say
+  what chip fill must do.
 - Two mutant survivors remain. A divider sign register reloads a value that
   is always equal, so the mutant is equivalent. A ring address register
   shows only with a main clock over 4/3 times slower than the ring clock,
