@@ -329,6 +329,73 @@ def test_full_scale_runs_stay_below_saturation():
         assert largest < 1 << 22
 
 
+# Window loading
+
+def test_window_valid_after_the_256th_word():
+    window = model.hann_window()
+    loader = model.WindowLoader()
+    loader.write_address(0x80)
+    for index in range(255):
+        assert loader.write_word(window[(0x80 + index) % 256])
+    assert not loader.valid
+    assert loader.write_word(window[0x7F])
+    assert loader.valid and not loader.error
+    assert loader.words == window
+    assert loader.sum == sum(window)
+    assert loader.pointer == 0x80
+
+
+def test_window_words_past_the_256th_are_refused():
+    window = model.hann_window()
+    loader = model.WindowLoader()
+    loader.load(window, start=0x80)
+
+    # Refuse one word and a burst
+    assert not loader.write_word(window[0x80])
+    for word in (0xFFFF, 0x0000, 0x8001, 0x00FF):
+        assert not loader.write_word(word)
+    assert loader.valid and loader.error
+    assert loader.words == window
+    assert loader.sum == sum(window)
+    assert (loader.pointer, loader.count) == (0x80, 256)
+    progress("words past the 256th refused: pointer, count, words and sum unchanged")
+
+    # Compare the results with those of the window alone
+    snapshots = snapshots_for(3, [(13.3, 1500)])
+    loaded = model.Tical(average=1, window=loader.words, window_sum=loader.sum)
+    alone = model.Tical(average=1, window=window)
+    record = scenarios.solves(loaded.process(snapshots))[0]
+    assert record["words"] == scenarios.solves(alone.process(snapshots))[0]["words"]
+
+    # Show that a word added to the sum twice moves the offsets
+    doubled = model.Tical(average=1, window=window, window_sum=sum(window) + window[0x80])
+    moved = scenarios.solves(doubled.process(snapshots))[0]
+    assert [r[1:] for r in moved["results"]] == [r[1:] for r in record["results"]]
+    assert [r[0] for r in moved["results"]] != [r[0] for r in record["results"]]
+
+    # Start a new load with WINDOW_ADDRESS
+    assert loader.write_address(0x00)
+    assert not loader.valid and not loader.error and loader.sum == 0
+    loader.load(model.blackman_harris_window())
+    assert loader.valid and not loader.error
+    assert loader.sum == sum(model.blackman_harris_window())
+
+
+def test_window_writes_refused_while_the_engine_works():
+    window = model.hann_window()
+    loader = model.WindowLoader()
+    loader.load(window)
+    assert not loader.write_address(0x40, idle=False)
+    assert loader.error and loader.valid and loader.pointer == 0
+    assert loader.write_address(0x40)
+    assert not loader.error
+    assert loader.write_word(0x1234)
+    assert not loader.write_word(0x5678, idle=False)
+    assert loader.error and not loader.valid
+    assert (loader.pointer, loader.count, loader.sum) == (0x41, 1, 0x1234)
+    assert loader.words[0x40] == 0x1234
+
+
 # Run sequencing
 
 def snapshots_for(blocks, tones, seed=0):

@@ -339,7 +339,7 @@ def decode_word(word):
 
 class Tical:
     def __init__(self, tones=16, average=3, guard=4, floor=16, skip_fraction=64,
-                 offset_limit=16, offset_guard=8, window=None, accumulate=True):
+                 offset_limit=16, offset_guard=8, window=None, accumulate=True, window_sum=None):
         self.tones = tones
         self.average = average
         self.guard = guard
@@ -348,6 +348,7 @@ class Tical:
         self.offset_limit = offset_limit
         self.offset_guard = offset_guard
         self.window = list(window) if window is not None else flat_window()
+        self.window_sum = sum(self.window) if window_sum is None else window_sum
         self.accumulate = accumulate
         self.block = 0
         self.run_index = 0
@@ -462,7 +463,7 @@ class Tical:
             record["status"] = "skipped"
         else:
             results, self.last, offset_data, tone_data = solve_with_flags(
-                self.sums, self.tone_list, self.count0, sum(self.window), self.last)
+                self.sums, self.tone_list, self.count0, self.window_sum, self.last)
             self.solve_count += 1
             record["status"] = "solved"
             record["results"] = results
@@ -497,6 +498,62 @@ def hann_window():
 
 def blackman_harris_window():
     return cosine_window([0.35875, 0.48829, 0.14128, 0.01168])
+
+
+# Window loading
+
+WINDOW_WORDS = 256
+
+
+class WindowLoader:
+    """The window SRAM and sum as WINDOW_ADDRESS, WINDOW_DATA_LOW and WINDOW_DATA_HIGH writes leave them"""
+
+    def __init__(self):
+        self.words = [0] * WINDOW_WORDS
+        self.pointer = 0
+        self.count = 0
+        self.low = 0
+        self.sum = 0
+        self.valid = False
+        self.error = False
+
+    def write_address(self, value, idle=True):
+        if not idle:
+            self.error = True
+            return False
+        self.pointer = value & 0xFF
+        self.count = 0
+        self.sum = 0
+        self.valid = False
+        self.error = False
+        return True
+
+    def write_low(self, value):
+        self.low = value & 0xFF
+
+    # Refuse a word once WINDOW_VALID is set. Stored, it would replace an
+    # earlier word and still add to the sum, so the offsets would be divided
+    # by a sum that is not the window's.
+    def write_high(self, value, idle=True):
+        if not idle or self.valid:
+            self.error = True
+            return False
+        word = (value & 0xFF) << 8 | self.low
+        self.words[self.pointer] = word
+        self.sum += word
+        self.pointer = (self.pointer + 1) % WINDOW_WORDS
+        self.count += 1
+        self.valid = self.count == WINDOW_WORDS
+        return True
+
+    def write_word(self, word, idle=True):
+        self.write_low(word & 0xFF)
+        return self.write_high(word >> 8, idle)
+
+    def load(self, window, start=0):
+        self.write_address(start)
+        for index in range(WINDOW_WORDS):
+            self.write_word(window[(start + index) % WINDOW_WORDS])
 
 
 # Signal generation

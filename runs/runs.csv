@@ -35,3 +35,7 @@ handoff-release,2026-12-25,c069b8e,handoff,,,,,,,,,"make handoff on the layouts 
 release-1.0,2026-12-25,c069b8e,release,0.899,0.00,0.043,0,0,784908,49662,49.8,"signoff run --release on tical: SIGNOFF PASS; see release-1.0.rst"
 release-1.0-narrow,2026-12-25,c069b8e,release,0.721,0.00,0.062,0,0,781478,49433,54.7,"signoff run --release on tical_narrow: SIGNOFF PASS; see release-1.0.rst"
 density,2026-12-25,c069b8e,density,,,,,,,,,"kit density rules alone on both final GDS files: every metal layer, TopMetal1 and Activ under their global minimum without fill, none over a maximum; see density.rst"
+window-overrun-1.0,2026-12-25,b36a62d,bench,,,,,,,,,"run overrun on the RTL of release 1.0 with the new bench, model and cases: 30 of 8992 checks fail in Verilator and in the simulator (pointer, WINDOW_ERROR, STATUS in six blocks, all 16 words of the two sets before the reload); see window-overrun.rst"
+window-overrun,2026-12-25,b36a62d,bench,,,,,,,,,"working tree with the release 1.1 register file: overrun passes 8992 checks in Verilator and in the simulator, also at clk 13.33 ns and at 20 ns with a 30 ns ring_clk; the twelve runs of the design description pass; see window-overrun.rst"
+window-overrun-function,2026-12-25,b36a62d,function,,,,,,,,,"signoff --only bench,coverage,mutants with overrun as a thirteenth run on a copy of the working tree: lines 100% (1175), branches 100% (572), mutants 96.7% and 95%, survivors only in the divider and the ring node, none drawn in the changed logic; see window-overrun.rst"
+window-overrun-mutants,2026-12-25,b36a62d,bench,,,,,,,,,"ten hand mutants of window_store, window_refused and window_error, all thirteen runs in the simulator on each: all caught, nine of them by overrun; see window-overrun.rst"
