@@ -9,7 +9,9 @@ later made to the plan (the survey spectrum, the line and pair rules of the
 peak search, the power grid and the ring status) had the same kind of review,
 which gave R3-1 to R3-5. The outline change had its own review, given the
 requirements and the plan's outline-change section, which gave OC-1 to OC-3.
-Every fault below was fixed in the plan
+V11-1 is a fault that the interface description of release 1.0 stated itself,
+in its section Window loading, and release 1.1 fixes it in the RTL.
+Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
 ``model`` means the reference model's own tests.
@@ -245,3 +247,17 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        repair).
      - ``[frozen]`` check of ``tical_narrow``; equivalence proof of the
        narrow netlist against the RTL
+   * - V11-1
+     - A WINDOW_DATA_HIGH write after the 256th word replaces the word at the
+       pointer and is added to the window sum again, while WINDOW_VALID stays
+       set. Written again, the Hann word ``w[128]`` (32,969) adds 0.39% to
+       the window sum of 8,388,480, so every later offset is 0.39% low, and
+       nothing at the ports shows it.
+     - moderate
+     - While WINDOW_VALID is set, a WINDOW_DATA_HIGH write is refused and
+       sets WINDOW_ERROR, and the pointer, the load count, the window and its
+       sum stay as they are (release 1.1).
+     - ``+test=overrun`` (one word equal to the word at the pointer, then a
+       burst of five, each followed by a run whose words equal the model's,
+       a word refused while RUN is set without a window, then a reload);
+       model test

@@ -178,7 +178,9 @@ bit  name             meaning
 2    RUN_ACTIVE       an averaging run is in progress
 3    SOLVER_BUSY      the solver is working
 4    COEF_PENDING     a coefficient set is unsent
-5    WINDOW_ERROR     a window write was refused because the engine was not stopped
+5    WINDOW_ERROR     a window write was refused, because the engine was not
+                      stopped or the solver was working, or because it was
+                      a WINDOW_DATA_HIGH write with WINDOW_VALID set
 6    LIST_VALID       a tone list is held
 7    OFFSET_FLAG      the last spectrum raised the offset flag
 ===  ===============  ========================================================
@@ -199,9 +201,14 @@ with the old window. The next run starts with a survey under the new window.
 A write to WINDOW_DATA_HIGH stores ``{HIGH, WINDOW_DATA_LOW}`` as ``w[pointer]``,
 adds it to the window sum and increments the pointer (modulo 256) and the load
 count. When the count reaches 256, every word has been written once and
-WINDOW_VALID is set. Write exactly 256 words after each WINDOW_ADDRESS write:
-a further word overwrites the word at the pointer and is added to the window
-sum again, and WINDOW_VALID stays set, so the offsets would be scaled wrongly.
+WINDOW_VALID is set.
+
+While WINDOW_VALID is set, a WINDOW_DATA_HIGH write is refused. Nothing is
+stored, the pointer, the load count and the window sum keep their values,
+WINDOW_VALID stays set and WINDOW_ERROR is set. A word past the 256th would
+otherwise replace an earlier word and be added to the window sum a second
+time. To change the window, you write WINDOW_ADDRESS first, which starts a new
+load and clears WINDOW_ERROR.
 
 
 The engine runs only while RUN and WINDOW_VALID are both set. A main-domain
@@ -235,6 +242,8 @@ frame for this node while an access is open     BUSY, not executed
 two frames back to back                         first accepted, second BUSY
 read after write to one register                returns the written value
 window write while the engine or solver works    ignored, WINDOW_ERROR set
+WINDOW_DATA_HIGH write with WINDOW_VALID set    ignored, WINDOW_ERROR set; pointer, window
+                                                and window sum unchanged
 WINDOW_ADDRESS write during an averaging run    the run ends without a solve; the next
                                                 run starts with a survey
 RUN cleared during a block                      the block completes, no new block starts

@@ -269,7 +269,9 @@ spectrum's readout window has closed.
 
 An accepted WINDOW_ADDRESS write ends a run in progress without a solve, and
 window writes are refused while the engine runs or the solver works, so every
-run's sums and the window sum that divides them belong to one window.
+run's sums and the window sum that divides them belong to one window. A
+WINDOW_DATA_HIGH write is also refused while WINDOW_VALID is set, so the
+window sum is always the sum of the 256 words in the window SRAM.
 
 Zeroing at every run start means that a run never adds to the sums of an
 earlier run, whether that run was solved, skipped or cut by a reset.
@@ -543,6 +545,16 @@ are settings of the flow, and synthesis is only checked against them. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, and its commit names it.
 
+Release 1.1 changes the register file after the freeze, for finding V11-1 of
+the design review. The interface description of release 1.0 (section Window
+loading) stated that a WINDOW_DATA_HIGH write after the 256th word replaced the
+word at the pointer and was added to the window sum again, with WINDOW_VALID
+still set. Every later spectrum then used the replaced word, every offset was
+divided by a wrong sum, and nothing at the ports showed it. In release 1.1
+such a write is refused and sets WINDOW_ERROR (section Averaging runs). The
+layouts of release 1.1 are functional ECOs of those of release 1.0 (release notes, section Release 1.1). The testbench run
+``overrun`` covers it.
+
 
 Outline change
 --------------
@@ -657,4 +669,4 @@ inside the unit that owns the SRAM, in cycle ``t + 3``.
   edge, starts no survey or accumulation in that cycle, and leaves both SRAM
   ports idle from the cycle after.
 * regs to fft: ``window_write`` pulses with address and data, accepted only
-  while the engine is stopped and the solver is idle.
+  while the engine is stopped, the solver is idle and WINDOW_VALID is clear.
