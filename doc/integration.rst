@@ -267,6 +267,30 @@ goes:
 It fails on a missing or empty input. The keep-out check was seen to fail on
 the abstract as the router writes it, before the keep-out is opened.
 
+``make handoff`` then compares each timing model with OpenROAD's timing of the
+routed layout under the same SPEF and constraints, one corner a session
+(``make handoff-model-check``, under two minutes an outline). It reads the
+setup and hold constraint of every input and the early and late
+clock-to-output time of every output from the model's tables at the input
+transition and output load of the constraints, and fails on a figure outside
+the tolerance, on an arc that only one side has and that no constraint
+explains, and on a warning from the timer.
+
+The tolerance is 0.010 ns. It was derived from the views of release 1.0, on
+both outlines at every corner (run model-compare). Input figures are read at
+the first point of the model's tables, so they differ from OpenROAD only where
+the router, which writes the models, calculates a delay differently. That
+reaches 7.5 ps on the hold of ``ring_in_data``, whose input nets switch in 0.5
+to 0.9 ns at the slow corner. Output figures are interpolated on the load
+axis, which reads up to 2.4 ps low against OpenROAD at the load itself, and at
+the table's own load points the arcs differ from OpenROAD's timing by up to
+2.4 ps, so together they reach 4.8 ps. The tolerance covers the larger of the
+two and stays well below the 30 to 59 ps by which a driving cell counted into
+the models moves the clock-to-output times. Note that the models hold the
+clock-to-output times without the 5% derate of the constraints, which your top
+must apply to them as to any cell, while the setup and hold constraints
+already contain it.
+
 
 What is not checked
 -------------------

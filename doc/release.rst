@@ -37,7 +37,7 @@ Runs that sign it
 run                    result
 =====================  ==================================================================
 ``signoff-release``    ``make signoff`` on a clean clone: ``SIGNOFF PASS`` for ``tical``
-                       (29 checks) and ``tical_narrow`` (30 checks, the frozen check
+                       (30 checks) and ``tical_narrow`` (31 checks, the frozen check
                        included), every own check of both layouts and the pin
                        comparison pass
 ``release-1.0``        ``signoff run --release`` on each final layout: passed for both
@@ -68,8 +68,10 @@ Known limits and open items
   the grid generator could not join core-wide Metal5 straps to the rails.
 * The SRAM paths and the SRAM clock lead rest on the kit's timing views of
   the SRAMs.
-* The timing models were not compared with flat timing of a top, and the LEF
-  was not compared with the GDS shape by shape.
+* The timing models were compared with the block's own timing at every port
+  and corner after the release, and agree within 7.5 ps (run model-compare).
+  They were not compared with flat timing of a top, and the LEF was not
+  compared with the GDS shape by shape.
 * Two mutant survivors remain, one equivalent and one outside the supported
   clock ratio, and the accumulator's saturation branch is tested by a unit
   testbench rather than by the top-level bench (tests guide, section

@@ -43,7 +43,7 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 HANDOFF_TARGETS = $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 .PHONY: handoff $(HANDOFF_TARGETS) handoff-collect handoff-abstract handoff-timing handoff-equivalence \
-        check-handoff
+        check-handoff handoff-model-check
 
 # Make the wide outline's views first
 # The narrow outline's check compares its pins with the wide abstract.
@@ -58,6 +58,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-timing HANDOFF_OUTLINE=$*
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-equivalence HANDOFF_OUTLINE=$*
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk check-handoff HANDOFF_OUTLINE=$*
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints and parasitics
 handoff-collect:
@@ -128,3 +129,28 @@ check-handoff:
 	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical/tical.lef \
 	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) \
 	    --corners $(HANDOFF_CORNERS) --synth-rtl $(SYNTH_DIR)/rtl --rtl $(RTL_FILES)
+
+# Time the ports of the routed layout, one corner a session
+# OpenROAD reads the final DEF, since it cannot read the router's database.
+# A warning from the timer fails the step, because an unmatched constraint or
+# parasitic would change the figures that the models are held to.
+HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+define time_ports
+	cd $(PROJECT_ROOT) && HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call corner_libs,$(1))" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+	HANDOFF_DEF=$(HANDOFF_LAYOUT)/6_final.def HANDOFF_SDC=$(HANDOFF_WORK)/tical_model.sdc \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/tical_$(1).spef PORT_TIMING=$(HANDOFF_WORK)/port_timing_$(1).txt \
+	openroad -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/port_timing.tcl > $(HANDOFF_WORK)/port_timing_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/port_timing_$(1).log; exit 1; }
+	grep "^port_timing:" $(HANDOFF_WORK)/port_timing_$(1).log
+	@if grep "WARNING\|ERROR" $(HANDOFF_WORK)/port_timing_$(1).log; then \
+	    echo "handoff-model-check: FAIL the timer warned at $(1)"; exit 1; fi
+
+endef
+
+# Compare each timing model with the timing of the block itself
+handoff-model-check:
+	rm -f $(HANDOFF_WORK)/port_timing_*
+	$(foreach corner,$(HANDOFF_CORNERS),$(call time_ports,$(corner)))
+	cd $(PROJECT_ROOT) && python3 scripts/compare_timing_model.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	    --corners $(HANDOFF_CORNERS) --table $(HANDOFF_WORK)/model_check.csv

@@ -39,3 +39,4 @@ window-overrun-1.0,2026-12-25,b36a62d,bench,,,,,,,,,"run overrun on the RTL of r
 window-overrun,2026-12-25,b36a62d,bench,,,,,,,,,"working tree with the release 1.1 register file: overrun passes 8992 checks in Verilator and in the simulator, also at clk 13.33 ns and at 20 ns with a 30 ns ring_clk; the twelve runs of the design description pass; see window-overrun.rst"
 window-overrun-function,2026-12-25,b36a62d,function,,,,,,,,,"signoff --only bench,coverage,mutants with overrun as a thirteenth run on a copy of the working tree: lines 100% (1175), branches 100% (572), mutants 96.7% and 95%, survivors only in the divider and the ring node, none drawn in the changed logic; see window-overrun.rst"
 window-overrun-mutants,2026-12-25,b36a62d,bench,,,,,,,,,"ten hand mutants of window_store, window_refused and window_error, all thirteen runs in the simulator on each: all caught, nine of them by overrun; see window-overrun.rst"
+model-compare,2026-12-25,c069b8e,handoff,,,,,,,,,"make handoff-model-check on the views of handoff-release: 198 ports and 792 figures a corner, worst 7.5 ps (ring_in_data hold, slow corner) against the 0.010 ns tolerance in both outlines; a model with one setup value moved by 0.020 ns fails; see model-compare.rst"
