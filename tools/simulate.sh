@@ -36,6 +36,15 @@ sources = [os.path.join(root, name) for name in bench["files"] + design["files"]
 folders = [os.path.join(root, name) for name in bench["inc"] + design["inc"]]
 runs = [word.split("=", 1)[1] for word in bench["plusargs"] if word.startswith("+test=")]
 
+# Add the runs that the sign-off configuration holds beyond the description
+# A run with arguments of its own stays with the sign-off.
+import tomllib
+settings = tomllib.load(open(os.path.join(os.path.dirname(description), "signoff", "tical.common.toml"), "rb"))
+for extra in settings.get("extra_bench", []):
+    for word in extra["plusargs"]:
+        if word.startswith("+test=") and " " not in word and word[6:] not in runs:
+            runs.append(word[6:])
+
 # Check every input before the first run
 chosen = sys.argv[4:] or runs
 missing = [path for path in sources + models if not os.path.isfile(path)]

@@ -12,6 +12,7 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 
 # Equivalence check
 EQUIV_CMD = $(PROJECT_ROOT)/tools/equivalence.sh
+CHANGED_POINTS_CMD = $(PROJECT_ROOT)/tools/changed_points.sh
 
 # Simulation
 SIM_EXE ?= poppy
