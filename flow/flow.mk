@@ -67,7 +67,8 @@ content_stamp = $(shell mkdir -p $(STAMP_DIR) && digest=$$({ cat $(2); echo "$(3
     echo $(STAMP_DIR)/$(1))
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 
-$(SYNTH_DIR)/tical.v: $(call content_stamp,synth,$(SYNTH_INPUTS),$(DESIGN_PARAMETERS) $(SYNTH_EFFORT))
+SYNTH_STAMP ?= synth
+$(SYNTH_DIR)/tical.v: $(call content_stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS),$(DESIGN_PARAMETERS) $(SYNTH_EFFORT))
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -202,8 +203,8 @@ eco: final $(ECO_RESULTS)/6_1_fill.odb
 # Draw the final layouts for the documents
 # The pictures are drawn by OpenROAD from the DEFs, since the router writes
 # no pictures.
-LAYOUT_IMAGES = doc/layout.png:500:base_eco doc/layout_tical.png:1000:base_eco \
-                doc/layout_tical_narrow.png:1000:narrow_eco
+LAYOUT_IMAGES = doc/layout.png:500:base_patch doc/layout_tical.png:1000:base_patch \
+                doc/layout_tical_narrow.png:1000:narrow_patch
 layout-image:
 	@cd $(PROJECT_ROOT) && for image in $(LAYOUT_IMAGES); do \
 	    file=$${image%%:*}; rest=$${image#*:}; \
@@ -219,8 +220,8 @@ layout-image:
 # Write the pin table of both outlines for the integration notes
 pin-table:
 	cd $(PROJECT_ROOT) && python3 scripts/pin_table.py \
-	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_eco/6_final.def \
-	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_eco/6_final.def --output doc/pins.rst
+	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_patch/6_final.def \
+	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_patch/6_final.def --output doc/pins.rst
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -253,20 +254,21 @@ check-floorplan: place
 signoff-early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
-# Build everything again from the sources and judge the result
-# The narrow outline is built again from the wide layout, which the wide
-# sign-off run before it has just rebuilt.
+# Build the outline's layout again and judge it
+# The layout is the functional ECO of the released one, so the ECO's netlist
+# and patch and the outline's patched variant are made again, and the release
+# base is rebuilt whenever it is missing or its commit changed.
 SIGNOFF_RECORD ?=
 signoff-full:
-	$(if $(filter tical_narrow,$(OUTLINE)),,rm -rf $(SYNTH_DIR) $(STAMP_DIR))
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(ECO_VARIANT)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=$(OUTLINE)
+	$(if $(filter tical_narrow,$(OUTLINE)),,rm -rf $(ECO_ROOT))
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(PATCH_VARIANT)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk patch OUTLINE=$(OUTLINE)
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --out build/signoff/$(OUTLINE) -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \
 	       $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)
 
+include $(PROJECT_ROOT)/flow/release.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/reports.mk

@@ -9,9 +9,9 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The flow extracts once, with typical rules, so each corner's parasitics are
 # taken from the sign-off's extraction, and the check holds that run to this
 # layout.
-HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_eco
+HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_patch
 SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical
-HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_eco
+HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_patch
 SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow
 
 # Take the die and the keep-out from each outline's flow settings
@@ -112,7 +112,8 @@ handoff-equivalence:
 	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
-	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(SYNTH_DIR)/stages $(SYNTH_SOURCES) \
+	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(ECO_SYNTH_DIR)/stages \
+	    $(addprefix $(ECO_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) \
 	    > $(HANDOFF_DIR)/equivalence/verdict.log 2>&1; status=$$?; \
 	cp $(HANDOFF_WORK)/equivalence/run.log $(HANDOFF_WORK)/equivalence/report.json $(HANDOFF_DIR)/equivalence/ 2>/dev/null; \
 	cat $(HANDOFF_DIR)/equivalence/verdict.log; \
@@ -128,7 +129,7 @@ check-handoff:
 	    --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical/tical.lef \
 	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) \
-	    --corners $(HANDOFF_CORNERS) --synth-rtl $(SYNTH_DIR)/rtl --rtl $(RTL_FILES)
+	    --corners $(HANDOFF_CORNERS) --synth-rtl $(ECO_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
 
 # Time the ports of the routed layout, one corner a session
 # OpenROAD reads the final DEF, since it cannot read the router's database.

@@ -9,14 +9,17 @@ include $(PROJECT_ROOT)/tools/tools.mk
 endif
 
 # Layout of each outline
-# Both outlines hold the scan chains that the wide flow stitched, so the
-# chain report of the wide flow serves both.
+# The final layouts are the functional ECOs of the released ones. Placement,
+# scan chains and the outline are those of the release, whose flow the ECO
+# build rebuilt, and both outlines hold the chains that the wide flow
+# stitched, so the chain report of the wide flow serves both.
 OUTLINE ?= tical
 OUTLINES = tical tical_narrow
 CHECK_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
 CHECK_FLOW = $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical
-CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_eco
-CHECK_REPORTS ?= $(PROJECT_ROOT)/build/flow/reports/ihp-sg13g2/tical/base
+CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_patch
+RELEASE_FLOW ?= $(PROJECT_ROOT)/build/release/source/build/flow
+CHECK_REPORTS ?= $(RELEASE_FLOW)/reports/ihp-sg13g2/tical/base
 CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks/$(OUTLINE)
 CHECK_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(if $(filter tical_narrow,$(OUTLINE)),$(PROJECT_ROOT)/flow/narrow.mk)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -54,14 +57,14 @@ own-checks-outline:
 
 # Compare the pins of the two final layouts
 compare-pins:
-	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_eco/6_final.def \
-	    --narrow $(CHECK_FLOW)/narrow_eco/6_final.def
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_patch/6_final.def \
+	    --narrow $(CHECK_FLOW)/narrow_patch/6_final.def
 
 # Hold the placed layout to the floorplan and scan targets of its outline
 check-outline-floorplan:
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
-	    --def $(CHECK_FLOW)/$(CHECK_VARIANT)/3_place.odb.def \
-	    --record $(PROJECT_ROOT)/build/flow/objects/ihp-sg13g2/tical/$(CHECK_VARIANT)/outline.tcl \
+	    --def $(RELEASE_FLOW)/results/ihp-sg13g2/tical/$(CHECK_VARIANT)/3_place.odb.def \
+	    --record $(RELEASE_FLOW)/objects/ihp-sg13g2/tical/$(CHECK_VARIANT)/outline.tcl \
 	    --config $(CHECK_CONFIG_FILES)
 
 # Shift a pattern through every scan chain of the netlist
@@ -149,7 +152,7 @@ density-report:
 	    variant=$$( [ $$outline = tical_narrow ] && echo narrow || echo base ); \
 	    work=$(PROJECT_ROOT)/build/density/$$outline; rm -rf $$work; mkdir -p $$work; \
 	    echo "density: $$outline"; \
-	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_eco/6_final.gds --topcell=tical \
+	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_patch/6_final.gds --topcell=tical \
 	        --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$$work > $$work/density.log 2>&1; \
 	    grep -q "Density % =" $$work/density.log || { echo "density: FAIL no density figures in $$work/density.log"; exit 1; }; \
 	    grep "Density % =" $$work/density.log | sed 's/.*: /density: /'; \
