@@ -1,22 +1,24 @@
-# Lauter-TICAL sign-off configuration, narrow outline
+# Lauter-TICAL sign-off configuration, narrow outline, release 1.1
 
-include = ["signoff/tical.limits.toml", "signoff/tical.common.toml"]
+include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/tical_narrow.frozen.toml"]
 
+# Release 1.1 is a functional ECO of the released narrow layout
+# The narrow layout of release 1.0 was itself an ECO of the wide layout, and
+# its proof that the logic was kept against the wide start stands in the
+# release 1.0 runs (signoff-release, release-1.0). Its frozen table here
+# holds this ECO to the released narrow layout.
 [files]
-synth = "build/synth/tical.v"
-def = "build/flow/results/ihp-sg13g2/tical/narrow_eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/tical/narrow_eco/6_final.gds"
-
-# The outline change is an ECO of the wide layout
-# Its start is the wide database after scan stitching and before repair,
-# so the layout may add buffers, clock-tree cells, antenna diodes, tie
-# cells and fill, and resize cells.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/tical/base/3_3_place_gp.odb.def"
-keep = ["ports", "logic", "pin_order"]
-reason = "the east edge moves in by 120 um for the east neighbour, with the scan-inserted netlist frozen apart from repair and clock buffers"
+synth = "build/eco/synth/tical.v"
+def = "build/flow/results/ihp-sg13g2/tical/narrow_patch/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/tical/narrow_patch/6_final.gds"
 
 # Narrow die, 1,700.64 x 1,137.78 um
 [[goal]]
 figure = "die_area_um2"
 max = 1935000
+
+# Size of the ECO
+# A patch of more than 1% of the block's cells calls for a new layout.
+[[goal]]
+figure = "cells_added"
+max = 500
