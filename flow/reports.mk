@@ -1,7 +1,7 @@
 # Layout reports for run records
 
-LAYOUT_RESULTS ?= $(ECO_RESULTS)
-ROUTE_RESULTS ?= $(FLOW_RESULTS)
+LAYOUT_RESULTS ?= $(PATCH_RESULTS)
+ROUTE_RESULTS ?= $(RELEASE_RESULTS)/$(FLOW_VARIANT)
 REPORT_SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/$(OUTLINE)
 REPORT_DIR ?= $(PROJECT_ROOT)/build/reports
 REPORT_NAME ?= $(OUTLINE)
@@ -28,8 +28,9 @@ endef
 
 # Report the worst paths, the congestion and their excerpt
 # The router keeps the global route that a layout holds, so the congestion
-# comes from a new route of the clock-tree stage. That stage lies in the flow
-# variant (ROUTE_RESULTS), since an ECO variant starts from the final layout.
+# comes from a new route of the clock-tree stage. That stage lies in the
+# release's flow variant (ROUTE_RESULTS), since the ECO starts from the final
+# layout and keeps its placement and tree.
 layout-report:
 	rm -rf $(REPORT_WORK)
 	mkdir -p $(REPORT_WORK)
