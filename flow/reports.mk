@@ -10,7 +10,7 @@ REPORT_WORK = $(REPORT_DIR)/$(REPORT_NAME)
 REPORT_MODES = func shift
 REPORT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: layout-report
+.PHONY: layout-report patch-paths
 
 # Time one mode at one corner, each in a session of its own
 # The functional constraints time scan_en at mid-cycle, as in the flow
@@ -45,3 +45,18 @@ layout-report:
 	    --paths $(foreach mode,$(REPORT_MODES),$(REPORT_WORK)/paths_$(mode)_setup.json $(REPORT_WORK)/paths_$(mode)_hold.json) \
 	    --congestion $(REPORT_WORK)/congestion.json --layout-name $(notdir $(LAYOUT_RESULTS)) \
 	    --route-name $(notdir $(ROUTE_RESULTS)) --out $(REPORT_DIR)/$(REPORT_NAME).rst
+
+# Report the worst paths into the registers that the functional ECO touched
+define patch_paths
+	cd $(PROJECT_ROOT) && REPORT_CHECK=$(1) REPORT_CORNER=$(2) REPORT_LIBS="$(call corner_libs,$(2))" \
+	REPORT_DB=$(LAYOUT_RESULTS)/6_final.odb REPORT_SDC=$(PROJECT_ROOT)/constraints/tical_func.sdc SCAN_ENABLE_FREE=1 \
+	REPORT_SPEF=$(REPORT_SIGNOFF_RUN)/parasitics/$(2).spef PATCH_REPORT=$(ECO_ROOT)/patch.json \
+	$(OPENROAD_EXE) -threads $(REPORT_THREADS) -exit $(FLOW_DIR)/patch_paths.tcl \
+	    > $(REPORT_WORK)/patch_paths_$(1).log 2>&1 || { tail -20 $(REPORT_WORK)/patch_paths_$(1).log; exit 1; }
+	grep "^patch_paths:" $(REPORT_WORK)/patch_paths_$(1).log
+
+endef
+
+patch-paths:
+	mkdir -p $(REPORT_WORK)
+	$(call patch_paths,setup,slow_1p08V_125C)$(call patch_paths,hold,fast_1p32V_m40C)
