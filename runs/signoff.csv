@@ -2,32 +2,32 @@ name,figure,value
 tical,bench_block_cycles,2376
 tical,bench_workload_end_ns,305481
 tical,bench_workload_start_ns,44041
-tical,cell_area_um2,784908
+tical,cell_area_um2,785349
 tical,core_area_um2,1.94486e+06
 tical,die_area_um2,2.07149e+06
 tical,excepted_endpoints,758
 tical,exceptions,11
-tical,hold_slack_ns,0.043052
+tical,hold_slack_ns,0.074434
 tical,max_delays_ns,7.142
 tical,period_ns,7.142
-tical,power_mw,37.6232
-tical,setup_slack_ns,0.898957
-tical,synth_cells,42791
+tical,power_mw,37.6335
+tical,setup_slack_ns,0.898956
+tical,synth_cells,42435
 tical,timed_endpoints,26195
-tical,wire_length_um,2.30443e+06
+tical,wire_length_um,2.31087e+06
 tical_narrow,bench_block_cycles,2376
 tical_narrow,bench_workload_end_ns,305481
 tical_narrow,bench_workload_start_ns,44041
-tical_narrow,cell_area_um2,781478
+tical_narrow,cell_area_um2,781839
 tical_narrow,core_area_um2,1.81377e+06
 tical_narrow,die_area_um2,1.93495e+06
 tical_narrow,excepted_endpoints,758
 tical_narrow,exceptions,11
-tical_narrow,hold_slack_ns,0.061908
+tical_narrow,hold_slack_ns,0.080745
 tical_narrow,max_delays_ns,7.142
 tical_narrow,period_ns,7.142
-tical_narrow,power_mw,37.3296
-tical_narrow,setup_slack_ns,0.720978
-tical_narrow,synth_cells,42791
+tical_narrow,power_mw,37.3372
+tical_narrow,setup_slack_ns,0.721289
+tical_narrow,synth_cells,42435
 tical_narrow,timed_endpoints,26195
-tical_narrow,wire_length_um,2.23543e+06
+tical_narrow,wire_length_um,2.24096e+06
