@@ -18,8 +18,8 @@ figures below.
    :width: 100%
 
    The routed wide outline, with the supply straps hidden and the cells
-   coloured by unit (``make layout-image`` on the layout of run
-   signoff-both, which run signoff-release rebuilt byte for byte).
+   coloured by unit (``make layout-image`` on the patched layout of release
+   1.1, which run signoff-1.1 rebuilt byte for byte).
 
 .. figure:: layout_tical_narrow.png
    :width: 94%
@@ -525,7 +525,9 @@ capture channel density                         57.3%                62.8%
 ==============================================  ===================  ===================
 
 The placed figures come from ``make check-floorplan`` on each outline's
-placed DEF (runs signoff-both and narrow-first).
+placed DEF (runs signoff-both and narrow-first). Release 1.1 keeps that
+placement and adds only the cells of its ECO, 186 wide and 171 narrow (run
+eco-1.1).
 
 
 Checks

@@ -80,14 +80,15 @@ Clocks and resets). Scan shift runs both clocks at 25 MHz.
 
 The clock latency inside the block is long, and you must plan the top's
 clock for it. The figures below are the mean arrivals at the registers that
-the sign-off measures on each routed layout.
+the sign-off measures on each routed layout of release 1.1 (run
+signoff-1.1).
 
 =====================================  ==============  ==============
 figure                                 ``tical``       ``tical_narrow``
 =====================================  ==============  ==============
-``clk`` at the registers, slow, ns     1.650           1.541
-``clk`` at the registers, fast, ns     0.753           0.696
-``ring_clk`` at the registers, slow    0.906           0.741
+``clk`` at the registers, slow, ns     1.651           1.542
+``clk`` at the registers, fast, ns     0.753           0.697
+``ring_clk`` at the registers, slow    0.908           0.742
 ``clk`` register skew, ns              0.151           0.087
 SRAM clock lead at slow, ns            0.66 to 0.73    0.63 to 0.66
 =====================================  ==============  ==============
