@@ -245,13 +245,27 @@ detailed_placement
 check_placement
 report_worst patched
 
-# Repair the new logic
-# Start cells keep their size and place, so repair can only add buffers and
-# size the cells that the patch and repair added. The hold margin is that of
-# the ECO, below the flow's, so that paths the release left alone stay so.
+# Repair the new logic alone
+# Start cells keep their size and place, and only the nets of the new cells
+# can take buffers, so repair leaves every released path as it was. Without
+# this, hold repair buffered released paths that its own timing read below
+# the margin although the sign-off had them met.
+set patch_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set patch_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
         $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $patch_nets [$net getName]]} {
+        $net setDoNotTouch 1
     }
 }
 repair_design
@@ -261,6 +275,9 @@ detailed_placement
 check_placement
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 lock_start_cells PLACED
 
