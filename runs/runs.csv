@@ -41,7 +41,9 @@ window-overrun-function,2026-12-25,b36a62d,function,,,,,,,,,"signoff --only benc
 window-overrun-mutants,2026-12-25,b36a62d,bench,,,,,,,,,"ten hand mutants of window_store, window_refused and window_error, all thirteen runs in the simulator on each: all caught, nine of them by overrun; see window-overrun.rst"
 model-compare,2026-12-25,c069b8e,handoff,,,,,,,,,"make handoff-model-check on the views of handoff-release: 198 ports and 792 figures a corner, worst 7.5 ps (ring_in_data hold, slow corner) against the 0.010 ns tolerance in both outlines; a model with one setup value moved by 0.020 ns fails; see model-compare.rst"
 release-base-1.0,2026-12-25,1b7cea7,release-base,,,,,,,,,"make release-base: release 1.0 rebuilt from c069b8e in build/release in 3 min 8 s; both final DEFs equal the released ones (73408db4, 0bfd3c03)"
-eco-1.1,2026-12-25,4f79916,eco,0.899,0.00,0.074,0,0,785349,49715,49.8,"tical: functional ECO of the release 1.0 layout, 42 registers touched, 167 cone cells, 186 added, 133 removed, 0 moved, 468 nets rerouted (sign-off count); 17 hold buffers on released paths; see eco-1.1.rst"
-eco-1.1-narrow,2026-12-25,4f79916,eco,0.721,0.00,0.081,0,0,781839,49477,54.7,"tical_narrow: functional ECO of the narrow release 1.0 layout, 171 added, 127 removed, 0 moved, 429 nets rerouted; 3 hold buffers on released paths; see eco-1.1.rst"
-signoff-1.1,2026-12-25,4f79916,signoff,0.899,0.00,0.074,0,0,785349,49715,49.8,"tical: make signoff SIGNOFF_RECORD=--record in a clean clone, SIGNOFF PASS 30 checks with the frozen check against release 1.0; record written; see signoff-1.1.rst"
-signoff-1.1-narrow,2026-12-25,4f79916,signoff,0.721,0.00,0.081,0,0,781839,49477,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 30 checks with the frozen check; own checks, pin comparison, tones (39) and simulator (13) pass"
+eco-1.1-first,2026-12-25,4f79916,eco,0.899,0.00,0.074,0,0,785349,49715,49.8,"tical: functional ECO of the release 1.0 layout, 42 registers touched, 167 cone cells, 186 added, 133 removed, 0 moved, 468 nets rerouted (sign-off count); 17 hold buffers on released paths; see eco-1.1-first.rst"
+eco-1.1-first-narrow,2026-12-25,4f79916,eco,0.721,0.00,0.081,0,0,781839,49477,54.7,"tical_narrow: functional ECO of the narrow release 1.0 layout, 171 added, 127 removed, 0 moved, 429 nets rerouted; 3 hold buffers on released paths; see eco-1.1-first.rst"
+signoff-1.1-first,2026-12-25,4f79916,signoff,0.899,0.00,0.074,0,0,785349,49715,49.8,"tical: make signoff SIGNOFF_RECORD=--record in a clean clone, SIGNOFF PASS 30 checks with the frozen check against release 1.0; record written; see signoff-1.1-first.rst"
+signoff-1.1-first-narrow,2026-12-25,4f79916,signoff,0.721,0.00,0.081,0,0,781839,49477,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 30 checks with the frozen check; own checks, pin comparison, tones (39) and simulator (13) pass"
+handoff-1.1-first,2026-12-25,4f79916,handoff,,,,,,,,,"make handoff on the layouts of signoff-1.1-first: 33 and 35 items pass, every timing model within 0.0074 ns of the block's timing at 198 ports a corner; superseded with those layouts"
+eco-repair-nets,2026-12-25,ebc488f,eco,0.899,0.00,0.043,0,0,,,,"wide ECO with the nets that no new cell touches held during repair: 168 cells added (no hold buffer), signoff --only electrical,slack,frozen,equiv,parasitics passes; a margin of 0 alone still gave 2 hold buffers; see eco-1.1-first.rst"

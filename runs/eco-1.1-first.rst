@@ -1,9 +1,12 @@
-Functional ECO of release 1.1
-=============================
+First functional ECO of release 1.1
+===================================
 
 Release 1.1 refuses window words past the 256th (design review, V11-1). The
 change was made as an ECO of both released layouts of release 1.0, in run
-``signoff-1.1``: ``make signoff`` in a clean clone of commit ``4f79916``.
+``signoff-1.1-first``: ``make signoff`` in a clean clone of commit
+``4f79916``. Both outlines were signed off, but the ECO's repair had buffered
+released paths, so the flow was changed at ``ebc488f`` and run eco-1.1
+replaced this one (see the end of this record).
 
 Release base
 ------------
@@ -79,13 +82,13 @@ corners in one session, these paths read below the ECO's hold margin of
 0.03 ns, although the sign-off of release 1.0 had them above +0.043 ns. They
 are legal repairs and raised the hold slack of both layouts, but a hold margin
 of 0 in the ECO would have left the released paths as they were. This is
-listed as an open point of the ECO flow.
+what the flow changed after this run.
 
 Timing before and after
 -----------------------
 
 Before is release 1.0 (runs signoff-release and signoff-both, whose layouts
-are byte-identical to the start); after is run ``signoff-1.1``.
+are byte-identical to the start); after is run ``signoff-1.1-first``.
 
 ================================  =============  =============  =============  =============
 figure                            ``tical`` 1.0  ``tical`` 1.1  narrow 1.0     narrow 1.1
@@ -119,10 +122,22 @@ hold, fast corner                      +0.247 ns        +0.258 ns
 The setup path runs from the ring address register ``u_ring_node.address[5]``
 through the register decode to ``u_regs.window_count[6]`` in both outlines.
 The worst path of each clock group and the congestion of both layouts are in
-``runs/excerpts/signoff-1.1-tical.rst`` and
-``runs/excerpts/signoff-1.1-tical_narrow.rst``.
+``runs/excerpts/signoff-1.1-first-tical.rst`` and
+``runs/excerpts/signoff-1.1-first-tical_narrow.rst``.
 
 What was not run: no gate-level simulation of the patched netlist beyond
 the sign-off's own (``gatesim``, 24 items passed on each layout), and no
 separate check that the ECO's removed cells match the old cones cell by cell
 beyond the frozen check's list, which matches every change.
+
+Fix
+---
+
+At ``ebc488f`` the ECO makes every net that no new cell touches untouchable
+during repair, as every start cell already was, so repair can buffer only the
+nets of the new cells. A margin of 0 alone was tried first on the wide
+layout and still gave 2 hold buffers on a capture SRAM input. With the nets
+held, the wide ECO added 168 cells (the cones and one fanout buffer), and a
+sign-off of slack, electrical, frozen and equivalence on that layout passed
+with setup +0.899 ns and hold +0.043 ns, the figures of release 1.0. Run
+eco-1.1 is the ECO of release 1.1 with this fix.

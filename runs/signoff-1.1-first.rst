@@ -1,11 +1,11 @@
-Sign-off of release 1.1
-=======================
+First sign-off of release 1.1
+=============================
 
-This run is ``make signoff SIGNOFF_RECORD=--record`` in a clean clone of
+This run, signoff-1.1-first, is ``make signoff SIGNOFF_RECORD=--record`` in a clean clone of
 commit ``4f79916``. It rebuilt release 1.0 from commit ``c069b8e`` and found
 both final DEFs equal to the released ones, applied the patch of release 1.1
 to a copy of the release's RTL, synthesized it, made the functional ECO of
-both released layouts (``runs/eco-1.1.rst``), signed both off with their
+both released layouts (``runs/eco-1.1-first.rst``), signed both off with their
 frozen tables against the release 1.0 layouts, and ran the own checks of both
 layouts, the pin comparison, the tone-count check and the simulator runs.
 Everything passed, in 51 minutes on 8 threads::
@@ -59,7 +59,13 @@ mutants, all and control           96.7%, 95%       96.7%, 95%
 =================================  ===============  ================
 
 The worst path of each clock group and the congestion of each layout are in
-``runs/excerpts/signoff-1.1-tical.rst`` and
-``runs/excerpts/signoff-1.1-tical_narrow.rst``, written by
+``runs/excerpts/signoff-1.1-first-tical.rst`` and
+``runs/excerpts/signoff-1.1-first-tical_narrow.rst``, written by
 ``make layout-report`` from this run's parasitics. The testbench now has 13
 runs in the simulator, with ``overrun``, and the tone-count check 39.
+
+Its ECO buffered released paths during repair (``runs/eco-1.1-first.rst``),
+so release 1.1 was signed off again by run signoff-1.1 after the fix.
+``make handoff`` on this run's layouts passed (33 and 35 items, every timing
+model within 7.4 ps of the block's timing), and its ``signoff run --release``
+runs were stopped unfinished when the fix was made.
