@@ -86,9 +86,9 @@ signoff-1.1).
 =====================================  ==============  ==============
 figure                                 ``tical``       ``tical_narrow``
 =====================================  ==============  ==============
-``clk`` at the registers, slow, ns     1.651           1.542
-``clk`` at the registers, fast, ns     0.753           0.697
-``ring_clk`` at the registers, slow    0.908           0.742
+``clk`` at the registers, slow, ns     1.650           1.542
+``clk`` at the registers, fast, ns     0.753           0.696
+``ring_clk`` at the registers, slow    0.908           0.743
 ``clk`` register skew, ns              0.151           0.087
 SRAM clock lead at slow, ns            0.66 to 0.73    0.63 to 0.66
 =====================================  ==============  ==============

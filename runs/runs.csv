@@ -47,3 +47,8 @@ signoff-1.1-first,2026-12-25,4f79916,signoff,0.899,0.00,0.074,0,0,785349,49715,4
 signoff-1.1-first-narrow,2026-12-25,4f79916,signoff,0.721,0.00,0.081,0,0,781839,49477,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 30 checks with the frozen check; own checks, pin comparison, tones (39) and simulator (13) pass"
 handoff-1.1-first,2026-12-25,4f79916,handoff,,,,,,,,,"make handoff on the layouts of signoff-1.1-first: 33 and 35 items pass, every timing model within 0.0074 ns of the block's timing at 198 ports a corner; superseded with those layouts"
 eco-repair-nets,2026-12-25,ebc488f,eco,0.899,0.00,0.043,0,0,,,,"wide ECO with the nets that no new cell touches held during repair: 168 cells added (no hold buffer), signoff --only electrical,slack,frozen,equiv,parasitics passes; a margin of 0 alone still gave 2 hold buffers; see eco-1.1-first.rst"
+eco-1.1,2026-12-25,ebc488f,eco,0.899,0.00,0.043,0,0,785211,49697,49.8,"tical: functional ECO of the release 1.0 layout with repair held to the new cells' nets: 42 registers, 167 cone cells, 168 added, 133 removed, 0 moved or resized, 430 nets rerouted (sign-off count); every 1.0 figure kept; see eco-1.1.rst"
+eco-1.1-narrow,2026-12-25,ebc488f,eco,0.721,0.00,0.062,0,0,781818,49474,54.7,"tical_narrow: the same ECO of the narrow release 1.0 layout: 168 added, 127 removed, 0 moved, 424 nets rerouted; see eco-1.1.rst"
+signoff-1.1,2026-12-25,ebc488f,signoff,0.899,0.00,0.043,0,0,785211,49697,49.8,"tical: make signoff SIGNOFF_RECORD=--record in a clean clone, SIGNOFF PASS 30 checks with the frozen check against release 1.0; record written; see signoff-1.1.rst"
+signoff-1.1-narrow,2026-12-25,ebc488f,signoff,0.721,0.00,0.062,0,0,781818,49474,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 30 checks with the frozen check; own checks, pin comparison, tones (39) and simulator (13) pass"
+handoff-1.1,2026-12-25,ebc488f,handoff,,,,,,,,,"make handoff on the layouts of signoff-1.1: 33 and 35 items pass, netlists proved equal to the RTL, every timing model within 0.0074 ns of the block's timing at 198 ports a corner; see signoff-1.1.rst"
