@@ -1,14 +1,126 @@
-Release 1.0
-===========
+Release notes
+=============
 
-Release 1.0 hands Lauter-TICAL to chip integration as a hard macro in two
-outlines of one netlist. Both are delivered until the floorplan owner approves
-the outline change for the east neighbour. The figures come from commit
-``c069b8e``, which run ``signoff-release`` rebuilt from a clean clone.
+Lauter-TICAL is handed to chip integration as a hard macro in two outlines of
+one netlist, the wide ``tical`` and the narrow ``tical_narrow``. Both are
+delivered until the floorplan owner approves the outline change for the east
+neighbour. Release 1.1 is the current release.
+
+
+Release 1.1
+-----------
+
+Release 1.1 refuses window words past the 256th (design review, finding
+V11-1). It is a functional ECO of both released layouts of release 1.0, not a
+new implementation: the placement, the clock tree, the scan chains, the pins
+and the outline of release 1.0 are kept, and only the logic of the changed
+registers is new. The figures come from commit ``ebc488f``, which run
+``signoff-1.1`` rebuilt from a clean clone.
+
+What changed at the ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port, register address or reset value changed. One rule of window loading
+changed (interface description, section Window loading):
+
+=====================================  ==============================  ==============================
+event                                  release 1.0                     release 1.1
+=====================================  ==============================  ==============================
+WINDOW_DATA_HIGH write while           stores the word at the          refused: nothing is stored,
+WINDOW_VALID is set                    pointer, adds it to the window  pointer, load count and window
+                                       sum again, WINDOW_VALID stays   sum keep their values,
+                                       set, WINDOW_ERROR unchanged     WINDOW_VALID stays set,
+                                                                       WINDOW_ERROR is set
+=====================================  ==============================  ==============================
+
+Firmware that writes exactly 256 words after each WINDOW_ADDRESS write sees
+no difference. A word too many, such as a retried ring frame, now shows in
+STATUS.WINDOW_ERROR and leaves the window intact.
+
+The ECO
+~~~~~~~
+
+The patched RTL was synthesized with the settings of release 1.0, and the
+equivalence checker found the registers whose next state changed: the window
+pointer and load count, WINDOW_ERROR, the window write strobe and the write
+address and data registers, 42 in all. No register was added, since
+WINDOW_ERROR already existed. Their fan-in cones were copied from the new
+netlist into each released layout, the gates that then drove nothing were
+removed, and the new cells were placed in free rows beside their nets with
+every other cell locked. Repair could buffer only the nets of the new cells,
+so no released path changed, and only the nets whose pins changed or moved
+were routed again. Every figure of release 1.0 holds within a picosecond.
+
+=================================  ==============  ================
+figure (sign-off's frozen check)   ``tical``       ``tical_narrow``
+=================================  ==============  ================
+registers touched                  42              42
+cells of the new cones             167             167
+cells added, repair included       168             168
+cells removed                      133             127
+cells moved or resized             0               0
+nets routed again                  430             424
+=================================  ==============  ================
+
+Runs that sign it
+~~~~~~~~~~~~~~~~~
+
+=====================  ==================================================================
+run                    result
+=====================  ==================================================================
+``signoff-1.1``        ``make signoff`` on a clean clone: the release 1.0 layouts rebuilt
+                       byte for byte, the ECO of both, ``SIGNOFF PASS`` for ``tical``
+                       and ``tical_narrow`` (30 checks each, the frozen check against
+                       the release 1.0 layout included), every own check of both
+                       layouts and the pin comparison pass
+``release-1.1``        ``signoff run --release`` on each patched layout: passed for both
+``handoff-1.1``        ``make handoff``: the views of both outlines written and checked
+                       (33 and 35 items), every timing model within 7.4 ps of the
+                       block's own timing
+=====================  ==================================================================
+
+=================================  ==============  ================
+figure                             ``tical``       ``tical_narrow``
+=================================  ==============  ================
+setup slack, slow corner, ns       +0.899          +0.721
+hold slack, fast corner, ns        +0.043          +0.062
+static IR drop                     0.09%           0.07%
+power, typical corner, mW          37.6            37.3
+DRC, LVS                           clean           clean
+=================================  ==============  ================
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.0 below still hold, except that the timing
+models are now compared with the block's own timing in every hand-off.
+
+Building release 1.1 and release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clean checkout of commit ``ebc488f`` (a clone with its history, since
+the ECO reads the release 1.0 commit from it), with the tools that
+``tools/README.rst`` lists::
+
+    make signoff     # release 1.0 rebuilt, the ECO of both outlines, both sign-offs, every own check
+    make handoff     # the views of both outlines, checked
+
+``make signoff`` first rebuilds release 1.0 from the files of commit
+``c069b8e`` in ``build/release`` and stops unless both final DEFs equal the
+released ones (MD5 ``73408db4`` wide and ``0bfd3c03`` narrow). To rebuild
+release 1.0 alone, run ``make release-base``, or run ``make signoff`` and
+``make handoff`` on a clean checkout of ``c069b8e``.
+
+
+Release 1.0
+-----------
+
+Release 1.0 was the first hand-off, built from the RTL. The figures come from
+commit ``c069b8e``, which run ``signoff-release`` rebuilt from a clean clone.
 
 
 What the release delivers
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================  =====================  ============================================
 outline           die, um                views in ``build/handoff/``
@@ -31,7 +143,7 @@ exactly the wide coordinates.
 
 
 Runs that sign it
------------------
+~~~~~~~~~~~~~~~~~
 
 =====================  ==================================================================
 run                    result
@@ -58,7 +170,7 @@ DRC, LVS                           clean           clean
 
 
 Known limits and open items
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The block carries no metal fill, so alone it is under the kit's minimum
   density on Activ, Metal1 to Metal5 and TopMetal1 (run density). Chip fill
@@ -81,7 +193,7 @@ Known limits and open items
 
 
 Building the views
-------------------
+~~~~~~~~~~~~~~~~~~
 
 On a clean checkout of the release commit, with the tools that
 ``tools/README.rst`` lists::

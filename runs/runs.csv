@@ -52,3 +52,5 @@ eco-1.1-narrow,2026-12-25,ebc488f,eco,0.721,0.00,0.062,0,0,781818,49474,54.7,"ti
 signoff-1.1,2026-12-25,ebc488f,signoff,0.899,0.00,0.043,0,0,785211,49697,49.8,"tical: make signoff SIGNOFF_RECORD=--record in a clean clone, SIGNOFF PASS 30 checks with the frozen check against release 1.0; record written; see signoff-1.1.rst"
 signoff-1.1-narrow,2026-12-25,ebc488f,signoff,0.721,0.00,0.062,0,0,781818,49474,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 30 checks with the frozen check; own checks, pin comparison, tones (39) and simulator (13) pass"
 handoff-1.1,2026-12-25,ebc488f,handoff,,,,,,,,,"make handoff on the layouts of signoff-1.1: 33 and 35 items pass, netlists proved equal to the RTL, every timing model within 0.0074 ns of the block's timing at 198 ports a corner; see signoff-1.1.rst"
+release-1.1,2026-12-25,ebc488f,release,0.899,0.00,0.043,0,0,785211,49697,49.8,"signoff run --release on tical (patched): SIGNOFF PASS 31 checks, record check against signoff-1.1; see release-1.1.rst"
+release-1.1-narrow,2026-12-25,ebc488f,release,0.721,0.00,0.062,0,0,781818,49474,54.7,"signoff run --release on tical_narrow (patched): SIGNOFF PASS 31 checks; see release-1.1.rst"

@@ -22,39 +22,48 @@ south-east, with the logic in the channels between them. The floorplan
 document shows both outlines. `make layout-image` draws the pictures from
 the final DEFs.
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is the hand-off of both outlines. Its figures come from commit
-`c069b8e`: run `signoff-release` rebuilt both outlines there from a clean
-clone with `make signoff` and gave `SIGNOFF PASS` for `tical` and for
-`tical_narrow`, with every own check passing, and `signoff run --release`
-passed on both layouts (`runs/release-1.0.rst`). The release note is
-`doc/release.rst`. To rebuild it, run `make signoff` and then `make handoff`
-on a clean checkout of that commit.
+Version 1.1 is the current release of both outlines. It refuses window words
+past the 256th (design review, V11-1), and it was made as a functional ECO of
+the two released layouts of version 1.0: the placement, clock tree, scan
+chains, pins and outline of 1.0 are kept, and only the cones of the 42
+changed registers are new. Its figures come from commit `ebc488f`: run
+`signoff-1.1` rebuilt release 1.0 there from a clean clone, byte for byte,
+patched both layouts with `make signoff` and gave `SIGNOFF PASS` for `tical`
+and `tical_narrow` with the frozen check against each 1.0 layout, every own
+check passing, and `signoff run --release` passed on both
+(`runs/eco-1.1.rst`, `runs/signoff-1.1.rst`, `runs/release-1.1.rst`). The release note is
+`doc/release.rst`.
+
+To rebuild release 1.1, run `make signoff` and then `make handoff` on a clean
+clone of that commit. The clone needs its history, because the ECO rebuilds
+release 1.0 from commit `c069b8e` (`make release-base`). To rebuild release
+1.0 itself, run the same two commands on a clean checkout of `c069b8e`.
 
 ## Targets and results
 
-Each figure comes from run `signoff-release` unless the last column names
-another source on the same layouts.
+Each figure comes from run `signoff-1.1` (commit `ebc488f`, release 1.1)
+unless the last column names another source on the same layouts.
 
 | target | specification | `tical` | `tical_narrow` | source |
 |---|---|---|---|---|
 | main clock, slow corner, 5% OCV | 7.142 ns (140 MHz), setup uncertainty 0.21 ns | setup slack +0.899 ns, TNS 0 | +0.721 ns, TNS 0 | |
 | hold, fast corner | hold uncertainty 0.05 ns | +0.043 ns in both modes | +0.062 ns | |
 | ring clock | 20 ns, asynchronous | met, crossings bounded at 7.142 ns | met | |
-| scan shift | 25 MHz on both clocks | setup +1.60 ns | setup +2.11 ns | |
+| scan shift | 25 MHz on both clocks | setup +1.66 ns | setup +2.15 ns | |
 | port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met, port register skew 0.058 ns | met, 0.045 ns | |
 | sustained throughput | at most 2,380 cycles between block starts | 2,376 cycles | same netlist | bench run `workload` |
-| outline | die area at most 2,071,500 um2; wide 1.6:1 at 50% | 1,820.64 x 1,137.78 um, 1.600:1, 49.8% | 1,700.64 x 1,137.78 um, 1.495:1, 54.7% | floorplan check |
-| routed utilization | | 53.9% of the free area | 59.0% | |
+| outline | die area at most 2,071,500 um2; wide 1.6:1 at 50% | 1,820.64 x 1,137.78 um, 1.600:1, 49.8% | 1,700.64 x 1,137.78 um, 1.495:1, 54.7% | floorplan check of the release 1.0 placement |
+| routed utilization | | 53.9% of the free area | 59.0% | `make own-checks` |
 | outline change | east edge in by 9% of the free area; north, west and south pins fixed, east pins in order | | strip 120.00 um; pin comparison passes | `make own-checks` |
-| frozen netlist | only repair and clock buffers added | | ports, logic and pin order unchanged from the wide start; 6,070 cells added, 947 resized | frozen check |
+| functional ECO of release 1.1 | the released layout kept | ports, pins, outline, placement and clock tree of release 1.0 unchanged; 168 cells added, 133 removed, none moved or resized | the same against the narrow 1.0 layout; 168 added, 127 removed | frozen check |
 | keep-out | south-west, fixed at RTL freeze | 364.32 x 287.28 um, no cells, nothing on Metal1 to Metal4 | the same | `make own-checks` |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified | as specified | `make own-checks` |
 | static IR drop | 3% per rail | 0.09% (1.06 mV) | 0.07% (0.84 mV) | |
-| clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | latency 1.65 ns, skew 0.15 ns, SRAMs 0.66 to 0.73 ns early | 1.54 ns, 0.09 ns, 0.63 to 0.66 ns early | `make own-checks` |
+| clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | insertion 1.55 to 1.68 ns, SRAMs 0.66 to 0.73 ns early | 1.48 to 1.56 ns, 0.63 to 0.66 ns early | `make own-checks` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | |
-| cells | about 32,000 (limit 64,000) | 42,791 synthesized, 49,662 placed | 49,433 placed | |
+| cells | about 32,000 (limit 64,000) | 42,435 synthesized, 49,697 placed | 49,474 placed | |
 | power | | 37.6 mW, typical corner, workload | 37.3 mW | |
 | verification | 90% lines and branches, mutant bars 85% and 70% | 100% lines, 100% branches with 2 points excluded (99.8% by the design's own bench, which binds at a release), 97% and 95% of mutants | same bench | |
 
@@ -66,30 +75,40 @@ saving of 515 cells.
 
 ## Status
 
-Both outlines are signed off: `SIGNOFF PASS` for `tical` and `tical_narrow`
-in one `make signoff` from a clean checkout, with the own checks of both
+Release 1.1 is signed off in both outlines: `SIGNOFF PASS` for `tical` and
+`tical_narrow` in one `make signoff` from a clean checkout, each with its
+frozen check against the release 1.0 layout, with the own checks of both
 layouts and the pin comparison passing. The RTL was frozen at commit
-`2fe4609`, and two review findings changed it afterwards (the specification,
-section RTL freeze). The outline is fixed in the flow settings since then.
+`2fe4609`. Two review findings changed it afterwards, and release 1.1 changed
+it for finding V11-1 (the specification, section RTL freeze). The outline is
+fixed in the flow settings since the freeze.
 
 Closed:
 
 - The specification, interface description, reference model, RTL and
-  testbench. All 12 testbench runs pass in Verilator and in the simulator,
-  at 8, 16 and 24 tones, and five more runs check the clock-ratio range and
-  the scan-mode reset bypass.
+  testbench. All 13 testbench runs, `overrun` included, pass in Verilator and
+  in the simulator, at 8, 16 and 24 tones, and five more runs check the
+  clock-ratio range and the scan-mode reset bypass. The `overrun` run failed
+  30 of its 8,992 checks on the release 1.0 RTL (`runs/window-overrun.rst`).
 - Every fault of the design review (`doc/design_review.rst`), the outline
-  change's OC-1 to OC-3 included, each with the test or run that covers it.
+  change's OC-1 to OC-3 and release 1.1's V11-1 included, each with the test
+  or run that covers it.
 - Constraints for the `func` and `shift` modes, the designed floorplan,
   power grid (with its strap width and pitch derived in the floorplan
   document), scan chains, the clock tree with the early SRAM clock schedule,
   routing, the scripted ECO stage and GDS.
 - The narrow outline as an ECO of the wide layout (`OUTLINE=tical_narrow`),
   started from the scan-stitched wide database before repair.
+- Release 1.1 as a functional ECO of both released layouts (`make patch`):
+  the release rebuilt and checked byte for byte, the changed registers found
+  by the equivalence checker, their cones copied from the new netlist, dead
+  gates removed, new cells placed with every start cell locked, and only
+  changed nets routed again (`runs/eco-1.1.rst`).
 - The hand-off views of both outlines (`make handoff`: GDS, LEF with the
   keep-out open below Metal5, Liberty for three corners, netlists with and
   without supplies with the equivalence proof, SPEF, constraints), checked
-  against each layout.
+  against each layout, with every timing model compared with the block's own
+  timing at every port and corner (tolerance 0.010 ns, run model-compare).
 - The own checks: scan shift through all eight chains, the four-state reset
   check, clock skew and insertion delay, the layer and pin check on the GDS,
   the floorplan check and the pin comparison (`runs/own-checks.rst`), and a
@@ -107,13 +126,17 @@ Open:
 - Two mutant survivors remain. A divider sign register reloads a value that
   is always equal, so the mutant is equivalent. A ring address register
   shows only with a main clock over 4/3 times slower than the ring clock,
-  outside the supported ratio of 2/3 (`tests/README.rst`).
+  outside the supported ratio of 2/3 (`tests/README.rst`). None of the drawn
+  mutants lies in the logic that release 1.1 changed; ten mutants of that
+  logic made by hand are all caught (`runs/window-overrun.rst`).
 - The accumulator's saturation cannot be reached from the ports, so its
   branch is excluded from the sign-off's coverage and tested by a unit
   testbench instead.
 - The sign-off judges the static drop against the locked 3% per rail, not
   against the 1% share that the floorplan document derives for the block.
   The block meets both.
+- The design description holds at most 12 runs, so `overrun` stands as an
+  extra bench run of the sign-off configuration.
 
 ## Using the repository
 
@@ -130,7 +153,9 @@ project's sign-off.
 | `make tones-check` | the testbench at 8 and 24 tracked tones against the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database (`OUTLINE=tical_narrow` for the narrow outline) |
 | `make eco OUTLINE=tical_narrow` | the narrow outline from the wide layout, to GDS |
-| `make signoff` | both outlines from a clean checkout to GDS, both sign-offs, the own checks of both layouts, the pin comparison, the tone-count check and the simulator runs |
+| `make signoff` | release 1.0 rebuilt from its commit and checked, the functional ECO of both outlines to GDS, both sign-offs with their frozen tables, the own checks of both layouts, the pin comparison, the tone-count check and the simulator runs |
+| `make release-base`, `make patch OUTLINE=...` | release 1.0 rebuilt in `build/release`, and the functional ECO of one outline |
+| `make patch-paths` | worst paths into the registers that the ECO touched |
 | `make handoff` | the hand-off views of both outlines in `build/handoff/`, checked against the layouts |
 | `make own-checks` | the project's own checks on both final layouts |
 | `make layout-report` | worst paths and congestion of a layout, for run records |
@@ -148,7 +173,8 @@ says which tool runs each step.
   outlines, and the power grid with its derivation.
 - `doc/integration.rst`: the hand-off views of both outlines and what chip
   integration must know.
-- `doc/release.rst`: the release note of version 1.0.
+- `doc/release.rst`: the release notes of versions 1.1 and 1.0.
+- `eco/`: the RTL change of release 1.1 as a patch to the release 1.0 RTL.
 - `doc/design_review.rst`: the faults found in the reviews and the test or
   run that covers each.
 - `runs/`: the table of runs and a record of each run that decided
