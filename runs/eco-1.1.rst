@@ -114,3 +114,24 @@ sign-off's own (``gatesim`` on each layout), and no check that the removed
 cells match the old cones cell by cell beyond the frozen check, whose list of
 removals matches every change.
 
+
+Checks of the ECO flow seen failing
+-----------------------------------
+
+Each stop of the flow was run once on a bad input, in a scratch clone of
+``9f52a60`` (run eco-flow-faults):
+
+======================================  ================================================
+bad input                               result
+======================================  ================================================
+release MD5 of ``tical`` given as       ``release: FAIL tical final DEF has MD5
+``0123456789abcdef...``                 73408db4..., the release has 0123456789abcdef...``
+a comment added to                      ``eco: FAIL rtl/ differs from the release's RTL
+``rtl/tical_regs.sv``                   with the patches in eco/``
+one netlist compared with itself        ``changed_points: FAIL the checker ended with
+                                        exit 0, not with a list of differences``
+no frozen table committed yet           ``eco: FAIL signoff/tical.frozen.toml differs
+                                        from this ECO's``
+======================================  ================================================
+
+The last two were seen while the flow was written, in the working tree.

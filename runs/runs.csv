@@ -54,3 +54,4 @@ signoff-1.1-narrow,2026-12-25,ebc488f,signoff,0.721,0.00,0.062,0,0,781818,49474,
 handoff-1.1,2026-12-25,ebc488f,handoff,,,,,,,,,"make handoff on the layouts of signoff-1.1: 33 and 35 items pass, netlists proved equal to the RTL, every timing model within 0.0074 ns of the block's timing at 198 ports a corner; see signoff-1.1.rst"
 release-1.1,2026-12-25,ebc488f,release,0.899,0.00,0.043,0,0,785211,49697,49.8,"signoff run --release on tical (patched): SIGNOFF PASS 31 checks, record check against signoff-1.1; see release-1.1.rst"
 release-1.1-narrow,2026-12-25,ebc488f,release,0.721,0.00,0.062,0,0,781818,49474,54.7,"signoff run --release on tical_narrow (patched): SIGNOFF PASS 31 checks; see release-1.1.rst"
+eco-flow-faults,2026-12-25,9f52a60,eco,,,,,,,,,"scratch clone: a wrong release MD5 stops make release-base, and an edited rtl/ stops the patched RTL copy; each with its FAIL line; see eco-1.1.rst"
