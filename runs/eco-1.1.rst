@@ -121,17 +121,20 @@ Checks of the ECO flow seen failing
 Each stop of the flow was run once on a bad input, in a scratch clone of
 ``9f52a60`` (run eco-flow-faults):
 
-======================================  ================================================
-bad input                               result
-======================================  ================================================
-release MD5 of ``tical`` given as       ``release: FAIL tical final DEF has MD5
-``0123456789abcdef...``                 73408db4..., the release has 0123456789abcdef...``
-a comment added to                      ``eco: FAIL rtl/ differs from the release's RTL
-``rtl/tical_regs.sv``                   with the patches in eco/``
-one netlist compared with itself        ``changed_points: FAIL the checker ended with
-                                        exit 0, not with a list of differences``
-no frozen table committed yet           ``eco: FAIL signoff/tical.frozen.toml differs
-                                        from this ECO's``
-======================================  ================================================
+* A release MD5 of ``tical`` given as ``0123456789abcdef...``::
+
+      release: FAIL tical final DEF has MD5 73408db4a34a1c6ae5a0a61bb24172e4, the release has 0123456789abcdef0123456789abcdef
+
+* A comment added to ``rtl/tical_regs.sv``::
+
+      eco: FAIL rtl/ differs from the release's RTL with the patches in eco/
+
+* One netlist compared with itself::
+
+      changed_points: FAIL the checker ended with exit 0, not with a list of differences
+
+* No frozen table committed yet::
+
+      eco: FAIL signoff/tical.frozen.toml differs from this ECO's; make eco-frozen OUTLINE=tical writes it
 
 The last two were seen while the flow was written, in the working tree.
