@@ -145,6 +145,7 @@ foreach layer $layers {
     set ties 0
     set most_over 0
     set most_over_gcell null
+    set over_gcells {}
     for {set x 0} {$x < $columns} {incr x} {
         for {set y 0} {$y < $rows} {incr y} {
             set free [expr {int([$grid getCapacity $layer $x $y]) - $blocked($name,$x,$y)}]
@@ -153,6 +154,7 @@ foreach layer $layers {
             incr demand_total $demand
             if {$demand > $free} {
                 incr over
+                lappend over_gcells [gcell $x $y $demand $free]
             }
             if {$demand - $free > $most_over} {
                 set most_over [expr {$demand - $free}]
@@ -176,8 +178,8 @@ foreach layer $layers {
         fail "no demand on $name, the full route left the grid as it was"
     }
     lappend entries [format {{"layer": "%s", "direction": "%s", "free": %d, "demand": %d, "over": %d,\
-        "fullest": %s, "fullest_ties": %d, "most_over": %s}} $name [$layer getDirection] $free_total \
-        $demand_total $over [gcell {*}$fullest] $ties $most_over_gcell]
+        "fullest": %s, "fullest_ties": %d, "most_over": %s, "over_gcells": [%s]}} $name [$layer getDirection] \
+        $free_total $demand_total $over [gcell {*}$fullest] $ties $most_over_gcell [join $over_gcells ", "]]
     puts [format "congestion: %-8s demand %6d of %6d free tracks, fullest gcell %d of %d, %d gcells over" \
         $name $demand_total $free_total [lindex $fullest 2] [lindex $fullest 3] $over]
 }

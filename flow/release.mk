@@ -109,13 +109,12 @@ $(PATCH_RESULTS)/6_1_fill.odb: $(ECO_ROOT)/patch.tcl $(call content_stamp,patch_
 
 patch: $(PATCH_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco-frozen OUTLINE=$(OUTLINE) \
-	    ECO_FROZEN=$(ECO_ROOT)/$(OUTLINE).frozen.toml
-	@cmp -s $(ECO_ROOT)/$(OUTLINE).frozen.toml $(PROJECT_ROOT)/signoff/$(OUTLINE).frozen.toml \
-	    || { echo "eco: FAIL signoff/$(OUTLINE).frozen.toml differs from this ECO's; make eco-frozen OUTLINE=$(OUTLINE) writes it"; exit 1; }
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco-frozen OUTLINE=$(OUTLINE)
 
-# Write the frozen table of the outline's sign-off from the ECO's report
-ECO_FROZEN ?= $(PROJECT_ROOT)/signoff/$(OUTLINE).frozen.toml
+# Write the frozen table of release 1.1's sign-off from the ECO's report
+# Release 1.2 signs off the spare-cell layout, so this table is no longer
+# included and is kept in the build for the record.
+ECO_FROZEN ?= $(ECO_ROOT)/$(OUTLINE).frozen.toml
 eco-frozen:
 	cd $(PROJECT_ROOT) && python3 scripts/eco_frozen.py --report $(PATCH_RESULTS)/functional_eco.txt \
 	    --patch $(ECO_ROOT)/patch.json --outline $(OUTLINE) \
