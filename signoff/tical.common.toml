@@ -109,16 +109,6 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=resets +scan_mode=1"]
 
-# Window words past the 256th, the change of release 1.1
-# The design description holds the most runs that sign-off takes, so this
-# run stands here.
-[[extra_bench]]
-top = "tical_tb"
-files = ["tb/tical_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=overrun"]
-
 # Accumulator clipping, which no port input reaches
 [[coverage.exclude]]
 module = "tical_readout"
