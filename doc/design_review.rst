@@ -257,7 +257,7 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - While WINDOW_VALID is set, a WINDOW_DATA_HIGH write is refused and
        sets WINDOW_ERROR, and the pointer, the load count, the window and its
        sum stay as they are (release 1.1).
-     - ``+test=overrun`` (one word equal to the word at the pointer, then a
-       burst of five, each followed by a run whose words equal the model's,
-       a word refused while RUN is set without a window, then a reload);
-       model test
+     - ``+test=window`` (after its second rst_n, one word equal to the word
+       at the pointer, then a burst of five, each followed by a run whose
+       words equal the model's, a word refused while RUN is set without a
+       window, then a reload); model test

@@ -553,7 +553,7 @@ still set. Every later spectrum then used the replaced word, every offset was
 divided by a wrong sum, and nothing at the ports showed it. In release 1.1
 such a write is refused and sets WINDOW_ERROR (section Averaging runs). The
 layouts of release 1.1 are functional ECOs of those of release 1.0 (release
-notes, section Release 1.1). The testbench run ``overrun`` covers it.
+notes, section Release 1.1). The testbench run ``window`` covers it.
 
 
 Outline change

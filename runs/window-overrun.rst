@@ -123,3 +123,111 @@ that lists the run, where all 39 runs pass.
 
 Synthesis, equivalence, gate-level simulation and both layouts were not run
 on the new register file.
+
+
+Folded into the window run
+--------------------------
+
+At a release, the sign-off simulates only the runs of the design description,
+on the RTL and on the gate-level netlists. As an extra bench, ``overrun`` was
+therefore never run there. Its sequence now ends the ``window`` run. After the
+window run's last set and its final register checks, ``rst_n`` is pulsed, and
+the sequence follows with the same windows, snapshots, words and model results
+as before. Because of that reset, the second part starts from the same state
+as the separate run did, so the checks of both runs and their expected values
+stand unchanged. The generator writes both parts into the window run's case
+folder (``extra_words.hex`` holds the words past the 256th). The extra bench
+and the ``overrun`` case folder were removed. The window run now covers
+1,006 us of simulated time. Its watchdog was raised from 2 to 3 ms, because
+at a 20 ns ``clk`` the run takes 2.2 ms.
+
+The window run makes 25,812 checks in Verilator, two more than the two runs
+made together. The checks were counted by message on a copy of both benches.
+The counts agree but for the block numbers of the second part and two more
+checks that ``coef_valid`` is low while ``rst_n`` is low, because the second
+reset lasts longer than the part of the reset at time zero in which those
+checks are armed.
+
+In run ``window-fold-1.0``, the bench was built in Verilator against the RTL of
+release 1.0 (``c069b8e``). The window run fails 30 of 25,812 checks, and in
+the simulator 30 of 25,811. These are the same 30 failures that ``overrun``
+gave, and all of them come after the second reset::
+
+    [719947.1 ns] FAIL frame  read 02 at edge 35997: read of 08 accepted at edge 35989 returned 81, expected 80 under mask ff
+    [720107.1 ns] FAIL frame  read 08 at edge 36005: read of 02 accepted at edge 35997 returned 02, expected 22 under mask 3f
+    [783195.8 ns] FAIL coefficient word 0ff68a0149800032, expected 0ff6800149800032 from the model (offset -2422/-2432 gain 5272/5272 skew 50/50)
+    [847252.4 ns] FAIL coefficient word 0ff5a40100b0033c, expected 0ff570ff92b0017e from the model (offset -2652/-2704 gain 4107/-1749 skew 828/382)
+    [1006207.1 ns] 25812 checks, 30 failures
+
+Run ``window-fold`` repeated the runs on the current RTL. ``make sim`` now runs
+the twelve runs of the description and no extra one, and all of them pass. The
+tone-count check passes 36 runs at 8, 16 and 24 tones, and the committed cases
+equal what the generator writes.
+
+=======================================  ============================  ============================
+run                                      Verilator                     simulator
+=======================================  ============================  ============================
+``window`` on release 1.0                30 of 25,812 checks fail      30 of 25,811 checks fail
+``window``                               25,812 checks pass            25,811 checks pass
+``window``, ``clk`` 13.33 ns             26,309 checks pass            26,321 checks pass
+``window``, ``clk`` 20 ns with a         26,308 checks pass            26,320 checks pass
+30 ns ``ring_clk``
+twelve runs of the description           all pass                      all pass
+=======================================  ============================  ============================
+
+The design description allows the twelve runs 40 s of wall time together. In
+Verilator, with ``+period_ns=7.142`` added last as the sign-off does, they took
+the following times in five rounds on a shared machine:
+
+==================================  ==================  ==================
+bench                               twelve runs         ``window`` alone
+==================================  ==================  ==================
+before, with ``overrun`` separate   1.25 to 1.64 s      0.18 to 0.19 s
+after, folded                       1.39 to 1.52 s      0.30 to 0.32 s
+==================================  ==================  ==================
+
+On its own, ``overrun`` had taken 0.14 s.
+
+Run ``window-fold-mutants`` repeated the ten changes of the table above. Each
+was run through the twelve runs of the description in the simulator, and the
+window run caught every one of them:
+
+====================================================  =====================================  ===============
+change in ``tical_regs``                              caught by                              window failures
+====================================================  =====================================  ===============
+store without ``!window_valid``                       ``window``                             20
+store with ``window_valid`` for ``!window_valid``     every run but ``resets``               129
+store without ``window_idle``                         ``ring``, ``resets``, ``window``       1
+refusal of WINDOW_DATA_HIGH without ``window_valid``  ``window``                             10
+refusal with ``!window_valid`` for ``window_valid``   every run but ``resets``               28
+refusal of WINDOW_DATA_HIGH without ``!window_idle``  ``window``                             2
+no refusal of WINDOW_DATA_HIGH                        ``window``                             12
+no refusal of WINDOW_ADDRESS                          ``ring``, ``window``                   5
+WINDOW_ERROR not cleared by a reload                  ``ring``, ``window``                   17
+WINDOW_ERROR never set                                ``ring``, ``resets``, ``window``       21
+====================================================  =====================================  ===============
+
+In run ``window-fold-function``, ``signoff run signoff/tical.toml --only
+bench,coverage,mutants -j 4`` passed on the working tree. Its figures equal
+those of ``window-overrun-function``, and the twelve runs took 1.5 s of
+simulation (``rtl_simulation_s``):
+
+================  =============================================  ========
+figure            result                                         bar
+================  =============================================  ========
+lines             100% (1,175 of 1,175), also by the twelve      90%
+                  runs alone
+branches          100% (572 of 572), 2 points excluded, 99.8%    90%
+                  by the twelve runs alone
+mutants, all      96.7% (29 of 30 caught, 2 proved equivalent,   85%
+                  1 set aside), also by the twelve runs alone
+mutants, control  95% (19 of 20 caught, 2 proved equivalent),    70%
+                  also by the twelve runs alone
+================  =============================================  ========
+
+The survivors are again the divider's ``negative_held`` (mutant 17) and the
+ring node's ``address`` (mutant 108). As before, none of the drawn mutants lies
+in ``window_store``, ``window_refused`` or ``window_error``.
+
+Synthesis, gate-level simulation and the full sign-off were not run for this
+change, which touches only the testbench, the case generator and its cases.
