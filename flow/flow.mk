@@ -203,12 +203,12 @@ eco: final $(ECO_RESULTS)/6_1_fill.odb
 # Draw the final layouts for the documents
 # The pictures are drawn by OpenROAD from the DEFs, since the router writes
 # no pictures.
-LAYOUT_IMAGES = doc/layout.png:500:base_patch doc/layout_tical.png:1000:base_patch \
-                doc/layout_tical_narrow.png:1000:narrow_patch
+LAYOUT_IMAGES = doc/layout.png:500:base_spare doc/layout_tical.png:1000:base_spare \
+                doc/layout_tical_narrow.png:1000:narrow_spare
 layout-image:
 	@cd $(PROJECT_ROOT) && for image in $(LAYOUT_IMAGES); do \
 	    file=$${image%%:*}; rest=$${image#*:}; \
-	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SPARE_PREFIX=$(SPARE_PREFIX) \
 	    SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	    DEF_FILE=$(FLOW_WORK)/results/ihp-sg13g2/tical/$${rest#*:}/6_final.def \
 	    IMAGE_FILE=$(PROJECT_ROOT)/$$file IMAGE_WIDTH=$${rest%%:*} \
@@ -220,8 +220,8 @@ layout-image:
 # Write the pin table of both outlines for the integration notes
 pin-table:
 	cd $(PROJECT_ROOT) && python3 scripts/pin_table.py \
-	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_patch/6_final.def \
-	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_patch/6_final.def --output doc/pins.rst
+	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare/6_final.def \
+	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare/6_final.def --output doc/pins.rst
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -255,14 +255,19 @@ signoff-early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
 # Build the outline's layout again and judge it
-# The layout is the functional ECO of the released one, so the ECO's netlist
-# and patch and the outline's patched variant are made again, and the release
-# base is rebuilt whenever it is missing or its commit changed.
+# The layout is the released one with its functional ECO and then its spare
+# cells, so the ECO's netlist and patch, the patched variant and the spare
+# cells are made again, and the release base is rebuilt whenever it is
+# missing or its commit changed.
 SIGNOFF_RECORD ?=
 signoff-full:
 	$(if $(filter tical_narrow,$(OUTLINE)),,rm -rf $(ECO_ROOT))
+	rm -rf $(SPARE_ROOT)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(PATCH_VARIANT)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(SPARE_VARIANT)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk patch OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-start OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spares OUTLINE=$(OUTLINE)
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --out build/signoff/$(OUTLINE) -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
 
 flow-clean:

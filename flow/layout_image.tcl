@@ -53,13 +53,19 @@ proc strongest {tally} {
 }
 
 # Collect the standard cells
+# Spare cells are drawn as one mark a group, over the units.
 set cells {}
+set spare_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
         continue
     }
     set name [$inst getName]
+    if {[string match $::env(SPARE_PREFIX)* $name]} {
+        lappend spare_cells $inst
+        continue
+    }
     lappend cells $name
     set unit($name) [unit_of $name]
     set votes($name) {}
@@ -238,12 +244,35 @@ set keepout_height [expr {[$keepout yMax] / $dbu}]
 add_lines [expr {$keepout_width / 2}] [expr {$keepout_height / 2}] \
     [list keep-out "fuse bank" [format "%.2f x %.2f" $keepout_width $keepout_height]]
 
+# Mark each spare-cell group at the centre of its cells
+set spare_groups [dict create]
+foreach inst $spare_cells {
+    regexp "^($::env(SPARE_PREFIX)g\\d+)_" [$inst getName] -> group
+    set box [$inst getBBox]
+    dict lappend spare_groups $group [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+dict for {group places} $spare_groups {
+    set xs {}
+    set ys {}
+    foreach {x y} $places {
+        lappend xs $x
+        lappend ys $y
+    }
+    add_label -position [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] -size $text_size -color white "\u25a0"
+}
+puts "layout_image: [dict size $spare_groups] spare-cell groups of [llength $spare_cells] cells"
+
 # Draw the legend below the die
 set entries {}
 foreach {name_of_unit group colour} $unit_colours {
     lappend entries $name_of_unit $colour
 }
 lappend entries "clock tree and rest" $other_colour
+if {[dict size $spare_groups] > 0} {
+    lappend entries "spare-cell group" white
+}
 set entry_width [expr {$die_width / 5}]
 set swatch_width [expr {1.2 * $line_height}]
 set position 0

@@ -15,10 +15,12 @@ SPARE_TIE = sg13g2_tielo
 # Every logic cell lies within the reach of a complete group's centre
 # (Manhattan). The grid keeps 5 um of it for placing a group in the free
 # sites around its point. Groups keep 20 um from every gcell where the
-# release's global route overfilled Metal2.
+# release's global route overfilled Metal2, and out of the channel east of
+# the stage banks, whose Metal2 is the fullest of the block.
 SPARE_REACH_UM = 150
 SPARE_ALLOWANCE_UM = 5
 SPARE_CONGESTION_LAYER = Metal2
 SPARE_CONGESTION_MARGIN_UM = 20
+SPARE_EAST_OF = u_stage_ram*.u_macro
 SPARE_WIRE_RC = 2.07259E-03 1.73072E-04
 

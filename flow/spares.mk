@@ -39,7 +39,7 @@ $(SPARE_ROOT)/congestion.json: $(RELEASE_CHECKED) $(call content_stamp,spare_con
 
 # Plan the groups
 SPARE_SETTINGS = $(SPARE_PREFIX) $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_REACH_UM) $(SPARE_ALLOWANCE_UM) \
-                 $(SPARE_CONGESTION_LAYER) $(SPARE_CONGESTION_MARGIN_UM) $(SPARE_WIRE_RC)
+                 $(SPARE_CONGESTION_LAYER) $(SPARE_CONGESTION_MARGIN_UM) $(SPARE_EAST_OF) $(SPARE_WIRE_RC)
 $(SPARE_ROOT)/plan.tcl: $(SPARE_ROOT)/congestion.json $(SPARE_START) \
         $(call content_stamp,spare_plan_$(OUTLINE),$(PROJECT_ROOT)/scripts/spare_plan.py,$(SPARE_SETTINGS))
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-start OUTLINE=$(OUTLINE)
@@ -48,6 +48,7 @@ $(SPARE_ROOT)/plan.tcl: $(SPARE_ROOT)/congestion.json $(SPARE_START) \
 	    --patch $(ECO_ROOT)/patch.json --cells $(SPARE_CELLS) --tie $(SPARE_TIE) --prefix $(SPARE_PREFIX) \
 	    --reach $(SPARE_REACH_UM) --allowance $(SPARE_ALLOWANCE_UM) \
 	    --congestion-layer $(SPARE_CONGESTION_LAYER) --congestion-margin $(SPARE_CONGESTION_MARGIN_UM) \
+	    --east-of '$(SPARE_EAST_OF)' \
 	    --wire-rc $(SPARE_WIRE_RC) --outline $(OUTLINE) --json $(SPARE_ROOT)/plan.json --tcl $@ \
 	    > $(SPARE_ROOT)/plan.log || { cat $(SPARE_ROOT)/plan.log; exit 1; }
 	cat $(SPARE_ROOT)/plan.log

@@ -2,6 +2,7 @@
 """Spare-cell plan of a released layout"""
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -170,6 +171,8 @@ def main():
     parser.add_argument("--allowance", type=float, required=True, help="reach kept for placing a group, um")
     parser.add_argument("--congestion-layer", required=True)
     parser.add_argument("--congestion-margin", type=float, required=True)
+    parser.add_argument("--east-of", required=True,
+                        help="macros (a name pattern) east of which no group stands, over their height")
     parser.add_argument("--wire-rc", nargs=2, type=float, required=True,
                         help="signal wire resistance (kohm/um) and capacitance (pF/um)")
     parser.add_argument("--outline", required=True)
@@ -233,6 +236,15 @@ def main():
         fail(f"no {arguments.congestion_layer} gcells over capacity in {arguments.congestion}")
     congested = [grow(box, arguments.congestion_margin) for box in over]
     excluded += [(f"{arguments.congestion_layer} over capacity", box) for box in congested]
+
+    # Keep the channel east of the named macros free
+    # Its wires run past the macros' east edges to the core edge.
+    macros = [cell["box"] for cell in layout["cells"] if fnmatch.fnmatch(cell["name"], arguments.east_of)]
+    if not macros:
+        fail(f"no instance matches {arguments.east_of}")
+    east = (max(box[2] for box in macros), min(box[1] for box in macros), core[2] + group_radius,
+            max(box[3] for box in macros))
+    excluded.append((f"east of {arguments.east_of}", grow(east, group_radius)))
 
     # Lay out the places where a group may stand
     # Each row's centre line is sampled every two sites, and a sample is
