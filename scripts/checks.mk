@@ -7,17 +7,19 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 ifndef SIM_TEST
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
+include $(PROJECT_ROOT)/flow/spare_settings.mk
 
 # Layout of each outline
-# The final layouts are the functional ECOs of the released ones. Placement,
-# scan chains and the outline are those of the release, whose flow the ECO
-# build rebuilt, and both outlines hold the chains that the wide flow
-# stitched, so the chain report of the wide flow serves both.
+# The final layouts are those of release 1.2, the functional ECOs of release
+# 1.1 with spare cells added. Placement, scan chains and the outline are
+# those of the release, whose flow the ECO build rebuilt, and both outlines
+# hold the chains that the wide flow stitched, so the chain report of the
+# wide flow serves both.
 OUTLINE ?= tical
 OUTLINES = tical tical_narrow
 CHECK_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
 CHECK_FLOW = $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical
-CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_patch
+CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare
 RELEASE_FLOW ?= $(PROJECT_ROOT)/build/release/source/build/flow
 CHECK_REPORTS ?= $(RELEASE_FLOW)/reports/ihp-sg13g2/tical/base
 CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks/$(OUTLINE)
@@ -31,8 +33,9 @@ XPROP_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CLOCK_LAYOUT ?= $(CHECK_RESULTS)/6_final.def
 LAYER_GDS ?= $(CHECK_RESULTS)/6_final.gds
 LAYER_DEF ?= $(CHECK_RESULTS)/6_final.def
+SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
 
-OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan
+OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares
 
 .PHONY: own-checks own-checks-outline compare-pins check-outline-floorplan $(OWN_CHECKS)
 
@@ -57,8 +60,8 @@ own-checks-outline:
 
 # Compare the pins of the two final layouts
 compare-pins:
-	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_patch/6_final.def \
-	    --narrow $(CHECK_FLOW)/narrow_patch/6_final.def
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_spare/6_final.def \
+	    --narrow $(CHECK_FLOW)/narrow_spare/6_final.def
 
 # Hold the placed layout to the floorplan and scan targets of its outline
 check-outline-floorplan:
@@ -99,6 +102,15 @@ check-clocks:
 check-layers:
 	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_layers.py --gds $(LAYER_GDS) --def $(LAYER_DEF) \
 	    --config $(CHECK_CONFIG_FILES)
+
+# Check the spare cells' ties, loads and reach
+SPARE_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(UNIT_MACROS),$(UNIT_KIT)/sg13g2_sram/lef/$(macro).lef)
+
+check-spares:
+	cd $(PROJECT_ROOT) && python3 scripts/check_spares.py --def $(SPARE_DEF) --lef $(SPARE_CHECK_LEFS) \
+	    --chains $(SCAN_CHAINS) --prefix $(SPARE_PREFIX) --cells $(SPARE_CELLS) --tie $(SPARE_TIE) \
+	    --reach $(SPARE_REACH_UM)
 
 # Unit testbenches
 # Every tb/unit/NAME_tb.sv holds the module NAME_tb and is built with the
@@ -152,7 +164,7 @@ density-report:
 	    variant=$$( [ $$outline = tical_narrow ] && echo narrow || echo base ); \
 	    work=$(PROJECT_ROOT)/build/density/$$outline; rm -rf $$work; mkdir -p $$work; \
 	    echo "density: $$outline"; \
-	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_patch/6_final.gds --topcell=tical \
+	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_spare/6_final.gds --topcell=tical \
 	        --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$$work > $$work/density.log 2>&1; \
 	    grep -q "Density % =" $$work/density.log || { echo "density: FAIL no density figures in $$work/density.log"; exit 1; }; \
 	    grep "Density % =" $$work/density.log | sed 's/.*: /density: /'; \
