@@ -9,9 +9,9 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The flow extracts once, with typical rules, so each corner's parasitics are
 # taken from the sign-off's extraction, and the check holds that run to this
 # layout.
-HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_patch
+HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare
 SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical
-HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_patch
+HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare
 SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow
 
 # Take the die and the keep-out from each outline's flow settings
@@ -60,7 +60,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk check-handoff HANDOFF_OUTLINE=$*
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
-# Collect the layout, constraints and parasitics
+# Collect the layout, constraints, parasitics and spare-cell list
 handoff-collect:
 	@[ -n "$(HANDOFF_LAYOUT)" ] && [ -n "$(SIGNOFF_RUN)" ] \
 	    || { echo "handoff: FAIL no layout or sign-off run for the outline $(HANDOFF_OUTLINE)"; exit 1; }
@@ -74,6 +74,8 @@ handoff-collect:
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/tical_$$corner.spef; \
 	done
+	cd $(PROJECT_ROOT) && python3 scripts/spare_list.py --def $(HANDOFF_LAYOUT)/6_final.def \
+	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv
 
 # Write the abstract, the netlists and the shift constraints
 handoff-abstract:
@@ -129,7 +131,7 @@ check-handoff:
 	    --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical/tical.lef \
 	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) \
-	    --corners $(HANDOFF_CORNERS) --synth-rtl $(ECO_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
+	    --spare-prefix $(SPARE_PREFIX) --corners $(HANDOFF_CORNERS) --synth-rtl $(ECO_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
 
 # Time the ports of the routed layout, one corner a session
 # OpenROAD reads the final DEF, since it cannot read the router's database.

@@ -1,6 +1,7 @@
 # Hand-off view check
 
 import argparse
+import csv
 import filecmp
 import hashlib
 import json
@@ -152,6 +153,24 @@ def read_def_layout(path):
     return layout
 
 
+def read_def_spares(path, prefix):
+    """Spare components of the DEF as name: (cell, x_um, y_um, orient)."""
+    text = read_text(path)
+    if text is None:
+        return None
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not components:
+        return None
+    spares = {}
+    for name, master, rest in re.findall(r"^\s*- (\S+) (\S+)(.*?);\s*$", components.group(1), re.M | re.S):
+        if name.startswith(prefix):
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+            spares[name] = (master, nm(int(place.group(1)) / int(units.group(1))),
+                            nm(int(place.group(2)) / int(units.group(1))), place.group(3)) if place else None
+    return spares
+
+
 def file_hash(path):
     with open(path, "rb") as file:
         return hashlib.sha256(file.read()).hexdigest()
@@ -291,6 +310,7 @@ parser.add_argument("--layer-map", required=True)
 parser.add_argument("--cell-lefs", nargs="+", required=True)
 parser.add_argument("--wide-lef")
 parser.add_argument("--east-strip", type=float)
+parser.add_argument("--spare-prefix", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--synth-rtl", required=True)
 parser.add_argument("--rtl", nargs="+", required=True)
@@ -488,6 +508,38 @@ if args.wide_lef and lef is not None:
                f"{len(mismatched)} pins differ, such as {mismatched[:4]}" if mismatched else
                f"every signal pin in place, {east} of them moved with the east edge")
 
+# Hold the spare-cell list to the layout
+# Every spare of the DEF must be listed with its cell, place and group, and
+# the list must hold nothing else.
+spare_text = read_text(os.path.join(views, "tical_spares.csv"))
+def_spares = read_def_spares(args.def_file, args.spare_prefix)
+if spare_text is not None and def_spares is not None:
+    rows = list(csv.reader(spare_text.splitlines()))
+    header = ["instance", "cell", "x_um", "y_um", "orient", "group"]
+    listed = {}
+    groups = set()
+    wrong = []
+    for row in rows[1:]:
+        group = re.match(rf"({re.escape(args.spare_prefix)}g\d+)_", row[0]) if len(row) == len(header) else None
+        try:
+            place = (row[1], nm(row[2]), nm(row[3]), row[4])
+        except (IndexError, ValueError):
+            place = None
+        if place is None or group is None or row[5] != group.group(1) or row[0] in listed:
+            wrong.append(f"row {','.join(row)[:60]}")
+            continue
+        listed[row[0]] = place
+        groups.add(row[5])
+    missing = sorted(set(def_spares) - set(listed))
+    extra = sorted(set(listed) - set(def_spares))
+    moved = sorted(name for name in set(def_spares) & set(listed) if def_spares[name] != listed[name])
+    report("spare list", bool(listed) and rows[:1] == [header] and not (wrong or missing or extra or moved),
+           f"{len(listed)} spares in {len(groups)} groups listed against {len(def_spares)} in the DEF; "
+           f"header {'as expected' if rows[:1] == [header] else rows[:1]}, unread {wrong[:3]}, unlisted {missing[:3]}, "
+           f"not in the DEF {extra[:3]}, cell or place differs {moved[:3]}")
+elif def_spares is None:
+    report("spare list", False, f"no COMPONENTS in {args.def_file}")
+
 # Check each corner's timing model and parasitics
 for corner in args.corners:
     liberty = read_text(os.path.join(views, f"tical_{corner}.lib"))
@@ -506,6 +558,11 @@ for corner in args.corners:
                and abs(float(cell.group(2)) - die_area) < 0.01,
                f"cell {cell.group(1)}, area {cell.group(2)} um2 against the die's {die_area:.3f}"
                if cell else "no cell with an area")
+        leakage = re.search(r'cell \("tical"\) \{[^{}]*?cell_leakage_power : ([-0-9.eE+]+);', liberty)
+        unit = re.search(r"leakage_power_unit : \"?(\w+)\"?;", liberty)
+        report(f"{corner} leakage", leakage is not None and unit is not None and float(leakage.group(1)) > 0,
+               f"cell_leakage_power {leakage.group(1)} x {unit.group(1) if unit else 'no unit'}"
+               if leakage else "no cell_leakage_power on the cell tical")
         lib_pins = dict(re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction : (\w+);', liberty))
         compare_ports(f"{corner} liberty pins", lib_pins, ports)
         sample = liberty_pin(liberty, "smp_data[0]")
