@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spares {}
 foreach pass {widest rest} {
     foreach group $::spare_groups {
@@ -102,12 +103,30 @@ foreach pass {widest rest} {
                 lappend names [list [spare_name $group_name $::spare_tie]_$index $::spare_tie]
             }
         }
+        # Lay the cells out in five rows around the point
+        # The placer then moves each to the nearest free sites, and the
+        # group's centre stays near its grid point.
+        set rows [dict create]
+        set index 0
         foreach entry $names {
-            lassign $entry name cell_name
-            set inst [odb::dbInst_create $block [master $cell_name] $name]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            lappend spares $inst
+            dict lappend rows [lindex {0 -1 1 -2 2} [expr {$index % 5}]] $entry
+            incr index
+        }
+        dict for {row entries} $rows {
+            set width 0
+            foreach entry $entries {
+                incr width [[master [lindex $entry 1]] getWidth]
+            }
+            set left [expr {$x - $width / 2}]
+            set bottom [expr {$y + $row * $row_height - $row_height / 2}]
+            foreach entry $entries {
+                lassign $entry name cell_name
+                set inst [odb::dbInst_create $block [master $cell_name] $name]
+                $inst setLocation $left $bottom
+                $inst setPlacementStatus PLACED
+                lappend spares $inst
+                incr left [[master $cell_name] getWidth]
+            }
         }
     }
     detailed_placement

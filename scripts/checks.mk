@@ -73,7 +73,7 @@ check-outline-floorplan:
 # Shift a pattern through every scan chain of the netlist
 check-scan-shift:
 	cd $(PROJECT_ROOT) && python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	    --build $(CHECK_BUILD)/scan_shift --simulator "$(SIM_TEST)"
+	    --build $(CHECK_BUILD)/scan_shift --simulator "$(SIM_TEST)" --spare-prefix $(SPARE_PREFIX)
 
 # Check the control outputs after reset on the RTL and the netlist
 check-xprop:

@@ -138,6 +138,7 @@ parser.add_argument("--chains", default=os.path.join(REPORTS, "scan_chains.txt")
 parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/scan_shift"))
 parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/run_simulation.sh"))
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
 arguments = parser.parse_args()
 
 # Trace the eight chains in the netlist
@@ -153,7 +154,20 @@ for chain in range(CHAINS):
     polarities.append(polarity)
     traced.append(flops)
     print(f"scan_shift: chain {chain} has {len(flops)} flip-flops{', inverted' if polarity else ''}", flush=True)
-scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
+
+# Leave out the spare flip-flops
+# A spare stays off the chains until a metal-only change uses it, and is
+# known by its name and by its clock on a tie cell. Any other flip-flop off
+# the chains fails.
+def tied(net):
+    source = drivers.get(net)
+    return source is not None and source[0] != "assign" and cells[source[0]][0].startswith("sg13g2_tie")
+
+
+spares = [name for name, (master, pins) in cells.items()
+          if SCAN_FLOP.match(master) and name.startswith(arguments.spare_prefix) and tied(pins.get("CLK"))]
+scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master)) - len(spares)
+print(f"scan_shift: {len(spares)} spare flip-flops with a tied clock left out", flush=True)
 if sum(lengths) != scan_flops:
     fail(f"the chains hold {sum(lengths)} of {scan_flops} scan flip-flops")
 

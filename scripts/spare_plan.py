@@ -284,7 +284,7 @@ def main():
                 free[index, first:last] = 0
     for box in layout["blockages"]:
         for y, index in row_index.items():
-            if box[1] - 1e-6 <= y < box[3] - 1e-6:
+            if box[1] < y + layout["row_height"] - 1e-6 and y < box[3] - 1e-6:
                 free[index, max(0, int((box[0] - core[0]) / site)):max(0, int(math.ceil((box[2] - core[0]) / site)))] = 0
     widest = int(math.ceil(max(sizes[master][0] for master in arguments.cells) / site - 1e-6))
     runs = numpy.zeros((len(row_ys), columns + 1), dtype=numpy.int64)
