@@ -10,7 +10,9 @@ peak search, the power grid and the ring status) had the same kind of review,
 which gave R3-1 to R3-5. The outline change had its own review, given the
 requirements and the plan's outline-change section, which gave OC-1 to OC-3.
 V11-1 is a fault that the interface description of release 1.0 stated itself,
-in its section Window loading, and release 1.1 fixes it in the RTL.
+in its section Window loading, and release 1.1 fixes it in the RTL. V12-1 and
+V12-2 came from a reading of release 1.1, and release 1.2 fixes them in the
+layouts and the testbench.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -261,3 +263,23 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        at the pointer, then a burst of five, each followed by a run whose
        words equal the model's, a word refused while RUN is set without a
        window, then a reload); model test
+   * - V12-1
+     - The layouts of release 1.1 hold no spare cell, so once the base layers
+       are on a mask set no logic change can be made in the metal layers
+       alone, and every fix after tapeout costs a full mask set.
+     - moderate
+     - Release 1.2 adds groups of spare cells on a grid to both layouts, with
+       every input tied low and every output open, within 150 um of every
+       logic cell (specification, section Spare cells).
+     - own check ``check-spares`` of both layouts; ``[frozen]`` check of both
+       sign-offs against release 1.1; run ``spares-1.2``
+   * - V12-2
+     - The run that covers V11-1 stood as an extra run of the sign-off
+       configuration, outside the design description's twelve runs, so the
+       testbench and gate-level runs of a release never exercised the change
+       of release 1.1.
+     - minor
+     - Its sequence is folded into the ``window`` run, after a further rst_n,
+       with every check of both runs kept (release 1.2).
+     - ``+test=window``, which fails 30 of its checks on the release 1.0 RTL
+       (run ``window-fold-1.0``)

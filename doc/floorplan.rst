@@ -470,6 +470,51 @@ it elsewhere or ends on it. ``scan_out`` is driven through a buffer from the
 last flip-flop of each chain.
 
 
+Spare cells
+-----------
+
+Release 1.2 places groups of spare cells over the rows of both outlines, each
+group 15 logic cells and five tie cells (the specification, section Spare
+cells, gives the contents and the reasons). The layout pictures above mark
+each group with a white square at the centre of its cells. ``make
+spare-plan`` derives the places from the final layout of release 1.1, and
+``make spares`` adds the groups to that layout, with every cell of the release
+locked, and routes only their tie nets.
+
+Groups keep off these areas, each grown by 5 um:
+
+* the placement blockages, which cover the keep-out and every SRAM with its
+  halo,
+* the gcells where the global route of release 1.0, which release 1.1 kept,
+  put more Metal2 wires than there are free tracks, grown by another 20 um
+  (159 gcells in the wide outline and 193 in the narrow one, in the gap
+  between the two SRAMs of the upper stage bank and east of that bank, and in
+  the narrow outline also in the gap of the lower bank and in two gcells
+  beside the keep-out),
+* the channel east of the stage banks, from their east edge to the core edge
+  over their height, whose Metal2 is the fullest of the block (routing
+  excerpts of run signoff-1.1: 14 wires over 5 free tracks at 1,807.2 um by
+  936.0 um in the wide outline).
+
+A grid point that lands in one of them moves to the nearest rows with room for
+a group within one pitch, or is dropped. The groups are then legalized, the
+flip-flops first, in the free sites around their points.
+
+==============================================  ============  ============
+figure                                          ``tical``     ``tical_narrow``
+==============================================  ============  ============
+grid pitch, origin in pitches                   131 um, 0.25  125 um, 0
+groups, cells with ties                         70, 1,400     69, 1,380
+worst reach to a grid point                     144.7 um      144.1 um
+worst reach to a placed group (own check)       145.8 um      148.2 um
+largest distance of a spare from its centre     36.1 um       40.7 um
+==============================================  ============  ============
+
+The figures of the placed groups come from ``check-spares`` in run
+``signoff-1.2``. In both outlines the worst cell lies in the capture
+channel, the 90 um of rows between the two capture SRAMs.
+
+
 Narrow outline
 --------------
 

@@ -27,8 +27,8 @@ Delivered views
 
 ``make handoff`` writes the views of each outline to its own folder,
 ``build/handoff/tical/`` and ``build/handoff/tical_narrow/``. Each is made
-from the layout of that outline's ECO stage, which is the layout that its
-sign-off judges (``build/signoff/tical`` and ``build/signoff/tical_narrow``).
+from the layout of that outline's spare-cell stage, which is the layout that
+its sign-off judges (``build/signoff/tical`` and ``build/signoff/tical_narrow``).
 The target rebuilds neither the layouts nor the sign-off runs, so you run
 ``make signoff`` first, and ``make handoff`` stops if an input is missing.
 The file names are the same in both folders, and the cell is ``tical`` in
@@ -46,6 +46,7 @@ file                            contents
 ``tical_func.sdc``              constraints of mode ``func`` on the routed layout
 ``tical_shift.sdc``             constraints of mode ``shift`` on the routed layout
 ``equivalence/``                verdict and report of the proof of ``tical.v`` against the RTL
+``tical_spares.csv``            every spare cell and tie: instance, cell, place in um, orientation, group
 ==============================  ============================================================
 
 The work files and the tools' logs stay in ``build/handoff_work/``.
@@ -200,6 +201,23 @@ TopMetal1 (7% against 25%), and over no maximum, in both outlines
 (``make density-report``, run density). Chip fill must close these.
 
 
+Spare cells
+-----------
+
+Both layouts hold groups of spare cells for a later metal-only change: 70
+groups in ``tical`` and 69 in ``tical_narrow``, each of 15 logic cells, a
+scan flip-flop among them, and five tie cells (specification, section Spare
+cells). They stand on a grid over the standard-cell rows, so every logic cell
+lies within 150 um of a group, and none stands in the keep-out, on an SRAM or
+its halo, or in the channel east of the stage banks. ``tical_spares.csv``
+lists each one with its place, and the netlists hold them as cells whose
+inputs are tied low and whose outputs are open. Every spare's name begins
+with ``spare_``. The spares add no pin and change no arc of the timing
+models. Their leakage is part of the models' ``cell_leakage_power``, and
+their 17,270 um2 (17,024 um2 in the narrow outline) lie inside the die, whose
+area the models give as before.
+
+
 How the views are made
 ----------------------
 
@@ -261,6 +279,9 @@ goes:
 * both SDC files create ``clk`` and ``ring_clk``,
 * the equivalence proof passed on this ``tical.v``, and ``tical.pg.v`` is the
   same netlist with its supplies tied,
+* ``tical_spares.csv`` lists every spare cell of the layout with its cell and
+  place, and nothing else, and every Liberty file carries the block's
+  leakage,
 * the RTL that synthesis read equals the RTL of the checkout,
 * for the narrow outline, its LEF is the wide one's with the east edge and the
   east pins 120.00 um further west.

@@ -4,7 +4,68 @@ Release notes
 Lauter-TICAL is handed to chip integration as a hard macro in two outlines of
 one netlist, the wide ``tical`` and the narrow ``tical_narrow``. Both are
 delivered until the floorplan owner approves the outline change for the east
-neighbour. Release 1.1 is the current release.
+neighbour. Release 1.2 is the current release.
+
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both layouts of release 1.1 (design review,
+finding V12-1), so that a logic change after the base layers are on a mask
+set can be made in the metal and via layers alone. It is the last change to
+the base layers before tapeout. The function, the ports and registers, the
+timing of every released path, the clock tree and the scan chains are those
+of release 1.1, and the netlist that synthesis made for release 1.1 stays the
+reference of the equivalence check. The testbench's ``window`` run now also
+holds the sequence of words past the 256th, so the runs of a release cover
+the change of release 1.1 (finding V12-2). The figures come from commit
+``f2d41d1``, which run ``signoff-1.2`` rebuilt from a clean clone.
+
+What was added
+~~~~~~~~~~~~~~
+
+Each group holds 15 logic cells, one of each kind that the logic is mostly
+made of, the scan flip-flop with reset among them, and five tie cells that
+hold every input low. No output is connected. Every spare's name begins with
+``spare_`` (specification, section Spare cells).
+
+=====================================  ==============  ================
+figure                                 ``tical``       ``tical_narrow``
+=====================================  ==============  ================
+groups                                 70              69
+cells added, ties included             1,400           1,380
+share of the placed cells              2.82%           2.79%
+area of the spares                     17,270 um2      17,024 um2
+worst reach, limit 150 um              145.8 um        148.2 um
+leakage at the typical corner, 1.1     10.33 uW        10.26 uW
+leakage at the typical corner, 1.2     10.54 uW        10.46 uW
+cells removed, moved or resized        0               0
+nets routed again                      558             609
+=====================================  ==============  ================
+
+The views gain ``tical_spares.csv``, the list of the spares with their
+places, and every timing model now carries the block's leakage. No pin, arc
+or area of the models changed.
+
+Runs that sign it
+~~~~~~~~~~~~~~~~~
+
+=====================  ==================================================================
+run                    result
+=====================  ==================================================================
+``signoff-1.2``        ``make signoff`` on a clean clone: the release 1.0 layouts rebuilt
+                       and patched to release 1.1 byte for byte, the spares of both,
+                       ``SIGNOFF PASS`` for ``tical`` and ``tical_narrow`` (30 checks
+                       each, the frozen check against the release 1.1 layout included),
+                       every own check of both layouts, ``check-spares`` among them,
+                       the pin comparison, the tone-count check and the simulator pass
+``release-1.2``        ``signoff run --release`` on each spare-cell layout: passed for both
+``handoff-1.2``        ``make handoff``: the views of both outlines written and checked
+                       (37 and 39 items), the spare lists equal to the layouts, every
+                       timing model within 7.4 ps of the block's own timing
+``window-fold-1.0``    the ``window`` run fails 30 of its 25,812 checks on the release 1.0
+                       RTL and passes on the current RTL in both simulators
+=====================  ==================================================================
 
 
 Release 1.1

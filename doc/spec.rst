@@ -580,6 +580,146 @@ The narrow layout may add only the following to that netlist:
 The sign-off configuration of the narrow outline holds its final layout to
 the start with a frozen check of the ports, the logic and the pin order.
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to both layouts, so that a logic change
+after the base layers are on a mask set can be made in the metal and via
+layers alone. Release 1.1 had none, so every later fix would have cost a full
+mask set (design review, V12-1). The spares are the last change to the base
+layers. They drive nothing, so the function, the timing of every released
+path, the clock tree and the scan chains stay as released.
+
+Contents of a group
+~~~~~~~~~~~~~~~~~~~
+
+A group holds the cells that this design's logic is made of. The wide layout
+of release 1.1 has 49,697 placed logic cells (every cell but fill, SRAMs
+aside), and the cones that release 1.1 patched have 167. By kind, without the
+drive, they count as follows (run ``spares-1.2``, plan of the wide outline).
+
+=============  ======  =====  =====================================
+kind           layout  patch  in a group
+=============  ======  =====  =====================================
+``inv``         8,403     44  ``sg13g2_inv_1``, ``sg13g2_inv_4``
+``a22oi``       6,852     28  ``sg13g2_a22oi_1``
+``sdfrbpq``     6,046      0  ``sg13g2_sdfrbpq_1``
+``buf``         4,250     15  ``sg13g2_buf_1``, ``sg13g2_buf_4``
+``o21ai``       3,715     16  ``sg13g2_o21ai_1``
+``nand2``       3,711     13  ``sg13g2_nand2_1``
+``nor2``        2,519     14  ``sg13g2_nor2_1``
+``xnor2``       2,440      1  ``sg13g2_xnor2_1``
+``a21oi``       2,286      8  ``sg13g2_a21oi_1``
+``nor2b``       1,339      8  ``nor2`` with ``inv``
+``nand2b``      1,300      3  ``nand2`` with ``inv``
+``xor2``        1,116      2  ``sg13g2_xor2_1``
+``or2``           638      2  ``sg13g2_or2_1``
+``and2``          531      2  ``sg13g2_and2_1``
+``mux2``            2      0  ``sg13g2_mux2_1``
+=============  ======  =====  =====================================
+
+The kinds of a group make up 85.5% of the placed logic cells and 86.8% of the
+patched cones. The rest (``nand2b``, ``nor2b``, ``a21o``, ``a221oi``, gates
+with three or four inputs) is built from two spares. The flip-flop is the scan
+flip-flop with reset that every register uses, so a change can add a
+register. The multiplexer is there for a change that selects between two
+values, which otherwise takes three gates. The drive-4 inverter and buffer
+drive the long wires of a change (see Reach below).
+
+The 15 cells of a group have 34 inputs. The kit's Liberty allows a fanout of
+8, so five ``sg13g2_tielo`` cells hold them, with 7, 7, 7, 7 and 6 loads each.
+Every input is held low, so that every spare is static. The flip-flop has its
+clock low and RESET_B low, so it is held in reset with Q at 0, and its D, SCD
+and SCE are low too. Every output is left unconnected. A group is therefore
+20 cells of 246.72 um2, which leak 13.2 nW at the slow corner.
+
+Every spare, tie and tie net carries the prefix ``spare_``: the cells of group
+``NN`` are ``spare_gNN_`` followed by the cell name without ``sg13g2_``
+(``spare_g07_nand2_1``), its ties are ``spare_gNN_tielo_0`` to ``_4`` and
+their nets ``spare_gNN_tie_0`` to ``_4``. The sign-off's frozen table, the
+own check and a later ECO find the spares by this prefix.
+
+Places and reach
+~~~~~~~~~~~~~~~~
+
+The reach is the Manhattan distance from a logic cell's centre to the centre
+of the nearest complete group, the mean place of its cells. A metal-only
+change wires from the logic to a spare and back, so its wire is up to twice
+the reach. At the slow corner, with the platform's signal wire of
+2.07 ohm and 0.173 fF per um and one input of ``sg13g2_inv_1`` as the load,
+that wire costs:
+
+=====================  ==========  ===========  ===========
+driver                 no wire     150 um       300 um
+=====================  ==========  ===========  ===========
+``sg13g2_inv_1``       65 ps       202 ps       328 ps
+``sg13g2_inv_4``       47 ps       88 ps        137 ps
+``sg13g2_buf_1``       125 ps      247 ps       373 ps
+``sg13g2_buf_4``       159 ps      197 ps       243 ps
+=====================  ==========  ===========  ===========
+
+Of the 300 um figures, 17.8 ps lies in the wire itself and the rest in the
+driver, so a change drives its long legs with the drive-4 cells. The reach is
+150 um: at 300 um of wire a drive-4 cell then adds about 90 ps, a tenth of
+the 0.899 ns of setup slack that the worst path of release 1.1 keeps, and a
+path with less slack than that needs its spare nearer than the reach.
+
+The groups stand on a regular grid. Its rows are one pitch ``p`` apart, its
+points two pitches apart within a row, and every other row is shifted by one
+pitch, so that the diamonds of Manhattan radius ``p`` around the points tile
+the plane. The plan takes the widest pitch at which every logic cell of the
+release 1.1 layout lies within 145 um of a grid point, which leaves 5 um of
+the reach for placing a group in the free sites around its point, and tries
+each pitch at 16 origins a quarter pitch apart. A grid point over the keep-out,
+an SRAM or its halo, in the channel east of the stage banks or within 20 um of
+a gcell whose Metal2 the release's global route overfilled moves to the
+nearest rows with room for a group within one pitch, or is dropped. Room means
+one and a half times the group's width of free sites within 40 um and three
+rows, and a gap for the flip-flop within 20 um and two rows.
+
+=========================  ============  ============
+figure                     wide          narrow
+=========================  ============  ============
+pitch                      131 um        125 um
+groups                     70            69
+cells added                1,400         1,380
+share of placed cells      2.82%         2.79%
+worst reach to the grid    144.7 um      144.1 um
+=========================  ============  ============
+
+The total lies near the top of the 1% to 3% that a block usually keeps for
+spares. The reach sets it, together with the SRAMs, the keep-out and the
+channels, which break the grid: pockets such as the capture channel, 90 um
+of rows between two SRAMs, need groups of their own. The measured reach of
+each layout, from the placed groups, is in the floorplan guide (section Spare
+cells).
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change takes the spares of the nearest group, moves their
+inputs from the tie nets to its own nets and connects their outputs. The
+sign-off of such a change lists the spares that it used. A tie net that loses
+all its loads stays as it is.
+
+To use the spare flip-flop, connect its CLK to a leaf net of its domain's
+clock tree near the group, one with fewer than eight sinks (the fanout
+limit), and its RESET_B to the reset net of the neighbouring registers of
+that domain. The new leaf load adds a few picoseconds of latency to that leaf,
+so the change is timed again at both corners. Then join it to the nearest
+chain of its domain (chains 0 to 6 for ``clk``, chain 7 for ``ring_clk``):
+cut the chain between two neighbouring flip-flops, drive the spare's SCD from
+the first one's Q and the second one's SCD from the spare's Q, and connect its
+SCE to ``scan_en`` where the neighbours take it. The chain is then one
+flip-flop longer. The scan-shift check reads each chain from the chain report
+of the flow, so the change updates that report with the spare in its place,
+and the check then shifts a pattern one cycle longer through that chain. A
+spare flip-flop left out of the chains would be the only register without
+scan, and its stuck-at faults would go untested. The new shift links are short
+wires between neighbours, so their hold at the fast corner needs checking, and
+a spare buffer of the same group can serve as hold delay.
+
+
 Floorplan
 ---------
 

@@ -1,10 +1,11 @@
 Own checks
 ==========
 
-Four scripts check what the sign-off command does not measure: a scan shift
+Five scripts check what the sign-off command does not measure: a scan shift
 through every chain, the control outputs after reset in a four-state
-simulation, the clock tree with utilization and density, and the layers,
-keep-out and pins of the GDS. You run all four with ``make own-checks``, or
+simulation, the clock tree with utilization and density, the layers,
+keep-out and pins of the GDS, and the spare cells. You run them all, with
+the floorplan check, with ``make own-checks``, or
 one at a time with the targets below. Each target reads its input from a
 variable whose default is the final layout in
 ``build/flow/results/ihp-sg13g2/tical/base``, so you can point it at a placed
@@ -19,7 +20,20 @@ check-scan-shift    SCAN_NETLIST, SCAN_CHAINS   ``6_final.v``, ``scan_chains.txt
 check-xprop         XPROP_NETLIST               the RTL and ``6_final.v``           ``scripts/xprop.py``
 check-clocks        CLOCK_LAYOUT                ``6_final.def``, ``6_final.spef``   ``scripts/check_clocks.tcl``
 check-layers        LAYER_GDS, LAYER_DEF        ``6_final.gds``, ``6_final.def``    ``scripts/check_layers.py``
+check-spares        SPARE_DEF                   ``6_final.def``                     ``scripts/check_spares.py``
 ==================  ==========================  ==================================  ============================
+
+Release 1.2 added ``check-spares`` (run spare-check), and the default inputs
+are now the spare-cell layouts. Its scan-shift check leaves out the spare
+flip-flops, which no chain holds until a metal-only change uses them: a
+flip-flop is left out only when its name carries the spare prefix and its
+clock is on a tie cell. Runs scan-shift-spare-clocked and
+scan-shift-spare-renamed saw the check fail on the wide netlist of the spare
+step with the clock of ``spare_g07_sdfrbpq_1`` moved to ``clk``, and with
+that flip-flop renamed to ``extra_g07_sdfrbpq_1``, each with::
+
+    scan_shift: 69 spare flip-flops with a tied clock left out
+    scan_shift: FAIL the chains hold 6046 of 6047 scan flip-flops
 
 The constraints set no slew limit on clock paths
 (``set_max_transition -clock_path``), so there is no clock slew check.

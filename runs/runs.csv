@@ -55,3 +55,23 @@ handoff-1.1,2026-12-25,ebc488f,handoff,,,,,,,,,"make handoff on the layouts of s
 release-1.1,2026-12-25,ebc488f,release,0.899,0.00,0.043,0,0,785211,49697,49.8,"signoff run --release on tical (patched): SIGNOFF PASS 31 checks, record check against signoff-1.1; see release-1.1.rst"
 release-1.1-narrow,2026-12-25,ebc488f,release,0.721,0.00,0.062,0,0,781818,49474,54.7,"signoff run --release on tical_narrow (patched): SIGNOFF PASS 31 checks; see release-1.1.rst"
 eco-flow-faults,2026-12-25,9f52a60,eco,,,,,,,,,"scratch clone: a wrong release MD5 stops make release-base, and an edited rtl/ stops the patched RTL copy; each with its FAIL line; see eco-1.1.rst"
+window-fold-1.0,2026-12-25,21bc9c8,bench,,,,,,,,,"window run with the words past the 256th folded in, on the release 1.0 RTL: 30 of 25,812 checks fail in Verilator (30 of 25,811 in the simulator); see window-overrun.rst"
+window-fold,2026-12-25,21bc9c8,bench,,,,,,,,,"the same window run on the current RTL: 25,812 checks pass in Verilator, 25,811 in the simulator, also at clk 13.33 and 20 ns; the 12 runs take 1.4 to 1.5 s of the 40 s; see window-overrun.rst"
+window-fold-mutants,2026-12-25,21bc9c8,bench,,,,,,,,,"the ten hand mutants of the release 1.1 logic, each caught by the window run; see window-overrun.rst"
+window-fold-function,2026-12-25,21bc9c8,function,,,,,,,,,"signoff --only bench,coverage,mutants: lines 100%, branches 100% (99.8% by the 12 runs), mutants 96.7% and 95%; see window-overrun.rst"
+spares-first,2026-12-25,6ce1cf5,eco,,,,,,,,,"working tree after 6ce1cf5: first spare step on copies of the release 1.1 layouts: a spare flip-flop moved 77.8 um (wide) and 63.5 um (narrow) from its point; widest cells first, room and gap in the plan, rows under blockages, five-row start; see spares-1.2.rst"
+spares-frozen-fillers,2026-12-25,6ce1cf5,signoff,0.899,0.00,0.043,,0,802484,51097,49.8,"working tree after 6ce1cf5: sign-off of a development spare layout with the 2,174 fillers that gave way under frozen.except: frozen fails (names that match no change), record fails (+2.2% cell area), all else passes; see spares-1.2.rst"
+spare-check,2026-12-25,a4f7f2b,check,,,,,,,,,"check-spares on the development spare layouts: both pass; see spare-check.rst"
+spare-check-group-removed,2026-12-25,a4f7f2b,check,,,,,,,,,"check-spares on a development DEF without group spare_g25: fails, worst reach 243.5 um; see spare-check.rst"
+spare-check-open-input,2026-12-25,a4f7f2b,check,,,,,,,,,"check-spares on a development DEF with spare_g07_sdfrbpq_1 CLK open: fails; see spare-check.rst"
+spares-1.2,2026-12-25,f2d41d1,eco,0.899,0.00,0.043,0,0,802484,51097,49.8,"tical: 70 groups, 1,400 spares on the release 1.1 layout, reach 145.8 of 150 um, 0 removed/moved/resized, 558 nets rerouted; see spares-1.2.rst"
+spares-1.2-narrow,2026-12-25,f2d41d1,eco,0.721,0.00,0.062,0,0,798844,50854,54.7,"tical_narrow: 69 groups, 1,380 spares, reach 148.2 of 150 um, 609 nets rerouted; see spares-1.2.rst"
+signoff-1.2,2026-12-25,f2d41d1,signoff,0.899,0.00,0.043,0,0,802484,51097,49.8,"tical: make signoff SIGNOFF_RECORD=--record in a clean clone, SIGNOFF PASS 30 checks with the frozen check against release 1.1; record written; 54 min for both; see signoff-1.2.rst"
+signoff-1.2-narrow,2026-12-25,f2d41d1,signoff,0.721,0.00,0.062,0,0,798844,50854,54.7,"tical_narrow: same make signoff, SIGNOFF PASS 30 checks; own checks (6 each, check-spares included), pin comparison, tones (36) and simulator (12) pass"
+handoff-1.2,2026-12-25,f2d41d1,handoff,,,,,,,,,"make handoff on the layouts of signoff-1.2: 37 and 39 items pass, spare lists equal to the layouts, models within 0.0074 ns with the block's leakage; see signoff-1.2.rst"
+release-1.2,2026-12-25,f2d41d1,release,0.899,0.00,0.043,0,0,802484,51097,49.8,"signoff run --release on tical (spares): SIGNOFF PASS 31 checks; see release-1.2.rst"
+release-1.2-narrow,2026-12-25,f2d41d1,release,0.721,0.00,0.062,0,0,798844,50854,54.7,"signoff run --release on tical_narrow (spares): SIGNOFF PASS 31 checks; see release-1.2.rst"
+spare-check-group-removed-1.2,2026-12-25,f2d41d1,check,,,,,,,,,"check-spares on the wide release DEF without group spare_g33: fails, worst reach 217.1 um; see spare-check.rst"
+spare-check-open-input-1.2,2026-12-25,f2d41d1,check,,,,,,,,,"check-spares on the wide release DEF with spare_g07_sdfrbpq_1 CLK open: fails; see spare-check.rst"
+scan-shift-spare-clocked,2026-12-25,f2d41d1,check,,,,,,,,,"scan-shift check on the wide spare netlist with spare_g07_sdfrbpq_1 clocked by clk: fails (6046 of 6047); see own-checks.rst"
+scan-shift-spare-renamed,2026-12-25,f2d41d1,check,,,,,,,,,"the same with that flip-flop renamed out of the spare prefix: fails (6046 of 6047); see own-checks.rst"

@@ -129,3 +129,54 @@ therefore not run on these layouts.
 
 ``check-outline-floorplan`` reads the placed layout of the release flow, which
 holds no spares, so its result does not depend on them.
+
+
+The release layouts (run signoff-1.2)
+-------------------------------------
+
+The spare step was then changed (``runs/spares-1.2.rst``), and the narrow
+layout holds 69 groups. ``make own-checks`` in run signoff-1.2 ran the check
+on the final DEFs of release 1.2 (MD5 ``20fc0e7779424d893645b5a9ba48830e``
+and ``ba66acb52309a1bb9692f56203d363cf``), and it passed on both::
+
+    check_spares: tie nets: 350, each driven by a sg13g2_tielo of its group, 70 with 6 loads, 280 with 7 loads
+    check_spares: groups: 70 found, 70 complete
+    check_spares: clock clk: 1072 nets through 1063 buffers and inverters and 8 clock gates to 5980 CLK of registers, 8 A_CLK of SRAMs
+    check_spares: clock ring_clk: 26 nets through 25 buffers and inverters and 0 clock gates to 66 CLK of registers
+    check_spares: scan chains: 8 traced from scan_in to scan_out, 854 854 854 855 854 854 855 66 flip-flops
+    check_spares: largest distance of a spare from its group's centre: 36.1 um (spare_g67_buf_4 in spare_g67)
+    check_spares: worst reach 145.8 um of 150: _64623_ at (451.92 455.49) um to spare_g18 at (347.54 414.10) um, 49697 logic cells
+    check_spares: PASS 70 complete groups of 1400 spares, tied, unloaded, off the clock trees and scan chains
+
+::
+
+    check_spares: tie nets: 345, each driven by a sg13g2_tielo of its group, 69 with 6 loads, 276 with 7 loads
+    check_spares: groups: 69 found, 69 complete
+    check_spares: clock clk: 1109 nets through 1100 buffers and inverters and 8 clock gates to 5980 CLK of registers, 8 A_CLK of SRAMs
+    check_spares: clock ring_clk: 18 nets through 17 buffers and inverters and 0 clock gates to 66 CLK of registers
+    check_spares: scan chains: 8 traced from scan_in to scan_out, 854 854 854 855 854 854 855 66 flip-flops
+    check_spares: largest distance of a spare from its group's centre: 40.7 um (spare_g08_tielo_1 in spare_g08)
+    check_spares: worst reach 148.2 um of 150: _46994_ at (664.32 444.15) um to spare_g31 at (641.66 569.65) um, 49473 logic cells
+    check_spares: PASS 69 complete groups of 1380 spares, tied, unloaded, off the clock trees and scan chains
+
+The narrow layout keeps 1.8 um of the reach, the wide one 4.2 um.
+
+Both faults were planted again in copies of the wide release DEF and checked
+with ``make -f scripts/checks.mk check-spares SPARE_DEF=...``, which failed
+on both. Run spare-check-group-removed-1.2 removed ``spare_g33``, the group
+nearest the die centre, with its 20 cells and 5 tie nets (MD5
+``27fd939f2c3790bbbc137fc7e49189a2``)::
+
+    check_spares: groups: 69 found, 69 complete
+    check_spares: worst reach 217.1 um of 150: clkbuf_9_2_0_clk at (875.76 644.49) um to spare_g32 at (737.64 565.49) um, 49697 logic cells
+    check_spares: FAIL logic cells beyond 150 um of a complete group: clkbuf_9_2_0_clk 217.1 um; u_readout.solve_skipped$_DFF_PP0_ 213.4 um; clkbuf_8_1_0_clk 211.8 um; clkbuf_7_1_0_clk 207.2 um; rebuffer7265 205.4 um and 159 more
+    check_spares: FAIL 1 of the checks failed in /tmp/spare_fault/group_removed.def
+
+Run spare-check-open-input-1.2 took ``spare_g07_sdfrbpq_1 CLK`` off
+``spare_g07_tie_4`` (MD5 ``e69a85a070323e81eef975c925f9cef7``)::
+
+    check_spares: FAIL spare inputs not on a tie net of their own group: spare_g07_sdfrbpq_1/CLK open
+    check_spares: groups: 70 found, 69 complete
+    check_spares: FAIL incomplete groups, with a master missing or doubled or a fault in their ties: spare_g07
+    check_spares: worst reach 231.9 um of 150: _45797_ at (370.80 156.87) um to spare_g11 at (478.32 281.23) um, 49697 logic cells
+    check_spares: FAIL 3 of the checks failed in /tmp/spare_fault/open_input.def

@@ -18,32 +18,37 @@ neighbour.
 The routed wide outline, 1,821 x 1,138 um, with the cells coloured by unit:
 the capture SRAMs on the west above the fuse-bank keep-out (grey, south-west),
 the window and stage SRAMs in the north half and the accumulator SRAM in the
-south-east, with the logic in the channels between them. The floorplan
-document shows both outlines. `make layout-image` draws the pictures from
-the final DEFs.
+south-east, with the logic in the channels between them. The white squares
+are the groups of spare cells. The floorplan document shows both outlines.
+`make layout-image` draws the pictures from the final DEFs.
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 is the current release of both outlines. It refuses window words
-past the 256th (design review, V11-1), and it was made as a functional ECO of
-the two released layouts of version 1.0: the placement, clock tree, scan
-chains, pins and outline of 1.0 are kept, and only the cones of the 42
-changed registers are new. Its figures come from commit `ebc488f`: run
-`signoff-1.1` rebuilt release 1.0 there from a clean clone, byte for byte,
-patched both layouts with `make signoff` and gave `SIGNOFF PASS` for `tical`
-and `tical_narrow` with the frozen check against each 1.0 layout, every own
+Version 1.2 is the current release of both outlines. It adds 70 groups of
+spare cells to the wide layout and 69 to the narrow one, so that a logic
+change after the base layers are on a mask set can be made in the metal
+layers alone (design review, V12-1). It was made as an ECO of the two
+layouts of release 1.1: no cell of 1.1 moved, changed size or changed a
+connection, and the clock tree, scan chains, pins and outline are those of
+1.1. The testbench's `window` run now also covers the change of release 1.1
+(V12-2). Its figures come from commit `f2d41d1`: run `signoff-1.2` rebuilt
+release 1.0 from a clean clone, patched it to release 1.1 byte for byte,
+added the spares with `make signoff` and gave `SIGNOFF PASS` for `tical` and
+`tical_narrow` with the frozen check against each 1.1 layout and every own
 check passing, and `signoff run --release` passed on both
-(`runs/eco-1.1.rst`, `runs/signoff-1.1.rst`, `runs/release-1.1.rst`). The release note is
-`doc/release.rst`.
+(`runs/spares-1.2.rst`, `runs/signoff-1.2.rst`, `runs/release-1.2.rst`). The
+release note is `doc/release.rst`.
 
-To rebuild release 1.1, run `make signoff` and then `make handoff` on a clean
-clone of that commit. The clone needs its history, because the ECO rebuilds
-release 1.0 from commit `c069b8e` (`make release-base`). To rebuild release
-1.0 itself, run the same two commands on a clean checkout of `c069b8e`.
+To rebuild release 1.2, run `make signoff` and then `make handoff` on a clean
+clone of that commit. The clone needs its history, because the flow rebuilds
+release 1.0 from commit `c069b8e` (`make release-base`) and patches it to
+release 1.1 before it adds the spares. To rebuild release 1.1 itself, run the
+same two commands on a clean clone of commit `ebc488f`, and for release 1.0
+on a clean checkout of `c069b8e`.
 
 ## Targets and results
 
-Each figure comes from run `signoff-1.1` (commit `ebc488f`, release 1.1)
+Each figure comes from run `signoff-1.2` (commit `f2d41d1`, release 1.2)
 unless the last column names another source on the same layouts.
 
 | target | specification | `tical` | `tical_narrow` | source |
@@ -52,19 +57,20 @@ unless the last column names another source on the same layouts.
 | hold, fast corner | hold uncertainty 0.05 ns | +0.043 ns in both modes | +0.062 ns | |
 | ring clock | 20 ns, asynchronous | met, crossings bounded at 7.142 ns | met | |
 | scan shift | 25 MHz on both clocks | setup +1.66 ns | setup +2.15 ns | |
-| port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met, port register skew 0.058 ns | met, 0.045 ns | |
+| port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met, port register skew 0.057 ns | met, 0.045 ns | |
 | sustained throughput | at most 2,380 cycles between block starts | 2,376 cycles | same netlist | bench run `workload` |
 | outline | die area at most 2,071,500 um2; wide 1.6:1 at 50% | 1,820.64 x 1,137.78 um, 1.600:1, 49.8% | 1,700.64 x 1,137.78 um, 1.495:1, 54.7% | floorplan check of the release 1.0 placement |
-| routed utilization | | 53.9% of the free area | 59.0% | `make own-checks` |
+| routed utilization | | 55.1% of the free area, spares included | 60.3% | `make own-checks` |
 | outline change | east edge in by 9% of the free area; north, west and south pins fixed, east pins in order | | strip 120.00 um; pin comparison passes | `make own-checks` |
-| functional ECO of release 1.1 | the released layout kept | ports, pins, outline, placement and clock tree of release 1.0 unchanged; 168 cells added, 133 removed, none moved or resized | the same against the narrow 1.0 layout; 168 added, 127 removed | frozen check |
+| spare cells of release 1.2 | metal-only changes possible; every logic cell within 150 um of a complete group; 1% to 3% of the cells | 70 groups, 1,400 cells (2.82%), reach 145.8 um | 69 groups, 1,380 cells (2.79%), reach 148.2 um | `make own-checks` |
+| ECO of release 1.2 | the release 1.1 layout kept | ports, pins, outline, placement, clock tree and logic of release 1.1 unchanged; 1,400 cells added, none removed, moved or resized; 558 nets routed again | the same against the narrow 1.1 layout; 1,380 added, 609 nets routed again | frozen check |
 | keep-out | south-west, fixed at RTL freeze | 364.32 x 287.28 um, no cells, nothing on Metal1 to Metal4 | the same | `make own-checks` |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified | as specified | `make own-checks` |
 | static IR drop | 3% per rail | 0.09% (1.06 mV) | 0.07% (0.84 mV) | |
-| clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | insertion 1.55 to 1.68 ns, SRAMs 0.66 to 0.73 ns early | 1.48 to 1.56 ns, 0.63 to 0.66 ns early | `make own-checks` |
+| clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | insertion 1.55 to 1.69 ns, SRAMs 0.66 to 0.73 ns early | 1.48 to 1.56 ns, 0.63 to 0.66 ns early | `make own-checks` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | |
-| cells | about 32,000 (limit 64,000) | 42,435 synthesized, 49,697 placed | 49,474 placed | |
-| power | | 37.6 mW, typical corner, workload | 37.3 mW | |
+| cells | about 32,000 (limit 64,000) | 42,435 synthesized, 51,097 placed with the spares | 50,854 placed with the spares | |
+| power | | 37.6 mW, typical corner, workload; leakage 10.5 uW | 37.3 mW; leakage 10.5 uW | |
 | verification | 90% lines and branches, mutant bars 85% and 70% | 100% lines, 100% branches with 2 points excluded (99.8% by the design's own bench, which binds at a release), 97% and 95% of mutants | same bench | |
 
 The planned 32,000 cells were an estimate. The first synthesis gave 42,286
@@ -75,24 +81,27 @@ saving of 515 cells.
 
 ## Status
 
-Release 1.1 is signed off in both outlines: `SIGNOFF PASS` for `tical` and
+Release 1.2 is signed off in both outlines: `SIGNOFF PASS` for `tical` and
 `tical_narrow` in one `make signoff` from a clean checkout, each with its
-frozen check against the release 1.0 layout, with the own checks of both
-layouts and the pin comparison passing. The RTL was frozen at commit
-`2fe4609`. Two review findings changed it afterwards, and release 1.1 changed
-it for finding V11-1 (the specification, section RTL freeze). The outline is
-fixed in the flow settings since the freeze.
+frozen check against the release 1.1 layout and its worst setup and hold
+slack within a picosecond of release 1.1, with the own checks of both
+layouts, the spare-cell check among them, and the pin comparison passing.
+The RTL was frozen at commit `2fe4609`. Two review findings changed it
+afterwards, and release 1.1 changed it for finding V11-1 (the specification,
+section RTL freeze). Release 1.2 changed no RTL. The outline is fixed in the
+flow settings since the freeze.
 
 Closed:
 
 - The specification, interface description, reference model, RTL and
-  testbench. All 13 testbench runs, `overrun` included, pass in Verilator and
-  in the simulator, at 8, 16 and 24 tones, and five more runs check the
-  clock-ratio range and the scan-mode reset bypass. The `overrun` run failed
-  30 of its 8,992 checks on the release 1.0 RTL (`runs/window-overrun.rst`).
+  testbench. All 12 testbench runs pass in Verilator and in the simulator,
+  at 8, 16 and 24 tones, and five more runs check the clock-ratio range and
+  the scan-mode reset bypass. The `window` run holds the sequence of words
+  past the 256th, and fails 30 of its 25,812 checks on the release 1.0 RTL
+  (`runs/window-overrun.rst`).
 - Every fault of the design review (`doc/design_review.rst`), the outline
-  change's OC-1 to OC-3 and release 1.1's V11-1 included, each with the test
-  or run that covers it.
+  change's OC-1 to OC-3, release 1.1's V11-1 and release 1.2's V12-1 and
+  V12-2 included, each with the test or run that covers it.
 - Constraints for the `func` and `shift` modes, the designed floorplan,
   power grid (with its strap width and pitch derived in the floorplan
   document), scan chains, the clock tree with the early SRAM clock schedule,
@@ -104,15 +113,25 @@ Closed:
   by the equivalence checker, their cones copied from the new netlist, dead
   gates removed, new cells placed with every start cell locked, and only
   changed nets routed again (`runs/eco-1.1.rst`).
+- Release 1.2's spare cells in both layouts (`make spare-plan`, `make
+  spares`): the release 1.1 layouts checked byte for byte, the grid pitch
+  derived from the 150 um reach, groups kept off the SRAMs, the keep-out and
+  the congested Metal2, placed with every cell of release 1.1 locked, and
+  only their tie nets routed (`runs/spares-1.2.rst`). The own check
+  `check-spares` holds the ties, the open outputs, the clock trees, the scan
+  chains and the reach, and was seen to fail on a layout without one group
+  and on one with an open spare input (`runs/spare-check.rst`).
 - The hand-off views of both outlines (`make handoff`: GDS, LEF with the
-  keep-out open below Metal5, Liberty for three corners, netlists with and
-  without supplies with the equivalence proof, SPEF, constraints), checked
-  against each layout, with every timing model compared with the block's own
-  timing at every port and corner (tolerance 0.010 ns, run model-compare).
+  keep-out open below Metal5, Liberty for three corners with the block's
+  leakage, netlists with and without supplies with the equivalence proof,
+  SPEF, constraints, the spare-cell list), checked against each layout, with
+  every timing model compared with the block's own timing at every port and
+  corner (tolerance 0.010 ns, run model-compare).
 - The own checks: scan shift through all eight chains, the four-state reset
   check, clock skew and insertion delay, the layer and pin check on the GDS,
-  the floorplan check and the pin comparison (`runs/own-checks.rst`), and a
-  unit testbench of the accumulator's saturation.
+  the spare-cell check, the floorplan check and the pin comparison
+  (`runs/own-checks.rst`), and a unit testbench of the accumulator's
+  saturation.
 
 Open:
 
@@ -128,15 +147,24 @@ Open:
   shows only with a main clock over 4/3 times slower than the ring clock,
   outside the supported ratio of 2/3 (`tests/README.rst`). None of the drawn
   mutants lies in the logic that release 1.1 changed; ten mutants of that
-  logic made by hand are all caught (`runs/window-overrun.rst`).
+  logic made by hand are all caught by the `window` run
+  (`runs/window-overrun.rst`).
 - The accumulator's saturation cannot be reached from the ports, so its
   branch is excluded from the sign-off's coverage and tested by a unit
   testbench instead.
 - The sign-off judges the static drop against the locked 3% per rail, not
   against the 1% share that the floorplan document derives for the block.
   The block meets both.
-- The design description holds at most 12 runs, so `overrun` stands as an
-  extra bench run of the sign-off configuration.
+- A group is 20 cells, not the 10 to 14 cells and one or two ties first
+  asked for: the requested kinds come to 15 cells with 34 inputs, and the
+  kit's fanout limit of 8 needs five ties. The reach is measured to a
+  group's centre; the cells of a group lie up to 36.1 um (wide) and 40.7 um
+  (narrow) from it. The measured reach leaves 4.2 um (wide) and 1.8 um
+  (narrow) below the 150 um limit.
+- The frozen tables cannot name the 2,302 and 2,029 filler cells that gave
+  way to the spares, because the frozen check does not count filler cells as
+  changes and fails on a name that matches none (`runs/spares-1.2.rst`).
+  They are counted in each table's comment.
 
 ## Using the repository
 
@@ -153,8 +181,9 @@ project's sign-off.
 | `make tones-check` | the testbench at 8 and 24 tracked tones against the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database (`OUTLINE=tical_narrow` for the narrow outline) |
 | `make eco OUTLINE=tical_narrow` | the narrow outline from the wide layout, to GDS |
-| `make signoff` | release 1.0 rebuilt from its commit and checked, the functional ECO of both outlines to GDS, both sign-offs with their frozen tables, the own checks of both layouts, the pin comparison, the tone-count check and the simulator runs |
-| `make release-base`, `make patch OUTLINE=...` | release 1.0 rebuilt in `build/release`, and the functional ECO of one outline |
+| `make signoff` | release 1.0 rebuilt from its commit and checked, the functional ECO of release 1.1 with its byte check, the spare cells of both outlines to GDS, both sign-offs with their frozen tables, the own checks of both layouts, the pin comparison, the tone-count check and the simulator runs |
+| `make release-base`, `make patch OUTLINE=...` | release 1.0 rebuilt in `build/release`, and the functional ECO of release 1.1 of one outline |
+| `make spare-plan OUTLINE=...`, `make spares OUTLINE=...` | the spare-cell plan of one outline from its release 1.1 layout, and its spare cells to GDS |
 | `make patch-paths` | worst paths into the registers that the ECO touched |
 | `make handoff` | the hand-off views of both outlines in `build/handoff/`, checked against the layouts |
 | `make own-checks` | the project's own checks on both final layouts |
@@ -166,14 +195,16 @@ says which tool runs each step.
 ## Documents
 
 - `doc/spec.rst`: the specification, with the data path, fixed-point
-  formats, clocks, derived sizes, the outline change and unit contracts.
+  formats, clocks, derived sizes, the outline change, the spare cells and
+  unit contracts.
 - `doc/interface.rst`: ports, the register ring, registers and every case
   where requests meet.
 - `doc/floorplan.rst`: outline, keep-out, SRAM and pin placement of both
-  outlines, and the power grid with its derivation.
+  outlines, the power grid with its derivation, and the places of the spare
+  cells.
 - `doc/integration.rst`: the hand-off views of both outlines and what chip
   integration must know.
-- `doc/release.rst`: the release notes of versions 1.1 and 1.0.
+- `doc/release.rst`: the release notes of versions 1.2, 1.1 and 1.0.
 - `eco/`: the RTL change of release 1.1 as a patch to the release 1.0 RTL.
 - `doc/design_review.rst`: the faults found in the reviews and the test or
   run that covers each.
