@@ -75,3 +75,4 @@ spare-check-group-removed-1.2,2026-12-25,f2d41d1,check,,,,,,,,,"check-spares on 
 spare-check-open-input-1.2,2026-12-25,f2d41d1,check,,,,,,,,,"check-spares on the wide release DEF with spare_g07_sdfrbpq_1 CLK open: fails; see spare-check.rst"
 scan-shift-spare-clocked,2026-12-25,f2d41d1,check,,,,,,,,,"scan-shift check on the wide spare netlist with spare_g07_sdfrbpq_1 clocked by clk: fails (6046 of 6047); see own-checks.rst"
 scan-shift-spare-renamed,2026-12-25,f2d41d1,check,,,,,,,,,"the same with that flip-flop renamed out of the spare prefix: fails (6046 of 6047); see own-checks.rst"
+spares-start-fault,2026-12-25,c91184c,eco,,,,,,,,,"make spare-start with a zeroed MD5 and on an edited copy of the patched DEF: both stop with their FAIL lines; see spares-1.2.rst"

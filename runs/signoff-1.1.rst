@@ -22,7 +22,10 @@ The record check was not applicable because the run wrote its figures to
 ``runs/signoff.csv`` (``--record``), which now holds the figures of release
 1.1. The wide patched DEF of this run is byte-identical to that of run
 eco-repair-nets in the working tree (MD5 ``e7137ccb``); the narrow one has
-MD5 ``0f9d48b8``.
+MD5 ``0f9d48b8``. In full, the final DEFs of this run have the MD5 sums
+``e7137ccbd928eb061175f7ef53b7bbd0`` (``tical``) and
+``0f9d48b81d9a9d4c164be335f20fd050`` (``tical_narrow``), which the spare-cell
+step of release 1.2 checks its start against.
 
 The frozen check of each outline found no change to the ports, pins,
 outline, placement or clock tree of its release 1.0 layout beyond the removed

@@ -27,6 +27,13 @@ released one, and then planned, placed, tied and routed the spares::
     spare_cells: fillers_gave_way 2029
     spare_cells: after: setup 0.731 ns, hold 0.069 ns
 
+The check of the start was seen to stop the step (run ``spares-start-fault``
+in the same clone): once with the recorded MD5 replaced by zeros, and once on
+a copy of the wide patched DEF with one comment line added::
+
+    spares: FAIL tical final DEF of release 1.1 has MD5 e7137ccbd928eb061175f7ef53b7bbd0, the release has 00000000000000000000000000000000
+    spares: FAIL tical final DEF of release 1.1 has MD5 d07a4077e11c82b5527e92fbbba55344, the release has e7137ccbd928eb061175f7ef53b7bbd0
+
 The step times the layout with the flow's extraction, which uses the typical
 rules, while the sign-off scales them to maximum and minimum RC, so the slack
 of the step differs from the sign-off's. The sign-off figures below govern.
