@@ -205,17 +205,16 @@ Spare cells
 -----------
 
 Both layouts hold groups of spare cells for a later metal-only change: 70
-groups in ``tical`` and 69 in ``tical_narrow``, each of 15 logic cells, a
-scan flip-flop among them, and five tie cells (specification, section Spare
-cells). They stand on a grid over the standard-cell rows, so every logic cell
-lies within 150 um of a group, and none stands in the keep-out, on an SRAM or
-its halo, or in the channel east of the stage banks. ``tical_spares.csv``
-lists each one with its place, and the netlists hold them as cells whose
-inputs are tied low and whose outputs are open. Every spare's name begins
-with ``spare_``. The spares add no pin and change no arc of the timing
-models. Their leakage is part of the models' ``cell_leakage_power``, and
-their 17,270 um2 (17,024 um2 in the narrow outline) lie inside the die, whose
-area the models give as before.
+groups in ``tical`` and 69 in ``tical_narrow``, each of 15 logic cells, a scan
+flip-flop among them, and five tie cells (specification, section Spare cells).
+They stand on a grid over the standard-cell rows, so every logic cell lies
+within 150 um of a group, and none stands in the keep-out, on an SRAM or its
+halo, or in the channel east of the stage banks. ``tical_spares.csv`` lists
+each one with its place, and the netlists hold them as cells whose inputs are
+tied low and whose outputs are open. Every spare's name begins with
+``spare_``. The spares add no pin to the views. Their leakage is part of the
+models' ``cell_leakage_power``, and their 17,270 um2 (17,024 um2 in the narrow
+outline) lie inside the die, whose area the models give as before.
 
 
 How the views are made

@@ -44,8 +44,8 @@ nets routed again                      558             609
 =====================================  ==============  ================
 
 The views gain ``tical_spares.csv``, the list of the spares with their
-places, and every timing model now carries the block's leakage. No pin, arc
-or area of the models changed.
+places, and every timing model now carries the block's leakage. No pin and
+no area of the models changed.
 
 Runs that sign it
 ~~~~~~~~~~~~~~~~~
