@@ -36,9 +36,16 @@ module tical_ring_node #(
     .q     (acknowledge_seen)
   );
 
+  // Clear the main reset's copy as soon as main_rst_n asserts, so that no
+  // frame is accepted in the two ring_clk edges that the synchronizer takes.
+  // Its release still goes through both flip-flops.
+  logic main_sync_rst_n;
+
+  assign main_sync_rst_n = rst_n & main_rst_n;
+
   tical_sync u_main_reset_sync (
     .clk   (ring_clk),
-    .rst_n (rst_n),
+    .rst_n (main_sync_rst_n),
     .d     (main_rst_n),
     .q     (main_ready)
   );
