@@ -255,19 +255,21 @@ signoff-early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
 # Build the outline's layout again and judge it
-# The layout is the released one with its functional ECO and then its spare
-# cells, so the ECO's netlist and patch, the patched variant and the spare
-# cells are made again, and the release base is rebuilt whenever it is
-# missing or its commit changed.
+# The layout is the released one with its functional ECO, its spare cells
+# and then the metal-only change on them, so the ECO's netlist and patch, the
+# patched variant, the spare cells and the change are made again, and the
+# release base is rebuilt whenever it is missing or its commit changed.
 SIGNOFF_RECORD ?=
 signoff-full:
-	$(if $(filter tical_narrow,$(OUTLINE)),,rm -rf $(ECO_ROOT))
-	rm -rf $(SPARE_ROOT)
+	$(if $(filter tical_narrow,$(OUTLINE)),,rm -rf $(ECO_ROOT) $(METAL_SOURCE) $(METAL_SYNTH_DIR))
+	rm -rf $(SPARE_ROOT) $(METAL_ROOT)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(PATCH_VARIANT)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(SPARE_VARIANT)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(METAL_VARIANT)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk patch OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-start OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spares OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk metal-eco OUTLINE=$(OUTLINE)
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --out build/signoff/$(OUTLINE) -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
 
 flow-clean:
@@ -276,5 +278,6 @@ flow-clean:
 
 include $(PROJECT_ROOT)/flow/release.mk
 include $(PROJECT_ROOT)/flow/spares.mk
+include $(PROJECT_ROOT)/flow/metal.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/reports.mk

@@ -74,11 +74,13 @@ spares: $(SPARE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-frozen OUTLINE=$(OUTLINE) \
 	    SPARE_FROZEN=$(SPARE_ROOT)/frozen.toml
-	@cmp -s $(SPARE_ROOT)/frozen.toml $(PROJECT_ROOT)/signoff/$(OUTLINE).frozen.toml \
-	    || { echo "spares: FAIL signoff/$(OUTLINE).frozen.toml differs from this layout's; make spare-frozen OUTLINE=$(OUTLINE) writes it"; exit 1; }
+	@cmp -s $(SPARE_ROOT)/frozen.toml $(PROJECT_ROOT)/signoff/$(OUTLINE).spares.toml \
+	    || { echo "spares: FAIL signoff/$(OUTLINE).spares.toml differs from this layout's; make spare-frozen OUTLINE=$(OUTLINE) writes it"; exit 1; }
 
-# Write the frozen table and the size goal of the outline's sign-off
-SPARE_FROZEN ?= $(PROJECT_ROOT)/signoff/$(OUTLINE).frozen.toml
+# Write the frozen table and the size goal of release 1.2's sign-off
+# Release 1.3 signs off its metal-only change, so this table is no longer
+# included, and the spare-cell step holds its layout to it.
+SPARE_FROZEN ?= $(PROJECT_ROOT)/signoff/$(OUTLINE).spares.toml
 spare-frozen:
 	cd $(PROJECT_ROOT) && python3 scripts/spare_frozen.py --report $(SPARE_RESULTS)/spare_cells.txt \
 	    --plan $(SPARE_ROOT)/plan.json --outline $(OUTLINE) \
