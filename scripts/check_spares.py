@@ -1,6 +1,8 @@
 # Spare-cell check
 
 import argparse
+import json
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -129,6 +131,32 @@ def read_def(path, macros):
     return cells, ports, nets
 
 
+def read_record(path):
+    if not path:
+        return None
+    if not os.path.exists(path):
+        say(f"no change record at {path}, so every spare must be unused")
+        return None
+    try:
+        record = json.loads(read_file(path))
+    except json.JSONDecodeError as error:
+        stop(f"{path} is not JSON: {error}")
+    if not isinstance(record, dict) or not isinstance(record.get("used"), list):
+        stop(f"{path} holds no list \"used\"")
+    for entry in record["used"]:
+        if (not isinstance(entry, dict) or not isinstance(entry.get("instance"), str)
+                or not isinstance(entry.get("cell"), str) or not isinstance(entry.get("pins"), dict)
+                or not all(isinstance(net, str) for net in entry["pins"].values())):
+            stop(f"{path}: a used spare needs an instance, a cell and pins with their nets: {entry}")
+    if record["used"]:
+        if not isinstance(record.get("group"), str) or not re.fullmatch(r"g\d+", record["group"]):
+            stop(f"{path}: \"group\" must name a group such as g07, not {record.get('group')!r}")
+        if not isinstance(record.get("nets_changed"), list) or not all(
+                isinstance(net, str) for net in record["nets_changed"]):
+            stop(f"{path} holds no list of strings \"nets_changed\"")
+    return record
+
+
 def manhattan(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -147,6 +175,7 @@ parser.add_argument("--prefix", required=True)
 parser.add_argument("--cells", nargs="+", required=True, help="masters of a group")
 parser.add_argument("--tie", required=True)
 parser.add_argument("--reach", type=float, required=True, help="um, Manhattan")
+parser.add_argument("--record", help="JSON record of a metal-only change that used spares")
 arguments = parser.parse_args()
 
 macros = read_lefs(arguments.lef)
@@ -156,6 +185,20 @@ for master in arguments.cells + [arguments.tie]:
 say(f"reading {arguments.def_file}")
 cells, ports, nets = read_def(arguments.def_file, macros)
 say(f"{len(cells)} components, {len(nets)} nets, {len(ports)} ports")
+record = read_record(arguments.record)
+used = {}
+changed_nets = set()
+used_group = None
+if record is not None:
+    say(f"change record {arguments.record}: release {record.get('release')}, outline {record.get('outline')}, "
+        f"spares used: {len(record['used'])}{', group ' + record['group'] if record['used'] else ''}")
+    for entry in record["used"]:
+        if entry["instance"] in used:
+            stop(f"{arguments.record} names {entry['instance']} twice")
+        used[entry["instance"]] = entry
+    if used:
+        changed_nets = set(record["nets_changed"])
+        used_group = arguments.prefix + record["group"]
 failures = []
 
 
@@ -205,6 +248,7 @@ for name, cell in cells.items():
         misnamed.append(f"{name} ({cell['master']})")
 check(not misnamed, "spare cells whose name does not give their group and master", misnamed)
 spares = {name for name in cells if name.startswith(arguments.prefix)}
+spares_named = {name for group in groups.values() for name in group["cells"]}
 if not spares:
     stop(f"no spare cell named {arguments.prefix}* in {arguments.def_file}")
 kinds = Counter(cells[name]["master"] for name in spares)
@@ -231,7 +275,9 @@ for group_name, group in sorted(groups.items()):
             tie_fault(group_name, f"{tie} drives no net")
             continue
         tie_nets[net] = (group_name, tie)
-        if len(nets[net]) < 2:
+        if len(nets[net]) < 2 and group_name == used_group and net in changed_nets:
+            say(f"tie net {net} of {group_name} has no load left after the change and stays")
+        elif len(nets[net]) < 2:
             tie_fault(group_name, f"{net} of {tie} has no load")
         for instance, pin in nets[net]:
             if instance == tie:
@@ -255,6 +301,8 @@ open_inputs = []
 loaded_outputs = []
 for group_name, group in sorted(groups.items()):
     for name in group["cells"]:
+        if name in used:
+            continue
         master = cells[name]["master"]
         for pin in signal_pins(master, "input"):
             net = pin_net.get((name, pin))
@@ -276,20 +324,85 @@ for group_name, group in sorted(groups.items()):
 check(not open_inputs, "spare inputs not on a tie net of their own group", open_inputs)
 check(not loaded_outputs, "spare outputs with a load", loaded_outputs)
 
+# Check the spares that the change used against its record
+# Every input leaves the tie nets for a design net, the output drives at
+# least one load alone, and each pin is on the net that the record gives.
+misused = []
+for name, entry in sorted(used.items()):
+    if name not in cells:
+        misused.append(f"{name} is not in the layout")
+        continue
+    master = cells[name]["master"]
+    match = spare_name.match(name)
+    if name not in spares_named or not match:
+        misused.append(f"{name} is not a spare cell of a group")
+        continue
+    if match.group(1) != used_group:
+        misused.append(f"{name} is not in the recorded group {used_group}")
+    if master != entry["cell"]:
+        misused.append(f"{name} is a {master}, recorded as {entry['cell']}")
+    inputs, outputs = signal_pins(master, "input"), signal_pins(master, "output")
+    if sorted(entry["pins"]) != sorted(inputs + outputs):
+        misused.append(f"{name} has the pins {' '.join(sorted(inputs + outputs))}, "
+                       f"recorded {' '.join(sorted(entry['pins']))}")
+    wiring = []
+    for pin in inputs + outputs:
+        net = pin_net.get((name, pin))
+        recorded = entry["pins"].get(pin)
+        if recorded is not None and recorded not in changed_nets:
+            misused.append(f"{recorded} of {name}/{pin} is not among the changed nets")
+        if net is None:
+            misused.append(f"{name}/{pin} open, recorded on {recorded}")
+            continue
+        if net != recorded:
+            misused.append(f"{name}/{pin} is on {net}, recorded on {recorded}")
+        others = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
+        spans = [manhattan(cells[name]["centre"], cells[instance]["centre"]) for instance, _ in others
+                 if instance in cells]
+        drivers = [f"{instance}/{other}" for instance, other in others
+                   if instance in cells and other in signal_pins(cells[instance]["master"], "output")]
+        if pin in inputs and net in tie_nets:
+            misused.append(f"{name}/{pin} is still on the tie net {net}")
+        elif pin in inputs and not drivers and not any(instance == "PIN" for instance, _ in others):
+            misused.append(f"{name}/{pin} is on {net}, which nothing drives")
+        elif pin in outputs and not others:
+            misused.append(f"{name}/{pin} drives {net} with no load")
+        elif pin in outputs and drivers:
+            misused.append(f"{name}/{pin} shares {net} with the driver {', '.join(drivers[:3])}")
+        if pin in inputs:
+            wiring.append(f"{pin} on {net} (nearest pin {min(spans, default=0.0):.1f} um away)")
+        else:
+            wiring.append(f"{pin} on {net} ({len(others)} loads, farthest {max(spans, default=0.0):.1f} um away)")
+    say(f"used {name} ({master}): {', '.join(wiring)}")
+for net in sorted(changed_nets):
+    if net not in nets:
+        misused.append(f"the changed net {net} is not in the layout")
+    elif net in tie_nets and tie_nets[net][0] != used_group:
+        misused.append(f"the changed tie net {net} is not of group {used_group}")
+check(not misused, "spares not used as the change record gives", misused)
+
 # Find the complete groups
 complete = []
+in_use = []
 incomplete = []
 for group_name, group in sorted(groups.items()):
     masters = Counter(cells[name]["master"] for name in group["cells"])
     whole = masters == Counter(arguments.cells) and group["ties"] and not group_faults[group_name]
-    (complete if whole else incomplete).append(group_name)
-say(f"groups: {len(groups)} found, {len(complete)} complete")
+    if not whole:
+        incomplete.append(group_name)
+    elif any(name in used for name in group["cells"]):
+        in_use.append(group_name)
+    else:
+        complete.append(group_name)
+say(f"groups: {len(groups)} found, {len(complete)} complete"
+    + (f", {len(in_use)} in use ({', '.join(in_use)})" if used else ""))
 check(not incomplete, "incomplete groups, with a master missing or doubled or a fault in their ties", incomplete)
 
 # Trace the clock trees forward from the clock ports
 # Buffers, inverters and clock gates pass the clock on. Every net reached
-# must be free of spare pins.
+# must be free of unused spare pins.
 spare_on_clock = []
+used_on_tracks = []
 for clock in CLOCKS:
     if clock not in ports:
         stop(f"no clock port {clock} in {arguments.def_file}")
@@ -306,7 +419,9 @@ for clock in CLOCKS:
             if instance == "PIN":
                 continue
             master = cells[instance]["master"]
-            if instance in spares:
+            if instance in used:
+                used_on_tracks.append(f"{instance}/{pin} on {net} of {clock}")
+            elif instance in spares:
                 spare_on_clock.append(f"{instance}/{pin} on {net} of {clock}")
             if pin in signal_pins(master, "output"):
                 continue
@@ -357,7 +472,7 @@ for chain in chains:
             break
         instance, pin = driver[net]
         master = cells[instance]["master"]
-        if instance in spares:
+        if instance in spares and instance not in used:
             spare_on_chain.append(f"{instance} on chain {chain}")
         if SCAN_FLOP.match(master) and pin in ("Q", "Q_N"):
             flops += 1
@@ -374,7 +489,9 @@ for chain in chains:
         broken.append(f"chain {chain} does not reach scan_in")
     for net in path:
         spare_on_chain += [f"{instance}/{pin} on {net} of chain {chain}" for instance, pin in nets.get(net, [])
-                           if instance in spares]
+                           if instance in spares and instance not in used]
+        used_on_tracks += [f"{instance}/{pin} on {net} of chain {chain}" for instance, pin in nets.get(net, [])
+                           if instance in used]
     lengths.append(flops)
 spare_on_chain = sorted(set(spare_on_chain))
 say(f"scan chains: {len(chains)} traced from scan_in to scan_out, "
@@ -386,8 +503,10 @@ check(lengths == [reported[chain] for chain in chains] and sorted(reported) == c
       [f"chain {chain} traced {length}, reported {reported[chain]}" for chain, length in zip(chains, lengths)
        if length != reported[chain]] or [f"reported chains {sorted(reported)}"])
 check(not spare_on_chain, "spares on the scan chains", spare_on_chain)
+if used_on_tracks:
+    say(f"used spares on the clock trees and scan chains: {offenders(sorted(set(used_on_tracks)))}")
 
-# Measure the reach from every logic cell to the nearest complete group
+# Measure the reach from every logic cell to the nearest group
 logic = sorted(name for name, cell in cells.items() if name not in spares
                and not PHYSICAL.match(cell["master"]) and not SRAM.match(cell["master"]))
 if not logic:
@@ -403,9 +522,11 @@ for group_name in sorted(groups):
         if distance > spread[0]:
             spread = (distance, name, group_name)
 say(f"largest distance of a spare from its group's centre: {spread[0]:.1f} um ({spread[1]} in {spread[2]})")
-if complete:
-    points = numpy.array([centres[name] for name in complete])
-    places = numpy.array([cells[name]["centre"] for name in logic])
+places = numpy.array([cells[name]["centre"] for name in logic])
+
+
+def reach(targets, title):
+    points = numpy.array([centres[name] for name in targets])
     distances = numpy.zeros(len(logic))
     nearest = numpy.zeros(len(logic), dtype=int)
     for first in range(0, len(logic), 4096):
@@ -415,16 +536,52 @@ if complete:
         nearest[first:first + 4096] = block.argmin(axis=1)
     worst = int(distances.argmax())
     x, y = places[worst]
-    say(f"worst reach {distances[worst]:.1f} um of {arguments.reach:g}: {logic[worst]} at ({x:.2f} {y:.2f}) um "
-        f"to {complete[nearest[worst]]} at ({points[nearest[worst]][0]:.2f} {points[nearest[worst]][1]:.2f}) um, "
+    group_name = targets[nearest[worst]]
+    say(f"{title} {distances[worst]:.1f} um of {arguments.reach:g}: {logic[worst]} at ({x:.2f} {y:.2f}) um "
+        f"to {group_name} at ({centres[group_name][0]:.2f} {centres[group_name][1]:.2f}) um, "
         f"{len(logic)} logic cells")
     beyond = [f"{logic[index]} {distances[index]:.1f} um" for index in numpy.argsort(-distances)
               if distances[index] > arguments.reach]
+    return beyond, distances[worst] - arguments.reach, f"{logic[worst]} at ({x:.2f} {y:.2f}) um", group_name
+
+
+# Check the reach of the groups as placed
+# A group in use still counts here, so that a group missing from the
+# layout fails as before.
+whole = sorted(complete + in_use)
+if whole:
+    beyond, _, _, _ = reach(whole, "worst reach" if not used else "worst reach to the groups as placed")
     check(not beyond, f"logic cells beyond {arguments.reach:g} um of a complete group", beyond)
 else:
     check(False, "no complete group to measure the reach from")
 
+# Report the reach that a later change has
+# A later change takes a complete group, or a spare of a kind that this
+# change used from another group, so its wire can exceed the plan. That is
+# reported and does not fail the check.
+if used and whole:
+    kinds_used = sorted({cells[name]["master"] for name in used if name in cells})
+    choices = [("complete groups", complete)]
+    for master in kinds_used:
+        kind = master.replace("sg13g2_", "")
+        choices.append((f"an unused {master}", [group_name for group_name in whole
+                                                if f"{group_name}_{kind}" not in used]))
+    for title, targets in choices:
+        if not targets:
+            say(f"NOTE no group left with {title}")
+            continue
+        beyond, excess, place, group_name = reach(targets, f"worst reach to {title}")
+        if beyond:
+            say(f"NOTE the reach to {title} exceeds the plan by {excess:.1f} um at {place}, which falls to "
+                f"{group_name}, and {len(beyond)} logic cells lie beyond {arguments.reach:g} um: "
+                f"{offenders(beyond)}")
+
 if failures:
     say(f"FAIL {len(failures)} of the checks failed in {arguments.def_file}")
     sys.exit(1)
-say(f"PASS {len(groups)} complete groups of {len(spares)} spares, tied, unloaded, off the clock trees and scan chains")
+if used:
+    say(f"PASS {len(complete)} complete groups and {len(in_use)} in use of {len(spares)} spares, {len(used)} used "
+        f"as recorded, the others tied, unloaded, off the clock trees and scan chains")
+else:
+    say(f"PASS {len(groups)} complete groups of {len(spares)} spares, tied, unloaded, off the clock trees "
+        f"and scan chains")
