@@ -107,10 +107,14 @@ check-layers:
 SPARE_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(UNIT_MACROS),$(UNIT_KIT)/sg13g2_sram/lef/$(macro).lef)
 
+# A missing record means that no spare is used, which the check then holds
+# every spare to.
+SPARE_RECORD ?= $(PROJECT_ROOT)/build/metal/$(OUTLINE)/record.json
+
 check-spares:
 	cd $(PROJECT_ROOT) && python3 scripts/check_spares.py --def $(SPARE_DEF) --lef $(SPARE_CHECK_LEFS) \
 	    --chains $(SCAN_CHAINS) --prefix $(SPARE_PREFIX) --cells $(SPARE_CELLS) --tie $(SPARE_TIE) \
-	    --reach $(SPARE_REACH_UM)
+	    --reach $(SPARE_REACH_UM) --record $(SPARE_RECORD)
 
 # Unit testbenches
 # Every tb/unit/NAME_tb.sv holds the module NAME_tb and is built with the
