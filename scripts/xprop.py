@@ -48,6 +48,8 @@ for name, sources in runs.items():
     file_list = os.path.join(build, "files.f")
     with open(file_list, "w") as handle:
         handle.write("+define+FUNCTIONAL\n")
+        if name == "netlist":
+            handle.write("+define+NETLIST\n")
         handle.writelines(f"{path}\n" for path in [bench] + sources + models)
     print(f"xprop: {name} from {sources[0] if name == 'netlist' else 'rtl/'}", flush=True)
     status = subprocess.run(shlex.split(arguments.simulator) + [build, file_list, "xprop_tb"]).returncode

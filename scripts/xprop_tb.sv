@@ -48,6 +48,15 @@ module xprop_tb;
     .scan_out       (scan_out)
   );
 
+  // Ring node's copy of the main reset, under each design's names
+`ifdef NETLIST
+  wire main_copy_stage = dut.\u_ring_node.u_main_reset_sync.stage ;
+  wire main_copy_q     = dut.\u_ring_node.u_main_reset_sync.q ;
+`else
+  wire main_copy_stage = dut.u_ring_node.u_main_reset_sync.stage;
+  wire main_copy_q     = dut.u_ring_node.u_main_reset_sync.q;
+`endif
+
   // Clocks, ring_clk started off the clk edges
   always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
 
@@ -64,6 +73,8 @@ module xprop_tb;
   int ring_bytes = 0;
   logic [7:0] previous_byte = 8'h00;
   bit id_returned = 1'b0;
+  int id_reads = 0;
+  int id_count = 0;
   int failures = 0;
 
   function automatic void fail(input string text);
@@ -94,8 +105,10 @@ module xprop_tb;
         ring_bytes++;
         if ($isunknown(ring_out_data))
           fail($sformatf("ring_out_data is %h while ring_out_valid is high", ring_out_data));
-        if (previous_byte == 8'h7C && ring_out_data[2])
+        if (previous_byte == 8'h7C && ring_out_data[2]) begin
           id_returned = 1'b1;
+          id_reads++;
+        end
         previous_byte = ring_out_data;
       end
     end
@@ -181,6 +194,42 @@ module xprop_tb;
     join
     $display("[%0t] xprop_tb: traffic done", $realtime);
     repeat (200) @(posedge clk);
+
+    // Assert the main reset alone while the ring domain runs
+    // The copy is sampled 1 ns after rst_n falls and 1 ns after a ring_clk
+    // edge, so only the asynchronous clear can have brought it to 0. The two
+    // ring_clk edges of the synchronizer would clear it without that path.
+    @(posedge ring_clk);
+    #1.0;
+    if ({main_copy_stage, main_copy_q} !== 2'b11)
+      fail($sformatf("the ring node's copy of the main reset is %b%b before rst_n falls, not 11",
+                     main_copy_stage, main_copy_q));
+    rst_n = 1'b0;
+    #1.0;
+    $display("[%0t] xprop_tb: rst_n asserted alone, the ring node's copy of the main reset is %b%b",
+             $realtime, main_copy_stage, main_copy_q);
+    if ({main_copy_stage, main_copy_q} !== 2'b00)
+      fail($sformatf("the ring node's copy of the main reset is %b%b 1 ns after rst_n fell, not 00",
+                     main_copy_stage, main_copy_q));
+    #(RESET_NS - 1.0);
+    if ({main_copy_stage, main_copy_q} !== 2'b00)
+      fail($sformatf("the ring node's copy of the main reset is %b%b at the end of the main reset, not 00",
+                     main_copy_stage, main_copy_q));
+    rst_n = 1'b1;
+
+    // Release it and read ID over the ring again
+    repeat (8) @(posedge ring_clk);
+    #1.0;
+    $display("[%0t] xprop_tb: rst_n released, the ring node's copy of the main reset is %b%b",
+             $realtime, main_copy_stage, main_copy_q);
+    if ({main_copy_stage, main_copy_q} !== 2'b11)
+      fail($sformatf("the ring node's copy of the main reset is %b%b 8 ring_clk edges after rst_n rose, not 11",
+                     main_copy_stage, main_copy_q));
+    id_count = id_reads;
+    send_frame(NODE_ADDR, 1'b1, 8'h00, 8'h00);
+    repeat (40) @(posedge ring_clk);
+    if (id_reads == id_count)
+      fail("the read of ID after the main reset alone never returned 0x7C");
 
     $display("xprop_tb: %0d clk and %0d ring_clk samples, %0d ring bytes and %0d coefficient words seen",
              main_checks, ring_checks, ring_bytes, words);
