@@ -196,9 +196,9 @@ module xprop_tb;
     repeat (200) @(posedge clk);
 
     // Assert the main reset alone while the ring domain runs
-    // The copy is sampled 1 ns after rst_n falls and 1 ns after a ring_clk
-    // edge, so only the asynchronous clear can have brought it to 0. The two
-    // ring_clk edges of the synchronizer would clear it without that path.
+    // The copy is sampled 1 ns after rst_n falls and 2 ns after a ring_clk
+    // edge, so only the asynchronous clear can have brought it to 0. Without
+    // that clear it falls only after two more ring_clk edges.
     @(posedge ring_clk);
     #1.0;
     if ({main_copy_stage, main_copy_q} !== 2'b11)
