@@ -76,3 +76,12 @@ spare-check-open-input-1.2,2026-12-25,f2d41d1,check,,,,,,,,,"check-spares on the
 scan-shift-spare-clocked,2026-12-25,f2d41d1,check,,,,,,,,,"scan-shift check on the wide spare netlist with spare_g07_sdfrbpq_1 clocked by clk: fails (6046 of 6047); see own-checks.rst"
 scan-shift-spare-renamed,2026-12-25,f2d41d1,check,,,,,,,,,"the same with that flip-flop renamed out of the spare prefix: fails (6046 of 6047); see own-checks.rst"
 spares-start-fault,2026-12-25,c91184c,eco,,,,,,,,,"make spare-start with a zeroed MD5 and on an edited copy of the patched DEF: both stop with their FAIL lines; see spares-1.2.rst"
+spare-check-1.3,2026-12-25,adcb313,check,,,,,,,,,"check-spares with the 1.3 record on hand-edited 1.2 DEFs with spare_g31_and2_1 (wide) and spare_g30_and2_1 (narrow) used: both pass; reach to complete groups 242.9 and 204.2 um reported; see spare-check-1.3.rst"
+spare-check-1.2-kept,2026-12-25,adcb313,check,,,,,,,,,"check-spares on the release 1.2 DEFs without a record: both pass with the lines of release 1.2; see spare-check-1.3.rst"
+spare-check-1.3-unchanged-layout,2026-12-25,adcb313,check,,,,,,,,,"check-spares on the release 1.2 DEFs with the 1.3 records: both fail, the recorded AND2 still tied; see spare-check-1.3.rst"
+spare-check-1.3-wrong-group,2026-12-25,adcb313,check,,,,,,,,,"check-spares on the wide test DEF with a record naming spare_g37_and2_1: fails; see spare-check-1.3.rst"
+spare-check-1.3-output-open,2026-12-25,adcb313,check,,,,,,,,,"check-spares on the wide test DEF with spare_g31_and2_1 X open: fails; see spare-check-1.3.rst"
+spare-check-1.3-group-removed,2026-12-25,adcb313,check,,,,,,,,,"check-spares on the wide test DEF without group spare_g33: fails, reach as placed 217.1 um; see spare-check-1.3.rst"
+xprop-1.3,2026-12-25,adcb313,check,,,,,,,,,"unknown-state check with rst_n asserted alone on the RTL and both test netlists: passes; see spare-check-1.3.rst"
+xprop-1.3-release-1.2,2026-12-25,adcb313,check,,,,,,,,,"the same on the release 1.2 netlists: fails in both, the copy of the main reset 11 1 ns after rst_n fell; see spare-check-1.3.rst"
+scan-shift-1.3,2026-12-25,adcb313,check,,,,,,,,,"scan-shift check on both test netlists with the spare AND2 used: passes, 8 chains; see spare-check-1.3.rst"
