@@ -34,8 +34,10 @@ CLOCK_LAYOUT ?= $(CHECK_RESULTS)/6_final.def
 LAYER_GDS ?= $(CHECK_RESULTS)/6_final.gds
 LAYER_DEF ?= $(CHECK_RESULTS)/6_final.def
 SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
+MASK_GDS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_metal/6_final.gds
+MASK_START_GDS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare/6_final.gds
 
-OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares
+OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares check-masks
 
 .PHONY: own-checks own-checks-outline compare-pins check-outline-floorplan $(OWN_CHECKS)
 
@@ -111,6 +113,11 @@ check-spares:
 	cd $(PROJECT_ROOT) && python3 scripts/check_spares.py --def $(SPARE_DEF) --lef $(SPARE_CHECK_LEFS) \
 	    --chains $(SCAN_CHAINS) --prefix $(SPARE_PREFIX) --cells $(SPARE_CELLS) --tie $(SPARE_TIE) \
 	    --reach $(SPARE_REACH_UM)
+
+# Hold the metal-only change to the base layers of the released layout
+# Layers other than the metals and vias must match release 1.2 exactly.
+check-masks:
+	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_masks.py --start $(MASK_START_GDS) --gds $(MASK_GDS) --top tical
 
 # Unit testbenches
 # Every tb/unit/NAME_tb.sv holds the module NAME_tb and is built with the
