@@ -288,6 +288,6 @@ print(f"check_masks: unchanged layers ({len(unchanged)}): {', '.join(unchanged) 
 base_changed = [f"{row[0]} {row[1][0]}/{row[1][1]}" for row in changed_rows if row[2] == "base"]
 say(f"compared {len(rows)} layers of {arguments.start} and {arguments.gds}")
 if base_changed:
-    stop(f"{len(base_changed)} base layers changed: {', '.join(base_changed)}", 1)
+    stop(f"base layers changed ({len(base_changed)}): {', '.join(base_changed)}", 1)
 print(f"check_masks: PASS {len(rows)} layers compared, {len(masks)} metal layers changed, "
       f"no base layer changed", flush=True)
