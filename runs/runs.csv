@@ -76,3 +76,14 @@ spare-check-open-input-1.2,2026-12-25,f2d41d1,check,,,,,,,,,"check-spares on the
 scan-shift-spare-clocked,2026-12-25,f2d41d1,check,,,,,,,,,"scan-shift check on the wide spare netlist with spare_g07_sdfrbpq_1 clocked by clk: fails (6046 of 6047); see own-checks.rst"
 scan-shift-spare-renamed,2026-12-25,f2d41d1,check,,,,,,,,,"the same with that flip-flop renamed out of the spare prefix: fails (6046 of 6047); see own-checks.rst"
 spares-start-fault,2026-12-25,c91184c,eco,,,,,,,,,"make spare-start with a zeroed MD5 and on an edited copy of the patched DEF: both stop with their FAIL lines; see spares-1.2.rst"
+mask-check-identical,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the GDS of release 1.2 against itself: tical passes with 33 layers and tical_narrow with 34, no changed layer, 19.6 and 18.8 s; see the record Mask check of the metal-only change"
+mask-check-moved-cell,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS with sg13g2_inv_1 at (900.96 559.44) um moved one site: fails, Activ, GatPoly, Cont and pSD changed"
+mask-check-removed-filler,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS without sg13g2_fill_1 at (914.40 567.00) um: fails, Activ, GatPoly and pSD changed"
+mask-check-removed-via,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS without one VIA_Via1_YY: passes, Metal2 and Via1 changed"
+mask-check-1.1-1.2,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks of release 1.1 against release 1.2, both outlines: fail, spares in place of fillers change Activ, GatPoly, Cont, pSD and NWell; 30.5 and 25.2 s"
+mask-check-metal-dev,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on a development build of base_metal: passes, 8 changed layers, Metal2 to Metal5 and Via1 to Via4; not release 1.3"
+mask-check-missing,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on tical_narrow without a narrow_metal layout: fails, missing GDS"
+mask-check-redrawn-cell,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS with an Activ square added inside sg13g2_fill_1: fails, Activ changed at 11886 placements"
+mask-check-top-text,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS with a text added on TEXT 63/0: fails"
+mask-check-unreadable,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on a truncated GDS and on a text file: both fail, cannot read"
+mask-check-wrong-top,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check_masks.py with --top tical_narrow on the wide GDS: fails, no such cell"
