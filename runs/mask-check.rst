@@ -244,7 +244,7 @@ Metal1 has one more shape but the same geometry. This is a development
 layout, not release 1.3. For ``tical_narrow`` the check stops on the missing
 ``narrow_metal`` layout with exit 2 (run mask-check-missing)::
 
-    check_masks: FAIL missing GDS /work/masks13/build/flow/results/ihp-sg13g2/tical/narrow_metal/6_final.gds
+    check_masks: FAIL missing GDS .../build/flow/results/ihp-sg13g2/tical/narrow_metal/6_final.gds
 
 
 Other faults
