@@ -85,3 +85,14 @@ spare-check-1.3-group-removed,2026-12-25,adcb313,check,,,,,,,,,"check-spares on 
 xprop-1.3,2026-12-25,adcb313,check,,,,,,,,,"unknown-state check with rst_n asserted alone on the RTL and both test netlists: passes; see spare-check-1.3.rst"
 xprop-1.3-release-1.2,2026-12-25,adcb313,check,,,,,,,,,"the same on the release 1.2 netlists: fails in both, the copy of the main reset 11 1 ns after rst_n fell; see spare-check-1.3.rst"
 scan-shift-1.3,2026-12-25,adcb313,check,,,,,,,,,"scan-shift check on both test netlists with the spare AND2 used: passes, 8 chains; see spare-check-1.3.rst"
+mask-check-identical,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the GDS of release 1.2 against itself: tical passes with 33 layers and tical_narrow with 34, no changed layer, 19.6 and 18.8 s; see the record Mask check of the metal-only change"
+mask-check-moved-cell,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS with sg13g2_inv_1 at (900.96 559.44) um moved one site: fails, Activ, GatPoly, Cont and pSD changed"
+mask-check-removed-filler,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS without sg13g2_fill_1 at (914.40 567.00) um: fails, Activ, GatPoly and pSD changed"
+mask-check-removed-via,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS without one VIA_Via1_YY: passes, Metal2 and Via1 changed"
+mask-check-1.1-1.2,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks of release 1.1 against release 1.2, both outlines: fail, spares in place of fillers change Activ, GatPoly, Cont, pSD and NWell; 30.5 and 25.2 s"
+mask-check-metal-dev,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on a development build of base_metal: passes, 8 changed layers, Metal2 to Metal5 and Via1 to Via4; not release 1.3"
+mask-check-missing,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on tical_narrow without a narrow_metal layout: fails, missing GDS"
+mask-check-redrawn-cell,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS with an Activ square added inside sg13g2_fill_1: fails, Activ changed at 11886 placements"
+mask-check-top-text,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS with a text added on TEXT 63/0: fails"
+mask-check-unreadable,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on a truncated GDS and on a text file: both fail, cannot read"
+mask-check-wrong-top,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check_masks.py with --top tical_narrow on the wide GDS: fails, no such cell"
