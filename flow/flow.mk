@@ -203,8 +203,8 @@ eco: final $(ECO_RESULTS)/6_1_fill.odb
 # Draw the final layouts for the documents
 # The pictures are drawn by OpenROAD from the DEFs, since the router writes
 # no pictures.
-LAYOUT_IMAGES = doc/layout.png:500:base_spare doc/layout_tical.png:1000:base_spare \
-                doc/layout_tical_narrow.png:1000:narrow_spare
+LAYOUT_IMAGES = doc/layout.png:500:base_metal doc/layout_tical.png:1000:base_metal \
+                doc/layout_tical_narrow.png:1000:narrow_metal
 layout-image:
 	@cd $(PROJECT_ROOT) && for image in $(LAYOUT_IMAGES); do \
 	    file=$${image%%:*}; rest=$${image#*:}; \
@@ -220,8 +220,8 @@ layout-image:
 # Write the pin table of both outlines for the integration notes
 pin-table:
 	cd $(PROJECT_ROOT) && python3 scripts/pin_table.py \
-	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare/6_final.def \
-	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare/6_final.def --output doc/pins.rst
+	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_metal/6_final.def \
+	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_metal/6_final.def --output doc/pins.rst
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)

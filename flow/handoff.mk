@@ -9,9 +9,9 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The flow extracts once, with typical rules, so each corner's parasitics are
 # taken from the sign-off's extraction, and the check holds that run to this
 # layout.
-HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare
+HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_metal
 SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical
-HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare
+HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_metal
 SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow
 
 # Take the die and the keep-out from each outline's flow settings

@@ -10,8 +10,9 @@ endif
 include $(PROJECT_ROOT)/flow/spare_settings.mk
 
 # Layout of each outline
-# The final layouts are those of release 1.2, the functional ECOs of release
-# 1.1 with spare cells added. Placement, scan chains and the outline are
+# The final layouts are those of release 1.3, the metal-only change on the
+# spare cells of release 1.2, which added them to the functional ECOs of
+# release 1.1. Placement, scan chains and the outline are
 # those of the release, whose flow the ECO build rebuilt, and both outlines
 # hold the chains that the wide flow stitched, so the chain report of the
 # wide flow serves both.
@@ -19,7 +20,7 @@ OUTLINE ?= tical
 OUTLINES = tical tical_narrow
 CHECK_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
 CHECK_FLOW = $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical
-CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare
+CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_metal
 RELEASE_FLOW ?= $(PROJECT_ROOT)/build/release/source/build/flow
 CHECK_REPORTS ?= $(RELEASE_FLOW)/reports/ihp-sg13g2/tical/base
 CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks/$(OUTLINE)
@@ -62,8 +63,8 @@ own-checks-outline:
 
 # Compare the pins of the two final layouts
 compare-pins:
-	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_spare/6_final.def \
-	    --narrow $(CHECK_FLOW)/narrow_spare/6_final.def
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_metal/6_final.def \
+	    --narrow $(CHECK_FLOW)/narrow_metal/6_final.def
 
 # Hold the placed layout to the floorplan and scan targets of its outline
 check-outline-floorplan:
@@ -175,7 +176,7 @@ density-report:
 	    variant=$$( [ $$outline = tical_narrow ] && echo narrow || echo base ); \
 	    work=$(PROJECT_ROOT)/build/density/$$outline; rm -rf $$work; mkdir -p $$work; \
 	    echo "density: $$outline"; \
-	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_spare/6_final.gds --topcell=tical \
+	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_metal/6_final.gds --topcell=tical \
 	        --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$$work > $$work/density.log 2>&1; \
 	    grep -q "Density % =" $$work/density.log || { echo "density: FAIL no density figures in $$work/density.log"; exit 1; }; \
 	    grep "Density % =" $$work/density.log | sed 's/.*: /density: /'; \

@@ -1,17 +1,17 @@
-# Lauter-TICAL sign-off configuration, narrow outline, release 1.2
+# Lauter-TICAL sign-off configuration, narrow outline, release 1.3
 
 include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/tical_narrow.frozen.toml"]
 
-# Release 1.2 adds spare cells to the narrow layout of release 1.1
+# Release 1.3 rewires a spare cell of the narrow layout of release 1.2
 # The narrow layout of release 1.0 was itself an ECO of the wide layout, and
 # its proof that the logic was kept against the wide start stands in the
-# release 1.0 runs (signoff-release, release-1.0). The netlist stays that of
-# release 1.1, and the frozen table here holds the spare cells to the narrow
-# layout of release 1.1.
+# release 1.0 runs (signoff-release, release-1.0). The reference of the
+# equivalence check is the netlist that synthesis makes of the release 1.3
+# RTL.
 [files]
-synth = "build/eco/synth/tical.v"
-def = "build/flow/results/ihp-sg13g2/tical/narrow_spare/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/tical/narrow_spare/6_final.gds"
+synth = "build/metal/synth/tical.v"
+def = "build/flow/results/ihp-sg13g2/tical/narrow_metal/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/tical/narrow_metal/6_final.gds"
 
 # Narrow die, 1,700.64 x 1,137.78 um
 [[goal]]
