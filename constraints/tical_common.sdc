@@ -24,8 +24,11 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # Bound the crossings between clk and ring_clk
 # Every path between the two clocks ends in a two-flop synchronizer or in a
 # held request field that is read after its synchronized request. One clk
-# period keeps the held fields settled before the earliest capture. Hold is
-# not checked because the two clocks have no phase relation.
+# period keeps the held fields settled before the earliest capture. Hold and
+# removal are not checked because the two clocks have no phase relation.
+# main_rst_n also reaches the clears of the ring node's copy of it, whose
+# release the same two flip-flops synchronize, so its recovery is bounded
+# like the other crossings.
 set clk_period 7.142
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -12,7 +12,9 @@ requirements and the plan's outline-change section, which gave OC-1 to OC-3.
 V11-1 is a fault that the interface description of release 1.0 stated itself,
 in its section Window loading, and release 1.1 fixes it in the RTL. V12-1 and
 V12-2 came from a reading of release 1.1, and release 1.2 fixes them in the
-layouts and the testbench.
+layouts and the testbench. V13-1 came from a reading of the ring node against
+the requirements, and release 1.3 fixes it in the RTL and in the metal layers
+of both released layouts.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -283,3 +285,20 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        with every check of both runs kept (release 1.2).
      - ``+test=window``, which fails 30 of its checks on the release 1.0 RTL
        (run ``window-fold-1.0``)
+   * - V13-1
+     - The ring is idle and rst_n falls. main_rst_n asserts at once, but the
+       ring node's copy of it (``u_main_reset_sync``, cleared only by the
+       ring domain's reset) stays high for two more ring_clk edges. A frame
+       for the node whose fourth byte is sampled on one of those edges
+       returns ACCEPTED with NOT_READY clear, the request is withdrawn on
+       the next edge, and the next frame reports DROPPED. No port may accept
+       a transfer while the logic behind it is in reset.
+     - serious
+     - The copy's clear is the AND of the ring domain's reset and
+       main_rst_n, so it clears at once and still releases through its two
+       flip-flops (release 1.3, one spare AND2 in each layout).
+     - ``+test=resets`` (rst_n alone falling at each ring_clk edge from three
+       before to one after a frame's fourth byte, at several clock phases),
+       which fails on the release 1.2 RTL (run ``resets-1.3``); own check
+       ``check-xprop``; ``[frozen]`` check of both sign-offs against release
+       1.2; own check ``check-masks``; run ``metal-1.3``

@@ -86,7 +86,7 @@ reason = "ring_rst_n is asserted asynchronously and released through the ring do
 [[crossing]]
 scheme = "reset"
 from = ["u_main_reset.released"]
-reason = "the synchronized main reset enters the ring domain through a two-flop synchronizer, so the ring node sees when the main domain is in reset"
+reason = "the synchronized main reset enters the ring domain through a two-flop synchronizer, so the ring node sees when the main domain is in reset; it also clears that synchronizer at once, and its release still passes both flip-flops"
 
 # Ring crossing at the slowest main clock, two thirds of the ring_clk period
 [[extra_bench]]
