@@ -37,11 +37,19 @@ The top module has two parameters: ``TONES``, the number of tracked tones
 held at 0.
 
 ``clk`` and ``ring_clk`` are asynchronous. The ring timing in this document
-holds while the ``clk`` period is at most two thirds of the ``ring_clk``
-period, that is with a main clock of 75 MHz or more at a 50 MHz ``ring_clk``.
-If you run ``clk`` slower, for bring-up or a slower grade, slow ``ring_clk``
-down in proportion (a 50 MHz ``clk`` with ``ring_clk`` at 33.3 MHz, for
-example). Beyond that ratio an access stays open longer, and frames for this
+holds while three ``clk`` periods, together with the clock-to-output delay and
+setup time of both crossings, fit into two ``ring_clk`` periods. The ``clk``
+period must therefore stay below two thirds of the ``ring_clk`` period, so at
+a 50 MHz ``ring_clk`` the main clock must be faster than 75 MHz. At exactly
+two thirds nothing is left for those delays. In run ``clock-ratio-bound``, a
+20 ns ``clk`` against a 30 ns ``ring_clk`` gave BUSY to frames for this node
+that started 8 cycles apart whenever the edges of both clocks coincided, and
+a ``clk`` period 0.05% beyond two thirds gave BUSY at drifting phases, while
+13.33 ns against 20 ns never did. Simulation has no register delay, so you
+must keep a margin below two thirds for the delays of the layout. If you run
+``clk`` slower, for bring-up or a slower grade, slow ``ring_clk`` down by more
+than the same ratio (a 50 MHz ``clk`` with ``ring_clk`` at 33 MHz, for
+example). Beyond the bound an access stays open longer, and frames for this
 node that start 8 cycles apart can come back BUSY.
 
 Sample bus
@@ -274,10 +282,12 @@ event                     what happens
 ``rst_n`` low             every main-domain register but the ring read data returns to its reset value,
                           the engine stops, the window becomes invalid, unsent
                           coefficients are dropped, ``coef_valid`` is low and
-                          ``smp_valid`` is ignored. The ring node sees a synchronized
-                          copy, withdraws an open request, reports it as DROPPED,
-                          answers frames for this node with NOT_READY and forwards
-                          all other frames.
+                          ``smp_valid`` is ignored. The ring node's copy of the
+                          reset clears at once. From the first ``ring_clk`` edge
+                          after the fall, the node answers frames for this node
+                          with NOT_READY and executes none of them, withdraws an
+                          open request and reports it as DROPPED, and forwards all
+                          other frames.
 ``ring_rst_n`` low        ``ring_out_valid`` is low. The main domain completes an
                           access whose request it has already seen, with the held
                           fields, or never starts it. No write is partial.
@@ -288,10 +298,20 @@ both low                  as each alone
 ========================  =========================================================
 
 Each reset must be held low for at least four ``ring_clk`` cycles (80 ns).
+
+When ``rst_n`` falls, the node's copy is cleared without waiting for
+``ring_clk``, so every frame whose fourth byte is sampled after the fall gets
+NOT_READY until the copy has risen again. A fall inside the setup window of an
+edge can reach the node after that edge has sampled a fourth byte. That frame
+was accepted before the reset. It returns ACCEPTED, its request is withdrawn,
+the next frame for this node reports DROPPED, and the access is never
+executed.
+
 The ring node samples its input again from the third ``ring_clk`` edge after
 ``ring_rst_n`` rises, and a frame whose first byte arrives then is parsed if
 the input was idle at the edge before. A frame in flight when the reset ends
 is dropped. After ``rst_n`` alone the node accepts an access from 2 to 7
-``ring_clk`` edges after the release, once its copy of ``rst_n`` has risen;
-frames before that get NOT_READY. After ``ring_rst_n`` or both resets, the
-first fourth byte accepted comes 5 to 9 edges after the release.
+``ring_clk`` edges after the release, once its copy of ``rst_n`` has risen
+through its two flip-flops on ``ring_clk``; frames before that get NOT_READY.
+After ``ring_rst_n`` or both resets, the first fourth byte accepted comes 5 to
+9 edges after the release.

@@ -391,25 +391,34 @@ accepted.
 Clocks and resets
 -----------------
 
-=============  ========  ==========================================
+=============  ========  ===============================================
 clock          period    use
-=============  ========  ==========================================
+=============  ========  ===============================================
 ``clk``        7.142 ns  every unit but the ring node
 ``ring_clk``   20 ns     ring node; asynchronous to ``clk``
-``clk``, slow  13.33 ns  longest period, 2/3 of ``ring_clk``
+``clk``, slow  13.33 ns  longest period, just below 2/3 of ``ring_clk``
 both, shift    40 ns     scan shift at 25 MHz
-=============  ========  ==========================================
+=============  ========  ===============================================
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through a two-flop reset synchronizer in their own domain. In scan
 mode (``scan_mode`` = 1) the synchronizers are bypassed, so the tester drives
 the resets directly.
 
+The ring node holds its own copy of the main reset in a two-flop synchronizer
+on ``ring_clk``. The copy is cleared asynchronously by the main domain's
+synchronized reset as well as by the ring-domain reset, so it falls as soon as
+``rst_n`` does and rises through both flip-flops. From the first ``ring_clk``
+edge after ``rst_n`` falls, the node therefore accepts no frame (release 1.3,
+design review V13-1). In release 1.2 the ring-domain reset alone cleared the
+copy, which fell two ``ring_clk`` edges after the main reset, and a frame whose
+fourth byte arrived at one of those edges was accepted and then dropped.
+
 Each reset must be held for at least four ``ring_clk`` cycles (80 ns). That
-covers the ring node's two-flop copy of ``rst_n`` and one more cycle to
-withdraw a request, and the main domain's two-flop request synchronizer and
-acknowledge, so every handshake is idle when either reset ends. What each
-reset does alone is in the interface description.
+covers the withdrawal of a request at the first ``ring_clk`` edge, the two
+edges in which the ring node sees the acknowledge fall, and the main domain's
+two-flop request synchronizer and acknowledge, so every handshake is idle when
+either reset ends. What each reset does alone is in the interface description.
 
 Register-ring crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -429,9 +438,9 @@ least one cycle of the capturing clock when they are sampled.
 The round trip is about 8 ``ring_clk`` cycles, longer than a frame, so a
 read returns its data in the next frame addressed to this node.
 
-The ``clk`` period can lie between 7.142 ns and two thirds of the
-``ring_clk`` period, which allows a main clock of 75 to 140 MHz with
-``ring_clk`` at 50 MHz. The main domain answers each edge of the request
+The ``clk`` period can lie between 7.142 ns and just below two thirds of the
+``ring_clk`` period, which allows a main clock above 75 MHz and up to 140 MHz
+with ``ring_clk`` at 50 MHz. The main domain answers each edge of the request
 within three ``clk`` cycles (two synchronizer stages and the acknowledge
 register). While three ``clk`` periods fit into two ``ring_clk`` periods, each
 half of the round trip takes at most four ``ring_clk`` cycles, so an access
@@ -802,7 +811,8 @@ inside the unit that owns the SRAM, in cycle ``t + 3``.
   executes the access in the cycle after the synchronized request rises, loads
   ``ring_read_data`` in that cycle and raises ``ring_acknowledge`` with it. It
   drops the acknowledge when the synchronized request falls. The ring node
-  synchronizes ``ring_acknowledge`` and ``main_rst_n`` with ``tical_sync``.
+  synchronizes ``ring_acknowledge`` and ``main_rst_n`` with ``tical_sync``,
+  and clears its copy of ``main_rst_n`` while ``main_rst_n`` is low.
 * regs to fft: ``engine_enable`` is ``CTRL.RUN`` and ``WINDOW_VALID``.
 * regs to readout: ``window_reload`` is high in the cycle in which an
   accepted WINDOW_ADDRESS write executes. The readout ends the run at the next
