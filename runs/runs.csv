@@ -76,3 +76,8 @@ spare-check-open-input-1.2,2026-12-25,f2d41d1,check,,,,,,,,,"check-spares on the
 scan-shift-spare-clocked,2026-12-25,f2d41d1,check,,,,,,,,,"scan-shift check on the wide spare netlist with spare_g07_sdfrbpq_1 clocked by clk: fails (6046 of 6047); see own-checks.rst"
 scan-shift-spare-renamed,2026-12-25,f2d41d1,check,,,,,,,,,"the same with that flip-flop renamed out of the spare prefix: fails (6046 of 6047); see own-checks.rst"
 spares-start-fault,2026-12-25,c91184c,eco,,,,,,,,,"make spare-start with a zeroed MD5 and on an edited copy of the patched DEF: both stop with their FAIL lines; see spares-1.2.rst"
+resets-1.3-on-1.2,2026-12-25,088e5eb,bench,-,-,-,-,-,-,-,-,"bench of 088e5eb on the release 1.2 RTL (d852cf7^): resets fails 48 of 11,266 checks in Verilator and 48 of 11,410 in the simulator, where 12 of the 30 writes with their fourth byte at the first or second ring_clk edge after rst_n falls come back ACCEPTED and then DROPPED; window fails 1 frame; see resets-1.3.rst"
+resets-1.3,2026-12-25,088e5eb,bench,-,-,-,-,-,-,-,-,"resets with the rst_n sweep passes 11,258 checks in Verilator and 11,407 in the simulator, also at clk 13.33 ns, at 19.99 ns with a 30 ns ring_clk and in scan mode; the twelve runs pass in both; bench check 16 s with 1.58 s of simulation against 40 s; see resets-1.3.rst"
+resets-1.3-mutants,2026-12-25,088e5eb,bench,-,-,-,-,-,-,-,-,"four hand changes of the ring node's reset copy and withdrawal, seventeen runs each in Verilator: three caught by resets (DROPPED and read-back checks of the sweep seen failing), the copy cleared by main_rst_n alone equivalent at the ports; see resets-1.3.rst"
+resets-1.3-function,2026-12-25,088e5eb,function,-,-,-,-,-,-,-,-,"signoff --only bench,coverage,mutants with the sweep and the 19.99 ns extra runs: lines 100%, branches 100% (99.8% by the 12 runs), mutants 96.7% and 95%, survivors 17 and 108; see resets-1.3.rst"
+clock-ratio-bound,2026-12-25,088e5eb,bench,-,-,-,-,-,-,-,-,"ring and resets at and past a clk period of two thirds of ring_clk in both simulators: pass while three clk periods are shorter than two ring_clk periods (down to 4 ps), BUSY at exactly two thirds where the edges meet, and past it in one of four runs at 2 and 10 ps and in all four from 20 ps; the extra bench moved from 20 to 19.99 ns against 30 ns; see clock-ratio-bound.rst"
