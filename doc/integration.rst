@@ -75,9 +75,12 @@ Clocks
 
 ``clk`` runs at up to 140 MHz and ``ring_clk`` at 50 MHz, asynchronous to
 each other. The register-ring crossing works for a ``clk`` period from
-7.142 ns up to two thirds of the ``ring_clk`` period, so with the ring at
-50 MHz the main clock can run from 75 to 140 MHz (specification, section
-Clocks and resets). Scan shift runs both clocks at 25 MHz.
+7.142 ns to just below two thirds of the ``ring_clk`` period, so with the ring
+at 50 MHz the main clock must run faster than 75 MHz and at most at 140 MHz
+(specification, section Clocks and resets). At exactly two thirds, frames can
+come back BUSY, so leave a margin for the clock-to-output delay and setup time
+of both crossings (interface description, section Ports). Scan shift runs both
+clocks at 25 MHz.
 
 The clock latency inside the block is long, and you must plan the top's
 clock for it. The figures below are the mean arrivals at the registers that
