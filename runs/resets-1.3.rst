@@ -135,6 +135,7 @@ The sign-off command's bench check
 (``signoff run signoff/tical.toml --only bench -j 8``) passed 16 of 16 items
 in 16 s of wall time, with Verilator's build, and reported 1.58 s of
 simulation (``rtl_simulation_s``) against the 40 s of the design description.
+A repeat on a busier machine took 22 s and 2.64 s.
 Run on its own, with ``+period_ns=7.142`` added as the sign-off adds it, the
 twelve runs took the following times in five rounds on a shared machine:
 
