@@ -61,6 +61,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints, parasitics and spare-cell list
+# The list marks the spares that the change record of release 1.3 used.
 handoff-collect:
 	@[ -n "$(HANDOFF_LAYOUT)" ] && [ -n "$(SIGNOFF_RUN)" ] \
 	    || { echo "handoff: FAIL no layout or sign-off run for the outline $(HANDOFF_OUTLINE)"; exit 1; }
@@ -75,7 +76,8 @@ handoff-collect:
 	    cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/tical_$$corner.spef; \
 	done
 	cd $(PROJECT_ROOT) && python3 scripts/spare_list.py --def $(HANDOFF_LAYOUT)/6_final.def \
-	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv
+	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv \
+	    --record $(PROJECT_ROOT)/build/metal/$(HANDOFF_OUTLINE)/record.json --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # Write the abstract, the netlists and the shift constraints
 handoff-abstract:
