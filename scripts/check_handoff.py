@@ -154,21 +154,41 @@ def read_def_layout(path):
 
 
 def read_def_spares(path, prefix):
-    """Spare components of the DEF as name: (cell, x_um, y_um, orient)."""
+    """Spare places as name: (cell, x_um, y_um, orient), every component's
+    master and every net's connections, from the DEF."""
     text = read_text(path)
     if text is None:
         return None
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not units or not components:
+    nets_section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not units or not components or not nets_section:
         return None
     spares = {}
+    masters = {}
     for name, master, rest in re.findall(r"^\s*- (\S+) (\S+)(.*?);\s*$", components.group(1), re.M | re.S):
+        masters[name] = master
         if name.startswith(prefix):
             place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", rest)
             spares[name] = (master, nm(int(place.group(1)) / int(units.group(1))),
                             nm(int(place.group(2)) / int(units.group(1))), place.group(3)) if place else None
-    return spares
+
+    # Read each net's pins up to its first property
+    nets = {}
+    name = None
+    for line in nets_section.group(1).splitlines():
+        if line.startswith("    - "):
+            fields = line.split(None, 2)
+            name = fields[1]
+            nets[name] = []
+            line = fields[2] if len(fields) > 2 else ""
+        elif name is None:
+            continue
+        head = re.split(r"(?:^|\s)\+\s", line, maxsplit=1)
+        nets[name] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
+        if len(head) > 1 or line.rstrip().endswith(";"):
+            name = None
+    return {"places": spares, "masters": masters, "nets": nets}
 
 
 def file_hash(path):
@@ -176,7 +196,8 @@ def file_hash(path):
         return hashlib.sha256(file.read()).hexdigest()
 
 
-def read_supply_pins(paths):
+def read_cell_pins(paths):
+    """Direction and use of every pin of the cell LEFs."""
     pins = {}
     for path in paths:
         text = read_text(path)
@@ -185,9 +206,10 @@ def read_supply_pins(paths):
         for master, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1\s*$", text, re.M | re.S):
             pins[master] = {}
             for name, pin in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", body, re.M | re.S):
-                use = re.search(r"^\s*USE (POWER|GROUND)\s*;", pin, re.M)
-                if use:
-                    pins[master][name] = use.group(1)
+                direction = re.search(r"^\s*DIRECTION (\w+)\s*;", pin, re.M)
+                use = re.search(r"^\s*USE (\w+)\s*;", pin, re.M)
+                pins[master][name] = (direction.group(1).lower() if direction else None,
+                                      use.group(1) if use else "SIGNAL")
     return pins
 
 
@@ -372,7 +394,9 @@ if netlist is not None:
 # covered by the proof of tical.v when both hold the same instances with the
 # same signal connections, and every supply pin is tied to its own rail.
 powered_text = read_text(os.path.join(views, "tical.pg.v"))
-supply_pins = read_supply_pins(args.cell_lefs)
+cell_pins = read_cell_pins(args.cell_lefs)
+supply_pins = None if cell_pins is None else {
+    master: {name: use for name, (_, use) in pins.items() if use in SUPPLY_NET} for master, pins in cell_pins.items()}
 if netlist is not None and powered_text is not None and supply_pins is not None:
     differences, tied = check_supply_netlist(netlist, read_netlist(powered_text), supply_pins)
     report("netlist with supplies", not differences,
@@ -510,35 +534,106 @@ if args.wide_lef and lef is not None:
 
 # Hold the spare-cell list to the layout
 # Every spare of the DEF must be listed with its cell, place and group, and
-# the list must hold nothing else.
+# the list must hold nothing else. A list of a metal-only release adds the
+# release that used each spare and the net that it drives.
 spare_text = read_text(os.path.join(views, "tical_spares.csv"))
-def_spares = read_def_spares(args.def_file, args.spare_prefix)
-if spare_text is not None and def_spares is not None:
+def_layout = read_def_spares(args.def_file, args.spare_prefix)
+header = ["instance", "cell", "x_um", "y_um", "orient", "group"]
+use_header = header + ["used", "drives"]
+if spare_text is not None and def_layout is not None:
+    def_spares = def_layout["places"]
     rows = list(csv.reader(spare_text.splitlines()))
-    header = ["instance", "cell", "x_um", "y_um", "orient", "group"]
+    columns = rows[0] if rows and rows[0] in (header, use_header) else None
     listed = {}
+    uses = {}
     groups = set()
     wrong = []
     for row in rows[1:]:
-        group = re.match(rf"({re.escape(args.spare_prefix)}g\d+)_", row[0]) if len(row) == len(header) else None
+        fits = columns is not None and len(row) == len(columns)
+        group = re.match(rf"({re.escape(args.spare_prefix)}g\d+)_", row[0]) if fits else None
         try:
             place = (row[1], nm(row[2]), nm(row[3]), row[4])
         except (IndexError, ValueError):
             place = None
-        if place is None or group is None or row[5] != group.group(1) or row[0] in listed:
+        use = tuple(row[6:8]) if fits and columns == use_header else ("", "")
+        named = use == ("", "") or (re.fullmatch(r"\d+(\.\d+)+", use[0]) and use[1])
+        if place is None or group is None or row[5] != group.group(1) or row[0] in listed or not named:
             wrong.append(f"row {','.join(row)[:60]}")
             continue
         listed[row[0]] = place
+        uses[row[0]] = use
         groups.add(row[5])
     missing = sorted(set(def_spares) - set(listed))
     extra = sorted(set(listed) - set(def_spares))
     moved = sorted(name for name in set(def_spares) & set(listed) if def_spares[name] != listed[name])
-    report("spare list", bool(listed) and rows[:1] == [header] and not (wrong or missing or extra or moved),
+    report("spare list", bool(listed) and columns is not None and not (wrong or missing or extra or moved),
            f"{len(listed)} spares in {len(groups)} groups listed against {len(def_spares)} in the DEF; "
-           f"header {'as expected' if rows[:1] == [header] else rows[:1]}, unread {wrong[:3]}, unlisted {missing[:3]}, "
-           f"not in the DEF {extra[:3]}, cell or place differs {moved[:3]}")
-elif def_spares is None:
-    report("spare list", False, f"no COMPONENTS in {args.def_file}")
+           f"header {rows[:1] if columns is None else 'with' if columns == use_header else 'without'} "
+           f"the used columns, unread {wrong[:3]}, unlisted {missing[:3]}, not in the DEF {extra[:3]}, "
+           f"cell or place differs {moved[:3]}")
+
+    # Hold each spare's use to its wiring in the DEF
+    # A used spare must take every input from a net that the design drives
+    # and drive its listed net, which the design loads, alone. A free spare
+    # must neither be driven by the design nor drive it, so a spare wired in
+    # without being listed fails. Ties count as free, since they feed spares
+    # only, and used spares count as design.
+    masters = def_layout["masters"]
+    pin_net = {(instance, pin): net for net, pins in def_layout["nets"].items() for instance, pin in pins}
+    port_direction = {name: pin["direction"] for name, pin in layout["pins"].items()}
+    free = {name for name, use in uses.items() if not use[0]}
+
+    def direction(instance, pin):
+        if instance == "PIN":
+            return {"input": "output", "output": "input"}.get(port_direction.get(pin.replace("\\", "")))
+        return (cell_pins or {}).get(masters.get(instance), {}).get(pin, (None, None))[0]
+
+    def design(instance):
+        return instance == "PIN" or instance not in free
+
+    misused = []
+    wired = []
+    used_text = []
+    for name, (release, drives) in sorted(uses.items()):
+        master = masters.get(name)
+        if cell_pins is None or master not in cell_pins:
+            misused.append(f"no LEF for {master} ({name})")
+            continue
+        signals = {pin: kind for pin, (kind, use) in sorted(cell_pins[master].items()) if use not in SUPPLY_NET}
+        inputs = [pin for pin, kind in signals.items() if kind == "input"]
+        outputs = [pin for pin, kind in signals.items() if kind == "output"]
+        others = {pin: [(instance, other) for instance, other in def_layout["nets"].get(pin_net.get((name, pin)), [])
+                        if (instance, other) != (name, pin)] for pin in inputs + outputs}
+        if not release:
+            reached = [f"{instance}/{other}" for pin in inputs for instance, other in others[pin]
+                       if design(instance) and direction(instance, other) == "output"]
+            reached += [f"{instance}/{other}" for pin in outputs for instance, other in others[pin]
+                        if design(instance) and direction(instance, other) == "input"]
+            if reached:
+                wired.append(f"{name} is listed free but connects to {', '.join(reached[:2])}")
+            continue
+        for pin in inputs:
+            net = pin_net.get((name, pin))
+            if not any(design(instance) and direction(instance, other) == "output" for instance, other in others[pin]):
+                misused.append(f"{name}/{pin} is on {net or 'no net'}, which the design does not drive")
+        driven = [pin_net.get((name, pin)) for pin in outputs]
+        loads = [(instance, other) for pin in outputs for instance, other in others[pin]
+                 if design(instance) and direction(instance, other) == "input"]
+        drivers = [f"{instance}/{other}" for pin in outputs for instance, other in others[pin]
+                   if direction(instance, other) == "output"]
+        if " ".join(net or "no net" for net in driven) != drives:
+            misused.append(f"{name} drives {' '.join(net or 'no net' for net in driven)}, listed {drives}")
+        elif not loads:
+            misused.append(f"{name} drives {drives}, which the design does not load")
+        elif drivers:
+            misused.append(f"{name} shares {drives} with {', '.join(drivers[:2])}")
+        used_text.append(f"{name} in {release} drives {drives} ({len(loads)} loads)")
+    misused += wired
+    report("spare use", cell_pins is not None and not misused,
+           "; ".join(misused[:4]) if misused else
+           f"{len(used_text)} used: {'; '.join(used_text) or 'none'}, the other {len(free)} reach no design net")
+elif def_layout is None:
+    report("spare list", False, f"no COMPONENTS or NETS in {args.def_file}")
 
 # Check each corner's timing model and parasitics
 for corner in args.corners:
