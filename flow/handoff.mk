@@ -116,8 +116,8 @@ handoff-equivalence:
 	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
-	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(ECO_SYNTH_DIR)/stages \
-	    $(addprefix $(ECO_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) \
+	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(METAL_SYNTH_DIR)/stages \
+	    $(addprefix $(METAL_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) \
 	    > $(HANDOFF_DIR)/equivalence/verdict.log 2>&1; status=$$?; \
 	cp $(HANDOFF_WORK)/equivalence/run.log $(HANDOFF_WORK)/equivalence/report.json $(HANDOFF_DIR)/equivalence/ 2>/dev/null; \
 	cat $(HANDOFF_DIR)/equivalence/verdict.log; \
@@ -133,7 +133,7 @@ check-handoff:
 	    --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical/tical.lef \
 	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) \
-	    --spare-prefix $(SPARE_PREFIX) --corners $(HANDOFF_CORNERS) --synth-rtl $(ECO_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
+	    --spare-prefix $(SPARE_PREFIX) --corners $(HANDOFF_CORNERS) --synth-rtl $(METAL_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
 
 # Time the ports of the routed layout, one corner a session
 # OpenROAD reads the final DEF, since it cannot read the router's database.
