@@ -43,7 +43,7 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 HANDOFF_TARGETS = $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 .PHONY: handoff $(HANDOFF_TARGETS) handoff-collect handoff-abstract handoff-timing handoff-equivalence \
-        check-handoff handoff-model-check
+        check-handoff handoff-model-check handoff-compare
 
 # Make the wide outline's views first
 # The narrow outline's check compares its pins with the wide abstract.
@@ -159,3 +159,17 @@ handoff-model-check:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call time_ports,$(corner)))
 	cd $(PROJECT_ROOT) && python3 scripts/compare_timing_model.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	    --corners $(HANDOFF_CORNERS) --table $(HANDOFF_WORK)/model_check.csv
+
+# Compare the views of both outlines with those of the previous release
+# A pin or a size that differs breaks the top's integration and fails, while
+# timing and netlist differences are only reported. Both outlines are
+# compared before the target fails.
+handoff-compare:
+	@[ -n "$(HANDOFF_PREVIOUS)" ] \
+	    || { echo "handoff-compare: FAIL set HANDOFF_PREVIOUS to the folder of the previous release's views"; exit 1; }
+	@[ -d "$(HANDOFF_PREVIOUS)" ] || { echo "handoff-compare: FAIL no folder $(HANDOFF_PREVIOUS)"; exit 1; }
+	@status=0; for outline in $(HANDOFF_OUTLINES); do \
+	    echo "handoff-compare: $$outline"; \
+	    python3 $(PROJECT_ROOT)/scripts/compare_views.py --previous $(HANDOFF_PREVIOUS)/$$outline \
+	        --current $(HANDOFF_ROOT)/$$outline --corners $(HANDOFF_CORNERS) || status=1; \
+	done; exit $$status
