@@ -96,3 +96,9 @@ mask-check-redrawn-cell,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on
 mask-check-top-text,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on the wide release 1.2 GDS with a text added on TEXT 63/0: fails"
 mask-check-unreadable,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check-masks on a truncated GDS and on a text file: both fail, cannot read"
 mask-check-wrong-top,2026-12-25,d3547e4,check,-,-,-,-,-,-,-,-,"check_masks.py with --top tical_narrow on the wide GDS: fails, no such cell"
+handoff-compare-1.1-1.2,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare of release 1.2's views against release 1.1's, both outlines: passes in 10 s, LEF size, pins and obstructions equal; models differ by up to 28.9 ps (setup) and 4.3 fF, 48 to 137 of 408 arcs beyond 1 ps a corner; see handoff-compare.rst"
+handoff-compare-dev13-netlist,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare with the flow netlists of development base_metal and narrow_metal in copies of release 1.2's views: names exactly the nets of each change record, plus one antenna diode that the flow netlist leaves out; not release 1.3"
+handoff-compare-moved-pin,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare with clk moved 0.48 um in a copy of release 1.2's wide LEF: fails on the pin shapes of clk"
+handoff-compare-unreadable,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare without HANDOFF_PREVIOUS, with a missing folder, a removed model, a truncated model and an unknown LEF statement: each fails"
+spare-list-1.3,2026-12-25,f543b33,handoff,,,,,,,,,"spare_list.py with the change records on development 1.3 layouts: one used spare an outline, list otherwise equal to release 1.2's; check_handoff spare items pass on both outlines, release 1.2's views pass 38 items; not release 1.3"
+spare-list-faults,2026-12-25,f543b33,handoff,,,,,,,,,"check_handoff spare use on four bad lists (release 1.2's list on the 1.3 DEF, wrong driven net, an unused spare marked used, the 1.3 list on release 1.2's DEF) and spare_list.py on mismatched records: each fails"
