@@ -43,7 +43,7 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 HANDOFF_TARGETS = $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 .PHONY: handoff $(HANDOFF_TARGETS) handoff-collect handoff-abstract handoff-timing handoff-equivalence \
-        check-handoff handoff-model-check
+        check-handoff handoff-model-check handoff-compare
 
 # Make the wide outline's views first
 # The narrow outline's check compares its pins with the wide abstract.
@@ -61,6 +61,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints, parasitics and spare-cell list
+# The list marks the spares that the change record of release 1.3 used.
 handoff-collect:
 	@[ -n "$(HANDOFF_LAYOUT)" ] && [ -n "$(SIGNOFF_RUN)" ] \
 	    || { echo "handoff: FAIL no layout or sign-off run for the outline $(HANDOFF_OUTLINE)"; exit 1; }
@@ -75,7 +76,8 @@ handoff-collect:
 	    cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/tical_$$corner.spef; \
 	done
 	cd $(PROJECT_ROOT) && python3 scripts/spare_list.py --def $(HANDOFF_LAYOUT)/6_final.def \
-	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv
+	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv \
+	    --record $(PROJECT_ROOT)/build/metal/$(HANDOFF_OUTLINE)/record.json --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # Write the abstract, the netlists and the shift constraints
 handoff-abstract:
@@ -114,8 +116,8 @@ handoff-equivalence:
 	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
-	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(ECO_SYNTH_DIR)/stages \
-	    $(addprefix $(ECO_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) \
+	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(METAL_SYNTH_DIR)/stages \
+	    $(addprefix $(METAL_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) \
 	    > $(HANDOFF_DIR)/equivalence/verdict.log 2>&1; status=$$?; \
 	cp $(HANDOFF_WORK)/equivalence/run.log $(HANDOFF_WORK)/equivalence/report.json $(HANDOFF_DIR)/equivalence/ 2>/dev/null; \
 	cat $(HANDOFF_DIR)/equivalence/verdict.log; \
@@ -131,7 +133,7 @@ check-handoff:
 	    --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical/tical.lef \
 	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) \
-	    --spare-prefix $(SPARE_PREFIX) --corners $(HANDOFF_CORNERS) --synth-rtl $(ECO_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
+	    --spare-prefix $(SPARE_PREFIX) --corners $(HANDOFF_CORNERS) --synth-rtl $(METAL_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
 
 # Time the ports of the routed layout, one corner a session
 # OpenROAD reads the final DEF, since it cannot read the router's database.
@@ -157,3 +159,17 @@ handoff-model-check:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call time_ports,$(corner)))
 	cd $(PROJECT_ROOT) && python3 scripts/compare_timing_model.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	    --corners $(HANDOFF_CORNERS) --table $(HANDOFF_WORK)/model_check.csv
+
+# Compare the views of both outlines with those of the previous release
+# A pin or a size that differs breaks the top's integration and fails, while
+# timing and netlist differences are only reported. Both outlines are
+# compared before the target fails.
+handoff-compare:
+	@[ -n "$(HANDOFF_PREVIOUS)" ] \
+	    || { echo "handoff-compare: FAIL set HANDOFF_PREVIOUS to the folder of the previous release's views"; exit 1; }
+	@[ -d "$(HANDOFF_PREVIOUS)" ] || { echo "handoff-compare: FAIL no folder $(HANDOFF_PREVIOUS)"; exit 1; }
+	@status=0; for outline in $(HANDOFF_OUTLINES); do \
+	    echo "handoff-compare: $$outline"; \
+	    python3 $(PROJECT_ROOT)/scripts/compare_views.py --previous $(HANDOFF_PREVIOUS)/$$outline \
+	        --current $(HANDOFF_ROOT)/$$outline --corners $(HANDOFF_CORNERS) || status=1; \
+	done; exit $$status

@@ -101,3 +101,9 @@ resets-1.3,2026-12-25,088e5eb,bench,-,-,-,-,-,-,-,-,"resets with the rst_n sweep
 resets-1.3-mutants,2026-12-25,088e5eb,bench,-,-,-,-,-,-,-,-,"four hand changes of the ring node's reset copy and withdrawal, seventeen runs each in Verilator: three caught by resets (DROPPED and read-back checks of the sweep seen failing), the copy cleared by main_rst_n alone equivalent at the ports; see resets-1.3.rst"
 resets-1.3-function,2026-12-25,088e5eb,function,-,-,-,-,-,-,-,-,"signoff --only bench,coverage,mutants with the sweep and the 19.99 ns extra runs: lines 100%, branches 100% (99.8% by the 12 runs), mutants 96.7% and 95%, survivors 17 and 108; see resets-1.3.rst"
 clock-ratio-bound,2026-12-25,088e5eb,bench,-,-,-,-,-,-,-,-,"ring and resets at and past a clk period of two thirds of ring_clk in both simulators: pass while three clk periods are shorter than two ring_clk periods (down to 4 ps), BUSY at exactly two thirds where the edges meet, and past it in one of four runs at 2 and 10 ps and in all four from 20 ps; the extra bench moved from 20 to 19.99 ns against 30 ns; see clock-ratio-bound.rst"
+handoff-compare-1.1-1.2,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare of release 1.2's views against release 1.1's, both outlines: passes in 10 s, LEF size, pins and obstructions equal; models differ by up to 28.9 ps (setup) and 4.3 fF, 48 to 137 of 408 arcs beyond 1 ps a corner; see handoff-compare.rst"
+handoff-compare-dev13-netlist,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare with the flow netlists of development base_metal and narrow_metal in copies of release 1.2's views: names exactly the nets of each change record, plus one antenna diode that the flow netlist leaves out; not release 1.3"
+handoff-compare-moved-pin,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare with clk moved 0.48 um in a copy of release 1.2's wide LEF: fails on the pin shapes of clk"
+handoff-compare-unreadable,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare without HANDOFF_PREVIOUS, with a missing folder, a removed model, a truncated model and an unknown LEF statement: each fails"
+spare-list-1.3,2026-12-25,f543b33,handoff,,,,,,,,,"spare_list.py with the change records on development 1.3 layouts: one used spare an outline, list otherwise equal to release 1.2's; check_handoff spare items pass on both outlines, release 1.2's views pass 38 items; not release 1.3"
+spare-list-faults,2026-12-25,f543b33,handoff,,,,,,,,,"check_handoff spare use on four bad lists (release 1.2's list on the 1.3 DEF, wrong driven net, an unused spare marked used, the 1.3 list on release 1.2's DEF) and spare_list.py on mismatched records: each fails"
