@@ -9,6 +9,7 @@ set db [ord::get_db]
 set out_dir $::env(RESULTS_DIR)
 set dbu [$block getDefUnits]
 source $::env(KEEP_LOGIC_TCL)
+source $::env(METAL_ROUTE_TCL)
 set report [open $out_dir/metal_eco.txt w]
 proc note {text} {
     puts "metal_eco: $text"
@@ -279,7 +280,10 @@ $gate setDoNotTouch 1
 
 # Route the changed nets on the planned layers
 # Wires of the other nets stay. A changed net keeps what serves of its
-# wires, and the router mends the rest.
+# wires, and the router mends the rest. A net whose old wires reach above
+# the planned layers only loses pins, so it is trimmed and not held to them,
+# which would route it anew. The router's hook holds the layers and cures
+# antennas in metal.
 set changed {}
 dict for {name places} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
@@ -291,7 +295,7 @@ set kept_above {}
 foreach name $changed {
     set layers [wire_layers [$block findNet $name]]
     if {[llength $layers] == 0 || [lindex $layers end] <= $top_level} {
-        set_net_routing -layers $::env(METAL_LAYERS) [get_nets $name]
+        limit_net_layers $name $::env(METAL_LAYERS)
     } else {
         lappend kept_above $name
     }
@@ -302,9 +306,9 @@ foreach name $changed {
     dict set lengths_before $name [wire_lengths [$block findNet $name]]
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/metal_eco_route_drc.rpt -bridge_antennas -verbose 1
+set faults [route_metal_only $::env(REPORTS_DIR)/metal_eco_route_drc.rpt]
 check_antennas
-note "wiring faults [check_wiring]"
+note "wiring faults $faults"
 
 # Note the wire of each changed net by layer
 foreach name $changed {
