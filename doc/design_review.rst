@@ -297,8 +297,11 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - The copy's clear is the AND of the ring domain's reset and
        main_rst_n, so it clears at once and still releases through its two
        flip-flops (release 1.3, one spare AND2 in each layout).
-     - ``+test=resets`` (rst_n alone falling at each ring_clk edge from three
-       before to one after a frame's fourth byte, at several clock phases),
-       which fails on the release 1.2 RTL (run ``resets-1.3``); own check
-       ``check-xprop``; ``[frozen]`` check of both sign-offs against release
-       1.2; own check ``check-masks``; run ``metal-1.3``
+     - ``+test=resets`` (rst_n alone falling 0.5 to 19.3 ns before each
+       ring_clk edge from three before to one after a write's fourth byte,
+       then the register read back at its reset value), which fails 48 checks
+       on the release 1.2 RTL, and ``+test=window``, which fails 1 (runs
+       ``resets-1.3-on-1.2``, ``resets-1.3``); own check ``check-xprop``,
+       which fails on the release 1.2 netlists; ``[frozen]`` check of both
+       sign-offs against release 1.2; own check ``check-masks``; run
+       ``metal-1.3``

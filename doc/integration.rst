@@ -27,8 +27,8 @@ Delivered views
 
 ``make handoff`` writes the views of each outline to its own folder,
 ``build/handoff/tical/`` and ``build/handoff/tical_narrow/``. Each is made
-from the layout of that outline's spare-cell stage, which is the layout that
-its sign-off judges (``build/signoff/tical`` and ``build/signoff/tical_narrow``).
+from the layout of that outline's metal-only change of release 1.3, which is
+the layout that its sign-off judges (``build/signoff/tical`` and ``build/signoff/tical_narrow``).
 The target rebuilds neither the layouts nor the sign-off runs, so you run
 ``make signoff`` first, and ``make handoff`` stops if an input is missing.
 The file names are the same in both folders, and the cell is ``tical`` in
@@ -46,7 +46,7 @@ file                            contents
 ``tical_func.sdc``              constraints of mode ``func`` on the routed layout
 ``tical_shift.sdc``             constraints of mode ``shift`` on the routed layout
 ``equivalence/``                verdict and report of the proof of ``tical.v`` against the RTL
-``tical_spares.csv``            every spare cell and tie: instance, cell, place in um, orientation, group
+``tical_spares.csv``            every spare cell and tie: instance, cell, place in um, orientation, group, release that used it and the net it drives
 ==============================  ============================================================
 
 The work files and the tools' logs stay in ``build/handoff_work/``.
@@ -75,11 +75,10 @@ Clocks
 
 ``clk`` runs at up to 140 MHz and ``ring_clk`` at 50 MHz, asynchronous to
 each other. The register-ring crossing works for a ``clk`` period from
-7.142 ns to just below two thirds of the ``ring_clk`` period, so with the ring
-at 50 MHz the main clock must run faster than 75 MHz and at most at 140 MHz
-(specification, section Clocks and resets). At exactly two thirds, frames can
-come back BUSY, so leave a margin for the clock-to-output delay and setup time
-of both crossings (interface description, section Ports). Scan shift runs both
+7.142 ns to 12.8 ns with the ring at 50 MHz, so the main clock runs from
+78 to 140 MHz (specification, section Register-ring crossing). The RTL alone
+holds to just below two thirds of the ``ring_clk`` period, and the layout's
+register delays take the rest. Scan shift runs both
 clocks at 25 MHz.
 
 The clock latency inside the block is long, and you must plan the top's
@@ -219,6 +218,47 @@ tied low and whose outputs are open. Every spare's name begins with
 models' ``cell_leakage_power``, and their 17,270 um2 (17,024 um2 in the narrow
 outline) lie inside the die, whose area the models give as before.
 
+Release 1.3 uses one spare in each layout, the AND2 of the group nearest to
+the ring node's main-reset synchronizer: ``spare_g31_and2_1`` in ``tical`` and
+``spare_g30_and2_1`` in ``tical_narrow``. ``tical_spares.csv`` marks it with
+the release and the net that it drives (``u_ring_node.main_sync_rst_n``), and
+every other spare is still tied and open.
+
+
+Release 1.3 masks
+-----------------
+
+Release 1.3 changes the layouts of release 1.2 in the metal and via layers
+alone. Every cell, fill included, stands where release 1.2 placed it, and the
+abstract, the pins and the die are unchanged. The masks that change are the
+same in both outlines (own check ``check-masks``, run ``metal-1.3``):
+
+==========================  ====================================================
+masks                       state in release 1.3
+==========================  ====================================================
+Via1, Metal2, Via2, Metal3  new wires of the change, and the old ones it removed
+Via3, Metal4                old wires removed where the changed nets left pins
+every base layer, Metal1,   unchanged
+Via4, Metal5, TopVia1,
+TopMetal1, TopVia2,
+TopMetal2
+==========================  ====================================================
+
+A mask shop that holds the masks of release 1.2 remakes the six changed
+masks and reuses every other.
+
+``rst_n`` reaches the ring node in two ways. As before, the main domain's
+reset synchronizer (``u_main_reset``) releases ``main_rst_n`` two ``clk``
+edges after ``rst_n`` rises, and the ring node's two flip-flops on
+``ring_clk`` (``u_ring_node.u_main_reset_sync``) carry it into the ring
+domain. Since release 1.3, ``main_rst_n`` also clears those two flip-flops
+through the AND2, together with the ring domain's reset, so the node reports
+NOT_READY from the first ``ring_clk`` edge after ``rst_n`` falls. In scan mode
+both resets come straight from their ports, so the tester controls the AND2
+from ``rst_n`` and ``ring_rst_n``. The path from ``main_rst_n`` to the two
+clears crosses from ``clk`` to ``ring_clk``, and its recovery is bounded to one
+``clk`` period like the block's other crossings.
+
 
 How the views are made
 ----------------------
@@ -284,6 +324,9 @@ goes:
 * ``tical_spares.csv`` lists every spare cell of the layout with its cell and
   place, and nothing else, and every Liberty file carries the block's
   leakage,
+* a spare marked as used takes every input from a net that the design drives
+  and alone drives its listed net, which the design loads, and every other
+  spare is neither driven by the design nor drives it,
 * the RTL that synthesis read equals the RTL of the checkout,
 * for the narrow outline, its LEF is the wide one's with the east edge and the
   east pins 120.00 um further west.
@@ -314,6 +357,14 @@ the models moves the clock-to-output times. Note that the models hold the
 clock-to-output times without the 5% derate of the constraints, which your top
 must apply to them as to any cell, while the setup and hold constraints
 already contain it.
+
+To see what a release changed in the views, run ``make handoff-compare
+HANDOFF_PREVIOUS=FOLDER`` with the folder that holds the earlier release's
+views of both outlines. It compares the LEF's size, pins, antenna data and
+obstructions, each corner's model (area, leakage, pin capacitance and every
+arc's tables) and the netlist's cells and connections, and fails only where
+the LEF's size or a pin differs, since that breaks your floorplan. Changes in
+timing are listed for you to judge.
 
 
 What is not checked

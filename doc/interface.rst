@@ -45,8 +45,10 @@ two thirds nothing is left for those delays. In run ``clock-ratio-bound``, a
 20 ns ``clk`` against a 30 ns ``ring_clk`` gave BUSY to frames for this node
 that started 8 cycles apart whenever the edges of both clocks coincided, and
 a ``clk`` period 0.05% beyond two thirds gave BUSY at drifting phases, while
-13.33 ns against 20 ns never did. Simulation has no register delay, so you
-must keep a margin below two thirds for the delays of the layout. If you run
+13.33 ns against 20 ns never did. Simulation has no register delay. In the
+layout both crossings together take 1.61 ns at the slow corner (run
+``signoff-1.3``), so keep the ``clk`` period at or below 12.8 ns (78 MHz) at a
+50 MHz ``ring_clk``. If you run
 ``clk`` slower, for bring-up or a slower grade, slow ``ring_clk`` down by more
 than the same ratio (a 50 MHz ``clk`` with ``ring_clk`` at 33 MHz, for
 example). Beyond the bound an access stays open longer, and frames for this

@@ -396,7 +396,7 @@ clock          period    use
 =============  ========  ===============================================
 ``clk``        7.142 ns  every unit but the ring node
 ``ring_clk``   20 ns     ring node; asynchronous to ``clk``
-``clk``, slow  13.33 ns  longest period, just below 2/3 of ``ring_clk``
+``clk``, slow  12.8 ns   longest period in the layout (Register-ring crossing)
 both, shift    40 ns     scan shift at 25 MHz
 =============  ========  ===============================================
 
@@ -439,13 +439,18 @@ The round trip is about 8 ``ring_clk`` cycles, longer than a frame, so a
 read returns its data in the next frame addressed to this node.
 
 The ``clk`` period can lie between 7.142 ns and just below two thirds of the
-``ring_clk`` period, which allows a main clock above 75 MHz and up to 140 MHz
-with ``ring_clk`` at 50 MHz. The main domain answers each edge of the request
-within three ``clk`` cycles (two synchronizer stages and the acknowledge
-register). While three ``clk`` periods fit into two ``ring_clk`` periods, each
-half of the round trip takes at most four ``ring_clk`` cycles, so an access
-closes within 8 cycles and a reset of four ``ring_clk`` cycles finds every
-handshake idle. A slower main clock keeps an access open longer, and frames 8
+``ring_clk`` period in the RTL, which allows a main clock above 75 MHz and up
+to 140 MHz with ``ring_clk`` at 50 MHz. The main domain answers each edge of
+the request within three ``clk`` cycles (two synchronizer stages and the
+acknowledge register). While three ``clk`` periods fit into two ``ring_clk``
+periods, each half of the round trip takes at most four ``ring_clk`` cycles,
+so an access closes within 8 cycles and a reset of four ``ring_clk`` cycles
+finds every handshake idle. Each half also carries both crossings' register
+delay, wire and setup, which take 0.79 ns (request) and 0.82 ns (acknowledge)
+at the slow corner of the layout (run ``signoff-1.3``). Three ``clk`` periods
+and 1.61 ns must fit into two ``ring_clk`` periods, so the layout holds the
+ring timing up to a ``clk`` period of 12.8 ns (78 MHz) at a 50 MHz
+``ring_clk``. A slower main clock keeps an access open longer, and frames 8
 cycles apart can then come back BUSY, so for bring-up you slow ``ring_clk``
 down with ``clk``. Beyond one ``ring_clk`` period, a reset of four
 ``ring_clk`` cycles can also end before the main domain has dropped its
@@ -563,6 +568,14 @@ divided by a wrong sum, and nothing at the ports showed it. In release 1.1
 such a write is refused and sets WINDOW_ERROR (section Averaging runs). The
 layouts of release 1.1 are functional ECOs of those of release 1.0 (release
 notes, section Release 1.1). The testbench run ``window`` covers it.
+
+Release 1.3 changes the ring node after the freeze, for finding V13-1. Its
+copy of the main reset fell two ``ring_clk`` edges after ``rst_n``, so a frame
+for the node could be accepted while the main domain was already in reset
+(section Clocks and resets). The copy's clear is now the AND of the ring
+domain's reset and ``main_rst_n``. The layouts of release 1.3 make the same
+change on a spare AND2 in the metal and via layers alone (release notes,
+section Release 1.3). The testbench run ``resets`` covers it.
 
 
 Outline change
@@ -710,6 +723,19 @@ A metal-only change takes the spares of the nearest group, moves their
 inputs from the tie nets to its own nets and connects their outputs. The
 sign-off of such a change lists the spares that it used. A tie net that loses
 all its loads stays as it is.
+
+A group with a used spare is no longer complete, so the reach to the
+complete groups grows around it. After release 1.3, which used one AND2 in
+each layout, it is 242.9 um in the wide layout and 204.2 um in the narrow one
+(run ``metal-1.3``), against 150 um planned. The own check prints this reach
+and the reach to the nearest unused spare of each kind used, with the worst
+cell and its place, and does not fail on them. The reach to the groups as
+placed, used ones included, must stay within 150 um. A later change near a
+used group first takes that group's unused spares. For a kind that is
+already used there, it builds the gate from other spares of the group (an
+AND2 from the NAND2 and an inverter) or wires to the nearest group that still
+holds that kind. That wire can be up to twice the printed reach, so it is
+driven by a drive-4 spare, and the change is timed again at both corners.
 
 To use the spare flip-flop, connect its CLK to a leaf net of its domain's
 clock tree near the group, one with fewer than eight sinks (the fanout
