@@ -510,6 +510,11 @@ worst reach to a placed group (own check)       145.8 um      148.2 um
 largest distance of a spare from its centre     36.1 um       40.7 um
 ==============================================  ============  ============
 
+Release 1.3 uses the AND2 of the group nearest to the ring node's main-reset
+synchronizer, group 31 in the wide outline and group 30 in the narrow one,
+89.1 and 65.6 um from the two flip-flops (run metal-1.3). Its new wires stay
+on Metal2 and Metal3, and no cell moves.
+
 The figures of the placed groups come from ``check-spares`` in run
 ``signoff-1.2``. In both outlines the worst cell lies in the capture
 channel, the 90 um of rows between the two capture SRAMs.

@@ -4,7 +4,99 @@ Release notes
 Lauter-TICAL is handed to chip integration as a hard macro in two outlines of
 one netlist, the wide ``tical`` and the narrow ``tical_narrow``. Both are
 delivered until the floorplan owner approves the outline change for the east
-neighbour. Release 1.2 is the current release.
+neighbour. Release 1.3 is the current release.
+
+
+Release 1.3
+-----------
+
+Release 1.3 fixes the ring node's view of the main reset (design review,
+finding V13-1). When ``rst_n`` fell, the node's copy of the main reset stayed
+high for two more ``ring_clk`` edges, because only the ring domain's reset
+cleared it. A frame for the node whose fourth byte arrived at one of those
+edges returned ACCEPTED with NOT_READY clear, its request was withdrawn at the
+next edge, and the next frame reported DROPPED, although no port may accept a
+transfer while the logic behind it is in reset. The copy's clear is now the
+AND of the ring domain's reset and ``main_rst_n``, so it clears at once and is
+still released through its two flip-flops. The RTL change is
+``eco/ring_reset.patch`` to the release 1.2 RTL. The figures come from commit
+``@COMMIT@``, which run ``signoff-1.3`` rebuilt from a clean clone.
+
+What changed at the ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port, register or reset value changed. One case of the ring's reset
+behaviour changed (interface description, section Resets):
+
+====================================  ==============================  ==============================
+event                                 release 1.2                     release 1.3
+====================================  ==============================  ==============================
+a frame's fourth byte sampled at the  ACCEPTED with NOT_READY clear,  NOT_READY, not executed
+first or second ``ring_clk`` edge     withdrawn at the next edge,
+after ``rst_n`` falls                 DROPPED in the next frame
+====================================  ==============================  ==============================
+
+A frame whose fourth byte was sampled before the fall reached the node is
+still accepted, withdrawn and reported DROPPED, and never executed. The
+release after ``rst_n`` rises is unchanged.
+
+The change in the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both layouts of release 1.2 take the change on a spare AND2, in the metal and
+via layers alone (run ``metal-1.3``). The gate's inputs leave their tie nets
+for a copy of the ring domain's reset and a copy of ``main_rst_n``, and its
+output drives both clears of the synchronizer. Every cell, fill included,
+stands where release 1.2 placed it, and the clock tree, the scan chains, the
+pins and the outline are those of release 1.2.
+
+=====================================  ======================  ======================
+figure                                 ``tical``               ``tical_narrow``
+=====================================  ======================  ======================
+spare used                             ``spare_g31_and2_1``    ``spare_g30_and2_1``
+group's distance from the flip-flops   89.1 um                 65.6 um
+cells added, removed, moved, resized   0                       0
+nets routed again                      6                       6
+wire of the new clear net              90.5 um, Metal2-3       111.0 um, Metal2-3
+setup slack, slow (1.2 and 1.3)        +0.899 ns               +0.721 ns
+hold slack, fast (1.2 and 1.3)         +0.043 ns               +0.062 ns
+=====================================  ======================  ======================
+
+Masks
+~~~~~
+
+Six masks change in both outlines: Via1, Metal2, Via2, Metal3, Via3 and
+Metal4. Via1 to Metal3 carry the new wires. Via3 and Metal4 only lose the
+stubs that the changed nets no longer need. Every base layer, Metal1 and every
+layer from Via4 up keep the masks of release 1.2 (own check ``check-masks``).
+
+Views
+~~~~~
+
+The views are rebuilt from the release 1.3 layouts. The LEF is that of
+release 1.2, since no pin, obstruction or size changed. @VIEWS@
+``tical_spares.csv`` marks the used spare with the release and the net it
+drives.
+
+Runs that sign it
+~~~~~~~~~~~~~~~~~
+
+=====================  ==================================================================
+run                    result
+=====================  ==================================================================
+``signoff-1.3``        ``make signoff`` on a clean clone: release 1.0 rebuilt, patched to
+                       release 1.1 and given the spares of release 1.2, each byte for
+                       byte, the change of both outlines, ``SIGNOFF PASS`` for ``tical``
+                       and ``tical_narrow`` (31 checks each, the frozen check against the
+                       release 1.2 layout included), every own check of both layouts,
+                       ``check-masks`` among them, the pin comparison, the tone-count
+                       check and the simulator pass
+``release-1.3``        ``signoff run --release`` on each layout: passed for both
+``handoff-1.3``        ``make handoff``: the views of both outlines written and checked,
+                       compared with those of release 1.2
+``resets-1.3``         the ``resets`` run fails 48 of its checks on the release 1.2 RTL
+                       and passes on the release 1.3 RTL in both simulators
+=====================  ==================================================================
 
 
 Release 1.2
