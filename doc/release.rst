@@ -20,7 +20,7 @@ transfer while the logic behind it is in reset. The copy's clear is now the
 AND of the ring domain's reset and ``main_rst_n``, so it clears at once and is
 still released through its two flip-flops. The RTL change is
 ``eco/ring_reset.patch`` to the release 1.2 RTL. The figures come from commit
-``@COMMIT@``, which run ``signoff-1.3`` rebuilt from a clean clone.
+``fbaaee7``, which run ``signoff-1.3`` rebuilt from a clean clone.
 
 What changed at the ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +74,12 @@ Views
 ~~~~~
 
 The views are rebuilt from the release 1.3 layouts. The LEF is that of
-release 1.2, since no pin, obstruction or size changed. @VIEWS@
+release 1.2, since no pin, obstruction or size changed (``make
+handoff-compare`` against the views of release 1.2). The models keep their
+area, leakage and pin capacitance, and their arcs at the ring ports moved by
+at most 4.2 ps and the minimum period of ``ring_clk`` by at most 11.1 ps, so a
+top that was timed with the models of release 1.2 should read the new ones.
+The netlists gain the net ``u_ring_node.main_sync_rst_n``.
 ``tical_spares.csv`` marks the used spare with the release and the net it
 drives.
 
@@ -87,7 +92,7 @@ run                    result
 ``signoff-1.3``        ``make signoff`` on a clean clone: release 1.0 rebuilt, patched to
                        release 1.1 and given the spares of release 1.2, each byte for
                        byte, the change of both outlines, ``SIGNOFF PASS`` for ``tical``
-                       and ``tical_narrow`` (31 checks each, the frozen check against the
+                       and ``tical_narrow`` (30 checks each, the frozen check against the
                        release 1.2 layout included), every own check of both layouts,
                        ``check-masks`` among them, the pin comparison, the tone-count
                        check and the simulator pass

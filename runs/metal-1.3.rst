@@ -5,7 +5,7 @@ Release 1.3 clears the ring node's copy of the main reset with
 ``main_rst_n`` (design review, V13-1). In both released layouts the change is
 made on the spare AND2 of one group, in the metal and via layers alone. Run
 ``metal-1.3`` is the metal step of ``make signoff`` in run ``signoff-1.3``, a
-clean clone of commit ``@COMMIT@``. It rebuilt release 1.0, patched it to
+clean clone of commit ``fbaaee7``. It rebuilt release 1.0, patched it to
 release 1.1, added the spares of release 1.2, found each final DEF of release
 1.2 equal to the released one, and then made the change::
 
@@ -151,12 +151,35 @@ domain's leg, from ``u_ring_reset.released``, is timed within ``ring_clk``
 with recovery and removal. From the sign-off's timing of mode ``func``
 (``sta.tsv``, slack in ns):
 
-@CROSSING@
+=========================================  ==========  ==========  ==========  ==========
+path to both clears, slack in ns           wide 1.2    wide 1.3    narrow 1.2  narrow 1.3
+=========================================  ==========  ==========  ==========  ==========
+``main_rst_n`` leg, recovery, slow          none        +3.523      none        +4.485
+``main_rst_n`` leg, recovery, fast          none        +5.703      none        +6.115
+ring leg, recovery, slow                    +18.103     +17.330     +18.239     +17.886
+ring leg, removal, slow                     +1.384      +2.087      +0.897      +1.607
+ring leg, removal, fast                     +0.514      +0.785      +0.323      +0.591
+=========================================  ==========  ==========  ==========  ==========
+
+The figure is the worse of the two flip-flops, and release 1.2's comes from
+run ``signoff-1.2``. The AND2 adds delay to the ring leg, so its recovery
+lost up to 0.77 ns of its 18 ns and its removal gained 0.27 to 0.71 ns. No
+buffer was needed for hold. The ``main_rst_n`` leg is new, and its recovery meets the
+7.142 ns bound with 3.5 ns to spare at the slow corner.
 
 DRC, LVS, IR drop
 -----------------
 
-@SIGNOFF@
+Both sign-offs of run ``signoff-1.3`` passed DRC with 0 markers and LVS
+clean, with the SRAMs as black boxes as before, and the antenna check passed,
+so the router's metal bridges left no violation and no diode was added. The
+static IR drop is 0.09% (1.06 mV) in the wide layout and 0.07% (0.84 mV) in
+the narrow one, as in release 1.2, against the 3% limit. The own checks of
+both layouts passed, the scan shift through all eight chains and the
+four-state reset check among them. The reset check now holds ``rst_n`` low
+alone and reads both flip-flops of the ring node's copy as 0, which fails on
+the release 1.2 netlists (runs xprop-1.3-release-1.2 and xprop-1.3 in
+``runs/spare-check-1.3.rst``).
 
 What was not checked
 --------------------

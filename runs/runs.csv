@@ -107,3 +107,13 @@ handoff-compare-moved-pin,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compa
 handoff-compare-unreadable,2026-12-25,538ea95,handoff,,,,,,,,,"make handoff-compare without HANDOFF_PREVIOUS, with a missing folder, a removed model, a truncated model and an unknown LEF statement: each fails"
 spare-list-1.3,2026-12-25,f543b33,handoff,,,,,,,,,"spare_list.py with the change records on development 1.3 layouts: one used spare an outline, list otherwise equal to release 1.2's; check_handoff spare items pass on both outlines, release 1.2's views pass 38 items; not release 1.3"
 spare-list-faults,2026-12-25,f543b33,handoff,,,,,,,,,"check_handoff spare use on four bad lists (release 1.2's list on the 1.3 DEF, wrong driven net, an unused spare marked used, the 1.3 list on release 1.2's DEF) and spare_list.py on mismatched records: each fails"
+metal-1.3-first-held,2026-12-25,0331a1b,eco,,,,,,,,,"metal-only change with every changed net held to Metal2-Metal3 (development build): nets with Metal4/Metal5 wires routed anew, their upper wires removed; rejected; see metal-1.3.rst"
+metal-1.3-first-free,2026-12-25,0331a1b,eco,,,,,,,,,"metal-only change with only the new net held: gate inputs joined through new Metal4 and, in the narrow layout, Metal5 wire; rejected; see metal-1.3.rst"
+metal-start-fault,2026-12-25,4df593c,check,,,,,,,,,"metal-start with the recorded MD5 zeroed and on a DEF with one line added: both stop the step; see metal-1.3.rst"
+metal-rtl-fault,2026-12-25,4df593c,check,,,,,,,,,"rtl/ with one comment line added: the release 1.3 patch check stops the step; see metal-1.3.rst"
+metal-1.3-frozen-metal1,2026-12-25,4df593c,signoff,,,,,,,,,"frozen check with Metal1 listed as unchanged: fails on 3 Via1 changes (wide); Metal1 stays out of the table; see metal-1.3.rst"
+signoff-1.3-first,2026-12-25,14c2c14,signoff,0.899,0,0.043,,0,802484,51097,,"development sign-off of both 1.3 layouts: every check passes but record (excepted endpoints 762 against 758 recorded); see signoff-1.3.rst"
+metal-1.3,2026-12-25,fbaaee7,eco,0.899,0,0.043,,0,802484,51097,,"metal-only change of release 1.3 in run signoff-1.3: spare_g31_and2_1 / spare_g30_and2_1 used, 6 nets routed again in each outline, masks Via1 Metal2 Via2 Metal3 Via3 Metal4; see metal-1.3.rst"
+signoff-1.3,2026-12-25,fbaaee7,signoff,0.899,0,0.043,,0,802484,51097,,"make signoff SIGNOFF_RECORD=--record on a clean clone: SIGNOFF PASS tical and tical_narrow (narrow +0.721/+0.062), own checks 7/7 each, pins, tones 36/36, sim 12/12; see signoff-1.3.rst"
+handoff-1.3,2026-12-25,fbaaee7,handoff,,,,,,,,,"make handoff: 38 and 40 items pass; models within 7.4 ps; handoff-compare against release 1.2: LEF unchanged, arcs within 4.2 ps, ring_clk minimum period up to 11.1 ps; see signoff-1.3.rst"
+release-1.3,2026-12-25,fbaaee7,signoff,0.899,0,0.043,,0,802484,51097,,"signoff run --release on both 1.3 layouts: SIGNOFF PASS 31 each; see release-1.3.rst"

@@ -5,29 +5,29 @@ tical,bench_workload_start_ns,44041
 tical,cell_area_um2,802484
 tical,core_area_um2,1.94486e+06
 tical,die_area_um2,2.07149e+06
-tical,excepted_endpoints,758
+tical,excepted_endpoints,762
 tical,exceptions,11
 tical,hold_slack_ns,0.043049
 tical,max_delays_ns,7.142
 tical,period_ns,7.142
-tical,power_mw,37.6406
+tical,power_mw,37.6407
 tical,setup_slack_ns,0.898946
-tical,synth_cells,42435
+tical,synth_cells,42422
 tical,timed_endpoints,26195
-tical,wire_length_um,2.32941e+06
+tical,wire_length_um,2.32952e+06
 tical_narrow,bench_block_cycles,2376
 tical_narrow,bench_workload_end_ns,305481
 tical_narrow,bench_workload_start_ns,44041
 tical_narrow,cell_area_um2,798844
 tical_narrow,core_area_um2,1.81377e+06
 tical_narrow,die_area_um2,1.93495e+06
-tical_narrow,excepted_endpoints,758
+tical_narrow,excepted_endpoints,762
 tical_narrow,exceptions,11
 tical_narrow,hold_slack_ns,0.061873
 tical_narrow,max_delays_ns,7.142
 tical_narrow,period_ns,7.142
-tical_narrow,power_mw,37.3438
+tical_narrow,power_mw,37.344
 tical_narrow,setup_slack_ns,0.720919
-tical_narrow,synth_cells,42435
+tical_narrow,synth_cells,42422
 tical_narrow,timed_endpoints,26195
-tical_narrow,wire_length_um,2.26206e+06
+tical_narrow,wire_length_um,2.26224e+06

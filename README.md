@@ -33,7 +33,7 @@ flip-flops. The RTL change is the patch `eco/ring_reset.patch` to the release
 1.2 RTL. Both layouts make it as a metal-only change of release 1.2: the
 spare AND2 of the group nearest to the two flip-flops is rewired, no cell is
 added, removed, moved or resized, and only Via1, Metal2, Via2, Metal3, Via3
-and Metal4 change. Its figures come from commit `@COMMIT@`: run `signoff-1.3`
+and Metal4 change. Its figures come from commit `fbaaee7`: run `signoff-1.3`
 rebuilt release 1.0 from a clean clone, patched it to release 1.1 and added
 the spares of release 1.2, each byte for byte, made the change with `make
 signoff` and gave `SIGNOFF PASS` for `tical` and `tical_narrow`, each with its
@@ -52,14 +52,14 @@ for release 1.0.
 
 ## Targets and results
 
-Each figure comes from run `signoff-1.3` (commit `@COMMIT@`, release 1.3)
+Each figure comes from run `signoff-1.3` (commit `fbaaee7`, release 1.3)
 unless the last column names another source on the same layouts.
 
 | target | specification | `tical` | `tical_narrow` | source |
 |---|---|---|---|---|
 | main clock, slow corner, 5% OCV | 7.142 ns (140 MHz), setup uncertainty 0.21 ns | setup slack +0.899 ns, TNS 0 | +0.721 ns, TNS 0 | |
 | hold, fast corner | hold uncertainty 0.05 ns | +0.043 ns in both modes | +0.062 ns | |
-| ring clock | 20 ns, asynchronous | met, crossings bounded at 7.142 ns; main reset to the ring node's clears: recovery slack @REC_W@ ns | met; @REC_N@ ns | |
+| ring clock | 20 ns, asynchronous | met, crossings bounded at 7.142 ns; main reset to the ring node's clears: recovery slack +3.523 ns | met; +4.485 ns | |
 | scan shift | 25 MHz on both clocks | setup +1.66 ns | setup +2.15 ns | |
 | port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met, port register skew 0.057 ns | met, 0.045 ns | |
 | sustained throughput | at most 2,380 cycles between block starts | 2,376 cycles | same netlist | bench run `workload` |
@@ -74,7 +74,7 @@ unless the last column names another source on the same layouts.
 | static IR drop | 3% per rail | 0.09% (1.06 mV) | 0.07% (0.84 mV) | |
 | clock tree | SRAM clocks 0.6 to 0.8 ns early, leaves of 8 sinks | insertion 1.55 to 1.69 ns, SRAMs 0.66 to 0.73 ns early | 1.48 to 1.56 ns, 0.63 to 0.66 ns early | `make own-checks` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | |
-| cells | about 32,000 (limit 64,000) | 42,435 synthesized, 51,097 placed with the spares | 50,854 placed with the spares | |
+| cells | about 32,000 (limit 64,000) | 42,422 synthesized from the release 1.3 RTL, 51,097 placed with the spares | 50,854 placed with the spares | |
 | power | | 37.6 mW, typical corner, workload; leakage 10.5 uW | 37.3 mW; leakage 10.5 uW | |
 | verification | 90% lines and branches, mutant bars 85% and 70% | 100% lines, 100% branches with 2 points excluded (99.8% by the design's own bench, which binds at a release), 97% and 95% of mutants | same bench | |
 
