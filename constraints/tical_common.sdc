@@ -29,7 +29,6 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # main_rst_n also reaches the clears of the ring node's copy of it, whose
 # release the same two flip-flops synchronize, so its recovery is bounded
 # like the other crossings.
-set clk_period 7.142
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,7 +1,8 @@
 # Functional mode constraints
 
 # Define the clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+source constraints/tical_period.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -15,7 +16,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mid-cycle, as the tester switches it away from the clock edges.
 set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
-    set_input_delay -clock clk 3.571 [get_ports scan_en]
+    set_input_delay -clock clk $clk_half_period [get_ports scan_en]
 } else {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -58,9 +59,9 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 # The tester changes scan_in at mid-cycle, away from the clock edges.
 set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$main_clock -max 3.571 $main_scan_inputs
+set_input_delay {*}$main_clock -max $clk_half_period $main_scan_inputs
 set_input_delay {*}$main_clock -min 0.0 $main_scan_inputs
-set_input_delay {*}$ring_clock -max 3.571 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -max $clk_half_period [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$main_clock 0.0 $main_scan_outputs
 set_output_delay {*}$ring_clock 0.0 [get_ports {scan_out[7]}]

@@ -1,7 +1,9 @@
 # Scan shift mode constraints
 
 # Define the clocks
-# The tester drives both clock pins at 25 MHz during shift.
+# The tester drives both clock pins at 25 MHz during shift. The crossing
+# bounds keep the functional clk period.
+source constraints/tical_period.sdc
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
