@@ -11,14 +11,34 @@ include $(PROJECT_ROOT)/tools/tools.mk
 OUTLINE ?= tical
 ifeq ($(OUTLINE),tical_narrow)
 FLOW_VARIANT = narrow
-FLOW_CONFIG = $(PROJECT_ROOT)/flow/narrow.mk
-FLOW_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(FLOW_CONFIG)
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/narrow$(GRADE_SUFFIX).mk
+FLOW_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/narrow.mk $(GRADE_CONFIG_FILES)
 else
 FLOW_VARIANT ?= base
-FLOW_CONFIG = $(PROJECT_ROOT)/flow/config.mk
-FLOW_CONFIG_FILES = $(FLOW_CONFIG)
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/config$(GRADE_SUFFIX).mk
+FLOW_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(GRADE_CONFIG_FILES)
 endif
 FLOW_THREADS ?= 8
+
+# Speed grade
+# The 140 MHz grade is the default. The 160 MHz grade (GRADE=160) is a build
+# of its own from synthesis on, with its own settings and build folder, so
+# the 140 MHz layouts and their byte checks stay as they are. Its levels are
+# the outline's name with the grade appended.
+GRADE ?=
+ifeq ($(GRADE),160)
+include $(PROJECT_ROOT)/flow/grade_160.mk
+GRADE_SUFFIX = _160
+GRADE_BUILD = $(PROJECT_ROOT)/build/grade_160
+GRADE_CONFIG_FILES = $(PROJECT_ROOT)/flow/grade_160.mk $(FLOW_CONFIG)
+SYNTH_DIR = $(GRADE_BUILD)/synth
+FLOW_WORK = $(GRADE_BUILD)/flow
+STAMP_DIR = $(GRADE_BUILD)/stamps
+else ifneq ($(GRADE),)
+$(error GRADE is empty for 140 MHz or 160)
+endif
+LEVEL = $(OUTLINE)$(GRADE_SUFFIX)
+SYNTH_PERIOD_NS ?=
 SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
 FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT)
@@ -61,14 +81,14 @@ SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 # content_stamp gives a file whose date moves only when the content of the
 # listed files or the extra text changes, so a checkout that only touches
 # dates redoes nothing.
-STAMP_DIR = $(PROJECT_ROOT)/build/stamps
+STAMP_DIR ?= $(PROJECT_ROOT)/build/stamps
 content_stamp = $(shell mkdir -p $(STAMP_DIR) && digest=$$({ cat $(2); echo "$(3)"; } | sha1sum | cut -c1-40) && \
     { [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$digest" ] || echo $$digest > $(STAMP_DIR)/$(1); } && \
     echo $(STAMP_DIR)/$(1))
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 
 SYNTH_STAMP ?= synth
-$(SYNTH_DIR)/tical.v: $(call content_stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS),$(DESIGN_PARAMETERS) $(SYNTH_EFFORT))
+$(SYNTH_DIR)/tical.v: $(call content_stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS) $(PROJECT_ROOT)/constraints/tical_period.sdc,$(DESIGN_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_PERIOD_NS))
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -80,7 +100,7 @@ $(SYNTH_DIR)/tical.v: $(call content_stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS),$(DESI
 	SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RTL_FILES="$(SYNTH_SOURCES)" DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" SDC_FILE=$(FUNC_SDC) \
-	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	$(if $(SYNTH_PERIOD_NS),CLK_PERIOD_NS=$(SYNTH_PERIOD_NS)) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	tail -5 $(SYNTH_DIR)/synth.log
 
 # Hand the netlist to the flow
@@ -252,7 +272,7 @@ check-floorplan: place
 
 # Judge the constraints of every mode on the placed layout
 signoff-early: place
-	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --early $(FLOW_RESULTS)/3_place.odb.def
+	cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
 # Build the outline's layout again and judge it
 # The layout is the released one with its functional ECO, its spare cells
@@ -281,3 +301,4 @@ include $(PROJECT_ROOT)/flow/spares.mk
 include $(PROJECT_ROOT)/flow/metal.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/reports.mk
+include $(PROJECT_ROOT)/flow/grade.mk

@@ -53,7 +53,9 @@ set free_area [expr {$core_width * $core_height - $macro_area - $keepout_core_ar
 set reached [expr {100.0 * $cell_area / $free_area}]
 set target $::env(FLOORPLAN_UTILIZATION)
 set tolerance $::env(FLOORPLAN_UTILIZATION_TOLERANCE)
-if {abs($reached - $target) > $tolerance} {
+if {$target eq ""} {
+    puts [format "Outline: utilization %.1f%% in the fixed outline, not held to a target" $reached]
+} elseif {abs($reached - $target) > $tolerance} {
     utl::error FLW 906 [format "Utilization %.1f%% is more than %s points from the frozen outline's %s%%." \
         $reached $tolerance $target]
 }

@@ -17,6 +17,21 @@ SPARE_ROOT = $(PROJECT_ROOT)/build/spares/$(OUTLINE)
 SPARE_START = $(PATCH_RESULTS)/6_final.def
 SPARE_ROUTE = $(RELEASE_RESULTS)/$(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
 SPARE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SPARE_START_DB = $(PATCH_RESULTS)/6_final.odb
+SPARE_ROUTE_INPUT = $(RELEASE_CHECKED)
+SPARE_PATCH = --patch $(ECO_ROOT)/patch.json
+
+# Spares of the 160 MHz grade
+# The grade places the same groups in its own flow, after its ECO stage, from
+# its own route and with no release to check the start against.
+ifeq ($(GRADE),160)
+SPARE_ROOT = $(GRADE_BUILD)/spares/$(OUTLINE)
+SPARE_START = $(ECO_RESULTS)/6_final.def
+SPARE_START_DB = $(ECO_RESULTS)/6_final.odb
+SPARE_ROUTE = $(FLOW_RESULTS)
+SPARE_ROUTE_INPUT = $(FLOW_RESULTS)/4_cts.odb
+SPARE_PATCH =
+endif
 
 .PHONY: spares spare-start spare-plan spare-frozen
 
@@ -29,7 +44,7 @@ spare-start:
 	echo "spares: $(OUTLINE) final DEF equals release $(SPARE_RELEASE) (MD5 $$found)"
 
 # Map the congestion of the release's global route
-$(SPARE_ROOT)/congestion.json: $(RELEASE_CHECKED) $(call content_stamp,spare_congestion_$(OUTLINE),$(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/routing_layers.tcl)
+$(SPARE_ROOT)/congestion.json: $(SPARE_ROUTE_INPUT) $(call content_stamp,spare_congestion_$(OUTLINE),$(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/routing_layers.tcl)
 	mkdir -p $(SPARE_ROOT)
 	cd $(PROJECT_ROOT) && CONGESTION_DB=$(SPARE_ROUTE)/4_cts.odb CONGESTION_SDC=$(SPARE_ROUTE)/4_cts.sdc \
 	CONGESTION_LIBS="$(call corner_libs,slow_1p08V_125C)" PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$@ \
@@ -42,10 +57,10 @@ SPARE_SETTINGS = $(SPARE_PREFIX) $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_REACH_UM) $
                  $(SPARE_CONGESTION_LAYER) $(SPARE_CONGESTION_MARGIN_UM) $(SPARE_EAST_OF) $(SPARE_WIRE_RC)
 $(SPARE_ROOT)/plan.tcl: $(SPARE_ROOT)/congestion.json $(SPARE_START) \
         $(call content_stamp,spare_plan_$(OUTLINE),$(PROJECT_ROOT)/scripts/spare_plan.py,$(SPARE_SETTINGS))
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-start OUTLINE=$(OUTLINE)
+	$(if $(GRADE),,$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-start OUTLINE=$(OUTLINE))
 	cd $(PROJECT_ROOT) && python3 scripts/spare_plan.py --def $(SPARE_START) --lef $(SPARE_LEFS) \
 	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --congestion $< \
-	    --patch $(ECO_ROOT)/patch.json --cells $(SPARE_CELLS) --tie $(SPARE_TIE) --prefix $(SPARE_PREFIX) \
+	    $(SPARE_PATCH) --cells $(SPARE_CELLS) --tie $(SPARE_TIE) --prefix $(SPARE_PREFIX) \
 	    --reach $(SPARE_REACH_UM) --allowance $(SPARE_ALLOWANCE_UM) \
 	    --congestion-layer $(SPARE_CONGESTION_LAYER) --congestion-margin $(SPARE_CONGESTION_MARGIN_UM) \
 	    --east-of '$(SPARE_EAST_OF)' \
@@ -59,13 +74,13 @@ spare-plan: $(SPARE_ROOT)/plan.tcl
 # The spares work in a flow variant of their own on a copy of the patched
 # final database, and the flow then reports and merges the GDS of that
 # variant.
-$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_ROOT)/plan.tcl $(PATCH_RESULTS)/6_final.odb $(call content_stamp,spares_$(OUTLINE),$(FLOW_DIR)/spare_cells.tcl)
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_ROOT)/plan.tcl $(SPARE_START_DB) $(call content_stamp,spares_$(OUTLINE),$(FLOW_DIR)/spare_cells.tcl)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(SPARE_VARIANT)
 	mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
-	cp $(PATCH_RESULTS)/6_final.odb $(SPARE_RESULTS)/eco_start.odb
-	cp $(PATCH_RESULTS)/6_final.sdc $(SPARE_RESULTS)/eco_start.sdc
-	cp $(PATCH_RESULTS)/6_final.sdc $(SPARE_RESULTS)/5_route.sdc
-	cp $(PATCH_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_1_fill.sdc
+	cp $(SPARE_START_DB) $(SPARE_RESULTS)/eco_start.odb
+	cp $(SPARE_START_DB:.odb=.sdc) $(SPARE_RESULTS)/eco_start.sdc
+	cp $(SPARE_START_DB:.odb=.sdc) $(SPARE_RESULTS)/5_route.sdc
+	cp $(SPARE_START_DB:.odb=.sdc) $(SPARE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/spare_cells.tcl \
 	    RUN_LOG_NAME_STEM=spare_cells SPARE_PLAN=$(SPARE_ROOT)/plan.tcl
 	test -s $@

@@ -114,12 +114,16 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
 free_area = record["free_area"]
-target = float(settings["FLOORPLAN_UTILIZATION"]) / 100
-tolerance = float(settings["FLOORPLAN_UTILIZATION_TOLERANCE"]) / 100
 sized = record["cell_area"] / free_area
-report("utilization", abs(sized - target) <= tolerance,
-       f"cells {record['cell_area']:.0f} um2 over free area {free_area:.0f} um2 = {100 * sized:.1f}% "
-       f"against {100 * target:.1f}% +- {100 * tolerance:.0f}")
+if settings.get("FLOORPLAN_UTILIZATION"):
+    target = float(settings["FLOORPLAN_UTILIZATION"]) / 100
+    tolerance = float(settings["FLOORPLAN_UTILIZATION_TOLERANCE"]) / 100
+    report("utilization", abs(sized - target) <= tolerance,
+           f"cells {record['cell_area']:.0f} um2 over free area {free_area:.0f} um2 = {100 * sized:.1f}% "
+           f"against {100 * target:.1f}% +- {100 * tolerance:.0f}")
+else:
+    print(f"check_floorplan: utilization {100 * sized:.1f}% (cells {record['cell_area']:.0f} um2 over free area "
+          f"{free_area:.0f} um2) in the fixed outline, not a target of this layout", flush=True)
 blocked = [box_of(blockage.getBBox()) for blockage in block.getBlockages()]
 halo_area = sum((min(box[2], core[2]) - max(box[0], core[0])) * (min(box[3], core[3]) - max(box[1], core[1]))
                 for box in blocked if overlap(box, core))

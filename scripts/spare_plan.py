@@ -163,7 +163,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True, help="slow-corner Liberty of the cells")
     parser.add_argument("--congestion", required=True, help="congestion record of the release's route")
-    parser.add_argument("--patch", required=True, help="report of the release 1.1 patch")
+    parser.add_argument("--patch", help="report of the release 1.1 patch, whose cell kinds are counted")
     parser.add_argument("--cells", nargs="+", required=True, help="cells of a group")
     parser.add_argument("--tie", required=True)
     parser.add_argument("--prefix", required=True)
@@ -192,10 +192,11 @@ def main():
     logic = [cell for cell in layout["cells"]
              if not PHYSICAL.match(cell["master"]) and not cell["master"].startswith("RM_")]
     layout_kinds = Counter(kind(cell["master"]) for cell in logic)
-    patch = json.load(open(arguments.patch))
     patch_kinds = Counter()
-    for master, count in patch["cell_usage"].items():
-        patch_kinds[kind(master)] += count
+    if arguments.patch:
+        patch = json.load(open(arguments.patch))
+        for master, count in patch["cell_usage"].items():
+            patch_kinds[kind(master)] += count
     group_kinds = sorted({kind(master) for master in arguments.cells})
     covered = sum(count for name, count in layout_kinds.items() if name in group_kinds)
     covered_patch = sum(count for name, count in patch_kinds.items() if name in group_kinds)
@@ -414,7 +415,7 @@ def main():
         "group_area_um2": round(area, 2), "group_leakage_slow": round(leakage, 1),
         "layout_kinds": dict(layout_kinds.most_common()), "patch_kinds": dict(patch_kinds.most_common()),
         "group_kinds": group_kinds, "covered_pct": round(100.0 * covered / len(logic), 1),
-        "covered_patch_pct": round(100.0 * covered_patch / sum(patch_kinds.values()), 1),
+        "covered_patch_pct": round(100.0 * covered_patch / sum(patch_kinds.values()), 1) if patch_kinds else None,
         "excluded": [{"reason": reason, "box": [round(value, 2) for value in box]} for reason, box in excluded],
         "wires": wires,
     }
