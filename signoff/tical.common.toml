@@ -1,6 +1,5 @@
-# Lauter-TICAL sign-off settings of both outlines
+# Lauter-TICAL sign-off settings of both outlines and both speed grades
 
-design = "design.json"
 patience = 4
 
 # Drivers and loads at every port
@@ -9,27 +8,12 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Scan ports in functional use
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.571]
-output_ns = [0.0, 0.0]
-
 # Every port against the 25 MHz shift clocks
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tical_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tical_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -1,6 +1,6 @@
 # Lauter-TICAL sign-off configuration, wide outline, release 1.3
 
-include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/tical.frozen.toml"]
+include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/grade_140.toml", "signoff/tical.frozen.toml"]
 
 # Release 1.3 rewires a spare cell of release 1.2 in the metal layers
 # The reference of the equivalence check is the netlist that synthesis makes

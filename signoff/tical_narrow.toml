@@ -1,6 +1,6 @@
 # Lauter-TICAL sign-off configuration, narrow outline, release 1.3
 
-include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/tical_narrow.frozen.toml"]
+include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/grade_140.toml", "signoff/tical_narrow.frozen.toml"]
 
 # Release 1.3 rewires a spare cell of the narrow layout of release 1.2
 # The narrow layout of release 1.0 was itself an ECO of the wide layout, and
