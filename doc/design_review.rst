@@ -14,7 +14,9 @@ in its section Window loading, and release 1.1 fixes it in the RTL. V12-1 and
 V12-2 came from a reading of release 1.1, and release 1.2 fixes them in the
 layouts and the testbench. V13-1 came from a reading of the ring node against
 the requirements, and release 1.3 fixes it in the RTL and in the metal layers
-of both released layouts.
+of both released layouts. The 160 MHz speed grade of release 1.4 had a review
+of its plan, which gave SG-1 to SG-3, and the grade's constraints and flow
+settings fix them.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -305,3 +307,46 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        which fails on the release 1.2 netlists; ``[frozen]`` check of both
        sign-offs against release 1.2; own check ``check-masks``; run
        ``metal-1.3``
+   * - SG-1
+     - The bounds on the crossings and the reset inputs were written as
+       7.142 ns, apart from ``create_clock``. A grade that sets only the clock
+       to 6.25 ns lets a held field of the ring crossing arrive up to 0.89 ns
+       after one ``clk`` period, so it can be captured unsettled.
+     - moderate
+     - The constraints set the period once, from ``CLK_PERIOD_NS``, and
+       ``create_clock``, every crossing and reset bound and the scan inputs'
+       half-period delay follow it.
+     - ``max_delay_ns`` and the crossings of the sign-offs of ``tical_160``
+       and ``tical_narrow_160``; own check ``check-period`` (run
+       ``sdc-period``)
+   * - SG-2
+     - The narrow grade can only repair and buffer the wide grade's
+       scan-inserted netlist, so it inherits that netlist's margin. At
+       140 MHz the narrow layout ended 0.18 ns behind the wide one, and at
+       6.25 ns its butterfly multiply path would miss setup by 0.17 ns.
+     - serious
+     - Synthesis and the wide grade's repair aim at about 6.05 ns, the
+       narrow repair keeps 0.05 ns in hand, and both are signed off at
+       6.25 ns.
+     - ``signoff run`` of ``tical_narrow_160``; run ``grade-160`` (synthesis
+       and placement of the grade)
+   * - SG-3
+     - ``coef_ready`` keeps about 2.6 ns inside the block after its 2.9 ns
+       budget, the uncertainty, the scan flip-flop's setup and the derate.
+       Its 12 stages end in the enable of the 64 coefficient output
+       registers, a net of 65 loads, which in the narrow outline is
+       predicted at about -0.05 ns.
+     - serious
+     - The synthesis constraints carry the port budgets, so the 6.05 ns aim
+       covers the port paths, and the narrow repair keeps the enable's
+       buffer tree at the east pins.
+     - The port budgets of the sign-offs of ``tical_160`` and
+       ``tical_narrow_160``
+
+The same review also noted that at 6.25 ns the read of the 256x48 keeps about
+0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the
+derate on the early SRAM clock are counted (specification, section Speed
+grades), and that the utilization check of the 140 MHz freeze, which holds the
+synthesized cells within a point of 50% of the free area, would stop the
+grade's flow. The grade therefore reports its utilization and does not hold
+it.

@@ -43,7 +43,12 @@ neighbour plan on the result, so the die, the core margins and the keep-out
 are now settings of the flow (``FLOORPLAN_DIE_SIZE``,
 ``FLOORPLAN_CORE_MARGIN``, ``FLOORPLAN_KEEPOUT_SIZE`` in ``flow/config.mk``).
 The floorplan step only checks the synthesized area against them and stops
-(``FLW-0906``) unless utilization is within one point of 50%.
+(``FLW-0906``) unless utilization is within one point of 50%. The 160 MHz
+grade keeps the same die, margins and keep-out, but its netlist comes from a
+synthesis at 6.05 ns and is not sized to 50%, so its floorplan step prints the
+utilization and goes on (specification, section Speed grades). Its cells fill
+@@FIGURE: utilization of the 160 MHz synthesized cells, wide / narrow@@ of the
+free area.
 
 The core margin is 20.16 um at the sides and 22.68 um at the top and bottom.
 Both are whole sites and rows, so that the rows start at the core edge and the
@@ -216,6 +221,14 @@ the power over the corner's supply, and leakage stays below 0.05 mW at every
 corner. The currents below are those of the signoff-final layout, and the fast
 figures are these times 1.30. For the narrow outline they are also multiplied
 by 1.108, the ratio of the two free areas, because the same cells stand closer.
+
+The 160 MHz grade has the same grid. With the same activity a cycle, its
+switching current grows with the clock by 8/7, which takes the block's worst
+drop in the narrow outline at the fast corner from 3.2 to 3.7 mV, about a
+third of its share, before any change in the grade's netlist is counted. The
+sign-off reads
+@@FIGURE: static IR drop tical_160 / tical_narrow_160, typical, mV@@ on the
+grade's layouts.
 
 Worst path
 ~~~~~~~~~~
@@ -456,6 +469,46 @@ tenth of its current limit, while a larger pitch would free tracks that the
 router does not need.
 
 
+Clock tree
+----------
+
+The tree clocks the SRAM clock pins about 0.7 ns ahead of the registers at the
+slow corner, which covers the SRAMs' long input hold time (design review,
+DR-8) and adds the same time to every SRAM read. Until the tree is built the
+constraints model the lead as a latency of -0.7 ns on each SRAM clock pin. The
+tree builder then turns that latency into tree delay, and the propagated clock
+replaces it. Leaf clusters hold at most 8 sinks, the fanout limit of the kit's
+Liberty. The lead that each layout reaches is in the integration notes
+(section Clocks).
+
+The 160 MHz grade builds the same schedule in its own tree, with the same
+0.7 ns lead. Its SRAM reads have less room. At 6.25 ns a read of the 256x48
+keeps about 0.65 ns for the wire from the SRAM's pins to the register that
+takes the data, against about 1.5 ns at 7.142 ns, once the uncertainty, the
+setup of the scan flip-flop and the derate on the early clock are counted
+(specification, section Speed grades). The registers that take the SRAM data
+must therefore stand beside the pins, and a lead that falls 0.1 ns short takes
+a sixth of that margin. The grade's layouts reach these figures at the slow
+corner (run @@FIGURE: sign-off run of the 160 MHz grade@@):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - SRAM clock pins ahead of the registers' mean, ns
+     - @@FIGURE: SRAM lead slow, tical_160@@
+     - @@FIGURE: SRAM lead slow, tical_narrow_160@@
+   * - worst slack of an SRAM read, ns
+     - @@FIGURE: worst SRAM read slack slow, tical_160@@
+     - @@FIGURE: worst SRAM read slack slow, tical_narrow_160@@
+   * - worst slack of a 256x48 read, ns
+     - @@FIGURE: worst 256x48 read slack slow, tical_160@@
+     - @@FIGURE: worst 256x48 read slack slow, tical_narrow_160@@
+
+
 Scan chains
 -----------
 
@@ -593,7 +646,7 @@ check               rule
 outline             die and core margins equal the outline's settings
 aspect              1.6:1 within 1%, wide outline only
 utilization         synthesized cells over free area within one point of the outline's
-                    target (50% wide, 54.7% narrow)
+                    target (50% wide, 54.7% narrow); in the 160 MHz grade only printed
 density             placed cells over the area outside keep-out and halos, at most 65%
 capture_channel     placed cells in the capture channel, at most 65%
 keepout_*           the settings' size at the die corner, no cell, no row, a placement

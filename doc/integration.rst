@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The block ``tical`` is delivered to chip integration as a hard macro in two
-outlines of the same netlist, until the floorplan owner approves the outline
-change for the east neighbour. Both have 203 signal pins on their edges, their
+outlines, until the floorplan owner approves the outline change for the east
+neighbour, and in two speed grades, 140 MHz and 160 MHz. Both outlines of a
+grade have the same netlist. Each has 203 signal pins on its edges, its
 supplies on TopMetal1 straps and a keep-out for the fuse bank in the
 south-west corner. Its ports are those of the interface document, section
 Ports, and its clocks and resets those of the specification, section Clocks
@@ -22,10 +23,37 @@ of both with ``make handoff``, which takes about a minute on eight threads and
 ends with the check described below.
 
 
+Choosing a speed grade
+----------------------
+
+Both grades have the same RTL, ports, registers, cycle counts and abstract,
+and the chip floorplan takes either one in the same place (specification,
+section Speed grades). You choose by the sample rate of the digitizer, since
+the sample bus carries eight samples a ``clk`` cycle:
+
+======================  ================================  ===========  ===========================
+grade                   levels                            ``clk``      sample rate
+======================  ================================  ===========  ===========================
+140 MHz                 ``tical``, ``tical_narrow``       7.142 ns     up to 1.12 GS/s
+160 MHz                 ``tical_160``,                    6.25 ns      up to 1.28 GS/s
+                        ``tical_narrow_160``
+======================  ================================  ===========  ===========================
+
+The 160 MHz grade is signed off at 6.25 ns only, and its figures below are
+those of that period. It is a new layout with its own netlist, so it has its
+own models and masks, and it draws
+@@FIGURE: power of tical_160 against tical at the typical corner, mW@@ at the
+typical corner. The 140 MHz grade keeps the layouts of release 1.3.
+
+You build the views of the 160 MHz grade with ``make handoff GRADE=160``,
+after its layouts and sign-offs, and compare them with the 140 MHz views of
+the same outline with ``make handoff-compare GRADE=160``.
+
+
 Delivered views
 ---------------
 
-``make handoff`` writes the views of each outline to its own folder,
+``make handoff`` writes the 140 MHz views of each outline to its own folder,
 ``build/handoff/tical/`` and ``build/handoff/tical_narrow/``. Each is made
 from the layout of that outline's metal-only change of release 1.3, which is
 the layout that its sign-off judges (``build/signoff/tical`` and ``build/signoff/tical_narrow``).
@@ -51,6 +79,38 @@ file                            contents
 
 The work files and the tools' logs stay in ``build/handoff_work/``.
 
+The views of the 160 MHz grade are written to
+``build/grade_160/handoff/tical_160/`` and
+``build/grade_160/handoff/tical_narrow_160/``, from the grade's final layouts
+and its own sign-off runs (``build/signoff/tical_160`` and
+``build/signoff/tical_narrow_160``). They have the same file names, and the
+cell is ``tical`` in every view, so a top changes grade by reading the other
+folder.
+Against the 140 MHz views of the same outline they differ as follows:
+
+=====================  ======================================================================
+view                   160 MHz grade against 140 MHz
+=====================  ======================================================================
+``tical.lef``          identical, with the same size, pins, obstructions and antenna data
+``tical_CORNER.lib``   own arcs, clock tree delays and minimum period, from the grade's
+                       layout and constraints, with the same pins and area
+``tical_CORNER.spef``  own parasitics, from the grade's route
+``tical_func.sdc``     ``clk`` at 6.25 ns, crossing and reset bounds at 6.25 ns, scan inputs
+                       at 3.125 ns, every port budget as at 140 MHz
+``tical_shift.sdc``    the same 25 MHz clocks, crossing bounds at 6.25 ns
+``tical.v``,           own netlist from the grade's synthesis, with its own cells, instance
+``tical.pg.v``         names and spare cells
+``equivalence/``       proof against the RTL that the grade's synthesis read
+``tical.gds``          own placement and route, with the same die, SRAM positions, keep-out,
+                       grid and pins
+``tical_spares.csv``   the grade's own spare groups, none of them used
+=====================  ======================================================================
+
+``make handoff-compare GRADE=160`` fails if the grade's abstract differs from
+the 140 MHz one in any way, obstructions and antenna data included, because a
+chip that plans for one grade must take the other unchanged
+(@@FIGURE: handoff-compare result of the 160 MHz views, run name@@).
+
 
 Corners
 -------
@@ -58,7 +118,7 @@ Corners
 ===================  =======  ===========  ========================================
 corner               supply   temperature  use
 ===================  =======  ===========  ========================================
-``slow_1p08V_125C``  1.08 V   125 C        setup, and the clock at 140 MHz
+``slow_1p08V_125C``  1.08 V   125 C        setup, and the grade's clock
 ``typ_1p20V_25C``    1.20 V   25 C         IR drop and power
 ``fast_1p32V_m40C``  1.32 V   -40 C        hold
 ===================  =======  ===========  ========================================
@@ -73,13 +133,24 @@ sign-off does.
 Clocks
 ------
 
-``clk`` runs at up to 140 MHz and ``ring_clk`` at 50 MHz, asynchronous to
-each other. The register-ring crossing works for a ``clk`` period from
-7.142 ns to 12.8 ns with the ring at 50 MHz, so the main clock runs from
-78 to 140 MHz (specification, section Register-ring crossing). The RTL alone
-holds to just below two thirds of the ``ring_clk`` period, and the layout's
-register delays take the rest. Scan shift runs both
-clocks at 25 MHz.
+``ring_clk`` runs at 50 MHz, asynchronous to ``clk``, in both grades. The
+register-ring crossing needs the ``clk`` period strictly below two thirds of
+the ``ring_clk`` period in the RTL, and the layout's register delays take
+some of that (specification, section Register-ring crossing). With the ring
+at 50 MHz the main clock can therefore run in these ranges:
+
+=======  ==========================================================  ==============  ===============
+grade    ``clk`` period                                              ``clk`` over    scan input
+                                                                     ``ring_clk``,   delay in
+                                                                     shortest        ``func``
+=======  ==========================================================  ==============  ===============
+140 MHz  7.142 to 12.8 ns (78 to 140 MHz)                            0.357           3.571 ns
+160 MHz  6.25 ns to @@FIGURE: longest clk period, 160 MHz layouts@@  0.3125          3.125 ns
+=======  ==========================================================  ==============  ===============
+
+The scan input delay is half the ``clk`` period, since the tester changes
+``scan_in`` and ``scan_en`` at mid-cycle. Scan shift runs both clocks at
+25 MHz in both grades.
 
 The clock latency inside the block is long, and you must plan the top's
 clock for it. The figures below are the mean arrivals at the registers that
@@ -103,13 +174,41 @@ must not balance it away at the top, and no SRAM pin is reachable from a port
 without a register in between. The SRAM lead is measured by
 ``make own-checks`` (clock check) on each layout.
 
+The 160 MHz layouts have trees of their own, built to the same schedule, so
+a top that changes grade must take its clock figures from that grade's
+models (run @@FIGURE: sign-off run of the 160 MHz grade@@):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - ``clk`` at the registers, slow, ns
+     - @@FIGURE: clk mean arrival slow, tical_160@@
+     - @@FIGURE: clk mean arrival slow, tical_narrow_160@@
+   * - ``clk`` at the registers, fast, ns
+     - @@FIGURE: clk mean arrival fast, tical_160@@
+     - @@FIGURE: clk mean arrival fast, tical_narrow_160@@
+   * - ``ring_clk`` at the registers, slow
+     - @@FIGURE: ring_clk mean arrival slow, tical_160@@
+     - @@FIGURE: ring_clk mean arrival slow, tical_narrow_160@@
+   * - ``clk`` register skew, ns
+     - @@FIGURE: clk skew, tical_160@@
+     - @@FIGURE: clk skew, tical_narrow_160@@
+   * - SRAM clock lead at slow, ns
+     - @@FIGURE: SRAM lead slow, tical_160@@
+     - @@FIGURE: SRAM lead slow, tical_narrow_160@@
+
 
 Timing figures
 --------------
 
 The figures below are read from the timing models at the smallest input slew
 and load. Setup and hold are against the rising edge of ``clk`` at its port.
-Every timing model has 408 arcs.
+Every timing model of the 140 MHz grade has 408 arcs, and every one of the
+160 MHz grade @@FIGURE: arcs per model, 160 MHz grade@@.
 
 Each cell gives the wide outline's figure, then the narrow one's, in ns.
 
@@ -122,12 +221,41 @@ figure                              slow              typical           fast
 ``coef_data[0]`` clock to output    2.277 / 2.178     1.443 / 1.360     0.981 / 0.907
 ==================================  ================  ================  ================
 
-The block's inputs therefore need 0.46 to 1.10 ns of hold after the edge at
-the clock pin. The models carry the tree delays as clock tree paths
-(``min_clock_tree_path`` and ``max_clock_tree_path``), so a top that reads
-them can balance its tree to them. The narrow outline's tree is shorter,
-because its registers lie closer together, so a top that changes outline must
-take its figures from that outline's models.
+In the 160 MHz grade the same figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure, ``tical_160`` / ``tical_narrow_160``
+     - slow
+     - typical
+     - fast
+   * - ``clk`` tree delay in the model
+     - @@FIGURE: clk tree delay slow, 160 wide / narrow@@
+     - @@FIGURE: clk tree delay typ, 160 wide / narrow@@
+     - @@FIGURE: clk tree delay fast, 160 wide / narrow@@
+   * - ``smp_data[0]`` setup
+     - @@FIGURE: smp_data[0] setup slow, 160 wide / narrow@@
+     - @@FIGURE: smp_data[0] setup typ, 160 wide / narrow@@
+     - @@FIGURE: smp_data[0] setup fast, 160 wide / narrow@@
+   * - ``smp_data[0]`` hold
+     - @@FIGURE: smp_data[0] hold slow, 160 wide / narrow@@
+     - @@FIGURE: smp_data[0] hold typ, 160 wide / narrow@@
+     - @@FIGURE: smp_data[0] hold fast, 160 wide / narrow@@
+   * - ``coef_data[0]`` clock to output
+     - @@FIGURE: coef_data[0] clock to output slow, 160 wide / narrow@@
+     - @@FIGURE: coef_data[0] clock to output typ, 160 wide / narrow@@
+     - @@FIGURE: coef_data[0] clock to output fast, 160 wide / narrow@@
+
+The 140 MHz block's inputs therefore need 0.46 to 1.10 ns of hold after the
+edge at the clock pin, and the 160 MHz block's
+@@FIGURE: input hold range of the 160 MHz models, ns@@. The models carry the
+tree delays as clock tree paths (``min_clock_tree_path`` and
+``max_clock_tree_path``), so a top that reads them can balance its tree to
+them. The narrow outline's tree is shorter, because its registers lie closer
+together, so a top that changes outline must take its figures from that
+outline's models.
 
 Every figure that involves an SRAM pin (the SRAMs' clock to output, setup
 and hold, the paths through them, the hold margin that the SRAM clock lead
@@ -184,8 +312,10 @@ most 302.4 um apart (3.86 to 5.0 um wide), or at most 151.2 um apart if
 narrower, and keep 5 um between lines wider than 5 um that run side by side
 for over 50 um (the kit's TM2.bR). The sign-off measured a static drop of
 0.09% (1.06 mV) in the wide outline and 0.07% (0.84 mV) in the narrow one,
-with every strap taken as a supply point. The drop through TopVia2 and along
-the straps between chip feeds is in the derivation, not in these figures.
+with every strap taken as a supply point, and in the 160 MHz grade
+@@FIGURE: static IR drop tical_160 / tical_narrow_160, % and mV@@. The drop
+through TopVia2 and along the straps between chip feeds is in the derivation,
+not in these figures.
 
 
 Metal fill
@@ -199,39 +329,53 @@ where the chip grid runs. Over the keep-out, chip fill must keep to the fuse
 bank's own rules below Metal5, since the fuse bank owns those layers there.
 Without fill the block is under the kit's global minimum on Activ
 (31% against 35%), on Metal1 to Metal5 (12 to 28% against 35%) and on
-TopMetal1 (7% against 25%), and over no maximum, in both outlines
-(``make density-report``, run density). Chip fill must close these.
+TopMetal1 (7% against 25%), and over no maximum, in both outlines of the
+140 MHz grade (``make density-report``, run density). The 160 MHz layouts
+draw the same grid and no fill
+(@@FIGURE: density of the 160 MHz layouts, run name, or not measured@@).
+Chip fill must close these.
 
 
 Spare cells
 -----------
 
-Both layouts hold groups of spare cells for a later metal-only change: 70
-groups in ``tical`` and 69 in ``tical_narrow``, each of 15 logic cells, a scan
-flip-flop among them, and five tie cells (specification, section Spare cells).
-They stand on a grid over the standard-cell rows, so every logic cell lies
-within 150 um of a group, and none stands in the keep-out, on an SRAM or its
-halo, or in the channel east of the stage banks. ``tical_spares.csv`` lists
-each one with its place, and the netlists hold them as cells whose inputs are
-tied low and whose outputs are open. Every spare's name begins with
+Both 140 MHz layouts hold groups of spare cells for a later metal-only change:
+70 groups in ``tical`` and 69 in ``tical_narrow``, each of 15 logic cells, a
+scan flip-flop among them, and five tie cells (specification, section Spare
+cells). They stand on a grid over the standard-cell rows, so every logic cell
+lies within 150 um of a group, and none stands in the keep-out, on an SRAM or
+its halo, or in the channel east of the stage banks. ``tical_spares.csv``
+lists each one with its place, and the netlists hold them as cells whose
+inputs are tied low and whose outputs are open. Every spare's name begins with
 ``spare_``. The spares add no pin to the views. Their leakage is part of the
 models' ``cell_leakage_power``, and their 17,270 um2 (17,024 um2 in the narrow
 outline) lie inside the die, whose area the models give as before.
 
-Release 1.3 uses one spare in each layout, the AND2 of the group nearest to
-the ring node's main-reset synchronizer: ``spare_g31_and2_1`` in ``tical`` and
-``spare_g30_and2_1`` in ``tical_narrow``. ``tical_spares.csv`` marks it with
-the release and the net that it drives (``u_ring_node.main_sync_rst_n``), and
-every other spare is still tied and open.
+The 160 MHz layouts hold groups of their own, placed by the same rules after
+the grade's ECO stage: @@FIGURE: groups and cells, tical_160@@ in
+``tical_160`` and @@FIGURE: groups and cells, tical_narrow_160@@ in
+``tical_narrow_160``, with a worst reach of
+@@FIGURE: worst reach tical_160 / tical_narrow_160, um@@. None of them is
+used, since the grade's netlist holds the change of release 1.3 as
+synthesized logic.
+
+Release 1.3 uses one spare in each 140 MHz layout, the AND2 of the group
+nearest to the ring node's main-reset synchronizer: ``spare_g31_and2_1`` in
+``tical`` and ``spare_g30_and2_1`` in ``tical_narrow``. ``tical_spares.csv``
+marks it with the release and the net that it drives
+(``u_ring_node.main_sync_rst_n``), and every other spare is still tied and
+open.
 
 
 Release 1.3 masks
 -----------------
 
-Release 1.3 changes the layouts of release 1.2 in the metal and via layers
-alone. Every cell, fill included, stands where release 1.2 placed it, and the
-abstract, the pins and the die are unchanged. The masks that change are the
-same in both outlines (own check ``check-masks``, run ``metal-1.3``):
+Release 1.3 changes the 140 MHz layouts of release 1.2 in the metal and via
+layers alone. The 160 MHz grade is a new layout, so every one of its masks is
+new, and this section applies to the 140 MHz grade alone. Every cell, fill
+included, stands where release 1.2 placed it, and the abstract, the pins and
+the die are unchanged. The masks that change are the same in both outlines
+(own check ``check-masks``, run ``metal-1.3``):
 
 ==========================  ====================================================
 masks                       state in release 1.3
@@ -329,7 +473,11 @@ goes:
   spare is neither driven by the design nor drives it,
 * the RTL that synthesis read equals the RTL of the checkout,
 * for the narrow outline, its LEF is the wide one's with the east edge and the
-  east pins 120.00 um further west.
+  east pins 120.00 um further west,
+* for the 160 MHz grade, ``clk`` in ``tical_func.sdc`` has the grade's
+  period, every crossing and reset bound in both SDC files equals it, the
+  scan input delays are half of it, no SDC or model holds the 140 MHz period,
+  and no model's minimum ``clk`` period is longer than the grade's.
 
 It fails on a missing or empty input. The keep-out check was seen to fail on
 the abstract as the router writes it, before the keep-out is opened.

@@ -12,7 +12,7 @@ Ports
 ===================  ===  =====  =====  ========  ==============================================
 port                 dir  width  edge   clock     use
 ===================  ===  =====  =====  ========  ==============================================
-``clk``              in   1      north            main clock, 140 MHz
+``clk``              in   1      north            main clock, 140 or 160 MHz by speed grade
 ``ring_clk``         in   1      north            register-ring clock, 50 MHz
 ``rst_n``            in   1      north            main-domain reset, active low
 ``ring_rst_n``       in   1      north            ring-domain reset, active low
@@ -46,13 +46,44 @@ two thirds nothing is left for those delays. In run ``clock-ratio-bound``, a
 that started 8 cycles apart whenever the edges of both clocks coincided, and
 a ``clk`` period 0.05% beyond two thirds gave BUSY at drifting phases, while
 13.33 ns against 20 ns never did. Simulation has no register delay. In the
-layout both crossings together take 1.61 ns at the slow corner (run
-``signoff-1.3``), so keep the ``clk`` period at or below 12.8 ns (78 MHz) at a
-50 MHz ``ring_clk``. If you run
-``clk`` slower, for bring-up or a slower grade, slow ``ring_clk`` down by more
-than the same ratio (a 50 MHz ``clk`` with ``ring_clk`` at 33 MHz, for
-example). Beyond the bound an access stays open longer, and frames for this
-node that start 8 cycles apart can come back BUSY.
+layout the register delay, wire and setup of both crossings must also fit, so
+the longest period of a layout is shorter than the RTL bound, as given for
+each speed grade below. If you run ``clk`` slower, for bring-up, slow
+``ring_clk`` down by more than the same ratio (a 50 MHz ``clk`` with
+``ring_clk`` at 33 MHz, for example). Beyond the bound an access stays open
+longer, and frames for this node that start 8 cycles apart can come back BUSY.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in a 140 MHz and a 160 MHz speed grade (specification,
+section Speed grades). Their ports, registers and behaviour are the same, and
+only the period at which ``clk`` is timed differs. The figures are for a
+20 ns ``ring_clk``.
+
+======================================  ======================  ==============================================
+figure                                  140 MHz grade           160 MHz grade
+======================================  ======================  ==============================================
+levels                                  ``tical``,              ``tical_160``, ``tical_narrow_160``
+                                        ``tical_narrow``
+shortest ``clk`` period                 7.142 ns                6.25 ns
+``clk`` over ``ring_clk``, shortest     0.357                   0.3125
+longest ``clk`` period, RTL             below 13.333 ns         below 13.333 ns
+longest ``clk`` period, layout          12.8 ns (78 MHz)        @@FIGURE: longest clk period, 160 MHz layouts@@
+scan input delay in mode ``func``       3.571 ns                3.125 ns
+======================================  ======================  ==============================================
+
+The RTL bound is two thirds of the ``ring_clk`` period, and the period must
+stay strictly below it. The layout bounds come from the crossing delays at
+the slow corner, 1.61 ns in the 140 MHz layouts (run ``signoff-1.3``) and
+@@FIGURE: request plus acknowledge delay, 160 MHz layouts, slow@@ in the
+160 MHz layouts (run @@FIGURE: sign-off run of the 160 MHz grade@@).
+
+The tester changes ``scan_in`` and ``scan_en`` at mid-cycle, so the
+constraints of mode ``func``, and the timing models made from them, give both
+an input delay of half the ``clk`` period, which is the scan input delay
+above. In mode ``shift`` both grades time every port against the 25 MHz shift
+clocks alike.
 
 Sample bus
 ~~~~~~~~~~

@@ -8,8 +8,8 @@ resolves every tone into eight per-channel complex amplitudes, averages them
 over a programmed number of blocks and fits each channel's offset, gain and
 skew error by least squares. The results leave on the coefficient port towards
 the correction filters. The block is one flat level, ``tical``, in IHP SG13G2,
-with a 140 MHz main clock ``clk`` and a 50 MHz register-ring clock
-``ring_clk``.
+with a main clock ``clk`` and a 50 MHz register-ring clock ``ring_clk``.
+The main clock runs at 140 MHz or, in the 160 MHz speed grade, at 160 MHz.
 
 This document is the specification that the RTL, the reference model and the
 testbench are written from. The ports and registers, with every ordering rule,
@@ -394,9 +394,11 @@ Clocks and resets
 =============  ========  ===============================================
 clock          period    use
 =============  ========  ===============================================
-``clk``        7.142 ns  every unit but the ring node
+``clk``        7.142 ns  every unit but the ring node, 140 MHz grade
+``clk``        6.25 ns   every unit but the ring node, 160 MHz grade
 ``ring_clk``   20 ns     ring node; asynchronous to ``clk``
-``clk``, slow  12.8 ns   longest period in the layout (Register-ring crossing)
+``clk``, slow  12.8 ns   longest period in the 140 MHz layouts (Register-ring
+                         crossing)
 both, shift    40 ns     scan shift at 25 MHz
 =============  ========  ===============================================
 
@@ -432,30 +434,36 @@ falls after the ring node's synchronizer has seen the acknowledge therefore
 cannot turn the returned data into zero. The receiving side samples these
 fields only after its synchronizer has shown the handshake edge, at least two
 cycles after they were loaded. Every path from held fields to the other domain
-is bounded at one ``clk`` period (7.142 ns), so the fields have settled for at
-least one cycle of the capturing clock when they are sampled.
+is bounded at one ``clk`` period (7.142 ns, or 6.25 ns in the 160 MHz grade),
+so the fields have settled for at least one cycle of the capturing clock when
+they are sampled.
 
 The round trip is about 8 ``ring_clk`` cycles, longer than a frame, so a
 read returns its data in the next frame addressed to this node.
 
-The ``clk`` period can lie between 7.142 ns and just below two thirds of the
-``ring_clk`` period in the RTL, which allows a main clock above 75 MHz and up
-to 140 MHz with ``ring_clk`` at 50 MHz. The main domain answers each edge of
-the request within three ``clk`` cycles (two synchronizer stages and the
-acknowledge register). While three ``clk`` periods fit into two ``ring_clk``
-periods, each half of the round trip takes at most four ``ring_clk`` cycles,
-so an access closes within 8 cycles and a reset of four ``ring_clk`` cycles
-finds every handshake idle. Each half also carries both crossings' register
-delay, wire and setup, which take 0.79 ns (request) and 0.82 ns (acknowledge)
-at the slow corner of the layout (run ``signoff-1.3``). Three ``clk`` periods
-and 1.61 ns must fit into two ``ring_clk`` periods, so the layout holds the
-ring timing up to a ``clk`` period of 12.8 ns (78 MHz) at a 50 MHz
-``ring_clk``. A slower main clock keeps an access open longer, and frames 8
-cycles apart can then come back BUSY, so for bring-up you slow ``ring_clk``
-down with ``clk``. Beyond one ``ring_clk`` period, a reset of four
-``ring_clk`` cycles can also end before the main domain has dropped its
-acknowledge. The lower end is the timed period of the main clock, which is
-also the bound on the paths of the held fields.
+The ``clk`` period can lie between the grade's period (7.142 or 6.25 ns) and
+just below two thirds of the ``ring_clk`` period in the RTL, which allows a
+main clock above 75 MHz and up to 140 or 160 MHz with ``ring_clk`` at 50 MHz.
+The main domain answers each edge of the request within three ``clk`` cycles
+(two synchronizer stages and the acknowledge register). While three ``clk``
+periods fit into two ``ring_clk`` periods, each half of the round trip takes
+at most four ``ring_clk`` cycles, so an access closes within 8 cycles and a
+reset of four ``ring_clk`` cycles finds every handshake idle. Each half also
+carries both crossings' register delay, wire and setup, which take 0.79 ns
+(request) and 0.82 ns (acknowledge) at the slow corner of the 140 MHz layouts
+(run ``signoff-1.3``). Three ``clk`` periods and 1.61 ns must fit into two
+``ring_clk`` periods, so those layouts hold the ring timing up to a ``clk``
+period of 12.8 ns (78 MHz) at a 50 MHz ``ring_clk``. In the 160 MHz layouts
+both crossings take
+@@FIGURE: request plus acknowledge delay of tical_160 and tical_narrow_160, slow@@
+together, so they hold it up to
+@@FIGURE: longest clk period of the 160 MHz layouts at a 50 MHz ring_clk@@.
+A slower main clock keeps an access open longer, and frames 8 cycles apart
+can then come back BUSY, so for bring-up you slow ``ring_clk`` down with
+``clk``. Beyond one ``ring_clk`` period, a reset of four ``ring_clk`` cycles
+can also end before the main domain has dropped its acknowledge. The lower end
+is the timed period of the main clock, which is also the bound on the paths
+of the held fields.
 
 
 Clock gating and scan
@@ -473,6 +481,142 @@ and chains 0 to 6 the main domain, balanced by location. No chain mixes clock
 domains or ends on the first stage of a synchronizer. In mode ``shift`` both
 clocks run at 25 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode``
 only bypasses the reset synchronizers.
+
+
+Speed grades
+------------
+
+The block is built in two speed grades that differ only in the period of
+``clk``. The 140 MHz grade is the block of releases 1.0 to 1.3. The 160 MHz
+grade, added in release 1.4, serves a digitizer of 1.28 GS/s, because the
+sample bus carries eight samples a ``clk`` cycle. Each grade comes in both
+outlines (section Outline change), and each pair of grade and outline is a
+level with its own sign-off configuration.
+
+==================================  ===========================  ===================================
+figure                              140 MHz grade                160 MHz grade
+==================================  ===========================  ===================================
+levels                              ``tical``, ``tical_narrow``  ``tical_160``, ``tical_narrow_160``
+sample rate                         1.12 GS/s                    1.28 GS/s
+``clk`` period in mode ``func``     7.142 ns                     6.25 ns
+``ring_clk`` period                 20 ns                        20 ns
+crossing and reset input bounds     7.142 ns                     6.25 ns
+scan input delay in ``func``        3.571 ns                     3.125 ns
+synthesis period                    7.142 ns                     6.05 ns
+setup margin of the wide repair     none                         0.2 ns
+setup margin of the narrow repair   none                         0.05 ns
+signed off at                       7.142 ns                     6.25 ns
+==================================  ===========================  ===================================
+
+Both grades are made from the RTL of release 1.3 at ``TONES`` = 16, so the
+function, every cycle count, the ports, the registers and the reset values
+are the same. Clocks and modes keep their names, and only the period of
+``clk`` in mode ``func`` changes. The port budgets in ns (``smp_`` 3.2 ns in,
+``coef_`` 2.9 ns in and out, ``ring_`` 10 ns), the clock uncertainty (0.21 ns
+setup, 0.05 ns hold), the 5% derate for on-chip variation and scan shift at
+25 MHz are common to both. The outlines, the SRAM positions, the keep-out, the
+power grid and every pin of an outline are those of its 140 MHz layout, so a
+chip floorplan takes either grade. Each grade has its own netlist, layout and
+timing models.
+
+The constraints set the ``clk`` period once, from ``CLK_PERIOD_NS`` (7.142 ns
+when it is not set), and the clock, the bounds on the crossings and the reset
+inputs, and the scan inputs' half-period delay all follow it (design review,
+SG-1).
+
+Synthesis period
+~~~~~~~~~~~~~~~~
+
+The narrow layout can only repair and buffer the wide layout's scan-inserted
+netlist (section Outline change), so it inherits whatever margin the wide
+netlist leaves. At 140 MHz the narrow layout ended 0.18 ns behind the wide one
+(+0.721 against +0.899 ns). With that netlist at 6.25 ns the butterfly's
+multiply path of the narrow layout would miss setup by 0.17 ns (design review,
+SG-2). Synthesis and the wide layout's repair therefore aim at about 6.05 ns,
+with 0.2 ns of setup margin in the repair, and the narrow repair keeps 0.05 ns
+in hand. Both layouts of the grade are signed off at 6.25 ns.
+
+The synthesis constraints hold the port budgets, so the 6.05 ns aim also
+covers the paths from and to the ports.
+
+Timing at 6.25 ns
+~~~~~~~~~~~~~~~~~
+
+The port budgets stay in ns, so every path from an input port loses the whole
+0.892 ns by which the period shrinks. After the budget, the setup uncertainty,
+the 0.33 ns setup of the scan flip-flop and the derate, the following remains
+inside the block:
+
+======================  ======  ===============  ===============
+input                   budget  left at 7.142    left at 6.25
+======================  ======  ===============  ===============
+``smp_valid``,          3.2 ns  about 3.2 ns     about 2.3 ns
+``smp_data``
+``coef_ready``          2.9 ns  about 3.5 ns     about 2.6 ns
+======================  ======  ===============  ===============
+
+``coef_ready`` is the tighter of the two. Its path takes about 12 stages and
+ends in the load enable of the 64 coefficient output registers, a net of 65
+loads. In the narrow outline it was predicted at
+about -0.05 ns (design review, SG-3), so the narrow repair keeps that enable's
+buffer tree near the east pins. The outputs ``coef_valid`` and ``coef_data``
+keep 3.14 ns before the derate for their clock to output and wire, and the
+ring ports are timed against ``ring_clk``, which does not change.
+
+The SRAM reads are the other tight paths. The SRAM clock pins are clocked
+0.7 ns ahead of the registers in both grades, modelled as a latency of -0.7 ns
+on the pins before the clock tree and built by the tree after it. A read is
+captured by a scan flip-flop beside the SRAM one cycle later:
+
+==========================================  ===============  ===============
+item                                        7.142 ns         6.25 ns
+==========================================  ===============  ===============
+``clk`` period                              7.142            6.25
+setup uncertainty                           -0.21            -0.21
+scan flip-flop setup                        -0.33            -0.33
+left for the read                           6.60             5.71
+early SRAM clock, after the derate          about +0.6       about +0.6
+SRAM clock to output, derated (5.15 to      -5.41 to -5.67   -5.41 to -5.67
+5.40 ns at the slow corner)
+left for the wire on the 256x48             about 1.5        about 0.65
+==========================================  ===============  ===============
+
+Of the four SRAM types the accumulator's 256x48 has the slowest read in the
+kit's timing views, so the wire from its pins to the capturing register gets
+the least room. The floorplan guide (section Clock tree) gives the lead and
+the read slack that the layouts reach.
+
+Building a grade
+~~~~~~~~~~~~~~~~
+
+Without ``GRADE`` the flow builds the 140 MHz grade exactly as before, and
+``make signoff`` rebuilds its layouts byte for byte. You build the 160 MHz
+grade with ``make grade GRADE=160``, which works in ``build/grade_160/`` from
+synthesis on and does not touch the 140 MHz build. Its steps are:
+
+1. Synthesis of the release 1.3 RTL at 6.05 ns into ``build/grade_160/synth/``.
+2. The wide layout with the settings of the 140 MHz wide flow, the clock period
+   and the repair margin aside. The die, the SRAM positions, the keep-out, the
+   grid and the pins come out as in the 140 MHz layout.
+3. The narrow layout from the wide grade's database after scan stitching and
+   before repair, by the same outline change as at 140 MHz. It takes the pins
+   of the wide grade's final layout.
+4. The ECO stage of each outline, then the spare groups, placed in the grade's
+   own flow from its own route by the rules of section Spare cells (20 cells a
+   group, every logic cell within 150 um of a complete group, 1% to 3% of the
+   cells).
+
+The final layouts are the ``base_spare`` and ``narrow_spare`` results of
+``build/grade_160/flow/``. ``make grade-signoff OUTLINE=tical GRADE=160`` (and
+``OUTLINE=tical_narrow``) judges one of them with its sign-off configuration.
+The grade holds the change of release 1.3 in its synthesized logic, so none of
+its spares is used.
+
+The floorplan step of the 140 MHz grade stops unless the synthesized cells fill
+50% of the free area within one point (section RTL freeze). That figure
+belongs to the 140 MHz netlist, and the grade's netlist, synthesized at
+6.05 ns, is not sized to it, so the grade's flow prints its utilization in the
+fixed outline and does not hold it.
 
 
 Derived sizes
@@ -724,18 +868,18 @@ inputs from the tie nets to its own nets and connects their outputs. The
 sign-off of such a change lists the spares that it used. A tie net that loses
 all its loads stays as it is.
 
-A group with a used spare is no longer complete, so the reach to the
-complete groups grows around it. After release 1.3, which used one AND2 in
-each layout, it is 242.9 um in the wide layout and 204.2 um in the narrow one
-(run ``metal-1.3``), against 150 um planned. The own check prints this reach
-and the reach to the nearest unused spare of each kind used, with the worst
-cell and its place, and does not fail on them. The reach to the groups as
-placed, used ones included, must stay within 150 um. A later change near a
-used group first takes that group's unused spares. For a kind that is
-already used there, it builds the gate from other spares of the group (an
-AND2 from the NAND2 and an inverter) or wires to the nearest group that still
-holds that kind. That wire can be up to twice the printed reach, so it is
-driven by a drive-4 spare, and the change is timed again at both corners.
+A group with a used spare is no longer complete, so the reach to the complete
+groups grows around it. After release 1.3, which used one AND2 in each 140 MHz
+layout, it is 242.9 um in the wide layout and 204.2 um in the narrow one (run
+``metal-1.3``), against 150 um planned. The own check prints this reach and
+the reach to the nearest unused spare of each kind used, with the worst cell
+and its place, and does not fail on them. The reach to the groups as placed,
+used ones included, must stay within 150 um. A later change near a used group
+first takes that group's unused spares. For a kind that is already used there,
+it builds the gate from other spares of the group (an AND2 from the NAND2 and
+an inverter) or wires to the nearest group that still holds that kind. That
+wire can be up to twice the printed reach, so it is driven by a drive-4 spare,
+and the change is timed again at both corners.
 
 To use the spare flip-flop, connect its CLK to a leaf net of its domain's
 clock tree near the group, one with fewer than eight sinks (the fanout
