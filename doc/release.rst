@@ -1,10 +1,152 @@
 Release notes
 =============
 
-Lauter-TICAL is handed to chip integration as a hard macro in two outlines of
-one netlist, the wide ``tical`` and the narrow ``tical_narrow``. Both are
-delivered until the floorplan owner approves the outline change for the east
-neighbour. Release 1.3 is the current release.
+Lauter-TICAL is handed to chip integration as a hard macro in two outlines,
+the wide ``tical`` and the narrow ``tical_narrow``, and since release 1.4 in
+two speed grades, 140 MHz and 160 MHz. Both outlines are delivered until the
+floorplan owner approves the outline change for the east neighbour. Release
+1.4 is the current release.
+
+
+Release 1.4
+-----------
+
+Release 1.4 adds a 160 MHz speed grade of both outlines, ``tical_160`` and
+``tical_narrow_160``, for a digitizer of 1.28 GS/s. The grade is the RTL of
+release 1.3 with ``clk`` at 6.25 ns, and it has its own synthesis, layouts and
+timing models (specification, section Speed grades). The 140 MHz grade stays
+as released in release 1.3. The figures come from commit
+@@FIGURE: release 1.4 commit@@, which run
+@@FIGURE: sign-off run of release 1.4@@ rebuilt from a clean clone.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+No port, register, reset value or cycle count changed, and both grades are
+made from the RTL of release 1.3 at ``TONES`` = 16. Clocks and modes keep
+their names, and only the period of ``clk`` in mode ``func`` differs between
+the grades. The port budgets in ns, the clock uncertainty and the derate are
+those of release 1.3. Each outline of the 160 MHz grade has the die, SRAM
+positions, keep-out, power grid and pins of its 140 MHz layout, so its
+abstract is the same and a chip floorplan takes either grade.
+
+The 140 MHz layouts of release 1.3 are rebuilt byte for byte
+(@@FIGURE: MD5 check of the 140 MHz final DEFs, run name@@), and their
+views are made from the same layouts as in release 1.3.
+
+What was added
+~~~~~~~~~~~~~~
+
+The grade's ``clk`` period is 6.25 ns. Synthesis and the wide layout's repair
+aim at about 6.05 ns, because the narrow layout can only repair and buffer the
+wide netlist, and at 140 MHz it ended 0.18 ns behind the wide one (design
+review, SG-2). The narrow layout is made from the wide grade's database after
+scan stitching, as at 140 MHz. Each layout gets its own spare groups after its
+ECO stage, and none of them is used, since the change of release 1.3 is part
+of the grade's synthesized logic.
+
+The constraints now set the ``clk`` period once, so that the clock, the
+crossing and reset bounds and the scan input delays follow it (design review,
+SG-1). The grade sets 6.25 ns, which gives 3.125 ns of scan input delay, and
+the 140 MHz grade reads 7.142 ns as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - figure
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - setup slack, slow corner, ns
+     - @@FIGURE: setup slack slow, tical_160@@
+     - @@FIGURE: setup slack slow, tical_narrow_160@@
+   * - hold slack, fast corner, ns
+     - @@FIGURE: hold slack fast, tical_160@@
+     - @@FIGURE: hold slack fast, tical_narrow_160@@
+   * - setup slack of ``coef_ready``, slow, ns
+     - @@FIGURE: coef_ready setup slack slow, tical_160@@
+     - @@FIGURE: coef_ready setup slack slow, tical_narrow_160@@
+   * - placed cells, spares included
+     - @@FIGURE: placed cells, tical_160@@
+     - @@FIGURE: placed cells, tical_narrow_160@@
+   * - synthesized cells over free area
+     - @@FIGURE: utilization, tical_160@@
+     - @@FIGURE: utilization, tical_narrow_160@@
+   * - spare groups, cells, share
+     - @@FIGURE: spare groups, cells, share, tical_160@@
+     - @@FIGURE: spare groups, cells, share, tical_narrow_160@@
+   * - power, typical corner, mW
+     - @@FIGURE: power typical, tical_160@@
+     - @@FIGURE: power typical, tical_narrow_160@@
+   * - static IR drop
+     - @@FIGURE: static IR drop, tical_160@@
+     - @@FIGURE: static IR drop, tical_narrow_160@@
+   * - DRC, LVS
+     - @@FIGURE: DRC and LVS, tical_160@@
+     - @@FIGURE: DRC and LVS, tical_narrow_160@@
+
+Views
+~~~~~
+
+``make handoff GRADE=160`` writes the views of the grade to
+``build/grade_160/handoff/tical_160/`` and ``tical_narrow_160/``, with the
+same file names and the cell ``tical``. The LEF of each outline equals that
+of release 1.3 (``make handoff-compare GRADE=160``:
+@@FIGURE: handoff-compare result of the 160 MHz views@@). The timing models,
+SPEF, SDC, netlists, equivalence proof, GDS and spare list are the grade's
+own (integration notes, section Delivered views). Every mask of the grade is
+new.
+
+Runs that sign it
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - result
+   * - @@FIGURE: sign-off run of release 1.4@@
+     - ``make signoff`` on a clean clone:
+       @@FIGURE: 140 MHz layouts byte for byte, SIGNOFF PASS of tical_160 and tical_narrow_160 with checks each, own checks, pins, tones, simulator@@
+   * - @@FIGURE: release run of release 1.4@@
+     - ``signoff run --release`` on each 160 MHz layout:
+       @@FIGURE: result for tical_160 and tical_narrow_160@@
+   * - @@FIGURE: hand-off run of release 1.4@@
+     - ``make handoff GRADE=160`` and ``make handoff-compare GRADE=160``:
+       @@FIGURE: items checked, model agreement, abstract comparison@@
+   * - ``grade-160``
+     - synthesis at 6.05 ns and placement of both outlines:
+       @@FIGURE: synthesis and placement result of run grade-160@@
+   * - ``sdc-period``
+     - own check ``check-period`` on the grade's constraints:
+       @@FIGURE: bad inputs that check-period fails on, and its pass@@
+
+Known limits
+~~~~~~~~~~~~
+
+* The 160 MHz grade is signed off at 6.25 ns alone, and its figures hold for
+  that period.
+* At 6.25 ns the read of the 256x48 keeps about 0.65 ns for its wire, and
+  that margin rests on the kit's timing views of the SRAMs.
+* The grade's utilization is reported and not held to a target.
+* The known limits of release 1.0 below still hold for both grades.
+
+Building release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+On a clean checkout of the release commit, a clone with its history, with the
+tools that ``tools/README.rst`` lists::
+
+    make signoff                      # both grades to GDS, every sign-off and own check
+    make handoff                      # the 140 MHz views, checked
+    make handoff GRADE=160            # the 160 MHz views, checked
+    make handoff-compare GRADE=160    # the 160 MHz abstracts held to the 140 MHz ones
+
+To build the 160 MHz grade alone, run ``make grade GRADE=160``, then
+``make grade-signoff OUTLINE=tical GRADE=160`` and the same with
+``OUTLINE=tical_narrow``. It works in ``build/grade_160/`` and leaves the
+140 MHz build as it is.
 
 
 Release 1.3
