@@ -223,8 +223,12 @@ eco: final $(ECO_RESULTS)/6_1_fill.odb
 # Draw the final layouts for the documents
 # The pictures are drawn by OpenROAD from the DEFs, since the router writes
 # no pictures.
+ifeq ($(GRADE),160)
+LAYOUT_IMAGES = doc/layout_tical_160.png:1000:base_spare doc/layout_tical_narrow_160.png:1000:narrow_spare
+else
 LAYOUT_IMAGES = doc/layout.png:500:base_metal doc/layout_tical.png:1000:base_metal \
                 doc/layout_tical_narrow.png:1000:narrow_metal
+endif
 layout-image:
 	@cd $(PROJECT_ROOT) && for image in $(LAYOUT_IMAGES); do \
 	    file=$${image%%:*}; rest=$${image#*:}; \
@@ -261,7 +265,7 @@ equivalence: place
 	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
-	$(EQUIV_CMD) $(PROJECT_ROOT)/build/equivalence/$(FLOW_VARIANT) $(FLOW_RESULTS)/3_place.odb.v \
+	$(EQUIV_CMD) $(or $(GRADE_BUILD),$(PROJECT_ROOT)/build)/equivalence/$(FLOW_VARIANT) $(FLOW_RESULTS)/3_place.odb.v \
 	    $(SYNTH_DIR)/stages $(SYNTH_SOURCES)
 
 # Hold the placed design to the floorplan and scan targets

@@ -10,7 +10,7 @@ REPORT_WORK = $(REPORT_DIR)/$(REPORT_NAME)
 REPORT_MODES = func shift
 REPORT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: layout-report patch-paths
+.PHONY: layout-report patch-paths group-paths
 
 # Time one mode at one corner, each in a session of its own
 # The functional constraints time scan_en at mid-cycle, as in the flow
@@ -60,3 +60,18 @@ endef
 patch-paths:
 	mkdir -p $(REPORT_WORK)
 	$(call patch_paths,setup,slow_1p08V_125C)$(call patch_paths,hold,fast_1p32V_m40C)
+
+# Report the worst path of each unit group at placement or on the final layout
+# The final layout is timed with the sign-off's slow-corner parasitics.
+GROUP_STAGE ?= final
+GROUP_DB_place = $(FLOW_RESULTS)/3_place.odb
+GROUP_DB_final = $(LAYOUT_RESULTS)/6_final.odb
+GROUP_SPEF_final = $(REPORT_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
+group-paths:
+	mkdir -p $(REPORT_WORK)
+	cd $(PROJECT_ROOT) && GROUP_DB=$(GROUP_DB_$(GROUP_STAGE)) GROUP_SPEF=$(GROUP_SPEF_$(GROUP_STAGE)) \
+	GROUP_TREE_BUILT=$(if $(filter final,$(GROUP_STAGE)),1,0) GROUP_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	GROUP_LIBS="$(call corner_libs,slow_1p08V_125C)" GROUP_REPORT=$(REPORT_WORK)/group_paths_$(GROUP_STAGE).txt \
+	$(OPENROAD_EXE) -threads $(REPORT_THREADS) -exit $(FLOW_DIR)/group_paths.tcl \
+	    > $(REPORT_WORK)/group_paths_$(GROUP_STAGE).log 2>&1 || { tail -20 $(REPORT_WORK)/group_paths_$(GROUP_STAGE).log; exit 1; }
+	grep "^group_paths:" $(REPORT_WORK)/group_paths_$(GROUP_STAGE).log | grep -v "path of"
