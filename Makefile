@@ -6,12 +6,12 @@ include scripts/checks.mk
 THREADS ?= 8
 CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci model-test function sim tones-check flow-ci signoff
+.PHONY: test ci model-test function function-160 sim tones-check flow-ci signoff
 
 # Run what continuous integration runs
 test: ci
 
-ci: model-test function unit-tests flow-ci
+ci: model-test function function-160 unit-tests flow-ci
 
 # Test the reference model
 model-test:
@@ -20,6 +20,11 @@ model-test:
 # Judge the design description and the testbench on the RTL
 function:
 	signoff run signoff/tical.toml --only $(CHECKS) -j $(THREADS) --out build/signoff/function
+
+# Run the testbench at the 160 MHz grade's period
+# The grade has the same RTL, so coverage and mutants are judged once.
+function-160:
+	signoff run signoff/tical_160.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function_160
 
 # Take the design through global placement and check it
 flow-ci:
@@ -33,12 +38,18 @@ sim:
 tones-check:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/tones_check.sh $(PROJECT_ROOT)/build/tones
 
-# Rebuild both outlines to GDS, run the sign-off command and every own check
+# Rebuild both outlines of both grades to GDS, run the sign-off command and every own check
+# Release 1.3 comes first, since the grade's own checks compare its pins with
+# release 1.3's layouts.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-full OUTLINE=tical || status=1; \
 	$(MAKE) --no-print-directory signoff-full OUTLINE=tical_narrow || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory grade GRADE=160 || status=1; \
+	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical GRADE=160 || status=1; \
+	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical_narrow GRADE=160 || status=1; \
+	$(MAKE) --no-print-directory own-checks GRADE=160 || status=1; \
 	$(MAKE) --no-print-directory tones-check || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \
 	exit $$status

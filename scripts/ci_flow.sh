@@ -40,5 +40,20 @@ step "early sign-off, narrow configuration" \
     signoff run signoff/tical_narrow.toml --early build/flow/results/ihp-sg13g2/tical/base/3_place.odb.def
 step "floorplan and scan" make -f flow/flow.mk check-floorplan FLOW_THREADS="$threads"
 
+# Take the 160 MHz grade through the same steps
+# Its build folder is its own, so a failed grade placement stops only the
+# grade's checks.
+grade_failed=$failed
+step "160 MHz grade: synthesis and placement" make -f flow/flow.mk place GRADE=160 FLOW_THREADS="$threads"
+if [ $failed -eq $grade_failed ]; then
+    step "160 MHz grade: placed design" make -f flow/flow.mk check-placed GRADE=160 FLOW_THREADS="$threads"
+    step "160 MHz grade: equivalence" make -f flow/flow.mk equivalence GRADE=160 FLOW_THREADS="$threads"
+    step "160 MHz grade: early sign-off" make -f flow/flow.mk signoff-early GRADE=160 FLOW_THREADS="$threads"
+    step "160 MHz grade: early sign-off, narrow configuration" \
+        signoff run signoff/tical_narrow_160.toml \
+        --early build/grade_160/flow/results/ihp-sg13g2/tical/base/3_place.odb.def
+    step "160 MHz grade: floorplan and scan" make -f flow/flow.mk check-floorplan GRADE=160 FLOW_THREADS="$threads"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
