@@ -9,6 +9,24 @@ include $(PROJECT_ROOT)/tools/tools.mk
 endif
 include $(PROJECT_ROOT)/flow/spare_settings.mk
 
+# Outlines and speed grade
+# The 140 MHz grade is the default. GRADE=160 checks the layouts of the
+# 160 MHz grade, whose levels carry the grade in their names.
+OUTLINE ?= tical
+OUTLINES = tical tical_narrow
+CHECK_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
+CHECK_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(if $(filter tical_narrow,$(OUTLINE)),$(PROJECT_ROOT)/flow/narrow.mk)
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GRADE ?=
+ifeq ($(GRADE),160)
+include $(PROJECT_ROOT)/flow/grade_160.mk
+GRADE_SUFFIX = _160
+GRADE_BUILD = $(PROJECT_ROOT)/build/grade_160
+else ifneq ($(GRADE),)
+$(error GRADE is empty for 140 MHz or 160)
+endif
+LEVEL = $(OUTLINE)$(GRADE_SUFFIX)
+
 # Layout of each outline
 # The final layouts are those of release 1.3, the metal-only change on the
 # spare cells of release 1.2, which added them to the functional ECOs of
@@ -16,16 +34,29 @@ include $(PROJECT_ROOT)/flow/spare_settings.mk
 # those of the release, whose flow the ECO build rebuilt, and both outlines
 # hold the chains that the wide flow stitched, so the chain report of the
 # wide flow serves both.
-OUTLINE ?= tical
-OUTLINES = tical tical_narrow
-CHECK_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
+ifeq ($(GRADE),)
+FINAL_SUFFIX = _metal
 CHECK_FLOW = $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical
 CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_metal
 RELEASE_FLOW ?= $(PROJECT_ROOT)/build/release/source/build/flow
+PLACED_FLOW ?= $(RELEASE_FLOW)
 CHECK_REPORTS ?= $(RELEASE_FLOW)/reports/ihp-sg13g2/tical/base
 CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks/$(OUTLINE)
-CHECK_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(if $(filter tical_narrow,$(OUTLINE)),$(PROJECT_ROOT)/flow/narrow.mk)
-CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+else
+
+# Layout of each outline of the 160 MHz grade
+# The final layouts are the grade's spare-cell layouts, with no metal-only
+# change. Both outlines hold the chains that the wide grade's flow stitched.
+FINAL_SUFFIX = _spare
+CHECK_FLOW = $(GRADE_BUILD)/flow/results/ihp-sg13g2/tical
+CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare
+PLACED_FLOW ?= $(GRADE_BUILD)/flow
+CHECK_REPORTS ?= $(GRADE_BUILD)/flow/reports/ihp-sg13g2/tical/base
+CHECK_BUILD ?= $(GRADE_BUILD)/checks/$(LEVEL)
+CHECK_CONFIG_FILES += $(PROJECT_ROOT)/flow/grade_160.mk \
+    $(PROJECT_ROOT)/flow/$(if $(filter tical_narrow,$(OUTLINE)),narrow,config)_160.mk
+FLOORPLAN_LIMITS = $(PROJECT_ROOT)/signoff/$(LEVEL).limits.toml
+endif
 
 # Inputs, the signed-off layout of the ECO stage by default
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -38,9 +69,23 @@ SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
 MASK_GDS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_metal/6_final.gds
 MASK_START_GDS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare/6_final.gds
 
+# Checks of each outline, and of both after them
+# The grade has no metal-only change, so there is no change of masks to
+# check. Its layouts must instead keep the pins and die of release 1.3, and
+# its constraints the grade's clk period in every bound.
+ifeq ($(GRADE),)
 OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares check-masks
+JOINT_CHECKS = compare-pins
+JOINT_CHECKS_NAME = the pin comparison
+else
+OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares \
+    compare-pins-release
+JOINT_CHECKS = compare-pins check-period
+JOINT_CHECKS_NAME = the pin comparison and the constraints check
+endif
 
-.PHONY: own-checks own-checks-outline compare-pins check-outline-floorplan $(OWN_CHECKS)
+.PHONY: own-checks own-checks-outline compare-pins compare-pins-release check-period check-outline-floorplan \
+        $(OWN_CHECKS)
 
 # Run every check of both outlines, also after one has failed
 own-checks:
@@ -48,30 +93,39 @@ own-checks:
 	for outline in $(OUTLINES); do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks-outline OUTLINE=$$outline || failed=$$((failed + 1)); \
 	done; \
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) compare-pins || failed=$$((failed + 1)); \
-	echo "own checks: $$failed of $(words $(OUTLINES)) outlines and the pin comparison failed"; \
+	for check in $(JOINT_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of $(words $(OUTLINES)) outlines and $(JOINT_CHECKS_NAME) failed"; \
 	[ $$failed -eq 0 ]
 
 own-checks-outline:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
-	    echo "own checks: $$check of $(OUTLINE)"; \
+	    echo "own checks: $$check of $(LEVEL)"; \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check OUTLINE=$(OUTLINE) || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks of $(OUTLINE): $$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
+	echo "own checks of $(LEVEL): $$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Compare the pins of the two final layouts
 compare-pins:
-	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_metal/6_final.def \
-	    --narrow $(CHECK_FLOW)/narrow_metal/6_final.def
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base$(FINAL_SUFFIX)/6_final.def \
+	    --narrow $(CHECK_FLOW)/narrow$(FINAL_SUFFIX)/6_final.def
+
+# Hold the pins and die of a grade layout to release 1.3 of its outline
+PIN_REFERENCE ?= $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical/$(CHECK_VARIANT)_metal/6_final.def
+
+compare-pins-release:
+	@[ "$(GRADE)" = 160 ] || { echo "compare_pins: FAIL set GRADE=160"; exit 1; }
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --identical $(PIN_REFERENCE) $(CHECK_RESULTS)/6_final.def
 
 # Hold the placed layout to the floorplan and scan targets of its outline
 check-outline-floorplan:
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
-	    --def $(RELEASE_FLOW)/results/ihp-sg13g2/tical/$(CHECK_VARIANT)/3_place.odb.def \
-	    --record $(RELEASE_FLOW)/objects/ihp-sg13g2/tical/$(CHECK_VARIANT)/outline.tcl \
-	    --config $(CHECK_CONFIG_FILES)
+	    --def $(PLACED_FLOW)/results/ihp-sg13g2/tical/$(CHECK_VARIANT)/3_place.odb.def \
+	    --record $(PLACED_FLOW)/objects/ihp-sg13g2/tical/$(CHECK_VARIANT)/outline.tcl \
+	    --config $(CHECK_CONFIG_FILES)$(if $(FLOORPLAN_LIMITS), --limits $(FLOORPLAN_LIMITS))
 
 # Shift a pattern through every scan chain of the netlist
 check-scan-shift:
@@ -85,7 +139,8 @@ check-xprop:
 
 # Measure the clock tree and the placement at both corners
 # OpenROAD reads the DEF. A database of the flow is read by the flow's own
-# executable, because OpenROAD cannot read it.
+# executable, because OpenROAD cannot read it. The constraints set no
+# set_max_transition -clock_path, so the clock slew is not checked.
 CLOCK_TOOL = $(if $(filter %.odb,$(CLOCK_LAYOUT)),$(OPENROAD_EXE),openroad)
 
 check-clocks:
@@ -93,7 +148,7 @@ check-clocks:
 	@cd $(PROJECT_ROOT) && failed=0; \
 	for corner in slow fast; do \
 	    CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_CORNER=$$corner CHECK_SDC=constraints/tical_func.sdc \
-	    CHECK_REPORT=$(CHECK_BUILD)/clocks/sinks_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHECK_REPORT=$(CHECK_BUILD)/clocks/sinks_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR)$(if $(GRADE), CLK_PERIOD_NS=$(CLK_PERIOD_NS)) \
 	    $(CLOCK_TOOL) -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/clocks/$$corner.log 2>&1; \
 	    status=$$?; \
 	    grep -h "^check_clocks\|skew$$\|^Clock" $(CHECK_BUILD)/clocks/$$corner.log; \
@@ -111,18 +166,61 @@ SPARE_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(UNIT_MACROS),$(UNIT_KIT)/sg13g2_sram/lef/$(macro).lef)
 
 # A missing record means that no spare is used, which the check then holds
-# every spare to.
-SPARE_RECORD ?= $(PROJECT_ROOT)/build/metal/$(OUTLINE)/record.json
+# every spare to. The grade has no metal-only change and so no record.
+SPARE_RECORD ?= $(if $(GRADE),,$(PROJECT_ROOT)/build/metal/$(OUTLINE)/record.json)
 
 check-spares:
 	cd $(PROJECT_ROOT) && python3 scripts/check_spares.py --def $(SPARE_DEF) --lef $(SPARE_CHECK_LEFS) \
 	    --chains $(SCAN_CHAINS) --prefix $(SPARE_PREFIX) --cells $(SPARE_CELLS) --tie $(SPARE_TIE) \
-	    --reach $(SPARE_REACH_UM) --record $(SPARE_RECORD)
+	    --reach $(SPARE_REACH_UM)$(if $(SPARE_RECORD), --record $(SPARE_RECORD))
 
 # Hold the metal-only change to the base layers of the released layout
 # Layers other than the metals and vias must match release 1.2 exactly.
 check-masks:
 	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_masks.py --start $(MASK_START_GDS) --gds $(MASK_GDS) --top tical
+
+# Hold every clk bound of the grade's constraints to the grade's period
+# Each mode is loaded on the grade's synthesized netlist from the project
+# root: func as the flow loads it, in the flow's executable with
+# SCAN_ENABLE_FREE, and func and shift as the sign-off loads them, in
+# OpenROAD without it. No bound may keep the 140 MHz period of release 1.3
+# or its half, and a warning while the constraints load fails the view.
+PERIOD_SDC_DIR ?= $(PROJECT_ROOT)/constraints
+PERIOD_NETLIST ?= $(GRADE_BUILD)/synth/tical.v
+PERIOD_BUILD ?= $(GRADE_BUILD)/checks/period
+PERIOD_FORMER_NS = 7.142
+PERIOD_VIEWS = func_flow:func:1:flow func_signoff:func::openroad shift:shift::openroad
+PERIOD_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SPARE_CHECK_LEFS)
+PERIOD_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(UNIT_MACROS),$(UNIT_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+check-period:
+	@[ "$(GRADE)" = 160 ] || { echo "check_period: FAIL set GRADE=160"; exit 1; }
+	@mkdir -p $(PERIOD_BUILD)
+	@failed=0; \
+	for view in $(PERIOD_VIEWS); do \
+	    name=$${view%%:*}; rest=$${view#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; \
+	    free=$${rest%%:*}; tool=$${rest#*:}; \
+	    [ $$tool = flow ] && tool=$(OPENROAD_EXE); \
+	    log=$(PERIOD_BUILD)/$$name.log; \
+	    env -u SCAN_ENABLE_FREE $${free:+SCAN_ENABLE_FREE=$$free} CLK_PERIOD_NS=$(CLK_PERIOD_NS) \
+	    PERIOD_VIEW=$$name PERIOD_MODE=$$mode PERIOD_NS=$(CLK_PERIOD_NS) PERIOD_FORMER_NS=$(PERIOD_FORMER_NS) \
+	    PERIOD_SDC_DIR=$(PERIOD_SDC_DIR) PERIOD_NETLIST=$(PERIOD_NETLIST) PERIOD_LEFS="$(PERIOD_LEFS)" \
+	    PERIOD_LIBS="$(PERIOD_LIBS)" PERIOD_WRITTEN=$(PERIOD_BUILD)/$$name.sdc \
+	    $$tool -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/check_period.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    awk '/^check_period: / { print; if ($$0 ~ / loading /) loading = 1; if ($$0 ~ / read back /) loading = 0; next } \
+	         loading && tolower($$0) ~ /warning|error/ { print; warned = 1 } END { exit warned }' $$log; \
+	    warned=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "^check_period: $$name PASS" $$log; then \
+	        grep -q "^check_period: $$name FAIL" $$log || echo "check_period: $$name FAIL exit $$status ($$log)"; \
+	        failed=$$((failed + 1)); \
+	    elif [ $$warned -ne 0 ]; then \
+	        echo "check_period: $$name FAIL the tool warned while loading ($$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check_period: PASS $(words $(PERIOD_VIEWS)) views of $(PERIOD_SDC_DIR)"; \
+	else echo "check_period: FAIL $$failed of $(words $(PERIOD_VIEWS)) views of $(PERIOD_SDC_DIR)"; exit 1; fi
 
 # Unit testbenches
 # Every tb/unit/NAME_tb.sv holds the module NAME_tb and is built with the

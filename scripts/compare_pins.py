@@ -1,4 +1,4 @@
-# Pin comparison of the two outlines
+# Pin comparison of final layouts
 
 import argparse
 import re
@@ -44,10 +44,43 @@ def edge_of(box, die):
     return min(distances, key=distances.get)
 
 
+one_outline = "--identical" in sys.argv[1:]
 parser = argparse.ArgumentParser()
-parser.add_argument("--wide", required=True, help="final DEF of the wide outline")
-parser.add_argument("--narrow", required=True, help="final DEF of the narrow outline")
+parser.add_argument("--wide", required=not one_outline, help="final DEF of the wide outline")
+parser.add_argument("--narrow", required=not one_outline, help="final DEF of the narrow outline")
+parser.add_argument("--identical", nargs=2, metavar=("REFERENCE", "LAYOUT"),
+                    help="two final DEFs of one outline, whose pins and die must be identical")
 arguments = parser.parse_args()
+
+# Compare two layouts of one outline exactly
+if one_outline:
+    if arguments.wide or arguments.narrow:
+        parser.error("--identical takes no --wide or --narrow")
+    reference_path, layout_path = arguments.identical
+    reference, reference_die, reference_units = read_pins(reference_path)
+    layout, layout_die, layout_units = read_pins(layout_path)
+    print(f"compare_pins: {len(reference)} pins in {reference_path}, {len(layout)} in {layout_path}", flush=True)
+    failures = []
+    if reference_units != layout_units:
+        failures.append(f"units {reference_units} and {layout_units}")
+    if reference_die != layout_die:
+        failures.append(f"die {reference_die} against {layout_die}")
+    for name in sorted(set(reference) - set(layout)):
+        failures.append(f"{name} only in the reference")
+    for name in sorted(set(layout) - set(reference)):
+        failures.append(f"{name} only in the layout")
+    for name in sorted(set(reference) & set(layout)):
+        if layout[name] != reference[name]:
+            failures.append(f"{name} {reference[name]} in the reference, {layout[name]} in the layout")
+    for failure in failures[:20]:
+        print(f"compare_pins: FAIL {failure}", flush=True)
+    if failures:
+        print(f"compare_pins: FAIL {len(failures)} differences", flush=True)
+        sys.exit(1)
+    left, bottom, right, top = (value / reference_units for value in reference_die)
+    print(f"compare_pins: PASS {len(reference)} pins identical in layer and coordinates, "
+          f"die ({left:.2f} {bottom:.2f}) ({right:.2f} {top:.2f}) um identical", flush=True)
+    sys.exit(0)
 
 wide, wide_die, wide_units = read_pins(arguments.wide)
 narrow, narrow_die, narrow_units = read_pins(arguments.narrow)
