@@ -294,6 +294,7 @@ signoff-full:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-start OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spares OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk metal-eco OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk metal-check OUTLINE=$(OUTLINE)
 	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --out build/signoff/$(OUTLINE) -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
 
 flow-clean:

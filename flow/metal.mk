@@ -25,13 +25,19 @@ METAL_BUFFERS = sg13g2_buf_*
 # Metal4 and above keep their masks.
 METAL_LAYERS = Metal2-Metal3
 
+# Final layouts of release 1.3
+# Release 1.4 keeps them as released, so each final DEF of the change must
+# equal release 1.3's byte for byte.
+METAL_MD5_tical = b624f5495d0702440992c7614083e087
+METAL_MD5_tical_narrow = 6e2a664dbca8ec41e8209e84eaa3d3f6
+
 METAL_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)_metal
 METAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/$(METAL_VARIANT)
 METAL_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tical/$(METAL_VARIANT)
 METAL_ROOT = $(PROJECT_ROOT)/build/metal/$(OUTLINE)
 METAL_START = $(SPARE_RESULTS)/6_final.def
 
-.PHONY: metal-start metal-eco metal-netlist
+.PHONY: metal-start metal-eco metal-netlist metal-check
 
 # Apply the RTL patch of release 1.3 to a copy of release 1.2's RTL
 # Release 1.2 kept the RTL of release 1.1. The tree's rtl/ must hold exactly
@@ -92,3 +98,11 @@ $(METAL_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_final.odb \
 
 metal-eco: $(METAL_RESULTS)/6_1_fill.odb $(METAL_NETLIST)
 	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# Check the final layout against release 1.3
+metal-check:
+	@found=$$(md5sum < $(METAL_RESULTS)/6_final.def | cut -c1-32); \
+	if [ "$$found" != "$(METAL_MD5_$(OUTLINE))" ]; then \
+	    echo "metal: FAIL $(OUTLINE) final DEF has MD5 $$found, release $(METAL_RELEASE_NEXT) has $(METAL_MD5_$(OUTLINE))"; \
+	    exit 1; fi; \
+	echo "metal: $(OUTLINE) final DEF equals release $(METAL_RELEASE_NEXT) (MD5 $$found)"
