@@ -40,7 +40,7 @@ set groups [list \
     "butterfly multiply"   [list -to [get_cells u_fft.u_butterfly.*]] \
     "solver multiply"      [list -to [get_cells u_solver.u_multiplier.*]] \
     "solver divide"        [list -to [get_cells u_solver.u_divider.*]] \
-    "main reset recovery"  [list -from [get_cells u_main_reset.released*]] \
+    "main reset tree"      [list -from [get_cells u_main_reset.released*]] \
     "coef_ready enable"    [list -from [get_ports coef_ready]] \
     "sample bus inputs"    [list -from [get_ports smp_*]] \
     "coefficient outputs"  [list -to [get_ports coef_*]] \
