@@ -1,5 +1,22 @@
 # Hand-off views for chip integration
 
+# Speed grade
+# With GRADE=160 the same targets make the grade's levels: `make -f
+# flow/flow.mk handoff GRADE=160` writes tical_160 and tical_narrow_160 to
+# build/grade_160/handoff from the grade's spare layouts, and `make -f
+# flow/flow.mk handoff-compare GRADE=160` holds them to the 140 MHz views of
+# the same outline in build/handoff. The grade has no metal-only change, so
+# every spare is free and its own synthesis is the equivalence reference.
+ifeq ($(GRADE),160)
+HANDOFF_ROOT ?= $(GRADE_BUILD)/handoff
+HANDOFF_WORK_ROOT ?= $(GRADE_BUILD)/handoff_work
+HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare
+HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare
+HANDOFF_SYNTH_DIR ?= $(SYNTH_DIR)
+HANDOFF_SPARE_RECORD ?=
+HANDOFF_PREVIOUS ?= $(PROJECT_ROOT)/build/handoff
+endif
+
 HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF_OUTLINES = tical tical_narrow
@@ -10,9 +27,18 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # taken from the sign-off's extraction, and the check holds that run to this
 # layout.
 HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_metal
-SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical
+SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical$(GRADE_SUFFIX)
 HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_metal
-SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow
+SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow$(GRADE_SUFFIX)
+HANDOFF_SYNTH_DIR ?= $(METAL_SYNTH_DIR)
+HANDOFF_SPARE_RECORD ?= --record $(PROJECT_ROOT)/build/metal/$(HANDOFF_OUTLINE)/record.json \
+                        --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# Hold the grade's constraints to its clk period
+# The constraints fall back to their own period when CLK_PERIOD_NS is empty,
+# so a step that read them without it leaves 140 MHz figures in the views.
+DEFAULT_PERIOD_NS = $(shell sed -n 's/^set clk_period *//p' $(PROJECT_ROOT)/constraints/tical_period.sdc)
+HANDOFF_PERIOD_CHECK = $(if $(GRADE),--clk-period $(CLK_PERIOD_NS) --default-period $(DEFAULT_PERIOD_NS))
 
 # Take the die and the keep-out from each outline's flow settings
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_DIR)/$(2))
@@ -25,9 +51,10 @@ HANDOFF_DIE_tical_narrow ?= $(call flow_setting,FLOORPLAN_DIE_SIZE,narrow.mk)
 KEEPOUT_OPEN_BELOW = Metal5
 
 # The outline that the step targets work on
+# Its folder is named after the level, the outline with the grade appended.
 HANDOFF_OUTLINE ?= tical
-HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_OUTLINE)
-HANDOFF_WORK = $(HANDOFF_WORK_ROOT)/$(HANDOFF_OUTLINE)
+HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_OUTLINE)$(GRADE_SUFFIX)
+HANDOFF_WORK = $(HANDOFF_WORK_ROOT)/$(HANDOFF_OUTLINE)$(GRADE_SUFFIX)
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_OUTLINE))
 SIGNOFF_RUN = $(SIGNOFF_RUN_$(HANDOFF_OUTLINE))
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds def sdc) $(SIGNOFF_RUN)/report.json \
@@ -61,7 +88,8 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints, parasitics and spare-cell list
-# The list marks the spares that the change record of release 1.3 used.
+# The 140 MHz list marks the spares that the change record of release 1.3
+# used.
 handoff-collect:
 	@[ -n "$(HANDOFF_LAYOUT)" ] && [ -n "$(SIGNOFF_RUN)" ] \
 	    || { echo "handoff: FAIL no layout or sign-off run for the outline $(HANDOFF_OUTLINE)"; exit 1; }
@@ -76,12 +104,12 @@ handoff-collect:
 	    cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/tical_$$corner.spef; \
 	done
 	cd $(PROJECT_ROOT) && python3 scripts/spare_list.py --def $(HANDOFF_LAYOUT)/6_final.def \
-	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv \
-	    --record $(PROJECT_ROOT)/build/metal/$(HANDOFF_OUTLINE)/record.json --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv $(HANDOFF_SPARE_RECORD)
 
 # Write the abstract, the netlists and the shift constraints
+# The shift constraints take the crossing bounds from CLK_PERIOD_NS.
 handoff-abstract:
-	cd $(PROJECT_ROOT) && HANDOFF_LIBS="$(call corner_libs,slow_1p08V_125C)" \
+	cd $(PROJECT_ROOT) && CLK_PERIOD_NS=$(CLK_PERIOD_NS) HANDOFF_LIBS="$(call corner_libs,slow_1p08V_125C)" \
 	HANDOFF_DB=$(HANDOFF_LAYOUT)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_KEEPOUT="$(FLOORPLAN_KEEPOUT_SIZE)" KEEPOUT_OPEN_BELOW=$(KEEPOUT_OPEN_BELOW) \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/tical_slow_1p08V_125C.spef SHIFT_SDC=$(SHIFT_SDC) \
@@ -116,8 +144,8 @@ handoff-equivalence:
 	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
-	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(METAL_SYNTH_DIR)/stages \
-	    $(addprefix $(METAL_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) \
+	$(EQUIV_CMD) $(HANDOFF_WORK)/equivalence $(HANDOFF_DIR)/tical.v $(HANDOFF_SYNTH_DIR)/stages \
+	    $(addprefix $(HANDOFF_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) \
 	    > $(HANDOFF_DIR)/equivalence/verdict.log 2>&1; status=$$?; \
 	cp $(HANDOFF_WORK)/equivalence/run.log $(HANDOFF_WORK)/equivalence/report.json $(HANDOFF_DIR)/equivalence/ 2>/dev/null; \
 	cat $(HANDOFF_DIR)/equivalence/verdict.log; \
@@ -131,9 +159,9 @@ check-handoff:
 	    --open-below $(KEEPOUT_OPEN_BELOW) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map \
 	    --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
-	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical/tical.lef \
-	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) \
-	    --spare-prefix $(SPARE_PREFIX) --corners $(HANDOFF_CORNERS) --synth-rtl $(METAL_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
+	    $(if $(filter tical_narrow,$(HANDOFF_OUTLINE)),--wide-lef $(HANDOFF_ROOT)/tical$(GRADE_SUFFIX)/tical.lef \
+	        --east-strip $(call flow_setting,FLOORPLAN_STRIP,narrow.mk)) $(HANDOFF_PERIOD_CHECK) \
+	    --spare-prefix $(SPARE_PREFIX) --corners $(HANDOFF_CORNERS) --synth-rtl $(HANDOFF_SYNTH_DIR)/rtl --rtl $(RTL_FILES)
 
 # Time the ports of the routed layout, one corner a session
 # OpenROAD reads the final DEF, since it cannot read the router's database.
@@ -162,14 +190,16 @@ handoff-model-check:
 
 # Compare the views of both outlines with those of the previous release
 # A pin or a size that differs breaks the top's integration and fails, while
-# timing and netlist differences are only reported. Both outlines are
-# compared before the target fails.
+# timing and netlist differences are only reported. A speed grade must leave
+# the whole abstract as it is, so there a changed obstruction or antenna
+# figure fails too. Both outlines are compared before the target fails.
 handoff-compare:
 	@[ -n "$(HANDOFF_PREVIOUS)" ] \
 	    || { echo "handoff-compare: FAIL set HANDOFF_PREVIOUS to the folder of the previous release's views"; exit 1; }
 	@[ -d "$(HANDOFF_PREVIOUS)" ] || { echo "handoff-compare: FAIL no folder $(HANDOFF_PREVIOUS)"; exit 1; }
 	@status=0; for outline in $(HANDOFF_OUTLINES); do \
-	    echo "handoff-compare: $$outline"; \
+	    echo "handoff-compare: $$outline$(GRADE_SUFFIX)$(if $(GRADE), against $(HANDOFF_PREVIOUS)/$$outline)"; \
 	    python3 $(PROJECT_ROOT)/scripts/compare_views.py --previous $(HANDOFF_PREVIOUS)/$$outline \
-	        --current $(HANDOFF_ROOT)/$$outline --corners $(HANDOFF_CORNERS) || status=1; \
+	        --current $(HANDOFF_ROOT)/$$outline$(GRADE_SUFFIX) --corners $(HANDOFF_CORNERS) \
+	        $(if $(GRADE),--same-abstract) || status=1; \
 	done; exit $$status

@@ -8,6 +8,7 @@ import json
 import os
 import re
 import sys
+from collections import Counter
 
 import klayout.db as db
 
@@ -336,10 +337,14 @@ parser.add_argument("--spare-prefix", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--synth-rtl", required=True)
 parser.add_argument("--rtl", nargs="+", required=True)
+parser.add_argument("--clk-period", type=float, help="clk period of the speed grade in ns")
+parser.add_argument("--default-period", type=float, help="clk period that the constraints fall back to in ns")
 args = parser.parse_args()
 views = args.views
 if bool(args.wide_lef) != (args.east_strip is not None):
     parser.error("--wide-lef and --east-strip go together")
+if args.default_period is not None and args.clk_period is None:
+    parser.error("--default-period needs --clk-period")
 
 # Read the die, the keep-out and the pins of the layout
 print(f"check_handoff: reading {args.def_file}", flush=True)
@@ -686,12 +691,92 @@ if signoff is not None:
            f"the sign-off run ({run.get('verdict')}) read this DEF")
 
 # Check the constraints of both modes
+constraints = {}
 for mode in ("func", "shift"):
     sdc = read_text(os.path.join(views, f"tical_{mode}.sdc"))
     if sdc is not None:
+        constraints[mode] = sdc
         clocks = dict(re.findall(r"create_clock -name (\w+) -period ([0-9.]+)", sdc))
         report(f"{mode} sdc", set(clocks) == {"clk", "ring_clk"},
                ", ".join(f"{name} {period} ns" for name, period in sorted(clocks.items())))
+
+# Hold the constraints and models to the grade's clk period
+# The functional clk period, every set_max_delay (crossings and resets, in
+# both modes) and the mid-cycle scan input delays follow the period. A view
+# that was written from constraints read without the grade's period carries
+# the default one instead, which is searched for as a number.
+if args.clk_period is not None:
+    period = args.clk_period
+
+    def same(value, expected):
+        return abs(value - expected) < 5e-5
+
+    def numbers_equal(text, expected):
+        return sum(same(float(word), expected) for word in re.findall(r"(?<![\w.])\d+\.\d+(?![\w.])", text))
+
+    stale_values = []
+    if args.default_period is not None and not same(args.default_period, period):
+        stale_values = [args.default_period, args.default_period / 2]
+    wrong = Counter()
+    bounds = 0
+    scan_delays = 0
+    for mode, sdc in sorted(constraints.items()):
+        for line in sdc.replace("\\\n", " ").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if mode == "func" and words[:3] == ["create_clock", "-name", "clk"]:
+                value = float(re.search(r"-period ([0-9.]+)", line).group(1))
+                if not same(value, period):
+                    wrong[f"func clk period {value:g}"] += 1
+            elif words[0] == "set_max_delay":
+                bounds += 1
+                if not same(float(words[-1]), period):
+                    wrong[f"{mode} set_max_delay at {float(words[-1]):g}"] += 1
+            elif (mode == "func" and words[0] == "set_input_delay" and "-min" not in words
+                  and re.search(r"get_ports \{scan_(en|in\[\d+\])\}", line)):
+                scan_delays += 1
+                if not same(float(words[1]), period / 2):
+                    wrong[f"func scan input delay at {float(words[1]):g}"] += 1
+        for value in stale_values:
+            if numbers_equal(sdc, value):
+                wrong[f"{value:g} as a number in the {mode} sdc"] += numbers_equal(sdc, value)
+    if "func" not in constraints or "shift" not in constraints:
+        wrong["an sdc missing"] += 1
+    elif not bounds or not scan_delays:
+        wrong[f"{bounds} set_max_delay and {scan_delays} scan input delays found"] += 1
+    searched = f"; no {' or '.join(f'{value:g}' for value in stale_values)}" if stale_values else ""
+    report("sdc clock period", not wrong,
+           f"{', '.join(f'{count} x {item}' for item, count in wrong.items())} against clk at {period:g} ns"
+           if wrong else
+           f"func clk {period:g} ns, {bounds} set_max_delay at {period:g} ns in both modes and {scan_delays} "
+           f"scan input delays at {period / 2:g} ns{searched}")
+
+    # Hold each model's minimum clk period to the grade's period
+    # The model's minimum_period is the shortest clk period that the block's
+    # register paths allow. The models hold no other trace of the period, so
+    # this and the search for the default period are all that tie them to it.
+    periods = []
+    faults = []
+    for corner in args.corners:
+        path = os.path.join(views, f"tical_{corner}.lib")
+        liberty = read_text(path) if os.path.isfile(path) else None
+        if liberty is None:
+            continue
+        group = timing_group(liberty_pin(liberty, "clk"), "minimum_period")
+        if group is None:
+            faults.append(f"{corner} gives no minimum_period on clk")
+            continue
+        minimum = first_value(group)
+        periods.append(f"{minimum:.3f}")
+        if minimum > period + 5e-5:
+            faults.append(f"{corner} minimum_period {minimum:.3f} ns")
+        if stale_values and numbers_equal(liberty, stale_values[0]):
+            faults.append(f"{numbers_equal(liberty, stale_values[0])} x {stale_values[0]:g} in the {corner} model")
+    report("model clock period", len(periods) == len(args.corners) and not faults,
+           ", ".join(faults[:4]) if faults else
+           f"clk minimum_period {' / '.join(periods)} ns at {' / '.join(args.corners)}, within {period:g} ns"
+           + (f"; no {stale_values[0]:g}" if stale_values else ""))
 
 # Check the equivalence verdict and that it is of this netlist
 verdict = read_text(os.path.join(views, "equivalence", "verdict.log"))

@@ -143,7 +143,40 @@ def shape_text(layer, kind, values):
     return f"{layer} {kind.lower()} ({' '.join(f'{value / DBU:g}' for value in values)})"
 
 
-def compare_lef(previous, current, breaks):
+# Sum up the antenna changes by statement
+# A value given on the same layer in both is compared as a number, and one
+# that moved to another layer is counted apart.
+def compare_antenna(previous, current, names):
+    pins = defaultdict(set)
+    moved = defaultdict(set)
+    largest = {}
+    for name in names:
+        before, after = previous["pins"][name]["antenna"], current["pins"][name]["antenna"]
+        for key in sorted(set(before) | set(after)):
+            if before.get(key) == after.get(key):
+                continue
+            statement = key.split()[0]
+            pins[statement].add(name)
+            if key not in before or key not in after:
+                moved[statement].add(name)
+            elif isinstance(before[key], float) and isinstance(after[key], float):
+                change = after[key] - before[key]
+                if abs(change) > abs(largest.get(statement, (0.0,))[0]):
+                    largest[statement] = (change, before[key], after[key], name, key.split()[-1])
+    for statement in sorted(pins):
+        change = largest.get(statement)
+        say(f"lef:   {statement}: {len(pins[statement])} pins"
+            + (f", largest change {change[0]:+g} ({change[1]:g} to {change[2]:g}) at {change[3]} on {change[4]}"
+               if change else "")
+            + (f", {len(moved[statement])} pins on other layers" if moved[statement] else ""))
+    for name in names[:SHOWN]:
+        before, after = previous["pins"][name]["antenna"], current["pins"][name]["antenna"]
+        items = [f"{key} {before.get(key, 'none')} became {after.get(key, 'none')}"
+                 for key in sorted(set(before) | set(after)) if before.get(key) != after.get(key)]
+        say(f"lef:   antenna of {name}: {listed(items)}")
+
+
+def compare_lef(previous, current, breaks, same_abstract):
     say(f"lef: macro {previous['name']} against {current['name']}, {len(previous['pins'])} and "
         f"{len(current['pins'])} pins")
     if previous["name"] != current["name"]:
@@ -153,9 +186,12 @@ def compare_lef(previous, current, breaks):
         breaks.append(f"lef size {size[0]} x {size[1]} um became {size[2]} x {size[3]} um")
     else:
         say(f"lef: size {size[0]} x {size[1]} um in both")
-    for key, value in sorted(previous["properties"].items()):
+    for key in sorted(set(previous["properties"]) | set(current["properties"])):
+        value = previous["properties"].get(key)
         if current["properties"].get(key) != value:
             say(f"lef: {key} {value} became {current['properties'].get(key)}")
+            if same_abstract:
+                breaks.append(f"lef {key} {value} became {current['properties'].get(key)}")
 
     # Compare the pins
     # A pin added, removed, turned or moved breaks the top's wiring to it.
@@ -184,6 +220,11 @@ def compare_lef(previous, current, breaks):
         say(f"lef: {len(pins[1])} pins with the same direction, use, layers and {shapes} shapes")
     if antenna:
         say(f"lef: antenna data differ on {len(antenna)} pins: {listed(antenna)}")
+    elif same_abstract:
+        say(f"lef: antenna data equal on {len(pins[0] & pins[1])} pins")
+    if antenna and same_abstract:
+        compare_antenna(previous, current, antenna)
+        breaks.append(f"lef antenna data of {len(antenna)} pins")
 
     # Compare the obstructions layer by layer
     for layer in sorted(set(previous["obstructions"]) | set(current["obstructions"])):
@@ -195,6 +236,8 @@ def compare_lef(previous, current, breaks):
         else:
             say(f"lef: obstruction {layer}: {before.area() / DBU ** 2:.3f} um2 became {after.area() / DBU ** 2:.3f} "
                 f"um2, XOR {xor.area() / DBU ** 2:.3f} um2")
+            if same_abstract:
+                breaks.append(f"lef obstruction {layer}, XOR {xor.area() / DBU ** 2:.3f} um2")
 
 
 # Liberty reading into nested groups
@@ -562,6 +605,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--previous", required=True, help="hand-off folder of the previous release")
 parser.add_argument("--current", required=True, help="hand-off folder of this release")
 parser.add_argument("--corners", nargs="+", required=True)
+parser.add_argument("--same-abstract", action="store_true",
+                    help="fail on any LEF difference, antenna data and obstructions included")
 args = parser.parse_args()
 
 # Read every view first
@@ -578,12 +623,12 @@ except Unreadable as error:
     sys.exit(2)
 
 breaks = []
-compare_lef(*lefs, breaks)
+compare_lef(*lefs, breaks, args.same_abstract)
 for corner, (previous, current) in models.items():
     compare_liberty(corner, previous, current)
 compare_netlists(*netlists)
 for line in breaks:
     say(f"FAIL {line}")
-say(f"{'FAIL' if breaks else 'PASS'} {len(breaks)} differences in the LEF size or pins; "
+say(f"{'FAIL' if breaks else 'PASS'} {len(breaks)} differences in the LEF{'' if args.same_abstract else ' size or pins'}; "
     f"timing and netlist differences are reported only")
 sys.exit(1 if breaks else 0)
