@@ -117,3 +117,8 @@ metal-1.3,2026-12-25,fbaaee7,eco,0.899,0,0.043,,0,802484,51097,,"metal-only chan
 signoff-1.3,2026-12-25,fbaaee7,signoff,0.899,0,0.043,,0,802484,51097,,"make signoff SIGNOFF_RECORD=--record on a clean clone: SIGNOFF PASS tical and tical_narrow (narrow +0.721/+0.062), own checks 7/7 each, pins, tones 36/36, sim 12/12; see signoff-1.3.rst"
 handoff-1.3,2026-12-25,fbaaee7,handoff,,,,,,,,,"make handoff: 38 and 40 items pass; models within 7.4 ps; handoff-compare against release 1.2: LEF unchanged, arcs within 4.2 ps, ring_clk minimum period up to 11.1 ps; see signoff-1.3.rst"
 release-1.3,2026-12-25,fbaaee7,signoff,0.899,0,0.043,,0,802484,51097,,"signoff run --release on both 1.3 layouts: SIGNOFF PASS 31 each; see release-1.3.rst"
+synth-160,2026-12-25,8959e94,synth,0.09,,,,,638966,43284,49.9,"160 MHz grade synthesized at 6.05 ns: 862 cells (2.0%) and 0.8% area more than the release 1.3 RTL at 7.142 ns, slack by the synthesis estimate; see grade-160.rst"
+grade-160-dev-tical,2026-12-25,8959e94,signoff,0.425,0,0.060,466,0,799080,50947,,"first wide grade layout at 6.25 ns: every check but record passes (no recorded figures yet); placed slack +0.651 ns, ECO found nothing to repair; see grade-160.rst"
+grade-160-dev-narrow,2026-12-25,8959e94,signoff,0.327,0,0.056,,0,804382,51488,,"first narrow grade layout (built on 4 threads): frozen fails on 68 spare flip-flops counted as added registers, excepted in 4311736; butterfly multiply worst, coef_ready +0.494 ns; see grade-160.rst"
+sdc-period,2026-12-25,071c203,check,,,,,,,,,"check-period fails the release 1.3 split setting in all three views and passes the current constraints; see sdc-period.rst"
+own-checks-160,2026-12-25,071c203,check,,,,,,,,,"own checks of both development grade layouts: 7 of 7 each, pins and die equal to release 1.3; see own-checks-160.rst"
