@@ -198,8 +198,8 @@ handoff-compare:
 	    || { echo "handoff-compare: FAIL set HANDOFF_PREVIOUS to the folder of the previous release's views"; exit 1; }
 	@[ -d "$(HANDOFF_PREVIOUS)" ] || { echo "handoff-compare: FAIL no folder $(HANDOFF_PREVIOUS)"; exit 1; }
 	@status=0; for outline in $(HANDOFF_OUTLINES); do \
-	    echo "handoff-compare: $$outline$(GRADE_SUFFIX)$(if $(GRADE), against $(HANDOFF_PREVIOUS)/$$outline)"; \
+	    echo "handoff-compare: $${outline}$(GRADE_SUFFIX)$(if $(GRADE), against $(HANDOFF_PREVIOUS)/$$outline)"; \
 	    python3 $(PROJECT_ROOT)/scripts/compare_views.py --previous $(HANDOFF_PREVIOUS)/$$outline \
-	        --current $(HANDOFF_ROOT)/$$outline$(GRADE_SUFFIX) --corners $(HANDOFF_CORNERS) \
+	        --current $(HANDOFF_ROOT)/$${outline}$(GRADE_SUFFIX) --corners $(HANDOFF_CORNERS) \
 	        $(if $(GRADE),--same-abstract) || status=1; \
 	done; exit $$status
