@@ -74,10 +74,13 @@ HANDOFF_TARGETS = $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 # Make the wide outline's views first
 # The narrow outline's check compares its pins with the wide abstract.
+# Both outlines are made before the target fails.
 handoff:
 	rm -rf $(HANDOFF_ROOT) $(HANDOFF_WORK_ROOT)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-tical
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-tical_narrow
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-tical || status=1; \
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-tical_narrow || status=1; \
+	exit $$status
 
 $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-collect HANDOFF_OUTLINE=$*

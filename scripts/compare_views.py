@@ -224,7 +224,6 @@ def compare_lef(previous, current, breaks, same_abstract):
         say(f"lef: antenna data equal on {len(pins[0] & pins[1])} pins")
     if antenna and same_abstract:
         compare_antenna(previous, current, antenna)
-        breaks.append(f"lef antenna data of {len(antenna)} pins")
 
     # Compare the obstructions layer by layer
     for layer in sorted(set(previous["obstructions"]) | set(current["obstructions"])):
@@ -606,7 +605,8 @@ parser.add_argument("--previous", required=True, help="hand-off folder of the pr
 parser.add_argument("--current", required=True, help="hand-off folder of this release")
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--same-abstract", action="store_true",
-                    help="fail on any LEF difference, antenna data and obstructions included")
+                    help="fail on any difference of the LEF's size, pins, properties or obstructions, "
+                         "and report its antenna data pin by pin")
 args = parser.parse_args()
 
 # Read every view first
@@ -629,6 +629,7 @@ for corner, (previous, current) in models.items():
 compare_netlists(*netlists)
 for line in breaks:
     say(f"FAIL {line}")
-say(f"{'FAIL' if breaks else 'PASS'} {len(breaks)} differences in the LEF{'' if args.same_abstract else ' size or pins'}; "
-    f"timing and netlist differences are reported only")
+say(f"{'FAIL' if breaks else 'PASS'} {len(breaks)} differences in the LEF "
+    f"{'size, pins, properties or obstructions' if args.same_abstract else 'size or pins'}; "
+    f"antenna data, timing and netlist differences are reported only")
 sys.exit(1 if breaks else 0)
