@@ -91,7 +91,8 @@ Against the 140 MHz views of the same outline they differ as follows:
 =====================  ======================================================================
 view                   160 MHz grade against 140 MHz
 =====================  ======================================================================
-``tical.lef``          identical, with the same size, pins, obstructions and antenna data
+``tical.lef``          the same size, pins and obstructions; the pins' antenna data are
+                       the grade's own, from its route
 ``tical_CORNER.lib``   own arcs, clock tree delays and minimum period, from the grade's
                        layout and constraints, with the same pins and area
 ``tical_CORNER.spef``  own parasitics, from the grade's route
@@ -107,8 +108,11 @@ view                   160 MHz grade against 140 MHz
 =====================  ======================================================================
 
 ``make handoff-compare GRADE=160`` fails if the grade's abstract differs from
-the 140 MHz one in any way, obstructions and antenna data included, because a
-chip that plans for one grade must take the other unchanged
+the 140 MHz one in its size, pins, properties or obstructions, because a chip
+that plans for one grade must take the other unchanged. The antenna data of
+the pins differ, since each grade routes its own wires to the pins, and the
+comparison lists them pin by pin. If your top runs an antenna check across
+the block's edge, run it with the LEF of the grade that you use
 (@@FIGURE: handoff-compare result of the 160 MHz views, run name@@).
 
 
