@@ -46,9 +46,9 @@ The floorplan step only checks the synthesized area against them and stops
 (``FLW-0906``) unless utilization is within one point of 50%. The 160 MHz
 grade keeps the same die, margins and keep-out, but its netlist comes from a
 synthesis at 6.05 ns and is not sized to 50%, so its floorplan step prints the
-utilization and goes on (specification, section Speed grades). Its cells fill
-@@FIGURE: utilization of the 160 MHz synthesized cells, wide / narrow@@ of the
-free area.
+utilization and goes on (specification, section Speed grades). Its cells,
+726,983 um2 with scan flip-flops, fill 49.9% of the free area in the wide
+outline and 54.9% in the narrow one (run ``own-checks-160``).
 
 The core margin is 20.16 um at the sides and 22.68 um at the top and bottom.
 Both are whole sites and rows, so that the rows start at the core edge and the
@@ -226,9 +226,9 @@ The 160 MHz grade has the same grid. With the same activity a cycle, its
 switching current grows with the clock by 8/7, which takes the block's worst
 drop in the narrow outline at the fast corner from 3.2 to 3.7 mV, about a
 third of its share, before any change in the grade's netlist is counted. The
-sign-off reads
-@@FIGURE: static IR drop tical_160 / tical_narrow_160, typical, mV@@ on the
-grade's layouts.
+sign-off measures a static drop of 1.13 mV in ``tical_160`` and 1.08 mV in
+``tical_narrow_160`` at the typical corner (run ``signoff-1.4``), against
+1.06 and 0.84 mV in the 140 MHz layouts (run ``signoff-1.3``).
 
 Worst path
 ~~~~~~~~~~
@@ -489,7 +489,8 @@ setup of the scan flip-flop and the derate on the early clock are counted
 (specification, section Speed grades). The registers that take the SRAM data
 must therefore stand beside the pins, and a lead that falls 0.1 ns short takes
 a sixth of that margin. The grade's layouts reach these figures at the slow
-corner (run @@FIGURE: sign-off run of the 160 MHz grade@@):
+corner (run ``signoff-1.4``, and the clock check of run ``own-checks-160``
+for the lead):
 
 .. list-table::
    :header-rows: 1
@@ -499,14 +500,14 @@ corner (run @@FIGURE: sign-off run of the 160 MHz grade@@):
      - ``tical_160``
      - ``tical_narrow_160``
    * - SRAM clock pins ahead of the registers' mean, ns
-     - @@FIGURE: SRAM lead slow, tical_160@@
-     - @@FIGURE: SRAM lead slow, tical_narrow_160@@
+     - 0.677 to 0.715
+     - 0.675 to 0.725
    * - worst slack of an SRAM read, ns
-     - @@FIGURE: worst SRAM read slack slow, tical_160@@
-     - @@FIGURE: worst SRAM read slack slow, tical_narrow_160@@
+     - +0.451 (``u_stage_ram1``)
+     - +0.581 (``u_stage_ram3``)
    * - worst slack of a 256x48 read, ns
-     - @@FIGURE: worst 256x48 read slack slow, tical_160@@
-     - @@FIGURE: worst 256x48 read slack slow, tical_narrow_160@@
+     - +0.774
+     - +0.766
 
 
 Scan chains

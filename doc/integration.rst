@@ -41,9 +41,10 @@ grade                   levels                            ``clk``      sample ra
 
 The 160 MHz grade is signed off at 6.25 ns only, and its figures below are
 those of that period. It is a new layout with its own netlist, so it has its
-own models and masks, and it draws
-@@FIGURE: power of tical_160 against tical at the typical corner, mW@@ at the
-typical corner. The 140 MHz grade keeps the layouts of release 1.3.
+own models and masks. At the typical corner ``tical_160`` draws 42.0 mW
+against 37.6 mW for ``tical`` (run ``signoff-1.4``), because the workload
+takes about the same energy (11.5 uJ) in a shorter time. The 140 MHz grade
+keeps the layouts of release 1.3.
 
 You build the views of the 160 MHz grade with ``make handoff GRADE=160``,
 after its layouts and sign-offs, and compare them with the 140 MHz views of
@@ -112,8 +113,10 @@ the 140 MHz one in its size, pins, properties or obstructions, because a chip
 that plans for one grade must take the other unchanged. The antenna data of
 the pins differ, since each grade routes its own wires to the pins, and the
 comparison lists them pin by pin. If your top runs an antenna check across
-the block's edge, run it with the LEF of the grade that you use
-(@@FIGURE: handoff-compare result of the 160 MHz views, run name@@).
+the block's edge, run it with the LEF of the grade that you use. Run
+``handoff-compare-160`` found the antenna data changed on 201 pins of
+``tical_160`` and 200 pins of ``tical_narrow_160``, with the size, pins and
+obstructions equal.
 
 
 Corners
@@ -149,7 +152,7 @@ grade    ``clk`` period                                              ``clk`` ove
                                                                      shortest        ``func``
 =======  ==========================================================  ==============  ===============
 140 MHz  7.142 to 12.8 ns (78 to 140 MHz)                            0.357           3.571 ns
-160 MHz  6.25 ns to @@FIGURE: longest clk period, 160 MHz layouts@@  0.3125          3.125 ns
+160 MHz  6.25 to 12.5 ns (80 to 160 MHz)                             0.3125          3.125 ns
 =======  ==========================================================  ==============  ===============
 
 The scan input delay is half the ``clk`` period, since the tester changes
@@ -180,7 +183,9 @@ without a register in between. The SRAM lead is measured by
 
 The 160 MHz layouts have trees of their own, built to the same schedule, so
 a top that changes grade must take its clock figures from that grade's
-models (run @@FIGURE: sign-off run of the 160 MHz grade@@):
+models. The sign-off measures these on the grade's layouts (run
+``signoff-1.4``), and the SRAM lead comes from the clock check of run
+``own-checks-160``:
 
 .. list-table::
    :header-rows: 1
@@ -190,20 +195,20 @@ models (run @@FIGURE: sign-off run of the 160 MHz grade@@):
      - ``tical_160``
      - ``tical_narrow_160``
    * - ``clk`` at the registers, slow, ns
-     - @@FIGURE: clk mean arrival slow, tical_160@@
-     - @@FIGURE: clk mean arrival slow, tical_narrow_160@@
+     - 1.505
+     - 1.493
    * - ``clk`` at the registers, fast, ns
-     - @@FIGURE: clk mean arrival fast, tical_160@@
-     - @@FIGURE: clk mean arrival fast, tical_narrow_160@@
+     - 0.674
+     - 0.691
    * - ``ring_clk`` at the registers, slow
-     - @@FIGURE: ring_clk mean arrival slow, tical_160@@
-     - @@FIGURE: ring_clk mean arrival slow, tical_narrow_160@@
+     - 0.821
+     - 0.748
    * - ``clk`` register skew, ns
-     - @@FIGURE: clk skew, tical_160@@
-     - @@FIGURE: clk skew, tical_narrow_160@@
+     - 0.117
+     - 0.182
    * - SRAM clock lead at slow, ns
-     - @@FIGURE: SRAM lead slow, tical_160@@
-     - @@FIGURE: SRAM lead slow, tical_narrow_160@@
+     - 0.677 to 0.715
+     - 0.675 to 0.725
 
 
 Timing figures
@@ -211,8 +216,8 @@ Timing figures
 
 The figures below are read from the timing models at the smallest input slew
 and load. Setup and hold are against the rising edge of ``clk`` at its port.
-Every timing model of the 140 MHz grade has 408 arcs, and every one of the
-160 MHz grade @@FIGURE: arcs per model, 160 MHz grade@@.
+Every timing model of either grade has the same 408 arcs, and those of the
+160 MHz grade have tables of their own.
 
 Each cell gives the wide outline's figure, then the narrow one's, in ns.
 
@@ -225,7 +230,7 @@ figure                              slow              typical           fast
 ``coef_data[0]`` clock to output    2.277 / 2.178     1.443 / 1.360     0.981 / 0.907
 ==================================  ================  ================  ================
 
-In the 160 MHz grade the same figures are:
+In the 160 MHz grade's models (run ``handoff-160``) the same figures are:
 
 .. list-table::
    :header-rows: 1
@@ -236,30 +241,30 @@ In the 160 MHz grade the same figures are:
      - typical
      - fast
    * - ``clk`` tree delay in the model
-     - @@FIGURE: clk tree delay slow, 160 wide / narrow@@
-     - @@FIGURE: clk tree delay typ, 160 wide / narrow@@
-     - @@FIGURE: clk tree delay fast, 160 wide / narrow@@
+     - 1.506 / 1.556
+     - 0.974 / 1.000
+     - 0.687 / 0.701
    * - ``smp_data[0]`` setup
-     - @@FIGURE: smp_data[0] setup slow, 160 wide / narrow@@
-     - @@FIGURE: smp_data[0] setup typ, 160 wide / narrow@@
-     - @@FIGURE: smp_data[0] setup fast, 160 wide / narrow@@
+     - -0.428 / -0.648
+     - -0.306 / -0.459
+     - -0.222 / -0.344
    * - ``smp_data[0]`` hold
-     - @@FIGURE: smp_data[0] hold slow, 160 wide / narrow@@
-     - @@FIGURE: smp_data[0] hold typ, 160 wide / narrow@@
-     - @@FIGURE: smp_data[0] hold fast, 160 wide / narrow@@
+     - 0.717 / 0.900
+     - 0.486 / 0.617
+     - 0.347 / 0.455
    * - ``coef_data[0]`` clock to output
-     - @@FIGURE: coef_data[0] clock to output slow, 160 wide / narrow@@
-     - @@FIGURE: coef_data[0] clock to output typ, 160 wide / narrow@@
-     - @@FIGURE: coef_data[0] clock to output fast, 160 wide / narrow@@
+     - 2.093 / 2.114
+     - 1.320 / 1.320
+     - 0.889 / 0.879
 
 The 140 MHz block's inputs therefore need 0.46 to 1.10 ns of hold after the
-edge at the clock pin, and the 160 MHz block's
-@@FIGURE: input hold range of the 160 MHz models, ns@@. The models carry the
-tree delays as clock tree paths (``min_clock_tree_path`` and
+edge at the clock pin, and the 160 MHz block's 0.35 to 0.90 ns. The models
+carry the tree delays as clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so a top that reads them can balance its tree to
-them. The narrow outline's tree is shorter, because its registers lie closer
-together, so a top that changes outline must take its figures from that
-outline's models.
+them. In the 140 MHz grade the narrow outline's tree is shorter, because its
+registers lie closer together, while in the 160 MHz grade its latest register
+is clocked later than the wide one's. A top that changes outline must
+therefore take its figures from that outline's models.
 
 Every figure that involves an SRAM pin (the SRAMs' clock to output, setup
 and hold, the paths through them, the hold margin that the SRAM clock lead
@@ -316,10 +321,10 @@ most 302.4 um apart (3.86 to 5.0 um wide), or at most 151.2 um apart if
 narrower, and keep 5 um between lines wider than 5 um that run side by side
 for over 50 um (the kit's TM2.bR). The sign-off measured a static drop of
 0.09% (1.06 mV) in the wide outline and 0.07% (0.84 mV) in the narrow one,
-with every strap taken as a supply point, and in the 160 MHz grade
-@@FIGURE: static IR drop tical_160 / tical_narrow_160, % and mV@@. The drop
-through TopVia2 and along the straps between chip feeds is in the derivation,
-not in these figures.
+with every strap taken as a supply point, and in the 160 MHz grade 0.09%
+(1.13 mV) in ``tical_160`` and 0.09% (1.08 mV) in ``tical_narrow_160`` (run
+``signoff-1.4``). The drop through TopVia2 and along the straps between chip
+feeds is in the derivation, not in these figures.
 
 
 Metal fill
@@ -335,9 +340,9 @@ Without fill the block is under the kit's global minimum on Activ
 (31% against 35%), on Metal1 to Metal5 (12 to 28% against 35%) and on
 TopMetal1 (7% against 25%), and over no maximum, in both outlines of the
 140 MHz grade (``make density-report``, run density). The 160 MHz layouts
-draw the same grid and no fill
-(@@FIGURE: density of the 160 MHz layouts, run name, or not measured@@).
-Chip fill must close these.
+draw the same grid and carry no fill either. In both of their outlines Activ
+is at 31%, Metal1 to Metal5 at 12 to 28% and TopMetal1 at 7%, with no layer
+over its maximum (run ``density-160``). Chip fill must close these.
 
 
 Spare cells
@@ -356,10 +361,9 @@ models' ``cell_leakage_power``, and their 17,270 um2 (17,024 um2 in the narrow
 outline) lie inside the die, whose area the models give as before.
 
 The 160 MHz layouts hold groups of their own, placed by the same rules after
-the grade's ECO stage: @@FIGURE: groups and cells, tical_160@@ in
-``tical_160`` and @@FIGURE: groups and cells, tical_narrow_160@@ in
-``tical_narrow_160``, with a worst reach of
-@@FIGURE: worst reach tical_160 / tical_narrow_160, um@@. None of them is
+the grade's ECO stage: 70 groups of 1,400 cells in ``tical_160`` and 68
+groups of 1,360 cells in ``tical_narrow_160``, with a worst reach of 146.2 um
+and 145.9 um (run ``own-checks-160``). None of them is
 used, since the grade's netlist holds the change of release 1.3 as
 synthesized logic.
 

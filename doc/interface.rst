@@ -69,15 +69,16 @@ levels                                  ``tical``,              ``tical_160``, `
 shortest ``clk`` period                 7.142 ns                6.25 ns
 ``clk`` over ``ring_clk``, shortest     0.357                   0.3125
 longest ``clk`` period, RTL             below 13.333 ns         below 13.333 ns
-longest ``clk`` period, layout          12.8 ns (78 MHz)        @@FIGURE: longest clk period, 160 MHz layouts@@
+longest ``clk`` period, layout          12.8 ns (78 MHz)        12.5 ns (80 MHz)
 scan input delay in mode ``func``       3.571 ns                3.125 ns
 ======================================  ======================  ==============================================
 
 The RTL bound is two thirds of the ``ring_clk`` period, and the period must
 stay strictly below it. The layout bounds come from the crossing delays at
 the slow corner, 1.61 ns in the 140 MHz layouts (run ``signoff-1.3``) and
-@@FIGURE: request plus acknowledge delay, 160 MHz layouts, slow@@ in the
-160 MHz layouts (run @@FIGURE: sign-off run of the 160 MHz grade@@).
+2.30 ns in ``tical_160`` and 2.50 ns in ``tical_narrow_160`` (run
+``signoff-1.4``). For the 160 MHz grade the table gives the narrow outline's
+bound, and the wide outline allows up to 12.6 ns.
 
 The tester changes ``scan_in`` and ``scan_en`` at mid-cycle, so the
 constraints of mode ``func``, and the timing models made from them, give both

@@ -58,44 +58,45 @@ the 140 MHz grade reads 7.142 ns as before.
      - ``tical_160``
      - ``tical_narrow_160``
    * - setup slack, slow corner, ns
-     - @@FIGURE: setup slack slow, tical_160@@
-     - @@FIGURE: setup slack slow, tical_narrow_160@@
+     - +0.425
+     - +0.327
    * - hold slack, fast corner, ns
-     - @@FIGURE: hold slack fast, tical_160@@
-     - @@FIGURE: hold slack fast, tical_narrow_160@@
+     - +0.060
+     - +0.056
    * - setup slack of ``coef_ready``, slow, ns
-     - @@FIGURE: coef_ready setup slack slow, tical_160@@
-     - @@FIGURE: coef_ready setup slack slow, tical_narrow_160@@
+     - +0.679
+     - +0.546
    * - placed cells, spares included
-     - @@FIGURE: placed cells, tical_160@@
-     - @@FIGURE: placed cells, tical_narrow_160@@
+     - 50,947
+     - 51,488
    * - synthesized cells over free area
-     - @@FIGURE: utilization, tical_160@@
-     - @@FIGURE: utilization, tical_narrow_160@@
+     - 49.9%
+     - 54.9%
    * - spare groups, cells, share
-     - @@FIGURE: spare groups, cells, share, tical_160@@
-     - @@FIGURE: spare groups, cells, share, tical_narrow_160@@
+     - 70, 1,400, 2.83%
+     - 68, 1,360, 2.71%
    * - power, typical corner, mW
-     - @@FIGURE: power typical, tical_160@@
-     - @@FIGURE: power typical, tical_narrow_160@@
+     - 42.0
+     - 42.0
    * - static IR drop
-     - @@FIGURE: static IR drop, tical_160@@
-     - @@FIGURE: static IR drop, tical_narrow_160@@
+     - 0.09% (1.13 mV)
+     - 0.09% (1.08 mV)
    * - DRC, LVS
-     - @@FIGURE: DRC and LVS, tical_160@@
-     - @@FIGURE: DRC and LVS, tical_narrow_160@@
+     - clean
+     - clean
 
 Views
 ~~~~~
 
 ``make handoff GRADE=160`` writes the views of the grade to
 ``build/grade_160/handoff/tical_160/`` and ``tical_narrow_160/``, with the
-same file names and the cell ``tical``. The LEF of each outline equals that
-of release 1.3 (``make handoff-compare GRADE=160``:
-@@FIGURE: handoff-compare result of the 160 MHz views@@). The timing models,
-SPEF, SDC, netlists, equivalence proof, GDS and spare list are the grade's
-own (integration notes, section Delivered views). Every mask of the grade is
-new.
+same file names and the cell ``tical``. The LEF of each outline keeps the
+size, pins and obstructions of release 1.3, and only the antenna data differ,
+on 201 pins of ``tical_160`` and 200 of ``tical_narrow_160``
+(``make handoff-compare GRADE=160``, run ``handoff-compare-160``). The timing
+models, SPEF, SDC, netlists, equivalence proof, GDS and spare list are the
+grade's own (integration notes, section Delivered views). Every mask of the
+grade is new.
 
 Runs that sign it
 ~~~~~~~~~~~~~~~~~

@@ -454,10 +454,12 @@ carries both crossings' register delay, wire and setup, which take 0.79 ns
 (run ``signoff-1.3``). Three ``clk`` periods and 1.61 ns must fit into two
 ``ring_clk`` periods, so those layouts hold the ring timing up to a ``clk``
 period of 12.8 ns (78 MHz) at a 50 MHz ``ring_clk``. In the 160 MHz layouts
-both crossings take
-@@FIGURE: request plus acknowledge delay of tical_160 and tical_narrow_160, slow@@
-together, so they hold it up to
-@@FIGURE: longest clk period of the 160 MHz layouts at a 50 MHz ring_clk@@.
+both crossings take 2.30 ns together in ``tical_160`` and 2.50 ns in
+``tical_narrow_160`` (run ``signoff-1.4``). The request takes 1.56 and
+1.75 ns of that, because its flip-flop drives a load of 0.15 and 0.18 pF
+without a buffer. These layouts therefore hold the ring timing up to a ``clk``
+period of 12.6 ns in ``tical_160`` and 12.5 ns (80 MHz) in
+``tical_narrow_160``.
 A slower main clock keeps an access open longer, and frames 8 cycles apart
 can then come back BUSY, so for bring-up you slow ``ring_clk`` down with
 ``clk``. Beyond one ``ring_clk`` period, a reset of four ``ring_clk`` cycles
