@@ -450,7 +450,7 @@ periods fit into two ``ring_clk`` periods, each half of the round trip takes
 at most four ``ring_clk`` cycles, so an access closes within 8 cycles and a
 reset of four ``ring_clk`` cycles finds every handshake idle. Each half also
 carries both crossings' register delay, wire and setup, which take 0.79 ns
-(request) and 0.82 ns (acknowledge) at the slow corner of the 140 MHz layouts
+(request) and 0.81 ns (acknowledge) at the slow corner of the 140 MHz layouts
 (run ``signoff-1.3``). Three ``clk`` periods and 1.61 ns must fit into two
 ``ring_clk`` periods, so those layouts hold the ring timing up to a ``clk``
 period of 12.8 ns (78 MHz) at a 50 MHz ``ring_clk``. In the 160 MHz layouts

@@ -122,3 +122,4 @@ grade-160-dev-tical,2026-12-25,8959e94,signoff,0.425,0,0.060,466,0,799080,50947,
 grade-160-dev-narrow,2026-12-25,8959e94,signoff,0.327,0,0.056,,0,804382,51488,,"first narrow grade layout (built on 4 threads): frozen fails on 68 spare flip-flops counted as added registers, excepted in 4311736; butterfly multiply worst, coef_ready +0.494 ns; see grade-160.rst"
 sdc-period,2026-12-25,071c203,check,,,,,,,,,"check-period fails the release 1.3 split setting in all three views and passes the current constraints; see sdc-period.rst"
 own-checks-160,2026-12-25,071c203,check,,,,,,,,,"own checks of both development grade layouts: 7 of 7 each, pins and die equal to release 1.3; see own-checks-160.rst"
+density-160,2026-12-26,1391778,check,,,,,,,,,"kit density rules alone on both grade GDS files: no fill, Activ 30.7% and 30.9%, Metal1 to Metal5 12.1% to 28.5%, the same rules missed as at 140 MHz; see density-160.rst"
