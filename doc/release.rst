@@ -16,8 +16,7 @@ Release 1.4 adds a 160 MHz speed grade of both outlines, ``tical_160`` and
 release 1.3 with ``clk`` at 6.25 ns, and it has its own synthesis, layouts and
 timing models (specification, section Speed grades). The 140 MHz grade stays
 as released in release 1.3. The figures come from commit
-@@FIGURE: release 1.4 commit@@, which run
-@@FIGURE: sign-off run of release 1.4@@ rebuilt from a clean clone.
+``3ae5195``, which run ``signoff-1.4`` rebuilt from a clean clone.
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
@@ -31,7 +30,7 @@ positions, keep-out, power grid and pins of its 140 MHz layout, so its
 abstract is the same and a chip floorplan takes either grade.
 
 The 140 MHz layouts of release 1.3 are rebuilt byte for byte
-(@@FIGURE: MD5 check of the 140 MHz final DEFs, run name@@), and their
+(``make metal-check``, run ``signoff-1.4``), and their
 views are made from the same layouts as in release 1.3.
 
 What was added
@@ -107,21 +106,29 @@ Runs that sign it
 
    * - run
      - result
-   * - @@FIGURE: sign-off run of release 1.4@@
+   * - ``signoff-1.4``
      - ``make signoff`` on a clean clone:
-       @@FIGURE: 140 MHz layouts byte for byte, SIGNOFF PASS of tical_160 and tical_narrow_160 with checks each, own checks, pins, tones, simulator@@
-   * - @@FIGURE: release run of release 1.4@@
+       the final DEFs of releases 1.0 to 1.3 byte for byte, ``SIGNOFF PASS``
+       for ``tical`` and ``tical_narrow`` (30 checks each), ``tical_160`` (29)
+       and ``tical_narrow_160`` (30), the own checks 7 of 7 on all four layouts,
+       both pin comparisons with release 1.3, ``check-period``, 36 tone-count
+       runs and 12 simulator runs, in 106 minutes
+   * - ``release-1.4``
      - ``signoff run --release`` on each 160 MHz layout:
        @@FIGURE: result for tical_160 and tical_narrow_160@@
-   * - @@FIGURE: hand-off run of release 1.4@@
+   * - ``handoff-1.4``
      - ``make handoff GRADE=160`` and ``make handoff-compare GRADE=160``:
        @@FIGURE: items checked, model agreement, abstract comparison@@
-   * - ``grade-160``
+   * - ``grade-160-dev``
      - synthesis at 6.05 ns and placement of both outlines:
-       @@FIGURE: synthesis and placement result of run grade-160@@
+       43,284 cells (2.0% more than at 140 MHz), every unit group above
+       0.62 ns of slack at placement, nothing for the ECO stage to repair, and
+       the frozen check's count of the spare flip-flops, since excepted
    * - ``sdc-period``
      - own check ``check-period`` on the grade's constraints:
-       @@FIGURE: bad inputs that check-period fails on, and its pass@@
+       fails the split setting of release 1.3 in all three views (crossing
+       bounds at 7.142 ns, scan inputs at 3.571 ns) and passes the current
+       constraints
 
 Known limits
 ~~~~~~~~~~~~

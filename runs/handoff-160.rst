@@ -112,7 +112,7 @@ check fails as it should.
 Against release 1.3 (run handoff-compare-160)
 ---------------------------------------------
 
-``make handoff-compare GRADE=160`` (commit ``7cbc403``) fails on both
+``make handoff-compare GRADE=160`` at commit ``7cbc403`` failed on both
 levels, on the antenna data alone::
 
     compare_views: lef: size 1820.64 x 1137.78 um in both
@@ -121,6 +121,14 @@ levels, on the antenna data alone::
     compare_views: lef: obstruction Metal1: same, 1966825.930 um2
     ...
     compare_views: FAIL lef antenna data of 201 pins
+
+A grade keeps its outline's size, pins and obstructions, which is what a
+chip floorplan and its routing rely on, while the pins' antenna data follow
+each route. From commit ``3fb9030`` on, ``--same-abstract`` fails on the
+size, the pins, the properties and the obstructions, and lists the antenna
+data pin by pin without failing. The comparison then passes on both levels::
+
+    compare_views: PASS 0 differences in the LEF size, pins, properties or obstructions; antenna data, timing and netlist differences are reported only
 
 ==========================  ===========================  ===========================
 LEF item                    ``tical_160``                ``tical_narrow_160``
@@ -230,3 +238,19 @@ Not checked or failed
   with release 1.3.
 - The search for the default period in the models finds 7.142 only as a
   number, and the models carry no clock period that could be read.
+
+
+Release run (run handoff-1.4)
+-----------------------------
+
+In the clean clone of run ``signoff-1.4``, brought to commit ``490f3fb``
+(which changes no layout, constraint or sign-off input), ``make handoff``
+and ``make handoff GRADE=160`` wrote the views of all four levels and
+``make handoff-compare GRADE=160`` compared the grade's with release 1.3's.
+The 140 MHz views passed 38 and 40 items and their models lie within 7.4 ps
+of the block's own timing. The grade's views passed 40 and 42 items, their
+proofs passed, the comparison passed on both levels, and the model check
+gave the same figures as above, 54.9, 32.7 and 23.3 ps (wide) and 29.3, 8.3
+and 11.7 ps (narrow) at ``coef_ready`` hold, so ``make handoff GRADE=160``
+ends with exit 2. This miss stands in ``signoff/pending`` under
+``handoff-model-check-160``.

@@ -124,3 +124,4 @@ sdc-period,2026-12-25,071c203,check,,,,,,,,,"check-period fails the release 1.3 
 own-checks-160,2026-12-25,071c203,check,,,,,,,,,"own checks of both development grade layouts: 7 of 7 each, pins and die equal to release 1.3; see own-checks-160.rst"
 density-160,2026-12-26,1391778,check,,,,,,,,,"kit density rules alone on both grade GDS files: no fill, Activ 30.7% and 30.9%, Metal1 to Metal5 12.1% to 28.5%, the same rules missed as at 140 MHz; see density-160.rst"
 signoff-1.4,2026-12-26,3ae5195,signoff,0.327,0,0.056,,0,804382,51488,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 106 min: release 1.3 layouts byte for byte and SIGNOFF PASS, SIGNOFF PASS tical_160 (+0.425/+0.060) and tical_narrow_160 (+0.327/+0.056), own checks 7/7 on all four, pins, check-period, tones 36/36, sim 12/12; see signoff-1.4.rst"
+handoff-1.4,2026-12-26,490f3fb,handoff,,,,,,,,,"make handoff and make handoff GRADE=160 in the clone of signoff-1.4: 38, 40, 40 and 42 items pass; 140 MHz models within 7.4 ps; grade models miss only coef_ready hold by 54.9 ps (wide) and 29.3 ps (narrow), pending; handoff-compare GRADE=160 passes with antenna data listed; see handoff-160.rst"
