@@ -28,6 +28,14 @@ figures below.
    SRAMs and the north, west and south pins stay where they are, and the
    other SRAMs moved west with the east edge.
 
+.. figure:: layout_tical_160.png
+   :width: 100%
+
+   The routed wide outline of the 160 MHz grade (``make layout-image
+   GRADE=160``, run signoff-1.4). Die, SRAMs, keep-out, grid and pins are
+   those of the 140 MHz layout, and the units keep their regions. The
+   narrow grade's picture is ``layout_tical_narrow_160.png``.
+
 
 Outline
 -------
