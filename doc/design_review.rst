@@ -328,8 +328,9 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - Synthesis and the wide grade's repair aim at about 6.05 ns, the
        narrow repair keeps 0.05 ns in hand, and both are signed off at
        6.25 ns.
-     - ``signoff run`` of ``tical_narrow_160``; run ``grade-160`` (synthesis
-       and placement of the grade)
+     - ``signoff run`` of ``tical_narrow_160`` (run ``signoff-1.4``, setup
+       +0.327 ns, the butterfly multiply worst); run ``grade-160-dev``
+       (synthesis and placement of the grade)
    * - SG-3
      - ``coef_ready`` keeps about 2.6 ns inside the block after its 2.9 ns
        budget, the uncertainty, the scan flip-flop's setup and the derate.
@@ -338,10 +339,13 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        predicted at about -0.05 ns.
      - serious
      - The synthesis constraints carry the port budgets, so the 6.05 ns aim
-       covers the port paths, and the narrow repair keeps the enable's
-       buffer tree at the east pins.
+       covers the port paths, and the narrow repair was to keep the enable's
+       buffer tree at the east pins. No setting does so: the tree stands with
+       the coefficient registers, 320 to 390 um inside the east edge, and the
+       path meets its budget without it.
      - The port budgets of the sign-offs of ``tical_160`` and
-       ``tical_narrow_160``
+       ``tical_narrow_160`` (run ``signoff-1.4``; ``coef_ready`` +0.679 ns
+       wide and +0.546 ns narrow)
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the
