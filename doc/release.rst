@@ -115,7 +115,8 @@ Runs that sign it
        runs and 12 simulator runs, in 106 minutes
    * - ``release-1.4``
      - ``signoff run --release`` on all four layouts:
-       @@FIGURE: result for tical_160 and tical_narrow_160@@
+       ``SIGNOFF PASS`` for ``tical`` (31 checks), ``tical_narrow`` (31),
+       ``tical_160`` (30) and ``tical_narrow_160`` (31)
    * - ``handoff-1.4``
      - ``make handoff GRADE=160`` and ``make handoff-compare GRADE=160``:
        40 and 42 items pass with both equivalence proofs, every model figure

@@ -125,3 +125,4 @@ own-checks-160,2026-12-25,071c203,check,,,,,,,,,"own checks of both development 
 density-160,2026-12-26,1391778,check,,,,,,,,,"kit density rules alone on both grade GDS files: no fill, Activ 30.7% and 30.9%, Metal1 to Metal5 12.1% to 28.5%, the same rules missed as at 140 MHz; see density-160.rst"
 signoff-1.4,2026-12-26,3ae5195,signoff,0.327,0,0.056,,0,804382,51488,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 106 min: release 1.3 layouts byte for byte and SIGNOFF PASS, SIGNOFF PASS tical_160 (+0.425/+0.060) and tical_narrow_160 (+0.327/+0.056), own checks 7/7 on all four, pins, check-period, tones 36/36, sim 12/12; see signoff-1.4.rst"
 handoff-1.4,2026-12-26,490f3fb,handoff,,,,,,,,,"make handoff and make handoff GRADE=160 in the clone of signoff-1.4: 38, 40, 40 and 42 items pass; 140 MHz models within 7.4 ps; grade models miss only coef_ready hold by 54.9 ps (wide) and 29.3 ps (narrow), pending; handoff-compare GRADE=160 passes with antenna data listed; see handoff-160.rst"
+release-1.4,2026-12-26,490f3fb,signoff,0.327,0,0.043,,0,,,,"signoff run --release on all four layouts in the clone of signoff-1.4: SIGNOFF PASS tical (31), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); see release-1.4.rst"
