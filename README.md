@@ -44,8 +44,12 @@ SIGNOFF_RECORD=--record` on a clean clone of commit `3ae5195`: it rebuilt
 releases 1.0 to 1.3 with every byte check, the final DEFs of release 1.3
 among them, gave `SIGNOFF PASS` for `tical` and `tical_narrow`, built both
 grade layouts, gave `SIGNOFF PASS` for `tical_160` and `tical_narrow_160`,
-and every own check passed (`runs/signoff-1.4.rst`). The release note is
-`doc/release.rst`, section Release 1.4.
+and every own check passed (`runs/signoff-1.4.rst`). In the same clone,
+`make handoff` and `make handoff GRADE=160` wrote and checked the views of
+all four layouts, with the one model miss listed below (run `handoff-1.4`,
+`runs/handoff-160.rst`), and `signoff run --release` passed on all four
+(`runs/release-1.4.rst`). The release note is `doc/release.rst`, section
+Release 1.4.
 
 To rebuild release 1.4, run `make signoff` and then `make handoff` and `make
 handoff GRADE=160` on a clean clone of that commit. The clone needs its
@@ -101,9 +105,10 @@ Release 1.4 is signed off in all four layouts: `SIGNOFF PASS` for `tical`,
 a clean checkout, with the release 1.3 layouts rebuilt byte for byte and
 signed off with their frozen checks against release 1.2, the narrow grade
 with its frozen check against the wide grade's stitched netlist, and the own
-checks of all four layouts passing. The hand-off views of all four are made,
-and the one miss of their own check, the grade models' `coef_ready` hold
-figure, stands in `signoff/pending`. The RTL was frozen at commit `2fe4609`.
+checks of all four layouts passing, and `signoff run --release` passes on
+all four. The hand-off views of all four are made, and the one miss of their
+own check, the grade models' `coef_ready` hold figure, stands in
+`signoff/pending`. The RTL was frozen at commit `2fe4609`.
 Two review findings changed it afterwards, release 1.1 changed it for
 finding V11-1 and release 1.3 for V13-1 (the specification, section RTL
 freeze); release 1.4 leaves it as it is. The outline is fixed in the flow
