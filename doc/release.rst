@@ -26,8 +26,9 @@ made from the RTL of release 1.3 at ``TONES`` = 16. Clocks and modes keep
 their names, and only the period of ``clk`` in mode ``func`` differs between
 the grades. The port budgets in ns, the clock uncertainty and the derate are
 those of release 1.3. Each outline of the 160 MHz grade has the die, SRAM
-positions, keep-out, power grid and pins of its 140 MHz layout, so its
-abstract is the same and a chip floorplan takes either grade.
+positions, keep-out, power grid and pins of its 140 MHz layout, so its LEF
+has the same size, pins and obstructions and a chip floorplan takes either
+grade.
 
 The 140 MHz layouts of release 1.3 are rebuilt byte for byte
 (``make metal-check``, run ``signoff-1.4``), and their
@@ -143,6 +144,11 @@ Known limits
 * At 6.25 ns the read of the 256x48 keeps about 0.65 ns for its wire, and
   that margin rests on the kit's timing views of the SRAMs.
 * The grade's utilization is reported and not held to a target.
+* The grade's timing models ask for up to 54.9 ps (wide) and 29.3 ps
+  (narrow) more hold at ``coef_ready`` than the block needs, beyond the
+  0.010 ns that the hand-off's model check allows. The router's model takes
+  a faster state-dependent arc of one cell on that path. The miss stands in
+  the pending list, and the model is pessimistic for the top.
 * The known limits of release 1.0 below still hold for both grades.
 
 Building release 1.4
