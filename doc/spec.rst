@@ -471,12 +471,55 @@ of the held fields.
 Clock gating and scan
 ---------------------
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test
-enable on ``scan_en``. The gated groups are the FFT datapath, the readout, the
-peak search, the solver and the capture registers. Each gate is open in
-the cycles in which a register behind it can change. The solver's gate is
-also open while ``rst_n`` is low, because its registers have an asynchronous
-reset that must take effect even when the reset was already low at power-up.
+Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
+``tical_clock_gate``, with their test enable on ``scan_en``, so that shift
+clocks every flip-flop. A gate is open in every cycle in which a register
+behind it can load a new value. Every enable is decoded from registers of the
+block, never from an input port, because a gate's clock pin leads its
+registers by about 1 ns and no port budget leaves room for that. A gate over
+registers without a reset is also open while ``rst_n`` is low, so that the
+registers behind it are clocked during reset. The solver's gate is open during
+reset for the same reason, because its registers must take their reset values
+when ``rst_n`` was already low at power-up.
+
+===============================  ======================================================================================  ================================================================================================================  =======
+gate                             registers behind it                                                                     enable                                                                                                            release
+===============================  ======================================================================================  ================================================================================================================  =======
+``u_fft.u_datapath_gate``        FFT datapath and pipeline indices                                                       a butterfly in the pipeline (``valid``)                                                                           1.0
+``u_fft.u_read_gate_0``, ``_1``  stage memory read registers                                                             a read of that memory in the previous cycle                                                                       1.0
+``u_capture.u_gate``             capture addresses and read registers                                                    arm, taking, a read or the two cycles after it                                                                    1.0
+``u_peak.u_clock_gate``          peak search                                                                             stage 9 stream, candidate pipeline, survey or selection                                                           1.0
+``u_readout.u_clock_gate``       readout                                                                                 block end, readout window or window reload                                                                        1.0
+``u_readout.u_port_clock_gate``  readout accumulator port                                                                readout window or solver busy                                                                                     1.0
+``u_solver.u_clock_gate``        solver                                                                                  solver busy, or reset                                                                                             1.0
+``u_regs.u_stored_gate``         register file, all but the request synchronizer, the acknowledge and the window pulses  an access executes, a window word or its carry is added, a block ends, a solve is skipped or published, or reset  1.5
+``u_coef_out.u_clock_gate``      ``coef_valid`` and ``coef_data``                                                        a publish, or a word is offered (``coef_valid``)                                                                  1.5
+``u_fft.u_port_gate``            window SRAM address and write data, capture read index                                  a window write or a stage-1 window read, or reset                                                                 1.5
+``u_fft.u_window_gate``          window words of a butterfly pair                                                        a butterfly in the pipeline during stage 1, or reset                                                              1.5
+``u_fft.u_stage_gate``           stage numbers in the pipeline                                                           a butterfly in the pipeline while two neighbouring stage numbers differ, or reset                                 1.5
+``u_capture.u_write_gate``       bus register and SRAM write words                                                       arm or taking, or reset                                                                                           1.5
+===============================  ======================================================================================  ================================================================================================================  =======
+
+The coefficient registers are gated on the solver's publish and on a held
+word. ``coef_ready`` stays in their load select, so a word that the port does
+not take is held behind an open gate. The window words of a butterfly pair
+are read only in stage 1, and the last stage-1 butterfly takes them within
+five cycles of its window read at cycle 255 of the stage, before the stage
+count moves on after cycle 263. The stage numbers in the pipeline change only where a stage
+begins, and a shift through equal numbers changes nothing, so their gate
+changes no value that the registers would hold without it.
+
+The gates of release 1.5 were chosen from the power breakdown of release 1.4
+over the workload's running section (run ``power-baseline-1.4``). In that
+window the register file and the coefficient registers held their values in
+every cycle but an access or a publish, the window SRAM's address followed the
+stage counter in every cycle although the SRAM is enabled in about one cycle
+in nine, and the bus and write words of the capture unit followed the sample
+bus through the 256 read cycles of stage 1. What each gate saved is in run
+``power-1.5``. Each new gate has a unit testbench of its own in ``tb/unit``
+that checks that it is closed while its group holds and open in every cycle
+that loads it, because a gate left open changes only power and the block's
+testbench cannot see it.
 
 Scan inserts eight chains after the floorplan. Chain 7 holds the ring domain
 and chains 0 to 6 the main domain, balanced by location. No chain mixes clock

@@ -345,6 +345,7 @@ module tical #(
   tical_coef_out u_coef_out (
     .clk          (clk),
     .rst_n        (main_rst_n),
+    .scan_en      (scan_en),
     .publish      (publish),
     .results      (results),
     .coef_pending (coef_pending),
@@ -366,6 +367,7 @@ module tical #(
   ) u_regs (
     .clk                  (clk),
     .rst_n                (main_rst_n),
+    .scan_en              (scan_en),
     .ring_request         (ring_request),
     .ring_read            (ring_read),
     .ring_address         (ring_address),

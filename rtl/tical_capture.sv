@@ -53,7 +53,20 @@ module tical_capture (
     end
   end
 
-  always_ff @(posedge capture_clk) begin
+  // Gate the write side
+  // The bus and the SRAM words load only while a snapshot is taken, so they
+  // stay still while stage 1 reads the snapshot. The gate is also open
+  // during reset, because these registers have no reset.
+  logic write_clk;
+
+  tical_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (capture_arm || taking || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     bus_data <= smp_data;
   end
 
@@ -112,6 +125,9 @@ module tical_capture (
     address_low <= take_word ? bus_cycle[4:0] : read_index[7:3];
     ram0_address_high <= take_word ? bus_cycle[5] : read_index[2];
     ram1_address_high <= take_word ? bus_cycle[5] : !read_index[2];
+  end
+
+  always_ff @(posedge write_clk) begin
     ram0_word <= bus_cycle[5] ? bus_data[95:48] : bus_data[47:0];
     ram1_word <= bus_cycle[5] ? bus_data[47:0] : bus_data[95:48];
   end

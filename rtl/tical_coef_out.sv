@@ -3,6 +3,7 @@
 module tical_coef_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         publish,
   input  logic [479:0] results,
   output logic         coef_pending,
@@ -19,7 +20,20 @@ module tical_coef_out (
   assign next_channel = coef_data[63:61] + 3'd1;
   assign next_fields  = results[60*next_channel +: 60];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the word registers
+  // The gate opens on a publish and while a word is offered, and coef_ready
+  // only selects the load behind it. An enable from the port would reach the
+  // gate about 1 ns ahead of the registers' clock and fail the port budget.
+  logic word_clk;
+
+  tical_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (publish || coef_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid <= 1'b0;
       coef_data  <= '0;

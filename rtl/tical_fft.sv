@@ -108,7 +108,20 @@ module tical_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the window port registers
+  // They load only for a window access, so the window SRAM's address stays
+  // still between accesses. The gate is also open during reset, because
+  // these registers have no reset.
+  logic port_clk;
+
+  tical_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (window_write || window_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     capture_read_index <= slot_sample;
   end
 
@@ -123,7 +136,7 @@ module tical_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     window_ram_address <= window_write ? window_write_address : slot_sample;
     if (window_write) begin
       window_ram_write_data <= window_write_data;
@@ -186,11 +199,37 @@ module tical_fft (
   );
 
   always_ff @(posedge datapath_clk) begin
-    pipe_stage[1] <= issue_stage;
     pipe_index[1] <= issue_index;
     for (int k = 2; k < 7; k++) begin
-      pipe_stage[k] <= pipe_stage[k-1];
       pipe_index[k] <= pipe_index[k-1];
+    end
+  end
+
+  // Gate the stage numbers in flight
+  // They change only where a stage begins, and a shift through equal
+  // numbers changes nothing. The gate is also open during reset, so that
+  // these registers without a reset fill with the first stage.
+  logic stage_moving;
+  logic stage_clk;
+
+  always_comb begin
+    stage_moving = issue_stage != pipe_stage[1];
+    for (int k = 2; k < 7; k++) begin
+      stage_moving = stage_moving || pipe_stage[k] != pipe_stage[k-1];
+    end
+  end
+
+  tical_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      ((|valid && stage_moving) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    pipe_stage[1] <= issue_stage;
+    for (int k = 2; k < 7; k++) begin
+      pipe_stage[k] <= pipe_stage[k-1];
     end
   end
 
@@ -304,11 +343,22 @@ module tical_fft (
 
   // Hold the window words of a butterfly pair
   // Each word is read once, a cycle ahead, and serves both butterflies r and 255-r.
+  // Only stage 1 reads these words, and all of its butterflies are through
+  // the multiplier before the stage count moves on, so the gate opens only
+  // in stage 1. It is also open during reset, because they have no reset.
   logic [15:0] window_data;
   logic [15:0] window_held;
   logic [15:0] window_older;
+  logic        window_clk;
 
-  always_ff @(posedge datapath_clk) begin
+  tical_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      ((|valid && stage == 4'd1) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window_data <= window_ram_read_data;
     window_held <= window_data;
     window_older <= window_held;

@@ -5,6 +5,7 @@ module tical_regs #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               ring_request,
   input  logic               ring_read,
@@ -86,6 +87,20 @@ module tical_regs #(
     end
   end
 
+  // Gate the stored registers
+  // Every register below loads only on an access, a window word or a counted
+  // event. The gate is also open during reset, because the window port and
+  // read data registers have no reset.
+  logic sum_carry;
+  logic stored_clk;
+
+  tical_clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (execute || window_write || sum_carry || spectrum_done || solve_skipped || publish || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
   // Decode the writes
   logic write_enable;
   logic write_ctrl;
@@ -117,7 +132,7 @@ module tical_regs #(
   logic       run;
   logic [4:0] tone_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       accumulate <= 1'b0;
@@ -127,7 +142,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       average_log2 <= 3'd3;
     end else if (write_average) begin
@@ -135,7 +150,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       guard <= 5'd4;
     end else if (write_guard) begin
@@ -143,7 +158,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_floor <= 8'h10;
     end else if (write_floor) begin
@@ -151,7 +166,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       skip_fraction <= 8'h40;
     end else if (write_skip_fraction) begin
@@ -159,7 +174,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_limit <= 8'h10;
     end else if (write_offset_limit) begin
@@ -167,7 +182,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_guard <= 5'd8;
     end else if (write_offset_guard) begin
@@ -175,7 +190,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_select <= 5'd0;
     end else if (write_tone_select) begin
@@ -215,7 +230,7 @@ module tical_regs #(
   assign window_refused = (write_window_address && !window_idle)
                        || (write_window_high && (!window_idle || window_valid));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_low <= 8'h00;
     end else if (write_window_low) begin
@@ -223,7 +238,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pointer <= 8'h00;
       window_count <= 8'h00;
@@ -236,7 +251,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
     end else if (window_reload) begin
@@ -246,7 +261,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_error <= 1'b0;
     end else if (window_reload) begin
@@ -265,7 +280,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stored_clk) begin
     if (window_store) begin
       window_write_address <= window_pointer;
       window_write_data <= {ring_write_data, window_low};
@@ -276,17 +291,14 @@ module tical_regs #(
   // its carry into the upper byte one cycle later. This keeps the adder off the
   // crossing paths and short, and window writes are far apart.
   logic [16:0] low_sum;
-  logic        sum_carry;
 
   assign low_sum = {1'b0, window_sum[15:0]} + {1'b0, window_write_data};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_sum <= 24'd0;
-      sum_carry <= 1'b0;
     end else if (window_reload) begin
       window_sum <= 24'd0;
-      sum_carry <= 1'b0;
     end else begin
       if (window_write) begin
         window_sum[15:0] <= low_sum[15:0];
@@ -294,6 +306,15 @@ module tical_regs #(
       if (sum_carry) begin
         window_sum[23:16] <= window_sum[23:16] + 8'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_carry <= 1'b0;
+    end else if (window_reload) begin
+      sum_carry <= 1'b0;
+    end else begin
       sum_carry <= window_write && low_sum[16];
     end
   end
@@ -307,7 +328,7 @@ module tical_regs #(
   logic       result_offset;
   logic       result_slope;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_count <= 8'h00;
     end else if (spectrum_done) begin
@@ -315,7 +336,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       skipped_solves <= 8'h00;
     end else if (solve_skipped && skipped_solves != 8'hFF) begin
@@ -323,7 +344,7 @@ module tical_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       solve_count <= 8'h00;
       result_offset <= 1'b0;
@@ -378,7 +399,7 @@ module tical_regs #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stored_clk) begin
     if (execute) begin
       ring_read_data <= read_value;
     end
