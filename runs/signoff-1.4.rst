@@ -62,8 +62,12 @@ mutants, all and control           96.7%, 95%       96.7%, 95%        96.7%, 95%
 =================================  ===============  ================  ===============  ==================
 
 The grade draws 42.0 mW against 37.6 mW at 140 MHz on the same workload,
-11.6% more for 14.3% more clock, because the SRAMs' share (18.0 mW) and the
-leakage do not scale with the clock alone. The drop stays below 0.1% on
+11.6% more for 14.3% more clock. These are averages over the whole run, in
+which the reset and the window loading take the same 44 us in both grades.
+Over the running section alone the SRAMs, which do the same work per block,
+draw 19.09 and 21.83 mW and scale with the clock (run
+``power-baseline-1.4``, which corrects this record's first reading that the
+SRAMs' share did not scale). The drop stays below 0.1% on
 every rail.
 
 The worst path of each clock group and the congestion of the grade layouts
