@@ -766,6 +766,35 @@ domain's reset and ``main_rst_n``. The layouts of release 1.3 make the same
 change on a spare AND2 in the metal and via layers alone (release notes,
 section Release 1.3). The testbench run ``resets`` covers it.
 
+Release 1.5 changes four units after the freeze to lower their power, each for
+a finding of the power breakdown of release 1.4 over the workload window (run
+``power-baseline-1.4``), and with the function, every register seen at the
+ports and the ring, and every cycle count unchanged. The block's testbench
+passes on it unchanged, and each new gate has a unit testbench (section Clock
+gating and scan).
+
+==================  ==================================================  ==========================================
+unit                change                                              finding
+==================  ==================================================  ==========================================
+``tical_regs``      gate ``u_stored_gate`` over every register that     155 registers hold on the free clock (1.06
+                    loads only on an access, a window word or a         mW at 160 MHz)
+                    counted event
+``tical_coef_out``  gate ``u_clock_gate`` over ``coef_valid`` and       65 registers hold on the free clock (0.42
+                    ``coef_data``, on a publish or a held word          mW)
+``tical_fft``       gate ``u_port_gate`` over the window SRAM address,  the window address switches 7 bits a cycle
+                    write data and capture read index                   for one access in nine
+``tical_fft``       gate ``u_window_gate`` over the window words, open  54 registers load in every stage but only
+                    only in stage 1                                     stage 1 reads them
+``tical_fft``       gate ``u_stage_gate`` over the stage numbers in     24 registers that change once a stage
+                    flight
+``tical_capture``   gate ``u_write_gate`` over the bus register and     192 registers follow the sample bus
+                    SRAM write words                                    through the 256 read cycles of stage 1
+==================  ==================================================  ==========================================
+
+The outline, die and pins stay those of the freeze, so the 1.5 netlists'
+utilization in the fixed outline is reported and not held to the 50% of the
+freeze.
+
 
 Outline change
 --------------
