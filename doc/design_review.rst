@@ -16,7 +16,9 @@ layouts and the testbench. V13-1 came from a reading of the ring node against
 the requirements, and release 1.3 fixes it in the RTL and in the metal layers
 of both released layouts. The 160 MHz speed grade of release 1.4 had a review
 of its plan, which gave SG-1 to SG-3, and the grade's constraints and flow
-settings fix them.
+settings fix them. The power recovery of release 1.5 had a review of its plan,
+given the requirements, the plan with its section Power recovery, the locked
+limits and testbench and the landed design, which gave PR-1 to PR-5.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -346,6 +348,71 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - The port budgets of the sign-offs of ``tical_160`` and
        ``tical_narrow_160`` (run ``signoff-1.4``; ``coef_ready`` +0.679 ns
        wide and +0.546 ns narrow)
+   * - PR-1
+     - The sign-off averaged power over the whole workload run, whose first
+       44,041 ns (14% at 140 MHz, 16% at 160 MHz) are the resets and the
+       window loading with the engine stopped, and the workload tracks two
+       tones, so the readout handles 3 of 17 groups a block. A gate on the
+       trunk while the engine is stopped, or work skipped on empty slots,
+       would lower the figure with no saving in a running digitizer.
+     - serious
+     - Power is measured from the workload's ``workload_start_ns`` to its
+       ``workload_end_ns``, set as every level's power window, and release
+       1.4 was measured again over the same windows. Every counted measure
+       saves in every cycle of back-to-back blocks with all slots filled.
+     - Run ``power-baseline-1.4``; the power check of every 1.5 sign-off
+       (run ``signoff-1.5``); the measures table of run ``power-1.5``
+   * - PR-2
+     - The FFT, solver, readout, peak and capture units were already gated
+       and the SRAMs' share (about 18 and 20 mW) is set by the function, so
+       10% of the total would be about 19% of the logic, from measures that
+       nobody had quantified.
+     - serious
+     - The aim is on the logic power (total less the eight SRAMs), at least
+       10% below release 1.4 over the same window, with the SRAM power and
+       the total not above it. The breakdown came first and named what
+       release 1.4 lacked.
+     - Runs ``power-baseline-1.4`` and ``power-1.5`` (before and after by
+       unit and class, all four layouts)
+   * - PR-3
+     - The 140 MHz configurations included the frozen tables of release 1.3,
+       which hold a layout to release 1.2's placement, and their equivalence
+       reference was the release 1.3 RTL. A new layout fails that table, and
+       dropping it leaves the narrow layout without a check that it kept its
+       wide start's logic.
+     - serious
+     - ``tical`` is judged against its own synthesis with no frozen table,
+       and ``tical_narrow`` has a frozen check of ports, logic and pin order
+       against the wide 1.5 scan-stitched database, the spare flip-flops
+       excepted, as the 160 MHz pair has.
+     - Sign-off of ``tical`` and ``tical_narrow`` (run ``signoff-1.5``)
+   * - PR-4
+     - The 64 coefficient registers invite a gate, but a gate's clock pin
+       leads its registers by about 1 ns, and the narrow grade's
+       ``coef_ready`` path had +0.494 ns, so an enable from that port fails
+       its budget.
+     - serious
+     - No gate enable comes from a port input. The coefficient registers are
+       gated on the solver's publish and on a held word, and ``coef_ready``
+       stays in their load select.
+     - The ``coef_ready`` port budgets of all four sign-offs (run
+       ``signoff-1.5``); the unit testbench of the coefficient gate (run
+       ``gate-benches``)
+   * - PR-5
+     - Registers sit at 1.67 to 1.83 ns of insertion with the SRAM clock pins
+       about 0.7 ns earlier, and the accumulator SRAM lies about 1 mm from
+       the clock pin. Taking 0.4 ns out of the register branches alone
+       leaves a lead of about 0.3 ns, so the SRAM reads at 6.25 ns fail and
+       the SRAM inputs' hold needs buffers.
+     - serious
+     - The SRAM lead stays at about 0.7 ns, so a register's insertion is at
+       least its SRAM branch's delay plus 0.7 ns, and levels come out of the
+       register branches only as far as the SRAM branches lose the same
+       delay.
+     - The clock check of the own checks on all four layouts (run
+       ``own-checks-1.5``) and the SRAM read paths of every sign-off (run
+       ``signoff-1.5``); the tree against release 1.4 in the floorplan
+       document, section Clock tree
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the
@@ -354,3 +421,15 @@ grades), and that the utilization check of the 140 MHz freeze, which holds the
 synthesized cells within a point of 50% of the free area, would stop the
 grade's flow. The grade therefore reports its utilization and does not hold
 it.
+
+The review of the power-recovery plan also noted that a gate left open
+changes only power, so the block's testbench cannot see it, and each new gate
+has a unit testbench that fails on the gate forced open and on it forced closed
+(run ``gate-benches``). A new gate over registers without a reset is open
+while ``rst_n`` is low, which the same benches check. Leakage is reported
+rather than held to release 1.4, because every new gate adds to it. The
+release 1.4 record said that the SRAMs' share did not scale with the clock,
+which held only for the whole-run average (run ``power-baseline-1.4``). A
+layout compared with release 1.4 needs release 1.4's pins and abstract, which
+the 1.5 flow no longer builds, so they stand in committed records written by
+a script from release 1.4's layouts.
