@@ -261,6 +261,41 @@ unit-tests:
 	echo "unit tests: $$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Run each clock gate bench with the gate's enable forced open and closed
+# Every run must fail. A run whose log does not show the forced enable did
+# not test the gate and fails the target, like a run that passes.
+UNIT_GATE_BENCHES = regs_stored_gate_tb:u_stored_gate coef_gate_tb:u_clock_gate fft_gates_tb:u_port_gate \
+    fft_gates_tb:u_window_gate fft_gates_tb:u_stage_gate capture_write_gate_tb:u_write_gate
+
+.PHONY: unit-gate-faults
+
+unit-gate-faults:
+	@failed=0; runs=0; \
+	for entry in $(UNIT_GATE_BENCHES); do \
+	    bench=$${entry%%:*}; gate=$${entry#*:}; \
+	    for fault in open closed; do \
+	        runs=$$((runs + 1)); \
+	        build=$(UNIT_BUILD)/faults/$$bench-$$gate-$$fault; \
+	        log=$$build/$$bench.log; \
+	        mkdir -p $$build; rm -f $$log; \
+	        printf '%s\n' +define+FUNCTIONAL $(PROJECT_ROOT)/tb/unit/$$bench.sv $(UNIT_RTL) $(UNIT_MODELS) > $$build/files.f; \
+	        $(SIM_TEST) $$build $$build/files.f $$bench +gate_fault=$$fault +fault_gate=$$gate > $$build/run.log 2>&1; \
+	        status=$$?; \
+	        counts=$$(grep -h "$$gate: .* without a pulse\|checks, [0-9]* failures" $$log 2>/dev/null | awk '{ sub(/^\[[^]]*\] /, ""); printf "%s%s", separator, $$0; separator = "; " }'); \
+	        if ! grep -qx "gate fault: dut.$$gate.enable forced $$fault" $$log 2>/dev/null; then \
+	            echo "unit gate faults: $$bench $$gate $$fault NOT RUN, exit $$status ($$build/run.log)"; \
+	            failed=$$((failed + 1)); \
+	        elif [ $$status -ne 0 ] || ! grep -qx "UNIT PASS $$bench" $$log; then \
+	            echo "unit gate faults: $$bench $$gate $$fault fails, exit $$status: $$counts"; \
+	        else \
+	            echo "unit gate faults: $$bench $$gate $$fault PASSES ($$log)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	echo "unit gate faults: $$((runs - failed)) of $$runs fault runs failed as they must"; \
+	[ $$failed -eq 0 ]
+
 # Metal density of both final layouts
 # The block carries no fill, so the kit's density rules are expected to
 # fail on it alone. The target reports the global densities for chip
