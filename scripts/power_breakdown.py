@@ -317,6 +317,15 @@ def main():
         result["srams"][name] = {"access": enable, "address_toggles": address, "data_toggles": data}
         print(f"{name:25s} {enable:14.3f} {address:22.2f} {data:19.2f}")
 
+    # Sum the registers by name
+    register_groups = collections.defaultdict(float)
+    for row in rows:
+        name = row["instance"].replace("\\", "")
+        if groups.get(name) == "sequential" and netlist.get(name, ("", {}))[0] != "sg13g2_slgcp_1":
+            base = re.sub(r"\[\d+\]", "", name.split("$")[0])
+            register_groups[base] += float(row["total_w"]) * 1e3
+    result["register_groups"] = register_groups
+
     if args.json:
         json.dump(result, open(args.json, "w"), indent=1)
     print("power_breakdown: done")
