@@ -21,7 +21,7 @@ mW                         1.4, 140    1.5, 140    1.4, 160    1.5, 160
 total                      43.269      40.868      49.200      46.212
 SRAMs                      19.089      18.977      21.831      21.678
 logic                      24.180      21.891      27.369      24.534
-logic against 1.4          .           -9.5%       .           -10.4%
+logic against 1.4          .            -9.5%       .           -10.4%
 register file              1.255       0.110       1.465       0.104
 coefficient port           0.626       0.039       0.662       0.038
 capture                    1.136       0.859       1.366       1.041
@@ -50,17 +50,17 @@ corner, well inside sign-off's 150 ps limit at the typical corner. A leaf at
 that aim drives a short wire, so the tree needs many large buffers. With
 ``-max_slew 0.15`` (slow corner) the leaves drive longer wires:
 
-==========================  ==========  ==========  ==========
-wide layout, 1.5 RTL        140, stock  140, 0.15   140, 0.20
-==========================  ==========  ==========  ==========
-clock buffers and inverters 1,239       1,167       1,081
-clock network, mW           5.209       4.553       4.005
-logic, mW                   21.891      21.218      20.646
-logic against 1.4           -9.5%       -12.3%      -14.6%
-setup, hold (ns)            +0.814,     +0.880,     +0.906,
-                            +0.081      +0.057      +0.076
-clock-pin slew, typical     not run     82.9 ps     93.8 ps
-==========================  ==========  ==========  ==========
+===========================  ==========  ==========  ==========
+wide layout, 1.5 RTL         140, stock  140, 0.15   140, 0.20
+===========================  ==========  ==========  ==========
+clock buffers and inverters  1,239       1,167       1,081
+clock network, mW            5.209       4.553       4.005
+logic, mW                    21.891      21.218      20.646
+logic against 1.4            -9.5%       -12.3%      -14.6%
+setup, hold (ns)             +0.814,     +0.880,     +0.906,
+                             +0.081      +0.057      +0.076
+clock-pin slew, typical      not run     82.9 ps     93.8 ps
+===========================  ==========  ==========  ==========
 
 At 160 MHz the aim of 0.15 ns gave 1,075 clock cells, a clock network of
 4.872 mW and 23.929 mW of logic (-12.6% against release 1.4), with setup
