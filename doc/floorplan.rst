@@ -11,15 +11,15 @@ outline, made for the east neighbour, is an ECO of the wide layout that keeps
 everything but the east edge and what is tied to it.
 
 You build the floorplan with ``make floorplan`` and the placed design with
-``make place``. ``make check-floorplan`` holds the placed design to the
-figures below.
+``make place`` (``GRADE=160`` for the 160 MHz grade). ``make check-floorplan``
+holds the placed design to the figures below.
 
 .. figure:: layout_tical.png
    :width: 100%
 
    The routed wide outline, with the supply straps hidden and the cells
-   coloured by unit (``make layout-image`` on the patched layout of release
-   1.1, which run signoff-1.1 rebuilt byte for byte).
+   coloured by unit (``make layout-image`` on the final layout of run
+   @@tical:picture_run@@).
 
 .. figure:: layout_tical_narrow.png
    :width: 94%
@@ -32,9 +32,9 @@ figures below.
    :width: 100%
 
    The routed wide outline of the 160 MHz grade (``make layout-image
-   GRADE=160``, run signoff-1.4). Die, SRAMs, keep-out, grid and pins are
-   those of the 140 MHz layout, and the units keep their regions. The
-   narrow grade's picture is ``layout_tical_narrow_160.png``.
+   GRADE=160``, run @@tical_160:picture_run@@). Die, SRAMs, keep-out, grid
+   and pins are those of the 140 MHz layout, and the units keep their
+   regions. The narrow grade's picture is ``layout_tical_narrow_160.png``.
 
 
 Outline
@@ -50,13 +50,16 @@ part of the keep-out that lies inside the core. Chip integration and the east
 neighbour plan on the result, so the die, the core margins and the keep-out
 are now settings of the flow (``FLOORPLAN_DIE_SIZE``,
 ``FLOORPLAN_CORE_MARGIN``, ``FLOORPLAN_KEEPOUT_SIZE`` in ``flow/config.mk``).
-The floorplan step only checks the synthesized area against them and stops
-(``FLW-0906``) unless utilization is within one point of 50%. The 160 MHz
-grade keeps the same die, margins and keep-out, but its netlist comes from a
-synthesis at 6.05 ns and is not sized to 50%, so its floorplan step prints the
-utilization and goes on (specification, section Speed grades). Its cells,
-726,983 um2 with scan flip-flops, fill 49.9% of the free area in the wide
-outline and 54.9% in the narrow one (run ``own-checks-160``).
+The floorplan step only checks the synthesized area against them. With a
+target set in ``FLOORPLAN_UTILIZATION`` it stops (``FLW-0906``) unless
+utilization is within one point of it, and without one it prints the
+utilization and goes on. Both grades of release 1.5 leave the target empty,
+because their netlists come from new RTL and are not sized to the 50% of the
+freeze (specification, section Building a grade). The cells of the 140 MHz
+netlist fill @@tical:synth_utilization@@ of the free area in the wide outline
+and @@tical_narrow:synth_utilization@@ in the narrow one, and those of the
+160 MHz netlist @@tical_160:synth_utilization@@ and
+@@tical_narrow_160:synth_utilization@@ (run ``own-checks-1.5``).
 
 The core margin is 20.16 um at the sides and 22.68 um at the top and bottom.
 Both are whole sites and rows, so that the rows start at the core edge and the
@@ -76,10 +79,11 @@ cells after placement and repair               758,996 um2, 52.1%
 placement density outside keep-out and halos   57.8%
 =============================================  ======================
 
-The figures are those of run signoff-final, the synthesis of the final RTL
-at ``TONES`` = 16, which every later rebuild repeats (run outline-frozen). The floorplan step prints them again at every run (``Outline:`` lines
-in the floorplan log) and writes them to ``outline.tcl`` in the flow's
-objects folder, which the later steps and the check read.
+The figures are those of run signoff-final, the synthesis of the frozen RTL
+at ``TONES`` = 16, for which the outline was sized (run outline-frozen). The
+floorplan step prints the figures of the current netlist at every run
+(``Outline:`` lines in the floorplan log) and writes them to ``outline.tcl``
+in the flow's objects folder, which the later steps and the check read.
 
 
 Keep-out
@@ -233,10 +237,12 @@ by 1.108, the ratio of the two free areas, because the same cells stand closer.
 The 160 MHz grade has the same grid. With the same activity a cycle, its
 switching current grows with the clock by 8/7, which takes the block's worst
 drop in the narrow outline at the fast corner from 3.2 to 3.7 mV, about a
-third of its share, before any change in the grade's netlist is counted. The
-sign-off measures a static drop of 1.13 mV in ``tical_160`` and 1.08 mV in
-``tical_narrow_160`` at the typical corner (run ``signoff-1.4``), against
-1.06 and 0.84 mV in the 140 MHz layouts (run ``signoff-1.3``).
+third of its share, before any change in the grade's netlist is counted. At
+the typical corner the sign-off measures a static drop of
+@@tical:ir_drop@@ in ``tical``, @@tical_narrow:ir_drop@@ in
+``tical_narrow``, @@tical_160:ir_drop@@ in ``tical_160`` and
+@@tical_narrow_160:ir_drop@@ in ``tical_narrow_160`` (run ``signoff-1.5``),
+against 1.06, 0.84, 1.13 and 1.08 mV in release 1.4 (run ``signoff-1.4``).
 
 Worst path
 ~~~~~~~~~~
@@ -489,33 +495,135 @@ replaces it. Leaf clusters hold at most 8 sinks, the fanout limit of the kit's
 Liberty. The lead that each layout reaches is in the integration notes
 (section Clocks).
 
-The 160 MHz grade builds the same schedule in its own tree, with the same
-0.7 ns lead. Its SRAM reads have less room. At 6.25 ns a read of the 256x48
-keeps about 0.65 ns for the wire from the SRAM's pins to the register that
-takes the data, against about 1.5 ns at 7.142 ns, once the uncertainty, the
-setup of the scan flip-flop and the derate on the early clock are counted
+Slew aim
+~~~~~~~~
+
+Since release 1.5 the tree is built at a slew aim of 0.15 ns at the slow
+corner. Without an aim the tree builder takes about 0.084 ns from the
+libraries, and it holds that with large buffers on long wires. In
+``tical_160`` of release 1.4 the 64 ``sg13g2_buf_8`` leaves drew 1.20 mW, the
+22 ``sg13g2_buf_16`` in the tree 0.84 mW, and the trunk above the units
+1.59 mW of the 27.37 mW of logic power (run ``power-baseline-1.4``). At the
+looser aim the tree needs fewer and smaller buffers. Its clock pins then see
+about 83 ps of slew at the typical corner (run ``power-1.5-dev``), against
+the 150 ps that the sign-off allows there.
+
+SRAM lead
+~~~~~~~~~
+
+The registers are clocked last, so their insertion is the SRAM branches'
+delay plus the lead. The accumulator SRAM lies about 1 mm from the clock pin,
+so its branch cannot be made short. Taking 0.4 ns out of the register
+branches alone would leave a lead of about 0.3 ns, and then the
+SRAM reads at 6.25 ns would fail and the SRAM inputs would need hold buffers
+(design review, PR-5). The lead therefore stays at about 0.7 ns, and levels
+come out of the register branches only as far as the SRAM branches lose the
+same delay. The development build of the wide 140 MHz layout kept the lead
+at 0.62 to 0.71 ns (run ``power-1.5-dev``).
+
+The 160 MHz grade's SRAM reads have the least room. At 6.25 ns a read of the
+256x48 keeps about 0.65 ns for the wire from the SRAM's pins to the register
+that takes the data, against about 1.5 ns at 7.142 ns, once the uncertainty,
+the setup of the scan flip-flop and the derate on the early clock are counted
 (specification, section Speed grades). The registers that take the SRAM data
-must therefore stand beside the pins, and a lead that falls 0.1 ns short takes
-a sixth of that margin. The grade's layouts reach these figures at the slow
-corner (run ``signoff-1.4``, and the clock check of run ``own-checks-160``
-for the lead):
+must therefore stand beside the pins, and a lead that falls 0.1 ns short
+takes a sixth of that margin.
+
+Release 1.5 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of ``clk`` at the slow corner. Insertion is measured at
+the register clock pins, and the SRAM lead is each SRAM clock pin's arrival
+ahead of the registers' mean. The release 1.4 figures come from the clock
+check of run ``own-checks-160``, whose 140 MHz columns are those of run
+``signoff-1.3`` on the same layouts, and the counts of cells from run
+``power-baseline-1.4``. The release 1.5 figures come from the clock check of
+run ``own-checks-1.5``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
-   * - figure
-     - ``tical_160``
-     - ``tical_narrow_160``
-   * - SRAM clock pins ahead of the registers' mean, ns
+   * - 140 MHz grade
+     - ``tical``, 1.4
+     - ``tical``, 1.5
+     - ``tical_narrow``, 1.4
+     - ``tical_narrow``, 1.5
+   * - buffer levels
+     - 7 to 14
+     - @@tical:tree_levels@@
+     - 6 to 12
+     - @@tical_narrow:tree_levels@@
+   * - buffers and inverters
+     - 1,063
+     - @@tical:tree_cells@@
+     - not counted
+     - @@tical_narrow:tree_cells@@
+   * - clock gates
+     - 8
+     - @@tical:tree_gates@@
+     - 8
+     - @@tical_narrow:tree_gates@@
+   * - register insertion, ns
+     - 1.552 to 1.685
+     - @@tical:insertion_slow@@
+     - 1.476 to 1.560
+     - @@tical_narrow:insertion_slow@@
+   * - SRAM lead, ns
+     - 0.657 to 0.733
+     - @@tical:sram_lead_slow@@
+     - 0.628 to 0.664
+     - @@tical_narrow:sram_lead_slow@@
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - 160 MHz grade
+     - ``tical_160``, 1.4
+     - ``tical_160``, 1.5
+     - ``tical_narrow_160``, 1.4
+     - ``tical_narrow_160``, 1.5
+   * - buffer levels
+     - 6 to 11
+     - @@tical_160:tree_levels@@
+     - 6 to 13
+     - @@tical_narrow_160:tree_levels@@
+   * - buffers and inverters
+     - 1,116
+     - @@tical_160:tree_cells@@
+     - not counted
+     - @@tical_narrow_160:tree_cells@@
+   * - clock gates
+     - 8
+     - @@tical_160:tree_gates@@
+     - 8
+     - @@tical_narrow_160:tree_gates@@
+   * - register insertion, ns
+     - 1.429 to 1.547
+     - @@tical_160:insertion_slow@@
+     - 1.412 to 1.580
+     - @@tical_narrow_160:insertion_slow@@
+   * - SRAM lead, ns
      - 0.677 to 0.715
+     - @@tical_160:sram_lead_slow@@
      - 0.675 to 0.725
+     - @@tical_narrow_160:sram_lead_slow@@
    * - worst slack of an SRAM read, ns
      - +0.451 (``u_stage_ram1``)
+     - @@tical_160:sram_read_slack@@
      - +0.581 (``u_stage_ram3``)
+     - @@tical_narrow_160:sram_read_slack@@
    * - worst slack of a 256x48 read, ns
      - +0.774
+     - @@tical_160:acc_read_slack@@
      - +0.766
+     - @@tical_narrow_160:acc_read_slack@@
+
+The read slacks come from the sign-offs (runs ``signoff-1.4`` and
+``signoff-1.5``). Both 160 MHz layouts of release 1.4 clocked each of their
+5,988 ``clk`` sinks (5,980 registers and 8 SRAMs) through at least five
+buffers.
 
 
 Scan chains
@@ -535,24 +643,20 @@ last flip-flop of each chain.
 Spare cells
 -----------
 
-Release 1.2 places groups of spare cells over the rows of both outlines, each
-group 15 logic cells and five tie cells (the specification, section Spare
-cells, gives the contents and the reasons). The layout pictures above mark
-each group with a white square at the centre of its cells. ``make
-spare-plan`` derives the places from the final layout of release 1.1, and
-``make spares`` adds the groups to that layout, with every cell of the release
-locked, and routes only their tie nets.
+Every layout holds groups of spare cells over its rows, each group 15 logic
+cells and five tie cells (the specification, section Spare cells, gives the
+contents and the reasons). The layout pictures above mark each group with a
+white square at the centre of its cells. ``make spare-plan`` derives the
+places from the layout after its ECO stage, and the grade flow then adds the
+groups to that layout, with every cell of it locked, and routes only their tie
+nets.
 
 Groups keep off these areas, each grown by 5 um:
 
 * the placement blockages, which cover the keep-out and every SRAM with its
   halo,
-* the gcells where the global route of release 1.0, which release 1.1 kept,
-  put more Metal2 wires than there are free tracks, grown by another 20 um
-  (159 gcells in the wide outline and 193 in the narrow one, in the gap
-  between the two SRAMs of the upper stage bank and east of that bank, and in
-  the narrow outline also in the gap of the lower bank and in two gcells
-  beside the keep-out),
+* the gcells where the layout's own global route put more Metal2 wires than
+  there are free tracks, grown by another 20 um,
 * the channel east of the stage banks, from their east edge to the core edge
   over their height, whose Metal2 is the fullest of the block (routing
   excerpts of run signoff-1.1: 14 wires over 5 free tracks at 1,807.2 um by
@@ -560,26 +664,26 @@ Groups keep off these areas, each grown by 5 um:
 
 A grid point that lands in one of them moves to the nearest rows with room for
 a group within one pitch, or is dropped. The groups are then legalized, the
-flip-flops first, in the free sites around their points.
+flip-flops first, in the free sites around their points. The own check
+``check-spares`` measures the reach from every logic cell to the nearest
+placed group (run ``own-checks-1.5``):
 
-==============================================  ============  ============
-figure                                          ``tical``     ``tical_narrow``
-==============================================  ============  ============
-grid pitch, origin in pitches                   131 um, 0.25  125 um, 0
-groups, cells with ties                         70, 1,400     69, 1,380
-worst reach to a grid point                     144.7 um      144.1 um
-worst reach to a placed group (own check)       145.8 um      148.2 um
-largest distance of a spare from its centre     36.1 um       40.7 um
-==============================================  ============  ============
+=====================  ======================================  ===================================
+level                  groups, cells                           worst reach, um
+=====================  ======================================  ===================================
+``tical``              @@tical:spare_groups@@,                 @@tical:spare_reach@@
+                       @@tical:spare_cells@@
+``tical_narrow``       @@tical_narrow:spare_groups@@,          @@tical_narrow:spare_reach@@
+                       @@tical_narrow:spare_cells@@
+``tical_160``          @@tical_160:spare_groups@@,             @@tical_160:spare_reach@@
+                       @@tical_160:spare_cells@@
+``tical_narrow_160``   @@tical_narrow_160:spare_groups@@,      @@tical_narrow_160:spare_reach@@
+                       @@tical_narrow_160:spare_cells@@
+=====================  ======================================  ===================================
 
-Release 1.3 uses the AND2 of the group nearest to the ring node's main-reset
-synchronizer, group 31 in the wide outline and group 30 in the narrow one,
-89.1 and 65.6 um from the two flip-flops (run metal-1.3). Its new wires stay
-on Metal2 and Metal3, and no cell moves.
-
-The figures of the placed groups come from ``check-spares`` in run
-``signoff-1.2``. In both outlines the worst cell lies in the capture
-channel, the 90 um of rows between the two capture SRAMs.
+No spare is used in release 1.5. The groups that release 1.2 placed in the
+140 MHz layouts, and the one that release 1.3 used in each, are described in
+the release notes.
 
 
 Narrow outline
@@ -598,8 +702,8 @@ grid. The narrow die is 1,700.64 x 1,137.78 um (1.495:1), the free area
 1,455,883 - 120.00 x 1,092.42 = 1,324,793 um2, and the same 724,307 um2 of
 cells fill 54.7% of it.
 
-You build it with ``make eco OUTLINE=tical_narrow``, after the wide flow. Its
-floorplan step (``flow/narrow_floorplan.tcl``) starts from the wide database
+You build it with ``make eco OUTLINE=tical_narrow``, after the wide flow of
+the same grade (``GRADE=160`` for the 160 MHz grade). Its floorplan step (``flow/narrow_floorplan.tcl``) starts from the wide database
 after the scan chains are stitched and before any repair, so the netlist is
 the wide one (specification, section Outline change). It reads the pins, SRAM
 positions and blockages of the wide final DEF and places them again:
@@ -636,10 +740,11 @@ placement density outside keep-out and halos    57.8%                64.1%
 capture channel density                         57.3%                62.8%
 ==============================================  ===================  ===================
 
-The placed figures come from ``make check-floorplan`` on each outline's
-placed DEF (runs signoff-both and narrow-first). Release 1.1 keeps that
-placement and adds only the cells of its ECO, 186 wide and 171 narrow (run
-eco-1.1).
+The figures are those of the netlist of the RTL freeze, for which both
+outlines were sized, from ``make check-floorplan`` on each outline's placed
+DEF (runs signoff-both and narrow-first). Release 1.1 kept that placement and
+added only the cells of its ECO, 186 wide and 171 narrow (run eco-1.1). The
+netlists of release 1.5 fill the same outlines as given in section Outline.
 
 
 Checks
@@ -654,8 +759,9 @@ check               rule
 ==================  ==========================================================================
 outline             die and core margins equal the outline's settings
 aspect              1.6:1 within 1%, wide outline only
-utilization         synthesized cells over free area within one point of the outline's
-                    target (50% wide, 54.7% narrow); in the 160 MHz grade only printed
+utilization         synthesized cells over free area, printed in both grades since release
+                    1.5, and held up to release 1.4 within one point of the outline's
+                    target (50% wide, 54.7% narrow)
 density             placed cells over the area outside keep-out and halos, at most 65%
 capture_channel     placed cells in the capture channel, at most 65%
 keepout_*           the settings' size at the die corner, no cell, no row, a placement

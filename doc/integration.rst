@@ -19,8 +19,9 @@ outline           die, um                area, mm2   use
 
 Both outlines have the same height, west and south edges, keep-out and north,
 west and south pins. Only the east edge and its pins move. You build the views
-of both with ``make handoff``, which takes about a minute on eight threads and
-ends with the check described below.
+of both outlines of a grade with ``make handoff`` (``GRADE=160`` for the
+160 MHz grade), which takes about a minute on eight threads and ends with the
+check described below.
 
 
 Choosing a speed grade
@@ -39,29 +40,26 @@ grade                   levels                            ``clk``      sample ra
                         ``tical_narrow_160``
 ======================  ================================  ===========  ===========================
 
-The 160 MHz grade is signed off at 6.25 ns only, and its figures below are
-those of that period. It is a new layout with its own netlist, so it has its
-own models and masks. At the typical corner ``tical_160`` draws 42.0 mW
-against 37.6 mW for ``tical`` (run ``signoff-1.4``), because the workload
-takes about the same energy (11.5 uJ) in a shorter time. The 140 MHz grade
-keeps the layouts of release 1.3.
-
-You build the views of the 160 MHz grade with ``make handoff GRADE=160``,
-after its layouts and sign-offs, and compare them with the 140 MHz views of
-the same outline with ``make handoff-compare GRADE=160``.
+Each grade is signed off at its own period only, and its figures below are
+those of that period. Both grades are built from the release 1.5 RTL by the
+same flow, but each has its own netlist, so each has its own models and
+masks. Over the workload's running section ``tical_160`` draws
+@@tical_160:total_mw@@ mW against @@tical:total_mw@@ mW for ``tical`` (run
+``signoff-1.5``), because a block takes about the same energy in a shorter
+time.
 
 
 Delivered views
 ---------------
 
 ``make handoff`` writes the 140 MHz views of each outline to its own folder,
-``build/handoff/tical/`` and ``build/handoff/tical_narrow/``. Each is made
-from the layout of that outline's metal-only change of release 1.3, which is
-the layout that its sign-off judges (``build/signoff/tical`` and ``build/signoff/tical_narrow``).
-The target rebuilds neither the layouts nor the sign-off runs, so you run
-``make signoff`` first, and ``make handoff`` stops if an input is missing.
-The file names are the same in both folders, and the cell is ``tical`` in
-every view.
+``build/grade_140/handoff/tical/`` and ``build/grade_140/handoff/tical_narrow/``.
+Each is made from the final layout of that outline, the one with the spare
+groups, which its sign-off judges (``build/signoff/tical`` and
+``build/signoff/tical_narrow``). The target rebuilds neither the layouts nor
+the sign-off runs, so you run ``make signoff`` first, and ``make handoff``
+stops if an input is missing. The file names are the same in both folders,
+and the cell is ``tical`` in every view.
 
 ==============================  ============================================================
 file                            contents
@@ -75,19 +73,19 @@ file                            contents
 ``tical_func.sdc``              constraints of mode ``func`` on the routed layout
 ``tical_shift.sdc``             constraints of mode ``shift`` on the routed layout
 ``equivalence/``                verdict and report of the proof of ``tical.v`` against the RTL
-``tical_spares.csv``            every spare cell and tie: instance, cell, place in um, orientation, group, release that used it and the net it drives
+``tical_spares.csv``            every spare cell and tie: instance, cell, place in um, orientation, group, and for a used spare the release and the net it drives
 ==============================  ============================================================
 
-The work files and the tools' logs stay in ``build/handoff_work/``.
+The work files and the tools' logs stay in ``build/grade_140/handoff_work/``
+(``grade_160`` for the 160 MHz grade).
 
-The views of the 160 MHz grade are written to
+``make handoff GRADE=160`` writes the views of the 160 MHz grade to
 ``build/grade_160/handoff/tical_160/`` and
 ``build/grade_160/handoff/tical_narrow_160/``, from the grade's final layouts
 and its own sign-off runs (``build/signoff/tical_160`` and
 ``build/signoff/tical_narrow_160``). They have the same file names, and the
 cell is ``tical`` in every view, so a top changes grade by reading the other
-folder.
-Against the 140 MHz views of the same outline they differ as follows:
+folder. Against the 140 MHz views of the same outline they differ as follows:
 
 =====================  ======================================================================
 view                   160 MHz grade against 140 MHz
@@ -105,18 +103,88 @@ view                   160 MHz grade against 140 MHz
 ``equivalence/``       proof against the RTL that the grade's synthesis read
 ``tical.gds``          own placement and route, with the same die, SRAM positions, keep-out,
                        grid and pins
-``tical_spares.csv``   the grade's own spare groups, none of them used
+``tical_spares.csv``   the grade's own spare groups
 =====================  ======================================================================
 
-``make handoff-compare GRADE=160`` fails if the grade's abstract differs from
-the 140 MHz one in its size, pins, properties or obstructions, because a chip
-that plans for one grade must take the other unchanged. The antenna data of
-the pins differ, since each grade routes its own wires to the pins, and the
-comparison lists them pin by pin. If your top runs an antenna check across
-the block's edge, run it with the LEF of the grade that you use. Run
-``handoff-compare-160`` found the antenna data changed on 201 pins of
-``tical_160`` and 200 pins of ``tical_narrow_160``, with the size, pins and
-obstructions equal.
+``make handoff-compare`` (``GRADE=160`` for the 160 MHz grade) fails if a
+level's abstract differs from release 1.4's in its size, pins or
+obstructions, because a chip that planned for release 1.4 must take release
+1.5 unchanged, and a chip that plans for one grade must take the other. It
+compares each LEF with the committed record of the same level of release 1.4,
+which holds that layout's die and pins and its LEF's size, pins and
+obstructions. The record holds no antenna data, and each layout routes its
+own wires to the pins, so the comparison lists the antenna data that the LEF
+carries. If your top runs an antenna check across the block's edge, run it
+with the LEF of the level that you use.
+
+
+Release 1.5 views
+-----------------
+
+Release 1.5 adds six clock gates inside the block and builds a new clock
+tree, and all four layouts are new implementations of its RTL (release notes,
+section Release 1.5). The gates take their enables from the block's own
+registers and their test enable from ``scan_en``, so the chip sees no new
+port, mode or timing exception, and scan shift is unchanged. Against release
+1.4 the views of every level change as follows:
+
+=====================  ======================================================================
+view                   release 1.5 against release 1.4
+=====================  ======================================================================
+``tical.lef``          the same size, pins and obstructions, with the layout's own antenna
+                       data at the pins
+``tical_CORNER.lib``   new arcs, clock tree delays, minimum period and leakage, with the same
+                       pins and area
+``tical_CORNER.spef``  new parasitics
+``tical_func.sdc``,    the same constraints, written for the new layout
+``tical_shift.sdc``
+``tical.v``,           new netlists with the six gates, the new tree and new spare groups,
+``tical.pg.v``         whose instance and net names differ
+``equivalence/``       proof against the release 1.5 RTL
+``tical.gds``          new placement and route, with the same die, SRAM positions, keep-out,
+                       grid and pins, so every mask is new, in the 140 MHz grade too
+``tical_spares.csv``   new groups, none of them used
+=====================  ======================================================================
+
+A top that was timed with release 1.4's models must read the new ones,
+because the block's clock latency changed with the tree (section Clocks). The
+power of each level over the workload's running section, at the typical
+corner, is as follows (release 1.5 from run ``signoff-1.5``, release 1.4 from
+run ``power-baseline-1.4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - mW
+     - ``tical``
+     - ``tical_narrow``
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - total, release 1.5
+     - @@tical:total_mw@@
+     - @@tical_narrow:total_mw@@
+     - @@tical_160:total_mw@@
+     - @@tical_narrow_160:total_mw@@
+   * - total, release 1.4
+     - 43.269
+     - 42.966
+     - 49.200
+     - 49.255
+   * - SRAMs, release 1.5
+     - @@tical:sram_mw@@
+     - @@tical_narrow:sram_mw@@
+     - @@tical_160:sram_mw@@
+     - @@tical_narrow_160:sram_mw@@
+   * - leakage, release 1.5
+     - @@tical:leakage_mw@@
+     - @@tical_narrow:leakage_mw@@
+     - @@tical_160:leakage_mw@@
+     - @@tical_narrow_160:leakage_mw@@
+
+The notes of release 1.4 gave 37.6 mW (``tical``) and 42.0 mW
+(``tical_160``), averaged over the whole workload run with its resets and
+window loading, so those figures cannot be compared with the ones above.
 
 
 Corners
@@ -146,33 +214,80 @@ the ``ring_clk`` period in the RTL, and the layout's register delays take
 some of that (specification, section Register-ring crossing). With the ring
 at 50 MHz the main clock can therefore run in these ranges:
 
-=======  ==========================================================  ==============  ===============
-grade    ``clk`` period                                              ``clk`` over    scan input
-                                                                     ``ring_clk``,   delay in
-                                                                     shortest        ``func``
-=======  ==========================================================  ==============  ===============
-140 MHz  7.142 to 12.8 ns (78 to 140 MHz)                            0.357           3.571 ns
-160 MHz  6.25 to 12.5 ns (80 to 160 MHz)                             0.3125          3.125 ns
-=======  ==========================================================  ==============  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level
+     - shortest ``clk`` period, ns
+     - longest ``clk`` period, ns
+     - scan input delay in ``func``, ns
+   * - ``tical``
+     - 7.142
+     - @@tical:longest_clk@@
+     - 3.571
+   * - ``tical_narrow``
+     - 7.142
+     - @@tical_narrow:longest_clk@@
+     - 3.571
+   * - ``tical_160``
+     - 6.25
+     - @@tical_160:longest_clk@@
+     - 3.125
+   * - ``tical_narrow_160``
+     - 6.25
+     - @@tical_narrow_160:longest_clk@@
+     - 3.125
+
+The longest period is that at which three ``clk`` periods and the delays of
+both crossings still fit into two ``ring_clk`` periods, from the crossings'
+delays at the slow corner in run ``signoff-1.5``.
 
 The scan input delay is half the ``clk`` period, since the tester changes
 ``scan_in`` and ``scan_en`` at mid-cycle. Scan shift runs both clocks at
 25 MHz in both grades.
 
 The clock latency inside the block is long, and you must plan the top's
-clock for it. The figures below are the mean arrivals at the registers that
-the sign-off measures on each routed layout of release 1.1 (run
-signoff-1.1).
+clock for it. Each layout has its own tree, so a top that changes level must
+take its clock figures from that level's models. The figures below are the
+mean arrivals at the registers that the sign-off measures on each layout (run
+``signoff-1.5``), and the SRAM lead comes from the clock check of the own
+checks (run ``own-checks-1.5``).
 
-=====================================  ==============  ==============
-figure                                 ``tical``       ``tical_narrow``
-=====================================  ==============  ==============
-``clk`` at the registers, slow, ns     1.650           1.542
-``clk`` at the registers, fast, ns     0.753           0.696
-``ring_clk`` at the registers, slow    0.908           0.743
-``clk`` register skew, ns              0.151           0.087
-SRAM clock lead at slow, ns            0.66 to 0.73    0.63 to 0.66
-=====================================  ==============  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - ``tical``
+     - ``tical_narrow``
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - ``clk`` at the registers, slow, ns
+     - @@tical:clk_mean_slow@@
+     - @@tical_narrow:clk_mean_slow@@
+     - @@tical_160:clk_mean_slow@@
+     - @@tical_narrow_160:clk_mean_slow@@
+   * - ``clk`` at the registers, fast, ns
+     - @@tical:clk_mean_fast@@
+     - @@tical_narrow:clk_mean_fast@@
+     - @@tical_160:clk_mean_fast@@
+     - @@tical_narrow_160:clk_mean_fast@@
+   * - ``ring_clk`` at the registers, slow, ns
+     - @@tical:ring_mean_slow@@
+     - @@tical_narrow:ring_mean_slow@@
+     - @@tical_160:ring_mean_slow@@
+     - @@tical_narrow_160:ring_mean_slow@@
+   * - ``clk`` register skew, ns
+     - @@tical:clk_skew@@
+     - @@tical_narrow:clk_skew@@
+     - @@tical_160:clk_skew@@
+     - @@tical_narrow_160:clk_skew@@
+   * - SRAM clock lead at slow, ns
+     - @@tical:sram_lead_slow@@
+     - @@tical_narrow:sram_lead_slow@@
+     - @@tical_160:sram_lead_slow@@
+     - @@tical_narrow_160:sram_lead_slow@@
 
 The SRAM clock pins are clocked ahead of the block's registers, by about
 0.7 ns at the slow corner and 0.3 ns at the fast corner. This schedule is
@@ -181,90 +296,60 @@ must not balance it away at the top, and no SRAM pin is reachable from a port
 without a register in between. The SRAM lead is measured by
 ``make own-checks`` (clock check) on each layout.
 
-The 160 MHz layouts have trees of their own, built to the same schedule, so
-a top that changes grade must take its clock figures from that grade's
-models. The sign-off measures these on the grade's layouts (run
-``signoff-1.4``), and the SRAM lead comes from the clock check of run
-``own-checks-160``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - ``tical_160``
-     - ``tical_narrow_160``
-   * - ``clk`` at the registers, slow, ns
-     - 1.505
-     - 1.493
-   * - ``clk`` at the registers, fast, ns
-     - 0.674
-     - 0.691
-   * - ``ring_clk`` at the registers, slow
-     - 0.821
-     - 0.748
-   * - ``clk`` register skew, ns
-     - 0.117
-     - 0.182
-   * - SRAM clock lead at slow, ns
-     - 0.677 to 0.715
-     - 0.675 to 0.725
-
 
 Timing figures
 --------------
 
-The figures below are read from the timing models at the smallest input slew
-and load. Setup and hold are against the rising edge of ``clk`` at its port.
-Every timing model of either grade has the same 408 arcs, and those of the
-160 MHz grade have tables of their own.
-
-Each cell gives the wide outline's figure, then the narrow one's, in ns.
-
-==================================  ================  ================  ================
-figure                              slow              typical           fast
-==================================  ================  ================  ================
-``clk`` tree delay in the model     1.678 / 1.520     1.104 / 0.997     0.780 / 0.716
-``smp_data[0]`` setup               -0.824 / -0.725   -0.567 / -0.491   -0.406 / -0.348
-``smp_data[0]`` hold                1.095 / 0.986     0.737 / 0.654     0.524 / 0.460
-``coef_data[0]`` clock to output    2.277 / 2.178     1.443 / 1.360     0.981 / 0.907
-==================================  ================  ================  ================
-
-In the 160 MHz grade's models (run ``handoff-160``) the same figures are:
+The figures below are read from the timing models of release 1.5 (run
+``handoff-1.5``) at the smallest input slew and load, in ns. Setup and hold
+are against the rising edge of ``clk`` at its port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 32 17 17 17 17
 
-   * - figure, ``tical_160`` / ``tical_narrow_160``
-     - slow
-     - typical
-     - fast
-   * - ``clk`` tree delay in the model
-     - 1.506 / 1.556
-     - 0.974 / 1.000
-     - 0.687 / 0.701
-   * - ``smp_data[0]`` setup
-     - -0.428 / -0.648
-     - -0.306 / -0.459
-     - -0.222 / -0.344
-   * - ``smp_data[0]`` hold
-     - 0.717 / 0.900
-     - 0.486 / 0.617
-     - 0.347 / 0.455
-   * - ``coef_data[0]`` clock to output
-     - 2.093 / 2.114
-     - 1.320 / 1.320
-     - 0.889 / 0.879
+   * - figure
+     - ``tical``
+     - ``tical_narrow``
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - ``clk`` tree delay in the model, slow
+     - @@tical:model_clk_tree_slow@@
+     - @@tical_narrow:model_clk_tree_slow@@
+     - @@tical_160:model_clk_tree_slow@@
+     - @@tical_narrow_160:model_clk_tree_slow@@
+   * - ``clk`` tree delay in the model, fast
+     - @@tical:model_clk_tree_fast@@
+     - @@tical_narrow:model_clk_tree_fast@@
+     - @@tical_160:model_clk_tree_fast@@
+     - @@tical_narrow_160:model_clk_tree_fast@@
+   * - ``smp_data[0]`` setup, slow
+     - @@tical:model_smp_setup_slow@@
+     - @@tical_narrow:model_smp_setup_slow@@
+     - @@tical_160:model_smp_setup_slow@@
+     - @@tical_narrow_160:model_smp_setup_slow@@
+   * - ``smp_data[0]`` hold, fast
+     - @@tical:model_smp_hold_fast@@
+     - @@tical_narrow:model_smp_hold_fast@@
+     - @@tical_160:model_smp_hold_fast@@
+     - @@tical_narrow_160:model_smp_hold_fast@@
+   * - ``coef_data[0]`` clock to output, slow
+     - @@tical:model_coef_out_slow@@
+     - @@tical_narrow:model_coef_out_slow@@
+     - @@tical_160:model_coef_out_slow@@
+     - @@tical_narrow_160:model_coef_out_slow@@
+   * - ``coef_data[0]`` clock to output, fast
+     - @@tical:model_coef_out_fast@@
+     - @@tical_narrow:model_coef_out_fast@@
+     - @@tical_160:model_coef_out_fast@@
+     - @@tical_narrow_160:model_coef_out_fast@@
 
-The 140 MHz block's inputs therefore need 0.46 to 1.10 ns of hold after the
-edge at the clock pin, and the 160 MHz block's 0.35 to 0.90 ns. The models
-carry the tree delays as clock tree paths (``min_clock_tree_path`` and
+The block's inputs need hold after the edge at the clock pin, because the
+block's own tree delays the edge at its registers. The models carry the tree
+delays as clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so a top that reads them can balance its tree to
-them. In the 140 MHz grade the narrow outline's tree is shorter, because its
-registers lie closer together, while in the 160 MHz grade its latest register
-is clocked later than the wide one's. A top that changes outline must
-therefore take its figures from that outline's models.
+them. The tree of each level differs, so a top that changes outline or grade
+must take its figures from that level's models.
 
 Every figure that involves an SRAM pin (the SRAMs' clock to output, setup
 and hold, the paths through them, the hold margin that the SRAM clock lead
@@ -319,11 +404,11 @@ give: the block takes 1% of the 3% static drop per rail and the chip's grid
 and bumps the other 2%. TopMetal2 lines of each net must cross the straps at
 most 302.4 um apart (3.86 to 5.0 um wide), or at most 151.2 um apart if
 narrower, and keep 5 um between lines wider than 5 um that run side by side
-for over 50 um (the kit's TM2.bR). The sign-off measured a static drop of
-0.09% (1.06 mV) in the wide outline and 0.07% (0.84 mV) in the narrow one,
-with every strap taken as a supply point, and in the 160 MHz grade 0.09%
-(1.13 mV) in ``tical_160`` and 0.09% (1.08 mV) in ``tical_narrow_160`` (run
-``signoff-1.4``). The drop through TopVia2 and along the straps between chip
+for over 50 um (the kit's TM2.bR). With every strap taken as a supply point,
+the sign-off measured a static drop of @@tical:ir_drop@@ in ``tical``,
+@@tical_narrow:ir_drop@@ in ``tical_narrow``, @@tical_160:ir_drop@@ in
+``tical_160`` and @@tical_narrow_160:ir_drop@@ in ``tical_narrow_160`` (run
+``signoff-1.5``). The drop through TopVia2 and along the straps between chip
 feeds is in the derivation, not in these figures.
 
 
@@ -336,80 +421,45 @@ may fill Metal1 to Metal5 and TopMetal1 wherever the block draws nothing,
 keeping the kit's spacing to the block's shapes, and TopMetal2 freely except
 where the chip grid runs. Over the keep-out, chip fill must keep to the fuse
 bank's own rules below Metal5, since the fuse bank owns those layers there.
-Without fill the block is under the kit's global minimum on Activ
-(31% against 35%), on Metal1 to Metal5 (12 to 28% against 35%) and on
-TopMetal1 (7% against 25%), and over no maximum, in both outlines of the
-140 MHz grade (``make density-report``, run density). The 160 MHz layouts
-draw the same grid and carry no fill either. In both of their outlines Activ
-is at 31%, Metal1 to Metal5 at 12 to 28% and TopMetal1 at 7%, with no layer
-over its maximum (run ``density-160``). Chip fill must close these.
+Without fill the layouts of release 1.4 were under the kit's global minimum
+on Activ (31% against 35%), on Metal1 to Metal5 (12 to 28% against 35%) and on
+TopMetal1 (7% against 25%), and over no maximum, in both outlines of both
+grades (``make density-report``, runs density and ``density-160``). The
+layouts of release 1.5 draw the same grid and carry no fill either. ``make
+density-report`` (``GRADE=160`` for the 160 MHz grade) measures the layouts
+of your build.
 
 
 Spare cells
 -----------
 
-Both 140 MHz layouts hold groups of spare cells for a later metal-only change:
-70 groups in ``tical`` and 69 in ``tical_narrow``, each of 15 logic cells, a
-scan flip-flop among them, and five tie cells (specification, section Spare
-cells). They stand on a grid over the standard-cell rows, so every logic cell
-lies within 150 um of a group, and none stands in the keep-out, on an SRAM or
-its halo, or in the channel east of the stage banks. ``tical_spares.csv``
-lists each one with its place, and the netlists hold them as cells whose
-inputs are tied low and whose outputs are open. Every spare's name begins with
-``spare_``. The spares add no pin to the views. Their leakage is part of the
-models' ``cell_leakage_power``, and their 17,270 um2 (17,024 um2 in the narrow
-outline) lie inside the die, whose area the models give as before.
+Every layout holds groups of spare cells for a later metal-only change, each
+group of 15 logic cells, a scan flip-flop among them, and five tie cells
+(specification, section Spare cells). They are placed in each layout's own
+flow after its ECO stage, on a grid over the standard-cell rows, so every
+logic cell lies within 150 um of a group, and none stands in the keep-out, on
+an SRAM or its halo, or in the channel east of the stage banks. No spare is
+used in release 1.5.
 
-The 160 MHz layouts hold groups of their own, placed by the same rules after
-the grade's ECO stage: 70 groups of 1,400 cells in ``tical_160`` and 68
-groups of 1,360 cells in ``tical_narrow_160``, with a worst reach of 146.2 um
-and 145.9 um (run ``own-checks-160``). None of them is
-used, since the grade's netlist holds the change of release 1.3 as
-synthesized logic.
+=====================  ======================================  ===================================
+level                  groups, cells                           worst reach, um
+=====================  ======================================  ===================================
+``tical``              @@tical:spare_groups@@,                 @@tical:spare_reach@@
+                       @@tical:spare_cells@@
+``tical_narrow``       @@tical_narrow:spare_groups@@,          @@tical_narrow:spare_reach@@
+                       @@tical_narrow:spare_cells@@
+``tical_160``          @@tical_160:spare_groups@@,             @@tical_160:spare_reach@@
+                       @@tical_160:spare_cells@@
+``tical_narrow_160``   @@tical_narrow_160:spare_groups@@,      @@tical_narrow_160:spare_reach@@
+                       @@tical_narrow_160:spare_cells@@
+=====================  ======================================  ===================================
 
-Release 1.3 uses one spare in each 140 MHz layout, the AND2 of the group
-nearest to the ring node's main-reset synchronizer: ``spare_g31_and2_1`` in
-``tical`` and ``spare_g30_and2_1`` in ``tical_narrow``. ``tical_spares.csv``
-marks it with the release and the net that it drives
-(``u_ring_node.main_sync_rst_n``), and every other spare is still tied and
-open.
-
-
-Release 1.3 masks
------------------
-
-Release 1.3 changes the 140 MHz layouts of release 1.2 in the metal and via
-layers alone. The 160 MHz grade is a new layout, so every one of its masks is
-new, and this section applies to the 140 MHz grade alone. Every cell, fill
-included, stands where release 1.2 placed it, and the abstract, the pins and
-the die are unchanged. The masks that change are the same in both outlines
-(own check ``check-masks``, run ``metal-1.3``):
-
-==========================  ====================================================
-masks                       state in release 1.3
-==========================  ====================================================
-Via1, Metal2, Via2, Metal3  new wires of the change, and the old ones it removed
-Via3, Metal4                old wires removed where the changed nets left pins
-every base layer, Metal1,   unchanged
-Via4, Metal5, TopVia1,
-TopMetal1, TopVia2,
-TopMetal2
-==========================  ====================================================
-
-A mask shop that holds the masks of release 1.2 remakes the six changed
-masks and reuses every other.
-
-``rst_n`` reaches the ring node in two ways. As before, the main domain's
-reset synchronizer (``u_main_reset``) releases ``main_rst_n`` two ``clk``
-edges after ``rst_n`` rises, and the ring node's two flip-flops on
-``ring_clk`` (``u_ring_node.u_main_reset_sync``) carry it into the ring
-domain. Since release 1.3, ``main_rst_n`` also clears those two flip-flops
-through the AND2, together with the ring domain's reset, so the node reports
-NOT_READY from the first ``ring_clk`` edge after ``rst_n`` falls. In scan mode
-both resets come straight from their ports, so the tester controls the AND2
-from ``rst_n`` and ``ring_rst_n``. The path from ``main_rst_n`` to the two
-clears crosses from ``clk`` to ``ring_clk``, and its recovery is bounded to one
-``clk`` period like the block's other crossings.
+The figures come from the spare check of run ``own-checks-1.5``.
+``tical_spares.csv`` lists each spare with its place, and the netlists hold
+the spares as cells whose inputs are tied low and whose outputs are open.
+Every spare's name begins with ``spare_``. The spares add no pin to the
+views. Their leakage is part of the models' ``cell_leakage_power``, and their
+area lies inside the die, whose area the models give as before.
 
 
 How the views are made
@@ -482,10 +532,10 @@ goes:
 * the RTL that synthesis read equals the RTL of the checkout,
 * for the narrow outline, its LEF is the wide one's with the east edge and the
   east pins 120.00 um further west,
-* for the 160 MHz grade, ``clk`` in ``tical_func.sdc`` has the grade's
-  period, every crossing and reset bound in both SDC files equals it, the
-  scan input delays are half of it, no SDC or model holds the 140 MHz period,
-  and no model's minimum ``clk`` period is longer than the grade's.
+* ``clk`` in ``tical_func.sdc`` has the grade's period, every crossing and
+  reset bound in both SDC files equals it, the scan input delays are half of
+  it, no model's minimum ``clk`` period is longer than the grade's, and in the
+  160 MHz grade no SDC or model holds the 140 MHz period.
 
 It fails on a missing or empty input. The keep-out check was seen to fail on
 the abstract as the router writes it, before the keep-out is opened.
@@ -514,13 +564,15 @@ clock-to-output times without the 5% derate of the constraints, which your top
 must apply to them as to any cell, while the setup and hold constraints
 already contain it.
 
-To see what a release changed in the views, run ``make handoff-compare
-HANDOFF_PREVIOUS=FOLDER`` with the folder that holds the earlier release's
-views of both outlines. It compares the LEF's size, pins, antenna data and
-obstructions, each corner's model (area, leakage, pin capacitance and every
-arc's tables) and the netlist's cells and connections, and fails only where
-the LEF's size or a pin differs, since that breaks your floorplan. Changes in
-timing are listed for you to judge.
+``make handoff-compare`` then holds each level's abstract to release 1.4's
+record (section Delivered views). The records are written by ``make
+abstract-records RECORD_BUILD=FOLDER`` from a complete build of release 1.4
+and are committed with the script that writes them. To see what changed in
+the models and netlists as well, run ``scripts/compare_views.py --previous
+OLD --current NEW --corners ...`` on two folders of views. It compares each
+corner's model (area, leakage, pin capacitance and every arc's tables) and
+the netlist's cells and connections, and lists changes in timing for you to
+judge.
 
 
 What is not checked

@@ -5,7 +5,316 @@ Lauter-TICAL is handed to chip integration as a hard macro in two outlines,
 the wide ``tical`` and the narrow ``tical_narrow``, and since release 1.4 in
 two speed grades, 140 MHz and 160 MHz. Both outlines are delivered until the
 floorplan owner approves the outline change for the east neighbour. Release
-1.4 is the current release.
+1.5 is the current release.
+
+
+Release 1.5
+-----------
+
+Release 1.5 lowers the block's power. Release 1.4 spent it on registers that
+held their value on the free clock, on the capture unit's write side while
+stage 1 reads, and on a clock tree of large buffers (run
+``power-baseline-1.4``). The RTL now gates those registers, and the clock tree
+is built to a looser slew aim. All four layouts are new implementations of
+the release 1.5 RTL, made by the grade flow that built the 160 MHz layouts of
+release 1.4, and none is an ECO of a released layout. The figures come from
+commit @@commit@@, which run ``signoff-1.5`` rebuilt from a clean clone.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+No port, register, reset value or cycle count changed, and the block's
+testbench passes on the new RTL unchanged. The constraints, the port budgets,
+the clock uncertainty and the derate are those of release 1.4. Each layout
+has the die, SRAM positions, keep-out, power grid and pins of the same level
+in release 1.4, so its LEF has the same size, pins and obstructions and a chip
+floorplan takes it in place of release 1.4's.
+
+What changed
+~~~~~~~~~~~~
+
+Six clock gates were added, each over a group of registers that the power
+breakdown of release 1.4 showed holding its value in most cycles:
+``u_regs.u_stored_gate``, ``u_coef_out.u_clock_gate``, ``u_fft.u_port_gate``,
+``u_fft.u_window_gate``, ``u_fft.u_stage_gate`` and
+``u_capture.u_write_gate``. The specification gives their registers and
+enables (section Clock gating and scan) and the finding behind each (section
+RTL freeze). No enable comes from an input port, because a gate's clock pin
+leads its registers by about 1 ns and the narrow grade's ``coef_ready`` path
+had only 0.494 ns to spare. The coefficient registers are therefore gated on
+the solver's publish and on a held word, and ``coef_ready`` stays in their
+load select (design review, PR-4). A gate left open changes only power, which
+the block's testbench cannot see, so each gate has a unit testbench that fails
+with the gate forced open or closed (runs ``gate-benches`` and
+``gate-faults``).
+
+The clock tree is built at a slew aim of 0.15 ns at the slow corner, in place
+of the about 0.084 ns that the tree builder takes from the libraries, and so
+needs fewer and smaller buffers. The SRAM clock pins keep their lead of about
+0.7 ns, so levels come out of the register branches only as far as the SRAM
+branches lose the same delay (design review, PR-5). The floorplan guide
+compares the trees with release 1.4 (section Clock tree).
+
+Both grades are built by the same flow, ``make grade GRADE=140`` into
+``build/grade_140/`` and ``make grade GRADE=160`` into ``build/grade_160/``
+(specification, section Building a grade). The chain that made the 140 MHz
+layouts of releases 1.1 to 1.4 from release 1.0 (the functional ECO of
+release 1.1, the spares of release 1.2 and the metal-only change of release
+1.3) is gone from the build. The changes of releases 1.1 and 1.3 are part of
+the synthesized RTL, so no spare is used in any layout.
+
+The sign-off configurations of the 140 MHz grade changed with the build
+(design review, PR-3). ``tical`` is judged against its own synthesis with no
+frozen table. ``tical_narrow`` has a frozen check of its ports, logic and pin
+order against the wide 1.5 layout's database after scan stitching, with the
+spare flip-flops excepted, as the 160 MHz pair has.
+
+Every level's sign-off now measures power over the workload's running
+section, from ``workload_start_ns`` to ``workload_end_ns``, where release 1.4
+averaged over the whole run with its 44,041 ns of resets and window loading
+(design review, PR-1). Release 1.4 was measured again over the same window,
+and its figures are the baseline below.
+
+Power
+~~~~~
+
+Power is taken at the typical corner from a zero-delay simulation of the
+workload. Logic is the total less the eight SRAMs, and the aim is 90% of
+release 1.4's logic power with the SRAM power and the total not above release
+1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - mW over the window
+     - ``tical``
+     - ``tical_narrow``
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - total, release 1.4
+     - 43.269
+     - 42.966
+     - 49.200
+     - 49.255
+   * - total, release 1.5
+     - @@tical:total_mw@@
+     - @@tical_narrow:total_mw@@
+     - @@tical_160:total_mw@@
+     - @@tical_narrow_160:total_mw@@
+   * - SRAMs, release 1.4
+     - 19.089
+     - 19.091
+     - 21.831
+     - 21.822
+   * - SRAMs, release 1.5
+     - @@tical:sram_mw@@
+     - @@tical_narrow:sram_mw@@
+     - @@tical_160:sram_mw@@
+     - @@tical_narrow_160:sram_mw@@
+   * - logic, release 1.4
+     - 24.180
+     - 23.875
+     - 27.369
+     - 27.433
+   * - logic aim
+     - 21.762
+     - 21.488
+     - 24.632
+     - 24.690
+   * - logic, release 1.5
+     - @@tical:logic_mw@@
+     - @@tical_narrow:logic_mw@@
+     - @@tical_160:logic_mw@@
+     - @@tical_narrow_160:logic_mw@@
+   * - logic against release 1.4
+     - @@tical:logic_change@@
+     - @@tical_narrow:logic_change@@
+     - @@tical_160:logic_change@@
+     - @@tical_narrow_160:logic_change@@
+   * - leakage, release 1.5
+     - @@tical:leakage_mw@@
+     - @@tical_narrow:leakage_mw@@
+     - @@tical_160:leakage_mw@@
+     - @@tical_narrow_160:leakage_mw@@
+
+The release 1.4 figures are those of run ``power-baseline-1.4``, and the
+release 1.5 figures those of the power check of run ``signoff-1.5``. Run
+``power-1.5`` splits both by unit and class.
+
+The development builds of the wide layouts, without the spare groups, show
+what each measure gave (run ``power-1.5-dev``, mW over the window):
+
+===========================  =====  =====  =====  =================
+wide layout, measures        total  SRAMs  logic  logic against 1.4
+===========================  =====  =====  =====  =================
+160 MHz, gates               46.21  21.68  24.53  -10.4%
+140 MHz, gates               40.87  18.98  21.89  -9.5%
+140 MHz, gates and tree      40.20  18.98  21.22  -12.2%
+===========================  =====  =====  =====  =================
+
+At 140 MHz the gates alone left the logic 0.13 mW above the aim, and the tree
+took it 0.54 mW below, with setup slack at +0.880 ns and hold slack at
++0.057 ns. Its clock pins see about 83 ps of slew at the typical corner,
+against the 150 ps that the sign-off allows, and its SRAM clock pins lead the
+registers by 0.62 to 0.71 ns.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - ``tical``
+     - ``tical_narrow``
+     - ``tical_160``
+     - ``tical_narrow_160``
+   * - setup slack, slow corner, ns
+     - @@tical:setup@@
+     - @@tical_narrow:setup@@
+     - @@tical_160:setup@@
+     - @@tical_narrow_160:setup@@
+   * - hold slack, fast corner, ns
+     - @@tical:hold@@
+     - @@tical_narrow:hold@@
+     - @@tical_160:hold@@
+     - @@tical_narrow_160:hold@@
+   * - setup slack of ``coef_ready``, slow, ns
+     - @@tical:coef_ready_setup@@
+     - @@tical_narrow:coef_ready_setup@@
+     - @@tical_160:coef_ready_setup@@
+     - @@tical_narrow_160:coef_ready_setup@@
+   * - scan shift setup slack, ns
+     - @@tical:shift_setup@@
+     - @@tical_narrow:shift_setup@@
+     - @@tical_160:shift_setup@@
+     - @@tical_narrow_160:shift_setup@@
+   * - synthesized cells
+     - @@tical:synth_cells@@
+     - same netlist
+     - @@tical_160:synth_cells@@
+     - same netlist
+   * - placed cells, spares included
+     - @@tical:cells@@
+     - @@tical_narrow:cells@@
+     - @@tical_160:cells@@
+     - @@tical_narrow_160:cells@@
+   * - synthesized cells over free area
+     - @@tical:synth_utilization@@
+     - @@tical_narrow:synth_utilization@@
+     - @@tical_160:synth_utilization@@
+     - @@tical_narrow_160:synth_utilization@@
+   * - spare groups, cells
+     - @@tical:spare_groups@@, @@tical:spare_cells@@
+     - @@tical_narrow:spare_groups@@, @@tical_narrow:spare_cells@@
+     - @@tical_160:spare_groups@@, @@tical_160:spare_cells@@
+     - @@tical_narrow_160:spare_groups@@, @@tical_narrow_160:spare_cells@@
+   * - static IR drop
+     - @@tical:ir_drop@@
+     - @@tical_narrow:ir_drop@@
+     - @@tical_160:ir_drop@@
+     - @@tical_narrow_160:ir_drop@@
+   * - DRC, LVS
+     - @@tical:drc_lvs@@
+     - @@tical_narrow:drc_lvs@@
+     - @@tical_160:drc_lvs@@
+     - @@tical_narrow_160:drc_lvs@@
+
+Views
+~~~~~
+
+``make handoff`` writes the views of the 140 MHz grade to
+``build/grade_140/handoff/tical/`` and ``tical_narrow/``, and ``make handoff
+GRADE=160`` those of the 160 MHz grade to ``build/grade_160/handoff/``, with
+the same file names and the cell ``tical`` in every view. The LEF of each
+level keeps the size, pins and obstructions of release 1.4, which ``make
+handoff-compare`` checks against the committed records of release 1.4's pins
+and abstracts. The pins' antenna data are each layout's own and are listed.
+The netlists, timing models, SPEF, constraints, equivalence proof, GDS and
+spare list are new, and so is every mask of all four layouts. The spare lists
+mark no spare as used (integration notes, section Delivered views).
+
+Runs that sign it
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - result
+   * - ``signoff-1.5``
+     - ``make signoff`` on a clean clone of @@commit@@: both grades to GDS,
+       @@tical:verdict@@ for ``tical`` (@@tical:checks@@ checks),
+       @@tical_narrow:verdict@@ for ``tical_narrow``
+       (@@tical_narrow:checks@@), @@tical_160:verdict@@ for ``tical_160``
+       (@@tical_160:checks@@) and @@tical_narrow_160:verdict@@ for
+       ``tical_narrow_160`` (@@tical_narrow_160:checks@@), then the
+       tone-count check and the simulator runs
+   * - ``own-checks-1.5``
+     - the own checks of all four layouts (scan shift through the eight
+       chains, the four-state reset check at the layout's own period, the
+       clock tree with the SRAM lead, layers and pins on the GDS, the spare
+       groups, the floorplan, and the layout's pins and die against release
+       1.4): @@tical:own_checks@@, @@tical_narrow:own_checks@@,
+       @@tical_160:own_checks@@ and @@tical_narrow_160:own_checks@@, with the
+       pin comparison between the outlines of both grades and
+       ``check-period``
+   * - ``handoff-1.5``
+     - ``make handoff`` and ``make handoff-compare`` in both grades:
+       @@tical:handoff_items@@, @@tical_narrow:handoff_items@@,
+       @@tical_160:handoff_items@@ and @@tical_narrow_160:handoff_items@@
+       items, the LEF's size, pins and obstructions equal to release 1.4's
+   * - ``power-1.5``
+     - power by unit and class of all four layouts against run
+       ``power-baseline-1.4``
+   * - ``power-baseline-1.4``
+     - the power check of release 1.4's four layouts over the window, 4 of 4
+       items each
+   * - ``gate-benches``, ``gate-faults``
+     - the five unit testbenches pass, and all 12 runs with a gate forced open
+       or closed fail in that gate's own checks
+
+Known limits
+~~~~~~~~~~~~
+
+* Power comes from a zero-delay simulation, so no glitch power is counted.
+* Leakage is reported and not held to release 1.4, because every new gate
+  adds to it.
+* The gate benches run at the 140 MHz period with the kit's functional
+  models, so they say nothing about the timing of the enables, which the
+  sign-off times with the rest of the block.
+* The mutant that holds ``u_fft.window_read`` at 1 in the port gate's enable
+  survives the block's testbench, because it changes only power. The unit
+  testbench ``fft_gates_tb`` kills it.
+* The timing models of release 1.4's 160 MHz grade asked up to 54.9 ps more
+  hold at ``coef_ready`` than the block needs. The model check of release
+  1.5 gives @@tical:coef_ready_model_hold@@, @@tical_narrow:coef_ready_model_hold@@,
+  @@tical_160:coef_ready_model_hold@@ and
+  @@tical_narrow_160:coef_ready_model_hold@@ against the tolerance of
+  0.010 ns.
+* No setting holds the narrow grade's ``coef_ready`` enable tree at the east
+  pins (design review, SG-3). The port budget is met without it.
+* The known limits of release 1.0 below still hold.
+
+Building release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+On a clean checkout of the release commit, with the tools that
+``tools/README.rst`` lists::
+
+    make signoff                      # both grades to GDS, every sign-off and own check
+    make handoff                      # the 140 MHz views, checked
+    make handoff GRADE=160            # the 160 MHz views, checked
+    make handoff-compare              # the 140 MHz abstracts held to release 1.4
+    make handoff-compare GRADE=160    # the 160 MHz abstracts held to release 1.4
+
+The records of release 1.4 are committed, so the build needs neither release
+1.4's layouts nor the clone's history. They are written by ``make
+abstract-records RECORD_BUILD=FOLDER`` from a complete build of commit
+``3b6288e``.
 
 
 Release 1.4
@@ -15,8 +324,9 @@ Release 1.4 adds a 160 MHz speed grade of both outlines, ``tical_160`` and
 ``tical_narrow_160``, for a digitizer of 1.28 GS/s. The grade is the RTL of
 release 1.3 with ``clk`` at 6.25 ns, and it has its own synthesis, layouts and
 timing models (specification, section Speed grades). The 140 MHz grade stays
-as released in release 1.3. The figures come from commit
-``3ae5195``, which run ``signoff-1.4`` rebuilt from a clean clone.
+as released in release 1.3. The figures come from commit ``3ae5195``, which
+run ``signoff-1.4`` rebuilt from a clean clone, and the release is commit
+``3b6288e``.
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
@@ -50,40 +360,110 @@ crossing and reset bounds and the scan input delays follow it (design review,
 SG-1). The grade sets 6.25 ns, which gives 3.125 ns of scan input delay, and
 the 140 MHz grade reads 7.142 ns as before.
 
+The figures of all four layouts are those of run ``signoff-1.4`` unless the
+row names another source. The 140 MHz figures equal run ``signoff-1.3``'s,
+since its layouts were rebuilt byte for byte. Power was then averaged over
+the whole workload run. Release 1.5 measures it over the running section
+alone, and run ``power-baseline-1.4`` gives release 1.4's figures there.
+
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 24 19 19 19 19
 
    * - figure
+     - ``tical``
+     - ``tical_narrow``
      - ``tical_160``
      - ``tical_narrow_160``
    * - setup slack, slow corner, ns
+     - +0.899, TNS 0
+     - +0.721
      - +0.425
      - +0.327
    * - hold slack, fast corner, ns
+     - +0.043 in both modes
+     - +0.062
      - +0.060
      - +0.056
-   * - setup slack of ``coef_ready``, slow, ns
-     - +0.679
-     - +0.546
-   * - placed cells, spares included
-     - 50,947
-     - 51,488
+   * - ring clock
+     - met, crossings bounded at 7.142 ns
+     - met, 7.142 ns
+     - met, 6.25 ns
+     - met, 6.25 ns
+   * - scan shift setup slack, ns
+     - +1.66
+     - +2.15
+     - +1.40
+     - +0.68
+   * - port budgets
+     - met, port register skew 0.057 ns
+     - met, 0.045 ns
+     - met, 0.050 ns
+     - met, 0.066 ns
+   * - block cycles (bench run ``workload``)
+     - 2,376
+     - same netlist
+     - 2,376 at 6.25 ns
+     - same netlist
    * - synthesized cells over free area
-     - 49.9%
+     - 49.8% (1.600:1)
+     - 54.7%
+     - 49.9% (reported)
+     - 54.9% (reported)
+   * - routed utilization (own checks)
+     - 55.1%, spares included
+     - 60.3%
      - 54.9%
-   * - spare groups, cells, share
-     - 70, 1,400, 2.83%
-     - 68, 1,360, 2.71%
-   * - power, typical corner, mW
-     - 42.0
-     - 42.0
+     - 60.7%
+   * - spare groups (own checks)
+     - 70 (2.82%), 242.9 um to the complete groups after release 1.3
+     - 69 (2.79%), 204.2 um after release 1.3
+     - 70, 1,400 cells (2.83%), reach 146.2 um, none used
+     - 68, 1,360 cells (2.71%), 145.9 um
+   * - keep-out and layers (own checks)
+     - as specified
+     - as specified
+     - as specified
+     - as specified
    * - static IR drop
+     - 0.09% (1.06 mV)
+     - 0.07% (0.84 mV)
      - 0.09% (1.13 mV)
      - 0.09% (1.08 mV)
+   * - clock insertion, SRAM lead, slow (own checks)
+     - 1.55 to 1.69 ns, SRAMs 0.66 to 0.73 ns early
+     - 1.48 to 1.56 ns, 0.63 to 0.66 ns
+     - 1.43 to 1.55 ns, 0.68 to 0.72 ns
+     - 1.41 to 1.58 ns, 0.68 to 0.73 ns
    * - DRC, LVS
+     - 0 markers, LVS clean
      - clean
      - clean
+     - clean
+   * - cells
+     - 42,422 synthesized, 51,097 placed with the spares
+     - 50,854 placed
+     - 43,284 synthesized at 6.05 ns, 50,947 placed
+     - 51,488 placed
+   * - power, typical corner, whole workload run
+     - 37.6 mW, leakage 10.5 uW
+     - 37.3 mW
+     - 42.0 mW, leakage 10.5 uW
+     - 42.0 mW
+   * - verification
+     - 100% lines, 100% branches with 2 points excluded (99.8% by the
+       design's own bench), 97% and 95% of mutants
+     - same bench
+     - the same at 6.25 ns
+     - same bench
+   * - timing models (``make handoff``)
+     - within 7.4 ps
+     - within 0.010 ns
+     - ``coef_ready`` hold 54.9 ps above, pending
+     - 29.3 ps above, pending
+
+The setup slack of ``coef_ready`` at the slow corner was +0.679 ns in
+``tical_160`` and +0.546 ns in ``tical_narrow_160``.
 
 Views
 ~~~~~
@@ -146,23 +526,36 @@ Known limits
 * The grade's utilization is reported and not held to a target.
 * The grade's timing models ask for up to 54.9 ps (wide) and 29.3 ps
   (narrow) more hold at ``coef_ready`` than the block needs, beyond the
-  0.010 ns that the hand-off's model check allows. The router's model takes
-  a faster state-dependent arc of one cell on that path. The miss stands in
-  the pending list, and the model is pessimistic for the top.
+  0.010 ns that the hand-off's model check allows. The hold of the falling
+  input is 54.9 ps (slow), 32.7 ps (typical) and 23.3 ps (fast) above the
+  block's own timing in ``tical_160``, and 29.3 ps and 11.7 ps (slow, fast)
+  in ``tical_narrow_160``. The router's model takes a faster state-dependent
+  arc of one cell on that path. The miss stands in the pending list, and the
+  model is pessimistic for the top.
+* No setting holds the narrow grade's ``coef_ready`` enable tree at the east
+  pins, as the review's fix for SG-3 asked. The tree stands with the
+  coefficient registers, 320 to 390 um inside the east edge, and the port
+  budget is met with 0.49 ns (run ``grade-160-dev``).
+* The four-state reset check runs its bench at the 140 MHz period on the
+  grade's netlists as well. It is a zero-delay simulation, so the period only
+  moves the phase between the two clocks, but it was not run at 6.25 ns.
 * The known limits of release 1.0 below still hold for both grades.
 
 Building release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
-On a clean checkout of the release commit, a clone with its history, with the
-tools that ``tools/README.rst`` lists::
+On a clean clone of commit ``3b6288e`` with its history, with the tools that
+its ``tools/README.rst`` lists::
 
     make signoff                      # both grades to GDS, every sign-off and own check
     make handoff                      # the 140 MHz views, checked
     make handoff GRADE=160            # the 160 MHz views, checked
     make handoff-compare GRADE=160    # the 160 MHz abstracts held to the 140 MHz ones
 
-To build the 160 MHz grade alone, run ``make grade GRADE=160``, then
+The clone needs its history, because the flow rebuilds release 1.0 from
+commit ``c069b8e`` (``make release-base``), patches it to release 1.1, adds
+the spares of release 1.2 and makes the metal-only change of release 1.3. To
+build the 160 MHz grade alone, run ``make grade GRADE=160``, then
 ``make grade-signoff OUTLINE=tical GRADE=160`` and the same with
 ``OUTLINE=tical_narrow``. It works in ``build/grade_160/`` and leaves the
 140 MHz build as it is.
@@ -179,9 +572,10 @@ edges returned ACCEPTED with NOT_READY clear, its request was withdrawn at the
 next edge, and the next frame reported DROPPED, although no port may accept a
 transfer while the logic behind it is in reset. The copy's clear is now the
 AND of the ring domain's reset and ``main_rst_n``, so it clears at once and is
-still released through its two flip-flops. The RTL change is
-``eco/ring_reset.patch`` to the release 1.2 RTL. The figures come from commit
-``fbaaee7``, which run ``signoff-1.3`` rebuilt from a clean clone.
+still released through its two flip-flops. The RTL change is kept in the
+release commit as ``eco/ring_reset.patch`` to the release 1.2 RTL. The figures
+come from commit ``fbaaee7``, which run ``signoff-1.3`` rebuilt from a clean
+clone.
 
 What changed at the ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,8 +622,21 @@ Masks
 
 Six masks change in both outlines: Via1, Metal2, Via2, Metal3, Via3 and
 Metal4. Via1 to Metal3 carry the new wires. Via3 and Metal4 only lose the
-stubs that the changed nets no longer need. Every base layer, Metal1 and every
-layer from Via4 up keep the masks of release 1.2 (own check ``check-masks``).
+stubs that the changed nets no longer need (a tie net's jumper to the used
+gate in both layouts, and in the wide one the ring reset's branch to the two
+clears). Holding those nets to Metal3 would have removed their Metal5 wires
+too (run ``metal-1.3``). Every base layer, Metal1 and every layer from Via4 up
+keep the masks of release 1.2 (own check ``check-masks``). The check compares
+each GDS with release 1.2's layer by layer, and was seen to fail on a moved
+cell and on a removed filler (run ``mask-check``).
+
+A mask shop that holds the masks of release 1.2 remakes the six changed masks
+and reuses every other.
+
+The used group is no longer complete, so the reach to the complete groups
+grows around it to 242.9 um in the wide layout and 204.2 um in the narrow
+one, above the 150 um of the plan. ``check-spares`` holds the used spare to
+the change's record and prints that reach (run ``spare-check-1.3``).
 
 Views
 ~~~~~
@@ -301,6 +708,26 @@ cells removed, moved or resized        0               0
 nets routed again                      558             609
 =====================================  ==============  ================
 
+The plan derives a grid from the final layout of release 1.1 (specification,
+section Spare cells). Its pitch was 131 um in the wide outline, with its
+origin a quarter pitch off, and 125 um in the narrow one, and every logic cell
+lay within 144.7 um (wide) and 144.1 um (narrow) of a grid point. Placed, the
+cells of a group lie up to 36.1 um (wide) and 40.7 um (narrow) from its
+centre, and the worst cell of both outlines stands in the capture channel
+(``check-spares`` in run ``signoff-1.2``). The groups kept off 159 gcells in
+the wide outline and 193 in the narrow one, where the global route of release
+1.0, which release 1.1 kept, put more Metal2 wires than there are free tracks:
+in the gap between the two SRAMs of the upper stage bank and east of that
+bank, and in the narrow outline also in the gap of the lower bank and in two
+gcells beside the keep-out. The own check ``check-spares`` was
+seen to fail on a layout without one group and on one with an open spare
+input (run ``spare-check``).
+
+The frozen tables of the sign-off cannot name the 2,302 (wide) and 2,029
+(narrow) filler cells that gave way to the spares, because the frozen check
+does not count filler cells as changes and fails on a name that matches none
+(run ``spares-1.2``). Each table counts them in its comment.
+
 The views gain ``tical_spares.csv``, the list of the spares with their
 places, and every timing model now carries the block's leakage. No pin and
 no area of the models changed.
@@ -333,8 +760,9 @@ Release 1.1 refuses window words past the 256th (design review, finding
 V11-1). It is a functional ECO of both released layouts of release 1.0, not a
 new implementation: the placement, the clock tree, the scan chains, the pins
 and the outline of release 1.0 are kept, and only the logic of the changed
-registers is new. The figures come from commit ``ebc488f``, which run
-``signoff-1.1`` rebuilt from a clean clone.
+registers is new. The RTL change is kept in the release commit as
+``eco/window_overrun.patch`` to the release 1.0 RTL. The figures come from
+commit ``ebc488f``, which run ``signoff-1.1`` rebuilt from a clean clone.
 
 What changed at the ports and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +840,10 @@ Known limits
 ~~~~~~~~~~~~
 
 The known limits of release 1.0 below still hold, except that the timing
-models are now compared with the block's own timing in every hand-off.
+models are now compared with the block's own timing in every hand-off. None of
+the drawn mutants lies in the logic that release 1.1 changed, and ten mutants
+of that logic made by hand are all caught by the ``window`` run (run
+``window-overrun``).
 
 Building release 1.1 and release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,6 +890,12 @@ The narrow outline is an ECO of the wide layout. It keeps the wide netlist
 after scan stitching, adding only repair buffers, sizes, clock-tree cells,
 tie cells, antenna diodes and fill, and its north, west and south pins have
 exactly the wide coordinates.
+
+The plan estimated about 32,000 cells. The first synthesis gave 42,286 cells
+at ``TONES`` = 16, 5,812 of them inverters and 1,748 buffers, and 41,771 at
+``TONES`` = 8, so the tone count moves the size by about 1%. ``TONES`` stays
+at the planned 16, because 8 tones would halve what the solver can fit for a
+saving of 515 cells.
 
 
 Runs that sign it

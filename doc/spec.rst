@@ -532,11 +532,12 @@ Speed grades
 ------------
 
 The block is built in two speed grades that differ only in the period of
-``clk``. The 140 MHz grade is the block of releases 1.0 to 1.3. The 160 MHz
-grade, added in release 1.4, serves a digitizer of 1.28 GS/s, because the
-sample bus carries eight samples a ``clk`` cycle. Each grade comes in both
-outlines (section Outline change), and each pair of grade and outline is a
-level with its own sign-off configuration.
+``clk``. The 140 MHz grade serves a digitizer of 1.12 GS/s and the 160 MHz
+grade, added in release 1.4, one of 1.28 GS/s, because the sample bus carries
+eight samples a ``clk`` cycle. Since release 1.5 both grades are built from
+the same RTL by the same flow, and they differ only in their settings. Each
+grade comes in both outlines (section Outline change), and each pair of grade
+and outline is a level with its own sign-off configuration.
 
 ==================================  ===========================  ===================================
 figure                              140 MHz grade                160 MHz grade
@@ -551,18 +552,20 @@ synthesis period                    7.142 ns                     6.05 ns
 setup margin of the wide repair     none                         0.2 ns
 setup margin of the narrow repair   none                         0.05 ns
 signed off at                       7.142 ns                     6.25 ns
+build folder                        ``build/grade_140/``         ``build/grade_160/``
+utilization in the fixed outline    reported                     reported
 ==================================  ===========================  ===================================
 
-Both grades are made from the RTL of release 1.3 at ``TONES`` = 16, so the
+Both grades are made from the RTL of release 1.5 at ``TONES`` = 16, so the
 function, every cycle count, the ports, the registers and the reset values
 are the same. Clocks and modes keep their names, and only the period of
 ``clk`` in mode ``func`` changes. The port budgets in ns (``smp_`` 3.2 ns in,
 ``coef_`` 2.9 ns in and out, ``ring_`` 10 ns), the clock uncertainty (0.21 ns
 setup, 0.05 ns hold), the 5% derate for on-chip variation and scan shift at
 25 MHz are common to both. The outlines, the SRAM positions, the keep-out, the
-power grid and every pin of an outline are those of its 140 MHz layout, so a
-chip floorplan takes either grade. Each grade has its own netlist, layout and
-timing models.
+power grid and every pin of an outline are the same in both grades and equal
+to release 1.4's, so a chip floorplan takes either grade in place of release
+1.4. Each grade has its own netlist, layout and timing models.
 
 The constraints set the ``clk`` period once, from ``CLK_PERIOD_NS`` (7.142 ns
 when it is not set), and the clock, the bounds on the crossings and the reset
@@ -574,8 +577,8 @@ Synthesis period
 
 The narrow layout can only repair and buffer the wide layout's scan-inserted
 netlist (section Outline change), so it inherits whatever margin the wide
-netlist leaves. At 140 MHz the narrow layout ended 0.18 ns behind the wide one
-(+0.721 against +0.899 ns). With that netlist at 6.25 ns the butterfly's
+netlist leaves. At 140 MHz the narrow layout of release 1.3 ended 0.18 ns
+behind the wide one (+0.721 against +0.899 ns). With that netlist at 6.25 ns the butterfly's
 multiply path of the narrow layout would miss setup by 0.17 ns (design review,
 SG-2). Synthesis and the wide layout's repair therefore aim at about 6.05 ns,
 with 0.2 ns of setup margin in the repair, and the narrow repair keeps 0.05 ns
@@ -602,11 +605,14 @@ input                   budget  left at 7.142    left at 6.25
 
 ``coef_ready`` is the tighter of the two. Its path takes about 12 stages and
 ends in the load enable of the 64 coefficient output registers, a net of 65
-loads. In the narrow outline it was predicted at
-about -0.05 ns (design review, SG-3), so the narrow repair keeps that enable's
-buffer tree near the east pins. The outputs ``coef_valid`` and ``coef_data``
-keep 3.14 ns before the derate for their clock to output and wire, and the
-ring ports are timed against ``ring_clk``, which does not change.
+loads. In the narrow outline it was predicted at about -0.05 ns (design
+review, SG-3), and the review asked the narrow repair to keep that enable's
+buffer tree near the east pins. No setting does so, and the path meets its
+budget without it. A clock gate's clock pin leads its registers by about
+1 ns, so ``coef_ready`` must not feed a gate's enable (design review, PR-4).
+The outputs ``coef_valid`` and ``coef_data`` keep 3.14 ns before the
+derate for their clock to output and wire, and the ring ports are timed
+against ``ring_clk``, which does not change.
 
 The SRAM reads are the other tight paths. The SRAM clock pins are clocked
 0.7 ns ahead of the registers in both grades, modelled as a latency of -0.7 ns
@@ -634,34 +640,43 @@ the read slack that the layouts reach.
 Building a grade
 ~~~~~~~~~~~~~~~~
 
-Without ``GRADE`` the flow builds the 140 MHz grade exactly as before, and
-``make signoff`` rebuilds its layouts byte for byte. You build the 160 MHz
-grade with ``make grade GRADE=160``, which works in ``build/grade_160/`` from
-synthesis on and does not touch the 140 MHz build. Its steps are:
+You build a grade with ``make grade GRADE=140`` or ``make grade GRADE=160``,
+and 140 is the default. Each grade works in its own folder,
+``build/grade_140/`` or ``build/grade_160/``, from synthesis on, so one grade
+never touches the other's build. Its steps are:
 
-1. Synthesis of the release 1.3 RTL at 6.05 ns into ``build/grade_160/synth/``.
-2. The wide layout with the settings of the 140 MHz wide flow, the clock period
-   and the repair margin aside. The die, the SRAM positions, the keep-out, the
-   grid and the pins come out as in the 140 MHz layout.
-3. The narrow layout from the wide grade's database after scan stitching and
-   before repair, by the same outline change as at 140 MHz. It takes the pins
-   of the wide grade's final layout.
-4. The ECO stage of each outline, then the spare groups, placed in the grade's
-   own flow from its own route by the rules of section Spare cells (20 cells a
-   group, every logic cell within 150 um of a complete group, 1% to 3% of the
-   cells).
+1. Synthesis of the release 1.5 RTL at the grade's synthesis period, 7.142 ns
+   or 6.05 ns, into ``synth/`` of the grade's folder.
+2. The wide layout with the common flow settings and the grade's clock
+   period and repair margin. The die, the SRAM positions, the keep-out, the
+   grid and the pins come out as in release 1.4.
+3. The narrow layout from the wide layout's database after scan stitching and
+   before repair, by the outline change (section Outline change). It takes
+   the pins of the wide layout's final DEF.
+4. The ECO stage of each outline, then the spare groups, placed in the
+   grade's flow from the layout's own route by the rules of section Spare
+   cells (20 cells a group, every logic cell within 150 um of a complete
+   group, 1% to 3% of the cells).
 
-The final layouts are the ``base_spare`` and ``narrow_spare`` results of
-``build/grade_160/flow/``. ``make grade-signoff OUTLINE=tical GRADE=160`` (and
-``OUTLINE=tical_narrow``) judges one of them with its sign-off configuration.
-The grade holds the change of release 1.3 in its synthesized logic, so none of
-its spares is used.
+The final layouts are the ``base_spare`` and ``narrow_spare`` results of the
+grade's ``flow/`` folder. ``make grade-signoff OUTLINE=tical GRADE=140`` (and
+``OUTLINE=tical_narrow``, and ``GRADE=160``) judges one of them with its
+sign-off configuration. The wide layouts are judged against their own
+synthesis with no frozen table. Each narrow layout has a frozen check of its
+ports, logic and pin order against the wide database of the same grade after
+scan stitching, with the spare flip-flops excepted, because the groups are
+added after the ECO stage (design review, PR-3). The changes of releases 1.1
+and 1.3 are part of the synthesized RTL, so no spare is used.
 
-The floorplan step of the 140 MHz grade stops unless the synthesized cells fill
-50% of the free area within one point (section RTL freeze). That figure
-belongs to the 140 MHz netlist, and the grade's netlist, synthesized at
-6.05 ns, is not sized to it, so the grade's flow prints its utilization in the
-fixed outline and does not hold it.
+Up to release 1.4 the floorplan step of the 140 MHz grade stopped unless the
+synthesized cells filled 50% of the free area within one point (section RTL
+freeze). That figure belongs to the netlist of the freeze. The netlists of
+release 1.5 are not sized to it in either grade, so both flows print their
+utilization in the fixed outline and do not hold it.
+
+The 140 MHz layouts of releases 1.1 to 1.4 were made from those of release
+1.0 by ECOs and are no longer built here. You rebuild them from their own
+release commits (release notes).
 
 
 Derived sizes
