@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from abstract_record import GENERATED, Unreadable, read_def, read_record
+
 
 def read_pins(path):
     """Signal pins of a DEF as name: (layer, x1, y1, x2, y2) in DEF units, and the die."""
@@ -44,42 +46,63 @@ def edge_of(box, die):
     return min(distances, key=distances.get)
 
 
+# Read every pin of a layout, or of the record of a released one
+def read_layout(path):
+    try:
+        with open(path, errors="replace") as file:
+            first = file.readline()
+        return read_record(path) if first.startswith(GENERATED) else read_def(path)
+    except (OSError, Unreadable) as error:
+        print(f"compare_pins: FAIL {error}", flush=True)
+        sys.exit(1)
+
+
 one_outline = "--identical" in sys.argv[1:]
 parser = argparse.ArgumentParser()
 parser.add_argument("--wide", required=not one_outline, help="final DEF of the wide outline")
 parser.add_argument("--narrow", required=not one_outline, help="final DEF of the narrow outline")
 parser.add_argument("--identical", nargs=2, metavar=("REFERENCE", "LAYOUT"),
-                    help="two final DEFs of one outline, whose pins and die must be identical")
+                    help="the record or final DEF of a released layout and a final DEF of the same outline, "
+                         "whose pins and die must be identical")
 arguments = parser.parse_args()
 
-# Compare two layouts of one outline exactly
+# Compare a layout with a release of its outline exactly
+# Every pin counts here, the supply pins with all their shapes.
 if one_outline:
     if arguments.wide or arguments.narrow:
         parser.error("--identical takes no --wide or --narrow")
     reference_path, layout_path = arguments.identical
-    reference, reference_die, reference_units = read_pins(reference_path)
-    layout, layout_die, layout_units = read_pins(layout_path)
-    print(f"compare_pins: {len(reference)} pins in {reference_path}, {len(layout)} in {layout_path}", flush=True)
+    reference = read_layout(reference_path)
+    layout = read_layout(layout_path)
+    print(f"compare_pins: {len(reference['pins'])} pins in {reference_path}, {len(layout['pins'])} in {layout_path}",
+          flush=True)
     failures = []
-    if reference_units != layout_units:
-        failures.append(f"units {reference_units} and {layout_units}")
-    if reference_die != layout_die:
-        failures.append(f"die {reference_die} against {layout_die}")
-    for name in sorted(set(reference) - set(layout)):
+    if reference["units"] != layout["units"]:
+        failures.append(f"units {reference['units']} and {layout['units']}")
+    if reference["die"] != layout["die"]:
+        failures.append(f"die {reference['die']} against {layout['die']}")
+    for name in sorted(set(reference["pins"]) - set(layout["pins"])):
         failures.append(f"{name} only in the reference")
-    for name in sorted(set(layout) - set(reference)):
+    for name in sorted(set(layout["pins"]) - set(reference["pins"])):
         failures.append(f"{name} only in the layout")
-    for name in sorted(set(reference) & set(layout)):
-        if layout[name] != reference[name]:
-            failures.append(f"{name} {reference[name]} in the reference, {layout[name]} in the layout")
+    for name in sorted(set(reference["pins"]) & set(layout["pins"])):
+        before, after = reference["pins"][name], layout["pins"][name]
+        if (before["direction"], before["use"]) != (after["direction"], after["use"]):
+            failures.append(f"{name} is {before['direction']} {before['use']} in the reference, "
+                            f"{after['direction']} {after['use']} in the layout")
+        if sorted(before["shapes"]) != sorted(after["shapes"]):
+            shown = [f"{len(shapes)} shapes" if len(shapes) > 2 else " ".join(map(str, shapes))
+                     for shapes in (sorted(before["shapes"]), sorted(after["shapes"]))]
+            failures.append(f"{name} {shown[0]} in the reference, {shown[1]} in the layout")
     for failure in failures[:20]:
         print(f"compare_pins: FAIL {failure}", flush=True)
     if failures:
         print(f"compare_pins: FAIL {len(failures)} differences", flush=True)
         sys.exit(1)
-    left, bottom, right, top = (value / reference_units for value in reference_die)
-    print(f"compare_pins: PASS {len(reference)} pins identical in layer and coordinates, "
-          f"die ({left:.2f} {bottom:.2f}) ({right:.2f} {top:.2f}) um identical", flush=True)
+    left, bottom, right, top = (value / reference["units"] for value in reference["die"])
+    supply = sum(pin["use"] in ("POWER", "GROUND") for pin in reference["pins"].values())
+    print(f"compare_pins: PASS {len(reference['pins'])} pins ({supply} supply) identical in direction, layer and "
+          f"coordinates, die ({left:.2f} {bottom:.2f}) ({right:.2f} {top:.2f}) um identical", flush=True)
     sys.exit(0)
 
 wide, wide_die, wide_units = read_pins(arguments.wide)

@@ -9,6 +9,8 @@ from collections import Counter, defaultdict
 
 import klayout.db as db
 
+from abstract_record import read_record, Unreadable as RecordUnreadable
+
 # Differences up to these count as unchanged
 # The models round the capacitance attribute to 0.1 fF, so one rounding step
 # stays within the tolerance, with a small margin for the floating-point
@@ -176,7 +178,25 @@ def compare_antenna(previous, current, names):
         say(f"lef:   antenna of {name}: {listed(items)}")
 
 
-def compare_lef(previous, current, breaks, same_abstract):
+# List the antenna data of a LEF that is compared with a record
+def list_antenna(current):
+    pins = defaultdict(set)
+    largest = {}
+    for name, pin in current["pins"].items():
+        for key, value in pin["antenna"].items():
+            statement = key.split()[0]
+            pins[statement].add(name)
+            if isinstance(value, float) and value > largest.get(statement, (-1.0,))[0]:
+                largest[statement] = (value, name, key.split()[-1])
+    carried = set().union(*pins.values()) if pins else set()
+    say(f"lef: antenna data on {len(carried)} of {len(current['pins'])} pins, which the record does not hold")
+    for statement in sorted(pins):
+        value = largest.get(statement)
+        say(f"lef:   {statement}: {len(pins[statement])} pins"
+            + (f", largest {value[0]:g} at {value[1]} on {value[2]}" if value else ""))
+
+
+def compare_lef(previous, current, breaks, same_abstract, record=False):
     say(f"lef: macro {previous['name']} against {current['name']}, {len(previous['pins'])} and "
         f"{len(current['pins'])} pins")
     if previous["name"] != current["name"]:
@@ -186,7 +206,8 @@ def compare_lef(previous, current, breaks, same_abstract):
         breaks.append(f"lef size {size[0]} x {size[1]} um became {size[2]} x {size[3]} um")
     else:
         say(f"lef: size {size[0]} x {size[1]} um in both")
-    for key in sorted(set(previous["properties"]) | set(current["properties"])):
+    properties = [] if record else sorted(set(previous["properties"]) | set(current["properties"]))
+    for key in properties:
         value = previous["properties"].get(key)
         if current["properties"].get(key) != value:
             say(f"lef: {key} {value} became {current['properties'].get(key)}")
@@ -211,14 +232,16 @@ def compare_lef(previous, current, breaks, same_abstract):
             gone = [shape_text(*shape) for shape in sorted(set(before["shapes"]) - set(after["shapes"]))]
             new = [shape_text(*shape) for shape in sorted(set(after["shapes"]) - set(before["shapes"]))]
             moved.append(f"{name}: {listed(gone) or 'nothing'} became {listed(new) or 'nothing'}")
-        if before["antenna"] != after["antenna"]:
+        if before["antenna"] != after["antenna"] and not record:
             antenna.append(name)
     for line in moved:
         breaks.append(f"lef pin shapes of {line}")
     if not moved and pins[0] == pins[1]:
         shapes = sum(len(pin["shapes"]) for pin in current["pins"].values())
         say(f"lef: {len(pins[1])} pins with the same direction, use, layers and {shapes} shapes")
-    if antenna:
+    if record:
+        list_antenna(current)
+    elif antenna:
         say(f"lef: antenna data differ on {len(antenna)} pins: {listed(antenna)}")
     elif same_abstract:
         say(f"lef: antenna data equal on {len(pins[0] & pins[1])} pins")
@@ -600,36 +623,64 @@ def compare_netlists(previous, current):
         say(f"netlist: {len(assigns)} assignments differ: {listed(sorted(assigns))}")
 
 
+# Take the abstract of a release record as the previous LEF
+# The record holds no properties, shape classes or antenna data, so those
+# are not compared.
+def record_lef(record):
+    pins = {name: {"name": name, "direction": pin["direction"], "use": pin["use"], "shape": None,
+                   "shapes": pin["shapes"], "antenna": {}} for name, pin in record["lef_pins"].items()}
+    obstructions = defaultdict(list)
+    for layer, kind, values in record["obstructions"]:
+        obstructions[layer].append((kind, values))
+    return {"name": record["macro"], "size": record["size"], "pins": pins, "obstructions": obstructions,
+            "properties": {}}
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--previous", required=True, help="hand-off folder of the previous release")
+source = parser.add_mutually_exclusive_group(required=True)
+source.add_argument("--previous", help="hand-off folder of the previous release")
+source.add_argument("--record", help="abstract record of the previous release, which holds no models or netlist")
 parser.add_argument("--current", required=True, help="hand-off folder of this release")
-parser.add_argument("--corners", nargs="+", required=True)
+parser.add_argument("--corners", nargs="+", default=[])
 parser.add_argument("--same-abstract", action="store_true",
                     help="fail on any difference of the LEF's size, pins, properties or obstructions, "
                          "and report its antenna data pin by pin")
 args = parser.parse_args()
+if args.previous and not args.corners:
+    parser.error("--previous needs --corners")
 
 # Read every view first
 # A view that is missing or cannot be read stops the comparison with exit 2.
-say(f"previous {args.previous}")
+say(f"previous {args.previous or args.record}")
 say(f"current {args.current}")
 try:
-    lefs = [read_lef(os.path.join(folder, "tical.lef")) for folder in (args.previous, args.current)]
-    models = {corner: [liberty_model(os.path.join(folder, f"tical_{corner}.lib"))
-                       for folder in (args.previous, args.current)] for corner in args.corners}
-    netlists = [read_netlist(os.path.join(folder, "tical.v")) for folder in (args.previous, args.current)]
-except Unreadable as error:
+    if args.record:
+        lefs = [record_lef(read_record(args.record)), read_lef(os.path.join(args.current, "tical.lef"))]
+        models = {}
+        netlists = None
+    else:
+        lefs = [read_lef(os.path.join(folder, "tical.lef")) for folder in (args.previous, args.current)]
+        models = {corner: [liberty_model(os.path.join(folder, f"tical_{corner}.lib"))
+                           for folder in (args.previous, args.current)] for corner in args.corners}
+        netlists = [read_netlist(os.path.join(folder, "tical.v")) for folder in (args.previous, args.current)]
+except (Unreadable, RecordUnreadable) as error:
     say(f"FAIL {error}")
     sys.exit(2)
 
 breaks = []
-compare_lef(*lefs, breaks, args.same_abstract)
+same_abstract = args.same_abstract or bool(args.record)
+compare_lef(*lefs, breaks, same_abstract, record=bool(args.record))
 for corner, (previous, current) in models.items():
     compare_liberty(corner, previous, current)
-compare_netlists(*netlists)
+if netlists:
+    compare_netlists(*netlists)
 for line in breaks:
     say(f"FAIL {line}")
-say(f"{'FAIL' if breaks else 'PASS'} {len(breaks)} differences in the LEF "
-    f"{'size, pins, properties or obstructions' if args.same_abstract else 'size or pins'}; "
-    f"antenna data, timing and netlist differences are reported only")
+if args.record:
+    say(f"{'FAIL' if breaks else 'PASS'} {len(breaks)} differences in the LEF size, pins or obstructions "
+        f"against the record; antenna data are listed only")
+else:
+    say(f"{'FAIL' if breaks else 'PASS'} {len(breaks)} differences in the LEF "
+        f"{'size, pins, properties or obstructions' if same_abstract else 'size or pins'}; "
+        f"antenna data, timing and netlist differences are reported only")
 sys.exit(1 if breaks else 0)
