@@ -3,12 +3,13 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/tical/base")
+RESULTS = os.path.join(ROOT, "build/grade_140/flow/results/ihp-sg13g2/tical/base")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
 
 
@@ -21,7 +22,8 @@ def require(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", default=os.path.join(RESULTS, "6_final.v"))
-parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/xprop"))
+parser.add_argument("--period", type=float, default=7.142, help="clk period in ns")
+parser.add_argument("--build", default=os.path.join(ROOT, "build/grade_140/checks/xprop"))
 parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/run_simulation.sh"))
 arguments = parser.parse_args()
 
@@ -51,16 +53,24 @@ for name, sources in runs.items():
         if name == "netlist":
             handle.write("+define+NETLIST\n")
         handle.writelines(f"{path}\n" for path in [bench] + sources + models)
-    print(f"xprop: {name} from {sources[0] if name == 'netlist' else 'rtl/'}", flush=True)
-    status = subprocess.run(shlex.split(arguments.simulator) + [build, file_list, "xprop_tb"]).returncode
+    print(f"xprop: {name} from {sources[0] if name == 'netlist' else 'rtl/'}, clk at {arguments.period:g} ns",
+          flush=True)
+    status = subprocess.run(shlex.split(arguments.simulator)
+                            + [build, file_list, "xprop_tb", f"+period_ns={arguments.period}"]).returncode
     log = os.path.join(build, "xprop_tb.log")
     lines = open(log).read().splitlines() if os.path.isfile(log) else []
     for line in lines:
         if "xprop_tb:" in line:
             print(f"    {line}", flush=True)
-    if status == 0 and "XPROP PASS" in lines:
+
+    # Hold the run to the period that it was given
+    ran_at = [float(found) for line in lines for found in re.findall(r"xprop_tb: clk period ([0-9.]+) ns", line)]
+    if status == 0 and "XPROP PASS" in lines and ran_at and abs(ran_at[0] - arguments.period) < 0.0005:
         print(f"xprop: {name} PASS", flush=True)
         passed += 1
+    elif status == 0 and "XPROP PASS" in lines:
+        stated = f"ran clk at {ran_at[0]:g} ns" if ran_at else "stated no clk period"
+        print(f"xprop: {name} FAIL, the bench {stated}, not at {arguments.period:g} ns ({log})", flush=True)
     else:
         print(f"xprop: {name} FAIL, exit {status} ({log})", flush=True)
 

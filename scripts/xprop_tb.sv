@@ -4,7 +4,6 @@
 
 module xprop_tb;
 
-  localparam real        CLK_PERIOD_NS  = 7.142;
   localparam real        RING_PERIOD_NS = 20.0;
   localparam real        RESET_NS       = 80.0;
   localparam int         IDLE_CYCLES    = 1000;
@@ -49,16 +48,24 @@ module xprop_tb;
   );
 
   // Ring node's copy of the main reset, under each design's names
+  // The netlist is read at the flip-flops' outputs, because repair may give
+  // the net behind a flip-flop another name (scan_out_port_7 for q in one
+  // layout).
 `ifdef NETLIST
-  wire main_copy_stage = dut.\u_ring_node.u_main_reset_sync.stage ;
-  wire main_copy_q     = dut.\u_ring_node.u_main_reset_sync.q ;
+  wire main_copy_stage = dut.\u_ring_node.u_main_reset_sync.stage$_DFF_PN0_ .Q;
+  wire main_copy_q     = dut.\u_ring_node.u_main_reset_sync.q$_DFF_PN0_ .Q;
 `else
   wire main_copy_stage = dut.u_ring_node.u_main_reset_sync.stage;
   wire main_copy_q     = dut.u_ring_node.u_main_reset_sync.q;
 `endif
 
   // Clocks, ring_clk started off the clk edges
-  always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+  real clk_period_ns = 7.142;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #3.3;
@@ -178,7 +185,8 @@ module xprop_tb;
     smp_valid = 1'b0;
     coef_ready = 1'b0;
     ring_in_valid = 1'b0;
-    $display("[%0t] xprop_tb: both resets asserted for %0.0f ns", $realtime, RESET_NS);
+    $display("[%0t] xprop_tb: clk period %0.3f ns, both resets asserted for %0.0f ns", $realtime, clk_period_ns,
+             RESET_NS);
     #(RESET_NS);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
