@@ -39,17 +39,15 @@ tones-check:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/tones_check.sh $(PROJECT_ROOT)/build/tones
 
 # Rebuild both outlines of both grades to GDS, run the sign-off command and every own check
-# Release 1.3 comes first, since the grade's own checks compare its pins with
-# release 1.3's layouts.
+# Each grade is built, judged and checked before the next one starts.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-full OUTLINE=tical || status=1; \
-	$(MAKE) --no-print-directory signoff-full OUTLINE=tical_narrow || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory grade GRADE=160 || status=1; \
-	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical GRADE=160 || status=1; \
-	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical_narrow GRADE=160 || status=1; \
-	$(MAKE) --no-print-directory own-checks GRADE=160 || status=1; \
+	for grade in 140 160; do \
+	    $(MAKE) --no-print-directory grade GRADE=$$grade || status=1; \
+	    $(MAKE) --no-print-directory grade-signoff OUTLINE=tical GRADE=$$grade || status=1; \
+	    $(MAKE) --no-print-directory grade-signoff OUTLINE=tical_narrow GRADE=$$grade || status=1; \
+	    $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; \
+	done; \
 	$(MAKE) --no-print-directory tones-check || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \
 	exit $$status

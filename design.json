@@ -87,7 +87,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_140.mk",
     "sdc": [
       "constraints/tical_func.sdc"
     ]

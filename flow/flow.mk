@@ -7,40 +7,39 @@ include $(PROJECT_ROOT)/tools/tools.mk
 
 # Outline
 # The wide outline is built from the RTL. The narrow one is an ECO of the
-# wide layout, in a flow variant of its own.
+# wide layout of the same grade, in a flow variant of its own.
 OUTLINE ?= tical
 ifeq ($(OUTLINE),tical_narrow)
 FLOW_VARIANT = narrow
-FLOW_CONFIG = $(PROJECT_ROOT)/flow/narrow$(GRADE_SUFFIX).mk
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/narrow_$(GRADE).mk
 FLOW_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/narrow.mk $(GRADE_CONFIG_FILES)
 else
 FLOW_VARIANT ?= base
-FLOW_CONFIG = $(PROJECT_ROOT)/flow/config$(GRADE_SUFFIX).mk
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/config_$(GRADE).mk
 FLOW_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(GRADE_CONFIG_FILES)
 endif
 FLOW_THREADS ?= 8
 
 # Speed grade
-# The 140 MHz grade is the default. The 160 MHz grade (GRADE=160) is a build
-# of its own from synthesis on, with its own settings and build folder, so
-# the 140 MHz layouts and their byte checks stay as they are. Its levels are
-# the outline's name with the grade appended.
-GRADE ?=
-ifeq ($(GRADE),160)
-include $(PROJECT_ROOT)/flow/grade_160.mk
+# Each grade is a build of its own from synthesis on, with its own settings
+# and build folder. The 140 MHz grade is the default and its levels carry
+# the outline's name. The levels of the 160 MHz grade (GRADE=160) have the
+# grade appended.
+GRADE ?= 140
+ifeq ($(GRADE),140)
+GRADE_SUFFIX =
+else ifeq ($(GRADE),160)
 GRADE_SUFFIX = _160
-GRADE_BUILD = $(PROJECT_ROOT)/build/grade_160
-GRADE_CONFIG_FILES = $(PROJECT_ROOT)/flow/grade_160.mk $(FLOW_CONFIG)
+else
+$(error GRADE is 140 or 160, not $(GRADE))
+endif
+include $(PROJECT_ROOT)/flow/grade_$(GRADE).mk
+GRADE_BUILD = $(PROJECT_ROOT)/build/grade_$(GRADE)
+GRADE_CONFIG_FILES = $(PROJECT_ROOT)/flow/grade_$(GRADE).mk $(FLOW_CONFIG)
 SYNTH_DIR = $(GRADE_BUILD)/synth
 FLOW_WORK = $(GRADE_BUILD)/flow
 STAMP_DIR = $(GRADE_BUILD)/stamps
-else ifneq ($(GRADE),)
-$(error GRADE is empty for 140 MHz or 160)
-endif
 LEVEL = $(OUTLINE)$(GRADE_SUFFIX)
-SYNTH_PERIOD_NS ?=
-SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
-FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tical/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/tical/$(FLOW_VARIANT)
@@ -70,7 +69,7 @@ ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
        $(addprefix -o ,$(wildcard $(PROJECT_ROOT)/flow/*.tcl $(PROJECT_ROOT)/flow/*.mk))
 
 .PHONY: synth floorplan place cts route final eco check-placed equivalence check-floorplan \
-        signoff-early signoff-full layout-image pin-table flow-clean
+        signoff-early layout-image pin-table flow-clean
 
 # Synthesize the RTL at the slow corner
 # Synthesis reads a copy of the sources, which the equivalence check of the
@@ -81,7 +80,6 @@ SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 # content_stamp gives a file whose date moves only when the content of the
 # listed files or the extra text changes, so a checkout that only touches
 # dates redoes nothing.
-STAMP_DIR ?= $(PROJECT_ROOT)/build/stamps
 content_stamp = $(shell mkdir -p $(STAMP_DIR) && digest=$$({ cat $(2); echo "$(3)"; } | sha1sum | cut -c1-40) && \
     { [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$digest" ] || echo $$digest > $(STAMP_DIR)/$(1); } && \
     echo $(STAMP_DIR)/$(1))
@@ -100,7 +98,7 @@ $(SYNTH_DIR)/tical.v: $(call content_stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS) $(PROJ
 	SRAM_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RTL_FILES="$(SYNTH_SOURCES)" DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" SDC_FILE=$(FUNC_SDC) \
-	$(if $(SYNTH_PERIOD_NS),CLK_PERIOD_NS=$(SYNTH_PERIOD_NS)) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	tail -5 $(SYNTH_DIR)/synth.log
 
 # Hand the netlist to the flow
@@ -158,14 +156,14 @@ NARROW_INPUTS = $(WIDE_RESULTS)/3_3_place_gp.odb $(WIDE_RESULTS)/2_floorplan.sdc
                 $(call content_stamp,narrow_floorplan,$(NARROW_SCRIPTS))
 
 $(WIDE_RESULTS)/3_3_place_gp.odb $(WIDE_RESULTS)/2_floorplan.sdc $(WIDE_FINAL)/6_final.def $(WIDE_RECORD):
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=tical
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=tical GRADE=$(GRADE)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(NARROW_INPUTS)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp $(WIDE_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/2_floorplan.sdc
 	rm -f $(WIDE_RESULTS)/3_3_place_gp.odb.def
-	$(ORFS) FLOW_VARIANT=base DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk 3_3_place_gp.odb.def
+	$(ORFS) FLOW_VARIANT=base DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config_$(GRADE).mk 3_3_place_gp.odb.def
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/narrow_floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan \
 	    NARROW_START_DB=$(WIDE_RESULTS)/3_3_place_gp.odb WIDE_FINAL_DEF=$(WIDE_FINAL)/6_final.def WIDE_RECORD=$(WIDE_RECORD)
 	test -s $@
@@ -226,8 +224,8 @@ eco: final $(ECO_RESULTS)/6_1_fill.odb
 ifeq ($(GRADE),160)
 LAYOUT_IMAGES = doc/layout_tical_160.png:1000:base_spare doc/layout_tical_narrow_160.png:1000:narrow_spare
 else
-LAYOUT_IMAGES = doc/layout.png:500:base_metal doc/layout_tical.png:1000:base_metal \
-                doc/layout_tical_narrow.png:1000:narrow_metal
+LAYOUT_IMAGES = doc/layout.png:500:base_spare doc/layout_tical.png:1000:base_spare \
+                doc/layout_tical_narrow.png:1000:narrow_spare
 endif
 layout-image:
 	@cd $(PROJECT_ROOT) && for image in $(LAYOUT_IMAGES); do \
@@ -244,8 +242,8 @@ layout-image:
 # Write the pin table of both outlines for the integration notes
 pin-table:
 	cd $(PROJECT_ROOT) && python3 scripts/pin_table.py \
-	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_metal/6_final.def \
-	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_metal/6_final.def --output doc/pins.rst
+	    --wide $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare/6_final.def \
+	    --narrow $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare/6_final.def --output doc/pins.rst
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -265,7 +263,7 @@ equivalence: place
 	cd $(PROJECT_ROOT) && SLOW_STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SRAM_SLOW_LIBS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" EQUIV_THREADS=$(FLOW_THREADS) \
-	$(EQUIV_CMD) $(or $(GRADE_BUILD),$(PROJECT_ROOT)/build)/equivalence/$(FLOW_VARIANT) $(FLOW_RESULTS)/3_place.odb.v \
+	$(EQUIV_CMD) $(GRADE_BUILD)/equivalence/$(FLOW_VARIANT) $(FLOW_RESULTS)/3_place.odb.v \
 	    $(SYNTH_DIR)/stages $(SYNTH_SOURCES)
 
 # Hold the placed design to the floorplan and scan targets
@@ -278,32 +276,11 @@ check-floorplan: place
 signoff-early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
-# Build the outline's layout again and judge it
-# The layout is the released one with its functional ECO, its spare cells
-# and then the metal-only change on them, so the ECO's netlist and patch, the
-# patched variant, the spare cells and the change are made again, and the
-# release base is rebuilt whenever it is missing or its commit changed.
-SIGNOFF_RECORD ?=
-signoff-full:
-	$(if $(filter tical_narrow,$(OUTLINE)),,rm -rf $(ECO_ROOT) $(METAL_SOURCE) $(METAL_SYNTH_DIR))
-	rm -rf $(SPARE_ROOT) $(METAL_ROOT)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(PATCH_VARIANT)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(SPARE_VARIANT)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(METAL_VARIANT)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk patch OUTLINE=$(OUTLINE)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spare-start OUTLINE=$(OUTLINE)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk spares OUTLINE=$(OUTLINE)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk metal-eco OUTLINE=$(OUTLINE)
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk metal-check OUTLINE=$(OUTLINE)
-	cd $(PROJECT_ROOT) && signoff run signoff/$(OUTLINE).toml --out build/signoff/$(OUTLINE) -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
-
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \
 	       $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)
 
-include $(PROJECT_ROOT)/flow/release.mk
 include $(PROJECT_ROOT)/flow/spares.mk
-include $(PROJECT_ROOT)/flow/metal.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/reports.mk
 include $(PROJECT_ROOT)/flow/grade.mk

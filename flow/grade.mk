@@ -1,4 +1,4 @@
-# Layouts of the 160 MHz speed grade
+# Layouts of a speed grade
 
 .PHONY: grade grade-layout grade-spares grade-signoff
 
@@ -6,18 +6,18 @@
 # The narrow outline starts from the wide grade's stitched database and
 # takes its pins from the wide grade's final layout.
 grade:
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-layout OUTLINE=tical GRADE=160
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-layout OUTLINE=tical_narrow GRADE=160
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-layout OUTLINE=tical GRADE=$(GRADE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-layout OUTLINE=tical_narrow GRADE=$(GRADE)
 
 # Route, repair and add the spare cells of one outline
 grade-layout:
-	@[ "$(GRADE)" = 160 ] || { echo "grade: FAIL set GRADE=160"; exit 1; }
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=$(OUTLINE) GRADE=160
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-spares OUTLINE=$(OUTLINE) GRADE=160
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=$(OUTLINE) GRADE=$(GRADE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-spares OUTLINE=$(OUTLINE) GRADE=$(GRADE)
 
 grade-spares: $(SPARE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # Judge one outline of the grade
+SIGNOFF_RECORD ?=
 grade-signoff:
 	cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL) -j $(FLOW_THREADS) $(SIGNOFF_RECORD)

@@ -1,24 +1,13 @@
 # Hand-off views for chip integration
 
 # Speed grade
-# With GRADE=160 the same targets make the grade's levels: `make -f
-# flow/flow.mk handoff GRADE=160` writes tical_160 and tical_narrow_160 to
-# build/grade_160/handoff from the grade's spare layouts, and `make -f
-# flow/flow.mk handoff-compare GRADE=160` holds them to the 140 MHz views of
-# the same outline in build/handoff. The grade has no metal-only change, so
-# every spare is free and its own synthesis is the equivalence reference.
-ifeq ($(GRADE),160)
+# `make -f flow/flow.mk handoff` writes tical and tical_narrow to
+# build/grade_140/handoff from the spare layouts of the 140 MHz grade, and
+# GRADE=160 writes tical_160 and tical_narrow_160 to build/grade_160/handoff.
+# No spare is used, so the list marks none, and each grade's own synthesis is
+# the equivalence reference.
 HANDOFF_ROOT ?= $(GRADE_BUILD)/handoff
 HANDOFF_WORK_ROOT ?= $(GRADE_BUILD)/handoff_work
-HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare
-HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare
-HANDOFF_SYNTH_DIR ?= $(SYNTH_DIR)
-HANDOFF_SPARE_RECORD ?=
-HANDOFF_PREVIOUS ?= $(PROJECT_ROOT)/build/handoff
-endif
-
-HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
-HANDOFF_WORK_ROOT ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF_OUTLINES = tical tical_narrow
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -26,19 +15,18 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The flow extracts once, with typical rules, so each corner's parasitics are
 # taken from the sign-off's extraction, and the check holds that run to this
 # layout.
-HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_metal
+HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare
 SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical$(GRADE_SUFFIX)
-HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_metal
+HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare
 SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow$(GRADE_SUFFIX)
-HANDOFF_SYNTH_DIR ?= $(METAL_SYNTH_DIR)
-HANDOFF_SPARE_RECORD ?= --record $(PROJECT_ROOT)/build/metal/$(HANDOFF_OUTLINE)/record.json \
-                        --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+HANDOFF_SYNTH_DIR ?= $(SYNTH_DIR)
+HANDOFF_SPARE_RECORD ?=
 
 # Hold the grade's constraints to its clk period
 # The constraints fall back to their own period when CLK_PERIOD_NS is empty,
 # so a step that read them without it leaves 140 MHz figures in the views.
 DEFAULT_PERIOD_NS = $(shell sed -n 's/^set clk_period *//p' $(PROJECT_ROOT)/constraints/tical_period.sdc)
-HANDOFF_PERIOD_CHECK = $(if $(GRADE),--clk-period $(CLK_PERIOD_NS) --default-period $(DEFAULT_PERIOD_NS))
+HANDOFF_PERIOD_CHECK = --clk-period $(CLK_PERIOD_NS) --default-period $(DEFAULT_PERIOD_NS)
 
 # Take the die and the keep-out from each outline's flow settings
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_DIR)/$(2))
@@ -70,7 +58,7 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 HANDOFF_TARGETS = $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 .PHONY: handoff $(HANDOFF_TARGETS) handoff-collect handoff-abstract handoff-timing handoff-equivalence \
-        check-handoff handoff-model-check handoff-compare
+        check-handoff handoff-model-check handoff-compare abstract-records
 
 # Make the wide outline's views first
 # The narrow outline's check compares its pins with the wide abstract.
@@ -91,8 +79,6 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints, parasitics and spare-cell list
-# The 140 MHz list marks the spares that the change record of release 1.3
-# used.
 handoff-collect:
 	@[ -n "$(HANDOFF_LAYOUT)" ] && [ -n "$(SIGNOFF_RUN)" ] \
 	    || { echo "handoff: FAIL no layout or sign-off run for the outline $(HANDOFF_OUTLINE)"; exit 1; }
@@ -191,18 +177,39 @@ handoff-model-check:
 	cd $(PROJECT_ROOT) && python3 scripts/compare_timing_model.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	    --corners $(HANDOFF_CORNERS) --table $(HANDOFF_WORK)/model_check.csv
 
-# Compare the views of both outlines with those of the previous release
-# A pin or a size that differs breaks the top's integration and fails, while
-# timing and netlist differences are only reported. A speed grade must leave
-# the whole abstract as it is, so there a changed obstruction or antenna
-# figure fails too. Both outlines are compared before the target fails.
+# Compare the abstract of both outlines with release 1.4
+# Each record keeps the die, the pins and the abstract of one level of
+# release 1.4. A size, pin or obstruction that differs breaks the top's
+# integration and fails, while the views' antenna data are listed. Both
+# outlines are compared before the target fails.
+HANDOFF_RECORDS ?= $(RECORD_DIR)
+
 handoff-compare:
-	@[ -n "$(HANDOFF_PREVIOUS)" ] \
-	    || { echo "handoff-compare: FAIL set HANDOFF_PREVIOUS to the folder of the previous release's views"; exit 1; }
-	@[ -d "$(HANDOFF_PREVIOUS)" ] || { echo "handoff-compare: FAIL no folder $(HANDOFF_PREVIOUS)"; exit 1; }
 	@status=0; for outline in $(HANDOFF_OUTLINES); do \
-	    echo "handoff-compare: $${outline}$(GRADE_SUFFIX)$(if $(GRADE), against $(HANDOFF_PREVIOUS)/$$outline)"; \
-	    python3 $(PROJECT_ROOT)/scripts/compare_views.py --previous $(HANDOFF_PREVIOUS)/$$outline \
-	        --current $(HANDOFF_ROOT)/$${outline}$(GRADE_SUFFIX) --corners $(HANDOFF_CORNERS) \
-	        $(if $(GRADE),--same-abstract) || status=1; \
+	    level=$${outline}$(GRADE_SUFFIX); \
+	    echo "handoff-compare: $$level against $(HANDOFF_RECORDS)/$$level.txt"; \
+	    python3 $(PROJECT_ROOT)/scripts/compare_views.py --record $(HANDOFF_RECORDS)/$$level.txt \
+	        --current $(HANDOFF_ROOT)/$$level || status=1; \
 	done; exit $$status
+
+# Write the records of release 1.4 from a complete build of that release
+# The records are committed. The 140 MHz layouts of release 1.4 are those of
+# release 1.3, after its metal-only change.
+RECORD_RELEASE = 1.4
+RECORD_COMMIT = 3b6288e
+RECORD_DIR = $(PROJECT_ROOT)/records/release-$(RECORD_RELEASE)
+RECORD_RESULTS = flow/results/ihp-sg13g2/tical
+RECORD_SOURCES = tical:$(RECORD_RESULTS)/base_metal:handoff/tical \
+    tical_narrow:$(RECORD_RESULTS)/narrow_metal:handoff/tical_narrow \
+    tical_160:grade_160/$(RECORD_RESULTS)/base_spare:grade_160/handoff/tical_160 \
+    tical_narrow_160:grade_160/$(RECORD_RESULTS)/narrow_spare:grade_160/handoff/tical_narrow_160
+
+abstract-records:
+	@[ -d "$(RECORD_BUILD)" ] \
+	    || { echo "abstract-records: FAIL set RECORD_BUILD to the build folder of release $(RECORD_RELEASE)"; exit 1; }
+	@for source in $(RECORD_SOURCES); do \
+	    level=$${source%%:*}; rest=$${source#*:}; layout=$${rest%%:*}; views=$${rest#*:}; \
+	    python3 $(PROJECT_ROOT)/scripts/abstract_record.py --level $$level --release $(RECORD_RELEASE) \
+	        --commit $(RECORD_COMMIT) --build $(RECORD_BUILD) --def $(RECORD_BUILD)/$$layout/6_final.def \
+	        --lef $(RECORD_BUILD)/$$views/tical.lef --output $(RECORD_DIR)/$$level.txt || exit 1; \
+	done

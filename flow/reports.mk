@@ -1,21 +1,16 @@
 # Layout reports for run records
 
-ifeq ($(GRADE),160)
 LAYOUT_RESULTS ?= $(SPARE_RESULTS)
 ROUTE_RESULTS ?= $(FLOW_RESULTS)
-REPORT_DIR ?= $(GRADE_BUILD)/reports
-endif
-LAYOUT_RESULTS ?= $(METAL_RESULTS)
-ROUTE_RESULTS ?= $(RELEASE_RESULTS)/$(FLOW_VARIANT)
 REPORT_SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/$(LEVEL)
-REPORT_DIR ?= $(PROJECT_ROOT)/build/reports
+REPORT_DIR ?= $(GRADE_BUILD)/reports
 REPORT_NAME ?= $(LEVEL)
 REPORT_THREADS ?= 4
 REPORT_WORK = $(REPORT_DIR)/$(REPORT_NAME)
 REPORT_MODES = func shift
 REPORT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: layout-report patch-paths group-paths
+.PHONY: layout-report group-paths
 
 # Time one mode at one corner, each in a session of its own
 # The functional constraints time scan_en at mid-cycle, as in the flow
@@ -33,9 +28,8 @@ endef
 
 # Report the worst paths, the congestion and their excerpt
 # The router keeps the global route that a layout holds, so the congestion
-# comes from a new route of the clock-tree stage. That stage lies in the
-# release's flow variant (ROUTE_RESULTS), since the ECO starts from the final
-# layout and keeps its placement and tree.
+# comes from a new route of the clock-tree stage (ROUTE_RESULTS), whose
+# placement and tree the ECO stage and the spares keep.
 layout-report:
 	rm -rf $(REPORT_WORK)
 	mkdir -p $(REPORT_WORK)
@@ -50,21 +44,6 @@ layout-report:
 	    --paths $(foreach mode,$(REPORT_MODES),$(REPORT_WORK)/paths_$(mode)_setup.json $(REPORT_WORK)/paths_$(mode)_hold.json) \
 	    --congestion $(REPORT_WORK)/congestion.json --layout-name $(notdir $(LAYOUT_RESULTS)) \
 	    --route-name $(notdir $(ROUTE_RESULTS)) --out $(REPORT_DIR)/$(REPORT_NAME).rst
-
-# Report the worst paths into the registers that the functional ECO touched
-define patch_paths
-	cd $(PROJECT_ROOT) && REPORT_CHECK=$(1) REPORT_CORNER=$(2) REPORT_LIBS="$(call corner_libs,$(2))" \
-	REPORT_DB=$(LAYOUT_RESULTS)/6_final.odb REPORT_SDC=$(PROJECT_ROOT)/constraints/tical_func.sdc SCAN_ENABLE_FREE=1 \
-	REPORT_SPEF=$(REPORT_SIGNOFF_RUN)/parasitics/$(2).spef PATCH_REPORT=$(ECO_ROOT)/patch.json \
-	$(OPENROAD_EXE) -threads $(REPORT_THREADS) -exit $(FLOW_DIR)/patch_paths.tcl \
-	    > $(REPORT_WORK)/patch_paths_$(1).log 2>&1 || { tail -20 $(REPORT_WORK)/patch_paths_$(1).log; exit 1; }
-	grep "^patch_paths:" $(REPORT_WORK)/patch_paths_$(1).log
-
-endef
-
-patch-paths:
-	mkdir -p $(REPORT_WORK)
-	$(call patch_paths,setup,slow_1p08V_125C)$(call patch_paths,hold,fast_1p32V_m40C)
 
 # Report the worst path of each unit group at placement or on the final layout
 # The final layout is timed with the sign-off's slow-corner parasitics.

@@ -1,6 +1,6 @@
-# Spare cells in a released layout
+# Spare cells in a routed layout
 
-# Load the released layout
+# Load the routed layout
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -190,7 +190,7 @@ dict for {name places} [net_pins] {
     incr rerouted
 }
 if {$changed_start_nets > 0} {
-    error "spare_cells: $changed_start_nets nets of the released layout changed their pins"
+    error "spare_cells: $changed_start_nets nets of the routed layout changed their pins"
 }
 note "nets_new $rerouted"
 

@@ -15,7 +15,7 @@ SPARE_TIE = sg13g2_tielo
 # Every logic cell lies within the reach of a complete group's centre
 # (Manhattan). The grid keeps 5 um of it for placing a group in the free
 # sites around its point. Groups keep 20 um from every gcell where the
-# release's global route overfilled Metal2, and out of the channel east of
+# layout's own global route overfilled Metal2, and out of the channel east of
 # the stage banks, whose Metal2 is the fullest of the block.
 SPARE_REACH_UM = 150
 SPARE_ALLOWANCE_UM = 5

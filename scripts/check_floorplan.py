@@ -10,8 +10,8 @@ import odb
 import openroad
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/tical/base")
-OBJECTS = os.path.join(ROOT, "build/flow/objects/ihp-sg13g2/tical/base")
+RESULTS = os.path.join(ROOT, "build/grade_140/flow/results/ihp-sg13g2/tical/base")
+OBJECTS = os.path.join(ROOT, "build/grade_140/flow/objects/ihp-sg13g2/tical/base")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
 SRAMS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
 SRAM_MACROS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",

@@ -2,7 +2,7 @@
 
 set view $::env(PERIOD_VIEW)
 set period $::env(PERIOD_NS)
-set former $::env(PERIOD_FORMER_NS)
+set other_period $::env(PERIOD_OTHER_NS)
 set sdc_dir [file normalize $::env(PERIOD_SDC_DIR)]
 set sdc_file $sdc_dir/tical_$::env(PERIOD_MODE).sdc
 set written $::env(PERIOD_WRITTEN)
@@ -166,14 +166,14 @@ puts "check_period: $view read back [llength $clocks] clocks, [llength $max_dela
 # Hold the bounds to the grade's period
 # In shift the tester's clock takes the place of clk, so only func holds
 # clk's period to the grade's.
-set half [expr {$former / 2.0}]
+set other_half [expr {$other_period / 2.0}]
 set faults {}
 set clk_periods [lmap entry $clocks {if {[lindex $entry 0] ne "clk"} continue; lindex $entry 1}]
 if {![llength $clk_periods]} {
     lappend faults "no clock clk"
 }
 foreach value $clk_periods {
-    if {[near $value $former] || [near $value $half]} {
+    if {[near $value $other_period] || [near $value $other_half]} {
         lappend faults "clk period [format %g $value] ns"
     } elseif {$::env(PERIOD_MODE) eq "func" && ![near $value $period]} {
         lappend faults "clk period [format %g $value] ns, not the grade's $period ns"
@@ -181,7 +181,7 @@ foreach value $clk_periods {
 }
 foreach entry $max_delays {
     lassign $entry value span
-    if {[near $value $former] || [near $value $half]} {
+    if {[near $value $other_period] || [near $value $other_half]} {
         lappend faults "set_max_delay [format %g $value] ns $span"
     }
 }
@@ -192,7 +192,7 @@ if {![llength $max_delays]} {
     lappend faults "longest set_max_delay [format %g $longest] ns, not the grade's $period ns"
 }
 foreach kind {input output} {
-    foreach target [list $former $half] {
+    foreach target [list $other_period $other_half] {
         set ports [lmap entry $port_delays {
             lassign $entry value entry_kind port
             if {$entry_kind ne $kind || ![near $value $target]} continue
@@ -221,5 +221,5 @@ if {[llength $faults]} {
     puts "check_period: $view FAIL $summary, [llength $faults] faults"
     exit 1
 }
-puts "check_period: $view PASS $summary, none at [format %g $former] or [format %g $half] ns"
+puts "check_period: $view PASS $summary, none at [format %g $other_period] or [format %g $other_half] ns"
 exit 0

@@ -15,50 +15,36 @@ include $(PROJECT_ROOT)/flow/spare_settings.mk
 OUTLINE ?= tical
 OUTLINES = tical tical_narrow
 CHECK_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)
-CHECK_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(if $(filter tical_narrow,$(OUTLINE)),$(PROJECT_ROOT)/flow/narrow.mk)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
-GRADE ?=
-ifeq ($(GRADE),160)
-include $(PROJECT_ROOT)/flow/grade_160.mk
+GRADE ?= 140
+ifeq ($(GRADE),140)
+GRADE_SUFFIX =
+else ifeq ($(GRADE),160)
 GRADE_SUFFIX = _160
-GRADE_BUILD = $(PROJECT_ROOT)/build/grade_160
-else ifneq ($(GRADE),)
-$(error GRADE is empty for 140 MHz or 160)
+else
+$(error GRADE is 140 or 160, not $(GRADE))
 endif
+include $(PROJECT_ROOT)/flow/grade_$(GRADE).mk
+GRADE_BUILD = $(PROJECT_ROOT)/build/grade_$(GRADE)
 LEVEL = $(OUTLINE)$(GRADE_SUFFIX)
 
 # Layout of each outline
-# The final layouts are those of release 1.3, the metal-only change on the
-# spare cells of release 1.2, which added them to the functional ECOs of
-# release 1.1. Placement, scan chains and the outline are
-# those of the release, whose flow the ECO build rebuilt, and both outlines
-# hold the chains that the wide flow stitched, so the chain report of the
+# The final layouts are the grade's spare-cell layouts. Both outlines hold
+# the chains that the wide grade's flow stitched, so the chain report of the
 # wide flow serves both.
-ifeq ($(GRADE),)
-FINAL_SUFFIX = _metal
-CHECK_FLOW = $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical
-CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_metal
-RELEASE_FLOW ?= $(PROJECT_ROOT)/build/release/source/build/flow
-PLACED_FLOW ?= $(RELEASE_FLOW)
-CHECK_REPORTS ?= $(RELEASE_FLOW)/reports/ihp-sg13g2/tical/base
-CHECK_BUILD ?= $(PROJECT_ROOT)/build/checks/$(OUTLINE)
-else
-
-# Layout of each outline of the 160 MHz grade
-# The final layouts are the grade's spare-cell layouts, with no metal-only
-# change. Both outlines hold the chains that the wide grade's flow stitched.
-FINAL_SUFFIX = _spare
 CHECK_FLOW = $(GRADE_BUILD)/flow/results/ihp-sg13g2/tical
 CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare
 PLACED_FLOW ?= $(GRADE_BUILD)/flow
 CHECK_REPORTS ?= $(GRADE_BUILD)/flow/reports/ihp-sg13g2/tical/base
 CHECK_BUILD ?= $(GRADE_BUILD)/checks/$(LEVEL)
-CHECK_CONFIG_FILES += $(PROJECT_ROOT)/flow/grade_160.mk \
-    $(PROJECT_ROOT)/flow/$(if $(filter tical_narrow,$(OUTLINE)),narrow,config)_160.mk
-FLOORPLAN_LIMITS = $(PROJECT_ROOT)/signoff/$(LEVEL).limits.toml
-endif
+CHECK_CONFIG_FILES = $(PROJECT_ROOT)/flow/config.mk $(if $(filter tical_narrow,$(OUTLINE)),$(PROJECT_ROOT)/flow/narrow.mk) \
+    $(PROJECT_ROOT)/flow/grade_$(GRADE).mk \
+    $(PROJECT_ROOT)/flow/$(if $(filter tical_narrow,$(OUTLINE)),narrow,config)_$(GRADE).mk
 
-# Inputs, the signed-off layout of the ECO stage by default
+# Both 140 MHz levels include the same limits
+FLOORPLAN_LIMITS = $(PROJECT_ROOT)/signoff/$(if $(GRADE_SUFFIX),$(LEVEL),tical).limits.toml
+
+# Inputs, the signed-off layout of the spare-cell stage by default
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(CHECK_REPORTS)/scan_chains.txt
 XPROP_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -66,23 +52,14 @@ CLOCK_LAYOUT ?= $(CHECK_RESULTS)/6_final.def
 LAYER_GDS ?= $(CHECK_RESULTS)/6_final.gds
 LAYER_DEF ?= $(CHECK_RESULTS)/6_final.def
 SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
-MASK_GDS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_metal/6_final.gds
-MASK_START_GDS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare/6_final.gds
 
 # Checks of each outline, and of both after them
-# The grade has no metal-only change, so there is no change of masks to
-# check. Its layouts must instead keep the pins and die of release 1.3, and
-# its constraints the grade's clk period in every bound.
-ifeq ($(GRADE),)
-OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares check-masks
-JOINT_CHECKS = compare-pins
-JOINT_CHECKS_NAME = the pin comparison
-else
+# Each layout must keep the pins and die of release 1.4 of its level, and
+# the constraints the grade's clk period in every bound.
 OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares \
     compare-pins-release
 JOINT_CHECKS = compare-pins check-period
 JOINT_CHECKS_NAME = the pin comparison and the constraints check
-endif
 
 .PHONY: own-checks own-checks-outline compare-pins compare-pins-release check-period check-outline-floorplan \
         $(OWN_CHECKS)
@@ -110,14 +87,13 @@ own-checks-outline:
 
 # Compare the pins of the two final layouts
 compare-pins:
-	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base$(FINAL_SUFFIX)/6_final.def \
-	    --narrow $(CHECK_FLOW)/narrow$(FINAL_SUFFIX)/6_final.def
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_spare/6_final.def \
+	    --narrow $(CHECK_FLOW)/narrow_spare/6_final.def
 
-# Hold the pins and die of a grade layout to release 1.3 of its outline
-PIN_REFERENCE ?= $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/tical/$(CHECK_VARIANT)_metal/6_final.def
+# Hold the pins and die of a layout to release 1.4 of its level
+PIN_REFERENCE ?= $(PROJECT_ROOT)/records/release-1.4/$(LEVEL).txt
 
 compare-pins-release:
-	@[ "$(GRADE)" = 160 ] || { echo "compare_pins: FAIL set GRADE=160"; exit 1; }
 	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --identical $(PIN_REFERENCE) $(CHECK_RESULTS)/6_final.def
 
 # Hold the placed layout to the floorplan and scan targets of its outline
@@ -125,7 +101,7 @@ check-outline-floorplan:
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
 	    --def $(PLACED_FLOW)/results/ihp-sg13g2/tical/$(CHECK_VARIANT)/3_place.odb.def \
 	    --record $(PLACED_FLOW)/objects/ihp-sg13g2/tical/$(CHECK_VARIANT)/outline.tcl \
-	    --config $(CHECK_CONFIG_FILES)$(if $(FLOORPLAN_LIMITS), --limits $(FLOORPLAN_LIMITS))
+	    --config $(CHECK_CONFIG_FILES) --limits $(FLOORPLAN_LIMITS)
 
 # Shift a pattern through every scan chain of the netlist
 check-scan-shift:
@@ -133,8 +109,9 @@ check-scan-shift:
 	    --build $(CHECK_BUILD)/scan_shift --simulator "$(SIM_TEST)" --spare-prefix $(SPARE_PREFIX)
 
 # Check the control outputs after reset on the RTL and the netlist
+# Both run clk at the grade's period.
 check-xprop:
-	cd $(PROJECT_ROOT) && python3 scripts/xprop.py --netlist $(XPROP_NETLIST) \
+	cd $(PROJECT_ROOT) && python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --period $(CLK_PERIOD_NS) \
 	    --build $(CHECK_BUILD)/xprop --simulator "$(SIM_TEST)"
 
 # Measure the clock tree and the placement at both corners
@@ -148,7 +125,7 @@ check-clocks:
 	@cd $(PROJECT_ROOT) && failed=0; \
 	for corner in slow fast; do \
 	    CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_CORNER=$$corner CHECK_SDC=constraints/tical_func.sdc \
-	    CHECK_REPORT=$(CHECK_BUILD)/clocks/sinks_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR)$(if $(GRADE), CLK_PERIOD_NS=$(CLK_PERIOD_NS)) \
+	    CHECK_REPORT=$(CHECK_BUILD)/clocks/sinks_$$corner.txt PLATFORM_DIR=$(PLATFORM_DIR) CLK_PERIOD_NS=$(CLK_PERIOD_NS) \
 	    $(CLOCK_TOOL) -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/clocks/$$corner.log 2>&1; \
 	    status=$$?; \
 	    grep -h "^check_clocks\|skew$$\|^Clock" $(CHECK_BUILD)/clocks/$$corner.log; \
@@ -165,37 +142,31 @@ check-layers:
 SPARE_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(UNIT_MACROS),$(UNIT_KIT)/sg13g2_sram/lef/$(macro).lef)
 
-# A missing record means that no spare is used, which the check then holds
-# every spare to. The grade has no metal-only change and so no record.
-SPARE_RECORD ?= $(if $(GRADE),,$(PROJECT_ROOT)/build/metal/$(OUTLINE)/record.json)
+# A metal-only change names the spares that it used in a record. Without
+# one the check holds every spare to be unused.
+SPARE_RECORD ?=
 
 check-spares:
 	cd $(PROJECT_ROOT) && python3 scripts/check_spares.py --def $(SPARE_DEF) --lef $(SPARE_CHECK_LEFS) \
 	    --chains $(SCAN_CHAINS) --prefix $(SPARE_PREFIX) --cells $(SPARE_CELLS) --tie $(SPARE_TIE) \
 	    --reach $(SPARE_REACH_UM)$(if $(SPARE_RECORD), --record $(SPARE_RECORD))
 
-# Hold the metal-only change to the base layers of the released layout
-# Layers other than the metals and vias must match release 1.2 exactly.
-check-masks:
-	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_masks.py --start $(MASK_START_GDS) --gds $(MASK_GDS) --top tical
-
 # Hold every clk bound of the grade's constraints to the grade's period
 # Each mode is loaded on the grade's synthesized netlist from the project
 # root: func as the flow loads it, in the flow's executable with
 # SCAN_ENABLE_FREE, and func and shift as the sign-off loads them, in
-# OpenROAD without it. No bound may keep the 140 MHz period of release 1.3
-# or its half, and a warning while the constraints load fails the view.
+# OpenROAD without it. No bound may keep the other grade's period or its
+# half, and a warning while the constraints load fails the view.
 PERIOD_SDC_DIR ?= $(PROJECT_ROOT)/constraints
 PERIOD_NETLIST ?= $(GRADE_BUILD)/synth/tical.v
 PERIOD_BUILD ?= $(GRADE_BUILD)/checks/period
-PERIOD_FORMER_NS = 7.142
+PERIOD_OTHER_NS = $(if $(GRADE_SUFFIX),7.142,6.25)
 PERIOD_VIEWS = func_flow:func:1:flow func_signoff:func::openroad shift:shift::openroad
 PERIOD_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SPARE_CHECK_LEFS)
 PERIOD_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(UNIT_MACROS),$(UNIT_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 check-period:
-	@[ "$(GRADE)" = 160 ] || { echo "check_period: FAIL set GRADE=160"; exit 1; }
 	@mkdir -p $(PERIOD_BUILD)
 	@failed=0; \
 	for view in $(PERIOD_VIEWS); do \
@@ -204,7 +175,7 @@ check-period:
 	    [ $$tool = flow ] && tool=$(OPENROAD_EXE); \
 	    log=$(PERIOD_BUILD)/$$name.log; \
 	    env -u SCAN_ENABLE_FREE $${free:+SCAN_ENABLE_FREE=$$free} CLK_PERIOD_NS=$(CLK_PERIOD_NS) \
-	    PERIOD_VIEW=$$name PERIOD_MODE=$$mode PERIOD_NS=$(CLK_PERIOD_NS) PERIOD_FORMER_NS=$(PERIOD_FORMER_NS) \
+	    PERIOD_VIEW=$$name PERIOD_MODE=$$mode PERIOD_NS=$(CLK_PERIOD_NS) PERIOD_OTHER_NS=$(PERIOD_OTHER_NS) \
 	    PERIOD_SDC_DIR=$(PERIOD_SDC_DIR) PERIOD_NETLIST=$(PERIOD_NETLIST) PERIOD_LEFS="$(PERIOD_LEFS)" \
 	    PERIOD_LIBS="$(PERIOD_LIBS)" PERIOD_WRITTEN=$(PERIOD_BUILD)/$$name.sdc \
 	    $$tool -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/check_period.tcl > $$log 2>&1; \
@@ -307,9 +278,9 @@ DENSITY_THREADS ?= 8
 density-report:
 	@for outline in $(OUTLINES); do \
 	    variant=$$( [ $$outline = tical_narrow ] && echo narrow || echo base ); \
-	    work=$(PROJECT_ROOT)/build/density/$$outline; rm -rf $$work; mkdir -p $$work; \
-	    echo "density: $$outline"; \
-	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_metal/6_final.gds --topcell=tical \
+	    work=$(GRADE_BUILD)/density/$$outline; rm -rf $$work; mkdir -p $$work; \
+	    echo "density: $$outline$(GRADE_SUFFIX)"; \
+	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_spare/6_final.gds --topcell=tical \
 	        --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$$work > $$work/density.log 2>&1; \
 	    grep -q "Density % =" $$work/density.log || { echo "density: FAIL no density figures in $$work/density.log"; exit 1; }; \
 	    grep "Density % =" $$work/density.log | sed 's/.*: /density: /'; \

@@ -22,38 +22,27 @@ step() {
     fi
 }
 
-# Synthesize and place
-# Placement needs the netlist, so the later checks stop if this fails.
-step "synthesis and placement" make -f flow/flow.mk place FLOW_THREADS="$threads"
-if [ $failed -ne 0 ]; then
-    echo "$passed passed, $failed failed"
-    exit 1
-fi
+# Take each grade through synthesis, placement and the placed checks
+# Each grade has a build folder of its own, so a failed placement stops only
+# that grade's checks.
+for grade in 140 160; do
+    suffix=""
+    [ $grade = 160 ] && suffix=_160
+    placed=build/grade_$grade/flow/results/ihp-sg13g2/tical/base/3_place.odb.def
+    grade_failed=$failed
+    step "$grade MHz: synthesis and placement" make -f flow/flow.mk place GRADE=$grade FLOW_THREADS="$threads"
+    if [ $failed -ne $grade_failed ]; then
+        continue
+    fi
+    step "$grade MHz: placed design" make -f flow/flow.mk check-placed GRADE=$grade FLOW_THREADS="$threads"
+    step "$grade MHz: equivalence" make -f flow/flow.mk equivalence GRADE=$grade FLOW_THREADS="$threads"
+    step "$grade MHz: early sign-off" make -f flow/flow.mk signoff-early GRADE=$grade FLOW_THREADS="$threads"
 
-# Check the placed design
-step "placed design" make -f flow/flow.mk check-placed FLOW_THREADS="$threads"
-step "equivalence" make -f flow/flow.mk equivalence FLOW_THREADS="$threads"
-step "early sign-off" make -f flow/flow.mk signoff-early FLOW_THREADS="$threads"
-
-# Hold the narrow configuration to the lock on the same placed netlist
-step "early sign-off, narrow configuration" \
-    signoff run signoff/tical_narrow.toml --early build/flow/results/ihp-sg13g2/tical/base/3_place.odb.def
-step "floorplan and scan" make -f flow/flow.mk check-floorplan FLOW_THREADS="$threads"
-
-# Take the 160 MHz grade through the same steps
-# Its build folder is its own, so a failed grade placement stops only the
-# grade's checks.
-grade_failed=$failed
-step "160 MHz grade: synthesis and placement" make -f flow/flow.mk place GRADE=160 FLOW_THREADS="$threads"
-if [ $failed -eq $grade_failed ]; then
-    step "160 MHz grade: placed design" make -f flow/flow.mk check-placed GRADE=160 FLOW_THREADS="$threads"
-    step "160 MHz grade: equivalence" make -f flow/flow.mk equivalence GRADE=160 FLOW_THREADS="$threads"
-    step "160 MHz grade: early sign-off" make -f flow/flow.mk signoff-early GRADE=160 FLOW_THREADS="$threads"
-    step "160 MHz grade: early sign-off, narrow configuration" \
-        signoff run signoff/tical_narrow_160.toml \
-        --early build/grade_160/flow/results/ihp-sg13g2/tical/base/3_place.odb.def
-    step "160 MHz grade: floorplan and scan" make -f flow/flow.mk check-floorplan GRADE=160 FLOW_THREADS="$threads"
-fi
+    # Hold the narrow configuration to the lock on the same placed netlist
+    step "$grade MHz: early sign-off, narrow configuration" \
+        signoff run signoff/tical_narrow$suffix.toml --early $placed
+    step "$grade MHz: floorplan and scan" make -f flow/flow.mk check-floorplan GRADE=$grade FLOW_THREADS="$threads"
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -9,8 +9,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/tical/base")
-REPORTS = os.path.join(ROOT, "build/flow/reports/ihp-sg13g2/tical/base")
+RESULTS = os.path.join(ROOT, "build/grade_140/flow/results/ihp-sg13g2/tical/base")
+REPORTS = os.path.join(ROOT, "build/grade_140/flow/reports/ihp-sg13g2/tical/base")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
 SRAM_MACROS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
                "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
@@ -135,7 +135,7 @@ def source_port(net, cells, drivers):
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", default=os.path.join(RESULTS, "6_final.v"))
 parser.add_argument("--chains", default=os.path.join(REPORTS, "scan_chains.txt"))
-parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/scan_shift"))
+parser.add_argument("--build", default=os.path.join(ROOT, "build/grade_140/checks/scan_shift"))
 parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/run_simulation.sh"))
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")

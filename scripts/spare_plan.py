@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell plan of a released layout"""
+"""Spare-cell plan of a routed layout"""
 
 import argparse
 import fnmatch
@@ -162,8 +162,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="start layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True, help="slow-corner Liberty of the cells")
-    parser.add_argument("--congestion", required=True, help="congestion record of the release's route")
-    parser.add_argument("--patch", help="report of the release 1.1 patch, whose cell kinds are counted")
+    parser.add_argument("--congestion", required=True, help="congestion record of the layout's global route")
     parser.add_argument("--cells", nargs="+", required=True, help="cells of a group")
     parser.add_argument("--tie", required=True)
     parser.add_argument("--prefix", required=True)
@@ -185,23 +184,17 @@ def main():
     library, max_fanout = liberty_cells(arguments.liberty, arguments.cells + [arguments.tie])
     print(f"spare_plan: {arguments.outline}, {len(layout['cells'])} components in {arguments.def_file}")
 
-    # Count the cell kinds of the layout and of the patched cones
+    # Count the cell kinds of the layout
     def kind(master):
         return re.sub(r"_\d+$", "", master.replace("sg13g2_", ""))
 
     logic = [cell for cell in layout["cells"]
              if not PHYSICAL.match(cell["master"]) and not cell["master"].startswith("RM_")]
     layout_kinds = Counter(kind(cell["master"]) for cell in logic)
-    patch_kinds = Counter()
-    if arguments.patch:
-        patch = json.load(open(arguments.patch))
-        for master, count in patch["cell_usage"].items():
-            patch_kinds[kind(master)] += count
     group_kinds = sorted({kind(master) for master in arguments.cells})
     covered = sum(count for name, count in layout_kinds.items() if name in group_kinds)
-    covered_patch = sum(count for name, count in patch_kinds.items() if name in group_kinds)
     for name, count in layout_kinds.most_common(12):
-        print(f"spare_plan: kind {name:10s} {count:6d} in the layout, {patch_kinds.get(name, 0):4d} in the patch"
+        print(f"spare_plan: kind {name:10s} {count:6d} in the layout"
               f"{'' if name in group_kinds else ', not in a group'}")
 
     # Tie the inputs, at most the Liberty fanout on each tie
@@ -219,7 +212,7 @@ def main():
 
     # Find where groups may stand
     # No group stands on a placement blockage (the keep-out, every SRAM and
-    # its halo) or where the release's global route overfilled the
+    # its halo) or where the layout's global route overfilled the
     # congestion layer, each grown by a margin.
     rows = layout["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
@@ -413,9 +406,8 @@ def main():
         "group_size": group_size, "groups": groups, "cells_added": total,
         "placed_cells": len(logic), "share_pct": round(share, 2),
         "group_area_um2": round(area, 2), "group_leakage_slow": round(leakage, 1),
-        "layout_kinds": dict(layout_kinds.most_common()), "patch_kinds": dict(patch_kinds.most_common()),
+        "layout_kinds": dict(layout_kinds.most_common()),
         "group_kinds": group_kinds, "covered_pct": round(100.0 * covered / len(logic), 1),
-        "covered_patch_pct": round(100.0 * covered_patch / sum(patch_kinds.values()), 1) if patch_kinds else None,
         "excluded": [{"reason": reason, "box": [round(value, 2) for value in box]} for reason, box in excluded],
         "wires": wires,
     }
