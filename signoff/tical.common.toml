@@ -34,8 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight scan chains are stitched after the first global placement"
 
+# Power over the workload's running section
+# Reset and the window loading before the engine starts are not operation.
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Crossings between clk and ring_clk
 [[crossing]]

@@ -1,12 +1,10 @@
-# Lauter-TICAL sign-off configuration, wide outline, release 1.3
+# Lauter-TICAL sign-off configuration, 140 MHz grade, wide outline
 
-include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/grade_140.toml", "signoff/tical.frozen.toml"]
+include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/grade_140.toml"]
 
-# Release 1.3 rewires a spare cell of release 1.2 in the metal layers
-# The reference of the equivalence check is the netlist that synthesis makes
-# of the release 1.3 RTL, so the check proves the rewired layout against the
-# changed RTL.
+# The layout is built from the RTL with its own synthesis, and it carries
+# the spare groups of release 1.2's plan.
 [files]
-synth = "build/metal/synth/tical.v"
-def = "build/flow/results/ihp-sg13g2/tical/base_metal/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/tical/base_metal/6_final.gds"
+synth = "build/grade_140/synth/tical.v"
+def = "build/grade_140/flow/results/ihp-sg13g2/tical/base_spare/6_final.def"
+gds = "build/grade_140/flow/results/ihp-sg13g2/tical/base_spare/6_final.gds"
