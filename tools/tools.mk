@@ -12,7 +12,6 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 
 # Equivalence check
 EQUIV_CMD = $(PROJECT_ROOT)/tools/equivalence.sh
-CHANGED_POINTS_CMD = $(PROJECT_ROOT)/tools/changed_points.sh
 
 # Simulation
 SIM_EXE ?= poppy
@@ -32,7 +31,3 @@ export CTS_ARGS ?= -sink_clustering_size 8 -latency_as_skew
 # laypnr's own -keep_logic stops repair from rebuilding logic. The narrow
 # outline's floorplan sources this hook, so its database carries the setting.
 export KEEP_LOGIC_TCL ?= $(PROJECT_ROOT)/tools/keep_logic.tcl
-
-# Routing of the metal-only change
-# laypnr's own per-net layer range and metal-only antenna cure.
-export METAL_ROUTE_TCL ?= $(PROJECT_ROOT)/tools/metal_route.tcl
