@@ -6,7 +6,7 @@ include scripts/checks.mk
 THREADS ?= 8
 CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci model-test function function-160 sim tones-check flow-ci signoff
+.PHONY: test ci model-test function function-160 sim tones-check flow-ci signoff signoff-grade
 
 # Run what continuous integration runs
 test: ci
@@ -39,15 +39,34 @@ tones-check:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/tones_check.sh $(PROJECT_ROOT)/build/tones
 
 # Rebuild both outlines of both grades to GDS, run the sign-off command and every own check
-# Each grade is built, judged and checked before the next one starts.
+# The grades build in folders of their own, so they run side by side on half
+# the threads each. Each grade's output goes to build/signoff_GRADE.log, and
+# its verdicts are printed when both are done.
+SIGNOFF_GRADE_THREADS ?= 7
 signoff:
+	@mkdir -p $(PROJECT_ROOT)/build
 	@status=0; \
+	echo "signoff: building and judging both grades, logs in build/signoff_140.log and build/signoff_160.log"; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=140 FLOW_THREADS=$(SIGNOFF_GRADE_THREADS) \
+	    > $(PROJECT_ROOT)/build/signoff_140.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=160 FLOW_THREADS=$(SIGNOFF_GRADE_THREADS) \
+	    > $(PROJECT_ROOT)/build/signoff_160.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
 	for grade in 140 160; do \
-	    $(MAKE) --no-print-directory grade GRADE=$$grade || status=1; \
-	    $(MAKE) --no-print-directory grade-signoff OUTLINE=tical GRADE=$$grade || status=1; \
-	    $(MAKE) --no-print-directory grade-signoff OUTLINE=tical_narrow GRADE=$$grade || status=1; \
-	    $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; \
+	    echo "signoff: grade $$grade"; \
+	    grep -h "^SIGNOFF \|^signoff-grade:\|FAIL" $(PROJECT_ROOT)/build/signoff_$$grade.log | sed 's/^/    /'; \
 	done; \
 	$(MAKE) --no-print-directory tones-check || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \
+	exit $$status
+
+# Build, judge and check one grade
+signoff-grade:
+	@status=0; \
+	$(MAKE) --no-print-directory grade || status=1; \
+	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical || status=1; \
+	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical_narrow || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "signoff-grade: grade $(GRADE) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status

@@ -127,7 +127,7 @@ STEP_SCRIPTS = \
 	2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
 	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
-	4_1_cts:$(FLOW_DIR)/cts_post.tcl \
+	4_1_cts:$(FLOW_DIR)/cts_post.tcl,$(PROJECT_ROOT)/tools/tools.mk \
 	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
 define restart_changed_steps
 	@mkdir -p $(FLOW_RESULTS)
