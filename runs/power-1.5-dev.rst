@@ -77,6 +77,44 @@ because they repair the wide netlist with less slack. The aim of 0.20 ns
 saved another 0.57 mW but was not taken, to keep that margin in the clock
 edges too.
 
+Tree cells and repair on the release 1.4 netlist
+------------------------------------------------
+
+A second series rebuilt the 160 MHz wide layout of release 1.4 from its
+placement with other tree and repair settings, to see where the tree spends
+its power. It first reproduced release 1.4's ``base_eco`` byte for byte. All 59
+``sg13g2_buf_8`` leaves and the ``sg13g2_buf_16`` trunk sat on the ungated
+branches, where the tree pads the free registers' paths to match the gates'
+branches, and a ``buf_8`` leaf drew 11.7 uW of internal power against 1.7 uW
+for an ``inv_4`` leaf. Logic power in mW, over the same window:
+
+==========================================  =====  =====  =================  ===============
+tree and repair                             logic  clock  setup, hold (ns)   typical slew
+==========================================  =====  =====  =================  ===============
+release 1.4 as built                        27.36  5.95   +0.425, +0.060     57 ps
+no x16 cells                                27.11  5.75   ECO +0.484, +0.044 not run
+inverters x2 to x16                         27.05  5.73   ECO +0.359, +0.069 not run
+``-max_slew 0.15``                          27.00  5.63   ECO +0.484, +0.074 not run
+inverters, ``-max_slew 0.15``               26.76  5.37   ECO +0.473, +0.044 not run
+inverters, ``-max_slew 0.18``               26.52  5.11   +0.254, +0.070     83 ps
+inverters, ``-max_slew 0.2``                26.43  5.14   +0.425, +0.055     135.6 ps
+inverters, 0.2, power recovery in the ECO   26.40  5.16   ECO +0.204, +0.139 not run
+inverters, 0.2, hold margin 0.05 ns         26.42  5.14   ECO +0.493, +0.029 not run
+==========================================  =====  =====  =================  ===============
+
+"ECO" marks the ECO stage's own figures where no sign-off timing was run.
+Inverters of x2 to x8 alone either missed the root (``CTS-0900``) or left
+355 ps of slew at a register, and an ``sg13g2_inv_2`` sink buffer cut the SRAM
+lead below 0.7 ns. Power recovery and a smaller hold margin saved 0.03 mW or
+less each, and cost setup or hold.
+
+Inverters with an aim of 0.2 ns saved the most, but left a typical
+clock-pin slew of 135.6 ps against the limit of 150 ps and doubled the clock
+skew (0.117 to 0.214 ns), and the aims between 0.15 and 0.2 ns moved setup by
+up to 0.17 ns from one setting to the next. Release 1.5 keeps the default
+cell list at 0.15 ns, which meets the aim in both grades with the edges near
+half the limit.
+
 Not checked in these runs: the narrow layouts, the spare groups, hold at
 every corner and mode beyond the three checks named, DRC and LVS. The final
 build (run ``signoff-1.5``) covers them.
