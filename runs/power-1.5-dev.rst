@@ -88,19 +88,19 @@ branches, where the tree pads the free registers' paths to match the gates'
 branches, and a ``buf_8`` leaf drew 11.7 uW of internal power against 1.7 uW
 for an ``inv_4`` leaf. Logic power in mW, over the same window:
 
-==========================================  =====  =====  =================  ===============
-tree and repair                             logic  clock  setup, hold (ns)   typical slew
-==========================================  =====  =====  =================  ===============
-release 1.4 as built                        27.36  5.95   +0.425, +0.060     57 ps
-no x16 cells                                27.11  5.75   ECO +0.484, +0.044 not run
-inverters x2 to x16                         27.05  5.73   ECO +0.359, +0.069 not run
-``-max_slew 0.15``                          27.00  5.63   ECO +0.484, +0.074 not run
-inverters, ``-max_slew 0.15``               26.76  5.37   ECO +0.473, +0.044 not run
-inverters, ``-max_slew 0.18``               26.52  5.11   +0.254, +0.070     83 ps
-inverters, ``-max_slew 0.2``                26.43  5.14   +0.425, +0.055     135.6 ps
-inverters, 0.2, power recovery in the ECO   26.40  5.16   ECO +0.204, +0.139 not run
-inverters, 0.2, hold margin 0.05 ns         26.42  5.14   ECO +0.493, +0.029 not run
-==========================================  =====  =====  =================  ===============
+=========================================  =====  =====  ==================  ============
+tree and repair                            logic  clock  setup, hold (ns)    typical slew
+=========================================  =====  =====  ==================  ============
+release 1.4 as built                       27.36  5.95   +0.425, +0.060      57 ps
+no x16 cells                               27.11  5.75   ECO +0.484, +0.044  not run
+inverters x2 to x16                        27.05  5.73   ECO +0.359, +0.069  not run
+``-max_slew 0.15``                         27.00  5.63   ECO +0.484, +0.074  not run
+inverters, ``-max_slew 0.15``              26.76  5.37   ECO +0.473, +0.044  not run
+inverters, ``-max_slew 0.18``              26.52  5.11   +0.254, +0.070      83 ps
+inverters, ``-max_slew 0.2``               26.43  5.14   +0.425, +0.055      135.6 ps
+inverters, 0.2, power recovery in the ECO  26.40  5.16   ECO +0.204, +0.139  not run
+inverters, 0.2, hold margin 0.05 ns        26.42  5.14   ECO +0.493, +0.029  not run
+=========================================  =====  =====  ==================  ============
 
 "ECO" marks the ECO stage's own figures where no sign-off timing was run.
 Inverters of x2 to x8 alone either missed the root (``CTS-0900``) or left
