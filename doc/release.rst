@@ -45,8 +45,7 @@ had only 0.494 ns to spare. The coefficient registers are therefore gated on
 the solver's publish and on a held word, and ``coef_ready`` stays in their
 load select (design review, PR-4). A gate left open changes only power, which
 the block's testbench cannot see, so each gate has a unit testbench that fails
-with the gate forced open or closed (runs ``gate-benches`` and
-``gate-faults``).
+with the gate forced open or closed (run ``gate-benches``).
 
 The clock tree is built at a slew aim of 0.15 ns at the slow corner, in place
 of the about 0.084 ns that the tree builder takes from the libraries, and so
@@ -273,7 +272,7 @@ Runs that sign it
    * - ``power-baseline-1.4``
      - the power check of release 1.4's four layouts over the window, 4 of 4
        items each
-   * - ``gate-benches``, ``gate-faults``
+   * - ``gate-benches``
      - the five unit testbenches pass, and all 12 runs with a gate forced open
        or closed fail in that gate's own checks
 
