@@ -37,9 +37,10 @@ The miss of release 1.4 is gone. There the 160 MHz models asked up to 54.9 ps
 more hold at ``coef_ready`` than the block needed, from a state-dependent arc
 of a ``sg13g2_a221oi_1`` on that path, which the models' writer and the timer
 took from different arcs of the cell. In release 1.5 the coefficient registers
-load behind their own gate with ``coef_ready`` in the load select, synthesis
-maps that select anew, and the ``coef_ready`` figures of all four models lie
-within 0.6 ps of the block's timing. The pending row of release 1.4 was
+load behind their own gate with ``coef_ready`` in the load select, so the
+logic behind that port is a new synthesis, and the ``coef_ready`` figures of
+all four models lie within 0.6 ps of the block's timing. Which cells now sit
+on that path was not traced. The pending row of release 1.4 was
 removed.
 
 ``make handoff-compare`` held each LEF to its record of release 1.4
