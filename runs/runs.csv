@@ -126,3 +126,10 @@ density-160,2026-12-26,1391778,check,,,,,,,,,"kit density rules alone on both gr
 signoff-1.4,2026-12-26,3ae5195,signoff,0.327,0,0.056,,0,804382,51488,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 106 min: release 1.3 layouts byte for byte and SIGNOFF PASS, SIGNOFF PASS tical_160 (+0.425/+0.060) and tical_narrow_160 (+0.327/+0.056), own checks 7/7 on all four, pins, check-period, tones 36/36, sim 12/12; see signoff-1.4.rst"
 handoff-1.4,2026-12-26,490f3fb,handoff,,,,,,,,,"make handoff and make handoff GRADE=160 in the clone of signoff-1.4: 38, 40, 40 and 42 items pass; 140 MHz models within 7.4 ps; grade models miss only coef_ready hold by 54.9 ps (wide) and 29.3 ps (narrow), pending; handoff-compare GRADE=160 passes with antenna data listed; see handoff-160.rst"
 release-1.4,2026-12-26,490f3fb,signoff,0.327,0,0.043,,0,,,,"signoff run --release on all four layouts in the clone of signoff-1.4: SIGNOFF PASS tical (31), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); see release-1.4.rst"
+power-baseline-1.4,2026-12-26,3b6288e,signoff,,,,,,,,,"power check of the four release 1.4 layouts over the workload window (44041 ns to the workload end): logic 24.180, 23.875, 27.369 and 27.433 mW, SRAMs 19.09 and 21.83 mW; breakdown by unit and class; see power-baseline-1.4.rst"
+power-1.5-dev,2026-12-26,d38e3f5,signoff,0.880,,0.057,,,,,,"wide layouts of the 1.5 RTL: gates alone -9.5% (140) and -10.4% (160) logic; power recovery after the tree not kept (setup +0.814 to +0.173 ns for 0.17 mW); tree slew aim 0.15 ns kept (-12.3% and -12.6%); see power-1.5-dev.rst"
+signoff-1.5-dev,2026-12-26,2bd2556,signoff,0.609,0,0.047,,0,,,,"first make signoff of release 1.5 on a clean clone, 57 min: SIGNOFF PASS on all four and own checks 7/7, but tical_narrow logic only 9.4% below release 1.4 (buf_16 padding in its tree); see power-1.5.rst"
+signoff-1.5,2026-12-26,f70e8d0,signoff,0.040,0,0.043,,0,800207,51423,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 54 min: SIGNOFF PASS tical (+0.880/+0.061), tical_narrow (+0.040/+0.043), tical_160 (+0.609/+0.080), tical_narrow_160 (+0.610/+0.047); own checks 7/7 on all four; tones 36/36, sim 12/12; logic power 12.2% to 15.3% below release 1.4; see signoff-1.5.rst and power-1.5.rst"
+handoff-1.5,2026-12-26,f70e8d0,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.5: 40, 42, 40 and 42 items pass; every model within 8.5 ps of the block, coef_ready within 0.6 ps; LEF size, pins and obstructions equal to release 1.4; see handoff-1.5.rst"
+gate-benches,2026-12-26,b0db188,check,,,,,,,,,"unit testbenches of the six new clock gates: 5 unit benches pass, all 12 runs with a gate forced open or closed fail; see gate-benches.rst"
+records-1.4,2026-12-26,8f58670,check,,,,,,,,,"records of release 1.4 pins and abstracts; compare-pins-release and handoff-compare fail on a record with clk moved 0.48 um; see records-1.4.rst"
