@@ -409,10 +409,9 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        least its SRAM branch's delay plus 0.7 ns, and levels come out of the
        register branches only as far as the SRAM branches lose the same
        delay.
-     - The clock check of the own checks on all four layouts (run
-       ``own-checks-1.5``) and the SRAM read paths of every sign-off (run
-       ``signoff-1.5``); the tree against release 1.4 in the floorplan
-       document, section Clock tree
+     - The clock check of the own checks and the SRAM read paths of the
+       sign-off of all four layouts (run ``signoff-1.5``); the tree against
+       release 1.4 in the floorplan document, section Clock tree
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the
