@@ -19,7 +19,7 @@ holds the placed design to the figures below.
 
    The routed wide outline, with the supply straps hidden and the cells
    coloured by unit (``make layout-image`` on the final layout of run
-   @@tical:picture_run@@).
+   ``signoff-1.5``).
 
 .. figure:: layout_tical_narrow.png
    :width: 94%
@@ -32,7 +32,7 @@ holds the placed design to the figures below.
    :width: 100%
 
    The routed wide outline of the 160 MHz grade (``make layout-image
-   GRADE=160``, run @@tical_160:picture_run@@). Die, SRAMs, keep-out, grid
+   GRADE=160``, run ``signoff-1.5``). Die, SRAMs, keep-out, grid
    and pins are those of the 140 MHz layout, and the units keep their
    regions. The narrow grade's picture is ``layout_tical_narrow_160.png``.
 
@@ -56,10 +56,9 @@ utilization is within one point of it, and without one it prints the
 utilization and goes on. Both grades of release 1.5 leave the target empty,
 because their netlists come from new RTL and are not sized to the 50% of the
 freeze (specification, section Building a grade). The cells of the 140 MHz
-netlist fill @@tical:synth_utilization@@ of the free area in the wide outline
-and @@tical_narrow:synth_utilization@@ in the narrow one, and those of the
-160 MHz netlist @@tical_160:synth_utilization@@ and
-@@tical_narrow_160:synth_utilization@@ (run ``own-checks-1.5``).
+netlist fill 49.7% of the free area in the wide outline and 54.6% in the
+narrow one, and those of the 160 MHz netlist 49.9% and 54.9% (own checks of
+run ``signoff-1.5``).
 
 The core margin is 20.16 um at the sides and 22.68 um at the top and bottom.
 Both are whole sites and rows, so that the rows start at the core edge and the
@@ -239,9 +238,8 @@ switching current grows with the clock by 8/7, which takes the block's worst
 drop in the narrow outline at the fast corner from 3.2 to 3.7 mV, about a
 third of its share, before any change in the grade's netlist is counted. At
 the typical corner the sign-off measures a static drop of
-@@tical:ir_drop@@ in ``tical``, @@tical_narrow:ir_drop@@ in
-``tical_narrow``, @@tical_160:ir_drop@@ in ``tical_160`` and
-@@tical_narrow_160:ir_drop@@ in ``tical_narrow_160`` (run ``signoff-1.5``),
+1.19 mV in ``tical``, 1.00 mV in ``tical_narrow``, 1.13 mV in ``tical_160``
+and 1.24 mV in ``tical_narrow_160`` (run ``signoff-1.5``),
 against 1.06, 0.84, 1.13 and 1.08 mV in release 1.4 (run ``signoff-1.4``).
 
 Worst path
@@ -504,9 +502,18 @@ libraries, and it holds that with large buffers on long wires. In
 ``tical_160`` of release 1.4 the 64 ``sg13g2_buf_8`` leaves drew 1.20 mW, the
 22 ``sg13g2_buf_16`` in the tree 0.84 mW, and the trunk above the units
 1.59 mW of the 27.37 mW of logic power (run ``power-baseline-1.4``). At the
-looser aim the tree needs fewer and smaller buffers. Its clock pins then see
-about 83 ps of slew at the typical corner (run ``power-1.5-dev``), against
-the 150 ps that the sign-off allows there.
+looser aim the clock pins of ``tical``, ``tical_160`` and
+``tical_narrow_160`` see 82.9, 82.4 and 81.1 ps of slew at the typical corner
+(run ``signoff-1.5``), against the 150 ps that the sign-off allows there.
+
+The tree of ``tical_narrow`` is built from inverters of drive 2 to 16 at the
+same aim (``CTS_CELLS_tical_narrow`` in the 140 MHz grade's settings). With
+the library's buffers its tree padded the ungated branches with 141
+``sg13g2_buf_16`` cells (1.73 mW), and its logic power came out only 9.4%
+below release 1.4 (run ``power-1.5``). Its clock pins see 112.7 ps of slew at
+the typical corner. The worst setup path of the layout, in the readout's
+inverse DFT, keeps only +0.040 ns, because the capture register's clock
+arrives 0.16 ns before the launch register's.
 
 SRAM lead
 ~~~~~~~~~
@@ -536,9 +543,9 @@ The figures are those of ``clk`` at the slow corner. Insertion is measured at
 the register clock pins, and the SRAM lead is each SRAM clock pin's arrival
 ahead of the registers' mean. The release 1.4 figures come from the clock
 check of run ``own-checks-160``, whose 140 MHz columns are those of run
-``signoff-1.3`` on the same layouts, and the counts of cells from run
-``power-baseline-1.4``. The release 1.5 figures come from the clock check of
-run ``own-checks-1.5``.
+``signoff-1.3`` on the same layouts. The release 1.5 figures come from the
+clock check of the own checks in run ``signoff-1.5``. The counts of cells of
+both releases come from run ``power-1.5``.
 
 .. list-table::
    :header-rows: 1
@@ -551,29 +558,29 @@ run ``own-checks-1.5``.
      - ``tical_narrow``, 1.5
    * - buffer levels
      - 7 to 14
-     - @@tical:tree_levels@@
+     - 6 to 11
      - 6 to 12
-     - @@tical_narrow:tree_levels@@
+     - 6 to 14
    * - buffers and inverters
      - 1,063
-     - @@tical:tree_cells@@
-     - not counted
-     - @@tical_narrow:tree_cells@@
+     - 1,167
+     - 1,100
+     - 1,182
    * - clock gates
      - 8
-     - @@tical:tree_gates@@
+     - 14
      - 8
-     - @@tical_narrow:tree_gates@@
+     - 14
    * - register insertion, ns
      - 1.552 to 1.685
-     - @@tical:insertion_slow@@
+     - 1.534 to 1.670
      - 1.476 to 1.560
-     - @@tical_narrow:insertion_slow@@
+     - 1.239 to 1.387
    * - SRAM lead, ns
      - 0.657 to 0.733
-     - @@tical:sram_lead_slow@@
+     - 0.623 to 0.711
      - 0.628 to 0.664
-     - @@tical_narrow:sram_lead_slow@@
+     - 0.676 to 0.756
 
 .. list-table::
    :header-rows: 1
@@ -586,42 +593,45 @@ run ``own-checks-1.5``.
      - ``tical_narrow_160``, 1.5
    * - buffer levels
      - 6 to 11
-     - @@tical_160:tree_levels@@
+     - 5 to 11
      - 6 to 13
-     - @@tical_narrow_160:tree_levels@@
+     - 5 to 9
    * - buffers and inverters
      - 1,116
-     - @@tical_160:tree_cells@@
-     - not counted
-     - @@tical_narrow_160:tree_cells@@
+     - 1,075
+     - 1,195
+     - 1,094
    * - clock gates
      - 8
-     - @@tical_160:tree_gates@@
+     - 14
      - 8
-     - @@tical_narrow_160:tree_gates@@
+     - 14
    * - register insertion, ns
      - 1.429 to 1.547
-     - @@tical_160:insertion_slow@@
+     - 1.427 to 1.543
      - 1.412 to 1.580
-     - @@tical_narrow_160:insertion_slow@@
+     - 1.456 to 1.699
    * - SRAM lead, ns
      - 0.677 to 0.715
-     - @@tical_160:sram_lead_slow@@
+     - 0.656 to 0.699
      - 0.675 to 0.725
-     - @@tical_narrow_160:sram_lead_slow@@
+     - 0.584 to 0.757
    * - worst slack of an SRAM read, ns
      - +0.451 (``u_stage_ram1``)
-     - @@tical_160:sram_read_slack@@
+     - +0.636 (``u_stage_ram1``)
      - +0.581 (``u_stage_ram3``)
-     - @@tical_narrow_160:sram_read_slack@@
+     - +0.661 (``u_acc_ram``)
    * - worst slack of a 256x48 read, ns
      - +0.774
-     - @@tical_160:acc_read_slack@@
+     - +0.714
      - +0.766
-     - @@tical_narrow_160:acc_read_slack@@
+     - +0.661
 
 The read slacks come from the sign-offs (runs ``signoff-1.4`` and
-``signoff-1.5``). Both 160 MHz layouts of release 1.4 clocked each of their
+``signoff-1.5``). The 140 MHz trees hold more buffers and inverters than in
+release 1.4 and the 160 MHz trees fewer, and the clock network of every
+layout draws 0.9 to 1.9 mW less at the typical corner (run ``power-1.5``).
+Both 160 MHz layouts of release 1.4 clocked each of their
 5,988 ``clk`` sinks (5,980 registers and 8 SRAMs) through at least five
 buffers.
 
@@ -666,20 +676,16 @@ A grid point that lands in one of them moves to the nearest rows with room for
 a group within one pitch, or is dropped. The groups are then legalized, the
 flip-flops first, in the free sites around their points. The own check
 ``check-spares`` measures the reach from every logic cell to the nearest
-placed group (run ``own-checks-1.5``):
+placed group (own checks of run ``signoff-1.5``):
 
-=====================  ======================================  ===================================
-level                  groups, cells                           worst reach, um
-=====================  ======================================  ===================================
-``tical``              @@tical:spare_groups@@,                 @@tical:spare_reach@@
-                       @@tical:spare_cells@@
-``tical_narrow``       @@tical_narrow:spare_groups@@,          @@tical_narrow:spare_reach@@
-                       @@tical_narrow:spare_cells@@
-``tical_160``          @@tical_160:spare_groups@@,             @@tical_160:spare_reach@@
-                       @@tical_160:spare_cells@@
-``tical_narrow_160``   @@tical_narrow_160:spare_groups@@,      @@tical_narrow_160:spare_reach@@
-                       @@tical_narrow_160:spare_cells@@
-=====================  ======================================  ===================================
+=====================  ==============  ===============
+level                  groups, cells   worst reach, um
+=====================  ==============  ===============
+``tical``              70, 1,400       143.2
+``tical_narrow``       74, 1,480       144.0
+``tical_160``          70, 1,400       143.0
+``tical_narrow_160``   75, 1,500       147.2
+=====================  ==============  ===============
 
 No spare is used in release 1.5. The groups that release 1.2 placed in the
 140 MHz layouts, and the one that release 1.3 used in each, are described in

@@ -42,11 +42,10 @@ grade                   levels                            ``clk``      sample ra
 
 Each grade is signed off at its own period only, and its figures below are
 those of that period. Both grades are built from the release 1.5 RTL by the
-same flow, but each has its own netlist, so each has its own models and
-masks. Over the workload's running section ``tical_160`` draws
-@@tical_160:total_mw@@ mW against @@tical:total_mw@@ mW for ``tical`` (run
-``signoff-1.5``), because a block takes about the same energy in a shorter
-time.
+same flow, but each has its own netlist, so each has its own models and masks.
+Over the workload's running section ``tical_160`` draws 45.616 mW against
+40.205 mW for ``tical`` (run ``signoff-1.5``), because a block takes about the
+same energy in a shorter time.
 
 
 Delivered views
@@ -162,25 +161,25 @@ run ``power-baseline-1.4``):
      - ``tical_160``
      - ``tical_narrow_160``
    * - total, release 1.5
-     - @@tical:total_mw@@
-     - @@tical_narrow:total_mw@@
-     - @@tical_160:total_mw@@
-     - @@tical_narrow_160:total_mw@@
+     - 40.205
+     - 39.330
+     - 45.616
+     - 44.904
    * - total, release 1.4
      - 43.269
      - 42.966
      - 49.200
      - 49.255
    * - SRAMs, release 1.5
-     - @@tical:sram_mw@@
-     - @@tical_narrow:sram_mw@@
-     - @@tical_160:sram_mw@@
-     - @@tical_narrow_160:sram_mw@@
+     - 18.978
+     - 18.973
+     - 21.679
+     - 21.680
    * - leakage, release 1.5
-     - @@tical:leakage_mw@@
-     - @@tical_narrow:leakage_mw@@
-     - @@tical_160:leakage_mw@@
-     - @@tical_narrow_160:leakage_mw@@
+     - 0.011
+     - 0.010
+     - 0.011
+     - 0.011
 
 The notes of release 1.4 gave 37.6 mW (``tical``) and 42.0 mW
 (``tical_160``), averaged over the whole workload run with its resets and
@@ -224,19 +223,19 @@ at 50 MHz the main clock can therefore run in these ranges:
      - scan input delay in ``func``, ns
    * - ``tical``
      - 7.142
-     - @@tical:longest_clk@@
+     - 12.8
      - 3.571
    * - ``tical_narrow``
      - 7.142
-     - @@tical_narrow:longest_clk@@
+     - 12.8
      - 3.571
    * - ``tical_160``
      - 6.25
-     - @@tical_160:longest_clk@@
+     - 12.8
      - 3.125
    * - ``tical_narrow_160``
      - 6.25
-     - @@tical_narrow_160:longest_clk@@
+     - 12.5
      - 3.125
 
 The longest period is that at which three ``clk`` periods and the delays of
@@ -250,9 +249,9 @@ The scan input delay is half the ``clk`` period, since the tester changes
 The clock latency inside the block is long, and you must plan the top's
 clock for it. Each layout has its own tree, so a top that changes level must
 take its clock figures from that level's models. The figures below are the
-mean arrivals at the registers that the sign-off measures on each layout (run
-``signoff-1.5``), and the SRAM lead comes from the clock check of the own
-checks (run ``own-checks-1.5``).
+mean arrivals at the registers that the sign-off measures on each layout, and
+the SRAM lead comes from the clock check of the own checks, both in run
+``signoff-1.5``.
 
 .. list-table::
    :header-rows: 1
@@ -264,30 +263,30 @@ checks (run ``own-checks-1.5``).
      - ``tical_160``
      - ``tical_narrow_160``
    * - ``clk`` at the registers, slow, ns
-     - @@tical:clk_mean_slow@@
-     - @@tical_narrow:clk_mean_slow@@
-     - @@tical_160:clk_mean_slow@@
-     - @@tical_narrow_160:clk_mean_slow@@
+     - 1.621
+     - 1.380
+     - 1.503
+     - 1.603
    * - ``clk`` at the registers, fast, ns
-     - @@tical:clk_mean_fast@@
-     - @@tical_narrow:clk_mean_fast@@
-     - @@tical_160:clk_mean_fast@@
-     - @@tical_narrow_160:clk_mean_fast@@
+     - 0.734
+     - 0.646
+     - 0.666
+     - 0.743
    * - ``ring_clk`` at the registers, slow, ns
-     - @@tical:ring_mean_slow@@
-     - @@tical_narrow:ring_mean_slow@@
-     - @@tical_160:ring_mean_slow@@
-     - @@tical_narrow_160:ring_mean_slow@@
+     - 0.765
+     - 0.516
+     - 0.755
+     - 0.642
    * - ``clk`` register skew, ns
-     - @@tical:clk_skew@@
-     - @@tical_narrow:clk_skew@@
-     - @@tical_160:clk_skew@@
-     - @@tical_narrow_160:clk_skew@@
+     - 0.164
+     - 0.175
+     - 0.125
+     - 0.297
    * - SRAM clock lead at slow, ns
-     - @@tical:sram_lead_slow@@
-     - @@tical_narrow:sram_lead_slow@@
-     - @@tical_160:sram_lead_slow@@
-     - @@tical_narrow_160:sram_lead_slow@@
+     - 0.623 to 0.711
+     - 0.676 to 0.756
+     - 0.656 to 0.699
+     - 0.584 to 0.757
 
 The SRAM clock pins are clocked ahead of the block's registers, by about
 0.7 ns at the slow corner and 0.3 ns at the fast corner. This schedule is
@@ -314,35 +313,35 @@ are against the rising edge of ``clk`` at its port.
      - ``tical_160``
      - ``tical_narrow_160``
    * - ``clk`` tree delay in the model, slow
-     - @@tical:model_clk_tree_slow@@
-     - @@tical_narrow:model_clk_tree_slow@@
-     - @@tical_160:model_clk_tree_slow@@
-     - @@tical_narrow_160:model_clk_tree_slow@@
+     - 1.655
+     - 1.407
+     - 1.511
+     - 1.722
    * - ``clk`` tree delay in the model, fast
-     - @@tical:model_clk_tree_fast@@
-     - @@tical_narrow:model_clk_tree_fast@@
-     - @@tical_160:model_clk_tree_fast@@
-     - @@tical_narrow_160:model_clk_tree_fast@@
+     - 0.759
+     - 0.694
+     - 0.718
+     - 0.817
    * - ``smp_data[0]`` setup, slow
-     - @@tical:model_smp_setup_slow@@
-     - @@tical_narrow:model_smp_setup_slow@@
-     - @@tical_160:model_smp_setup_slow@@
-     - @@tical_narrow_160:model_smp_setup_slow@@
+     - -0.471
+     - -0.526
+     - -0.631
+     - -0.434
    * - ``smp_data[0]`` hold, fast
-     - @@tical:model_smp_hold_fast@@
-     - @@tical_narrow:model_smp_hold_fast@@
-     - @@tical_160:model_smp_hold_fast@@
-     - @@tical_narrow_160:model_smp_hold_fast@@
+     - 0.394
+     - 0.446
+     - 0.424
+     - 0.405
    * - ``coef_data[0]`` clock to output, slow
-     - @@tical:model_coef_out_slow@@
-     - @@tical_narrow:model_coef_out_slow@@
-     - @@tical_160:model_coef_out_slow@@
-     - @@tical_narrow_160:model_coef_out_slow@@
+     - 2.067
+     - 1.892
+     - 2.345
+     - 2.119
    * - ``coef_data[0]`` clock to output, fast
-     - @@tical:model_coef_out_fast@@
-     - @@tical_narrow:model_coef_out_fast@@
-     - @@tical_160:model_coef_out_fast@@
-     - @@tical_narrow_160:model_coef_out_fast@@
+     - 0.887
+     - 0.838
+     - 0.961
+     - 0.890
 
 The block's inputs need hold after the edge at the clock pin, because the
 block's own tree delays the edge at its registers. The models carry the tree
@@ -405,10 +404,9 @@ and bumps the other 2%. TopMetal2 lines of each net must cross the straps at
 most 302.4 um apart (3.86 to 5.0 um wide), or at most 151.2 um apart if
 narrower, and keep 5 um between lines wider than 5 um that run side by side
 for over 50 um (the kit's TM2.bR). With every strap taken as a supply point,
-the sign-off measured a static drop of @@tical:ir_drop@@ in ``tical``,
-@@tical_narrow:ir_drop@@ in ``tical_narrow``, @@tical_160:ir_drop@@ in
-``tical_160`` and @@tical_narrow_160:ir_drop@@ in ``tical_narrow_160`` (run
-``signoff-1.5``). The drop through TopVia2 and along the straps between chip
+the sign-off measured a static drop of 1.19 mV (0.1%) in ``tical``,
+1.00 mV in ``tical_narrow``, 1.13 mV in ``tical_160`` and 1.24 mV in
+``tical_narrow_160`` (run ``signoff-1.5``). The drop through TopVia2 and along the straps between chip
 feeds is in the derivation, not in these figures.
 
 
@@ -441,20 +439,17 @@ logic cell lies within 150 um of a group, and none stands in the keep-out, on
 an SRAM or its halo, or in the channel east of the stage banks. No spare is
 used in release 1.5.
 
-=====================  ======================================  ===================================
-level                  groups, cells                           worst reach, um
-=====================  ======================================  ===================================
-``tical``              @@tical:spare_groups@@,                 @@tical:spare_reach@@
-                       @@tical:spare_cells@@
-``tical_narrow``       @@tical_narrow:spare_groups@@,          @@tical_narrow:spare_reach@@
-                       @@tical_narrow:spare_cells@@
-``tical_160``          @@tical_160:spare_groups@@,             @@tical_160:spare_reach@@
-                       @@tical_160:spare_cells@@
-``tical_narrow_160``   @@tical_narrow_160:spare_groups@@,      @@tical_narrow_160:spare_reach@@
-                       @@tical_narrow_160:spare_cells@@
-=====================  ======================================  ===================================
+=====================  ==============  ===============
+level                  groups, cells   worst reach, um
+=====================  ==============  ===============
+``tical``              70, 1,400       143.2
+``tical_narrow``       74, 1,480       144.0
+``tical_160``          70, 1,400       143.0
+``tical_narrow_160``   75, 1,500       147.2
+=====================  ==============  ===============
 
-The figures come from the spare check of run ``own-checks-1.5``.
+The figures come from the spare check of the own checks in run
+``signoff-1.5``.
 ``tical_spares.csv`` lists each spare with its place, and the netlists hold
 the spares as cells whose inputs are tied low and whose outputs are open.
 Every spare's name begins with ``spare_``. The spares add no pin to the

@@ -18,7 +18,7 @@ stage 1 reads, and on a clock tree of large buffers (run
 is built to a looser slew aim. All four layouts are new implementations of
 the release 1.5 RTL, made by the grade flow that built the 160 MHz layouts of
 release 1.4, and none is an ECO of a released layout. The figures come from
-commit @@commit@@, which run ``signoff-1.5`` rebuilt from a clean clone.
+commit ``f70e8d0``, which run ``signoff-1.5`` rebuilt from a clean clone.
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
@@ -48,11 +48,14 @@ the block's testbench cannot see, so each gate has a unit testbench that fails
 with the gate forced open or closed (run ``gate-benches``).
 
 The clock tree is built at a slew aim of 0.15 ns at the slow corner, in place
-of the about 0.084 ns that the tree builder takes from the libraries, and so
-needs fewer and smaller buffers. The SRAM clock pins keep their lead of about
-0.7 ns, so levels come out of the register branches only as far as the SRAM
-branches lose the same delay (design review, PR-5). The floorplan guide
-compares the trees with release 1.4 (section Clock tree).
+of the about 0.084 ns that the tree builder takes from the libraries. The
+SRAM clock pins keep their lead of about 0.7 ns, so levels come out of the
+register branches only as far as the SRAM branches lose the same delay
+(design review, PR-5). The tree of ``tical_narrow`` is built from inverters.
+With the library's buffers it padded its ungated branches with 141
+``sg13g2_buf_16`` cells, and its logic power came out only 9.4% below release
+1.4 (run ``power-1.5``). The floorplan guide compares the trees with release
+1.4 (section Clock tree).
 
 Both grades are built by the same flow, ``make grade GRADE=140`` into
 ``build/grade_140/`` and ``make grade GRADE=160`` into ``build/grade_160/``
@@ -97,20 +100,20 @@ release 1.4's logic power with the SRAM power and the total not above release
      - 49.200
      - 49.255
    * - total, release 1.5
-     - @@tical:total_mw@@
-     - @@tical_narrow:total_mw@@
-     - @@tical_160:total_mw@@
-     - @@tical_narrow_160:total_mw@@
+     - 40.205
+     - 39.330
+     - 45.616
+     - 44.904
    * - SRAMs, release 1.4
      - 19.089
      - 19.091
      - 21.831
      - 21.822
    * - SRAMs, release 1.5
-     - @@tical:sram_mw@@
-     - @@tical_narrow:sram_mw@@
-     - @@tical_160:sram_mw@@
-     - @@tical_narrow_160:sram_mw@@
+     - 18.978
+     - 18.973
+     - 21.679
+     - 21.680
    * - logic, release 1.4
      - 24.180
      - 23.875
@@ -122,23 +125,24 @@ release 1.4's logic power with the SRAM power and the total not above release
      - 24.632
      - 24.690
    * - logic, release 1.5
-     - @@tical:logic_mw@@
-     - @@tical_narrow:logic_mw@@
-     - @@tical_160:logic_mw@@
-     - @@tical_narrow_160:logic_mw@@
+     - 21.227
+     - 20.357
+     - 23.938
+     - 23.223
    * - logic against release 1.4
-     - @@tical:logic_change@@
-     - @@tical_narrow:logic_change@@
-     - @@tical_160:logic_change@@
-     - @@tical_narrow_160:logic_change@@
+     - -12.2%
+     - -14.7%
+     - -12.5%
+     - -15.3%
    * - leakage, release 1.5
-     - @@tical:leakage_mw@@
-     - @@tical_narrow:leakage_mw@@
-     - @@tical_160:leakage_mw@@
-     - @@tical_narrow_160:leakage_mw@@
+     - 0.011
+     - 0.010
+     - 0.011
+     - 0.011
 
-The release 1.4 figures are those of run ``power-baseline-1.4``, and the
-release 1.5 figures those of the power check of run ``signoff-1.5``. Run
+Every layout meets the aim, and its SRAM power and total are below release
+1.4's. The release 1.4 figures are those of run ``power-baseline-1.4``, and
+the release 1.5 figures those of the power check of run ``signoff-1.5``. Run
 ``power-1.5`` splits both by unit and class.
 
 The development builds of the wide layouts, without the spare groups, show
@@ -171,55 +175,55 @@ Figures
      - ``tical_160``
      - ``tical_narrow_160``
    * - setup slack, slow corner, ns
-     - @@tical:setup@@
-     - @@tical_narrow:setup@@
-     - @@tical_160:setup@@
-     - @@tical_narrow_160:setup@@
+     - +0.880
+     - +0.040
+     - +0.609
+     - +0.610
    * - hold slack, fast corner, ns
-     - @@tical:hold@@
-     - @@tical_narrow:hold@@
-     - @@tical_160:hold@@
-     - @@tical_narrow_160:hold@@
+     - +0.061
+     - +0.043
+     - +0.080
+     - +0.047
    * - setup slack of ``coef_ready``, slow, ns
-     - @@tical:coef_ready_setup@@
-     - @@tical_narrow:coef_ready_setup@@
-     - @@tical_160:coef_ready_setup@@
-     - @@tical_narrow_160:coef_ready_setup@@
+     - +0.933
+     - +0.996
+     - +0.714
+     - +0.649
    * - scan shift setup slack, ns
-     - @@tical:shift_setup@@
-     - @@tical_narrow:shift_setup@@
-     - @@tical_160:shift_setup@@
-     - @@tical_narrow_160:shift_setup@@
+     - +1.800
+     - +1.550
+     - +1.142
+     - +1.764
    * - synthesized cells
-     - @@tical:synth_cells@@
+     - 42,537
      - same netlist
-     - @@tical_160:synth_cells@@
+     - 43,318
      - same netlist
    * - placed cells, spares included
-     - @@tical:cells@@
-     - @@tical_narrow:cells@@
-     - @@tical_160:cells@@
-     - @@tical_narrow_160:cells@@
+     - 50,176
+     - 50,268
+     - 51,382
+     - 51,423
    * - synthesized cells over free area
-     - @@tical:synth_utilization@@
-     - @@tical_narrow:synth_utilization@@
-     - @@tical_160:synth_utilization@@
-     - @@tical_narrow_160:synth_utilization@@
+     - 49.7%
+     - 54.6%
+     - 49.9%
+     - 54.9%
    * - spare groups, cells
-     - @@tical:spare_groups@@, @@tical:spare_cells@@
-     - @@tical_narrow:spare_groups@@, @@tical_narrow:spare_cells@@
-     - @@tical_160:spare_groups@@, @@tical_160:spare_cells@@
-     - @@tical_narrow_160:spare_groups@@, @@tical_narrow_160:spare_cells@@
+     - 70, 1,400
+     - 74, 1,480
+     - 70, 1,400
+     - 75, 1,500
    * - static IR drop
-     - @@tical:ir_drop@@
-     - @@tical_narrow:ir_drop@@
-     - @@tical_160:ir_drop@@
-     - @@tical_narrow_160:ir_drop@@
+     - 0.1% (1.19 mV)
+     - 0.1% (1.00 mV)
+     - 0.1% (1.13 mV)
+     - 0.1% (1.24 mV)
    * - DRC, LVS
-     - @@tical:drc_lvs@@
-     - @@tical_narrow:drc_lvs@@
-     - @@tical_160:drc_lvs@@
-     - @@tical_narrow_160:drc_lvs@@
+     - 0 markers, LVS clean
+     - clean
+     - clean
+     - clean
 
 Views
 ~~~~~
@@ -235,6 +239,13 @@ The netlists, timing models, SPEF, constraints, equivalence proof, GDS and
 spare list are new, and so is every mask of all four layouts. The spare lists
 mark no spare as used (integration notes, section Delivered views).
 
+Every timing model agrees with the block's own timing within 8.5 ps (run
+``handoff-1.5``). The models of release 1.4's 160 MHz grade asked up to
+54.9 ps more hold at ``coef_ready`` than the block needed. In release 1.5
+that figure lies within 0.3 ps of the block's timing in ``tical`` and
+``tical_narrow`` and within 0.6 ps in ``tical_160`` and
+``tical_narrow_160``, against the tolerance of 0.010 ns.
+
 Runs that sign it
 ~~~~~~~~~~~~~~~~~
 
@@ -245,27 +256,21 @@ Runs that sign it
    * - run
      - result
    * - ``signoff-1.5``
-     - ``make signoff`` on a clean clone of @@commit@@: both grades to GDS,
-       @@tical:verdict@@ for ``tical`` (@@tical:checks@@ checks),
-       @@tical_narrow:verdict@@ for ``tical_narrow``
-       (@@tical_narrow:checks@@), @@tical_160:verdict@@ for ``tical_160``
-       (@@tical_160:checks@@) and @@tical_narrow_160:verdict@@ for
-       ``tical_narrow_160`` (@@tical_narrow_160:checks@@), then the
-       tone-count check and the simulator runs
-   * - ``own-checks-1.5``
-     - the own checks of all four layouts (scan shift through the eight
-       chains, the four-state reset check at the layout's own period, the
-       clock tree with the SRAM lead, layers and pins on the GDS, the spare
-       groups, the floorplan, and the layout's pins and die against release
-       1.4): @@tical:own_checks@@, @@tical_narrow:own_checks@@,
-       @@tical_160:own_checks@@ and @@tical_narrow_160:own_checks@@, with the
-       pin comparison between the outlines of both grades and
-       ``check-period``
+     - ``make signoff`` on a clean clone of ``f70e8d0``: both grades to GDS,
+       ``SIGNOFF PASS`` for ``tical`` (29 checks), ``tical_narrow`` (30),
+       ``tical_160`` (29) and ``tical_narrow_160`` (30), then the own checks
+       of all four layouts (scan shift through the eight chains, the
+       four-state reset check at the layout's own period, the clock tree with
+       the SRAM lead, layers and pins on the GDS, the spare groups, the
+       floorplan, and the layout's pins and die against release 1.4), 7 of 7
+       on each, with the pin comparison between the outlines of both grades
+       and ``check-period``, then 36 tone-count runs and 12 simulator runs, in
+       54 minutes
    * - ``handoff-1.5``
      - ``make handoff`` and ``make handoff-compare`` in both grades:
-       @@tical:handoff_items@@, @@tical_narrow:handoff_items@@,
-       @@tical_160:handoff_items@@ and @@tical_narrow_160:handoff_items@@
-       items, the LEF's size, pins and obstructions equal to release 1.4's
+       40, 42, 40 and 42 items pass, every timing model within 8.5 ps of the
+       block's own timing, and the LEF's size, pins and obstructions equal to
+       release 1.4's
    * - ``power-1.5``
      - power by unit and class of all four layouts against run
        ``power-baseline-1.4``
@@ -288,12 +293,6 @@ Known limits
 * The mutant that holds ``u_fft.window_read`` at 1 in the port gate's enable
   survives the block's testbench, because it changes only power. The unit
   testbench ``fft_gates_tb`` kills it.
-* The timing models of release 1.4's 160 MHz grade asked up to 54.9 ps more
-  hold at ``coef_ready`` than the block needs. The model check of release
-  1.5 gives @@tical:coef_ready_model_hold@@, @@tical_narrow:coef_ready_model_hold@@,
-  @@tical_160:coef_ready_model_hold@@ and
-  @@tical_narrow_160:coef_ready_model_hold@@ against the tolerance of
-  0.010 ns.
 * No setting holds the narrow grade's ``coef_ready`` enable tree at the east
   pins (design review, SG-3). The port budget is met without it.
 * The known limits of release 1.0 below still hold.
@@ -458,8 +457,8 @@ alone, and run ``power-baseline-1.4`` gives release 1.4's figures there.
    * - timing models (``make handoff``)
      - within 7.4 ps
      - within 0.010 ns
-     - ``coef_ready`` hold 54.9 ps above, pending
-     - 29.3 ps above, pending
+     - ``coef_ready`` hold 54.9 ps above
+     - 29.3 ps above
 
 The setup slack of ``coef_ready`` at the slow corner was +0.679 ns in
 ``tical_160`` and +0.546 ns in ``tical_narrow_160``.
@@ -501,7 +500,7 @@ Runs that sign it
      - ``make handoff GRADE=160`` and ``make handoff-compare GRADE=160``:
        40 and 42 items pass with both equivalence proofs, every model figure
        within 0.010 ns of the block's own timing but the hold of
-       ``coef_ready`` (54.9 ps wide, 29.3 ps narrow, pending), and the LEF's
+       ``coef_ready`` (54.9 ps wide, 29.3 ps narrow), and the LEF's
        size, pins and obstructions equal to release 1.3's, with the antenna
        data listed
    * - ``grade-160-dev``
@@ -529,8 +528,8 @@ Known limits
   input is 54.9 ps (slow), 32.7 ps (typical) and 23.3 ps (fast) above the
   block's own timing in ``tical_160``, and 29.3 ps and 11.7 ps (slow, fast)
   in ``tical_narrow_160``. The router's model takes a faster state-dependent
-  arc of one cell on that path. The miss stands in the pending list, and the
-  model is pessimistic for the top.
+  arc of one cell on that path. The miss stood in the pending list until
+  release 1.5, whose models agree with the block (section Release 1.5).
 * No setting holds the narrow grade's ``coef_ready`` enable tree at the east
   pins, as the review's fix for SG-3 asked. The tree stands with the
   coefficient registers, 320 to 390 um inside the east edge, and the port

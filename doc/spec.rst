@@ -397,8 +397,9 @@ clock          period    use
 ``clk``        7.142 ns  every unit but the ring node, 140 MHz grade
 ``clk``        6.25 ns   every unit but the ring node, 160 MHz grade
 ``ring_clk``   20 ns     ring node; asynchronous to ``clk``
-``clk``, slow  12.8 ns   longest period in the 140 MHz layouts (Register-ring
-                         crossing)
+``clk``, slow  12.8 ns   longest period in ``tical``, ``tical_narrow`` and
+                         ``tical_160`` (Register-ring crossing)
+``clk``, slow  12.5 ns   longest period in ``tical_narrow_160``
 both, shift    40 ns     scan shift at 25 MHz
 =============  ========  ===============================================
 
@@ -449,23 +450,22 @@ The main domain answers each edge of the request within three ``clk`` cycles
 periods fit into two ``ring_clk`` periods, each half of the round trip takes
 at most four ``ring_clk`` cycles, so an access closes within 8 cycles and a
 reset of four ``ring_clk`` cycles finds every handshake idle. Each half also
-carries both crossings' register delay, wire and setup, which take 0.79 ns
-(request) and 0.81 ns (acknowledge) at the slow corner of the 140 MHz layouts
-(run ``signoff-1.3``). Three ``clk`` periods and 1.61 ns must fit into two
-``ring_clk`` periods, so those layouts hold the ring timing up to a ``clk``
-period of 12.8 ns (78 MHz) at a 50 MHz ``ring_clk``. In the 160 MHz layouts
-both crossings take 2.30 ns together in ``tical_160`` and 2.50 ns in
-``tical_narrow_160`` (run ``signoff-1.4``). The request takes 1.56 and
-1.75 ns of that, because its flip-flop drives a load of 0.15 and 0.18 pF
-without a buffer. These layouts therefore hold the ring timing up to a ``clk``
-period of 12.6 ns in ``tical_160`` and 12.5 ns (80 MHz) in
-``tical_narrow_160``.
-A slower main clock keeps an access open longer, and frames 8 cycles apart
-can then come back BUSY, so for bring-up you slow ``ring_clk`` down with
-``clk``. Beyond one ``ring_clk`` period, a reset of four ``ring_clk`` cycles
-can also end before the main domain has dropped its acknowledge. The lower end
-is the timed period of the main clock, which is also the bound on the paths
-of the held fields.
+carries both crossings' register delay, wire and setup, each taken as the
+bound of one ``clk`` period less the crossing's slack at the slow corner. In
+the layouts of release 1.5 the request and the acknowledge take 0.79 and
+0.73 ns in ``tical``, 0.74 and 0.74 ns in ``tical_narrow``, 0.75 and 0.76 ns
+in ``tical_160``, and 0.78 and 1.62 ns in ``tical_narrow_160`` (run
+``signoff-1.5``). The acknowledge of ``tical_narrow_160`` is slow because its
+flip-flop drives about 0.13 pF to the ring node without a buffer. Three
+``clk`` periods and both crossings (1.51, 1.48, 1.51 and 2.40 ns) must fit
+into two ``ring_clk`` periods. At a 50 MHz ``ring_clk`` the first three
+layouts therefore hold the ring timing up to a ``clk`` period of 12.8 ns
+(78 MHz), and ``tical_narrow_160`` up to 12.5 ns (80 MHz). A slower main clock
+keeps an access open longer, and frames 8 cycles apart can then come back
+BUSY, so for bring-up you slow ``ring_clk`` down with ``clk``. Beyond one
+``ring_clk`` period, a reset of four ``ring_clk`` cycles can also end before
+the main domain has dropped its acknowledge. The lower end is the timed period
+of the main clock, which is also the bound on the paths of the held fields.
 
 
 Clock gating and scan
@@ -838,20 +838,23 @@ the start with a frozen check of the ports, the logic and the pin order.
 Spare cells
 -----------
 
-Release 1.2 adds groups of spare cells to both layouts, so that a logic change
-after the base layers are on a mask set can be made in the metal and via
-layers alone. Release 1.1 had none, so every later fix would have cost a full
-mask set (design review, V12-1). The spares are the last change to the base
-layers. They drive nothing, so the function, the timing of every released
-path, the clock tree and the scan chains stay as released.
+Every layout holds groups of spare cells, so that a logic change after the
+base layers are on a mask set can be made in the metal and via layers alone
+(design review, V12-1). The groups came with release 1.2. In release 1.5 each
+layout's own flow plans and places them after its ECO stage, by the plan of
+release 1.2 below, and no spare is used. The spares are the last change to the
+base layers. They are added with every other cell locked and drive nothing, so
+the function, the timing of every path, the clock tree and the scan chains
+stay as they were before the spares.
 
 Contents of a group
 ~~~~~~~~~~~~~~~~~~~
 
-A group holds the cells that this design's logic is made of. The wide layout
-of release 1.1 has 49,697 placed logic cells (every cell but fill, SRAMs
-aside), and the cones that release 1.1 patched have 167. By kind, without the
-drive, they count as follows (run ``spares-1.2``, plan of the wide outline).
+A group holds the cells that this design's logic is made of. Release 1.2
+chose them from the wide layout of release 1.1, which has 49,697 placed logic
+cells (every cell but fill, SRAMs aside), and from the cones that release 1.1
+patched, which have 167. By kind, without the drive, they count as follows
+(run ``spares-1.2``, plan of the wide outline).
 
 =============  ======  =====  =====================================
 kind           layout  patch  in a group
@@ -874,12 +877,14 @@ kind           layout  patch  in a group
 =============  ======  =====  =====================================
 
 The kinds of a group make up 85.5% of the placed logic cells and 86.8% of the
-patched cones. The rest (``nand2b``, ``nor2b``, ``a21o``, ``a221oi``, gates
-with three or four inputs) is built from two spares. The flip-flop is the scan
-flip-flop with reset that every register uses, so a change can add a
-register. The multiplexer is there for a change that selects between two
-values, which otherwise takes three gates. The drive-4 inverter and buffer
-drive the long wires of a change (see Reach below).
+patched cones. The plan of each release 1.5 layout counts the same leading
+kinds in nearly the same order (run ``signoff-1.5``). The rest (``nand2b``,
+``nor2b``, ``a21o``, ``a221oi``, gates with three or four inputs) is built
+from two spares. The flip-flop is the scan flip-flop with reset that every
+register uses, so a change can add a register. The multiplexer is there for a
+change that selects between two values, which otherwise takes three gates. The
+drive-4 inverter and buffer drive the long wires of a change (see Reach
+below).
 
 The 15 cells of a group have 34 inputs. The kit's Liberty allows a fanout of
 8, so five ``sg13g2_tielo`` cells hold them, with 7, 7, 7, 7 and 6 loads each.
@@ -916,33 +921,38 @@ driver                 no wire     150 um       300 um
 Of the 300 um figures, 17.8 ps lies in the wire itself and the rest in the
 driver, so a change drives its long legs with the drive-4 cells. The reach is
 150 um: at 300 um of wire a drive-4 cell then adds about 90 ps, a tenth of
-the 0.899 ns of setup slack that the worst path of release 1.1 keeps, and a
-path with less slack than that needs its spare nearer than the reach.
+the 0.899 ns of setup slack that the worst path of release 1.1 kept. A path
+with less slack than that needs its spare nearer than the reach, and so does
+any change near the worst path of ``tical_narrow``, which keeps +0.040 ns in
+release 1.5.
 
 The groups stand on a regular grid. Its rows are one pitch ``p`` apart, its
 points two pitches apart within a row, and every other row is shifted by one
 pitch, so that the diamonds of Manhattan radius ``p`` around the points tile
 the plane. The plan takes the widest pitch at which every logic cell of the
-release 1.1 layout lies within 145 um of a grid point, which leaves 5 um of
-the reach for placing a group in the free sites around its point, and tries
-each pitch at 16 origins a quarter pitch apart. A grid point over the keep-out,
-an SRAM or its halo, in the channel east of the stage banks or within 20 um of
-a gcell whose Metal2 the release's global route overfilled moves to the
-nearest rows with room for a group within one pitch, or is dropped. Room means
-one and a half times the group's width of free sites within 40 um and three
-rows, and a gap for the flip-flop within 20 um and two rows.
+layout after its ECO stage lies within 145 um of a grid point, which leaves
+5 um of the reach for placing a group in the free sites around its point, and
+tries each pitch at 16 origins a quarter pitch apart. A grid point over the
+keep-out, an SRAM or its halo, in the channel east of the stage banks or
+within 20 um of a gcell whose Metal2 the layout's own global route overfilled
+moves to the nearest rows with room for a group within one pitch, or is
+dropped. Room means one and a half times the group's width of free sites
+within 40 um and three rows, and a gap for the flip-flop within 20 um and two
+rows.
 
-=========================  ============  ============
-figure                     wide          narrow
-=========================  ============  ============
-pitch                      131 um        125 um
-groups                     70            69
-cells added                1,400         1,380
-share of placed cells      2.82%         2.79%
-worst reach to the grid    144.7 um      144.1 um
-=========================  ============  ============
+In run ``signoff-1.5`` the plans of the four layouts came out as follows.
 
-The total lies near the top of the 1% to 3% that a block usually keeps for
+=========================  =========  ================  =============  ====================
+figure                     ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_160``
+=========================  =========  ================  =============  ====================
+pitch                      131 um     125 um            131 um         125 um
+groups                     70         74                70             75
+cells added                1,400      1,480             1,400          1,500
+share of placed cells      2.9%       3.0%              2.8%           3.0%
+worst reach to the grid    141.2 um   144.7 um          141.6 um       140.3 um
+=========================  =========  ================  =============  ====================
+
+The total lies at the top of the 1% to 3% that a block usually keeps for
 spares. The reach sets it, together with the SRAMs, the keep-out and the
 channels, which break the grid: pockets such as the capture channel, 90 um
 of rows between two SRAMs, need groups of their own. The measured reach of
@@ -958,17 +968,17 @@ sign-off of such a change lists the spares that it used. A tie net that loses
 all its loads stays as it is.
 
 A group with a used spare is no longer complete, so the reach to the complete
-groups grows around it. After release 1.3, which used one AND2 in each 140 MHz
-layout, it is 242.9 um in the wide layout and 204.2 um in the narrow one (run
-``metal-1.3``), against 150 um planned. The own check prints this reach and
-the reach to the nearest unused spare of each kind used, with the worst cell
-and its place, and does not fail on them. The reach to the groups as placed,
-used ones included, must stay within 150 um. A later change near a used group
-first takes that group's unused spares. For a kind that is already used there,
-it builds the gate from other spares of the group (an AND2 from the NAND2 and
-an inverter) or wires to the nearest group that still holds that kind. That
-wire can be up to twice the printed reach, so it is driven by a drive-4 spare,
-and the change is timed again at both corners.
+groups grows around it. In release 1.3 one AND2 was used in each 140 MHz
+layout, which took that reach to 242.9 um in the wide layout and 204.2 um in
+the narrow one (run ``metal-1.3``). The own check prints this reach and the
+reach to the nearest unused spare of each kind used, with the worst cell and
+its place, and does not fail on them. The reach to the groups as placed, used
+ones included, must stay within 150 um. A later change near a used group first
+takes that group's unused spares. For a kind that is already used there, it
+builds the gate from other spares of the group (an AND2 from the NAND2 and an
+inverter) or wires to the nearest group that still holds that kind. That wire
+can be up to twice the printed reach, so it is driven by a drive-4 spare, and
+the change is timed again at both corners.
 
 To use the spare flip-flop, connect its CLK to a leaf net of its domain's
 clock tree near the group, one with fewer than eight sinks (the fanout

@@ -17,7 +17,7 @@ die, pins and abstract, so the chip can take either grade.
 
 ![Routed layout of tical](doc/layout.png)
 
-The routed wide outline of run @@tical:picture_run@@ (`make layout-image`),
+The routed wide outline of run `signoff-1.5` (`make layout-image`),
 1,821 x 1,138 um, with the cells coloured by unit: the capture SRAMs above the
 fuse-bank keep-out (grey), the window and stage SRAMs in the north half and
 the accumulator SRAM in the south-east. White squares mark the spare groups.
@@ -26,45 +26,45 @@ the accumulator SRAM in the south-east. White squares mark the spare groups.
 
 Release 1.5 lowers the power with the function, cycle counts, outlines, pins
 and abstracts of release 1.4. Six new clock gates stop the clock of registers
-that held their value, and the clock tree is built at a slew aim of 0.15 ns
-with fewer and smaller buffers. All four layouts are new implementations of
-the release 1.5 RTL by one grade flow. The aim is logic power at least 10%
-below release 1.4 in each layout, with the SRAM power and the total not above
-it (release notes, section Release 1.5).
+that held their value, and the clock tree is built to a looser slew aim of
+0.15 ns. All four layouts are new implementations of the release 1.5 RTL by
+one grade flow. The aim is logic power at least 10% below release 1.4 in each
+layout, with the SRAM power and the total not above it (release notes, section
+Release 1.5).
 
 ## Targets and results
 
 Each figure comes from run `signoff-1.5`, a clean `make signoff` of commit
-@@commit@@, unless the last column names another. Power is taken at the
+`f70e8d0`, unless the last column names another. Power is taken at the
 typical corner over the workload's running section, with release 1.4's figure
 over the same window in parentheses (run `power-baseline-1.4`).
 
 | target | specification | `tical` | `tical_narrow` | `tical_160` | `tical_narrow_160` | source |
 |---|---|---|---|---|---|---|
-| main clock, slow corner, 5% OCV | 7.142 ns (140 MHz) or 6.25 ns (160 MHz), setup uncertainty 0.21 ns | setup slack @@tical:setup@@ ns | @@tical_narrow:setup@@ ns | @@tical_160:setup@@ ns | @@tical_narrow_160:setup@@ ns | |
-| hold, fast corner | hold uncertainty 0.05 ns | @@tical:hold@@ ns | @@tical_narrow:hold@@ ns | @@tical_160:hold@@ ns | @@tical_narrow_160:hold@@ ns | |
-| ring clock | 20 ns, asynchronous, crossings bounded at the `clk` period | @@tical:ring_clk@@ | @@tical_narrow:ring_clk@@ | @@tical_160:ring_clk@@ | @@tical_narrow_160:ring_clk@@ | |
-| scan shift | 25 MHz on both clocks | setup @@tical:shift_setup@@ ns | @@tical_narrow:shift_setup@@ ns | @@tical_160:shift_setup@@ ns | @@tical_narrow_160:shift_setup@@ ns | |
-| port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | @@tical:port_budgets@@, `coef_ready` @@tical:coef_ready_setup@@ ns | @@tical_narrow:port_budgets@@, @@tical_narrow:coef_ready_setup@@ ns | @@tical_160:port_budgets@@, @@tical_160:coef_ready_setup@@ ns | @@tical_narrow_160:port_budgets@@, @@tical_narrow_160:coef_ready_setup@@ ns | |
-| block cycles | at most 2,380 cycles between block starts | @@tical:block_cycles@@ | same netlist | @@tical_160:block_cycles@@ | same netlist | bench run `workload` |
+| main clock, slow corner, 5% OCV | 7.142 ns (140 MHz) or 6.25 ns (160 MHz), setup uncertainty 0.21 ns | setup slack +0.880 ns | +0.040 ns | +0.609 ns | +0.610 ns | |
+| hold, fast corner | hold uncertainty 0.05 ns | +0.061 ns | +0.043 ns | +0.080 ns | +0.047 ns | |
+| ring clock | 20 ns, asynchronous, crossings bounded at the `clk` period | met, crossings bounded at 7.142 ns | met, 7.142 ns | met, 6.25 ns | met, 6.25 ns | |
+| scan shift | 25 MHz on both clocks | setup +1.800 ns | +1.550 ns | +1.142 ns | +1.764 ns | |
+| port budgets | `smp_` 3.2 ns in, `coef_` 2.9 ns in and out, `ring_` 10 ns | met, port register skew 0.101 ns, `coef_ready` +0.933 ns | met, 0.051 ns, +0.996 ns | met, 0.060 ns, +0.714 ns | met, 0.187 ns, +0.649 ns | |
+| block cycles | at most 2,380 cycles between block starts | 2,376 | same netlist | 2,376 at 6.25 ns | same netlist | bench run `workload` |
 | die | at most 2,071,500 um2 (wide) and 1,935,000 um2 (narrow), pins and die of release 1.4 | 1,820.64 x 1,137.78 um | 1,700.64 x 1,137.78 um | as `tical` | as `tical_narrow` | `make own-checks` |
-| utilization | reported, not held | @@tical:synth_utilization@@ synthesized, @@tical:utilization@@ routed | @@tical_narrow:synth_utilization@@, @@tical_narrow:utilization@@ | @@tical_160:synth_utilization@@, @@tical_160:utilization@@ | @@tical_narrow_160:synth_utilization@@, @@tical_narrow_160:utilization@@ | run `own-checks-1.5` |
-| static IR drop | 3% per rail | @@tical:ir_drop@@ | @@tical_narrow:ir_drop@@ | @@tical_160:ir_drop@@ | @@tical_narrow_160:ir_drop@@ | |
-| DRC, LVS | clean, no waiver | @@tical:drc_lvs@@ | @@tical_narrow:drc_lvs@@ | @@tical_160:drc_lvs@@ | @@tical_narrow_160:drc_lvs@@ | |
-| cells | about 32,000 (limit 64,000) | @@tical:synth_cells@@ synthesized, @@tical:cells@@ placed with the spares | @@tical_narrow:cells@@ placed | @@tical_160:synth_cells@@ synthesized at 6.05 ns, @@tical_160:cells@@ placed | @@tical_narrow_160:cells@@ placed | |
-| power, total | not above release 1.4 | @@tical:total_mw@@ mW (43.269) | @@tical_narrow:total_mw@@ mW (42.966) | @@tical_160:total_mw@@ mW (49.200) | @@tical_narrow_160:total_mw@@ mW (49.255) | |
-| power, SRAMs | not above release 1.4 | @@tical:sram_mw@@ mW (19.089) | @@tical_narrow:sram_mw@@ mW (19.091) | @@tical_160:sram_mw@@ mW (21.831) | @@tical_narrow_160:sram_mw@@ mW (21.822) | |
-| power, logic | at least 10% below release 1.4 | @@tical:logic_mw@@ mW (24.180), @@tical:logic_change@@ | @@tical_narrow:logic_mw@@ mW (23.875), @@tical_narrow:logic_change@@ | @@tical_160:logic_mw@@ mW (27.369), @@tical_160:logic_change@@ | @@tical_narrow_160:logic_mw@@ mW (27.433), @@tical_narrow_160:logic_change@@ | |
+| utilization | reported, not held | 49.7% synthesized, 55.0% routed | 54.6%, 60.0% | 49.9%, 55.1% | 54.9%, 60.5% | own checks |
+| static IR drop | 3% per rail | 0.1% (1.19 mV) | 0.1% (1.00 mV) | 0.1% (1.13 mV) | 0.1% (1.24 mV) | |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | clean | clean | clean | |
+| cells | about 32,000 (limit 64,000) | 42,537 synthesized, 50,176 placed with the spares | 50,268 placed | 43,318 synthesized at 6.05 ns, 51,382 placed | 51,423 placed | |
+| power, total | not above release 1.4 | 40.205 mW (43.269) | 39.330 mW (42.966) | 45.616 mW (49.200) | 44.904 mW (49.255) | |
+| power, SRAMs | not above release 1.4 | 18.978 mW (19.089) | 18.973 mW (19.091) | 21.679 mW (21.831) | 21.680 mW (21.822) | |
+| power, logic | at least 10% below release 1.4 | 21.227 mW (24.180), -12.2% | 20.357 mW (23.875), -14.7% | 23.938 mW (27.369), -12.5% | 23.223 mW (27.433), -15.3% | |
 
 The planned 32,000 cells were an estimate (release notes, section Release
 1.0). The floorplan guide compares the clock trees with release 1.4.
 
 ## Status
 
-Run `signoff-1.5` gave @@tical:verdict@@ for `tical`, @@tical_narrow:verdict@@
-for `tical_narrow`, @@tical_160:verdict@@ for `tical_160` and
-@@tical_narrow_160:verdict@@ for `tical_narrow_160`. The specification,
-section RTL freeze, lists every RTL change since the freeze with its reason.
+Run `signoff-1.5` gave `SIGNOFF PASS` for `tical`, `tical_narrow`,
+`tical_160` and `tical_narrow_160`, and every own check of the four layouts
+passed. The specification, section RTL freeze, lists every RTL change since
+the freeze with its reason.
 
 Closed:
 
@@ -77,6 +77,8 @@ Closed:
 - The own checks of all four layouts (scan shift, the four-state reset check
   at the layout's own period, clocks, layers, spares, floorplan and pins) and
   their hand-off views, with pins, die and LEF abstract held to release 1.4.
+- The timing models of all four layouts, which agree with the block's own
+  timing within 8.5 ps, `coef_ready` included (run `handoff-1.5`).
 
 Open:
 
@@ -88,8 +90,7 @@ Open:
 - The saturation branch is excluded from coverage and has a unit testbench,
   and frames come back BUSY at exactly two thirds of the `ring_clk` period.
 - No setting holds the narrow `coef_ready` enable tree at the east pins
-  (SG-3). The `coef_ready` hold of the 160 MHz models, 54.9 ps pessimistic in
-  release 1.4, is measured again by `make handoff`.
+  (SG-3).
 - The LEF antenna data are each layout's own and listed, not compared, and
   leakage is reported, not held.
 
