@@ -133,3 +133,4 @@ signoff-1.5,2026-12-26,f70e8d0,signoff,0.040,0,0.043,,0,800207,51423,,"make sign
 handoff-1.5,2026-12-26,f70e8d0,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.5: 40, 42, 40 and 42 items pass; every model within 8.5 ps of the block, coef_ready within 0.6 ps; LEF size, pins and obstructions equal to release 1.4; see handoff-1.5.rst"
 gate-benches,2026-12-26,b0db188,check,,,,,,,,,"unit testbenches of the six new clock gates: 5 unit benches pass, all 12 runs with a gate forced open or closed fail; see gate-benches.rst"
 records-1.4,2026-12-26,8f58670,check,,,,,,,,,"records of release 1.4 pins and abstracts; compare-pins-release and handoff-compare fail on a record with clk moved 0.48 um; see records-1.4.rst"
+release-1.5,2026-12-26,f70e8d0,signoff,0.040,0,0.043,,0,,,,"signoff run --release on all four layouts in the clone of signoff-1.5: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); signoff lock passes; see release-1.5.rst"
