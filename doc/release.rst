@@ -266,6 +266,10 @@ Runs that sign it
        on each, with the pin comparison between the outlines of both grades
        and ``check-period``, then 36 tone-count runs and 12 simulator runs, in
        54 minutes
+   * - ``release-1.5``
+     - ``signoff run --release`` on all four layouts of run ``signoff-1.5``:
+       ``SIGNOFF PASS`` for ``tical`` (30 checks), ``tical_narrow`` (31),
+       ``tical_160`` (30) and ``tical_narrow_160`` (31)
    * - ``handoff-1.5``
      - ``make handoff`` and ``make handoff-compare`` in both grades:
        40, 42, 40 and 42 items pass, every timing model within 8.5 ps of the

@@ -63,8 +63,9 @@ The planned 32,000 cells were an estimate (release notes, section Release
 
 Run `signoff-1.5` gave `SIGNOFF PASS` for `tical`, `tical_narrow`,
 `tical_160` and `tical_narrow_160`, and every own check of the four layouts
-passed. The specification, section RTL freeze, lists every RTL change since
-the freeze with its reason.
+passed. The release sign-off of the same layouts (run `release-1.5`) passed
+on all four. The specification, section RTL freeze, lists every RTL change
+since the freeze with its reason.
 
 Closed:
 
