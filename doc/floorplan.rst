@@ -631,9 +631,8 @@ The read slacks come from the sign-offs (runs ``signoff-1.4`` and
 ``signoff-1.5``). The 140 MHz trees hold more buffers and inverters than in
 release 1.4 and the 160 MHz trees fewer, and the clock network of every
 layout draws 0.9 to 1.9 mW less at the typical corner (run ``power-1.5``).
-Both 160 MHz layouts of release 1.4 clocked each of their
-5,988 ``clk`` sinks (5,980 registers and 8 SRAMs) through at least five
-buffers.
+Every layout clocks its 5,988 ``clk`` sinks (5,980 registers and 8 SRAMs)
+through the levels that the tables give.
 
 
 Scan chains

@@ -74,11 +74,11 @@ scan input delay in mode ``func``       3.571 ns                3.125 ns
 ======================================  ======================  ==============================================
 
 The RTL bound is two thirds of the ``ring_clk`` period, and the period must
-stay strictly below it. The layout bounds come from the crossing delays at
-the slow corner, 1.61 ns in the 140 MHz layouts (run ``signoff-1.3``) and
-2.30 ns in ``tical_160`` and 2.50 ns in ``tical_narrow_160`` (run
-``signoff-1.4``). For the 160 MHz grade the table gives the narrow outline's
-bound, and the wide outline allows up to 12.6 ns.
+stay strictly below it. The layout bounds come from the two crossings' delays
+at the slow corner (run ``signoff-1.5``), 1.48 to 1.51 ns together in
+``tical``, ``tical_narrow`` and ``tical_160`` and 2.40 ns in
+``tical_narrow_160``. For the 160 MHz grade the table gives the narrow
+outline's bound, and the wide outline allows up to 12.8 ns.
 
 The tester changes ``scan_in`` and ``scan_en`` at mid-cycle, so the
 constraints of mode ``func``, and the timing models made from them, give both

@@ -95,10 +95,12 @@ corner.
 
 The worst path of each mode and corner and the congestion of each layout are
 in ``runs/excerpts/signoff-1.5-tical.rst`` and its three siblings, written by
-``make layout-report`` from this run's parasitics. ``make group-paths`` gave
-the worst path of each unit group of ``tical`` at the slow corner: the
+``make layout-report`` from this run's parasitics. ``make group-paths``, which times
+the final layout with the router's timer and this run's slow-corner
+parasitics, gave the worst path of each unit group of ``tical``: the
 readout's inverse DFT at +0.878 ns, the SRAM reads at +0.902 ns, the
 ``coef_ready`` enable at +0.971 ns and the butterfly multiply at +1.054 ns.
+The sign-off's own port check gives ``coef_ready`` +0.933 ns in ``tical``.
 
 ``make layout-image`` drew ``doc/layout.png`` and the four layouts'
 pictures from this run's final DEFs. In both wide layouts the capture logic
