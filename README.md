@@ -27,7 +27,7 @@ the accumulator SRAM in the south-east. White squares mark the spare groups.
 Release 1.5 lowers the power with the function, cycle counts, outlines, pins
 and abstracts of release 1.4. Six new clock gates stop the clock of registers
 that held their value, and the clock tree is built to a looser slew aim of
-0.15 ns. All four layouts are new implementations of the release 1.5 RTL by
+0.15 ns, from inverters alone in the 140 MHz narrow layout. All four layouts are new implementations of the release 1.5 RTL by
 one grade flow. The aim is logic power at least 10% below release 1.4 in each
 layout, with the SRAM power and the total not above it (release notes, section
 Release 1.5).
@@ -94,6 +94,15 @@ Open:
   (SG-3).
 - The LEF antenna data are each layout's own and listed, not compared, and
   leakage is reported, not held.
+- `tical_narrow` keeps only +0.040 ns of setup slack, in the readout's
+  inverse DFT, and the capture SRAMs of `tical_narrow_160` lead the register
+  mean by 0.584 ns, short of the planned 0.7 ns; both pass sign-off (run
+  `signoff-1.5`).
+- Power is measured at the typical corner on the two-tone workload without
+  glitches; the savings with every tone slot filled are argued from each
+  gate's enable, not simulated (run `power-1.5`).
+- The layout bounds on the `clk` period at a 50 MHz `ring_clk` (12.8 and
+  12.5 ns) are derived from the crossings' delays and not simulated.
 
 ## Using the repository
 
