@@ -7,7 +7,12 @@ final build. Each built the wide outline of one grade to its ECO stage
 release 1.5 RTL at commit ``d38e3f5``, in a scratch worktree, and measured it
 with ``signoff run --only power`` over the workload window and with ``--only
 slack,clocks,electrical``. The figures are the typical corner's, in mW, and
-``scripts/power_breakdown.py`` split them. The release 1.4 figures are those
+``scripts/power_breakdown.py`` split them. The measures were judged on these
+routed layouts rather than at placement with the workload's activity, as the
+plan asked: a wide layout took three to four minutes to its ECO stage, and the
+sign-off's power check, which annotates the workload's activity, reads only a
+routed layout with its extracted parasitics, so no placement-stage figure was
+made. The release 1.4 figures are those
 of run ``power-baseline-1.4``.
 
 Clock gates
