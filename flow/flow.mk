@@ -281,6 +281,7 @@ flow-clean:
 	       $(FLOW_WORK)/objects/ihp-sg13g2/tical/$(FLOW_VARIANT)
 
 include $(PROJECT_ROOT)/flow/spares.mk
+include $(PROJECT_ROOT)/flow/fill.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/reports.mk
 include $(PROJECT_ROOT)/flow/grade.mk

@@ -9,10 +9,11 @@ grade:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-layout OUTLINE=tical GRADE=$(GRADE)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-layout OUTLINE=tical_narrow GRADE=$(GRADE)
 
-# Route, repair and add the spare cells of one outline
+# Route, repair, add the spare cells and fill one outline
 grade-layout:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk eco OUTLINE=$(OUTLINE) GRADE=$(GRADE)
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-spares OUTLINE=$(OUTLINE) GRADE=$(GRADE)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk grade-fill OUTLINE=$(OUTLINE) GRADE=$(GRADE)
 
 grade-spares: $(SPARE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) do-6_final.sdc do-6_report do-gds

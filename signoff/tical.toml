@@ -6,5 +6,5 @@ include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/gr
 # the spare groups of release 1.2's plan.
 [files]
 synth = "build/grade_140/synth/tical.v"
-def = "build/grade_140/flow/results/ihp-sg13g2/tical/base_spare/6_final.def"
-gds = "build/grade_140/flow/results/ihp-sg13g2/tical/base_spare/6_final.gds"
+def = "build/grade_140/flow/results/ihp-sg13g2/tical/base_fill/6_final.def"
+gds = "build/grade_140/flow/results/ihp-sg13g2/tical/base_fill/6_final_fill.gds"

@@ -6,5 +6,5 @@ include = ["signoff/tical_160.limits.toml", "signoff/tical.common.toml", "signof
 # layout carries the spare cells of release 1.2's plan.
 [files]
 synth = "build/grade_160/synth/tical.v"
-def = "build/grade_160/flow/results/ihp-sg13g2/tical/base_spare/6_final.def"
-gds = "build/grade_160/flow/results/ihp-sg13g2/tical/base_spare/6_final.gds"
+def = "build/grade_160/flow/results/ihp-sg13g2/tical/base_fill/6_final.def"
+gds = "build/grade_160/flow/results/ihp-sg13g2/tical/base_fill/6_final_fill.gds"

@@ -4,8 +4,8 @@ include = ["signoff/tical.limits.toml", "signoff/tical.common.toml", "signoff/gr
 
 [files]
 synth = "build/grade_140/synth/tical.v"
-def = "build/grade_140/flow/results/ihp-sg13g2/tical/narrow_spare/6_final.def"
-gds = "build/grade_140/flow/results/ihp-sg13g2/tical/narrow_spare/6_final.gds"
+def = "build/grade_140/flow/results/ihp-sg13g2/tical/narrow_fill/6_final.def"
+gds = "build/grade_140/flow/results/ihp-sg13g2/tical/narrow_fill/6_final_fill.gds"
 
 # Narrow die, 1,700.64 x 1,137.78 um
 [[goal]]

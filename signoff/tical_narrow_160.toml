@@ -4,8 +4,8 @@ include = ["signoff/tical_narrow_160.limits.toml", "signoff/tical.common.toml", 
 
 [files]
 synth = "build/grade_160/synth/tical.v"
-def = "build/grade_160/flow/results/ihp-sg13g2/tical/narrow_spare/6_final.def"
-gds = "build/grade_160/flow/results/ihp-sg13g2/tical/narrow_spare/6_final.gds"
+def = "build/grade_160/flow/results/ihp-sg13g2/tical/narrow_fill/6_final.def"
+gds = "build/grade_160/flow/results/ihp-sg13g2/tical/narrow_fill/6_final_fill.gds"
 
 # The narrow grade is an ECO of the wide grade's layout
 # Its start is the wide grade's database after scan stitching and before

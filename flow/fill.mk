@@ -1,0 +1,59 @@
+# Metal fill, the last stage of every layout
+
+# Start and settings
+# Fill works on the spare-cell stage's database in a flow variant of its
+# own. Metal1 to Metal4 fill keeps MFil.d (1.0 um, the largest of the metal
+# fill's spacings to other shapes) back from the keep-out edge.
+FILL_VARIANT = $(if $(filter tical_narrow,$(OUTLINE)),narrow,base)_fill
+FILL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FILL_VARIANT)
+FILL_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tical/$(FILL_VARIANT)
+FILL_START_DB = $(SPARE_RESULTS)/6_1_fill.odb
+FILL_RULES = $(FLOW_DIR)/fill_rules.json
+FILL_KEEPOUT_SPACING = 1.0
+FILL_GDS = $(FILL_RESULTS)/6_final_fill.gds
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: grade-fill fill-repeat
+
+# Fill Metal1 to Metal5 and TopMetal1 in the routed database
+$(FILL_RESULTS)/6_1_fill.odb: $(FILL_START_DB) \
+        $(call content_stamp,fill_$(OUTLINE),$(FLOW_DIR)/fill.tcl $(FILL_RULES),$(FILL_KEEPOUT_SPACING))
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(FILL_VARIANT)
+	mkdir -p $(FILL_RESULTS) $(FILL_LOGS)
+	cp $(FILL_START_DB) $(FILL_RESULTS)/fill_start.odb
+	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/fill_start.sdc
+	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/5_route.sdc
+	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill \
+	    FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING)
+	test -s $@
+
+# Report and merge the GDS
+$(FILL_RESULTS)/6_final.gds: $(FILL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# Add the Activ and GatPoly fill and the marks
+# Activ and GatPoly fill go into the GDS alone, outside every cell.
+$(FILL_GDS): $(FILL_RESULTS)/6_final.gds $(call content_stamp,fill_gds_$(OUTLINE),$(PROJECT_ROOT)/scripts/fill_gds.py)
+	cd $(PROJECT_ROOT) && $(FILL_PYTHON) scripts/fill_gds.py --gds $(FILL_RESULTS)/6_final.gds \
+	    --def $(FILL_RESULTS)/6_final.def --out $@ > $(FILL_LOGS)/fill_gds.log 2>&1 \
+	    || { tail -20 $(FILL_LOGS)/fill_gds.log; exit 1; }
+	grep "^fill_gds" $(FILL_LOGS)/fill_gds.log | tail -12
+
+grade-fill: $(FILL_GDS)
+
+# Fill a filled layout again
+# The stage must give the same fill on its own result, so the shape lists
+# of both runs are compared.
+FILL_REPEAT = $(GRADE_BUILD)/fill_repeat/$(OUTLINE)
+fill-repeat: $(FILL_RESULTS)/6_1_fill.odb
+	rm -rf $(FILL_REPEAT)
+	mkdir -p $(FILL_REPEAT)
+	cp $(FILL_RESULTS)/6_1_fill.odb $(FILL_REPEAT)/fill_start.odb
+	cp $(FILL_RESULTS)/6_1_fill.sdc $(FILL_REPEAT)/fill_start.sdc
+	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill_repeat \
+	    RESULTS_DIR=$(FILL_REPEAT) FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING)
+	@first=$$(md5sum < $(FILL_RESULTS)/fill_shapes.txt); again=$$(md5sum < $(FILL_REPEAT)/fill_shapes.txt); \
+	echo "fill-repeat: $(LEVEL) first $$(wc -l < $(FILL_RESULTS)/fill_shapes.txt) shapes, again $$(wc -l < $(FILL_REPEAT)/fill_shapes.txt)"; \
+	grep "removed" $(FILL_LOGS)/fill_repeat.log; \
+	if [ "$$first" = "$$again" ]; then echo "fill-repeat: PASS the same fill"; else echo "fill-repeat: FAIL the fill differs"; exit 1; fi
