@@ -127,13 +127,12 @@ STEP_SCRIPTS = \
 	2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
 	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
-	4_1_cts:$(FLOW_DIR)/cts_post.tcl$(CTS_STEP_EXTRA) \
+	4_1_cts:$(FLOW_DIR)/cts_post.tcl \
 	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
-# The narrow 140 MHz layout balances a gated branch after the tree and
-# repairs with a margin, so its tree step also follows those settings.
+# The narrow 140 MHz layout repairs with a margin from the tree on, so its
+# tree step also follows that setting.
 ifeq ($(OUTLINE)$(GRADE),tical_narrow140)
-CTS_STEP_EXTRA = ,$(FLOW_DIR)/clock_balance.tcl
-CTS_STEP_SETTINGS = $(NARROW_CLOCK_BALANCE) $(NARROW_SETUP_MARGIN)
+CTS_STEP_SETTINGS = $(NARROW_SETUP_MARGIN)
 endif
 define restart_changed_steps
 	@mkdir -p $(FLOW_RESULTS)

@@ -13,20 +13,9 @@ export SETUP_SLACK_MARGIN = 0
 # same delays for less, and took it to 15% below (run power-1.5).
 CTS_CELLS_tical_narrow = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
-# Readout branch and repair margin of the narrow outline
-# The readout's inverse DFT paths start and end behind the readout's gate,
-# whose branch of the inverter tree spread its leaves' arrivals by 80 ps.
-# Its leaves are sized to the branch's median arrival after the tree, and
-# the repairs aim 0.25 ns above the clock, so that the layout keeps 0.2 ns
-# of setup slack once the fill's coupling is added.
-NARROW_CLOCK_BALANCE = u_readout.u_clock_gate.u_cell
+# Repair margin of the narrow outline
+# The repairs after the tree and at global routing aim 0.25 ns above the
+# clock, so that the layout keeps 0.2 ns of setup slack once the metal
+# fill's coupling is added. Release 1.5 repaired to the clock alone and kept
+# +0.040 ns, on a path whose AND-OR gate drove 0.168 pF of wire in 1.7 ns.
 NARROW_SETUP_MARGIN = 0.25
-
-# Netlist
-export VERILOG_FILES = $(PROJECT_ROOT)/build/grade_140/synth/tical.v
-
-# Outline
-# Die, core, keep-out, SRAMs and pins are those of the RTL freeze. A new RTL
-# fills the fixed outline to its own utilization, which is reported and not
-# held to the 50% of the freeze.
-export FLOORPLAN_UTILIZATION =
