@@ -44,16 +44,17 @@ grade-fill: $(FILL_GDS)
 
 # Fill a filled layout again
 # The stage must give the same fill on its own result, so the shape lists
-# of both runs are compared.
+# of both runs are compared. FILL_REPEAT_RULES gives the second run other
+# rules, to see the comparison fail.
 FILL_REPEAT = $(GRADE_BUILD)/fill_repeat/$(OUTLINE)
+FILL_REPEAT_RULES ?= $(FILL_RULES)
 fill-repeat: $(FILL_RESULTS)/6_1_fill.odb
 	rm -rf $(FILL_REPEAT)
 	mkdir -p $(FILL_REPEAT)
 	cp $(FILL_RESULTS)/6_1_fill.odb $(FILL_REPEAT)/fill_start.odb
 	cp $(FILL_RESULTS)/6_1_fill.sdc $(FILL_REPEAT)/fill_start.sdc
 	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill_repeat \
-	    RESULTS_DIR=$(FILL_REPEAT) FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING)
+	    RESULTS_DIR=$(FILL_REPEAT) FILL_RULES=$(FILL_REPEAT_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING)
 	@first=$$(md5sum < $(FILL_RESULTS)/fill_shapes.txt); again=$$(md5sum < $(FILL_REPEAT)/fill_shapes.txt); \
 	echo "fill-repeat: $(LEVEL) first $$(wc -l < $(FILL_RESULTS)/fill_shapes.txt) shapes, again $$(wc -l < $(FILL_REPEAT)/fill_shapes.txt)"; \
-	grep "removed" $(FILL_LOGS)/fill_repeat.log; \
 	if [ "$$first" = "$$again" ]; then echo "fill-repeat: PASS the same fill"; else echo "fill-repeat: FAIL the fill differs"; exit 1; fi
