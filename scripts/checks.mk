@@ -267,22 +267,28 @@ unit-gate-faults:
 	echo "unit gate faults: $$((runs - failed)) of $$runs fault runs failed as they must"; \
 	[ $$failed -eq 0 ]
 
-# Metal density of both final layouts
-# The block carries no fill, so the kit's density rules are expected to
-# fail on it alone. The target reports the global densities for chip
-# integration and fails only if the deck does not run or prints none.
-DENSITY_DECK = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-DENSITY_THREADS ?= 8
+# Density of both filled layouts
+# The report runs the kit's density deck and figures every rule itself, and
+# fails on a violated window rule or global maximum, or where the two
+# disagree. A global minimum that is missed is listed for the chip to close.
+# DENSITY_GDS with LEVEL_NAME reports one given file instead.
+DENSITY_GDS_VARIANT ?= fill
+DENSITY_GDS_FILE ?= 6_final_fill.gds
+DENSITY_THREADS ?= 4
+DENSITY_GDS ?=
+LEVEL_NAME ?=
+DENSITY_OUTLINES = $(if $(filter command line,$(origin OUTLINE)),$(OUTLINE),$(OUTLINES))
+DENSITY_LAYOUTS = $(if $(DENSITY_GDS),$(LEVEL_NAME):$(abspath $(DENSITY_GDS)),\
+    $(foreach outline,$(DENSITY_OUTLINES),$(outline)$(GRADE_SUFFIX):$(CHECK_FLOW)/$(if $(filter tical_narrow,$(outline)),narrow,base)_$(DENSITY_GDS_VARIANT)/$(DENSITY_GDS_FILE)))
 
 .PHONY: density-report
 density-report:
-	@for outline in $(OUTLINES); do \
-	    variant=$$( [ $$outline = tical_narrow ] && echo narrow || echo base ); \
-	    work=$(GRADE_BUILD)/density/$$outline; rm -rf $$work; mkdir -p $$work; \
-	    echo "density: $$outline$(GRADE_SUFFIX)"; \
-	    $(CHECK_PYTHON) $(DENSITY_DECK) --path=$(CHECK_FLOW)/$${variant}_spare/6_final.gds --topcell=tical \
-	        --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$$work > $$work/density.log 2>&1; \
-	    grep -q "Density % =" $$work/density.log || { echo "density: FAIL no density figures in $$work/density.log"; exit 1; }; \
-	    grep "Density % =" $$work/density.log | sed 's/.*: /density: /'; \
-	    grep "Violated rules" $$work/density.log | sed 's/.*: /density: rules missed without fill: /'; \
-	done
+	@if [ -n "$(DENSITY_GDS)" ] && [ -z "$(LEVEL_NAME)" ]; then echo "density report: DENSITY_GDS needs LEVEL_NAME"; exit 2; fi; \
+	cd $(PROJECT_ROOT) && failed=0; \
+	for layout in $(DENSITY_LAYOUTS); do \
+	    level=$${layout%%:*}; work=$(GRADE_BUILD)/density/$$level; \
+	    $(CHECK_PYTHON) scripts/density_report.py --gds $${layout#*:} --top tical --level $$level --work $$work \
+	        --threads $(DENSITY_THREADS) --json $$work/density.json || failed=$$((failed + 1)); \
+	done; \
+	echo "density report: $$failed of $(words $(DENSITY_LAYOUTS)) layouts failed"; \
+	[ $$failed -eq 0 ]
