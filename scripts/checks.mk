@@ -29,11 +29,11 @@ GRADE_BUILD = $(PROJECT_ROOT)/build/grade_$(GRADE)
 LEVEL = $(OUTLINE)$(GRADE_SUFFIX)
 
 # Layout of each outline
-# The final layouts are the grade's spare-cell layouts. Both outlines hold
-# the chains that the wide grade's flow stitched, so the chain report of the
+# The final layouts are the grade's filled layouts. Both outlines hold the
+# chains that the wide grade's flow stitched, so the chain report of the
 # wide flow serves both.
 CHECK_FLOW = $(GRADE_BUILD)/flow/results/ihp-sg13g2/tical
-CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare
+CHECK_RESULTS ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_fill
 PLACED_FLOW ?= $(GRADE_BUILD)/flow
 CHECK_REPORTS ?= $(GRADE_BUILD)/flow/reports/ihp-sg13g2/tical/base
 CHECK_BUILD ?= $(GRADE_BUILD)/checks/$(LEVEL)
@@ -49,7 +49,7 @@ SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(CHECK_REPORTS)/scan_chains.txt
 XPROP_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CLOCK_LAYOUT ?= $(CHECK_RESULTS)/6_final.def
-LAYER_GDS ?= $(CHECK_RESULTS)/6_final.gds
+LAYER_GDS ?= $(CHECK_RESULTS)/6_final_fill.gds
 LAYER_DEF ?= $(CHECK_RESULTS)/6_final.def
 SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
 
@@ -57,11 +57,11 @@ SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
 # Each layout must keep the pins and die of release 1.4 of its level, and
 # the constraints the grade's clk period in every bound.
 OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares \
-    compare-pins-release
+    compare-pins-release check-fill-start density-report
 JOINT_CHECKS = compare-pins check-period
 JOINT_CHECKS_NAME = the pin comparison and the constraints check
 
-.PHONY: own-checks own-checks-outline compare-pins compare-pins-release check-period check-outline-floorplan \
+.PHONY: own-checks own-checks-outline compare-pins compare-pins-release check-period check-outline-floorplan check-fill-start \
         $(OWN_CHECKS)
 
 # Run every check of both outlines, also after one has failed
@@ -87,14 +87,32 @@ own-checks-outline:
 
 # Compare the pins of the two final layouts
 compare-pins:
-	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_spare/6_final.def \
-	    --narrow $(CHECK_FLOW)/narrow_spare/6_final.def
+	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --wide $(CHECK_FLOW)/base_fill/6_final.def \
+	    --narrow $(CHECK_FLOW)/narrow_fill/6_final.def
 
 # Hold the pins and die of a layout to release 1.4 of its level
 PIN_REFERENCE ?= $(PROJECT_ROOT)/records/release-1.4/$(LEVEL).txt
 
 compare-pins-release:
 	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --identical $(PIN_REFERENCE) $(CHECK_RESULTS)/6_final.def
+
+# Hold the layout before the fill to release 1.5 of its level
+# A level that keeps its release 1.5 netlist must enter the fill stage with
+# the final DEF of release 1.5. A level not in the record is new.
+FILL_START_RECORD ?= $(PROJECT_ROOT)/records/release-1.5/final_def.md5
+FILL_START_DEF ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare/6_final.def
+
+check-fill-start:
+	@expected=$$(awk '$$2 == "$(LEVEL)" {print $$1}' $(FILL_START_RECORD)); \
+	[ -s $(FILL_START_DEF) ] || { echo "check-fill-start: FAIL missing $(FILL_START_DEF)"; exit 1; }; \
+	actual=$$(md5sum < $(FILL_START_DEF) | cut -c1-32); \
+	if [ -z "$$expected" ]; then \
+	    echo "check-fill-start: $(LEVEL) is a new implementation, start $$actual not compared"; \
+	elif [ "$$expected" = "$$actual" ]; then \
+	    echo "check-fill-start: PASS $(LEVEL) starts the fill from release 1.5 ($$actual)"; \
+	else \
+	    echo "check-fill-start: FAIL $(LEVEL) start $$actual, release 1.5 $$expected"; exit 1; \
+	fi
 
 # Hold the placed layout to the floorplan and scan targets of its outline
 check-outline-floorplan:
@@ -133,10 +151,10 @@ check-clocks:
 	done; \
 	exit $$failed
 
-# Check layers, keep-out and pin edges on the GDS
+# Check layers, keep-out, pin edges, fill and marks on the filled GDS
 check-layers:
 	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_layers.py --gds $(LAYER_GDS) --def $(LAYER_DEF) \
-	    --config $(CHECK_CONFIG_FILES)
+	    --config $(CHECK_CONFIG_FILES) --filled
 
 # Check the spare cells' ties, loads and reach
 SPARE_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
