@@ -1,4 +1,4 @@
-# Layer, keep-out and pin check of the GDS
+# Layer, keep-out, pin and fill check of the GDS
 
 import argparse
 import os
@@ -22,6 +22,22 @@ LABEL_DATATYPE = 25
 SUPPLIES = {"VDD", "VSS"}
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3", "Via4"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+
+# Floorplan of a filled GDS
+# Each fill layer keeps its largest fill-to-other spacing from the die edge
+# (TM1Fil.d on TopMetal1), and the layers below Metal5 also from the
+# keep-out edge. Layers from Metal5 up may cover the keep-out.
+FILL_DATATYPE = 22
+NOFILL_DATATYPE = 23
+BOUNDARY_LAYER = 189
+FILL_LAYERS = {"Activ": (1, 1.5), "GatPoly": (5, 1.1), "Metal1": (8, 1.0), "Metal2": (10, 1.0), "Metal3": (30, 1.0),
+               "Metal4": (50, 1.0), "Metal5": (67, 1.0), "TopMetal1": (126, 4.9)}
+KEEPOUT_FILL_LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4"]
+UPPER_LAYERS = {METALS["Metal5"], VIAS["TopVia1"], METALS["TopMetal1"], VIAS["TopVia2"], METALS["TopMetal2"]}
+
+# No-fill marks, the die with the keep-out cut out or the whole die
+MARKS = {"Activ": (1, True), "Metal1": (8, True), "Metal2": (10, True), "Metal3": (30, True), "Metal4": (50, True),
+         "Metal5": (67, False), "TopMetal1": (126, False)}
 
 # Pin edges by port name
 EDGES = [(r"smp_", "west"), (r"coef_", "east"), (r"ring_(in|out)_", "south"),
@@ -69,6 +85,8 @@ parser.add_argument("--gds", default=os.path.join(RESULTS, "6_final.gds"))
 parser.add_argument("--def", dest="def_file", default=os.path.join(RESULTS, "6_final.def"))
 parser.add_argument("--config", nargs="+", default=[os.path.join(ROOT, "flow/config.mk")],
                     help="flow settings of the outline, later files overriding earlier ones")
+parser.add_argument("--filled", action="store_true",
+                    help="check the floorplan of a filled GDS even if it holds no fill")
 arguments = parser.parse_args()
 settings = {}
 for config in arguments.config:
@@ -228,6 +246,85 @@ for port in signal_ports:
             wrong_edges.append(f"{port} at x {box.left:.2f} stands on the keep-out")
 report("pin_edges", not wrong_edges, f"{len(signal_ports)} ports" + (f", {len(wrong_edges)} wrong: "
        + "; ".join(wrong_edges[:4]) if wrong_edges else ", smp_ pins above the keep-out"))
+
+# Check the floorplan of a filled GDS
+fill_indexes = [index for index in layout.layer_indexes()
+                if layout.get_info(index).datatype == FILL_DATATYPE and not top.bbox_per_layer(index).empty()]
+if arguments.filled or fill_indexes:
+    print(f"check_layers: floorplan of a filled GDS ({'--filled' if arguments.filled else 'fill found'})", flush=True)
+    die_box = db.DBox(die_left, die_bottom, die_right, die_top).to_itype(layout.dbu)
+    names = {number: name for name, (number, _) in FILL_LAYERS.items()}
+    layer_names = {**{number: name for name, number in {**METALS, **VIAS}.items()},
+                   1: "Activ", 5: "GatPoly", 6: "Cont", 14: "pSD", 31: "NWell"}
+
+    def label(index):
+        info = layout.get_info(index)
+        return f"{layer_names.get(info.layer, 'layer')} {info.layer}/{info.datatype}"
+
+    # Count the fill of each layer
+    counts = {index: sum(1 for _ in top.begin_shapes_rec(index)) for index in fill_indexes}
+    unplanned = [label(index) for index in fill_indexes if layout.get_info(index).layer not in names]
+    report("fill_shapes", sum(counts.values()) > 0 and not unplanned,
+           (", ".join(f"{label(index)} {count}" for index, count in counts.items()) or "no fill shape on any layer")
+           + (f", fill on {', '.join(unplanned)}, which the block does not fill" if unplanned else ""))
+
+    # Nothing below Metal5 in the keep-out but the marks
+    inside = []
+    checked = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in UPPER_LAYERS or info.layer == BOUNDARY_LAYER or info.datatype == NOFILL_DATATYPE:
+            continue
+        checked += 1
+        shapes = db.Region(top.begin_shapes_rec_overlapping(index, keepout_box)) & keepout_region
+        if not shapes.is_empty():
+            inside.append(f"{label(index)} {shapes.count()} shapes {shapes.area() * layout.dbu ** 2:.2f} um2 "
+                          f"at {where(shapes)}")
+    report("filled_keepout", not inside, f"{checked} layers below Metal5" +
+           (": " + "; ".join(inside) if inside else ", nothing inside the keep-out"))
+
+    # Keep fill back from the keep-out and die edges
+    near_keepout = []
+    near_die = []
+    for index in fill_indexes:
+        number = layout.get_info(index).layer
+        if number not in names:
+            continue
+        spacing = int(round(FILL_LAYERS[names[number]][1] / layout.dbu))
+        fill = layer_region(layout, top, number, datatypes={FILL_DATATYPE})
+        if names[number] in KEEPOUT_FILL_LAYERS:
+            close = fill.overlapping(db.Region(keepout_box.enlarged(spacing, spacing)))
+            if not close.is_empty():
+                near_keepout.append(f"{label(index)} {close.count()} shapes at {where(close)}")
+        outside = fill.not_inside(db.Region(die_box.enlarged(-spacing, -spacing)))
+        if not outside.is_empty():
+            near_die.append(f"{label(index)} {outside.count()} shapes at {where(outside)}")
+    report("fill_keepout_spacing", not near_keepout,
+           "; ".join(near_keepout) if near_keepout else
+           "no fill of " + ", ".join(KEEPOUT_FILL_LAYERS) + " within its spacing of the keep-out")
+    report("fill_die_spacing", not near_die,
+           "; ".join(near_die) if near_die else
+           "no fill within its spacing of the die edge (" +
+           ", ".join(f"{name} {spacing}" for name, (_, spacing) in FILL_LAYERS.items()) + " um)")
+
+    # Compare the no-fill marks with the plan
+    wrong_marks = []
+    die_without_keepout = db.Region(die_box) - keepout_region
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == NOFILL_DATATYPE and info.layer not in {number for number, _ in MARKS.values()} \
+                and not top.bbox_per_layer(index).empty():
+            wrong_marks.append(f"unplanned mark on {info.layer}/{info.datatype}")
+    for name, (number, cut) in MARKS.items():
+        marks = layer_region(layout, top, number, datatypes={NOFILL_DATATYPE})
+        difference = marks ^ (die_without_keepout if cut else db.Region(die_box))
+        if marks.is_empty():
+            wrong_marks.append(f"{name} has no mark")
+        elif not difference.is_empty():
+            wrong_marks.append(f"{name} mark differs by {difference.area() * layout.dbu ** 2:.2f} um2 at {where(difference)}")
+    report("nofill_marks", not wrong_marks, "; ".join(wrong_marks) if wrong_marks else
+           ", ".join(f"{name} {number}/{NOFILL_DATATYPE}" for name, (number, _) in MARKS.items())
+           + " as planned, no other mark")
 
 print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
 sys.exit(0 if all(results) else 1)
