@@ -9,6 +9,8 @@ FILL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tical/$(FILL_VARIANT)
 FILL_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tical/$(FILL_VARIANT)
 FILL_START_DB = $(SPARE_RESULTS)/6_1_fill.odb
 FILL_RULES = $(FLOW_DIR)/fill_rules.json
+FILL_EDGE_SPACING = $(shell python3 -c 'import json, sys; layers = json.load(open(sys.argv[1]))["layers"]; \
+    print(*[str(item) for name in layers for item in (name, layers[name]["space_to_outline"])])' $(FILL_RULES))
 FILL_KEEPOUT_SPACING = 1.0
 FILL_GDS = $(FILL_RESULTS)/6_final_fill.gds
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -17,7 +19,7 @@ FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Fill Metal1 to Metal5 and TopMetal1 in the routed database
 $(FILL_RESULTS)/6_1_fill.odb: $(FILL_START_DB) \
-        $(call content_stamp,fill_$(OUTLINE),$(FLOW_DIR)/fill.tcl $(FILL_RULES),$(FILL_KEEPOUT_SPACING))
+        $(call content_stamp,fill_$(OUTLINE),$(FLOW_DIR)/fill.tcl $(FILL_RULES),$(FILL_KEEPOUT_SPACING) $(FILL_EDGE_SPACING))
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(FILL_VARIANT)
 	mkdir -p $(FILL_RESULTS) $(FILL_LOGS)
 	cp $(FILL_START_DB) $(FILL_RESULTS)/fill_start.odb
@@ -25,7 +27,7 @@ $(FILL_RESULTS)/6_1_fill.odb: $(FILL_START_DB) \
 	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/5_route.sdc
 	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill \
-	    FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING)
+	    FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING) FILL_EDGE_SPACING="$(FILL_EDGE_SPACING)"
 	test -s $@
 
 # Report and merge the GDS
@@ -54,7 +56,8 @@ fill-repeat: $(FILL_RESULTS)/6_1_fill.odb
 	cp $(FILL_RESULTS)/6_1_fill.odb $(FILL_REPEAT)/fill_start.odb
 	cp $(FILL_RESULTS)/6_1_fill.sdc $(FILL_REPEAT)/fill_start.sdc
 	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill_repeat \
-	    RESULTS_DIR=$(FILL_REPEAT) FILL_RULES=$(FILL_REPEAT_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING)
+	    RESULTS_DIR=$(FILL_REPEAT) FILL_RULES=$(FILL_REPEAT_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING) \
+	    FILL_EDGE_SPACING="$(FILL_EDGE_SPACING)"
 	@first=$$(md5sum < $(FILL_RESULTS)/fill_shapes.txt); again=$$(md5sum < $(FILL_REPEAT)/fill_shapes.txt); \
 	echo "fill-repeat: $(LEVEL) first $$(wc -l < $(FILL_RESULTS)/fill_shapes.txt) shapes, again $$(wc -l < $(FILL_REPEAT)/fill_shapes.txt)"; \
 	if [ "$$first" = "$$again" ]; then echo "fill-repeat: PASS the same fill"; else echo "fill-repeat: FAIL the fill differs"; exit 1; fi

@@ -58,6 +58,27 @@ foreach fill [$block getFills] {
 }
 puts "fill: cleared $cleared fill shapes from the keep-out and its margin"
 
+# Clear the die edge
+# The fill command does not keep the rules' spacing to the outline, so fill
+# closer to the die edge than its layer's spacing is deleted.
+set edge_spacing [dict create {*}$::env(FILL_EDGE_SPACING)]
+set trimmed 0
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    if {![dict exists $edge_spacing $layer]} {
+        puts "fill: FAIL no edge spacing for $layer"
+        exit 1
+    }
+    set edge [expr {round([dict get $edge_spacing $layer] * $dbu)}]
+    set rect [$fill getRect]
+    if {[$rect xMin] < [$die xMin] + $edge || [$rect yMin] < [$die yMin] + $edge
+        || [$rect xMax] > [$die xMax] - $edge || [$rect yMax] > [$die yMax] - $edge} {
+        odb::dbFill_destroy $fill
+        incr trimmed
+    }
+}
+puts "fill: cleared $trimmed fill shapes from the die edge"
+
 # Report the fill of each layer
 # The shape list lets a second run be compared with the first.
 set die_area [expr {double([$die dx]) * [$die dy]}]
