@@ -62,11 +62,18 @@ signoff:
 	exit $$status
 
 # Build, judge and check one grade
+# The sign-off's extraction leaves the metal fill out, so the own
+# extraction times the filled layouts and finds their power, after the
+# sign-off has found the workload's activity. Each fill stage is run again
+# on its own result to see that it gives the same fill.
 signoff-grade:
 	@status=0; \
 	$(MAKE) --no-print-directory grade || status=1; \
 	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical || status=1; \
 	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical_narrow || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -f scripts/fill_analysis.mk fill-analysis GRADE=$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory fill-repeat OUTLINE=tical || status=1; \
+	$(MAKE) --no-print-directory fill-repeat OUTLINE=tical_narrow || status=1; \
 	echo "signoff-grade: grade $(GRADE) $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status

@@ -2,7 +2,7 @@
 
 # Speed grade
 # `make -f flow/flow.mk handoff` writes tical and tical_narrow to
-# build/grade_140/handoff from the spare layouts of the 140 MHz grade, and
+# build/grade_140/handoff from the filled layouts of the 140 MHz grade, and
 # GRADE=160 writes tical_160 and tical_narrow_160 to build/grade_160/handoff.
 # No spare is used, so the list marks none, and each grade's own synthesis is
 # the equivalence reference.
@@ -11,14 +11,15 @@ HANDOFF_WORK_ROOT ?= $(GRADE_BUILD)/handoff_work
 HANDOFF_OUTLINES = tical tical_narrow
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Take each outline's views from the layout that its own sign-off judged
-# The flow extracts once, with typical rules, so each corner's parasitics are
-# taken from the sign-off's extraction, and the check holds that run to this
-# layout.
-HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_spare
+# Take each outline's views from the filled layout that its own sign-off judged
+# The sign-off's extraction leaves the metal fill out, so each corner's
+# parasitics come from the project's own extraction with the fill, and the
+# check holds the sign-off run to this layout.
+HANDOFF_LAYOUT_tical ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/base_fill
 SIGNOFF_RUN_tical ?= $(PROJECT_ROOT)/build/signoff/tical$(GRADE_SUFFIX)
-HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_spare
+HANDOFF_LAYOUT_tical_narrow ?= $(FLOW_WORK)/results/ihp-sg13g2/tical/narrow_fill
 SIGNOFF_RUN_tical_narrow ?= $(PROJECT_ROOT)/build/signoff/tical_narrow$(GRADE_SUFFIX)
+HANDOFF_PARASITICS = $(GRADE_BUILD)/fill_analysis/$(HANDOFF_OUTLINE)$(GRADE_SUFFIX)/fill/parasitics
 HANDOFF_SYNTH_DIR ?= $(SYNTH_DIR)
 HANDOFF_SPARE_RECORD ?=
 
@@ -45,8 +46,8 @@ HANDOFF_DIR = $(HANDOFF_ROOT)/$(HANDOFF_OUTLINE)$(GRADE_SUFFIX)
 HANDOFF_WORK = $(HANDOFF_WORK_ROOT)/$(HANDOFF_OUTLINE)$(GRADE_SUFFIX)
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_OUTLINE))
 SIGNOFF_RUN = $(SIGNOFF_RUN_$(HANDOFF_OUTLINE))
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb gds def sdc) $(SIGNOFF_RUN)/report.json \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUN)/parasitics/$(corner).spef)
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb def sdc) $(HANDOFF_LAYOUT)/6_final_fill.gds \
+                 $(SIGNOFF_RUN)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
 
 # The SRAMs' fast corner is characterized at -55 C.
 SRAM_CORNER_slow = slow_1p08V_125C
@@ -79,7 +80,11 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints, parasitics and spare-cell list
+# The own extraction with the fill is brought up to date with the layout
+# first.
 handoff-collect:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/fill_analysis.mk fill-parasitics \
+	    GRADE=$(GRADE) OUTLINE=$(HANDOFF_OUTLINE) FILLED=1 ANALYSIS_THREADS=$(FLOW_THREADS)
 	@[ -n "$(HANDOFF_LAYOUT)" ] && [ -n "$(SIGNOFF_RUN)" ] \
 	    || { echo "handoff: FAIL no layout or sign-off run for the outline $(HANDOFF_OUTLINE)"; exit 1; }
 	@for input in $(HANDOFF_INPUTS); do \
@@ -87,10 +92,10 @@ handoff-collect:
 	done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/tical.gds
+	cp $(HANDOFF_LAYOUT)/6_final_fill.gds $(HANDOFF_DIR)/tical.gds
 	cp $(HANDOFF_LAYOUT)/6_final.sdc $(HANDOFF_DIR)/tical_func.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/tical_$$corner.spef; \
+	    cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/tical_$$corner.spef; \
 	done
 	cd $(PROJECT_ROOT) && python3 scripts/spare_list.py --def $(HANDOFF_LAYOUT)/6_final.def \
 	    --prefix $(SPARE_PREFIX) --output $(HANDOFF_DIR)/tical_spares.csv $(HANDOFF_SPARE_RECORD)
