@@ -15,7 +15,7 @@ FILL_KEEPOUT_SPACING = 1.0
 FILL_GDS = $(FILL_RESULTS)/6_final_fill.gds
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: grade-fill fill-repeat
+.PHONY: grade-fill fill-repeat fill-picture
 
 # Fill Metal1 to Metal5 and TopMetal1 in the routed database
 $(FILL_RESULTS)/6_1_fill.odb: $(FILL_START_DB) \
@@ -61,3 +61,15 @@ fill-repeat: $(FILL_RESULTS)/6_1_fill.odb
 	@first=$$(md5sum < $(FILL_RESULTS)/fill_shapes.txt); again=$$(md5sum < $(FILL_REPEAT)/fill_shapes.txt); \
 	echo "fill-repeat: $(LEVEL) first $$(wc -l < $(FILL_RESULTS)/fill_shapes.txt) shapes, again $$(wc -l < $(FILL_REPEAT)/fill_shapes.txt)"; \
 	if [ "$$first" = "$$again" ]; then echo "fill-repeat: PASS the same fill"; else echo "fill-repeat: FAIL the fill differs"; exit 1; fi
+
+# Draw the fill beside the keep-out's north-east corner
+# The picture shows Metal1 and Metal2 with their fill and the Activ and
+# GatPoly fill of the wide 140 MHz layout, 90 x 60 um around the corner.
+FILL_PICTURE = doc/fill_keepout_corner.png
+FILL_PICTURE_BOX = 320 250 410 310
+FILL_PICTURE_LAYERS = 8/0 8/22 10/22 1/22 5/22
+
+fill-picture:
+	cd $(PROJECT_ROOT) && $(FILL_PYTHON) scripts/fill_picture.py --gds $(FILL_GDS) \
+	    --lyp $(PLATFORM_DIR)/sg13g2.lyp --box $(FILL_PICTURE_BOX) --layers $(FILL_PICTURE_LAYERS) \
+	    --width 900 --output $(FILL_PICTURE)

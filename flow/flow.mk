@@ -227,10 +227,10 @@ eco: final $(ECO_RESULTS)/6_1_fill.odb
 # The pictures are drawn by OpenROAD from the DEFs, since the router writes
 # no pictures.
 ifeq ($(GRADE),160)
-LAYOUT_IMAGES = doc/layout_tical_160.png:1000:base_spare doc/layout_tical_narrow_160.png:1000:narrow_spare
+LAYOUT_IMAGES = doc/layout_tical_160.png:1000:base_fill doc/layout_tical_narrow_160.png:1000:narrow_fill
 else
-LAYOUT_IMAGES = doc/layout.png:500:base_spare doc/layout_tical.png:1000:base_spare \
-                doc/layout_tical_narrow.png:1000:narrow_spare
+LAYOUT_IMAGES = doc/layout.png:500:base_fill doc/layout_tical.png:1000:base_fill \
+                doc/layout_tical_narrow.png:1000:narrow_fill
 endif
 layout-image:
 	@cd $(PROJECT_ROOT) && for image in $(LAYOUT_IMAGES); do \
