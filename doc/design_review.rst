@@ -18,7 +18,10 @@ of both released layouts. The 160 MHz speed grade of release 1.4 had a review
 of its plan, which gave SG-1 to SG-3, and the grade's constraints and flow
 settings fix them. The power recovery of release 1.5 had a review of its plan,
 given the requirements, the plan with its section Power recovery, the locked
-limits and testbench and the landed design, which gave PR-1 to PR-5.
+limits and testbench and the landed design, which gave PR-1 to PR-5. The
+metal fill of release 1.6 had a review of its plan, given the requirements,
+the plan with its section Metal fill and the signed-off release 1.5, which
+gave FL-1 to FL-5.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -412,6 +415,69 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - The clock check of the own checks and the SRAM read paths of the
        sign-off of all four layouts (run ``signoff-1.5``); the tree against
        release 1.4 in the floorplan document, section Clock tree
+   * - FL-1
+     - The wide die needs about 163,600 um2 more Metal1 to reach 35%. The
+       rows are 3.78 um tall with a 3.34 um gap between the rails, and the
+       fill command's 2 um shapes with 1.0 um to other metal need 4.0 um, so
+       no fill fits over a row.
+     - serious
+     - Fill is drawn to the kit's fill sizes and spacings. Metal1 takes
+       5 x 2, 2 x 2 and 1 x 1 um shapes at 0.6 um from other metal, which fit
+       between the rails over filler cells, and the gain of each layer was
+       measured on the wide 140 MHz layout before the shapes were fixed.
+     - The density report of each filled layout (Metal1 37.9%, 37.7%, 37.8%
+       and 37.7%, run ``signoff-1.6``); the shape trials of run
+       ``fill-trial-1.6``
+   * - FL-2
+     - Rows are full of cells and filler cells, decap cells break M1.b and
+       the keep-out is barred, so Activ fill fits only in the core margins
+       and the SRAM halos, about 34.7% of the wide die at best.
+     - serious
+     - The block meets every window rule and global maximum and aims at each
+       global minimum. Activ fill is drawn slab by slab of the free region,
+       each slab from its own corner, which fits 8,459 squares where one grid
+       from the die corner fits 6,459, so Activ reaches 35.4% wide and 35.8%
+       narrow. A minimum that a layout missed would go to the chip as a
+       figure in the integration notes.
+     - The density report of each filled layout (run ``signoff-1.6``); the
+       integration notes' density table; run ``fill-gds-faults``
+   * - FL-3
+     - The fill command avoids neither block obstructions nor earlier fill,
+       and takes one area for every layer, so a plain run fills the keep-out
+       below Metal5 and a second run after a change doubles the fill.
+     - serious
+     - Fill is the last stage of every layout, after the ECO and the spare
+       groups. It removes all fill first, fills the die, deletes the Metal1 to
+       Metal4 fill inside the keep-out grown by 1.0 um and all fill within its
+       layer's spacing of the die edge. A later change removes the fill and
+       runs the stage again.
+     - The floorplan items of the layers check on each filled GDS (run
+       ``signoff-1.6``); ``make fill-repeat`` on every layout (runs
+       ``signoff-1.6`` and ``fill-repeat-fault``)
+   * - FL-4
+     - No-fill marks over the whole die would also cover the keep-out, so
+       chip fill could not fill the 104,662 um2 around the fuse bank, 16.4%
+       of the south-west 800 um window, and fill could reach the keep-out
+       edge where the fuse bank's metal may be drawn.
+     - serious
+     - Below Metal5 the keep-out is cut out of the marks, and fill stays its
+       layer's full fill-to-other spacing back from the keep-out edge. The
+       integration notes say where the chip may still fill.
+     - The marks and keep-out items of the layers check on each filled GDS
+       (run ``signoff-1.6``; each seen failing in run ``fill-gds-faults``)
+   * - FL-5
+     - ``tical_narrow`` signed off release 1.5 with +0.040 ns, and fill only
+       adds capacitance, so its release 1.5 netlist cannot keep 0.2 ns.
+     - serious
+     - ``tical_narrow`` is a new implementation with its own netlist. The
+       0.16 ns between its launch and capture clocks was mostly the 5% derate
+       on the unshared part of the readout branch (21 ps at nominal), and
+       sizing the branch's leaves could not narrow it, so the layout's
+       repairs aim 0.25 ns above the clock instead. The other three layouts
+       enter the fill stage with release 1.5's final DEFs.
+     - The own timing with fill of ``tical_narrow`` and its power against the
+       aim (run ``signoff-1.6``); runs ``narrow-tree-1.6`` and
+       ``check-fill-start`` of the own checks
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the

@@ -413,19 +413,57 @@ feeds is in the derivation, not in these figures.
 Metal fill
 ----------
 
-The block carries no metal fill, so chip fill must bring every layer to the
-kit's density rules over the block. Chip fill
-may fill Metal1 to Metal5 and TopMetal1 wherever the block draws nothing,
-keeping the kit's spacing to the block's shapes, and TopMetal2 freely except
-where the chip grid runs. Over the keep-out, chip fill must keep to the fuse
-bank's own rules below Metal5, since the fuse bank owns those layers there.
-Without fill the layouts of release 1.4 were under the kit's global minimum
-on Activ (31% against 35%), on Metal1 to Metal5 (12 to 28% against 35%) and on
-TopMetal1 (7% against 25%), and over no maximum, in both outlines of both
-grades (``make density-report``, runs density and ``density-160``). The
-layouts of release 1.5 draw the same grid and carry no fill either. ``make
-density-report`` (``GRADE=160`` for the 160 MHz grade) measures the layouts
-of your build.
+Every layout carries its own fill and was timed with it. Metal1 to Metal5 and
+TopMetal1 fill lie in the routed database and its DEF, and Activ and GatPoly
+fill lie in the GDS alone. Each filled layer but GatPoly is marked over the
+die with the kit's no-fill layer of that layer (datatype 23), so that chip
+fill adds nothing there: Activ and Metal1 to Metal4 over the die less the
+keep-out, Metal5 and TopMetal1 over the whole die. GatPoly is not marked,
+because the kit allows no GatPoly:nofill area larger than 400 x 400 um (rule
+GFil.i of the main DRC), so chip fill may add GatPoly fill over the block
+where the kit's spacings leave room. TopMetal2 carries neither block shapes
+nor marks.
+
+You may still fill two places:
+
+- The keep-out below Metal5 (Activ, GatPoly and Metal1 to Metal4), around
+  the fuse bank and to the fuse bank's own rules. The block's fill keeps 1.0
+  um (Metal1 to Metal4), 1.5 um (Activ) and 1.1 um (GatPoly) back from the
+  keep-out edge, but the cells along its east edge reach 0.24 um into it with
+  their NWell and 0.07 um with pSD, so spacings to the block count from
+  x = 364.08 um there.
+- TopMetal2 over the whole die, except where the chip grid runs.
+
+At the die edge every fill shape keeps its layer's largest fill-to-other
+spacing (1.0 um on Metal1 to Metal5, 4.9 um on TopMetal1, 1.5 um on Activ and
+1.1 um on GatPoly), so that a neighbour's shapes and the chip's wires to the
+pins keep their spacing at an abutted edge.
+
+The block meets every 800 um window rule and every global maximum of the
+kit's density rules, and each global minimum over its own area (run
+``signoff-1.6``, ``make density-report``):
+
+==========  =======  =========  ================  =============  ====================
+layer       minimum  ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_160``
+==========  =======  =========  ================  =============  ====================
+Activ       35%      35.4%      35.8%             35.4%          35.8%
+GatPoly     15%      19.4%      18.3%             19.3%          18.3%
+Metal1      35%      37.9%      37.7%             37.8%          37.7%
+Metal2      35%      37.6%      36.1%             37.1%          36.0%
+Metal3      35%      36.8%      35.7%             36.5%          35.2%
+Metal4      35%      39.3%      38.4%             38.9%          38.4%
+Metal5      35%      36.8%      36.9%             35.9%          36.0%
+TopMetal1   25%      26.9%      26.9%             26.9%          26.9%
+==========  =======  =========  ================  =============  ====================
+
+TopMetal2 is 0% in every layout and is left to the chip, so the sign-off's
+own density option, whose deck also holds the block to the TopMetal2
+minimum, is not set.
+
+A metal-only change must remove the fill, make its change and run the fill
+stage again (``make grade-fill``), because the router's fill command neither
+avoids earlier fill nor keeps to the keep-out. The stage does exactly that
+and then adds the Activ and GatPoly fill and the marks to the new GDS.
 
 
 Spare cells
@@ -583,5 +621,6 @@ The LEF is not compared with the GDS shape by shape, and no LVS is run on the
 abstract. The antenna data of the pins are as the router computed them, and
 no antenna check is run across the block's edge. Cells next to the keep-out
 reach into it with their implant and well shapes by up to 0.24 um, which the
-fuse bank's placement must allow for. The block's density was measured but
-not closed, since it carries no fill.
+fuse bank's placement must allow for. The timing and power with fill come
+from the project's own extraction, which counts the fill as ground wiring,
+because the sign-off's extraction leaves it out.

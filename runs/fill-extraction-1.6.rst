@@ -113,7 +113,9 @@ Timing and power with fill (run fill-timing-1.6)
 ------------------------------------------------
 
 ``make -f scripts/fill_analysis.mk fill-analysis`` ran at commit ``ef5d537``
-for each grade, on the filled layouts (534,001, 472,062, 525,596 and 471,068
+for each grade, and again within run ``signoff-1.6`` on the clean build of
+commit ``0433f3f``, which gave the same figures and also ``tical_narrow``'s
+power. It ran on the filled layouts (534,001, 472,062, 525,596 and 471,068
 fill shapes) and the spare layouts that they start from. ``tical_narrow`` is
 a layout rebuilt since release 1.5, with a netlist of its own, and the other
 three are the layouts of release 1.5. Each cell gives the figure without
@@ -144,10 +146,10 @@ hold, fast      0.061 to 0.070  0.046 to 0.058    0.080 to 0.086  0.047 to 0.061
 ========================  ================  ================  ================  ====================
 typical power, mW         ``tical``         ``tical_narrow``  ``tical_160``     ``tical_narrow_160``
 ========================  ================  ================  ================  ====================
-total                     40.205 to 40.619  not run           45.616 to 46.063  44.904 to 45.313
-SRAMs                     18.978 to 18.985  not run           21.679 to 21.684  21.680 to 21.685
-clock network             4.555 to 4.751    not run           4.875 to 5.082    4.154 to 4.347
-logic (total less SRAMs)  21.227 to 21.634  not run           23.938 to 24.379  23.223 to 23.628
+total                     40.205 to 40.619  39.362 to 39.747  45.616 to 46.063  44.904 to 45.313
+SRAMs                     18.978 to 18.985  18.974 to 18.979  21.679 to 21.684  21.680 to 21.685
+clock network             4.555 to 4.751    3.897 to 4.096    4.875 to 5.082    4.154 to 4.347
+logic (total less SRAMs)  21.227 to 21.634  20.389 to 20.768  23.938 to 24.379  23.223 to 23.628
 ========================  ================  ================  ================  ====================
 
 No endpoint fails in any mode at any corner, with or without fill. The fill
@@ -157,15 +159,17 @@ mode, and the thinnest margin is now ``tical_narrow``'s 0.248 ns, from
 ``tical_narrow_160`` loses the most (0.347 ns), on ``u_readout.cycle[1]``
 to ``u_readout.u_inverse_dft.odd_held[2]``. Hold slack grows by 6 to 70 ps,
 as the data paths slow down with the added capacitance. The fill adds 0.41
-to 0.45 mW (0.9% to 1.0%), nearly all of it in the logic and about half of
+to 0.45 mW (0.9% to 1.0%) in the three layouts of the first run and 0.38 mW
+in ``tical_narrow``, nearly all of it in the logic and about half of
 that in the clock network. The SRAMs draw at most 7 uW more.
 
-``tical_narrow``'s power was not run. Its rebuilt netlist has seven repair
-buffers and delay cells that release 1.5's has not (``fanout19570``,
-``fanout19571``, ``hold19596`` to ``hold19598``, ``load_slew19592`` and
-``load_slew19593``), so the activity of the release 1.5 sign-off leaves 14
-pins without activity, and the power step fails. It runs once the sign-off
-has simulated the new netlist.
+In the first run ``tical_narrow``'s power was not run. Its rebuilt netlist
+has seven repair buffers and delay cells that release 1.5's has not
+(``fanout19570``, ``fanout19571``, ``hold19596`` to ``hold19598``,
+``load_slew19592`` and ``load_slew19593``), so the activity of the release
+1.5 sign-off left 14 pins without activity, and the power step failed. In
+run ``signoff-1.6`` the sign-off had simulated the new netlist first, and
+the step ran.
 
 Checks seen failing
 -------------------
