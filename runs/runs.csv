@@ -134,3 +134,13 @@ handoff-1.5,2026-12-26,f70e8d0,handoff,,,,,,,,,"make handoff and handoff-compare
 gate-benches,2026-12-26,b0db188,check,,,,,,,,,"unit testbenches of the six new clock gates: 5 unit benches pass, all 12 runs with a gate forced open or closed fail; see gate-benches.rst"
 records-1.4,2026-12-26,8f58670,check,,,,,,,,,"records of release 1.4 pins and abstracts; compare-pins-release and handoff-compare fail on a record with clk moved 0.48 um; see records-1.4.rst"
 release-1.5,2026-12-26,f70e8d0,signoff,0.040,0,0.043,,0,,,,"signoff run --release on all four layouts in the clone of signoff-1.5: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); signoff lock passes; see release-1.5.rst"
+fill-trial-1.6,2026-12-26,c94d590,fill,,,,,,,,,"fill rules tried on the wide 140 MHz layout of release 1.5: the flow's own 2 x 5 um shapes reach 1.9% Metal1 and 6.8% Metal2 and draw TopMetal2; kept Metal1 5 x 2 to 1 um at 0.6 um (10.6%), Metal2 and Metal3 4 to 1 um at 0.42 um (24.8%, 20.7%); see fill-1.6.rst"
+density-unfilled,2026-12-26,3b2b1cb,check,,,,,,,,,"density report on the unfilled release 1.5 wide GDS: fails M1Fil.h to M5Fil.h (lowest windows 24.5%, 11.2%, 14.4%, 11.1%, 10.7%), deck and own figures agree; see density-1.6.rst"
+density-unfilled-1.6,2026-12-26,74140d0,check,,,,,,,,,"density report on the four layouts before the fill stage: Metal window minimums fail in every layout as they must; the before figures of fill-density-1.6.rst"
+fill-gds-faults,2026-12-26,9baaef6,check,,,,,,,,,"each new floorplan item of the layers check fails on its faulted GDS copy (fill in and near the keep-out, near the die edge, TopMetal2, a mark missing or extra); see fill-gds-1.6.rst"
+fill-repeat-fault,2026-12-26,8772400,check,,,,,,,,,"make fill-repeat with Metal1 fill 1.0 um apart for the second run: 542126 against 550463 shapes, FAIL the fill differs; see fill-1.6.rst"
+fill-start-fault,2026-12-26,f47c696,check,,,,,,,,,"check-fill-start given the narrow layout's DEF for tical: FAIL start 6cde0063..., release 1.5 ebe0fa6c...; see signoff-1.6.rst"
+fill-extraction,2026-12-26,ef5d537,signoff,0.880,,0.061,,,,,,"sign-off timing alone on the filled tical: 362965 wires extracted as without fill, SPEF and slack equal to release 1.5 (net13664 76.116 fF both); own extraction with fill as VSS wiring 104.670 fF; see fill-extraction-1.6.rst"
+fill-timing-1.6,2026-12-26,ef5d537,signoff,0.248,0,0.058,,,,,,"own timing and power with and without fill on all four layouts, validated against the release 1.5 sign-off to 0.001 ps and 0.001 mW; see fill-extraction-1.6.rst"
+narrow-tree-1.6,2026-12-26,8003f6f,cts,0.375,0,0.046,,,,,,"tical_narrow rebuilt from its tree on: leaf sizing of the readout branch widened its spread or found nothing to size and was dropped; repair margin 0.25 ns gives +0.375 ns at sign-off, +0.248 ns with fill; see narrow-tree-1.6.rst"
+signoff-1.6,2026-12-26,0433f3f,signoff,0.248,0,0.046,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 88 min: SIGNOFF PASS on all four filled layouts; own checks 8 of 9 on each (filled_keepout fails on the cells' well overhang); density report passes every rule; with fill setup +0.723/+0.248/+0.398/+0.264 ns, logic power 10.5% to 13.9% below release 1.4; see signoff-1.6.rst and fill-1.6.rst"

@@ -34,19 +34,19 @@ tical_160,wire_length_um,2.33828e+06
 tical_narrow,bench_block_cycles,2376
 tical_narrow,bench_workload_end_ns,305481
 tical_narrow,bench_workload_start_ns,44041
-tical_narrow,cell_area_um2,794502
+tical_narrow,cell_area_um2,793838
 tical_narrow,core_area_um2,1.81377e+06
 tical_narrow,die_area_um2,1.93495e+06
 tical_narrow,excepted_endpoints,762
 tical_narrow,exceptions,11
-tical_narrow,hold_slack_ns,0.04343
+tical_narrow,hold_slack_ns,0.046395
 tical_narrow,max_delays_ns,7.142
 tical_narrow,period_ns,7.142
-tical_narrow,power_mw,39.33
-tical_narrow,setup_slack_ns,0.040489
+tical_narrow,power_mw,39.3623
+tical_narrow,setup_slack_ns,0.374792
 tical_narrow,synth_cells,42537
 tical_narrow,timed_endpoints,26207
-tical_narrow,wire_length_um,2.27669e+06
+tical_narrow,wire_length_um,2.27075e+06
 tical_narrow_160,bench_block_cycles,2376
 tical_narrow_160,bench_workload_end_ns,272521
 tical_narrow_160,bench_workload_start_ns,44041
