@@ -5,7 +5,101 @@ Lauter-TICAL is handed to chip integration as a hard macro in two outlines,
 the wide ``tical`` and the narrow ``tical_narrow``, and since release 1.4 in
 two speed grades, 140 MHz and 160 MHz. Both outlines are delivered until the
 floorplan owner approves the outline change for the east neighbour. Release
-1.5 is the current release.
+1.6 is the current release.
+
+
+Release 1.6
+-----------
+
+Release 1.6 hands over all four layouts with their own metal fill, so that
+each GDS meets the kit's density rules on the layers that the block owns.
+The RTL, function, pins and abstracts are those of release 1.5. The figures
+come from commit ``0433f3f``, which run ``signoff-1.6`` rebuilt from a clean
+clone.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+No RTL, constraint or port changed, and the testbench, its cases and the
+limits are those of release 1.5. ``tical``, ``tical_160`` and
+``tical_narrow_160`` keep their release 1.5 netlists, and their databases
+enter the fill stage equal to release 1.5's final DEFs (``check-fill-start``
+of the own checks). Every layout keeps the die, pins and LEF size, pins and
+obstructions of release 1.4's records.
+
+What changed
+~~~~~~~~~~~~
+
+Every layout ends with a fill stage after the ECO and the spare groups
+(specification, section Metal fill; design review, FL-1 to FL-4). It fills
+Metal1 to Metal5 and TopMetal1 in the routed database with shapes of the
+kit's fill sizes and spacings, clears the keep-out below Metal5 and the die
+edge, and adds Activ and GatPoly fill and the no-fill marks to the GDS. Run
+again on its own result, it gives the same fill (``make fill-repeat``). Every
+global minimum of the kit is met over the block, Activ's 35% included, and
+every window rule and global maximum.
+
+``tical_narrow`` is a new implementation with its own netlist, equivalence
+proof and views (design review, FL-5). Its repairs aim 0.25 ns above the
+clock, so that it keeps 0.2 ns of setup slack with fill. Sizing the leaves
+of the readout gate's branch, where release 1.5's worst path lay, could not
+narrow the branch's arrivals and was not kept (run ``narrow-tree-1.6``).
+
+The sign-off's extraction leaves the fill out, so its slack and power are
+those without fill. The project's own extraction counts the fill as ground
+wiring and stands in for both (``make -f scripts/fill_analysis.mk
+fill-analysis``, run ``fill-extraction``).
+
+Timing and power with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  =========  ================  =============  ====================
+figure                         ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_160``
+=============================  =========  ================  =============  ====================
+setup slack, ns                +0.723     +0.248            +0.398         +0.264
+hold slack, fast corner, ns    +0.070     +0.058            +0.086         +0.061
+total power, mW                40.619     39.747            46.063         45.313
+SRAM power, mW                 18.985     18.979            21.684         21.685
+logic power, mW                21.635     20.768            24.379         23.628
+logic against release 1.4      -10.5%     -13.0%            -10.9%         -13.9%
+logic, release 1.5             21.227     20.357            23.938         23.223
+=============================  =========  ================  =============  ====================
+
+Every layout keeps at least 0.2 ns of setup slack at the slow corner with
+5% OCV, and the release 1.5 power aim (logic at least 10% below release 1.4,
+SRAM power and total not above it) holds with fill. The fill adds 0.38 to
+0.45 mW. Run ``signoff-1.6`` and the record of the fill give the figures
+without fill, the density of every layer and window, and the DRC run time,
+which the fill lengthens by 15% to 24%.
+
+Runs
+~~~~
+
+==================  =================================================================
+run                 result
+==================  =================================================================
+``signoff-1.6``     SIGNOFF PASS on all four filled layouts; own checks 8 of 9 each
+``handoff-1.6``     HANDOFF_RESULT
+``release-1.6``     RELEASE_RESULT
+==================  =================================================================
+
+Open items
+~~~~~~~~~~
+
+- Cells along the keep-out's east edge reach 0.24 um into it with NWell and
+  0.07 um with pSD, so the layers check fails its keep-out item on every
+  layout. The rows have done so since release 1.0, and three layouts keep
+  their release 1.5 databases (``signoff/pending``, row
+  ``check-layers-keepout``).
+- The sign-off's timing and power leave the fill out, and the own
+  extraction counts it as grounded, which is the most that floating fill can
+  add (``signoff/pending``, row ``fill-extraction``). Activ and GatPoly fill
+  are in no extraction.
+- GatPoly carries no no-fill mark, because the kit allows no GatPoly:nofill
+  area over 400 x 400 um.
+- The margins of release 1.6 are thin in places: ``tical_narrow`` keeps
+  0.248 ns with fill, ``tical`` 0.127 mW of its power headroom, and
+  ``tical_narrow_160``'s Metal3 35.2% against the 35% minimum.
 
 
 Release 1.5

@@ -657,9 +657,12 @@ never touches the other's build. Its steps are:
    grade's flow from the layout's own route by the rules of section Spare
    cells (20 cells a group, every logic cell within 150 um of a complete
    group, 1% to 3% of the cells).
+5. The fill stage of each outline (section Metal fill).
 
-The final layouts are the ``base_spare`` and ``narrow_spare`` results of the
-grade's ``flow/`` folder. ``make grade-signoff OUTLINE=tical GRADE=140`` (and
+The final layouts are the ``base_fill`` and ``narrow_fill`` results of the
+grade's ``flow/`` folder, with the filled GDS ``6_final_fill.gds``. The
+narrow 140 MHz layout repairs 0.25 ns above the clock from its tree on, so
+that it keeps 0.2 ns of setup slack with fill. ``make grade-signoff OUTLINE=tical GRADE=140`` (and
 ``OUTLINE=tical_narrow``, and ``GRADE=160``) judges one of them with its
 sign-off configuration. The wide layouts are judged against their own
 synthesis with no frozen table. Each narrow layout has a frozen check of its
@@ -677,6 +680,56 @@ utilization in the fixed outline and do not hold it.
 The 140 MHz layouts of releases 1.1 to 1.4 were made from those of release
 1.0 by ECOs and are no longer built here. You rebuild them from their own
 release commits (release notes).
+
+
+Metal fill
+~~~~~~~~~~
+
+Fill is the last stage of every layout, after the ECO stage, the spare groups
+and their ties (``make grade-fill``). It works on a copy of the spare-cell
+stage's database and:
+
+1. removes all fill in the database, because the router's fill command does
+   not avoid fill already there;
+2. fills Metal1 to Metal5 and TopMetal1 over the whole die with the rules of
+   ``flow/fill_rules.json``;
+3. deletes the Metal1 to Metal4 fill inside the keep-out grown by 1.0 um
+   (MFil.d, the largest spacing of metal fill to other shapes), because the
+   fill command ignores the keep-out's obstructions;
+4. deletes every fill shape within its layer's spacing of the die edge, 1.0
+   um on Metal1 to Metal5 and 4.9 um on TopMetal1 (TM1Fil.d);
+5. writes the DEF and merges the GDS, then adds the Activ and GatPoly fill
+   and the no-fill marks to the GDS alone (``scripts/fill_gds.py``).
+
+===========  ===========================  ======================  ===================
+layer        shapes, um                   spacing to other, um    spacing between, um
+===========  ===========================  ======================  ===================
+Metal1       5 x 2, 2 x 2, 1 x 1          0.6                     0.42
+Metal2, 3    4, 3, 2 and 1 square         0.42                    0.42
+Metal4       3, 2 and 1 square            0.7                     0.7
+Metal5       3 and 1 square               1.0                     1.0
+TopMetal1    5 square                     3.0                     4.5
+Activ        3.4 square on a 5.0 pitch    outside cells, 1.5      1.6
+GatPoly      5.0 x 1.4 across every       outside cells, 1.1      3.6
+             other Activ square
+===========  ===========================  ======================  ===================
+
+Activ and GatPoly fill lies only outside every cell's extent, filler cells
+and SRAMs included, and outside the keep-out grown by 1.5 and 1.1 um. The
+marks are the kit's no-fill layers (datatype 23) of Activ and Metal1 to
+Metal4 over the die less the keep-out, and of Metal5 and TopMetal1 over the
+whole die. GatPoly is filled but not marked, because the kit allows no
+GatPoly:nofill area over 400 x 400 um (GFil.i). TopMetal2 is the chip's
+layer and carries nothing.
+
+Every 800 um window rule and global maximum of the kit's density rules must
+hold in each filled layout, and the global minimums (Activ 35%, GatPoly 15%,
+Metal1 to Metal5 35%, TopMetal1 25%) are aimed at with a few points to spare
+and reported otherwise. ``make density-report`` runs the kit's density deck
+on each filled GDS, prints every rule with the block's figure and fails on a
+window rule or a global maximum. Run again on its own result, the stage must
+give the same fill (``make fill-repeat``). A metal-only change removes the
+fill, makes its change and runs the stage again.
 
 
 Derived sizes
