@@ -439,8 +439,9 @@ half its share. The platform's own chip grid, 2.2 um lines at 75.6 um, gives
 in its 2% and is not derived here.
 
 The grid covers about 7% of the die with TopMetal1, against the 25% minimum
-global density of rule TM1.c, and the block draws no fill. The density rules
-were not checked, so the fill over the block is still open.
+global density of rule TM1.c. Since release 1.6 the fill stage adds 5 um
+TopMetal1 squares at least 3.0 um from the straps, which bring the layer to
+26.9% (specification, section Metal fill). The fill does not touch the grid.
 
 Straps in the narrow outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
