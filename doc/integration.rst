@@ -117,6 +117,35 @@ carries. If your top runs an antenna check across the block's edge, run it
 with the LEF of the level that you use.
 
 
+Release 1.6 views
+-----------------
+
+Release 1.6 adds the block's own metal fill to all four layouts (section
+Metal fill). ``tical_narrow`` is a new implementation with its own netlist,
+and the other three keep release 1.5's netlists and layouts up to the fill.
+Against release 1.5 the views change as follows:
+
+=====================  ======================================================================
+view                   release 1.6 against release 1.5
+=====================  ======================================================================
+``tical.lef``          the same size, pins and obstructions
+``tical_CORNER.lib``   arcs of the filled layout, from parasitics with the fill
+``tical_CORNER.spef``  the own extraction with the fill as ground wiring, because the
+                       sign-off's extraction leaves the fill out
+``tical.v``,           unchanged but in ``tical_narrow``, which has new repair cells and
+``tical.pg.v``         instance names; no fill is in any netlist
+``tical.gds``          metal, Activ and GatPoly fill and the no-fill marks added; the
+                       ``tical_narrow`` layout is new from its clock tree on
+=====================  ======================================================================
+
+With the fill each layout draws 0.38 to 0.45 mW more at the typical corner
+over the workload's running section: 40.619 mW (``tical``), 39.747 mW
+(``tical_narrow``), 46.063 mW (``tical_160``) and 45.313 mW
+(``tical_narrow_160``), of which the SRAMs draw 18.985, 18.979, 21.684 and
+21.685 mW (run ``signoff-1.6``). The power that the sign-off reports is that
+without fill.
+
+
 Release 1.5 views
 -----------------
 
