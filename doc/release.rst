@@ -79,8 +79,8 @@ Runs
 run                 result
 ==================  =================================================================
 ``signoff-1.6``     SIGNOFF PASS on all four filled layouts; own checks 8 of 9 each
-``handoff-1.6``     HANDOFF_RESULT
-``release-1.6``     RELEASE_RESULT
+``handoff-1.6``     views of all four pass their checks, models within 7.8 ps, LEF as 1.4
+``release-1.6``     ``--release``: SIGNOFF PASS on all four (30, 31, 30, 31 checks)
 ==================  =================================================================
 
 Open items
