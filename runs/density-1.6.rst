@@ -122,6 +122,15 @@ The lines of the failed window rules and the verdict::
     density report: 1 of 1 layouts failed
 
 Only Metal1 fails in a single window, the one at the lower left corner,
-which holds the keep-out for the fuse bank. The filled layouts of release
-1.6 were still being built when this record was written, so their report is
-not part of it.
+which holds the keep-out for the fuse bank.
+
+Filled layouts
+--------------
+
+In run ``signoff-1.6`` the report passed on all four filled layouts, with
+every global minimum met. The record of the fill gives the figures, and the
+generated record of the fill's density gives every layer and window before
+and after fill. The sign-off's own density option is not set, because its
+deck also holds the block to the TopMetal2 minimum of 25%, which a block that
+leaves TopMetal2 to the chip cannot meet. This report leaves TopMetal2 out of
+its verdict for the same reason and prints its figure.

@@ -41,7 +41,9 @@ and reach 35% only with fill at the kit's 0.42 um from metal. Metal4 keeps
 4.5 um apart, so that each layer ends two to four points above its minimum.
 Activ fill is the kit's 3.4 um square on a 5.0 um pitch, and GatPoly fill a
 5.0 x 1.4 um strip across every other square, outside every cell and filler
-cell (runs ``fill-gds-faults`` and the GDS fill record).
+cell (runs ``fill-gds-faults`` and the GDS fill record). The kit's own fill
+scripts were not used, so no temporary seal ring was drawn and none reaches
+a hand-off GDS.
 
 Density
 -------

@@ -235,6 +235,12 @@ Metal4, 730 Metal5 and 145 TopMetal1 fill shapes within their spacing of
 it, and the narrow layout has 1,828, 1,192, 972, 824, 703 and 134. The Activ
 and GatPoly fill passes both spacing items, and the marks pass.
 
+The fill stage has since deleted the fill within its layer's spacing of the
+die edge (commit ``fca48a1``), and in run ``signoff-1.6`` ``fill_die_spacing``
+passed on all four layouts, with every other fill item. ``filled_keepout``
+still fails on the wells alone, and stands in ``signoff/pending`` (row
+``check-layers-keepout``).
+
 
 Checks seen failing (run fill-gds-faults)
 -----------------------------------------

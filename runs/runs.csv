@@ -146,3 +146,4 @@ narrow-tree-1.6,2026-12-26,8003f6f,cts,0.375,0,0.046,,,,,,"tical_narrow rebuilt 
 signoff-1.6,2026-12-26,0433f3f,signoff,0.248,0,0.046,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 88 min: SIGNOFF PASS on all four filled layouts; own checks 8 of 9 on each (filled_keepout fails on the cells' well overhang); density report passes every rule; with fill setup +0.723/+0.248/+0.398/+0.264 ns, logic power 10.5% to 13.9% below release 1.4; see signoff-1.6.rst and fill-1.6.rst"
 handoff-1.6,2026-12-26,0433f3f,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.6, with the own extraction's parasitics with fill: 40, 42, 40 and 42 items pass; every model within 7.8 ps of the block; LEF size, pins and obstructions equal to release 1.4; see handoff-1.6.rst"
 release-1.6,2026-12-26,0433f3f,signoff,0.375,0,0.046,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.6: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); signoff lock passes; see release-1.6.rst"
+fill-gds-checks,2026-12-26,9baaef6,check,,,,,,,,,"layers check with --filled on the filled GDS of the fill stage: filled_keepout fails on the cells' well overhang and fill_die_spacing on metal fill 0.32 um from the die edge, which the stage now clears; see fill-gds-1.6.rst"
