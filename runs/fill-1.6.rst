@@ -140,6 +140,30 @@ against release 1.4     -10.5%     -13.0%            -10.9%         -13.9%
 fill's share            0.408      0.379             0.441          0.405
 ======================  =========  ================  =============  ====================
 
+By class, the fill's power goes mostly to the clock network, whose wires
+are long and switch every cycle. The release 1.4 and 1.5 figures are those
+of run ``power-1.5``, and the release 1.6 figures those of run
+``fill-classes-1.6``, the own power with fill split by class on the layouts
+of run ``signoff-1.6`` (``fill_power.tcl`` as of that run's record commit,
+which counts the flip-flops and latches that drive no clock as registers and
+the cells named by the repairs as repair buffers):
+
+==============  ========================  ========================  ========================  ========================
+class, mW       ``tical``                 ``tical_narrow``          ``tical_160``             ``tical_narrow_160``
+                1.4 / 1.5 / 1.6           1.4 / 1.5 / 1.6           1.4 / 1.5 / 1.6           1.4 / 1.5 / 1.6
+==============  ========================  ========================  ========================  ========================
+clock network   5.466 / 4.555 / 4.751     5.252 / 3.894 / 4.096     5.954 / 4.875 / 5.082     6.047 / 4.154 / 4.347
+registers       13.674 / 11.576 / 11.659  13.625 / 11.615 / 11.698  15.655 / 13.298 / 13.397  15.646 / 13.218 / 13.308
+repair buffers  1.404 / 1.485 / 1.548     1.343 / 1.282 / 1.331     1.524 / 1.542 / 1.602     1.447 / 1.540 / 1.590
+other logic     3.636 / 3.611 / 3.677     3.655 / 3.567 / 3.642     4.235 / 4.223 / 4.299     4.294 / 4.312 / 4.384
+SRAMs           19.089 / 18.978 / 18.985  19.091 / 18.973 / 18.979  21.831 / 21.679 / 21.684  21.822 / 21.680 / 21.685
+==============  ========================  ========================  ========================  ========================
+
+The fill adds 0.19 to 0.21 mW to the clock network, 0.08 to 0.10 mW to the
+registers, 0.04 to 0.06 mW to the repair buffers and 0.06 to 0.08 mW to the
+other logic in each layout. Without fill the own split gives release 1.5's
+classes to the microwatt in the three layouts that keep their databases.
+
 The SRAM power with fill (18.985, 18.979, 21.684 and 21.685 mW) and the
 totals stay below release 1.4's (19.089, 19.091, 21.831, 21.822 mW and
 43.269, 42.966, 49.200, 49.255 mW). ``tical`` keeps 0.127 mW of its

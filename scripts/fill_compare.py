@@ -12,6 +12,9 @@ POWER = [
     ("power_mw", "total power (mW)"),
     ("sram_power_mw", "SRAM power (mW)"),
     ("clock_power_mw", "clock network power (mW)"),
+    ("register_power_mw", "register power (mW)"),
+    ("repair_power_mw", "repair buffer power (mW)"),
+    ("combinational_power_mw", "other logic power (mW)"),
     ("logic_power_mw", "logic power (mW)"),
 ]
 SLACK_TOLERANCE_NS = 0.005

@@ -90,7 +90,7 @@ with_output_to_variable text [list report_power -instances $instances -digits 9]
 set power {}
 foreach line [split $text \n] {
     if {[regexp {^\s*([-+.e0-9]+)\s+([-+.e0-9]+)\s+([-+.e0-9]+)\s+([-+.e0-9]+)\s+(\S+)$} $line -> internal switching leakage sum name]} {
-        dict set power $name $sum
+        dict set power [string map {\\ {}} $name] $sum
     }
 }
 if {[dict size $power] != [llength $instances]} {
@@ -134,20 +134,44 @@ if {[dict size $clock_cells] == 0} {
 proc milliwatts {names} {
     set sum 0.0
     foreach name $names {
-        set sum [expr {$sum + [dict get $::power $name]}]
+        set sum [expr {$sum + [dict get $::power [string map {\\ {}} $name]]}]
     }
     expr {$sum * 1e3}
 }
 set total_mw [expr {$summed * 1e3}]
 set sram_mw [milliwatts $srams]
 set clock_mw [milliwatts [dict keys $clock_cells]]
+
+# Split the rest into registers, repair buffers and other logic
+# Registers are the flip-flops and latches that drive no clock. Repair
+# buffers carry the names that the repairs give them.
+set registers {}
+set repairs {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[dict exists $clock_cells $name] || $name in $srams} {
+        continue
+    }
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_(s?dfrbp|dllrq|dlhq|dllq|dfrbpq|sdfbbp|dlhr)} $master]} {
+        lappend registers $name
+    } elseif {[regexp {^(rebuffer|split|input|output|hold|wire|max_cap|max_length|place|buffer|clone|fanout|load_slew|gate)\d+$} $name]} {
+        lappend repairs $name
+    }
+}
+set register_mw [milliwatts $registers]
+set repair_mw [milliwatts $repairs]
 set figures [open $out_dir/power.txt w]
 foreach {name value} [list power_mw $total_mw sram_power_mw $sram_mw clock_power_mw $clock_mw \
+                           register_power_mw $register_mw repair_power_mw $repair_mw \
+                           combinational_power_mw [expr {$total_mw - $sram_mw - $clock_mw - $register_mw - $repair_mw}] \
                            logic_power_mw [expr {$total_mw - $sram_mw}]] {
     puts $figures [format "%s %.6f" $name $value]
     puts [format "fill_power: %-15s %10.4f mW" $name $value]
 }
 puts $figures "srams [llength $srams]"
 puts $figures "clock_instances [dict size $clock_cells]"
+puts $figures "registers [llength $registers]"
+puts $figures "repair_buffers [llength $repairs]"
 close $figures
 puts "fill_power: wrote $out_dir/power.txt"
