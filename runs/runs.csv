@@ -147,3 +147,4 @@ signoff-1.6,2026-12-26,0433f3f,signoff,0.248,0,0.046,,0,,,,"make signoff SIGNOFF
 handoff-1.6,2026-12-26,0433f3f,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.6, with the own extraction's parasitics with fill: 40, 42, 40 and 42 items pass; every model within 7.8 ps of the block; LEF size, pins and obstructions equal to release 1.4; see handoff-1.6.rst"
 release-1.6,2026-12-26,0433f3f,signoff,0.375,0,0.046,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.6: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); signoff lock passes; see release-1.6.rst"
 fill-gds-checks,2026-12-26,9baaef6,check,,,,,,,,,"layers check with --filled on the filled GDS of the fill stage: filled_keepout fails on the cells' well overhang and fill_die_spacing on metal fill 0.32 um from the die edge, which the stage now clears; see fill-gds-1.6.rst"
+fill-classes-1.6,2026-12-26,30b0f6a,power,,,,,,,,,"own power with and without fill split by class on the four layouts of signoff-1.6; without fill it gives release 1.5's classes to the microwatt; fill adds 0.19 to 0.21 mW to the clock network; see fill-1.6.rst"
