@@ -35,6 +35,15 @@ export FLOORPLAN_RECORD = $(OBJECTS_DIR)/outline.tcl
 export FLOORPLAN_DIE_SIZE = 1820.64 1137.78
 export FLOORPLAN_CORE_MARGIN = 20.16 22.68
 export FLOORPLAN_KEEPOUT_SIZE = 364.32 287.28
+# Clearance of the cells and rows from the keep-out's east and north edges,
+# and of Metal1 to Metal4 strips beside it, in um. The floorplan guide,
+# section Keep-out clearance, derives them from the kit's spacing rules and
+# the cells' overhangs (scripts/keepout_clearance.py, which checks these
+# figures): six sites east (NBL.d's 2.20 um and the clock gate's 0.30 um
+# of NWell overhang), one row north, and strips that keep routed metal
+# 0.60 um (M1.f, Mn.f) from the edge.
+export FLOORPLAN_KEEPOUT_CLEARANCE = 2.88 3.78
+export FLOORPLAN_KEEPOUT_ROUTING_CLEARANCE = 0.42
 export FLOORPLAN_ASPECT_RATIO = 1.6
 export FLOORPLAN_UTILIZATION = 50
 export FLOORPLAN_UTILIZATION_TOLERANCE = 1

@@ -158,13 +158,36 @@ dict for {name placement} $wide_macros {
 
 # Take the halos and the keep-out from the wide layout
 # A halo moves with its SRAM. The keep-out is the blockage at the die
-# corner, and the keep-out step below draws it again at that size.
+# corner, and the keep-out step below draws it again at that size. The
+# clearance strip beside it is drawn by that step from the floorplan
+# settings, so the wide layout's strip is left out here rather than drawn
+# twice; any other blockage on the keep-out's east edge stops the step.
 set keepout {}
+set clearance_strips 0
 foreach box $wide_blockages {
     lassign $box x1 y1 x2 y2
     if {$x1 == 0 && $y1 == 0} {
         set keepout $box
+    }
+}
+if {![llength $keepout]} {
+    utl::error FLW 926 "The wide layout has no keep-out blockage at the die corner."
+}
+lassign $::env(FLOORPLAN_KEEPOUT_CLEARANCE) clearance_east clearance_north
+set strip_box [list [lindex $keepout 2] 0 [expr {[lindex $keepout 2] + round($clearance_east * $dbu)}] \
+    [expr {[lindex $keepout 3] + round($clearance_north * $dbu)}]]
+foreach box $wide_blockages {
+    lassign $box x1 y1 x2 y2
+    if {$x1 == 0 && $y1 == 0} {
         continue
+    }
+    if {$box eq $strip_box} {
+        incr clearance_strips
+        continue
+    }
+    if {$x1 == [lindex $keepout 2] && $y1 < [lindex $keepout 3]} {
+        utl::error FLW 927 "The wide layout has a blockage $box on the keep-out's east edge that is not the clearance\
+            strip $strip_box of the settings."
     }
     set moved 0
     foreach sram $moved_boxes {
@@ -179,8 +202,8 @@ foreach box $wide_blockages {
     }
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
-if {![llength $keepout]} {
-    utl::error FLW 926 "The wide layout has no keep-out blockage at the die corner."
+if {$clearance_strips != 1} {
+    utl::error FLW 928 "The wide layout has $clearance_strips clearance strips $strip_box, not one."
 }
 
 # Record the narrow outline

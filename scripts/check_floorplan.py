@@ -152,15 +152,35 @@ drawn = [box for box in blocked if abs(box[0]) < 0.001 and abs(box[1]) < 0.001]
 report("keepout_size", len(drawn) == 1 and all(abs(a - b) < 0.001 for a, b in zip(drawn[0], keepout))
        and abs(record["keepout_width"] - keepout_width) < 0.001 and abs(record["keepout_height"] - keepout_height) < 0.001,
        f"blockage {drawn} in the south-west corner against {keepout_width:.2f} x {keepout_height:.2f} um")
-intruders = [inst.getName() for inst in cells if overlap(box_of(inst.getBBox()), keepout)]
-report("keepout_cells", not intruders, f"{len(intruders)} cells inside {intruders[:3]}")
-rows = [row.getName() for row in block.getRows() if overlap(box_of(row.getBBox()), keepout)]
-report("keepout_rows", not rows, f"{len(rows)} rows inside")
+# The keep-out grown by the rows' clearance holds no cell and no row, and
+# a placement blockage strip beside the keep-out covers the clearance.
+clearance_east, clearance_north = (float(value) for value in settings["FLOORPLAN_KEEPOUT_CLEARANCE"].split())
+cleared = (0.0, 0.0, keepout_width + clearance_east, keepout_height + clearance_north)
+intruders = [inst.getName() for inst in cells if overlap(box_of(inst.getBBox()), cleared)]
+report("keepout_cells", not intruders, f"{len(intruders)} cells inside the keep-out or its clearance {intruders[:3]}")
+rows = [row.getName() for row in block.getRows() if overlap(box_of(row.getBBox()), cleared)]
+first = min((um(row.getBBox().xMin()) for row in block.getRows() if um(row.getBBox().yMin()) < cleared[3]), default=None)
+report("keepout_rows", not rows and first is not None,
+       f"{len(rows)} rows inside the keep-out or its clearance; the rows beside it start at x {first} um "
+       f"({clearance_east:.2f} um east and {clearance_north:.2f} um north of the keep-out)")
 report("keepout_placement", any(covers(box, keepout) for box in blocked), "hard placement blockage over the keep-out")
-obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
-              if covers(box_of(obstruction.getBBox()), keepout)}
+strip = (keepout_width, 0.0, cleared[2], cleared[3])
+strips = [box for box in blocked if all(abs(a - b) < 0.001 for a, b in zip(box, strip))]
+report("keepout_clearance_strip", len(strips) == 1,
+       f"{len(strips)} placement blockage strips ({strip[0]:.2f} {strip[1]:.2f}) ({strip[2]:.2f} {strip[3]:.2f}) um")
+obstructions = [(obstruction.getBBox().getTechLayer().getName(), box_of(obstruction.getBBox()))
+                for obstruction in block.getObstructions()]
+obstructed = {layer for layer, box in obstructions if covers(box, keepout)}
 wanted = {"Metal1", "Metal2", "Metal3", "Metal4"}
 report("keepout_routing", wanted <= obstructed, f"routing blocked on {sorted(obstructed)}")
+routing = float(settings["FLOORPLAN_KEEPOUT_ROUTING_CLEARANCE"])
+edges = [(keepout_width, 0.0, keepout_width + routing, keepout_height + routing),
+         (0.0, keepout_height, keepout_width, keepout_height + routing)]
+missing = [f"{layer} {edge}" for layer in sorted(wanted) for edge in edges
+           if not any(name == layer and covers(box, edge) for name, box in obstructions)]
+report("keepout_routing_clearance", not missing,
+       f"Metal1 to Metal4 blocked {routing:.2f} um beside the keep-out's east and north edges"
+       + (f", missing {missing[:4]}" if missing else ""))
 
 # Pins
 edges = {}

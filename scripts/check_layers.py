@@ -1,6 +1,8 @@
 # Layer, keep-out, pin and fill check of the GDS
 
 import argparse
+import json
+import math
 import os
 import re
 import sys
@@ -20,7 +22,6 @@ VIAS = {"Via1": 19, "Via2": 29, "Via3": 49, "Via4": 66, "TopVia1": 125, "TopVia2
 PIN_DATATYPE = 2
 LABEL_DATATYPE = 25
 SUPPLIES = {"VDD", "VSS"}
-KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3", "Via4"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
 
 # Floorplan of a filled GDS
@@ -177,11 +178,14 @@ report("topmetal1_supply", not top_metal.is_empty() and stray.is_empty(),
        f"{top_metal.count()} TopMetal1 shapes, {stray.count()} outside the supply straps and ring"
        + (f" at {where(stray)}" if stray.count() else ""))
 
-# No cell and no Metal1 to Metal4 in the keep-out
+# No cell in the keep-out or its row clearance
+# A cell's extent is its boundary layer, because well shapes reach past it.
 # Via arrays of the supply grid are placed as cells of their own and count
 # as shapes of their layers, not as cells.
-# A cell's extent is its boundary layer, because well shapes reach past it.
 keepout_box = keepout.to_itype(layout.dbu)
+clearance_east, clearance_north = (float(value) for value in settings["FLOORPLAN_KEEPOUT_CLEARANCE"].split())
+row_clearance = db.DBox(keepout.left, keepout.bottom, keepout.right + clearance_east,
+                        keepout.top + clearance_north).to_itype(layout.dbu)
 boundary = layout.find_layer(189, 4)
 inside = []
 for instance in top.each_inst():
@@ -189,17 +193,53 @@ for instance in top.each_inst():
         continue
     outline = instance.cell.bbox_per_layer(boundary) if boundary is not None else db.Box()
     extent = outline.transformed(instance.cplx_trans) if not outline.empty() else instance.bbox()
-    overlap = extent & keepout_box
+    overlap = extent & row_clearance
     if not overlap.empty() and overlap.area() > 0:
-        inside.append(f"{instance.cell.name}")
-report("keepout_cells", not inside, f"{len(inside)} cell instances overlap the keep-out"
-       + (f" ({', '.join(inside[:3])})" if inside else ""))
+        inside.append(f"{instance.cell.name} at ({extent.left * layout.dbu:.2f} {extent.bottom * layout.dbu:.2f})")
+report("keepout_cells", not inside, f"{len(inside)} cell instances overlap the keep-out grown by the rows' clearance "
+       f"({clearance_east:.2f} um east, {clearance_north:.2f} um north)" + (f": {'; '.join(inside[:3])}" if inside else ""))
+
+# No shape below Metal5 in the keep-out grown by its layer's clearance
+# Each layer's clearance comes from the clearance file of the floorplan
+# settings; a layer that the file does not name keeps the largest one. The
+# no-fill marks and the cells' boundary layer are not drawn shapes.
+clearances = json.load(open(require(os.path.join(ROOT, "flow/keepout_clearance.json"))))["layers"]
+by_number = {entry["gds_layer"]: (name, entry["clearance_um"]) for name, entry in clearances.items()}
+largest = max(entry["clearance_um"] for entry in clearances.values())
 keepout_region = db.Region(keepout_box)
-for name in KEEPOUT_LAYERS:
-    number = METALS.get(name, VIAS.get(name))
-    shapes = layer_region(layout, top, number) & keepout_region
-    report(f"keepout_{name}", shapes.is_empty(), f"{shapes.area() * layout.dbu ** 2:.2f} um2 inside"
-           + (f" at {where(shapes)}" if not shapes.is_empty() else ""))
+violations = []
+defaulted = set()
+nearest = {}
+checked = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.layer in UPPER_LAYERS or info.layer == BOUNDARY_LAYER or info.datatype == NOFILL_DATATYPE:
+        continue
+    if top.bbox_per_layer(index).empty():
+        continue
+    name, clearance = by_number.get(info.layer, (f"layer {info.layer}", largest))
+    if info.layer not in by_number:
+        defaulted.add(name)
+    checked += 1
+    grown = keepout_box.enlarged(round(clearance / layout.dbu), round(clearance / layout.dbu))
+    reach = keepout_box.enlarged(round((largest + 5.0) / layout.dbu), round((largest + 5.0) / layout.dbu))
+    shapes = db.Region(top.begin_shapes_rec_overlapping(index, reach)) & db.Region(reach)
+    close = shapes & db.Region(grown)
+    if not close.is_empty():
+        violations.append((name, f"{name} {info.layer}/{info.datatype} {close.count()} shapes within {clearance:.2f} um "
+                                 f"at {where(close, 1)}"))
+    # The nearest shape outside the keep-out
+    pairs = keepout_region.separation_check(shapes - keepout_region, round((largest + 5.0) / layout.dbu))
+    gaps = [pair.distance() * layout.dbu for pair in pairs.each()]
+    if gaps and (name not in nearest or min(gaps) < nearest[name][0]):
+        nearest[name] = (min(gaps), clearance)
+summary = ", ".join(f"{name} {gap:.2f}/{clearance:.2f}" for name, (gap, clearance) in
+                    sorted(nearest.items(), key=lambda item: item[1][0] - item[1][1])[:6])
+report("keepout_clearance", not violations and checked > 0,
+       f"{checked} layers below Metal5" + (f", {len(defaulted)} not in the clearance file kept {largest:.2f} um "
+                                           f"({', '.join(sorted(defaulted))})" if defaulted else "")
+       + (": " + "; ".join(text for _, text in sorted(violations)) if violations else
+          f", none within its clearance of the keep-out; nearest shape/clearance in um: {summary}"))
 
 # Find each port's pin shape under its label
 ports = re.findall(r"^\s*- (\S+) \+ NET \S+(?: \+ SPECIAL)? \+ DIRECTION \w+ \+ USE (\w+)", def_text, re.M)
@@ -267,21 +307,6 @@ if arguments.filled or fill_indexes:
     report("fill_shapes", sum(counts.values()) > 0 and not unplanned,
            (", ".join(f"{label(index)} {count}" for index, count in counts.items()) or "no fill shape on any layer")
            + (f", fill on {', '.join(unplanned)}, which the block does not fill" if unplanned else ""))
-
-    # Nothing below Metal5 in the keep-out but the marks
-    inside = []
-    checked = 0
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.layer in UPPER_LAYERS or info.layer == BOUNDARY_LAYER or info.datatype == NOFILL_DATATYPE:
-            continue
-        checked += 1
-        shapes = db.Region(top.begin_shapes_rec_overlapping(index, keepout_box)) & keepout_region
-        if not shapes.is_empty():
-            inside.append(f"{label(index)} {shapes.count()} shapes {shapes.area() * layout.dbu ** 2:.2f} um2 "
-                          f"at {where(shapes)}")
-    report("filled_keepout", not inside, f"{checked} layers below Metal5" +
-           (": " + "; ".join(inside) if inside else ", nothing inside the keep-out"))
 
     # Keep fill back from the keep-out and die edges
     near_keepout = []
