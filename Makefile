@@ -11,7 +11,7 @@ CHECKS ?= lock,design,bench,coverage,mutants
 # Run what continuous integration runs
 test: ci
 
-ci: model-test function function-160 unit-tests flow-ci
+ci: model-test function function-160 unit-tests keepout-clearance flow-ci
 
 # Test the reference model
 model-test:

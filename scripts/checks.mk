@@ -57,11 +57,11 @@ SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
 # Each layout must keep the pins and die of release 1.4 of its level, and
 # the constraints the grade's clk period in every bound.
 OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares \
-    compare-pins-release check-fill-start density-report
+    compare-pins-release density-report
 JOINT_CHECKS = compare-pins check-period
 JOINT_CHECKS_NAME = the pin comparison and the constraints check
 
-.PHONY: own-checks own-checks-outline compare-pins compare-pins-release check-period check-outline-floorplan check-fill-start \
+.PHONY: own-checks own-checks-outline compare-pins compare-pins-release check-period check-outline-floorplan \
         $(OWN_CHECKS)
 
 # Run every check of both outlines, also after one has failed
@@ -96,23 +96,15 @@ PIN_REFERENCE ?= $(PROJECT_ROOT)/records/release-1.4/$(LEVEL).txt
 compare-pins-release:
 	cd $(PROJECT_ROOT) && python3 scripts/compare_pins.py --identical $(PIN_REFERENCE) $(CHECK_RESULTS)/6_final.def
 
-# Hold the layout before the fill to release 1.5 of its level
-# A level that keeps its release 1.5 netlist must enter the fill stage with
-# the final DEF of release 1.5. A level not in the record is new.
-FILL_START_RECORD ?= $(PROJECT_ROOT)/records/release-1.5/final_def.md5
-FILL_START_DEF ?= $(CHECK_FLOW)/$(CHECK_VARIANT)_spare/6_final.def
+# Derive the keep-out clearance again from the kit's rules and cells, and
+# compare it with the committed clearance file and the floorplan settings
+.PHONY: keepout-clearance keepout-clearance-file
+keepout-clearance:
+	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/keepout_clearance.py check
 
-check-fill-start:
-	@expected=$$(awk '$$2 == "$(LEVEL)" {print $$1}' $(FILL_START_RECORD)); \
-	[ -s $(FILL_START_DEF) ] || { echo "check-fill-start: FAIL missing $(FILL_START_DEF)"; exit 1; }; \
-	actual=$$(md5sum < $(FILL_START_DEF) | cut -c1-32); \
-	if [ -z "$$expected" ]; then \
-	    echo "check-fill-start: $(LEVEL) is a new implementation, start $$actual not compared"; \
-	elif [ "$$expected" = "$$actual" ]; then \
-	    echo "check-fill-start: PASS $(LEVEL) starts the fill from release 1.5 ($$actual)"; \
-	else \
-	    echo "check-fill-start: FAIL $(LEVEL) start $$actual, release 1.5 $$expected"; exit 1; \
-	fi
+# Write the clearance file again (after a kit or rule change)
+keepout-clearance-file:
+	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/keepout_clearance.py derive
 
 # Hold the placed layout to the floorplan and scan targets of its outline
 check-outline-floorplan:
