@@ -301,10 +301,37 @@ def main():
                                                 - 1e-3), 0, len(row_ys) - 1)
     sample_columns = numpy.round((samples[:, 0] - core[0]) / site).astype(int)
     keep &= window_sum(free, 3, 40) >= 1.5 * group_sites
-    keep &= window_sum(gaps, 2, 20) >= 1
-    samples = samples[keep]
+    gap = window_sum(gaps, 2, 20) >= 1
+    roomy = samples[keep & ~gap]
+    samples = samples[keep & gap]
     print(f"spare_plan: {len(samples)} places with room for a group of {group_sites:.0f} sites"
           f" and a gap of {widest} sites")
+
+    # Give cells that no such place reaches the places with room alone
+    # Where rows are full of short runs, as at the capture channel's west
+    # end of one layout, no place near has a gap for the widest cell. Places
+    # with room but no gap are then taken within reach of those cells alone;
+    # the placer puts their widest cell further out, and the groups' reach is
+    # measured from each group's centre as placed.
+    centres = numpy.array([((cell["box"][0] + cell["box"][2]) / 2, (cell["box"][1] + cell["box"][3]) / 2)
+                           for cell in logic])
+    target = arguments.reach - arguments.allowance
+
+    def nearest(points, cells):
+        distances = numpy.full(len(cells), numpy.inf)
+        for first in range(0, len(cells), 2048):
+            for start in range(0, len(points), 8192):
+                block = (numpy.abs(cells[first:first + 2048, None, 0] - points[None, start:start + 8192, 0])
+                         + numpy.abs(cells[first:first + 2048, None, 1] - points[None, start:start + 8192, 1]))
+                distances[first:first + 2048] = numpy.minimum(distances[first:first + 2048], block.min(axis=1))
+        return distances
+
+    unreached = centres[nearest(samples, centres) > target] if len(samples) else centres
+    if len(unreached) and len(roomy):
+        added = roomy[nearest(unreached, roomy) <= target]
+        samples = numpy.concatenate([samples, added])
+        print(f"spare_plan: {len(unreached)} logic cells have no such place within {target:g} um; "
+              f"{len(added)} places with room but no gap of {widest} sites within 20 um and two rows added near them")
 
     # Move each grid point to the nearest place where a group may stand
     # A point over an SRAM, the keep-out or the congested channel moves to
@@ -333,9 +360,6 @@ def main():
     # an allowance for placing the group in free sites near its point. Each
     # pitch is tried at 16 origins, a quarter pitch apart, with every fifth
     # cell, and the best origin is then measured with all cells.
-    centres = numpy.array([((cell["box"][0] + cell["box"][2]) / 2, (cell["box"][1] + cell["box"][3]) / 2)
-                           for cell in logic])
-    target = arguments.reach - arguments.allowance
     phases = [(x / 4, y / 4) for x in range(4) for y in range(4)]
     chosen = None
     pitch = math.floor(target)
