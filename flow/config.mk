@@ -85,6 +85,11 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 # The margin covers the step from estimated to extracted wires at the SRAM
 # inputs, whose hold times are long.
 export HOLD_SLACK_MARGIN = 0.1
+# The ECO stage on the routed layout repairs hold with 0.02 ns in hand: its
+# wires are extracted as the sign-off extracts them, so the margin above
+# needs no room for estimated wires there. With 0.1 ns it put 496 hold
+# buffers into tical_160 (+0.10 mW) where the sign-off read +0.061 ns.
+export ECO_HOLD_SLACK_MARGIN = 0.02
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

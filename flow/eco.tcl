@@ -6,23 +6,57 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set out_dir $::env(ECO_RESULTS_DIR)
 
-# Time the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/eco_input.spef
-read_spef $out_dir/eco_input.spef
+# Time the routed wires as the sign-off does
+# The kit's nominal extraction rules, with the sign-off's via resistances,
+# and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+# one, so that the repairs below see the sign-off's wire delays (the flow's
+# own rules read a long wire of tical_narrow_160 0.12 ns faster).
+set eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set eco_scales {slow 1.12 fast 0.88}
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+proc eco_parasitics {name} {
+    global eco_rules eco_scales out_dir
+    extract_parasitics -ext_model_file $eco_rules
+    write_spef $out_dir/$name.spef
+    set channel [open $out_dir/$name.spef r]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} $eco_scales {
+        if {$corner ni $::env(CORNERS)} {
+            error "eco: no corner $corner in CORNERS ($::env(CORNERS))"
+        }
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+            error "eco: no capacitance unit of 1 PF in $out_dir/$name.spef"
+        }
+        set channel [open $out_dir/${name}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $out_dir/${name}_$corner.spef
+    }
+}
+define_process_corner -ext_model_index 0 nominal
+eco_parasitics eco_input
 
 # Count what is left to repair
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Setup is repaired to the layout's margin above the clock, which keeps room
+# for the metal fill's coupling: a wire that detailed routing made longer
+# than global routing estimated is mended here, on extracted parasitics.
+set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+set setup_margin 0
+if {[info exists ::env(SETUP_SLACK_MARGIN)]} {
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                             + [sta::max_fanout_violation_count]}]
-puts [format "eco: before setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout misses" \
-          [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $electrical_count]
+puts [format "eco: before setup %.3f ns (margin %.2f ns), hold %.3f ns, %d slew, capacitance or fanout misses" \
+          [expr {$setup_slack * 1e9}] $setup_margin [expr {$hold_slack * 1e9}] $electrical_count]
 
 # Leave a clean design as it is
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_count == 0} {
+if {$setup_slack * 1e9 >= $setup_margin && $hold_slack >= 0 && $electrical_count == 0} {
     puts "eco: nothing to repair"
     orfs_write_db $out_dir/6_1_fill.odb
     exit
@@ -53,7 +87,7 @@ set pins_before [net_pins]
 
 # Repair slew, capacitance and fanout, then setup and hold
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -88,9 +122,7 @@ check_placement
 global_connect
 
 # Report the repaired design
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/eco_output.spef
-read_spef $out_dir/eco_output.spef
+eco_parasitics eco_output
 puts [format "eco: after setup %.3f ns, hold %.3f ns" \
           [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 orfs_write_db $out_dir/6_1_fill.odb
