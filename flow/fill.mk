@@ -15,7 +15,7 @@ FILL_KEEPOUT_SPACING = 1.0
 FILL_GDS = $(FILL_RESULTS)/6_final_fill.gds
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: grade-fill fill-repeat fill-picture
+.PHONY: grade-fill fill-repeat fill-picture keepout-picture
 
 # Fill Metal1 to Metal5 and TopMetal1 in the routed database
 $(FILL_RESULTS)/6_1_fill.odb: $(FILL_START_DB) \
@@ -73,3 +73,16 @@ fill-picture:
 	cd $(PROJECT_ROOT) && $(FILL_PYTHON) scripts/fill_picture.py --gds $(FILL_GDS) \
 	    --lyp $(PLATFORM_DIR)/sg13g2.lyp --box $(FILL_PICTURE_BOX) --layers $(FILL_PICTURE_LAYERS) \
 	    --width 900 --output $(FILL_PICTURE)
+
+# Draw the keep-out's north-east corner with the clearance
+# The wide 140 MHz layout's wells, implants, Activ and Metal1 to Metal3,
+# with the keep-out and the cells' clearance strip outlined, 36 x 24 um.
+KEEPOUT_PICTURE = doc/keepout_clearance_corner.png
+KEEPOUT_PICTURE_BOX = 352 272 388 296
+KEEPOUT_PICTURE_LAYERS = 31/0 14/0 1/0 5/0 8/0 10/0 30/0 1/22 8/22 10/22 30/22
+KEEPOUT_PICTURE_OUTLINES = --outline 0 0 364.32 287.28 --outline 364.32 0 367.20 291.06
+
+keepout-picture:
+	cd $(PROJECT_ROOT) && $(FILL_PYTHON) scripts/fill_picture.py --gds $(FILL_GDS) \
+	    --lyp $(PLATFORM_DIR)/sg13g2.lyp --box $(KEEPOUT_PICTURE_BOX) --layers $(KEEPOUT_PICTURE_LAYERS) \
+	    $(KEEPOUT_PICTURE_OUTLINES) --width 900 --output $(KEEPOUT_PICTURE)

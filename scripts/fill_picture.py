@@ -1,4 +1,5 @@
-# Picture of the fill beside the keep-out corner
+# Picture of a corner of the layout, such as the fill or the clearance
+# beside the keep-out corner
 
 import argparse
 import sys
@@ -13,6 +14,8 @@ parser.add_argument("--box", nargs=4, type=float, required=True, metavar=("X0", 
 parser.add_argument("--layers", nargs="+", required=True, help="layer/datatype pairs to show")
 parser.add_argument("--width", type=int, default=1000)
 parser.add_argument("--output", required=True)
+parser.add_argument("--outline", nargs=4, type=float, action="append", default=[], metavar=("X0", "Y0", "X1", "Y1"),
+                    help="draw a box outline, such as the keep-out or its clearance, in um")
 args = parser.parse_args()
 
 # Load the layout with the kit's colours
@@ -37,6 +40,18 @@ while not iterator.at_end():
 if shown == 0:
     print("fill_picture: FAIL none of the layers is in the layer properties")
     sys.exit(1)
+
+# Outline the named boxes
+for x0, y0, x1, y1 in args.outline:
+    note = lay.Annotation()
+    note.p1 = db.DPoint(x0, y0)
+    note.p2 = db.DPoint(x1, y1)
+    note.outline = lay.Annotation.OutlineBox
+    note.style = lay.Annotation.StyleLine
+    note.fmt = ""
+    note.fmt_x = ""
+    note.fmt_y = ""
+    view.insert_annotation(note)
 
 # Draw the box
 x0, y0, x1, y1 = args.box
