@@ -21,7 +21,10 @@ given the requirements, the plan with its section Power recovery, the locked
 limits and testbench and the landed design, which gave PR-1 to PR-5. The
 metal fill of release 1.6 had a review of its plan, given the requirements,
 the plan with its section Metal fill and the signed-off release 1.5, which
-gave FL-1 to FL-5.
+gave FL-1 to FL-5. The keep-out clearance of release 1.7 had a review of its
+plan, given the requirements, the plan with its section Keep-out clearance,
+the landed keep-out, narrow floorplan, fill, abstract and check scripts, the
+release 1.6 records and the kit's rules, which gave KO-1 to KO-4.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -478,6 +481,66 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - The own timing with fill of ``tical_narrow`` and its power against the
        aim (run ``signoff-1.6``); runs ``narrow-tree-1.6`` and
        ``check-fill-start`` of the own checks
+   * - KO-1
+     - The GDS fill, the fill stage, the narrow floorplan, the floorplan and
+       layers checks and the clock check take the keep-out as the rectangle
+       at the die's south-west corner; grown rectangles there stop the GDS
+       fill, fail the floorplan check's keep-out size, and make the narrow
+       floorplan add the clearance a second time.
+     - serious
+     - The keep-out stays one 364.32 x 287.28 um rectangle at the die origin
+       on the placement layer and on Metal1 to Metal4. The clearance is a
+       placement blockage strip from (364.32, 0) to (367.20, 291.06) um and
+       Metal1 to Metal4 strips 0.42 um wide along the east and north edges,
+       none starting at the die origin; the rows start behind the strip. The
+       narrow floorplan leaves the wide layout's strip out and draws it from
+       the floorplan settings, and stops on any other blockage on the
+       keep-out's east edge.
+     - The floorplan check in CI and on each outline (``keepout_size``,
+       ``keepout_rows``, ``keepout_clearance_strip``,
+       ``keepout_routing_clearance``; the narrow rows start at x = 367.20 um
+       as the wide ones); the layers check on each filled GDS (run
+       ``signoff-1.7``); run ``keepout-1.7``
+   * - KO-2
+     - Rule NBL.d asks 2.20 um of PWell between a foreign nBuLay and the
+       block's NWell, more than NW.b1's 1.80 um, and the clock gate
+       ``sg13g2_slgcp_1`` reaches 0.30 um past its boundary with NWell, so
+       five sites (2.40 um) leave 2.10 um where 2.50 um is needed.
+     - serious
+     - Each layer's clearance is the largest of the kit's spacings between
+       that layer and a foreign shape, read from the kit's DRC settings, and
+       the rows keep the largest overhang plus spacing of any layer, both
+       measured by ``scripts/keepout_clearance.py``: NWell 0.30 + 2.20 um,
+       six sites (2.88 um) east and one row (3.78 um) north. The generated
+       clearance file holds every layer with its rule, and the settings must
+       equal the derivation.
+     - ``make keepout-clearance`` in CI (seen failing on five sites and on
+       an NWell clearance from NW.b1, run ``keepout-1.7``); the
+       ``keepout_clearance`` item of the layers check on each filled GDS
+       (run ``signoff-1.7``; seen failing on the release 1.6 GDS and on
+       shapes inside a clearance, run ``keepout-faults``)
+   * - KO-3
+     - The own checks held ``tical``, ``tical_160`` and
+       ``tical_narrow_160`` to release 1.5's final DEFs before the fill, so
+       with every layout placed again they fail and ``make signoff`` exits
+       1.
+     - serious
+     - Every layout of release 1.7 is a new implementation, and
+       ``check-fill-start`` is retired from the own checks; the release notes
+       say so.
+     - ``make signoff`` from a clean checkout (run ``signoff-1.7``)
+   * - KO-4
+     - The fill took 0.157, 0.127, 0.211 and 0.346 ns of setup from the four
+       layouts in release 1.6, whose repairs aimed 0, 0.25, 0.2 and 0.05 ns
+       above the clock, so a rebuilt layout whose repair stops at its margin
+       would end near -0.16, +0.12, -0.01 and -0.30 ns with fill.
+     - serious
+     - The repairs aim 0.2 ns plus release 1.6's fill cost above the clock,
+       rounded up: 0.40, 0.35, 0.45 and 0.55 ns. The other remedy, a wider
+       fill spacing beside the critical nets, was not tried, because the
+       margins kept 0.2 ns with fill and the power aim in every layout.
+     - The own timing and power with fill of each layout (run
+       ``signoff-1.7``)
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the

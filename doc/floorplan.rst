@@ -96,6 +96,63 @@ obstructions on Metal1 to Metal4. The core ring and the TopMetal1 straps cross
 it, which the fuse bank allows above Metal4. No pin stands on its edges.
 
 
+Keep-out clearance
+~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.6 started the rows at the keep-out's east edge, so the cells
+there reached 0.24 um into the keep-out with NWell and 0.07 um with pSD.
+From release 1.7 no shape of the block below Metal5 lies in the keep-out, and
+every such shape stays far enough from its edge that a fuse bank drawn up to
+the edge, with wells, buried layer and devices on nets of its own, meets the
+kit's spacing rules against the block with no margin of its own.
+
+Each layer's clearance is the largest of the kit's spacings between that layer
+of the block and a shape of the fuse bank, thick-oxide and 3.3 V devices
+included since the fuse bank may have them. ``scripts/keepout_clearance.py``
+reads the rule values from the kit's DRC settings, measures each layer's
+largest overhang past the cell boundary in the kit's cell GDS (cells are placed
+mirrored, so both sides count), and writes the table below and the clearance
+file ``flow/keepout_clearance.json``, which the layers check reads. ``make
+keepout-clearance`` derives both again in CI and fails if they or the
+floorplan settings differ.
+
+.. include:: keepout_clearance.rst
+
+The rows keep the largest sum of a layer's overhang and clearance: NWell, with
+the clock gate ``sg13g2_slgcp_1``'s 0.30 um beside the cell and the 2.20 um of
+PWell that rule NBL.d asks between a foreign nBuLay and the block's NWell,
+which is more than NW.b1's 1.80 um between two NWells. That is 2.50 um,
+rounded up to six sites, 2.88 um east of the keep-out. Above and below a cell
+NWell reaches 0.39 um past the boundary, so the north edge needs 2.59 um,
+one row of 3.78 um. The capture SRAM's halo already holds no cells there; the
+keep-out step cuts the one row that starts on the keep-out's top edge, so its
+Metal1 rail does not run along that edge either.
+
+The floorplan draws:
+
+* the keep-out itself, unchanged: one placement blockage and one Metal1 to
+  Metal4 obstruction from (0, 0) to (364.32, 287.28) um, the only blockage at
+  the die origin, which every script takes as the keep-out;
+* a placement blockage strip from (364.32, 0) to (367.20, 291.06) um, east of
+  the keep-out up to one row above it, which covers the north-east corner;
+* Metal1 to Metal4 obstruction strips 0.42 um wide along the east and north
+  edges. The router keeps its minimum spacing (0.18 um on Metal1, 0.21 um
+  above) from a blockage, so routed metal stays at least 0.60 um from the
+  keep-out, the spacing that M1.f and Mn.f ask next to a line wider than
+  10 um;
+* rows that start at x = 367.20 um up to y = 291.06 um, in both outlines:
+  the narrow floorplan takes the strip from the settings
+  (``FLOORPLAN_KEEPOUT_CLEARANCE``, ``FLOORPLAN_KEEPOUT_ROUTING_CLEARANCE``),
+  not from the wide layout's blockages, so it is drawn once.
+
+Activ fill keeps 1.5 um, GatPoly fill 1.1 um and metal fill 1.0 um from the
+keep-out, each more than its layer's clearance. The die, core, SRAM positions,
+grid and pins stay those of release 1.4, and the abstract with them. The
+floorplan check holds the strip, the rows and the routing strips on each
+placed outline, and the layers check holds every layer of each filled GDS out
+of the keep-out grown by that layer's clearance (run ``keepout-1.7``).
+
+
 SRAM placement
 --------------
 

@@ -403,9 +403,42 @@ Keep-out
 --------
 
 The keep-out is the rectangle from (0, 0) to (364.32, 287.28) um, at the
-south-west corner of the die in both outlines. The block places no cell there
-and draws nothing on Metal1 to Metal4, so you can place the fuse bank there
-with its own routing up to Metal4. Above it the block draws:
+south-west corner of the die in both outlines. From release 1.7 the block
+draws no shape below Metal5 there (no cell, well, implant, Activ, GatPoly,
+contact, Metal1 to Metal4 or via), and it keeps every such shape back from the
+keep-out's east and north edges by its layer's clearance below, the largest
+of the kit's spacings between that layer and a shape of another net. You may
+therefore draw the fuse bank up to the keep-out edge on every layer below
+Metal5, with wells, buried layer and devices on nets of its own,
+thick-oxide devices included, and keep no margin of your own against the
+block.
+
+===========  =========  ==============================================================
+layer        clearance  rule
+===========  =========  ==============================================================
+NWell        2.20 um    NBL.d, PWell between a foreign nBuLay and the block's NWell
+nBuLay       3.20 um    NBL.c (the block draws none)
+PWell:block  0.62 um    PWB.b, PWB.c (the block draws none)
+ThickGateOx  0.86 um    TGO.e (the block draws none)
+Activ        1.00 um    NBL.e, nBuLay to N+Activ
+GatPoly      0.34 um    TGO.d, ThickGateOx to GatPoly over Activ
+pSD          0.40 um    pSD.j1, pSD to an NFET gate inside ThickGateOx
+Cont         0.20 um    Cnt.b1, Sal.e
+Metal1       0.60 um    M1.f, next to a line wider than 10 um
+Metal2-4     0.60 um    Mn.f, next to a line wider than 10 um
+Via1-4       0.29 um    V1.b1, Vn.b1
+===========  =========  ==============================================================
+
+The cells' rows start 2.88 um (six sites) east of the keep-out and one row
+(3.78 um) above it: the largest NWell overhang of a cell past its boundary,
+0.30 um in the clock gate ``sg13g2_slgcp_1``, plus NBL.d's 2.20 um, rounded up.
+Metal1 to Metal4 are blocked 0.42 um beside both edges, so routed metal keeps
+at least 0.60 um. The floorplan document, section Keep-out clearance, gives
+the derivation and every rule weighed. The layers check holds each filled
+GDS to these clearances; the nearest shapes of each layout are in the
+release 1.7 record of the keep-out clearance (run ``keepout-1.7``).
+
+Above the keep-out the block draws:
 
 * the core ring on Metal5 and TopMetal1, 5 um wide, along the west and south
   sides in the core margin, 4.5 um outside the core edge,
@@ -456,11 +489,10 @@ nor marks.
 You may still fill two places:
 
 - The keep-out below Metal5 (Activ, GatPoly and Metal1 to Metal4), around
-  the fuse bank and to the fuse bank's own rules. The block's fill keeps 1.0
-  um (Metal1 to Metal4), 1.5 um (Activ) and 1.1 um (GatPoly) back from the
-  keep-out edge, but the cells along its east edge reach 0.24 um into it with
-  their NWell and 0.07 um with pSD, so spacings to the block count from
-  x = 364.08 um there.
+  the fuse bank and to the fuse bank's own rules, up to the keep-out edge.
+  The block's fill keeps 1.0 um (Metal1 to Metal4), 1.5 um (Activ) and
+  1.1 um (GatPoly) back from that edge, and its other shapes the clearances
+  of section Keep-out.
 - TopMetal2 over the whole die, except where the chip grid runs.
 
 At the die edge every fill shape keeps its layer's largest fill-to-other
@@ -648,8 +680,8 @@ block's.
 
 The LEF is not compared with the GDS shape by shape, and no LVS is run on the
 abstract. The antenna data of the pins are as the router computed them, and
-no antenna check is run across the block's edge. Cells next to the keep-out
-reach into it with their implant and well shapes by up to 0.24 um, which the
-fuse bank's placement must allow for. The timing and power with fill come
+no antenna check is run across the block's edge. The keep-out clearances
+follow the kit's spacing rules between two shapes; no DRC of the block with a
+fuse bank drawn against it was run. The timing and power with fill come
 from the project's own extraction, which counts the fill as ground wiring,
 because the sign-off's extraction leaves it out.
