@@ -117,6 +117,36 @@ carries. If your top runs an antenna check across the block's edge, run it
 with the LEF of the level that you use.
 
 
+Release 1.7 views
+-----------------
+
+Release 1.7 keeps every block shape below Metal5 out of the keep-out and
+back from its edge by each layer's clearance (section Keep-out), and all four
+layouts are placed and routed again from the same RTL. Against release 1.6
+the views change as follows:
+
+=====================  ======================================================================
+view                   release 1.7 against release 1.6
+=====================  ======================================================================
+``tical.lef``          the same size, pins and obstructions (release 1.4's records)
+``tical_CORNER.lib``   arcs of the new layout, from parasitics with the fill
+``tical_CORNER.spef``  the own extraction of the new layout with the fill as ground wiring
+``tical.v``,           new in every layout: new repair and clock cells and instance names,
+``tical.pg.v``         each proved equal to the RTL
+``tical.gds``          new placement and route; rows from 2.88 um east of the keep-out and
+                       one row above it, Metal1 to Metal4 from 0.60 um, fill and marks
+                       as in release 1.6
+``tical_spares.csv``   new places of the spare groups
+=====================  ======================================================================
+
+With the fill each layout draws 40.488 mW (``tical``), 39.685 mW
+(``tical_narrow``), 46.283 mW (``tical_160``) and 46.262 mW
+(``tical_narrow_160``) at the typical corner over the workload's running
+section, of which the SRAMs draw 18.982, 18.979, 21.685 and 21.681 mW (run
+``signoff-1.7``). Setup slack with fill is +0.757, +0.620, +0.266 and
++0.288 ns at the slow corner.
+
+
 Release 1.6 views
 -----------------
 
@@ -501,19 +531,21 @@ spacing (1.0 um on Metal1 to Metal5, 4.9 um on TopMetal1, 1.5 um on Activ and
 pins keep their spacing at an abutted edge.
 
 The block meets every 800 um window rule and every global maximum of the
-kit's density rules, and each global minimum over its own area (run
-``signoff-1.6``, ``make density-report``):
+kit's density rules. Each global minimum over its own area is met but three,
+which the chip's own fill must make up elsewhere: Metal5 in ``tical_160``,
+and Metal3 and Metal5 in ``tical_narrow_160`` (run ``signoff-1.7``,
+``make density-report``):
 
 ==========  =======  =========  ================  =============  ====================
 layer       minimum  ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_160``
 ==========  =======  =========  ================  =============  ====================
-Activ       35%      35.4%      35.8%             35.4%          35.8%
-GatPoly     15%      19.4%      18.3%             19.3%          18.3%
+Activ       35%      35.4%      35.8%             35.4%          35.9%
+GatPoly     15%      19.3%      18.3%             19.3%          18.2%
 Metal1      35%      37.9%      37.7%             37.8%          37.7%
-Metal2      35%      37.6%      36.1%             37.1%          36.0%
-Metal3      35%      36.8%      35.7%             36.5%          35.2%
-Metal4      35%      39.3%      38.4%             38.9%          38.4%
-Metal5      35%      36.8%      36.9%             35.9%          36.0%
+Metal2      35%      37.4%      36.0%             37.2%          35.6%
+Metal3      35%      37.2%      35.7%             36.4%          34.8%
+Metal4      35%      39.4%      38.5%             38.7%          37.6%
+Metal5      35%      36.7%      36.8%             34.9%          34.5%
 TopMetal1   25%      26.9%      26.9%             26.9%          26.9%
 ==========  =======  =========  ================  =============  ====================
 

@@ -5,7 +5,115 @@ Lauter-TICAL is handed to chip integration as a hard macro in two outlines,
 the wide ``tical`` and the narrow ``tical_narrow``, and since release 1.4 in
 two speed grades, 140 MHz and 160 MHz. Both outlines are delivered until the
 floorplan owner approves the outline change for the east neighbour. Release
-1.6 is the current release.
+1.7 is the current release.
+
+
+Release 1.7
+-----------
+
+Release 1.7 corrects the floorplan around the fuse bank's keep-out. Every
+layout of releases 1.0 to 1.6 started its rows at the keep-out's east edge,
+so the cells there reached 0.24 um into the keep-out with NWell and 0.07 um
+with pSD. In release 1.7 no shape of the block below Metal5 lies in the
+keep-out, and every such shape keeps its layer's clearance from the kit's
+rules, so that a fuse bank may be drawn up to the keep-out edge. All four
+layouts are placed and routed again. The RTL, function, pins and abstracts
+are those of release 1.6. The figures come from commit ``19b6bc3``, which run
+``signoff-1.7`` rebuilt from a clean clone.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+No RTL, constraint or port changed, and the testbench, its cases and the
+limits are those of release 1.6. The keep-out (364.32 x 287.28 um at the die
+origin), the die, core, SRAM positions, grid and every pin stay those of
+release 1.4, and each LEF's size, pins and obstructions equal release 1.4's
+records. Each grade's synthesis is that of release 1.6.
+
+What changed
+~~~~~~~~~~~~
+
+- The floorplan keeps the cells and rows 2.88 um (six sites) east of the
+  keep-out and one row (3.78 um) above it, with a placement blockage strip
+  beside the keep-out, and blocks Metal1 to Metal4 in 0.42 um strips along
+  its east and north edges (floorplan guide, section Keep-out clearance;
+  design review, KO-1 and KO-2). Each layer's clearance is the largest of
+  the kit's spacings to a foreign shape, NWell's 2.20 um from NBL.d the
+  largest, and the rows' clearance adds the cells' largest NWell overhang,
+  0.30 um in ``sg13g2_slgcp_1``. ``make keepout-clearance`` derives both
+  again from the kit in CI.
+- The layers check holds every layer below Metal5, wells, implants and
+  buried layers included, out of the keep-out grown by that layer's
+  clearance, and every cell out of the rows' clearance; it fails on release
+  1.6's GDS and on shapes placed inside a clearance (run ``keepout-faults``).
+  The pending row ``check-layers-keepout`` is gone, and ``make signoff``
+  ends with exit status 0.
+- All four layouts are new implementations with their own netlists,
+  equivalence proofs, views and power figures: the wide layouts from their
+  floorplan, the narrow ones from the new wide scan-stitched databases of
+  the same grade. ``check-fill-start``, which held three layouts to release
+  1.5's final DEFs, is retired (KO-3).
+- The repairs aim 0.2 ns plus release 1.6's fill cost above the clock: 0.40,
+  0.35, 0.45 and 0.55 ns for ``tical``, ``tical_narrow``, ``tical_160`` and
+  ``tical_narrow_160`` (KO-4). The ECO stage repairs setup to the same
+  margin on wires extracted as the sign-off extracts them, and hold with
+  0.02 ns. A wider fill spacing beside the critical nets was not tried (run
+  ``signoff-1.7``, section Choice of the fill remedy).
+- The spare plan takes places with room but no gap for the group's
+  flip-flop where no other place reaches a logic cell, which the new
+  ``tical_narrow`` needed at the capture channel's west end.
+
+Timing and power with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ===============  ================  ===============  ====================
+figure                         ``tical``        ``tical_narrow``  ``tical_160``    ``tical_narrow_160``
+=============================  ===============  ================  ===============  ====================
+setup slack, ns                +0.757 (+0.723)  +0.620 (+0.248)   +0.266 (+0.398)  +0.288 (+0.264)
+hold slack, fast corner, ns    +0.037 (+0.070)  +0.086 (+0.058)   +0.087 (+0.086)  +0.079 (+0.061)
+total power, mW                40.488 (40.619)  39.685 (39.747)   46.283 (46.063)  46.262 (45.313)
+SRAM power, mW                 18.982           18.979            21.685           21.681
+logic power, mW                21.506 (21.635)  20.706 (20.768)   24.597 (24.379)  24.580 (23.628)
+logic against release 1.4      -11.1%           -13.3%            -10.1%           -10.4%
+=============================  ===============  ================  ===============  ====================
+
+Release 1.6's figures are in parentheses. Every layout keeps at least 0.2 ns
+of setup slack with fill at the slow corner with 5% OCV, hold stays positive,
+and the release 1.5 power aim holds with fill; ``tical_160`` has 0.035 mW of
+headroom on it. Scan shift, IR drop (at most 0.12%), the spare groups' reach
+(at most 145.5 um of 150) and the 2,376 block cycles hold in every layout
+(run ``signoff-1.7``).
+
+Runs
+~~~~
+
+==================  =================================================================
+run                 result
+==================  =================================================================
+``keepout-1.7``     clearance derived from the kit's rules and cells; checks seen failing
+``keepout-faults``  the layers check fails on shapes inside a clearance, passes the control
+``signoff-1.7``     SIGNOFF PASS on all four filled layouts; own checks 8 of 8 each; exit 0
+``handoff-1.7``     views of all four pass their checks; LEF as release 1.4
+``release-1.7``     ``--release``: SIGNOFF PASS on all four
+==================  =================================================================
+
+Open items
+~~~~~~~~~~
+
+- Three global density minimums are reported rather than met: Metal5 34.9%
+  in ``tical_160``, Metal3 34.8% and Metal5 34.5% in ``tical_narrow_160``
+  (every window rule and global maximum is met).
+- ``tical_160`` keeps 0.035 mW of headroom on the logic power aim, and
+  ``tical``'s hold slack with fill is +0.037 ns.
+- In ``tical_narrow`` the scan flip-flop of spare group ``spare_g16`` stands
+  167.7 um from its group's centre, at the crowded capture channel.
+- The ECO stage's timing of ``tical_160`` reads the readout paths 0.096 ns
+  below the sign-off; the cause was not isolated.
+- The keep-out clearances follow the kit's rules for two shapes; no DRC of
+  the block with a fuse bank drawn against it was run.
+- Carried from release 1.6: the sign-off's extraction leaves the fill out
+  (``signoff/pending``, row ``fill-extraction``), GatPoly carries no no-fill
+  mark, and the items listed in the README.
 
 
 Release 1.6
