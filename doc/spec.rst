@@ -649,11 +649,16 @@ never touches the other's build. Its steps are:
    or 6.05 ns, into ``synth/`` of the grade's folder.
 2. The wide layout with the common flow settings and the grade's clock
    period and repair margin. The die, the SRAM positions, the keep-out, the
-   grid and the pins come out as in release 1.4.
+   grid and the pins come out as in release 1.4. From release 1.7 the rows
+   start 2.88 um east of the keep-out and one row above it, behind a
+   placement blockage strip, and Metal1 to Metal4 are blocked 0.42 um along
+   its edges (floorplan guide, section Keep-out clearance).
 3. The narrow layout from the wide layout's database after scan stitching and
    before repair, by the outline change (section Outline change). It takes
    the pins of the wide layout's final DEF.
-4. The ECO stage of each outline, then the spare groups, placed in the
+4. The ECO stage of each outline, which repairs setup to the layout's
+   margin and hold with 0.02 ns on wires extracted as the sign-off extracts
+   them, then the spare groups, placed in the
    grade's flow from the layout's own route by the rules of section Spare
    cells (20 cells a group, every logic cell within 150 um of a complete
    group, 1% to 3% of the cells).

@@ -148,3 +148,9 @@ handoff-1.6,2026-12-26,0433f3f,handoff,,,,,,,,,"make handoff and handoff-compare
 release-1.6,2026-12-26,0433f3f,signoff,0.375,0,0.046,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.6: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); signoff lock passes; see release-1.6.rst"
 fill-gds-checks,2026-12-26,9baaef6,check,,,,,,,,,"layers check with --filled on the filled GDS of the fill stage: filled_keepout fails on the cells' well overhang and fill_die_spacing on metal fill 0.32 um from the die edge, which the stage now clears; see fill-gds-1.6.rst"
 fill-classes-1.6,2026-12-26,30b0f6a,power,,,,,,,,,"own power with and without fill split by class on the four layouts of signoff-1.6; without fill it gives release 1.5's classes to the microwatt; fill adds 0.19 to 0.21 mW to the clock network; see fill-1.6.rst"
+keepout-1.7,2026-12-26,3d37393,check,,,,,,,,,"keep-out clearance derived from the kit's DRC settings and the 84 cells' overhangs: NWell 2.20 um (NBL.d) + 0.30 um overhang = six sites (2.88 um) east, one row north, Metal1-4 strips 0.42 um; make keepout-clearance seen failing on five sites and on an NW.b1 NWell clearance; see keepout-1.7.rst"
+keepout-faults,2026-12-26,cf0957b,check,,,,,,,,,"layers check on faulted copies of the filled wide layout: NWell 1.18 um, Metal2 0.38 um, pSD 0.22 um north, nBuLay and an unnamed layer 3.00 um from the keep-out each fail keepout_clearance; NWell at 2.30 um passes; release 1.6's GDS fails keepout_cells and keepout_clearance; see keepout-1.7.rst"
+spare-plan-1.7,2026-12-26,e14b145,spares,,,,,,,,,"the new tical_narrow's spare plan found no place with a gap for the group flip-flop within reach of 32 cells at the capture channel's west end (158-173 um); places with room alone are taken near them: pitch 129 um, 65 groups, worst reach 144.9 um; see signoff-1.7.rst"
+eco-1.7,2026-12-26,08030d6,eco,0.288,0,0.079,,,,,,"ECO stage with sign-off-like extraction and the repair margin: tical_narrow_160 from +0.159 to +0.288 ns with fill; with the 0.1 ns hold margin it put 496 hold buffers into tical_160 (+0.10 mW, over the power aim), so the stage repairs hold with 0.02 ns; see signoff-1.7.rst"
+signoff-1.7,2026-12-26,19b6bc3,signoff,0.266,0,0.037,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 76 min, exit 0: SIGNOFF PASS on all four filled layouts, own checks 8 of 8 each; with fill setup +0.757/+0.620/+0.266/+0.288 ns, logic power -11.1/-13.3/-10.1/-10.4% against release 1.4; Metal5 34.9% (tical_160), Metal3 34.8% and Metal5 34.5% (tical_narrow_160) reported; see signoff-1.7.rst"
+handoff-1.7,2026-12-26,19b6bc3,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.7: 40, 42, 40 and 42 items pass, netlists proved equal, models within 7.8 ps, LEF size, pins and obstructions equal to release 1.4; see handoff-1.7.rst"
