@@ -154,3 +154,4 @@ spare-plan-1.7,2026-12-26,e14b145,spares,,,,,,,,,"the new tical_narrow's spare p
 eco-1.7,2026-12-26,08030d6,eco,0.288,0,0.079,,,,,,"ECO stage with sign-off-like extraction and the repair margin: tical_narrow_160 from +0.159 to +0.288 ns with fill; with the 0.1 ns hold margin it put 496 hold buffers into tical_160 (+0.10 mW, over the power aim), so the stage repairs hold with 0.02 ns; see signoff-1.7.rst"
 signoff-1.7,2026-12-26,19b6bc3,signoff,0.266,0,0.037,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 76 min, exit 0: SIGNOFF PASS on all four filled layouts, own checks 8 of 8 each; with fill setup +0.757/+0.620/+0.266/+0.288 ns, logic power -11.1/-13.3/-10.1/-10.4% against release 1.4; Metal5 34.9% (tical_160), Metal3 34.8% and Metal5 34.5% (tical_narrow_160) reported; see signoff-1.7.rst"
 handoff-1.7,2026-12-26,19b6bc3,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.7: 40, 42, 40 and 42 items pass, netlists proved equal, models within 7.8 ps, LEF size, pins and obstructions equal to release 1.4; see handoff-1.7.rst"
+release-1.7,2026-12-26,19b6bc3,signoff,0.459,0,0.034,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.7: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; signoff lock passes; see release-1.7.rst"
