@@ -7,37 +7,8 @@ set_propagated_clock [all_clocks]
 set out_dir $::env(ECO_RESULTS_DIR)
 
 # Time the routed wires as the sign-off does
-# The kit's nominal extraction rules, with the sign-off's via resistances,
-# and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
-# one, so that the repairs below see the sign-off's wire delays (the flow's
-# own rules read a long wire of tical_narrow_160 0.12 ns faster).
-set eco_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set eco_scales {slow 1.12 fast 0.88}
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-proc eco_parasitics {name} {
-    global eco_rules eco_scales out_dir
-    extract_parasitics -ext_model_file $eco_rules
-    write_spef $out_dir/$name.spef
-    set channel [open $out_dir/$name.spef r]
-    set text [read $channel]
-    close $channel
-    foreach {corner scale} $eco_scales {
-        if {$corner ni $::env(CORNERS)} {
-            error "eco: no corner $corner in CORNERS ($::env(CORNERS))"
-        }
-        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
-            error "eco: no capacitance unit of 1 PF in $out_dir/$name.spef"
-        }
-        set channel [open $out_dir/${name}_$corner.spef w]
-        puts -nonewline $channel $scaled
-        close $channel
-        read_spef -corner $corner $out_dir/${name}_$corner.spef
-    }
-}
-define_process_corner -ext_model_index 0 nominal
-eco_parasitics eco_input
+source [file join [file dirname [info script]] parasitics.tcl]
+eco_parasitics $out_dir eco_input
 
 # Count what is left to repair
 # Setup is repaired to the layout's margin above the clock, which keeps room
@@ -122,7 +93,7 @@ check_placement
 global_connect
 
 # Report the repaired design
-eco_parasitics eco_output
+eco_parasitics $out_dir eco_output
 puts [format "eco: after setup %.3f ns, hold %.3f ns" \
           [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 orfs_write_db $out_dir/6_1_fill.odb
