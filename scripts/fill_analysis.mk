@@ -39,7 +39,8 @@ else
 $(error FILLED is 1 or 0, not $(FILLED))
 endif
 ANALYSIS_LEVEL = $(OUTLINE)$(ANALYSIS_GRADE_SUFFIX)
-ANALYSIS_RESULTS = $(PROJECT_ROOT)/build/grade_$(GRADE)/flow/results/ihp-sg13g2/tical/$(ANALYSIS_VARIANT)_$(ANALYSIS_STAGE)
+ANALYSIS_BUILD = $(PROJECT_ROOT)/build
+ANALYSIS_RESULTS = $(ANALYSIS_BUILD)/grade_$(GRADE)/flow/results/ihp-sg13g2/tical/$(ANALYSIS_VARIANT)_$(ANALYSIS_STAGE)
 ANALYSIS_LAYOUT = $(ANALYSIS_RESULTS)/6_final.def
 ANALYSIS_NETLIST = $(ANALYSIS_RESULTS)/6_final.v
 ANALYSIS_ROOT = $(PROJECT_ROOT)/build/grade_$(GRADE)/fill_analysis
@@ -65,7 +66,7 @@ ANALYSIS_POWER = $(ANALYSIS_WORK)/power/power.txt
 ANALYSIS_SDC_FILES = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 ANALYSIS_RUN = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) CLK_PERIOD_NS=$(ANALYSIS_PERIOD)
 
-.PHONY: fill-parasitics fill-timing fill-power fill-analysis fill-validate fill-net
+.PHONY: fill-parasitics fill-timing fill-power fill-analysis fill-validate fill-net fill-cost fill-cost-timing
 
 fill-parasitics: $(ANALYSIS_SPEFS)
 fill-timing: $(ANALYSIS_TIMING)
@@ -117,6 +118,29 @@ $(ANALYSIS_POWER): $(ANALYSIS_SPEFS) $(ANALYSIS_NETLIST) $(ANALYSIS_SIGNOFF)/act
 	grep -h "^fill_power: .* mW$$" $$log | sed 's/^fill_power/fill-power/'; \
 	echo "fill-power: $(ANALYSIS_LEVEL) $(ANALYSIS_STATE) took $$(( $$(date +%s) - start )) s"
 
+# Hold the fill's cost to its budget
+# Each endpoint whose setup slack with fill lies within COST_WINDOW (ns) of
+# the worst may lose at most COST_ENDPOINT_BUDGET to the fill, and the worst
+# slack at most COST_WORST_BUDGET, in the functional mode at the slow corner.
+COST_MODES = func
+COST_CORNER = slow_1p08V_125C
+COST_WINDOW = 0.3
+COST_WORST_BUDGET = 0.05
+COST_ENDPOINT_BUDGET = 0.10
+COST_FILLED_WORK = $(ANALYSIS_ROOT)/$(ANALYSIS_LEVEL)/fill
+COST_UNFILLED_WORK = $(ANALYSIS_ROOT)/$(ANALYSIS_LEVEL)/spare
+
+fill-cost-timing: $(foreach mode,$(COST_MODES),$(ANALYSIS_WORK)/timing/$(mode)_$(COST_CORNER).txt)
+
+fill-cost:
+	@for filled in 1 0; do \
+	    $(MAKE) --no-print-directory -f $(ANALYSIS_MAKEFILE) -j $(ANALYSIS_JOBS) fill-cost-timing \
+	        GRADE=$(GRADE) OUTLINE=$(OUTLINE) FILLED=$$filled || exit 1; \
+	done
+	@$(ANALYSIS_PYTHON) $(PROJECT_ROOT)/scripts/fill_compare.py cost $(COST_FILLED_WORK) $(COST_UNFILLED_WORK) \
+	    --level $(ANALYSIS_LEVEL) $(addprefix --mode ,$(COST_MODES)) --corner $(COST_CORNER) --window $(COST_WINDOW) \
+	    --worst-budget $(COST_WORST_BUDGET) --endpoint-budget $(COST_ENDPOINT_BUDGET)
+
 # Analyse both outlines of the grade with and without fill
 # The levels run one after another, each on at most ANALYSIS_JOBS sessions.
 # A level that fails leaves its figures out of the table, and the target
@@ -132,6 +156,10 @@ fill-analysis:
 	echo "fill-analysis: grade $(GRADE), with and without fill"; \
 	$(ANALYSIS_PYTHON) $(PROJECT_ROOT)/scripts/fill_compare.py table $(ANALYSIS_ROOT) \
 	    tical$(ANALYSIS_GRADE_SUFFIX) tical_narrow$(ANALYSIS_GRADE_SUFFIX) || failed=$$((failed + 1)); \
+	for outline in tical tical_narrow; do \
+	    $(MAKE) --no-print-directory -f $(ANALYSIS_MAKEFILE) fill-cost GRADE=$(GRADE) OUTLINE=$$outline \
+	        || failed=$$((failed + 1)); \
+	done; \
 	if [ $$failed -ne 0 ]; then echo "fill-analysis: FAIL, $$failed steps failed"; exit 1; fi
 
 # Compare the level as signed off with its sign-off

@@ -195,6 +195,72 @@ def table(arguments):
         raise Failure(f"{len(problems)} figure files are missing or unreadable")
 
 
+def read_endpoints(path):
+    # Read an endpoint file of endpoint and setup slack lines
+    if not path.is_file():
+        raise Failure(f"missing {path}")
+    slacks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 2:
+            raise Failure(f"{path}:{number}: cannot read '{line}'")
+        try:
+            slack = float(words[1])
+        except ValueError:
+            raise Failure(f"{path}:{number}: '{words[1]}' is no number") from None
+        if not math.isfinite(slack):
+            raise Failure(f"{path}:{number}: '{words[1]}' is no finite number")
+        if words[0] in slacks:
+            raise Failure(f"{path}:{number}: {words[0]} is listed twice")
+        slacks[words[0]] = slack
+    if not slacks:
+        raise Failure(f"{path}: no endpoints")
+    return slacks
+
+
+def cost(arguments):
+    # Compare each endpoint's setup slack with and without fill
+    failed = 0
+    for mode in arguments.mode:
+        name = f"{mode}_{arguments.corner}"
+        worst = {}
+        slacks = {}
+        for state, work in (("with", arguments.filled), ("without", arguments.unfilled)):
+            path = work / "timing" / f"{name}.txt"
+            worst[state] = figure(read_figures(path), "setup_slack_ns", path)
+            slacks[state] = read_endpoints(work / "timing" / f"{name}_endpoints.txt")
+            lowest = min(slacks[state].values())
+            if abs(lowest - worst[state]) > 1e-5:
+                raise Failure(f"{work}: the worst endpoint slack {lowest:.6f} ns is not the worst slack "
+                              f"{worst[state]:.6f} ns")
+        limit = worst["with"] + arguments.window
+        window = sorted((slack, endpoint) for endpoint, slack in slacks["with"].items() if slack <= limit)
+        print(f"fill-cost: {arguments.level} {mode} mode at {arguments.corner}, {len(window)} endpoints "
+              f"within {arguments.window} ns of the worst with fill")
+        print(f"{'without fill':>12s} {'with fill':>12s} {'cost':>8s}  endpoint")
+        largest = None
+        for slack, endpoint in window:
+            if endpoint not in slacks["without"]:
+                raise Failure(f"{endpoint} has no slack without fill")
+            loss = slacks["without"][endpoint] - slack
+            bad = loss > arguments.endpoint_budget
+            failed += bad
+            if largest is None or loss > largest[0]:
+                largest = (loss, endpoint)
+            print(f"{slacks['without'][endpoint]:12.4f} {slack:12.4f} {loss:8.4f}  {endpoint}{'  FAIL' if bad else ''}")
+        loss = worst["without"] - worst["with"]
+        bad = loss > arguments.worst_budget
+        failed += bad
+        print(f"fill-cost: {arguments.level} {mode} worst setup slack {worst['without']:.4f} ns without fill, "
+              f"{worst['with']:.4f} ns with fill, cost {loss:.4f} ns (budget {arguments.worst_budget} ns)"
+              f"{'  FAIL' if bad else ''}")
+        print(f"fill-cost: {arguments.level} {mode} largest endpoint cost {largest[0]:.4f} ns on {largest[1]} "
+              f"(budget {arguments.endpoint_budget} ns)")
+    if failed:
+        raise Failure(f"{arguments.level}: {failed} costs exceed the budget")
+    print(f"fill-cost: {arguments.level} PASS every cost within the budget")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -212,6 +278,16 @@ def main():
     command.add_argument("root", type=Path)
     command.add_argument("levels", nargs="+")
     command.set_defaults(run=table)
+    command = commands.add_parser("cost", help="compare each endpoint's setup slack with and without fill")
+    command.add_argument("filled", type=Path)
+    command.add_argument("unfilled", type=Path)
+    command.add_argument("--level", required=True)
+    command.add_argument("--mode", action="append", required=True)
+    command.add_argument("--corner", default="slow_1p08V_125C")
+    command.add_argument("--window", type=float, default=0.3)
+    command.add_argument("--worst-budget", type=float, default=0.05)
+    command.add_argument("--endpoint-budget", type=float, default=0.10)
+    command.set_defaults(run=cost)
     arguments = parser.parse_args()
     try:
         arguments.run(arguments)

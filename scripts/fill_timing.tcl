@@ -119,6 +119,23 @@ foreach {side check} {max setup min hold} {
 }
 close $figures
 
+# Write the setup slack of every endpoint
+# An endpoint captured in several path groups keeps its worst slack.
+set slacks [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+        dict set slacks $endpoint $slack
+    }
+}
+set channel [open $out_dir/${name}_endpoints.txt w]
+foreach {endpoint slack} [lsort -stride 2 -index 1 -real [dict get $slacks]] {
+    puts $channel [format "%s %.6f" $endpoint $slack]
+}
+close $channel
+puts "fill_timing: wrote the setup slack of [dict size $slacks] endpoints"
+
 # Report the ten worst setup paths
 proc clock_name {end side} {
     set clock [get_property $end ${side}_clock]
