@@ -6,6 +6,13 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set out_dir $::env(ECO_RESULTS_DIR)
 
+# Time the functional mode as the sign-off does
+# The flow's constraints leave scan_en free, and its paths to the scan
+# enables then set the fast corner's setup, although the sign-off never
+# times them (2.1 ns and more of slack in release 1.7). Held at 0, the
+# stage sees the sign-off's functional paths, the scan chains' hold included.
+set_case_analysis 0 [get_ports scan_en]
+
 # Time the routed wires as the sign-off does
 source [file join [file dirname [info script]] parasitics.tcl]
 eco_parasitics $out_dir eco_input
