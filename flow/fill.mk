@@ -12,6 +12,25 @@ FILL_RULES = $(FLOW_DIR)/fill_rules.json
 FILL_EDGE_SPACING = $(shell python3 -c 'import json, sys; layers = json.load(open(sys.argv[1]))["layers"]; \
     print(*[str(item) for name in layers for item in (name, layers[name]["space_to_outline"])])' $(FILL_RULES))
 FILL_KEEPOUT_SPACING = 1.0
+FILL_WIRE_SPACING = $(shell python3 -c 'import json, sys; layers = json.load(open(sys.argv[1]))["layers"]; \
+    print(*[str(item) for name in layers for item in (name, layers[name]["non-opc"]["space_to_non_fill"])])' $(FILL_RULES))
+
+# Keep-back from the critical nets
+# Every net on a path whose setup slack without fill lies within
+# FILL_KEEPBACK_WINDOW (ns) of the worst is a critical net. The fill of each
+# layer keeps the first distance (um) from the critical wires on that layer
+# and the second from those on the layers above and below. A distance below
+# the layer's fill spacing acts as that spacing, and 0 turns it off.
+# FILL_NET_LIST names a file of critical nets, each with the layers to keep
+# back from, to use in place of the timing.
+FILL_KEEPBACK_WINDOW = 0.65
+FILL_KEEPBACK_SAME_LAYER = Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
+FILL_KEEPBACK_NEXT_LAYER = Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
+FILL_NET_LIST ?=
+FILL_SETTINGS = FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING) \
+    FILL_EDGE_SPACING="$(FILL_EDGE_SPACING)" FILL_WIRE_SPACING="$(FILL_WIRE_SPACING)" \
+    FILL_KEEPBACK_WINDOW=$(FILL_KEEPBACK_WINDOW) FILL_KEEPBACK_SAME_LAYER="$(FILL_KEEPBACK_SAME_LAYER)" \
+    FILL_KEEPBACK_NEXT_LAYER="$(FILL_KEEPBACK_NEXT_LAYER)" FILL_NET_LIST=$(FILL_NET_LIST)
 FILL_GDS = $(FILL_RESULTS)/6_final_fill.gds
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -19,16 +38,16 @@ FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Fill Metal1 to Metal5 and TopMetal1 in the routed database
 $(FILL_RESULTS)/6_1_fill.odb: $(FILL_START_DB) \
-        $(call content_stamp,fill_$(OUTLINE),$(FLOW_DIR)/fill.tcl $(FILL_RULES),$(FILL_KEEPOUT_SPACING) $(FILL_EDGE_SPACING))
+        $(call content_stamp,fill_$(OUTLINE),$(FLOW_DIR)/fill.tcl $(FLOW_DIR)/parasitics.tcl $(FILL_RULES) $(FILL_NET_LIST),$(FILL_SETTINGS))
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk flow-clean OUTLINE=$(OUTLINE) FLOW_VARIANT=$(FILL_VARIANT)
 	mkdir -p $(FILL_RESULTS) $(FILL_LOGS)
 	cp $(FILL_START_DB) $(FILL_RESULTS)/fill_start.odb
 	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/fill_start.sdc
 	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/5_route.sdc
 	cp $(FILL_START_DB:.odb=.sdc) $(FILL_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill \
-	    FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING) FILL_EDGE_SPACING="$(FILL_EDGE_SPACING)"
+	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill $(FILL_SETTINGS)
 	test -s $@
+	test -s $(FILL_RESULTS)/fill_nets.txt
 
 # Report and merge the GDS
 $(FILL_RESULTS)/6_final.gds: $(FILL_RESULTS)/6_1_fill.odb
@@ -46,8 +65,8 @@ grade-fill: $(FILL_GDS)
 
 # Fill a filled layout again
 # The stage must give the same fill on its own result, so the shape lists
-# of both runs are compared. FILL_REPEAT_RULES gives the second run other
-# rules, to see the comparison fail.
+# and the critical nets of both runs are compared. FILL_REPEAT_RULES gives
+# the second run other rules, to see the comparison fail.
 FILL_REPEAT = $(GRADE_BUILD)/fill_repeat/$(OUTLINE)
 FILL_REPEAT_RULES ?= $(FILL_RULES)
 fill-repeat: $(FILL_RESULTS)/6_1_fill.odb
@@ -56,11 +75,12 @@ fill-repeat: $(FILL_RESULTS)/6_1_fill.odb
 	cp $(FILL_RESULTS)/6_1_fill.odb $(FILL_REPEAT)/fill_start.odb
 	cp $(FILL_RESULTS)/6_1_fill.sdc $(FILL_REPEAT)/fill_start.sdc
 	$(ORFS) FLOW_VARIANT=$(FILL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/fill.tcl RUN_LOG_NAME_STEM=fill_repeat \
-	    RESULTS_DIR=$(FILL_REPEAT) FILL_RULES=$(FILL_REPEAT_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING) \
-	    FILL_EDGE_SPACING="$(FILL_EDGE_SPACING)"
-	@first=$$(md5sum < $(FILL_RESULTS)/fill_shapes.txt); again=$$(md5sum < $(FILL_REPEAT)/fill_shapes.txt); \
-	echo "fill-repeat: $(LEVEL) first $$(wc -l < $(FILL_RESULTS)/fill_shapes.txt) shapes, again $$(wc -l < $(FILL_REPEAT)/fill_shapes.txt)"; \
-	if [ "$$first" = "$$again" ]; then echo "fill-repeat: PASS the same fill"; else echo "fill-repeat: FAIL the fill differs"; exit 1; fi
+	    RESULTS_DIR=$(FILL_REPEAT) $(FILL_SETTINGS) FILL_RULES=$(FILL_REPEAT_RULES)
+	@first=$$(cat $(FILL_RESULTS)/fill_shapes.txt $(FILL_RESULTS)/fill_nets.txt | md5sum); \
+	again=$$(cat $(FILL_REPEAT)/fill_shapes.txt $(FILL_REPEAT)/fill_nets.txt | md5sum); \
+	echo "fill-repeat: $(LEVEL) first $$(wc -l < $(FILL_RESULTS)/fill_shapes.txt) shapes and $$(grep -vc '^#' $(FILL_RESULTS)/fill_nets.txt) nets," \
+	    "again $$(wc -l < $(FILL_REPEAT)/fill_shapes.txt) shapes and $$(grep -vc '^#' $(FILL_REPEAT)/fill_nets.txt) nets"; \
+	if [ "$$first" = "$$again" ]; then echo "fill-repeat: PASS the same fill and nets"; else echo "fill-repeat: FAIL the fill or nets differ"; exit 1; fi
 
 # Draw the fill beside the keep-out's north-east corner
 # The picture shows Metal1 and Metal2 with their fill and the Activ and
