@@ -23,9 +23,12 @@ FILL_WIRE_SPACING = $(shell python3 -c 'import json, sys; layers = json.load(ope
 # the layer's fill spacing acts as that spacing, and 0 turns it off.
 # FILL_NET_LIST names a file of critical nets, each with the layers to keep
 # back from, to use in place of the timing.
+# Only Metal1 keeps back from the layer above, because keeping any other
+# layer back from the 10,000 to 17,000 critical nets takes it below its
+# density minimum (run fill-keepback-1.8).
 FILL_KEEPBACK_WINDOW = 0.65
 FILL_KEEPBACK_SAME_LAYER = Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
-FILL_KEEPBACK_NEXT_LAYER = Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
+FILL_KEEPBACK_NEXT_LAYER = Metal1 0.6 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0
 FILL_NET_LIST ?=
 FILL_SETTINGS = FILL_RULES=$(FILL_RULES) FILL_KEEPOUT_SPACING=$(FILL_KEEPOUT_SPACING) \
     FILL_EDGE_SPACING="$(FILL_EDGE_SPACING)" FILL_WIRE_SPACING="$(FILL_WIRE_SPACING)" \
