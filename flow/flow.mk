@@ -127,13 +127,10 @@ STEP_SCRIPTS = \
 	2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
 	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
-	4_1_cts:$(FLOW_DIR)/cts_post.tcl \
+	4_1_cts:$(FLOW_DIR)/cts_pre.tcl,$(FLOW_DIR)/cts_post.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
 	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
-# The narrow 140 MHz layout repairs with a margin from the tree on, so its
-# tree step also follows that setting.
-ifeq ($(OUTLINE)$(GRADE),tical_narrow140)
-CTS_STEP_SETTINGS = $(NARROW_SETUP_MARGIN)
-endif
+# The tree step also follows the grade's and the outline's settings, which
+# hold the repair margin and the SRAM clock branch.
 define restart_changed_steps
 	@mkdir -p $(FLOW_RESULTS)
 	@for entry in $(STEP_SCRIPTS); do \

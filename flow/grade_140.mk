@@ -1,13 +1,21 @@
 # Settings of the 140 MHz speed grade
 
 # Clock
-# Synthesis aims at the signed-off period itself. The repairs aim 0.40 ns
+# Synthesis aims at the signed-off period itself. The repairs aim 0.30 ns
 # above the clock: 0.2 ns of setup slack with the metal fill, plus the
-# 0.157 ns that the fill took from this layout in release 1.6, rounded up
-# (design review KO-4).
+# 0.096 ns that the fill, kept back from the critical nets, took from this
+# layout's release 1.7 database (run fill-keepback-1.8), rounded up (design
+# review TF-3).
 export CLK_PERIOD_NS = 7.142
 SYNTH_PERIOD_NS = 7.142
-export SETUP_SLACK_MARGIN = 0.40
+export SETUP_SLACK_MARGIN = 0.30
+
+# SRAM clock branch
+# The SRAM clock pins get a branch of their own from the clock port, so
+# that their early schedule does not delay and pad the register tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export SRAM_CLOCK_BRANCH = 1
+export SRAM_CLOCK_BRANCH_CELL = sg13g2_buf_16
 
 # Clock tree cells of the narrow outline
 # With the libraries' buffers the narrow tree padded its ungated branches
@@ -15,11 +23,3 @@ export SETUP_SLACK_MARGIN = 0.40
 # its logic power came out only 9.4% below release 1.4. Inverters build the
 # same delays for less, and took it to 15% below (run power-1.5).
 CTS_CELLS_tical_narrow = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-
-# Repair margin of the narrow outline
-# The repairs after the tree and at global routing aim 0.35 ns above the
-# clock: 0.2 ns of setup slack with the metal fill, plus the 0.127 ns that
-# the fill took from this layout in release 1.6, rounded up (design review
-# KO-4). Release 1.5 repaired to the clock alone and kept +0.040 ns, on a
-# path whose AND-OR gate drove 0.168 pF of wire in 1.7 ns.
-NARROW_SETUP_MARGIN = 0.35

@@ -4,12 +4,20 @@
 # The grade is signed off at 6.25 ns. Synthesis aims at about 6.05 ns,
 # because the narrow layout can only repair and buffer the wide
 # scan-inserted netlist, and at 140 MHz it ended 0.18 ns behind the wide
-# one. The wide layout's repairs aim 0.45 ns above the clock: 0.2 ns of
-# setup slack with the metal fill, plus the 0.211 ns that the fill took
-# from this layout in release 1.6, rounded up (design review KO-4).
+# one. The wide layout's repairs aim 0.40 ns above the clock: 0.2 ns of
+# setup slack with the metal fill, plus the 0.192 ns that the fill, kept
+# back from the critical nets, took from this layout's release 1.7
+# database (run fill-keepback-1.8), rounded up (design review TF-3).
 export CLK_PERIOD_NS = 6.25
 SYNTH_PERIOD_NS = 6.05
-export SETUP_SLACK_MARGIN = 0.45
+export SETUP_SLACK_MARGIN = 0.40
+
+# SRAM clock branch
+# The SRAM clock pins get a branch of their own from the clock port, so
+# that their early schedule does not delay and pad the register tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export SRAM_CLOCK_BRANCH = 1
+export SRAM_CLOCK_BRANCH_CELL = sg13g2_buf_16
 
 # Netlist
 export VERILOG_FILES = $(PROJECT_ROOT)/build/grade_160/synth/tical.v

@@ -4,4 +4,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))narrow.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))grade_140.mk
 
 # Repair
-export SETUP_SLACK_MARGIN = $(NARROW_SETUP_MARGIN)
+# The repairs aim 0.45 ns above the clock: 0.2 ns of setup slack with the
+# metal fill, plus the 0.252 ns that the fill, kept back from the critical
+# nets, took from this layout's release 1.7 database (run
+# fill-keepback-1.8), rounded up (design review TF-3).
+export SETUP_SLACK_MARGIN = 0.45
+
+# SRAM clock branch
+# The narrow 140 MHz tree of inverters drew the same power with the SRAM
+# clock branch as without it, so this layout keeps its SRAMs in the tree.
+export SRAM_CLOCK_BRANCH = 0
