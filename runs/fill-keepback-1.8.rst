@@ -125,18 +125,30 @@ level and candidate                    removed fill, density                 cos
 ``tical``, ``nM1``                     Metal1 11.8k, 37.3%                   0.096 / 0.317
 ``tical``, ``nM4``                     Metal4 108.7k, 34.2%                  0.070 / 0.233
 ``tical``, ``nM5``                     Metal5 44.7k, 34.6%                   0.086 / 0.314
+``tical``, ``nTM1``                    TopMetal1 111.8k, 21.5%               0.086 / 0.243
+``tical``, ``s1``                      Metal2 31.3k, 35.9%; Metal3 27.3k,    0.083 / 0.304
+                                       35.9%; Metal4 13.9k, 38.8%
 ``tical_narrow``, release 1.7          none                                  0.272 / 0.371
 ``tical_narrow``, ``nM1``              Metal1 11.0k, 37.2%                   0.252 / 0.368
 ``tical_narrow``, ``nM4``              Metal4 118.7k, 32.3%                  0.153 / 0.244
 ``tical_narrow``, ``nM5``              Metal5 46.8k, 34.4%                   0.269 / 0.356
+``tical_narrow``, ``nTM1``             TopMetal1 124.0k, 20.5%               0.260 / 0.319
+``tical_narrow``, ``s1``               Metal2 30.2k, 34.4%; Metal3 23.7k,    0.251 / 0.319
+                                       34.5%; Metal4 15.5k, 37.7%
 ``tical_160``, release 1.7             none                                  0.192 / 0.340
 ``tical_160``, ``nM1``                 Metal1 10.3k, 37.3%                   0.192 / 0.340
 ``tical_160``, ``nM4``                 Metal4 114.9k, 33.2%                  0.107 / 0.224
+``tical_160``, ``nM5``                 Metal5 33.2k, 33.3%                   0.165 / 0.298
+``tical_160``, ``nTM1``                TopMetal1 132.8k, 20.5%               0.094 / 0.236
+``tical_160``, ``s1``                  Metal2 29.3k, 35.8%; Metal3 20.1k,    0.176 / 0.323
+                                       35.4%; Metal4 14.1k, 38.0%
 =====================================  ====================================  ==============
 
-Every candidate but ``off``, ``s05`` and ``nM1`` takes a layer below what
-its density allows, on every layout measured. ``s05`` takes Metal3 of
-``tical_narrow_160`` to 34.6% for 0.002 ns. No candidate reaches the budget,
+Every next-layer candidate but ``nM1`` takes a layer below what its density
+allows, on every layout. ``s1`` keeps the wide layouts above 35% and gains
+0.015 and 0.016 ns there, but takes Metal2 and Metal3 of both narrow
+layouts below their limits. ``s05`` fits on ``tical_narrow_160`` and gains
+0.001 ns. No candidate reaches the budget,
 and the one that comes nearest (``u1``, 0.115 ns) removes a quarter of the
 fill of Metal2 to Metal4. Removing fill cannot exceed a maximum.
 
@@ -149,8 +161,11 @@ only layer whose density allows a keep-back on all four layouts (37.1% to
 37.3% after it). It removes at most 12.7k um2, 2.0 points of an 800 um
 window, whose Metal1 minimum was at least 32.8% in release 1.7, so every
 window stays above 25%. Lateral keep-back on the wire's own layer buys little for
-its area, and the next-layer keep-back of Metal2 to TopMetal1 takes 33k to
-154k um2, 1.7 to 8 points, where 0.5 to 2.6 points are allowed. The
+its area and does not fit the narrow layouts, and the next-layer keep-back
+of Metal2 to TopMetal1 takes 33k to 154k um2, 1.7 to 8 points, where 0.5 to
+2.6 points are allowed. Settings of its own for the wide outline
+with ``s1`` would gain about 0.015 ns there and still miss the budget, so
+one set serves all four layouts. The
 window and the budget stay as specified, and the miss stands pending.
 
 Cost per endpoint before and after
@@ -203,8 +218,10 @@ The fill cost check on release 1.7 (run fill-cost-1.7)
 
 ``make -f scripts/fill_analysis.mk fill-cost`` ran on release 1.7's filled
 and spare-cell layouts (``ANALYSIS_BUILD=/var/cache/tical/final17`` and an
-``ANALYSIS_ROOT`` of its own), extracting and timing each anew. It failed on
-every layout, for example::
+``ANALYSIS_ROOT`` of its own), extracting and timing each anew in 97 to
+107 s a layout. It failed on every layout, with 59 / 10 / 27 / 39 costs
+above the budget on ``tical`` / ``tical_narrow`` / ``tical_160`` /
+``tical_narrow_160``, for example::
 
     fill-cost: tical func worst setup slack 0.8549 ns without fill, 0.7573 ns with fill, cost 0.0975 ns (budget 0.05 ns)  FAIL
     fill-cost: tical func largest endpoint cost 0.3239 ns on u_fft.u_butterfly.operand_b_im[3]$_DFF_P_/D (budget 0.1 ns)
@@ -239,8 +256,8 @@ Not checked
 * The fill cost budget is missed on all four layouts, and stays pending.
   Meeting it with the 0.65 ns window would take a quarter of the fill of
   Metal2 to Metal4 and TopMetal1's fill over the Metal5 wires.
-* The candidates ``nTM1``, ``s1``, ``nM2`` and ``nM3`` ran on
-  ``tical_narrow_160`` only, and ``nM5`` not on ``tical_160``.
+* The candidates ``nM2``, ``nM3``, ``s05``, ``n1`` and ``u1`` ran on
+  ``tical_narrow_160`` only.
 * Densities are computed from the fill areas. The kit's density deck did not
   run on a new GDS, and no layout with the chosen distances went through the
   GDS merge, DRC or the sign-off.
