@@ -241,7 +241,11 @@ passed::
     fill-repeat: PASS the same fill and nets
 
 With every distance 0 the stage gave exactly release 1.7's
-``fill_shapes.txt`` of ``tical_narrow_160``.
+``fill_shapes.txt`` of ``tical_narrow_160``. Given its own ``fill_nets.txt``
+as ``FILL_NET_LIST``, the stage gave the same fill in 4 s without timing,
+and a list that names a net missing from the layout failed::
+
+    fill: FAIL bad_nets.txt:2 names no net of the layout: u_no_such_net
 
 Run times
 ---------
@@ -261,4 +265,5 @@ Not checked
 * Densities are computed from the fill areas. The kit's density deck did not
   run on a new GDS, and no layout with the chosen distances went through the
   GDS merge, DRC or the sign-off.
-* The given net list (``FILL_NET_LIST``) was not run.
+* A given net list with fewer layers than the wires use, as a metal-only
+  change would give, was not run.
