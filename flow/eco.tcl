@@ -16,6 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Time the routed wires as the sign-off does
 source [file join [file dirname [info script]] parasitics.tcl]
 eco_parasitics $out_dir eco_input
+eco_reference_pins $out_dir eco_input
 
 # Count what is left to repair
 # Setup is repaired to the layout's margin above the clock, which keeps room

@@ -25,7 +25,8 @@ puts "eco_timing: $database"
 
 # Extract the wires
 # ECO_TIMING_PARASITICS names another extraction script with the same proc,
-# such as an earlier release's, to compare the methods.
+# such as an earlier release's, to compare the methods. A script without
+# eco_reference_pins keeps the reference pins of the written constraints.
 set parasitics [file join [file dirname [info script]] parasitics.tcl]
 if {[info exists ::env(ECO_TIMING_PARASITICS)] && $::env(ECO_TIMING_PARASITICS) ne ""} {
     set parasitics $::env(ECO_TIMING_PARASITICS)
@@ -33,6 +34,11 @@ if {[info exists ::env(ECO_TIMING_PARASITICS)] && $::env(ECO_TIMING_PARASITICS) 
 puts "eco_timing: parasitics by $parasitics"
 source $parasitics
 eco_parasitics $out_dir eco_timing
+if {[info commands eco_reference_pins] ne ""} {
+    eco_reference_pins $out_dir eco_timing
+} else {
+    puts "eco_timing: port budgets count from the pins of the written constraints"
+}
 foreach corner [dict keys $::parasitics_scales] {
     file delete $out_dir/eco_timing_$corner.spef
 }

@@ -12,6 +12,7 @@ set ::parasitics_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/I
 set ::parasitics_scales {slow 1.12 fast 0.88}
 set ::parasitics_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set ::parasitics_extractor openroad
+set ::parasitics_clock_helper /opt/signoff/sdc.tcl
 if {[info exists ::env(PARASITICS_EXTRACTOR)] && $::env(PARASITICS_EXTRACTOR) ne ""} {
     set ::parasitics_extractor $::env(PARASITICS_EXTRACTOR)
 }
@@ -70,4 +71,60 @@ proc eco_parasitics {out_dir name} {
         close $channel
         read_spef -corner $corner $out_dir/${name}_$corner.spef
     }
+}
+
+# Count the port budgets from the extracted clock arrival
+# The written constraints count the port budgets from the register clock pin
+# that at_mean_arrival picked when the clock tree was built, on estimated
+# wires, and on the routed layout that pin can lie 0.03 ns off the mean
+# arrival. The pin of each clock is picked again on the extracted wires, for
+# both corners at once, and the constraints are read into a new mode rather
+# than the delays set again, because replacing an input delay that has a
+# reference pin can crash the timer. Only the first new mode takes over the
+# session's scenes, so this runs once in a session.
+proc eco_reference_pins {out_dir name} {
+    if {[sta::cmd_mode_name] ne "default"} {
+        error "parasitics: the reference pins were already picked in this session (mode [sta::cmd_mode_name])"
+    }
+    source $::parasitics_clock_helper
+    set ::clock_tree_built 1
+
+    # Read the session's constraints
+    set sdc $out_dir/${name}_ports.sdc
+    write_sdc -no_timestamp $sdc
+    set channel [open $sdc r]
+    set text [read $channel]
+    close $channel
+
+    # Pick each clock's pin again
+    set clocks {}
+    set pattern {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+    set found [regexp -all -inline -- $pattern $text]
+    if {[llength $found] / 3 != [regexp -all -- {-reference_pin} $text]} {
+        error "parasitics: a reference pin in $sdc is not on one line with its clock"
+    }
+    foreach {line clock pin} $found {
+        if {[dict exists $clocks $pin] && [dict get $clocks $pin] ne $clock} {
+            error "parasitics: $pin is the reference pin of both [dict get $clocks $pin] and $clock"
+        }
+        dict set clocks $pin $clock
+    }
+    set swaps {}
+    dict for {pin clock} $clocks {
+        set words [at_mean_arrival $clock]
+        set index [lsearch -exact $words -reference_pin]
+        if {$index < 0} {
+            error "parasitics: at_mean_arrival gave $clock no reference pin ($words)"
+        }
+        set chosen [get_full_name [lindex $words $index+1]]
+        puts "parasitics: port budgets of $clock count from $chosen, not $pin"
+        lappend swaps "-reference_pin \[get_pins {$pin}\]" "-reference_pin \[get_pins {$chosen}\]"
+    }
+
+    # Read the constraints again with the new pins
+    set channel [open $sdc w]
+    puts -nonewline $channel [string map $swaps $text]
+    close $channel
+    set_mode func
+    read_sdc $sdc
 }
