@@ -10,12 +10,15 @@ gives the cause, the fix and the correlation step that compares the stage's
 timing with a sign-off report.
 
 Every figure below comes from ``make -f flow/flow.mk -f flow/eco_correlation.mk
-eco-correlation`` at commit ``3d9fe62``, run on release 1.7's spare-cell
-layouts (``{base,narrow}_spare/6_1_fill.odb``, without fill) against release
-1.7's sign-off reports. The sign-off extracts the filled layout without its
-fill, so both read the same wires. The 1.7 method is the same target with
+eco-correlation`` at commit ``3d9fe62`` (extraction) or ``b4b9647`` (reference
+pins), run on release 1.7's spare-cell layouts
+(``{base,narrow}_spare/6_1_fill.odb``, without fill) against release 1.7's
+sign-off reports. The sign-off extracts the filled layout without its fill,
+so both read the same wires. The 1.7 method is the same target with
 ``ECO_CORRELATION_PARASITICS`` set to release 1.7's ``flow/parasitics.tcl``
-and ``ECO_CORRELATION_SCAN_ENABLE_FREE=1``.
+and ``ECO_CORRELATION_SCAN_ENABLE_FREE=1``. With ``ECO_CORRELATION_PARASITICS``
+set to the ``flow/parasitics.tcl`` of ``3d9fe62`` the target gives that
+commit's figures again, to the last digit.
 
 
 Cause
@@ -82,12 +85,14 @@ Two differences of the constraints remain, both on ports at the fast corner:
   set the stage's fast setup in three layouts: ``scan_en`` to
   ``u_capture.u_gate.u_cell/SCE`` in ``tical_narrow`` at +2.678 ns against
   the sign-off's +2.869 ns.
-- Port budgets count from one register's clock pin (``at_mean_arrival``).
-  The stage's session picks one pin for both corners, the sign-off the
-  nearest pin of each corner. In ``tical_narrow_160`` the hold from
-  ``scan_in[4]`` to ``u_fft.u_butterfly.difference_re[3]$_DFF_P_/SCD`` counts
-  from ``u_solver.scaled_imag[8]$_DFFE_PP_/CLK`` at 0.7394 ns in the stage
-  and from ``u_capture.address_low[2]$_DFF_P_/CLK`` at 0.7223 ns in the
+- Port budgets count from one register's clock pin, the one nearest the
+  clock's mean arrival (``at_mean_arrival``). The stage took the pin from
+  the constraints written when the clock tree was built, on estimated
+  wires, while the sign-off picks it on the extracted layout, once for each
+  corner. In ``tical_narrow_160`` the hold from ``scan_in[4]`` to
+  ``u_fft.u_butterfly.difference_re[3]$_DFF_P_/SCD`` counts from
+  ``u_solver.scaled_imag[8]$_DFFE_PP_/CLK`` at 0.7394 ns in the stage and
+  from ``u_capture.address_low[2]$_DFF_P_/CLK`` at 0.7223 ns in the
   sign-off, which makes the stage's hold 0.017 ns better (+0.0941 against
   +0.0772 ns). The fast setup from ``coef_ready`` in the two narrow layouts
   differs by the same mechanism.
@@ -117,6 +122,70 @@ On ``tical_160``'s routed layout of release 1.7 the stage now reads::
 
 so the nine resizes and 21 hold buffers of release 1.7 would not be made.
 
+The first version of this record put the port budgets down to the stage
+picking one pin for both corners. The pins of the written constraints were
+picked when the clock tree was built, on estimated wires, though, and on the
+extracted layout they lie far from the mean arrival at either corner, while a pin picked for both corners on the
+extracted wires lies within 2.5 ps of both means. Offsets from each corner's
+mean arrival in ps, as the stage's session measures them on the extracted
+``clk`` tree:
+
+======================================================  ===================  ======  ======
+pin                                                     picked by              slow    fast
+======================================================  ===================  ======  ======
+``tical_narrow_160``
+``u_solver.scaled_imag[8]$_DFFE_PP_/CLK``               written constraints  +28.60  +18.18
+``u_capture.address_low[2]$_DFF_P_/CLK``                sign-off, fast       +63.06   +0.38
+``u_readout.u_inverse_dft.amplitude[4]$_DFF_P_/CLK``    stage, both corners   +0.17   -0.33
+``tical_narrow``
+``u_capture.read_select[1][2]$_DFF_P_/CLK``             written constraints  +42.66  -17.12
+``u_solver.u_multiplier.product_high[16]$_DFF_P_/CLK``  sign-off, slow        +1.25  -13.57
+``u_solver.gain_numerator[2][27]$_DFFE_PP_/CLK``        sign-off, fast       +15.37   +0.41
+``u_peak.bin_abs_im[1]$_DFF_P_/CLK``                    stage, both corners   -2.43   +0.80
+======================================================  ===================  ======  ======
+
+``eco_reference_pins`` (``flow/parasitics.tcl``) now picks the pin of each
+clock again, after ``eco_parasitics`` has read the extracted wires. It calls
+the sign-off's ``at_mean_arrival`` with both corners, writes the session's
+constraints with the new pins (``NAME_ports.sdc`` beside the SPEF) and reads
+them into a new mode, which takes over both corners. It names the pins in the
+log::
+
+    parasitics: port budgets of clk count from u_readout.u_inverse_dft.amplitude[4]$_DFF_P_/CLK, not u_solver.scaled_imag[8]$_DFFE_PP_/CLK
+    parasitics: port budgets of ring_clk count from u_ring_node.frame_data[0]$_DFFE_PP_/CLK, not u_ring_node.ring_out_data[2]$_DFFE_PP_/CLK
+
+``flow/eco.tcl`` calls it once, on the stage's input, and the output is timed
+with the same pins. ``flow/eco_timing.tcl`` calls it when the extraction
+script has it, so an earlier release's script still times the earlier
+method. ``eco_parasitics`` is unchanged, and the fill stage still counts from
+the pins of the written constraints.
+
+A mode of each corner, with its own constraints and pin as in the sign-off,
+was tried first. In the router ``define_scene`` adds a scene beside an
+existing one of the same name, and both are timed. Only the first
+``set_mode`` takes over the scenes that the flow's loading made, and a
+second one gives a mode with no scene. Separate modes would
+need the stage to load the libraries and corners itself, in place of the
+flow's ``load_design``. The shared pin brings every port path within
+0.001 ns, so the modes were left out.
+
+The ECO stage on a copy of ``tical_narrow_160``'s routed database of release
+1.7 (``narrow/6_final.odb``, repair margins of commit ``fb8af16``), with the
+code of ``fb8af16`` and then of ``b4b9647``::
+
+    fb8af16: eco: before setup 0.334 ns (margin 0.45 ns), hold 0.069 ns, 0 slew, capacitance or fanout misses
+    fb8af16: eco: 16 nets to route again
+    fb8af16: eco: after setup 0.487 ns, hold 0.094 ns
+    b4b9647: eco: before setup 0.334 ns (margin 0.45 ns), hold 0.052 ns, 0 slew, capacitance or fanout misses
+    b4b9647: eco: 40 nets to route again
+    b4b9647: eco: after setup 0.487 ns, hold 0.087 ns
+
+Both runs exit 0 in about 38 s, with the repair and routing branch run.
+Setup repair made the same change in both (one buffer, one resize). Hold
+repair added 6 hold buffers before and 18 hold buffers and 5 resizes now,
+because the scan inputs' hold at the fast corner reads 0.017 ns lower and
+more ends fall inside the repair's padding above the 0.02 ns hold margin.
+
 
 Correlation step
 ----------------
@@ -142,41 +211,49 @@ Seen failing:
 - a figures file without the fast hold line (``FAIL no stage figure``), a
   report without ``setup_slack_func_slow_1p08V_125C_ns`` (``FAIL no sign-off
   figure``), a missing figures file, a figure ``0.4x`` and a database that
-  does not exist (``eco_timing: FAIL missing ...``), each with exit 1 or 2.
+  does not exist (``eco_timing: FAIL missing ...``), each with exit 1 or 2;
+- the method of ``3d9fe62`` on ``tical_narrow`` and ``tical_narrow_160``
+  (``FAIL 1 of 4`` and ``FAIL 2 of 4``, exit 2);
+- ``eco_reference_pins`` called twice in one session (``the reference pins
+  were already picked in this session (mode func)``), and on constraints
+  whose reference pin stands on a continuation line (``a reference pin in
+  ... is not on one line with its clock``), both stopping the script.
 
 
 Results
 -------
 
 Worst slack of the functional mode in ns, release 1.7's layouts without
-fill, against the sign-off. The fix is the current method.
+fill, against the sign-off. Extraction is the method of ``3d9fe62``, pins
+that of ``b4b9647``.
 
-=====================  ======  =====  ========  =======  =======  ========  =======
-layout                 corner  check  sign-off  1.7      diff     fix       diff
-=====================  ======  =====  ========  =======  =======  ========  =======
-``tical``              slow    setup    0.8549   0.7686  -0.0863    0.8536  -0.0013
-\                      slow    hold     0.2210   0.2304  +0.0095    0.2210  +0.0000
-\                      fast    setup    2.8684   2.7761  -0.0923    2.8645  -0.0040
-\                      fast    hold     0.0342   0.0402  +0.0060    0.0379  +0.0037
-``tical_narrow``       slow    setup    0.8920   0.8961  +0.0042    0.8830  -0.0089
-\                      slow    hold     0.1172   0.1319  +0.0148    0.1167  -0.0004
-\                      fast    setup    2.8688   2.6722  -0.1966    2.8873  +0.0185
-\                      fast    hold     0.0715   0.0664  -0.0050    0.0643  -0.0072
-``tical_160``          slow    setup    0.4588   0.4457  -0.0131    0.4590  +0.0002
-\                      slow    hold     0.2133   0.2263  +0.0130    0.2140  +0.0008
-\                      fast    setup    2.1713   2.1676  -0.0038    2.1747  +0.0034
-\                      fast    hold     0.0783   0.0813  +0.0030    0.0783  +0.0001
-``tical_narrow_160``   slow    setup    0.5403   0.5477  +0.0074    0.5387  -0.0016
-\                      slow    hold     0.2354   0.2501  +0.0148    0.2420  +0.0066
-\                      fast    setup    2.1715   2.1224  -0.0491    2.1527  -0.0188
-\                      fast    hold     0.0772   0.0949  +0.0177    0.0941  +0.0169
-=====================  ======  =====  ========  =======  =======  ========  =======
+=====================  ======  =====  ========  =======  =======  ==========  =======  ======  =======
+layout                 corner  check  sign-off  1.7      diff     extraction  diff     pins    diff
+=====================  ======  =====  ========  =======  =======  ==========  =======  ======  =======
+``tical``              slow    setup    0.8549   0.7686  -0.0863      0.8536  -0.0013  0.8536  -0.0013
+\                      slow    hold     0.2210   0.2304  +0.0095      0.2210  +0.0000  0.2210  +0.0000
+\                      fast    setup    2.8684   2.7761  -0.0923      2.8645  -0.0040  2.8691  +0.0007
+\                      fast    hold     0.0342   0.0402  +0.0060      0.0379  +0.0037  0.0337  -0.0005
+``tical_narrow``       slow    setup    0.8920   0.8961  +0.0042      0.8830  -0.0089  0.8830  -0.0089
+\                      slow    hold     0.1172   0.1319  +0.0148      0.1167  -0.0004  0.1167  -0.0004
+\                      fast    setup    2.8688   2.6722  -0.1966      2.8873  +0.0185  2.8685  -0.0003
+\                      fast    hold     0.0715   0.0664  -0.0050      0.0643  -0.0072  0.0715  +0.0000
+``tical_160``          slow    setup    0.4588   0.4457  -0.0131      0.4590  +0.0002  0.4590  +0.0002
+\                      slow    hold     0.2133   0.2263  +0.0130      0.2140  +0.0008  0.2140  +0.0008
+\                      fast    setup    2.1713   2.1676  -0.0038      2.1747  +0.0034  2.1717  +0.0004
+\                      fast    hold     0.0783   0.0813  +0.0030      0.0783  +0.0001  0.0783  +0.0001
+``tical_narrow_160``   slow    setup    0.5403   0.5477  +0.0074      0.5387  -0.0016  0.5387  -0.0016
+\                      slow    hold     0.2354   0.2501  +0.0148      0.2420  +0.0066  0.2350  -0.0004
+\                      fast    setup    2.1715   2.1224  -0.0491      2.1527  -0.0188  2.1722  +0.0007
+\                      fast    hold     0.0772   0.0949  +0.0177      0.0941  +0.0169  0.0765  -0.0007
+=====================  ======  =====  ========  =======  =======  ==========  =======  ======  =======
 
-With the fix ``tical`` and ``tical_160`` pass, and every figure at the slow
-corner is within 0.009 ns. ``tical_narrow`` and ``tical_narrow_160`` still
-fail at the fast corner on port paths, by the reference pin described above.
-Each run took 15 to 18 s (3 s with the 1.7 method), and the ECO stage on
-``tical_160``'s routed layout 17 s.
+With the new pins all four layouts pass, and every figure at the fast corner
+is within 0.001 ns. The largest difference left is ``tical_narrow``'s slow
+setup, -0.0089 ns on the SRAM read path from ``u_stage_ram3.u_macro/A_DOUT[12]``
+to ``u_fft.memory1_data[1][12]$_DFF_P_/D``, which both time as the worst. It
+is no port path, and the new pins leave it as it was. Each run took 17 to
+18 s.
 
 
 Not compared or not checked
@@ -186,12 +263,14 @@ Not compared or not checked
   not compared. It times the functional mode only; the shift mode's setup
   (25 MHz clocks) is not compared, and its hold figures equal the functional
   ones in all four sign-off reports.
-- The reference pins of the port budgets at the fast corner are not fixed.
-  They would need the constraints read once for each corner, in a mode of
-  their own.
-- The ECO stage was run on ``tical_160``'s routed layout only, and found
-  nothing to repair, so its repair and routing branch with the new extraction
-  (``eco_output``) was not run. No layout was rebuilt and no sign-off was
-  run.
-- The fill stage calls ``eco_parasitics`` too. It was not run with the new
-  extraction.
+- The stage's input is timed with one reference pin for both corners, not
+  the sign-off's pin of each corner. It lies within 2.5 ps of both means in
+  the two narrow layouts, and the other two were not measured. The pins are picked on the input and kept for the output, after
+  repair.
+- The stage's output constraints (``6_1_fill.sdc``) are still copied from
+  the written constraints and keep the old pins. The fill stage does not
+  call ``eco_reference_pins``, so its choice of nets near the worst setup
+  slack still counts port budgets from the old pins. It was not run.
+- The ECO stage was run on ``tical_160``'s routed layout (``3d9fe62``) and
+  ``tical_narrow_160``'s (``b4b9647``) only. No layout was rebuilt and no sign-off was run, so the 18 hold buffers were
+  not checked against a sign-off of the repaired layout.
