@@ -127,8 +127,9 @@ picking one pin for both corners. The pins of the written constraints were
 picked when the clock tree was built, on estimated wires, though, and on the
 extracted layout they lie far from the mean arrival at either corner, while a pin picked for both corners on the
 extracted wires lies within 2.5 ps of both means. Offsets from each corner's
-mean arrival in ps, as the stage's session measures them on the extracted
-``clk`` tree:
+mean arrival in ps on the extracted ``clk`` tree, from a session loaded and
+extracted as ``flow/eco_timing.tcl`` does it, in which the helper that
+``at_mean_arrival`` uses gave each register's arrival at both corners:
 
 ======================================================  ===================  ======  ======
 pin                                                     picked by              slow    fast
