@@ -68,6 +68,7 @@ if {[env_var_exists_and_non_empty FILL_NET_LIST]} {
     set_case_analysis 0 [get_ports scan_en]
     source [file join [file dirname [info script]] parasitics.tcl]
     eco_parasitics $out_dir fill_timing
+    eco_reference_pins $out_dir fill_timing
     foreach corner [dict keys $::parasitics_scales] {
         file delete $out_dir/fill_timing_$corner.spef
     }
