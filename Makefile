@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/fuse_bank.mk
 
 THREADS ?= 8
 CHECKS ?= lock,design,bench,coverage,mutants
@@ -11,7 +12,7 @@ CHECKS ?= lock,design,bench,coverage,mutants
 # Run what continuous integration runs
 test: ci
 
-ci: model-test function function-160 unit-tests keepout-clearance flow-ci
+ci: model-test function function-160 unit-tests keepout-clearance fuse-bank-standin flow-ci
 
 # Test the reference model
 model-test:
@@ -64,13 +65,16 @@ signoff:
 # Build, judge and check one grade
 # The sign-off's extraction leaves the metal fill out, so the own
 # extraction times the filled layouts and finds their power, after the
-# sign-off has found the workload's activity. Each fill stage is run again
-# on its own result to see that it gives the same fill.
+# sign-off has found the workload's activity. The ECO stage's timing is
+# held to the sign-off's, and each fill stage is run again on its own
+# result to see that it gives the same fill.
 signoff-grade:
 	@status=0; \
 	$(MAKE) --no-print-directory grade || status=1; \
 	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical || status=1; \
 	$(MAKE) --no-print-directory grade-signoff OUTLINE=tical_narrow || status=1; \
+	$(MAKE) --no-print-directory eco-correlation OUTLINE=tical || status=1; \
+	$(MAKE) --no-print-directory eco-correlation OUTLINE=tical_narrow || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory -f scripts/fill_analysis.mk fill-analysis GRADE=$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory fill-repeat OUTLINE=tical || status=1; \

@@ -287,3 +287,4 @@ include $(PROJECT_ROOT)/flow/fill.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/reports.mk
 include $(PROJECT_ROOT)/flow/grade.mk
+include $(PROJECT_ROOT)/flow/eco_correlation.mk

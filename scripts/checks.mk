@@ -57,7 +57,7 @@ SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
 # Each layout must keep the pins and die of release 1.4 of its level, and
 # the constraints the grade's clk period in every bound.
 OWN_CHECKS = check-scan-shift check-xprop check-clocks check-layers check-outline-floorplan check-spares \
-    compare-pins-release density-report
+    compare-pins-release density-report check-fuse-bank
 JOINT_CHECKS = compare-pins check-period
 JOINT_CHECKS_NAME = the pin comparison and the constraints check
 
@@ -147,6 +147,10 @@ check-clocks:
 check-layers:
 	cd $(PROJECT_ROOT) && $(CHECK_PYTHON) scripts/check_layers.py --gds $(LAYER_GDS) --def $(LAYER_DEF) \
 	    --config $(CHECK_CONFIG_FILES) --filled
+
+# Run the kit's DRC on the filled GDS with the fuse bank's stand-in
+check-fuse-bank:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/fuse_bank.mk fuse-bank-drc GDS=$(LAYER_GDS) LEVEL=$(LEVEL)
 
 # Check the spare cells' ties, loads and reach
 SPARE_CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

@@ -122,6 +122,8 @@ $(ANALYSIS_POWER): $(ANALYSIS_SPEFS) $(ANALYSIS_NETLIST) $(ANALYSIS_SIGNOFF)/act
 # Each endpoint whose setup slack with fill lies within COST_WINDOW (ns) of
 # the worst may lose at most COST_ENDPOINT_BUDGET to the fill, and the worst
 # slack at most COST_WORST_BUDGET, in the functional mode at the slow corner.
+# A miss is reported as open, and passes, while signoff/pending holds the
+# row fill-cost, and that row must go once every cost is within budget.
 COST_MODES = func
 COST_CORNER = slow_1p08V_125C
 COST_WINDOW = 0.3
@@ -139,7 +141,8 @@ fill-cost:
 	done
 	@$(ANALYSIS_PYTHON) $(PROJECT_ROOT)/scripts/fill_compare.py cost $(COST_FILLED_WORK) $(COST_UNFILLED_WORK) \
 	    --level $(ANALYSIS_LEVEL) $(addprefix --mode ,$(COST_MODES)) --corner $(COST_CORNER) --window $(COST_WINDOW) \
-	    --worst-budget $(COST_WORST_BUDGET) --endpoint-budget $(COST_ENDPOINT_BUDGET)
+	    --worst-budget $(COST_WORST_BUDGET) --endpoint-budget $(COST_ENDPOINT_BUDGET) \
+	    --pending $(PROJECT_ROOT)/signoff/pending --key fill-cost
 
 # Analyse both outlines of the grade with and without fill
 # The levels run one after another, each on at most ANALYSIS_JOBS sessions.

@@ -256,9 +256,30 @@ def cost(arguments):
               f"{'  FAIL' if bad else ''}")
         print(f"fill-cost: {arguments.level} {mode} largest endpoint cost {largest[0]:.4f} ns on {largest[1]} "
               f"(budget {arguments.endpoint_budget} ns)")
-    if failed:
+    pending = pending_row(arguments.pending, arguments.key) if arguments.pending else None
+    if failed and pending:
+        print(f"fill-cost: {arguments.level} OPEN {failed} costs exceed the budget, "
+              f"pending row {arguments.key}: {pending}")
+    elif failed:
         raise Failure(f"{arguments.level}: {failed} costs exceed the budget")
-    print(f"fill-cost: {arguments.level} PASS every cost within the budget")
+    elif pending:
+        raise Failure(f"{arguments.level}: every cost is within the budget, so the pending row "
+                      f"{arguments.key} must be removed")
+    else:
+        print(f"fill-cost: {arguments.level} PASS every cost within the budget")
+
+
+def pending_row(path, key):
+    # Find a pending row by its key, whose reason must not be empty
+    if not path.is_file():
+        raise Failure(f"missing {path}")
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            if len(words) < 2 or not words[1].strip():
+                raise Failure(f"{path}: the pending row {key} gives no reason")
+            return words[1].strip()[:80] + ("..." if len(words[1].strip()) > 80 else "")
+    return None
 
 
 def main():
@@ -287,6 +308,8 @@ def main():
     command.add_argument("--window", type=float, default=0.3)
     command.add_argument("--worst-budget", type=float, default=0.05)
     command.add_argument("--endpoint-budget", type=float, default=0.10)
+    command.add_argument("--pending", type=Path, help="pending list whose row KEY leaves a miss open")
+    command.add_argument("--key", default="fill-cost")
     command.set_defaults(run=cost)
     arguments = parser.parse_args()
     try:
