@@ -35,7 +35,13 @@ puts [format "eco: before setup %.3f ns (margin %.2f ns), hold %.3f ns, %d slew,
           [expr {$setup_slack * 1e9}] $setup_margin [expr {$hold_slack * 1e9}] $electrical_count]
 
 # Leave a clean design as it is
-if {$setup_slack * 1e9 >= $setup_margin && $hold_slack >= 0 && $electrical_count == 0} {
+# ECO_RECOVER_POWER, a percentage, has the stage give the setup slack above
+# the margin back for power even so.
+set recover_power 0
+if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne ""} {
+    set recover_power $::env(ECO_RECOVER_POWER)
+}
+if {$recover_power == 0 && $setup_slack * 1e9 >= $setup_margin && $hold_slack >= 0 && $electrical_count == 0} {
     puts "eco: nothing to repair"
     orfs_write_db $out_dir/6_1_fill.odb
     exit
@@ -64,9 +70,44 @@ remove_fillers
 global_route -start_incremental
 set pins_before [net_pins]
 
-# Repair slew, capacitance and fanout, then setup and hold
+# Repair slew, capacitance and fanout
 repair_design
+
+# Recover power on the paths above the margin
+# Cells are sized down and setup-repair buffers taken out, never a hold
+# buffer, a clock network cell or a port buffer (design review TF-3). The
+# recovery stops ECO_RECOVERY_ALLOWANCE above the margin, for the spare
+# cells and the fill. Hold is repaired afterwards at both corners, and its
+# buffers count in the power.
+if {$recover_power > 0} {
+    set kept {}
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]]} {
+            dict set kept [get_full_name [$pin instance]] 1
+        }
+    }
+    foreach cell [get_cells -quiet {hold* input_* output*}] {
+        dict set kept [get_full_name $cell] 1
+    }
+    set kept_cells [get_cells [dict keys $kept]]
+    set_dont_touch $kept_cells
+    set count_before [llength [get_cells *]]
+    repair_timing -recover_power $recover_power -setup_margin [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
+    unset_dont_touch $kept_cells
+    puts [format "eco: power recovery kept %d hold, clock and port cells, %d instances before and %d after" \
+              [dict size $kept] $count_before [llength [get_cells *]]]
+}
+
+# Repair setup and hold
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold on the scan paths too
+# With scan_en free, as the flow's constraints leave it, the shift paths
+# into the scan inputs are timed as well, so that no change above takes
+# hold from the shift mode.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk [expr {[get_property [get_clocks clk] period] / 2}] [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

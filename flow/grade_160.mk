@@ -12,6 +12,12 @@ export CLK_PERIOD_NS = 6.25
 SYNTH_PERIOD_NS = 6.05
 export SETUP_SLACK_MARGIN = 0.40
 
+# Power recovery
+# The ECO stage gives the setup slack above the margin and 0.05 ns back for
+# power on every path (design review TF-3).
+export ECO_RECOVER_POWER = 100
+export ECO_RECOVERY_ALLOWANCE = 0.05
+
 # SRAM clock branch
 # The SRAM clock pins get a branch of their own from the clock port, so
 # that their early schedule does not delay and pad the register tree.
