@@ -48,7 +48,8 @@ if {$recover_power == 0 && $setup_slack * 1e9 >= $setup_margin && $hold_slack >=
 }
 
 # Note every net's pins and their places
-# A net whose pins change or move loses its wires and is routed again.
+# A net whose pins change, move or change their cell loses its wires and is
+# routed again, since a resized cell's pins lie elsewhere.
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -58,7 +59,7 @@ proc net_pins {} {
         set places {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend places "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+            lappend places "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
         }
         dict set pins [$net getName] [lsort $places]
     }
