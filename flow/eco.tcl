@@ -66,84 +66,101 @@ proc net_pins {} {
     return $pins
 }
 
-# Open the rows and the global routes for changes
-remove_fillers
-global_route -start_incremental
-set pins_before [net_pins]
-
-# Repair slew, capacitance and fanout
-repair_design
-
-# Recover power on the paths above the margin
-# Cells are sized down and setup-repair buffers taken out, never a hold
-# buffer, a clock network cell or a port buffer (design review TF-3). The
-# recovery stops ECO_RECOVERY_ALLOWANCE above the margin, for the spare
-# cells and the fill. Hold is repaired afterwards at both corners, and its
-# buffers count in the power.
-if {$recover_power > 0} {
-    set kept {}
-    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-        if {[llength [get_property $pin clocks]]} {
-            dict set kept [get_full_name [$pin instance]] 1
+# Repair in rounds
+# The first round may recover power, and a later one repairs setup again
+# where the routes of the changed nets took the layout below its margin.
+for {set round 1} {$round <= 3} {incr round} {
+    if {$round > 1} {
+        set_case_analysis 0 [get_ports scan_en]
+        set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+        set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+        if {$setup_slack >= $setup_margin - 0.005 && $hold_slack >= 0} {
+            break
         }
+        puts [format "eco: round %d, setup %.3f ns below the margin or hold %.3f ns" $round $setup_slack $hold_slack]
+        set recover_power 0
     }
-    foreach cell [get_cells -quiet {hold* input_* output*}] {
-        dict set kept [get_full_name $cell] 1
+
+    # Open the rows and the global routes for changes
+    remove_fillers
+    global_route -start_incremental
+    set pins_before [net_pins]
+
+    # Repair slew, capacitance and fanout
+    repair_design
+
+    # Recover power on the paths above the margin
+    # Cells are sized down and setup-repair buffers taken out, never a hold
+    # buffer, a clock network cell or a port buffer (design review TF-3). The
+    # recovery stops ECO_RECOVERY_ALLOWANCE above the margin, for the spare
+    # cells and the fill. Hold is repaired afterwards at both corners, and its
+    # buffers count in the power.
+    if {$recover_power > 0} {
+        set kept {}
+        foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+            if {[llength [get_property $pin clocks]]} {
+                dict set kept [get_full_name [$pin instance]] 1
+            }
+        }
+        foreach cell [get_cells -quiet {hold* input_* output*}] {
+            dict set kept [get_full_name $cell] 1
+        }
+        set kept_cells [get_cells [dict keys $kept]]
+        set_dont_touch $kept_cells
+        set count_before [llength [get_cells *]]
+        repair_timing -recover_power $recover_power -setup_margin [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
+        unset_dont_touch $kept_cells
+        puts [format "eco: power recovery kept %d hold, clock and port cells, %d instances before and %d after" \
+                  [dict size $kept] $count_before [llength [get_cells *]]]
     }
-    set kept_cells [get_cells [dict keys $kept]]
-    set_dont_touch $kept_cells
-    set count_before [llength [get_cells *]]
-    repair_timing -recover_power $recover_power -setup_margin [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
-    unset_dont_touch $kept_cells
-    puts [format "eco: power recovery kept %d hold, clock and port cells, %d instances before and %d after" \
-              [dict size $kept] $count_before [llength [get_cells *]]]
-}
 
-# Repair setup and hold
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+    # Repair setup and hold
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
 
-# Repair hold on the scan paths too
-# With scan_en free, as the flow's constraints leave it, the shift paths
-# into the scan inputs are timed as well, so that no change above takes
-# hold from the shift mode.
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk [expr {[get_property [get_clocks clk] period] / 2}] [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
+    # Repair hold on the scan paths too
+    # With scan_en free, as the flow's constraints leave it, the shift paths
+    # into the scan inputs are timed as well, so that no change above takes
+    # hold from the shift mode.
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk [expr {[get_property [get_clocks clk] period] / 2}] [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
 
-# Remove the wires of changed nets
-set changed 0
-set block [ord::get_db_block]
-dict for {name places} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} {
-        continue
+    # Remove the wires of changed nets
+    set changed 0
+    set block [ord::get_db_block]
+    dict for {name places} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
     }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
-puts "eco: $changed nets to route again"
+    puts "eco: $changed nets to route again"
 
-# Route the changed nets
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
+    # Route the changed nets
+    global_route -end_incremental
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
     detailed_route {*}$route_args
+    if {[repair_antennas]} {
+        detailed_route {*}$route_args
+    }
+    check_antennas
+
+    # Fill the rows again and connect the new cells to the supplies
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+
+    # Report the repaired design
+    set_case_analysis 0 [get_ports scan_en]
+    eco_parasitics $out_dir eco_output
+    puts [format "eco: after setup %.3f ns, hold %.3f ns" \
+              [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
-check_antennas
-
-# Fill the rows again and connect the new cells to the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Report the repaired design
-eco_parasitics $out_dir eco_output
-puts [format "eco: after setup %.3f ns, hold %.3f ns" \
-          [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 orfs_write_db $out_dir/6_1_fill.odb
