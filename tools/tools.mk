@@ -25,14 +25,14 @@ SIM_TEST = env SIM_EXE=$(SIM_EXE) $(PROJECT_ROOT)/tools/run_simulation.sh
 # constraints into the tree and then removes it. CTS_ARGS replaces the flow's
 # CTS_CLUSTER_SIZE, so the cluster size is repeated. A buffer distance made the
 # tree twice as deep and is left out.
-# The leaves aim at 0.15 ns of slew at the slow corner (-max_slew) in place of
-# the libraries' pace of about 0.084 ns, which takes about a tenth of the clock
-# cells and 0.7 mW out of the tree and leaves the typical clock-pin slew near
-# 83 ps against sign-off's 150 ps. An outline whose grade names its own tree
+# The leaves aim at the grade's CTS_MAX_SLEW at the slow corner (-max_slew),
+# or at CTS_MAX_SLEW_OUTLINE where the grade names one, in place of the
+# libraries' pace of about 0.084 ns. An outline whose grade names its own tree
 # cells (CTS_CELLS_OUTLINE) builds the tree from those alone. The value is
 # set here and not taken from the environment, because a make for one
 # outline calls the flow for the other.
-export CTS_ARGS = -sink_clustering_size 8 -latency_as_skew -max_slew 0.15 \
+export CTS_ARGS = -sink_clustering_size 8 -latency_as_skew \
+    -max_slew $(or $(CTS_MAX_SLEW_$(OUTLINE)),$(CTS_MAX_SLEW),0.15) \
     $(if $(CTS_CELLS_$(OUTLINE)),-buf_list {$(CTS_CELLS_$(OUTLINE))})
 
 # Frozen logic of an ECO
