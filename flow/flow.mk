@@ -127,7 +127,7 @@ STEP_SCRIPTS = \
 	2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
 	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
-	4_1_cts:$(FLOW_DIR)/cts_pre.tcl,$(FLOW_DIR)/cts_post.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
+	4_1_cts:$(FLOW_DIR)/cts_post.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
 	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
 # The tree step also follows the grade's and the outline's settings, which
 # hold the repair margin and the SRAM clock branch.

@@ -16,12 +16,12 @@ export SETUP_SLACK_MARGIN = 0.30
 export ECO_RECOVER_POWER = 100
 export ECO_RECOVERY_ALLOWANCE = 0.05
 
-# SRAM clock branch
-# The SRAM clock pins get a branch of their own from the clock port, so
-# that their early schedule does not delay and pad the register tree.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
-export SRAM_CLOCK_BRANCH = 1
-export SRAM_CLOCK_BRANCH_CELL = sg13g2_buf_16
+# Clock tree slew aim
+# The trees of buffers aim at 0.20 ns of slew at the slow corner. Release
+# 1.7's deeper 160 MHz trees padded their registers behind the SRAMs' lead
+# with large buffers, and at this aim the tree builder takes 8 to 12% out of
+# the clock network's workload power in every buffer tree (run tree-1.8).
+CTS_MAX_SLEW = 0.20
 
 # Clock tree cells of the narrow outline
 # With the libraries' buffers the narrow tree padded its ungated branches
@@ -29,3 +29,4 @@ export SRAM_CLOCK_BRANCH_CELL = sg13g2_buf_16
 # its logic power came out only 9.4% below release 1.4. Inverters build the
 # same delays for less, and took it to 15% below (run power-1.5).
 CTS_CELLS_tical_narrow = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+CTS_MAX_SLEW_tical_narrow = 0.15

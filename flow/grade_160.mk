@@ -18,12 +18,12 @@ export SETUP_SLACK_MARGIN = 0.40
 export ECO_RECOVER_POWER = 100
 export ECO_RECOVERY_ALLOWANCE = 0.05
 
-# SRAM clock branch
-# The SRAM clock pins get a branch of their own from the clock port, so
-# that their early schedule does not delay and pad the register tree.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
-export SRAM_CLOCK_BRANCH = 1
-export SRAM_CLOCK_BRANCH_CELL = sg13g2_buf_16
+# Clock tree slew aim
+# The trees of buffers aim at 0.20 ns of slew at the slow corner. Release
+# 1.7's deeper 160 MHz trees padded their registers behind the SRAMs' lead
+# with large buffers, and at this aim the tree builder takes 8 to 12% out of
+# the clock network's workload power in every buffer tree (run tree-1.8).
+CTS_MAX_SLEW = 0.20
 
 # Netlist
 export VERILOG_FILES = $(PROJECT_ROOT)/build/grade_160/synth/tical.v

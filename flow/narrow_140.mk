@@ -9,8 +9,3 @@ include $(dir $(lastword $(MAKEFILE_LIST)))grade_140.mk
 # nets, took from this layout's release 1.7 database (run
 # fill-keepback-1.8), rounded up (design review TF-3).
 export SETUP_SLACK_MARGIN = 0.45
-
-# SRAM clock branch
-# The narrow 140 MHz tree of inverters drew the same power with the SRAM
-# clock branch as without it, so this layout keeps its SRAMs in the tree.
-export SRAM_CLOCK_BRANCH = 0
