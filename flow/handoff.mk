@@ -47,6 +47,7 @@ HANDOFF_WORK = $(HANDOFF_WORK_ROOT)/$(HANDOFF_OUTLINE)$(GRADE_SUFFIX)
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_OUTLINE))
 SIGNOFF_RUN = $(SIGNOFF_RUN_$(HANDOFF_OUTLINE))
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/6_final.,odb def sdc) $(HANDOFF_LAYOUT)/6_final_fill.gds \
+                 $(HANDOFF_LAYOUT)/fill_nets.txt \
                  $(SIGNOFF_RUN)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
 
 # The SRAMs' fast corner is characterized at -55 C.
@@ -79,7 +80,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk check-handoff HANDOFF_OUTLINE=$*
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
 
-# Collect the layout, constraints, parasitics and spare-cell list
+# Collect the layout, constraints, parasitics, fill net list and spare-cell list
 # The own extraction with the fill is brought up to date with the layout
 # first.
 handoff-collect:
@@ -94,6 +95,7 @@ handoff-collect:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(HANDOFF_LAYOUT)/6_final_fill.gds $(HANDOFF_DIR)/tical.gds
 	cp $(HANDOFF_LAYOUT)/6_final.sdc $(HANDOFF_DIR)/tical_func.sdc
+	cp $(HANDOFF_LAYOUT)/fill_nets.txt $(HANDOFF_DIR)/tical_fill_nets.txt
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/tical_$$corner.spef; \
 	done
