@@ -1,14 +1,15 @@
 # Settings of the 140 MHz speed grade
 
 # Clock
-# Synthesis aims at the signed-off period itself. The repairs aim 0.30 ns
+# Synthesis aims at the signed-off period itself. The repairs aim 0.60 ns
 # above the clock: 0.2 ns of setup slack with the metal fill, plus the
-# 0.096 ns that the fill, kept back from the critical nets, took from this
-# layout's release 1.7 database (run fill-keepback-1.8), rounded up (design
-# review TF-3).
+# largest cost of the fill on one endpoint of this layout, 0.353 ns (run
+# tree-1.8), rounded up. The power recovery brings many paths to the margin,
+# and the worst slack with fill is then set by the path that the fill costs
+# most (design review TF-3).
 export CLK_PERIOD_NS = 7.142
 SYNTH_PERIOD_NS = 7.142
-export SETUP_SLACK_MARGIN = 0.30
+export SETUP_SLACK_MARGIN = 0.60
 
 # Power recovery
 # The ECO stage gives the setup slack above the margin and 0.05 ns back for

@@ -4,13 +4,13 @@
 # The grade is signed off at 6.25 ns. Synthesis aims at about 6.05 ns,
 # because the narrow layout can only repair and buffer the wide
 # scan-inserted netlist, and at 140 MHz it ended 0.18 ns behind the wide
-# one. The wide layout's repairs aim 0.40 ns above the clock: 0.2 ns of
-# setup slack with the metal fill, plus the 0.192 ns that the fill, kept
-# back from the critical nets, took from this layout's release 1.7
-# database (run fill-keepback-1.8), rounded up (design review TF-3).
+# one. The wide layout's repairs aim 0.55 ns above the clock: 0.2 ns of
+# setup slack with the metal fill, plus the largest cost of the fill on one
+# endpoint of this layout, 0.335 ns (run tree-1.8), rounded up (design
+# review TF-3).
 export CLK_PERIOD_NS = 6.25
 SYNTH_PERIOD_NS = 6.05
-export SETUP_SLACK_MARGIN = 0.40
+export SETUP_SLACK_MARGIN = 0.55
 
 # Power recovery
 # The ECO stage gives the setup slack above the margin and 0.05 ns back for
