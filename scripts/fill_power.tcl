@@ -142,6 +142,16 @@ set total_mw [expr {$summed * 1e3}]
 set sram_mw [milliwatts $srams]
 set clock_mw [milliwatts [dict keys $clock_cells]]
 
+# Write each clock network cell's power
+if {[info exists ::env(FILL_CLOCK_REPORT)]} {
+    set channel [open $::env(FILL_CLOCK_REPORT) w]
+    foreach name [lsort [dict keys $clock_cells]] {
+        puts $channel [format "%s %s %.6f" [string map {\\ {}} $name] [get_property [get_cells $name] ref_name] \
+                           [expr {[dict get $power [string map {\\ {}} $name]] * 1e3}]]
+    }
+    close $channel
+}
+
 # Split the rest into registers, repair buffers and other logic
 # Registers are the flip-flops and latches that drive no clock. Repair
 # buffers carry the names that the repairs give them.
