@@ -126,11 +126,11 @@ STEP_SCRIPTS = \
 	2_3_floorplan_tapcell:$(FLOW_DIR)/keepout.tcl \
 	2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
 	3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
-	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
+	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
 	4_1_cts:$(FLOW_DIR)/cts_post.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
 	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
-# The tree step also follows the grade's and the outline's settings, which
-# hold the repair margin and the SRAM clock branch.
+# The placement's repair and the tree step also follow the grade's and the
+# outline's settings, which hold the repair margin and the tree's slew aim.
 define restart_changed_steps
 	@mkdir -p $(FLOW_RESULTS)
 	@for entry in $(STEP_SCRIPTS); do \
