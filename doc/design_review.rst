@@ -24,7 +24,12 @@ the plan with its section Metal fill and the signed-off release 1.5, which
 gave FL-1 to FL-5. The keep-out clearance of release 1.7 had a review of its
 plan, given the requirements, the plan with its section Keep-out clearance,
 the landed keep-out, narrow floorplan, fill, abstract and check scripts, the
-release 1.6 records and the kit's rules, which gave KO-1 to KO-4.
+release 1.6 records and the kit's rules, which gave KO-1 to KO-4. Release
+1.8, which keeps the fill back from the critical nets, builds the trees anew
+and recovers power, had a review of its plan, given the requirements, the plan
+with its section Fill kept from the critical nets, the landed fill, ECO and
+fill-timing scripts, the grade settings and the release 1.5 to 1.7 records,
+which gave TF-1 to TF-5.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -541,6 +546,81 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        margins kept 0.2 ns with fill and the power aim in every layout.
      - The own timing and power with fill of each layout (run
        ``signoff-1.7``)
+
+   * - TF-1
+     - A net window taken from the 0.2 ns aim plus the 0.33 ns bound stops at
+       0.53 ns, so the reset path of ``tical_narrow_160`` (+0.590 ns without
+       fill, +0.288 ns with it) keeps its fill and loses 0.30 ns against a
+       budget of 0.10 ns.
+     - serious
+     - The fill stage takes every net on a path whose slack without fill is
+       below the layout's worst slack without fill plus 0.3 ns plus 0.35 ns
+       (``FILL_KEEPBACK_WINDOW``, 0.65 ns), and the fill analysis prints each
+       endpoint's cost within 0.3 ns of the worst with fill and fails above
+       0.05 ns on the worst slack or 0.10 ns on an endpoint
+       (``make -f scripts/fill_analysis.mk fill-cost``). The budget is missed
+       in every layout and stands in the pending row ``fill-cost``.
+     - The fill analysis of each layout in the release run (run
+       ``signoff-1.8``); seen failing on release 1.7's fill (run
+       ``fill-cost-1.7``)
+   * - TF-2
+     - From release 1.6 to 1.7 the margins rose by 0.10 to 0.50 ns while the
+       repair buffers' power moved by less than 0.08 mW; the 160 MHz layouts
+       rose in their new trees instead, so a 1% target would be met or missed
+       by the chance of a tree.
+     - serious
+     - Release 1.7's power was broken down by class against release 1.6: only
+       the 160 MHz clock networks moved beyond the 0.1 mW spread. Their deeper
+       trunks carried every register 0.7 ns behind later SRAM branches, with
+       larger cells and twice the padding. Each measure was estimated at the
+       tree step with the workload's activity before the layouts were built:
+       an SRAM clock branch from the port (built once, dropped because it
+       cost power on two of three new placements) and a slew aim of 0.20 ns
+       for the buffer trees (kept, 8 to 12% less in every buffer tree).
+     - Run ``tree-1.8``; the power breakdown by class of the release run
+       against releases 1.6 and 1.7 (run ``signoff-1.8``)
+   * - TF-3
+     - Hold buffers sit on short paths with nanoseconds of setup slack, so a
+       power-recovery ECO that takes out buffers with spare slack takes them
+       first, and ``tical`` had +0.037 ns of hold with fill.
+     - serious
+     - The ECO stage's power recovery sizes cells down and takes out
+       setup-repair buffers only, with every hold buffer, clock network cell
+       and port buffer held by ``set_dont_touch``. Hold is repaired afterwards
+       with 0.02 ns at both corners, on the functional paths and again with
+       scan_en free on the scan paths, and a later round repairs setup again
+       where new routes took the layout below its margin. The recovery took
+       0.16 mW out of ``tical_160`` beside a new implementation alone (run
+       ``tree-1.8``), so both are used, and the margins are 0.2 ns plus the
+       largest fill cost on one endpoint, because the recovery brings many
+       paths to the margin.
+     - The sign-off's hold in both modes at the fast corner and the power
+       breakdown's repair-buffer class (run ``signoff-1.8``)
+   * - TF-4
+     - Release 1.7 was below the 35% global minimum on Metal5 in
+       ``tical_160`` and on Metal3 and Metal5 in ``tical_narrow_160``, and
+       keeping fill off 3 to 4 mm of critical Metal4 and Metal5 wire uses up
+       a 0.5-point allowance.
+     - serious
+     - The keep-back of each layer was chosen from a table made on the
+       release 1.7 layouts (fill area removed, density and cost for each
+       candidate). Every layer but Metal1 falls below its allowance at any
+       useful distance, so only Metal1 keeps 0.6 um back from the critical
+       Metal2 wires, and the cost stays pending.
+     - Run ``fill-keepback-1.8``; the density report of each filled layout
+       (run ``signoff-1.8``)
+   * - TF-5
+     - The net set was derived again from timing at every run of the stage,
+       so a later metal-only change on Metal1 to Metal3 would change the
+       fill of Metal4, Metal5 and TopMetal1 far from the edit.
+     - serious
+     - The stage writes the selected nets with their layers to
+       ``fill_nets.txt`` (handed off as ``tical_fill_nets.txt``), and takes a
+       given list in place of timing (``FILL_NET_LIST``), so a metal-only
+       change keeps the list and adds only the nets it rewires, on the layers
+       that it changes (specification, section Metal fill).
+     - The fill-repeat check with its net list (run ``signoff-1.8``); the
+       stage on a given list gives the same fill (run ``fill-keepback-1.8``)
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the

@@ -656,18 +656,28 @@ never touches the other's build. Its steps are:
 3. The narrow layout from the wide layout's database after scan stitching and
    before repair, by the outline change (section Outline change). It takes
    the pins of the wide layout's final DEF.
-4. The ECO stage of each outline, which repairs setup to the layout's
-   margin and hold with 0.02 ns on wires extracted as the sign-off extracts
-   them, then the spare groups, placed in the
+4. The ECO stage of each outline, which times the layout as the sign-off
+   does (its extractor, its rules and the port budgets' reference pins picked
+   again on the extracted wires), gives the setup slack above the layout's
+   margin plus 0.05 ns back for power by sizing cells down and taking out
+   setup-repair buffers, repairs setup to the margin and hold with 0.02 ns,
+   on the scan paths too, then the spare groups, placed in the
    grade's flow from the layout's own route by the rules of section Spare
    cells (20 cells a group, every logic cell within 150 um of a complete
    group, 1% to 3% of the cells).
 5. The fill stage of each outline (section Metal fill).
 
 The final layouts are the ``base_fill`` and ``narrow_fill`` results of the
-grade's ``flow/`` folder, with the filled GDS ``6_final_fill.gds``. The
-narrow 140 MHz layout repairs 0.25 ns above the clock from its tree on, so
-that it keeps 0.2 ns of setup slack with fill. ``make grade-signoff OUTLINE=tical GRADE=140`` (and
+grade's ``flow/`` folder, with the filled GDS ``6_final_fill.gds``. Each
+layout's repairs aim 0.2 ns plus the fill's cost on that layout above the
+clock, so that it keeps 0.2 ns of setup slack with fill. The power recovery
+brings many paths to the margin, so the cost that counts is the largest that
+the fill takes from one endpoint: the margins are 0.60 ns (``tical``),
+0.50 ns (``tical_narrow``), 0.55 ns (``tical_160``) and 0.65 ns
+(``tical_narrow_160``). The power recovery never takes out a hold buffer, a
+clock network cell or a port buffer. The buffer trees aim at 0.20 ns of slew
+at the slow corner, and the inverter tree of the narrow 140 MHz layout at
+0.15 ns (floorplan guide, section Clock tree). ``make grade-signoff OUTLINE=tical GRADE=140`` (and
 ``OUTLINE=tical_narrow``, and ``GRADE=160``) judges one of them with its
 sign-off configuration. The wide layouts are judged against their own
 synthesis with no frozen table. Each narrow layout has a frozen check of its
@@ -733,8 +743,34 @@ Metal1 to Metal5 35%, TopMetal1 25%) are aimed at with a few points to spare
 and reported otherwise. ``make density-report`` runs the kit's density deck
 on each filled GDS, prints every rule with the block's figure and fails on a
 window rule or a global maximum. Run again on its own result, the stage must
-give the same fill (``make fill-repeat``). A metal-only change removes the
-fill, makes its change and runs the stage again.
+give the same fill (``make fill-repeat``).
+
+Before it fills, the stage times the layout without fill as the ECO stage
+does and keeps fill further back from the nets of the critical paths: every
+net whose driver has a setup slack below the layout's worst slack without
+fill plus 0.65 ns (0.3 ns of the budget below and 0.35 ns, the largest fill
+cost seen on one path). ``FILL_KEEPBACK_SAME_LAYER`` and
+``FILL_KEEPBACK_NEXT_LAYER`` in ``flow/fill.mk`` give, for each fill layer,
+the distance kept from a critical wire on the same layer and on the layer
+above or below. The fill of a layer may not fall more than 0.5 points below
+release 1.7's global density, so only Metal1 keeps 0.6 um back from the
+critical Metal2 wires and every other distance is 0 (run
+``fill-keepback-1.8``). The selected nets, each with the layers on which the
+fill is kept back, are written to ``fill_nets.txt`` in the layout's results
+and handed off with the views.
+
+The fill may take at most 0.05 ns from a layout's worst setup slack and at
+most 0.10 ns from any endpoint whose slack with fill lies within 0.3 ns of
+the worst (functional mode, slow corner). The fill analysis prints each
+endpoint's cost in that window and fails above the budget (``make -f
+scripts/fill_analysis.mk fill-cost``). In release 1.8 every layout misses it
+(pending row ``fill-cost``).
+
+A metal-only change removes the fill, makes its change and runs the stage
+again with ``FILL_NET_LIST`` set to the released ``fill_nets.txt`` with the
+nets that it rewires added, each kept back only on the layers that the change
+rewires. The stage then takes the list and does no timing, so the fill of the
+layers that the change leaves alone stays as released.
 
 
 Derived sizes

@@ -155,3 +155,9 @@ eco-1.7,2026-12-26,08030d6,eco,0.288,0,0.079,,,,,,"ECO stage with sign-off-like 
 signoff-1.7,2026-12-26,19b6bc3,signoff,0.266,0,0.037,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 76 min, exit 0: SIGNOFF PASS on all four filled layouts, own checks 8 of 8 each; with fill setup +0.757/+0.620/+0.266/+0.288 ns, logic power -11.1/-13.3/-10.1/-10.4% against release 1.4; Metal5 34.9% (tical_160), Metal3 34.8% and Metal5 34.5% (tical_narrow_160) reported; see signoff-1.7.rst"
 handoff-1.7,2026-12-26,19b6bc3,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.7: 40, 42, 40 and 42 items pass, netlists proved equal, models within 7.8 ps, LEF size, pins and obstructions equal to release 1.4; see handoff-1.7.rst"
 release-1.7,2026-12-26,19b6bc3,signoff,0.459,0,0.034,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.7: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; signoff lock passes; see release-1.7.rst"
+fill-keepback-1.8,2026-12-26,24eeaf6,fill,,,,,,,,,"fill stage with the keep-back on release 1.7's spare-cell databases: window worst + 0.65 ns selects 10,409 to 17,425 nets; every candidate but Metal1 takes a layer below its density allowance; Metal1 0.6 um off the critical Metal2 wires chosen, cost 0.096/0.252/0.192/0.249 ns on the worst slack; fill-repeat passes; see fill-keepback-1.8.rst"
+fill-cost-1.7,2026-12-26,9722e0c,check,,,,,,,,,"fill-cost check on release 1.7's filled layouts: fails on all four (59/10/27/39 costs over the 0.05/0.10 ns budget); see fill-keepback-1.8.rst"
+eco-correlation,2026-12-26,b4b9647,eco,,,,,,,,,"ECO stage timing of release 1.7's layouts without fill against the sign-off: the router's own extractor read 3.6% more capacitance (the 0.096 ns of tical_160); with the sign-off's extractor, scan_en at 0 and the reference pins picked again every figure within 0.009 ns; release 1.7's method fails; see eco-correlation-1.8.rst"
+fuse-bank-drc,2026-12-26,e04bd94,check,,,,,0,,,,"kit's DRC of release 1.7's four filled layouts merged with the fuse-bank stand-in, clipped 50 um around the keep-out: 0 markers within 30 um of the keep-out, about 2.5 min each; stand-in alone clean; see fuse-bank-drc-1.8.rst"
+fuse-bank-faults,2026-12-26,e04bd94,check,,,,,,,,,"the fuse-bank DRC fails on release 1.6's tical (282 markers, NW.d, NW.f, NBL.e and more on the east edge) and on the stand-in's nBuLay grown 0.5 um (NBL.c, NBL.d); a stand-in with contacts 0.14 um apart fails Cnt.b; see fuse-bank-drc-1.8.rst"
+tree-1.8,2026-12-26,c7d10d8,cts,,,,,,,,,"release 1.7's power by class against 1.6: only the 160 MHz clock networks moved (+0.165, +1.087 mW); deeper trunks carried the registers 0.7 ns behind later SRAM branches; workload estimate at the tree step: SRAM clock branch -0.25 to +0.39 mW by placement (dropped), slew aim 0.20 ns 8 to 12% less (kept); power recovery -0.16 mW on tical_160; development build with fill: setup +0.429/+0.338/+0.474/+0.545 ns, clock network 3.949/3.990/4.474/4.317 mW; see tree-1.8.rst"
