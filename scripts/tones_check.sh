@@ -41,7 +41,9 @@ for tones in ${TONE_COUNTS:-8 16 24}; do
     echo "tones_check: cases written ($(ls "$root/tests/cases" | wc -l) runs)"
 
     # Compare the committed cases with the generator's at the default tone count
-    if [ "$tones" -eq 16 ] && ! diff -rq tests/cases "$root/tests/cases"; then
+    # The fuse-bank stand-in's table is a layout case, not a simulator case,
+    # and the generator does not write it.
+    if [ "$tones" -eq 16 ] && ! diff -rq -x fuse_bank_standin.csv tests/cases "$root/tests/cases"; then
         echo "tones_check: the committed cases differ from what tests/gen_cases.py writes"
         failed=$((failed + 1))
     fi
