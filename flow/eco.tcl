@@ -18,6 +18,18 @@ source [file join [file dirname [info script]] parasitics.tcl]
 eco_parasitics $out_dir eco_input
 eco_reference_pins $out_dir eco_input
 
+# Bound the data nets' slew
+# A weak driver on a long wire carries most of the metal fill's cost: in the
+# first build of release 1.8, tical_160's two largest costs on one endpoint
+# (0.42 and 0.53 ns) lay on an o21ai_1 at 1.6 ns and a buf_1 at 0.94 ns of
+# slew without fill, where the library allows far more. ECO_MAX_SLEW (ns,
+# about a tenth of the clock period) bounds the slew that the stage's
+# electrical repair leaves and that the power recovery may make. The limit
+# holds in this session only, not in the written constraints.
+if {[info exists ::env(ECO_MAX_SLEW)] && $::env(ECO_MAX_SLEW) ne ""} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
+
 # Count what is left to repair
 # Setup is repaired to the layout's margin above the clock, which keeps room
 # for the metal fill's coupling: a wire that detailed routing made longer
@@ -112,6 +124,9 @@ for {set round 1} {$round <= 3} {incr round} {
         unset_dont_touch $kept_cells
         puts [format "eco: power recovery kept %d hold, clock and port cells, %d instances before and %d after" \
                   [dict size $kept] $count_before [llength [get_cells *]]]
+
+        # Mend the slew that a downsized driver left above the bound
+        repair_design
     }
 
     # Repair setup and hold
@@ -160,7 +175,8 @@ for {set round 1} {$round <= 3} {incr round} {
     # Report the repaired design
     set_case_analysis 0 [get_ports scan_en]
     eco_parasitics $out_dir eco_output
-    puts [format "eco: after setup %.3f ns, hold %.3f ns" \
-              [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    puts [format "eco: after setup %.3f ns, hold %.3f ns, %d slew misses" \
+              [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+              [sta::max_slew_violation_count]]
 }
 orfs_write_db $out_dir/6_1_fill.odb

@@ -1,21 +1,29 @@
 # Settings of the 140 MHz speed grade
 
 # Clock
-# Synthesis aims at the signed-off period itself. The repairs aim 0.60 ns
+# Synthesis aims at the signed-off period itself. The repairs aim 0.50 ns
 # above the clock: 0.2 ns of setup slack with the metal fill, plus the
-# largest cost of the fill on one endpoint of this layout, 0.353 ns (run
-# tree-1.8), rounded up. The power recovery brings many paths to the margin,
-# and the worst slack with fill is then set by the path that the fill costs
-# most (design review TF-3).
+# largest cost of the fill on one endpoint of this layout with the ECO
+# stage's slew bound, 0.236 ns, plus 0.05 ns for the spread between builds,
+# rounded up (run signoff-1.8). The power recovery brings many paths to the
+# margin, and the worst slack with fill is then set by the path that the
+# fill costs most (design review TF-3).
 export CLK_PERIOD_NS = 7.142
 SYNTH_PERIOD_NS = 7.142
-export SETUP_SLACK_MARGIN = 0.60
+export SETUP_SLACK_MARGIN = 0.50
 
 # Power recovery
 # The ECO stage gives the setup slack above the margin and 0.05 ns back for
 # power on every path (design review TF-3).
 export ECO_RECOVER_POWER = 100
 export ECO_RECOVERY_ALLOWANCE = 0.05
+
+# Slew bound of the ECO stage
+# About a tenth of the 7.142 ns clock period: weak drivers of long wires lose
+# the most to the metal fill, so the ECO stage mends every data net above
+# this slew at the slow corner and the power recovery makes none (run
+# signoff-1.8).
+export ECO_MAX_SLEW = 0.70
 
 # Clock tree slew aim
 # The trees of buffers aim at 0.20 ns of slew at the slow corner. Release
