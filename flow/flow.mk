@@ -121,7 +121,7 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 # the steps after it follow.
 FLOW_DIR = $(PROJECT_ROOT)/flow
 STEP_SCRIPTS = \
-	2_1_floorplan:$(FLOW_DIR)/config.mk,$(FLOW_DIR)/outline.tcl,$(FLOW_DIR)/tracks.tcl,$(FLOW_DIR)/routing_layers.tcl,$(FLOW_DIR)/pins.tcl,$(FLOW_DIR)/scan_replace.tcl \
+	2_1_floorplan:$(FLOW_DIR)/config.mk,$(FLOW_DIR)/outline.tcl,$(FLOW_DIR)/tracks.tcl,$(FLOW_DIR)/routing_layers.tcl,$(FLOW_DIR)/pins.tcl,$(FLOW_DIR)/scan_replace.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
 	2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
 	2_3_floorplan_tapcell:$(FLOW_DIR)/keepout.tcl \
 	2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
@@ -129,8 +129,12 @@ STEP_SCRIPTS = \
 	3_5_place_dp:$(FLOW_DIR)/place_repair.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
 	4_1_cts:$(FLOW_DIR)/cts_post.tcl,$(FLOW_CONFIG),$(FLOW_DIR)/grade_$(GRADE).mk \
 	5_1_grt:$(FLOW_DIR)/routing_layers.tcl
-# The placement's repair and the tree step also follow the grade's and the
-# outline's settings, which hold the repair margin and the tree's slew aim.
+# The floorplan, the placement's repair and the tree step also follow the
+# grade's and the outline's settings, which hold the repair margin and the
+# tree's slew aim: the floorplan step's timing repair and the timing-driven
+# placement use the margin too. Without the floorplan's entry a build that
+# changed only the margin kept its earlier placement up to the repair and
+# differed from a clean build (run slew-bound-1.8).
 define restart_changed_steps
 	@mkdir -p $(FLOW_RESULTS)
 	@for entry in $(STEP_SCRIPTS); do \
