@@ -190,6 +190,13 @@ level                   worst cost, ns    window, over          largest cost, ns
 The slack is release 1.7's without and with fill. Every layout fails ``make
 fill-cost`` before and after.
 
+On the release layouts (run ``signoff-1.8``, built with these distances and
+the ECO stage's slew bound) the worst cost is 0.095 / 0.137 / 0.068 / 0.087
+ns and the largest cost on one endpoint 0.160 / 0.362 / 0.173 / 0.178 ns,
+with 25 / 53 / 31 / 38 endpoints over the budget; that record lists them.
+The slew bound, not the keep-back, took most of the fall (run
+``slew-bound-1.8``).
+
 ======================  ========================================================  ================  ================
 level                   endpoint                                                  slack, ns         cost, ns
 ======================  ========================================================  ================  ================
@@ -262,8 +269,9 @@ Not checked
   Metal2 to Metal4 and TopMetal1's fill over the Metal5 wires.
 * The candidates ``nM2``, ``nM3``, ``s05``, ``n1`` and ``u1`` ran on
   ``tical_narrow_160`` only.
-* Densities are computed from the fill areas. The kit's density deck did not
-  run on a new GDS, and no layout with the chosen distances went through the
-  GDS merge, DRC or the sign-off.
+* Densities here are computed from the fill areas, on release 1.7's
+  databases. The release layouts with the chosen distances went through the
+  GDS merge, the density report, the DRC and the sign-off in run
+  ``signoff-1.8``, whose record gives their densities and costs.
 * A given net list with fewer layers than the wires use, as a metal-only
   change would give, was not run.

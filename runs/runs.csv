@@ -161,3 +161,6 @@ eco-correlation,2026-12-26,b4b9647,eco,,,,,,,,,"ECO stage timing of release 1.7'
 fuse-bank-drc,2026-12-26,e04bd94,check,,,,,0,,,,"kit's DRC of release 1.7's four filled layouts merged with the fuse-bank stand-in, clipped 50 um around the keep-out: 0 markers within 30 um of the keep-out, about 2.5 min each; stand-in alone clean; see fuse-bank-drc-1.8.rst"
 fuse-bank-faults,2026-12-26,e04bd94,check,,,,,,,,,"the fuse-bank DRC fails on release 1.6's tical (282 markers, NW.d, NW.f, NBL.e and more on the east edge) and on the stand-in's nBuLay grown 0.5 um (NBL.c, NBL.d); a stand-in with contacts 0.14 um apart fails Cnt.b; see fuse-bank-drc-1.8.rst"
 tree-1.8,2026-12-26,c7d10d8,cts,,,,,,,,,"release 1.7's power by class against 1.6: only the 160 MHz clock networks moved (+0.165, +1.087 mW); deeper trunks carried the registers 0.7 ns behind later SRAM branches; workload estimate at the tree step: SRAM clock branch -0.25 to +0.39 mW by placement (dropped), slew aim 0.20 ns 8 to 12% less (kept); power recovery -0.16 mW on tical_160; development build with fill: setup +0.429/+0.338/+0.474/+0.545 ns, clock network 3.949/3.990/4.474/4.317 mW; see tree-1.8.rst"
+signoff-1.8-first,2026-12-26,cc54548,signoff,0.168,0,0.069,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 118 min, exit 2: SIGNOFF PASS on all four, own checks 9 of 9 each, but tones-check failed on the fuse-bank stand-in's table in tests/cases and tical_160 ended at +0.168 ns with fill (0.53 ns lost on one endpoint behind weak drivers at 0.9 to 1.8 ns of slew); see slew-bound-1.8.rst"
+slew-bound-1.8,2026-12-26,a704cf7,eco,0.363,0,,,,,,,"ECO stage with a data slew bound of about a tenth of the clock period, development builds: largest fill cost on one endpoint 0.17 to 0.31 ns (from 0.28 to 0.53), tical_160 +0.428 ns with fill, logic power +0.10 to +0.16 mW; margins 0.50/0.50/0.45 ns; tical_narrow_160 at 0.45 ns ended +0.1996 ns with fill and keeps 0.65; the second build kept an earlier floorplan (stamp fixed in b3acc31); see slew-bound-1.8.rst"
+signoff-1.8,2026-12-26,f3bb45f,signoff,0.390,0,0.066,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 113 min, exit 0: SIGNOFF PASS on all four filled layouts, own checks 9 of 9 each (fuse-bank DRC 0 markers), ECO correlation within 0.01 ns, fill-repeat same fill; with fill setup +0.848/+0.404/+0.390/+0.516 ns, clock network 4.700/4.183/4.322/4.384 mW, logic -11.1/-13.2/-13.8/-14.3% against release 1.4; fill cost over budget (pending); see signoff-1.8.rst"
