@@ -592,10 +592,16 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        where new routes took the layout below its margin. The recovery took
        0.16 mW out of ``tical_160`` beside a new implementation alone (run
        ``tree-1.8``), so both are used, and the margins are 0.2 ns plus the
-       largest fill cost on one endpoint, because the recovery brings many
-       paths to the margin.
+       largest fill cost on one endpoint plus 0.05 ns, because the recovery
+       brings many paths to the margin. The first clean build put a driver
+       that the recovery had sized down, and a synthesis cell, on long wires
+       at 0.9 to 1.8 ns of slew, and the fill took 0.53 ns from one endpoint
+       and ``tical_160`` to +0.168 ns; the ECO stage now mends every data
+       net above about a tenth of the clock period, before and after the
+       recovery.
      - The sign-off's hold in both modes at the fast corner and the power
-       breakdown's repair-buffer class (run ``signoff-1.8``)
+       breakdown's repair-buffer class (run ``signoff-1.8``); the first
+       build and the slew bound (run ``slew-bound-1.8``)
    * - TF-4
      - Release 1.7 was below the 35% global minimum on Metal5 in
        ``tical_160`` and on Metal3 and Metal5 in ``tical_narrow_160``, and

@@ -564,6 +564,22 @@ looser aim the clock pins of ``tical``, ``tical_160`` and
 ``tical_narrow_160`` see 82.9, 82.4 and 81.1 ps of slew at the typical corner
 (run ``signoff-1.5``), against the 150 ps that the sign-off allows there.
 
+From release 1.8 the buffer trees of ``tical``, ``tical_160`` and
+``tical_narrow_160`` aim at 0.20 ns. Release 1.7's 160 MHz trees had grown
+deeper than release 1.6's (``tical_narrow_160``: 8 to 15 levels against 5 to
+10), and because the registers follow the SRAM branches by the lead, every
+register carried the later SRAM arrival, with twice the buffers of drive 16
+and twice the padding cells (run ``tree-1.8``). At the looser aim the tree
+builder uses fewer and smaller cells on every level, 8 to 12% less clock
+network power at the workload, at the same lead. At the typical corner the
+clock pins of ``tical``, ``tical_160`` and ``tical_narrow_160`` now see
+101.6, 92.0 and 101.4 ps of slew, and those of the inverter tree of
+``tical_narrow`` 82.1 ps, against the 150 ps that the sign-off allows there
+(run ``signoff-1.8``). The clock networks with fill draw 4.700, 4.183, 4.322
+and 4.384 mW in ``tical``, ``tical_narrow``, ``tical_160`` and
+``tical_narrow_160``, against 4.735, 4.090, 5.247 and 5.434 mW in release
+1.7.
+
 The tree of ``tical_narrow`` is built from inverters of drive 2 to 16 at the
 same aim (``CTS_CELLS_tical_narrow`` in the 140 MHz grade's settings). With
 the library's buffers its tree padded the ungated branches with 141

@@ -73,6 +73,7 @@ file                            contents
 ``tical_shift.sdc``             constraints of mode ``shift`` on the routed layout
 ``equivalence/``                verdict and report of the proof of ``tical.v`` against the RTL
 ``tical_spares.csv``            every spare cell and tie: instance, cell, place in um, orientation, group, and for a used spare the release and the net it drives
+``tical_fill_nets.txt``         the nets whose fill was kept back, each with its layers, for a later metal-only change
 ==============================  ============================================================
 
 The work files and the tools' logs stay in ``build/grade_140/handoff_work/``
@@ -115,6 +116,34 @@ obstructions. The record holds no antenna data, and each layout routes its
 own wires to the pins, so the comparison lists the antenna data that the LEF
 carries. If your top runs an antenna check across the block's edge, run it
 with the LEF of the level that you use.
+
+
+Release 1.8 views
+-----------------
+
+Release 1.8 builds all four layouts again with new clock trees and a power
+recovery, from the same RTL and with release 1.7's floorplan and keep-out
+clearance. Against release 1.7 the views change as follows:
+
+=========================  ======================================================================
+view                       release 1.8 against release 1.7
+=========================  ======================================================================
+``tical.lef``              the same size, pins and obstructions (release 1.4's records)
+``tical_CORNER.lib``       arcs of the new layout, from parasitics with the fill; the
+                           clock tree delays of the new trees
+``tical_CORNER.spef``      the own extraction of the new layout with the fill as ground wiring
+``tical.v``,               new in every layout: new clock cells, resized cells and repair
+``tical.pg.v``             buffers, each netlist proved equal to the RTL
+``tical.gds``              new placement and route; Metal1 fill kept 0.6 um back from the
+                           critical Metal2 wires
+``tical_fill_nets.txt``    new: the nets whose fill was kept back
+``tical_spares.csv``       new places of the spare groups
+=========================  ======================================================================
+
+Run ``handoff-1.8`` checked the views of all four layouts (40, 42, 40 and
+42 items), proved each netlist equal to the RTL, found every timing model
+within 8.3 ps of the block's own timing with fill, and found each LEF's size,
+pins and obstructions equal to release 1.4's records.
 
 
 Release 1.7 views
@@ -468,6 +497,17 @@ the derivation and every rule weighed. The layers check holds each filled
 GDS to these clearances; the nearest shapes of each layout are in the
 release 1.7 record of the keep-out clearance (run ``keepout-1.7``).
 
+The kit's DRC has been run on each filled layout merged with a stand-in fuse
+bank drawn by the project from a table (``tests/cases/fuse_bank_standin.csv``):
+nBuLay, NWell, PWell, Activ, implants, GatPoly, contacts and Metal1 to Metal4
+on nets of their own, up to both edges, as an isolated PWell, poly fuses with
+their pads, a substrate tie and PFETs in NWell. It finds no marker within 30
+um of the keep-out in any layout of release 1.8 (``make check-fuse-bank``, run
+``signoff-1.8``), and fails on release 1.6's GDS and on the stand-in's nBuLay
+grown 0.5 um past the edge (runs ``fuse-bank-drc`` and ``fuse-bank-faults``).
+The stand-in holds no ThickGateOx or PWell:block, so the rules between those
+layers and the block are covered only by the clearance table above.
+
 Above the keep-out the block draws:
 
 * the core ring on Metal5 and TopMetal1, 5 um wide, along the west and south
@@ -531,32 +571,45 @@ spacing (1.0 um on Metal1 to Metal5, 4.9 um on TopMetal1, 1.5 um on Activ and
 pins keep their spacing at an abutted edge.
 
 The block meets every 800 um window rule and every global maximum of the
-kit's density rules. Each global minimum over its own area is met but three,
-which the chip's own fill must make up elsewhere: Metal5 in ``tical_160``,
-and Metal3 and Metal5 in ``tical_narrow_160`` (run ``signoff-1.7``,
-``make density-report``):
+kit's density rules. Each global minimum over its own area is met but two,
+which the chip's own fill must make up elsewhere: Metal5 in ``tical_160``
+and Metal3 in ``tical_narrow_160``, each within 0.5 points of release 1.7's
+figure (run ``signoff-1.8``, ``make density-report``):
 
 ==========  =======  =========  ================  =============  ====================
 layer       minimum  ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_160``
 ==========  =======  =========  ================  =============  ====================
-Activ       35%      35.4%      35.8%             35.4%          35.9%
-GatPoly     15%      19.3%      18.3%             19.3%          18.2%
-Metal1      35%      37.9%      37.7%             37.8%          37.7%
-Metal2      35%      37.4%      36.0%             37.2%          35.6%
-Metal3      35%      37.2%      35.7%             36.4%          34.8%
-Metal4      35%      39.4%      38.5%             38.7%          37.6%
-Metal5      35%      36.7%      36.8%             34.9%          34.5%
+Activ       35%      35.4%      35.8%             35.3%          35.8%
+GatPoly     15%      19.4%      18.3%             19.3%          18.2%
+Metal1      35%      37.4%      37.3%             37.3%          37.1%
+Metal2      35%      37.3%      35.9%             37.2%          35.6%
+Metal3      35%      36.6%      35.7%             36.3%          34.9%
+Metal4      35%      39.3%      38.8%             38.7%          37.7%
+Metal5      35%      35.7%      36.3%             35.0%          35.1%
 TopMetal1   25%      26.9%      26.9%             26.9%          26.9%
 ==========  =======  =========  ================  =============  ====================
+
+Metal5 of ``tical_160`` is 34.96% and Metal3 of ``tical_narrow_160`` 34.88%,
+below the 35% minimum before rounding. Metal1 lost about half a point to the
+keep-back beside the critical Metal2 wires.
 
 TopMetal2 is 0% in every layout and is left to the chip, so the sign-off's
 own density option, whose deck also holds the block to the TopMetal2
 minimum, is not set.
 
+Near the critical nets the fill is kept further back where the density
+rules allow it: from release 1.8 the Metal1 fill keeps 0.6 um from the
+Metal2 wires of every net on a path within 0.65 ns of the layout's worst
+setup slack without fill (specification, section Metal fill). The list of
+those nets, with their layers, is handed off as ``tical_fill_nets.txt``.
+
 A metal-only change must remove the fill, make its change and run the fill
 stage again (``make grade-fill``), because the router's fill command neither
 avoids earlier fill nor keeps to the keep-out. The stage does exactly that
-and then adds the Activ and GatPoly fill and the marks to the new GDS.
+and then adds the Activ and GatPoly fill and the marks to the new GDS. It
+takes the released net list with the rewired nets added (``FILL_NET_LIST``),
+so that the fill of the layers that the change leaves alone stays as
+released.
 
 
 Spare cells

@@ -661,7 +661,9 @@ never touches the other's build. Its steps are:
    again on the extracted wires), gives the setup slack above the layout's
    margin plus 0.05 ns back for power by sizing cells down and taking out
    setup-repair buffers, repairs setup to the margin and hold with 0.02 ns,
-   on the scan paths too, then the spare groups, placed in the
+   on the scan paths too, and mends every data net whose slew at the slow
+   corner exceeds about a tenth of the clock period (``ECO_MAX_SLEW``,
+   0.70 ns at 140 MHz and 0.62 ns at 160 MHz), then the spare groups, placed in the
    grade's flow from the layout's own route by the rules of section Spare
    cells (20 cells a group, every logic cell within 150 um of a complete
    group, 1% to 3% of the cells).
@@ -672,9 +674,11 @@ grade's ``flow/`` folder, with the filled GDS ``6_final_fill.gds``. Each
 layout's repairs aim 0.2 ns plus the fill's cost on that layout above the
 clock, so that it keeps 0.2 ns of setup slack with fill. The power recovery
 brings many paths to the margin, so the cost that counts is the largest that
-the fill takes from one endpoint: the margins are 0.60 ns (``tical``),
-0.50 ns (``tical_narrow``), 0.55 ns (``tical_160``) and 0.65 ns
-(``tical_narrow_160``). The power recovery never takes out a hold buffer, a
+the fill takes from one endpoint, plus 0.05 ns for the spread between
+builds: the margins are 0.50 ns (``tical`` and ``tical_narrow``) and 0.45 ns
+(``tical_160`` and ``tical_narrow_160``). A weak driver on a long wire loses
+the most to the fill, so the ECO stage's slew bound keeps that cost at about
+0.17 to 0.31 ns (run ``slew-bound-1.8``). The power recovery never takes out a hold buffer, a
 clock network cell or a port buffer. The buffer trees aim at 0.20 ns of slew
 at the slow corner, and the inverter tree of the narrow 140 MHz layout at
 0.15 ns (floorplan guide, section Clock tree). ``make grade-signoff OUTLINE=tical GRADE=140`` (and
