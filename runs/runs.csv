@@ -165,3 +165,4 @@ signoff-1.8-first,2026-12-26,cc54548,signoff,0.168,0,0.069,,0,,,,"make signoff S
 slew-bound-1.8,2026-12-26,a704cf7,eco,0.363,0,,,,,,,"ECO stage with a data slew bound of about a tenth of the clock period, development builds: largest fill cost on one endpoint 0.17 to 0.31 ns (from 0.28 to 0.53), tical_160 +0.428 ns with fill, logic power +0.10 to +0.16 mW; margins 0.50/0.50/0.45 ns; tical_narrow_160 at 0.45 ns ended +0.1996 ns with fill and keeps 0.65; the second build kept an earlier floorplan (stamp fixed in b3acc31); see slew-bound-1.8.rst"
 signoff-1.8,2026-12-26,f3bb45f,signoff,0.390,0,0.066,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 113 min, exit 0: SIGNOFF PASS on all four filled layouts, own checks 9 of 9 each (fuse-bank DRC 0 markers), ECO correlation within 0.01 ns, fill-repeat same fill; with fill setup +0.848/+0.404/+0.390/+0.516 ns, clock network 4.700/4.183/4.322/4.384 mW, logic -11.1/-13.2/-13.8/-14.3% against release 1.4; fill cost over budget (pending); see signoff-1.8.rst"
 handoff-1.8,2026-12-26,f3bb45f,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.8: 40, 42, 40 and 42 items pass, netlists proved equal, models within 8.3 ps, LEF size, pins and obstructions equal to release 1.4, fill net lists handed off; see handoff-1.8.rst"
+release-1.8,2026-12-26,f3bb45f,signoff,0.458,0,0.064,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.8: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; signoff lock passes; see release-1.8.rst"

@@ -17,77 +17,76 @@ die, pins and abstract, so the chip can take either grade.
 
 ![Routed layout of tical](doc/layout.png)
 
-The routed wide outline of run `signoff-1.7` (`make layout-image`),
+The routed wide outline of run `signoff-1.8` (`make layout-image`),
 1,821 x 1,138 um, cells coloured by unit, the fuse-bank keep-out grey and
 the spare groups white. `doc/keepout_clearance_corner.png` shows the
 keep-out's clearance (`make -f flow/flow.mk keepout-picture`).
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 keeps every block shape below Metal5 out of the fuse bank's
-keep-out and back from its edge by each layer's clearance from the kit's
-rules: rows start six sites (2.88 um) east of it and one row above it, and
-Metal1 to Metal4 keep 0.60 um (floorplan guide, section Keep-out clearance).
-All four layouts are placed and routed again, with the RTL, pins and
-abstracts of release 1.6, and their repairs aim 0.2 ns plus the fill's cost
-above the clock. Detail is in the release notes (`doc/release.rst`).
+Release 1.8 builds all four layouts again from the RTL, pins and floorplan
+of release 1.7: buffer trees aimed at 0.20 ns of slew, an ECO stage that
+times as the sign-off does, recovers power and bounds every data net's slew
+at about a tenth of the clock period, margins of 0.2 ns plus the measured
+fill cost, Metal1 fill kept back from the critical nets, and the kit's DRC
+of each layout against a fuse-bank stand-in. Detail is in the release notes
+(`doc/release.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-1.7`, a clean `make signoff` of commit `19b6bc3`.
+Figures from run `signoff-1.8`, a clean `make signoff` of commit `f3bb45f`.
 Timing and power with fill come from the project's own extraction, which
 counts the fill as ground wiring, because the sign-off's extraction leaves
-it out. Power: typical corner, workload's running section; release 1.4 in
-parentheses.
+it out. Power: typical corner, workload's running section; release 1.7 in
+parentheses (clock network: its target).
 
 | target | specification | `tical` | `tical_narrow` | `tical_160` | `tical_narrow_160` |
 |---|---|---|---|---|---|
-| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.757 ns | +0.620 ns | +0.266 ns | +0.288 ns |
-| hold, fast corner, with fill | positive | +0.037 ns | +0.086 ns | +0.087 ns | +0.079 ns |
-| scan shift, 25 MHz, with fill | met | +1.544 ns | +1.044 ns | +0.454 ns | +0.649 ns |
+| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.848 ns | +0.404 ns | +0.390 ns | +0.516 ns |
+| hold, fast corner, with fill | positive | +0.076 ns | +0.066 ns | +0.087 ns | +0.086 ns |
+| scan shift, 25 MHz, with fill | met | +1.656 ns | +1.250 ns | +0.896 ns | +1.119 ns |
 | block cycles | at most 2,380 | 2,376 | 2,376 | 2,376 | 2,376 |
-| keep-out clearance | no shape below Metal5 within its layer's clearance | nearest NWell 2.64 um of 2.20 | 2.61 um | 2.64 um | 2.61 um |
-| density | windows and maximums met, global minimums met or reported | met | met | Metal5 34.9% reported | Metal3 34.8%, Metal5 34.5% reported |
-| IR drop | 3% per rail | 0.09% | 0.08% | 0.09% | 0.12% |
+| keep-out, fuse-bank DRC | clearances kept, 0 markers | 0 | 0 | 0 | 0 |
+| density | windows and maximums met, minimums met or reported | met | met | Metal5 34.96% reported | Metal3 34.88% reported |
+| IR drop | 3% per rail | 0.08% | 0.08% | 0.10% | 0.09% |
 | DRC, LVS | clean with fill | clean | clean | clean | clean |
-| power, total | not above release 1.4 | 40.488 mW (43.269) | 39.685 (42.966) | 46.283 (49.200) | 46.262 (49.255) |
-| power, SRAMs | not above release 1.4 | 18.982 mW (19.089) | 18.979 (19.091) | 21.685 (21.831) | 21.681 (21.822) |
-| power, logic | at least 10% below release 1.4 | 21.506 mW, -11.1% | 20.706, -13.3% | 24.597, -10.1% | 24.580, -10.4% |
-| spare groups | every cell within 150 um | 145.5 um | 145.5 um | 143.4 um | 145.2 um |
+| power, total | not above 1.7 | 40.477 mW (40.488) | 39.708 (39.685) | 45.276 (46.283) | 45.200 (46.262) |
+| power, SRAMs | not above 1.7 | 18.982 mW (18.982) | 18.977 (18.979) | 21.683 (21.685) | 21.680 (21.681) |
+| power, logic | 10% below 1.4, 0.2 mW headroom, not above 1.7 | 21.496 mW, -11.1% (21.506) | 20.731, -13.2% (20.706) | 23.593, -13.8% (24.597) | 23.520, -14.3% (24.580) |
+| clock network, with fill | at most 1.6's (+0.1 mW at 140 MHz) | 4.700 mW (4.851) | 4.183 (4.196) | 4.322 (5.082) | 4.384 (4.347) |
+| fill cost | 0.05 ns worst, 0.10 ns an endpoint | 0.095 / 0.160 ns | 0.137 / 0.362 | 0.068 / 0.173 | 0.087 / 0.178 |
+| ECO stage against sign-off | within 0.01 ns | met | met | met | met |
+| spare groups | every cell within 150 um | 145.7 um | 146.1 um | 144.4 um | 145.8 um |
 
-Cells: 42,537 synthesized (43,318 at 160 MHz), 50,003 to 51,955 placed,
-against a planned 32,000 (release notes, section Release 1.0).
+Cells: 42,537 synthesized (43,318 at 160 MHz), 50,324 to 52,123 placed, against a
+planned 32,000 (release notes, section Release 1.0).
 
 ## Status
 
-Closed in run `signoff-1.7`: `SIGNOFF PASS` for `tical`, `tical_narrow`,
+Closed in run `signoff-1.8`: `SIGNOFF PASS` for `tical`, `tical_narrow`,
 `tical_160` and `tical_narrow_160` on the filled layouts, every own check
-passing (8 of 8 each), `make signoff` exit status 0, and `signoff lock`
-passing. Run `handoff-1.7` gave the views of all four with their equivalence
-proofs, and run `release-1.7` the release sign-off. Every finding of the
-design review, KO-1 to KO-4 included, is closed. CI runs `make test`
-(`.ci/run`).
+passing (9 of 9 each), `make signoff` exit status 0, and `signoff lock`
+passing. Run `handoff-1.8` gave the views of all four with their equivalence
+proofs, and run `release-1.8` the release sign-off. The ECO stage's timing
+agrees with the sign-off, the fuse-bank DRC is clean (and fails on release
+1.6's GDS, run `fuse-bank-faults`), and the 160 MHz trees draw less than
+release 1.7's. CI runs `make test` (`.ci/run`).
 
-Open:
+Open (rows in `signoff/pending`):
 
-- The sign-off's extraction leaves the metal fill out; the own extraction
-  stands in (`signoff/pending`, row `fill-extraction`, reason `tool:`).
-  Activ and GatPoly fill are in no extraction.
-- Three global density minimums are reported, not met (table above).
-- Thin margins: `tical_160` has 0.035 mW of logic power headroom, `tical`
-  +0.037 ns of hold with fill.
-- In `tical_narrow`, spare group `spare_g16`'s flip-flop stands 167.7 um
-  from its group's centre at the crowded capture channel.
-- The ECO stage reads `tical_160`'s readout paths 0.096 ns below the
-  sign-off; the cause was not isolated.
-- No DRC of the block with a fuse bank drawn against it was run.
-- GatPoly carries no no-fill mark; Metal5 straps only over SRAMs and ring.
-- Three mutants survive; the saturation branch is excluded from coverage;
-  frames come back BUSY at exactly two thirds of the `ring_clk` period.
-- SG-3 (narrow `coef_ready` tree) not implemented; LEF antenna data listed,
-  not compared; capture SRAM lead 0.584 ns in `tical_narrow_160` (release
-  1.5); power measured on the two-tone workload without glitches; `clk`
-  bounds at a 50 MHz `ring_clk` derived, not simulated.
+- `fill-cost`: the fill's cost is over its budget in every layout (table).
+- `clock-tical_narrow_160`: 0.037 mW above release 1.6's clock network.
+- `power-1.7`: `tical_narrow`'s logic and total 0.025 and 0.023 mW above
+  release 1.7, `tical`'s SRAM power equal to it at three decimals.
+- `fill-extraction` (`tool:`): the sign-off's extraction leaves the fill
+  out, tried again on this release; the own extraction stands in.
+- Two global density minimums reported, not met (table).
+- The fuse-bank stand-in holds no ThickGateOx or PWell:block shapes.
+- Carried: Activ and GatPoly fill in no extraction, GatPoly unmarked, Metal5
+  straps only over SRAMs and ring, three mutant survivors, saturation branch
+  excluded from coverage, frames BUSY at exactly two thirds of the
+  `ring_clk` period, SG-3 not implemented, LEF antenna data listed only,
+  power without glitches, `clk` bounds at a 50 MHz `ring_clk` derived.
 
 ## Using the repository
 
@@ -104,7 +103,7 @@ sign-off. Results go to `build/`, never committed.
 | `make handoff [GRADE=160]` | a grade's views in `build/grade_*/handoff/`, checked |
 | `make keepout-clearance` | the clearance derived again and compared with the settings |
 
-Release 1.6 is `0433f3f`, 1.5 `f70e8d0`, 1.4 `3b6288e`; check one out in a
+Release 1.7 is `19b6bc3`, 1.6 `0433f3f`, 1.5 `f70e8d0`, 1.4 `3b6288e`; check one out in a
 clone with its history and run `make signoff`. The specification,
 interface, floorplan guide, integration notes, release notes and design
 review are in `doc/`; `runs/` holds a record of each run that decided
