@@ -120,7 +120,29 @@ for {set round 1} {$round <= 3} {incr round} {
         set kept_cells [get_cells [dict keys $kept]]
         set_dont_touch $kept_cells
         set count_before [llength [get_cells *]]
-        repair_timing -recover_power $recover_power -setup_margin [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
+
+        # The router takes the whole recovery back when one endpoint ends
+        # under its aim, even by a picosecond, which left tical, tical_160
+        # and tical_narrow_160 of run signoff-1.8 with no recovery at all: a
+        # recovery that left the worst slack where it was is tried again
+        # 0.01 ns higher, up to five times. A layout whose worst slack is not
+        # above the aim has no slack to give back (run power-1.8).
+        set target [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
+        set slack_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+        if {$slack_before < $target + 0.01} {
+            puts [format "eco: no power recovery, worst setup %.3f ns is not above the aim of %.2f ns" \
+                      $slack_before $target]
+        }
+        for {set try 1} {$try <= 5 && $slack_before >= $target + 0.01} {incr try} {
+            repair_timing -recover_power $recover_power -setup_margin $target
+            set slack_after [expr {[sta::worst_slack_cmd max] * 1e9}]
+            puts [format "eco: power recovery aimed at %.2f ns, worst setup %.3f ns before and %.3f ns after" \
+                      $target $slack_before $slack_after]
+            if {$slack_after < $slack_before - 0.001} {
+                break
+            }
+            set target [expr {$target + 0.01}]
+        }
         unset_dont_touch $kept_cells
         puts [format "eco: power recovery kept %d hold, clock and port cells, %d instances before and %d after" \
                   [dict size $kept] $count_before [llength [get_cells *]]]
