@@ -673,15 +673,21 @@ The final layouts are the ``base_fill`` and ``narrow_fill`` results of the
 grade's ``flow/`` folder, with the filled GDS ``6_final_fill.gds``. Each
 layout's repairs aim 0.2 ns plus the fill's cost on that layout above the
 clock, so that it keeps 0.2 ns of setup slack with fill. The power recovery
-brings many paths to the margin, so the cost that counts is the largest that
-the fill takes from one endpoint, plus 0.05 ns for the spread between
-builds: the margins are 0.50 ns (``tical`` and ``tical_narrow``) and 0.45 ns
-(``tical_160`` and ``tical_narrow_160``). A weak driver on a long wire loses
-the most to the fill, so the ECO stage's slew bound keeps that cost at about
-0.17 to 0.31 ns (run ``slew-bound-1.8``). The power recovery never takes out a hold buffer, a
-clock network cell or a port buffer. The buffer trees aim at 0.20 ns of slew
-at the slow corner, and the inverter tree of the narrow 140 MHz layout at
-0.15 ns (floorplan guide, section Clock tree). ``make grade-signoff OUTLINE=tical GRADE=140`` (and
+brings many paths to the margin, so in ``tical`` and ``tical_160`` the cost
+that counts is the largest that the fill takes from one endpoint, plus 0.05
+ns for the spread between builds: 0.50 and 0.45 ns. ``tical_narrow_160``
+keeps 0.65 ns, because at 0.45 ns its reset net from
+``u_main_reset.released`` lost 0.252 ns to the fill and the layout ended at
++0.1996 ns with fill (run ``slew-bound-1.8``). ``tical_narrow`` counts the
+fill's cost on its worst slack, 0.137 ns, since its largest cost on one
+endpoint lay on a path with slack to spare: 0.40 ns, which also brought its
+power to release 1.7's (run ``power-1.8``). A weak driver on a long wire
+loses the most to the fill, so the ECO stage's slew bound keeps that cost at
+about 0.17 to 0.36 ns (runs ``slew-bound-1.8`` and ``signoff-1.8``). The
+power recovery never takes out a hold buffer, a clock network cell or a port
+buffer. Every tree aims at 0.20 ns of slew at the slow corner, the inverter
+tree of the narrow 140 MHz layout too since the power attempts of release
+1.8 (floorplan guide, section Clock tree). ``make grade-signoff OUTLINE=tical GRADE=140`` (and
 ``OUTLINE=tical_narrow``, and ``GRADE=160``) judges one of them with its
 sign-off configuration. The wide layouts are judged against their own
 synthesis with no frozen table. Each narrow layout has a frozen check of its

@@ -26,10 +26,13 @@ export ECO_RECOVERY_ALLOWANCE = 0.05
 export ECO_MAX_SLEW = 0.70
 
 # Clock tree slew aim
-# The trees of buffers aim at 0.20 ns of slew at the slow corner. Release
-# 1.7's deeper 160 MHz trees padded their registers behind the SRAMs' lead
-# with large buffers, and at this aim the tree builder takes 8 to 12% out of
-# the clock network's workload power in every buffer tree (run tree-1.8).
+# Every tree aims at 0.20 ns of slew at the slow corner. Release 1.7's
+# deeper 160 MHz trees padded their registers behind the SRAMs' lead with
+# large buffers, and at this aim the tree builder takes 8 to 12% out of the
+# clock network's workload power in every buffer tree (run tree-1.8). The
+# narrow outline's inverter tree kept 0.15 ns until the power attempts of
+# release 1.8, where 0.20 ns took 0.012 mW out of its clock network with fill
+# and 0.016 mW out of its logic power (run power-1.8).
 CTS_MAX_SLEW = 0.20
 
 # Clock tree cells of the narrow outline
@@ -38,4 +41,3 @@ CTS_MAX_SLEW = 0.20
 # its logic power came out only 9.4% below release 1.4. Inverters build the
 # same delays for less, and took it to 15% below (run power-1.5).
 CTS_CELLS_tical_narrow = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-CTS_MAX_SLEW_tical_narrow = 0.15
