@@ -598,10 +598,18 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        at 0.9 to 1.8 ns of slew, and the fill took 0.53 ns from one endpoint
        and ``tical_160`` to +0.168 ns; the ECO stage now mends every data
        net above about a tenth of the clock period, before and after the
-       recovery.
+       recovery. The logs of run ``signoff-1.8`` then showed that the router
+       had taken the whole recovery back in ``tical`` (one endpoint 1 ps
+       under the aim) and that the 160 MHz layouts had no slack above the
+       aim: the stage now tries a recovery that changed nothing 0.01 ns
+       higher and leaves it out where the worst slack is not above the aim,
+       and ``tical``'s logic fell by 0.095 mW. ``tical_narrow`` repairs to
+       0.40 ns, 0.2 ns plus the fill's cost on its worst slack plus 0.05 ns.
      - The sign-off's hold in both modes at the fast corner and the power
-       breakdown's repair-buffer class (run ``signoff-1.8``); the first
-       build and the slew bound (run ``slew-bound-1.8``)
+       breakdown's repair-buffer class (runs ``signoff-1.8`` and
+       ``signoff-1.8-final``); the first build and the slew bound (run
+       ``slew-bound-1.8``); the recovery's fault and the attempts on
+       ``tical_narrow``'s power (run ``power-1.8``)
    * - TF-4
      - Release 1.7 was below the 35% global minimum on Metal5 in
        ``tical_160`` and on Metal3 and Metal5 in ``tical_narrow_160``, and

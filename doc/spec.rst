@@ -660,7 +660,9 @@ never touches the other's build. Its steps are:
    does (its extractor, its rules and the port budgets' reference pins picked
    again on the extracted wires), gives the setup slack above the layout's
    margin plus 0.05 ns back for power by sizing cells down and taking out
-   setup-repair buffers, repairs setup to the margin and hold with 0.02 ns,
+   setup-repair buffers where the worst slack lies above that aim (a
+   recovery that the router took back whole is tried again 0.01 ns higher,
+   run ``power-1.8``), repairs setup to the margin and hold with 0.02 ns,
    on the scan paths too, and mends every data net whose slew at the slow
    corner exceeds about a tenth of the clock period (``ECO_MAX_SLEW``,
    0.70 ns at 140 MHz and 0.62 ns at 160 MHz), then the spare groups, placed in the

@@ -166,3 +166,4 @@ slew-bound-1.8,2026-12-26,a704cf7,eco,0.363,0,,,,,,,"ECO stage with a data slew 
 signoff-1.8,2026-12-26,f3bb45f,signoff,0.390,0,0.066,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 113 min, exit 0: SIGNOFF PASS on all four filled layouts, own checks 9 of 9 each (fuse-bank DRC 0 markers), ECO correlation within 0.01 ns, fill-repeat same fill; with fill setup +0.848/+0.404/+0.390/+0.516 ns, clock network 4.700/4.183/4.322/4.384 mW, logic -11.1/-13.2/-13.8/-14.3% against release 1.4; fill cost over budget (pending); see signoff-1.8.rst"
 handoff-1.8,2026-12-26,f3bb45f,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.8: 40, 42, 40 and 42 items pass, netlists proved equal, models within 8.3 ps, LEF size, pins and obstructions equal to release 1.4, fill net lists handed off; see handoff-1.8.rst"
 release-1.8,2026-12-26,f3bb45f,signoff,0.458,0,0.064,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.8: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; signoff lock passes; see release-1.8.rst"
+power-1.8,2026-12-27,a786c4f,eco,0.281,0,,,,,,,"power attempts on tical_narrow from run signoff-1.8's databases at seven threads: inverter tree at 0.20 ns -0.016 mW of logic, margin 0.40 ns +0.018, clock-net fill keep-back -0.035 mW but Metal2 33.42% (dropped), both first two 20.705 mW logic and 39.682 mW total with +0.281 ns with fill (kept); the ECO power recovery had been taken back whole in tical and had no slack in the 160 MHz layouts, now retried 0.01 ns higher (tical logic -0.095 mW); release 1.7's tical rebuilt at 19b6bc3 gives its SRAM power 18.981593 mW, 0.0002 below release 1.8's; see power-1.8.rst"
