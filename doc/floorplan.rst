@@ -564,30 +564,30 @@ looser aim the clock pins of ``tical``, ``tical_160`` and
 ``tical_narrow_160`` see 82.9, 82.4 and 81.1 ps of slew at the typical corner
 (run ``signoff-1.5``), against the 150 ps that the sign-off allows there.
 
-From release 1.8 the buffer trees of ``tical``, ``tical_160`` and
-``tical_narrow_160`` aim at 0.20 ns. Release 1.7's 160 MHz trees had grown
-deeper than release 1.6's (``tical_narrow_160``: 8 to 15 levels against 5 to
-10), and because the registers follow the SRAM branches by the lead, every
-register carried the later SRAM arrival, with twice the buffers of drive 16
-and twice the padding cells (run ``tree-1.8``). At the looser aim the tree
-builder uses fewer and smaller cells on every level, 8 to 12% less clock
-network power at the workload, at the same lead. At the typical corner the
-clock pins of ``tical``, ``tical_160`` and ``tical_narrow_160`` now see
-101.6, 92.0 and 101.4 ps of slew, and those of the inverter tree of
-``tical_narrow`` 82.1 ps, against the 150 ps that the sign-off allows there
-(run ``signoff-1.8``). The clock networks with fill draw 4.700, 4.183, 4.322
-and 4.384 mW in ``tical``, ``tical_narrow``, ``tical_160`` and
-``tical_narrow_160``, against 4.735, 4.090, 5.247 and 5.434 mW in release
+From release 1.8 every tree aims at 0.20 ns. Release 1.7's 160 MHz trees
+had grown deeper than release 1.6's (``tical_narrow_160``: 8 to 15 levels
+against 5 to 10), and because the registers follow the SRAM branches by the
+lead, every register carried the later SRAM arrival, with twice the buffers
+of drive 16 and twice the padding cells (run ``tree-1.8``). At the looser
+aim the tree builder uses fewer and smaller cells on every level, 8 to 12%
+less clock network power at the workload, at the same lead. The inverter
+tree of ``tical_narrow`` kept 0.15 ns until the power attempts of the same
+release, where 0.20 ns took only 0.012 mW out of it (run ``power-1.8``). At
+the typical corner the clock pins of ``tical``, ``tical_narrow``,
+``tical_160`` and ``tical_narrow_160`` now see 101.3, 79.3, 92.6 and 101.4
+ps of slew, against the 150 ps that the sign-off allows there (run
+``signoff-1.8-final``). The clock networks with fill draw 4.705, 4.171,
+4.320 and 4.381 mW, against 4.735, 4.090, 5.247 and 5.434 mW in release
 1.7.
 
 The tree of ``tical_narrow`` is built from inverters of drive 2 to 16 at the
 same aim (``CTS_CELLS_tical_narrow`` in the 140 MHz grade's settings). With
 the library's buffers its tree padded the ungated branches with 141
 ``sg13g2_buf_16`` cells (1.73 mW), and its logic power came out only 9.4%
-below release 1.4 (run ``power-1.5``). Its clock pins see 112.7 ps of slew at
-the typical corner. The worst setup path of the layout, in the readout's
-inverse DFT, keeps only +0.040 ns, because the capture register's clock
-arrives 0.16 ns before the launch register's.
+below release 1.4 (run ``power-1.5``). In release 1.5 its clock pins saw
+112.7 ps of slew at the typical corner, and the worst setup path of the
+layout, in the readout's inverse DFT, kept only +0.040 ns, because the
+capture register's clock arrived 0.16 ns before the launch register's.
 
 SRAM lead
 ~~~~~~~~~

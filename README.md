@@ -17,7 +17,7 @@ die, pins and abstract, so the chip can take either grade.
 
 ![Routed layout of tical](doc/layout.png)
 
-The routed wide outline of run `signoff-1.8` (`make layout-image`),
+The routed wide outline of run `signoff-1.8-final` (`make layout-image`),
 1,821 x 1,138 um, cells coloured by unit, the fuse-bank keep-out grey and
 the spare groups white. `doc/keepout_clearance_corner.png` shows the
 keep-out's clearance (`make -f flow/flow.mk keepout-picture`).
