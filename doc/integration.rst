@@ -140,10 +140,12 @@ view                       release 1.8 against release 1.7
 ``tical_spares.csv``       new places of the spare groups
 =========================  ======================================================================
 
-Run ``handoff-1.8`` checked the views of all four layouts (40, 42, 40 and
-42 items), proved each netlist equal to the RTL, found every timing model
-within 8.3 ps of the block's own timing with fill, and found each LEF's size,
-pins and obstructions equal to release 1.4's records.
+Run ``handoff-1.8-final`` checked the views of all four layouts of commit
+``a786c4f`` (40, 42, 40 and 42 items), proved each netlist equal to the RTL,
+found every timing model within 8.0 ps of the block's own timing with fill,
+and found each LEF's size, pins and obstructions equal to release 1.4's
+records. They replace the views of run ``handoff-1.8``, whose layouts had no
+power recovery in ``tical``.
 
 
 Release 1.7 views
@@ -502,8 +504,8 @@ bank drawn by the project from a table (``tests/cases/fuse_bank_standin.csv``):
 nBuLay, NWell, PWell, Activ, implants, GatPoly, contacts and Metal1 to Metal4
 on nets of their own, up to both edges, as an isolated PWell, poly fuses with
 their pads, a substrate tie and PFETs in NWell. It finds no marker within 30
-um of the keep-out in any layout of release 1.8 (``make check-fuse-bank``, run
-``signoff-1.8``), and fails on release 1.6's GDS and on the stand-in's nBuLay
+um of the keep-out in any layout of release 1.8 (``make check-fuse-bank``, runs
+``signoff-1.8`` and ``signoff-1.8-final``), and fails on release 1.6's GDS and on the stand-in's nBuLay
 grown 0.5 um past the edge (runs ``fuse-bank-drc`` and ``fuse-bank-faults``).
 The stand-in holds no ThickGateOx or PWell:block, so the rules between those
 layers and the block are covered only by the clearance table above.
@@ -571,27 +573,28 @@ spacing (1.0 um on Metal1 to Metal5, 4.9 um on TopMetal1, 1.5 um on Activ and
 pins keep their spacing at an abutted edge.
 
 The block meets every 800 um window rule and every global maximum of the
-kit's density rules. Each global minimum over its own area is met but two,
+kit's density rules. Each global minimum over its own area is met but three,
 which the chip's own fill must make up elsewhere: Metal5 in ``tical_160``
-and Metal3 in ``tical_narrow_160``, each within 0.5 points of release 1.7's
-figure (run ``signoff-1.8``, ``make density-report``):
+and Metal3 and Metal5 in ``tical_narrow_160``, each within 0.5 points of
+release 1.7's figure (run ``signoff-1.8-final``, ``make density-report``):
 
 ==========  =======  =========  ================  =============  ====================
 layer       minimum  ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_160``
 ==========  =======  =========  ================  =============  ====================
-Activ       35%      35.4%      35.8%             35.3%          35.8%
-GatPoly     15%      19.4%      18.3%             19.3%          18.2%
-Metal1      35%      37.4%      37.3%             37.3%          37.1%
+Activ       35%      35.3%      35.8%             35.3%          35.8%
+GatPoly     15%      19.3%      18.3%             19.3%          18.2%
+Metal1      35%      37.5%      37.4%             37.3%          37.1%
 Metal2      35%      37.3%      35.9%             37.2%          35.6%
 Metal3      35%      36.6%      35.7%             36.3%          34.9%
-Metal4      35%      39.3%      38.8%             38.7%          37.7%
-Metal5      35%      35.7%      36.3%             35.0%          35.1%
+Metal4      35%      39.3%      38.9%             38.7%          37.6%
+Metal5      35%      35.7%      36.4%             35.0%          35.0%
 TopMetal1   25%      26.9%      26.9%             26.9%          26.9%
 ==========  =======  =========  ================  =============  ====================
 
-Metal5 of ``tical_160`` is 34.96% and Metal3 of ``tical_narrow_160`` 34.88%,
-below the 35% minimum before rounding. Metal1 lost about half a point to the
-keep-back beside the critical Metal2 wires.
+Metal5 of ``tical_160`` is 34.99%, and Metal3 and Metal5 of
+``tical_narrow_160`` 34.91% and 34.97%, below the 35% minimum before
+rounding. Metal1 lost about half a point to the keep-back beside the
+critical Metal2 wires.
 
 TopMetal2 is 0% in every layout and is left to the chip, so the sign-off's
 own density option, whose deck also holds the block to the TopMetal2

@@ -17,7 +17,9 @@ sign-off's. It keeps the metal fill back from the critical nets where the
 density rules allow it, and runs the kit's DRC on the block with a fuse-bank
 stand-in drawn in the keep-out. The RTL, function, pins, keep-out clearance
 and abstracts are those of release 1.7. The figures come from commit
-``f3bb45f``, which run ``signoff-1.8`` rebuilt from a clean clone.
+``a786c4f``, which run ``signoff-1.8-final`` rebuilt from a clean clone; run
+``signoff-1.8`` is the first passing build of the release (commit
+``f3bb45f``).
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
@@ -31,11 +33,11 @@ that of release 1.7.
 What changed
 ~~~~~~~~~~~~
 
-- The buffer trees aim at 0.20 ns of slew at the slow corner in place of
-  0.15 ns. Release 1.7's 160 MHz trees had grown deeper than release 1.6's,
+- Every tree aims at 0.20 ns of slew at the slow corner in place of
+  0.15 ns, ``tical_narrow``'s inverter tree too (run ``power-1.8``). Release 1.7's 160 MHz trees had grown deeper than release 1.6's,
   and every register followed the later SRAM branches by the 0.7 ns lead,
   with larger cells and twice the padding (run ``tree-1.8``). The clock
-  network with fill now draws 4.700, 4.183, 4.322 and 4.384 mW against
+  network with fill now draws 4.705, 4.171, 4.320 and 4.381 mW against
   release 1.6's 4.751, 4.096, 5.082 and 4.347 mW and release 1.7's 4.735,
   4.090, 5.247 and 5.434 mW (design review, TF-2).
 - The ECO stage extracts the layout with the sign-off's extractor in a
@@ -49,7 +51,12 @@ What changed
   setup-repair buffers on paths above the margin plus 0.05 ns, never a hold
   buffer, a clock network cell or a port buffer, then repairs hold with
   0.02 ns on the functional and the scan paths, and setup again in a later
-  round where new routes took a layout below its margin (TF-3).
+  round where new routes took a layout below its margin (TF-3). The router
+  takes a recovery back whole when one endpoint ends under its aim, which
+  left three layouts of run ``signoff-1.8`` unrecovered; the stage tries
+  such a recovery again 0.01 ns higher and leaves it out where the worst
+  slack is not above the aim, as in the two 160 MHz layouts. ``tical``
+  gives 0.095 mW back (run ``power-1.8``).
 - The ECO stage mends every data net whose slew at the slow corner exceeds
   about a tenth of the clock period (0.70 ns at 140 MHz, 0.62 ns at
   160 MHz), before and after the power recovery. The first clean build had
@@ -57,10 +64,12 @@ What changed
   0.53 ns from one endpoint and left ``tical_160`` at +0.168 ns with fill
   (run ``slew-bound-1.8``).
 - The repairs aim 0.2 ns plus the largest fill cost measured on one endpoint
-  with the slew bound, plus 0.05 ns, above the clock: 0.50, 0.50 and
-  0.45 ns in ``tical``, ``tical_narrow`` and ``tical_160``; ``tical_narrow_160``
-  keeps 0.65 ns, since at 0.45 ns its reset net left it 0.0004 ns below the
-  floor with fill.
+  with the slew bound, plus 0.05 ns, above the clock: 0.50 and 0.45 ns in
+  ``tical`` and ``tical_160``; ``tical_narrow_160`` keeps 0.65 ns, since at
+  0.45 ns its reset net left it 0.0004 ns below the floor with fill.
+  ``tical_narrow`` aims 0.40 ns, 0.2 ns plus the fill's cost on its worst
+  slack plus 0.05 ns, which with its tree brought its power to release
+  1.7's (run ``power-1.8``).
 - The fill stage times the layout without fill and keeps fill back from the
   nets of every path within 0.65 ns of the worst slack. Only Metal1 can be
   kept back (0.6 um from the critical Metal2 wires) without taking a layer
@@ -79,25 +88,26 @@ Timing and power with fill
 =================================  ===============  ================  ===============  ====================
 figure                             ``tical``        ``tical_narrow``  ``tical_160``    ``tical_narrow_160``
 =================================  ===============  ================  ===============  ====================
-setup slack with fill, ns          +0.848 (+0.757)  +0.404 (+0.620)   +0.390 (+0.266)  +0.516 (+0.288)
-fill's cost on the worst slack     0.095 (0.098)    0.137 (0.272)     0.068 (0.192)    0.087 (0.252)
-hold slack with fill, fast, ns     +0.076 (+0.037)  +0.066 (+0.086)   +0.087 (+0.087)  +0.086 (+0.079)
-power with fill, mW                40.477 (40.488)  39.708 (39.685)   45.276 (46.283)  45.200 (46.262)
-SRAM power with fill, mW           18.982 (18.982)  18.977 (18.979)   21.683 (21.685)  21.680 (21.681)
-clock network with fill, mW        4.700 (4.735)    4.183 (4.090)     4.322 (5.247)    4.384 (5.434)
-logic power with fill, mW          21.496 (21.506)  20.731 (20.706)   23.593 (24.597)  23.520 (24.580)
-headroom on the logic aim, mW      0.267 (0.256)    0.756 (0.782)     1.039 (0.035)    1.170 (0.110)
+setup slack with fill, ns          +0.463 (+0.757)  +0.281 (+0.620)   +0.394 (+0.266)  +0.514 (+0.288)
+fill's cost on the worst slack     0.119 (0.098)    0.184 (0.272)     0.070 (0.192)    0.100 (0.252)
+hold slack with fill, fast, ns     +0.075 (+0.037)  +0.090 (+0.086)   +0.086 (+0.087)  +0.086 (+0.079)
+power with fill, mW                40.383 (40.488)  39.682 (39.685)   45.267 (46.283)  45.189 (46.262)
+SRAM power with fill, mW           18.982 (18.982)  18.977 (18.979)   21.683 (21.685)  21.679 (21.681)
+clock network with fill, mW        4.705 (4.735)    4.171 (4.090)     4.320 (5.247)    4.381 (5.434)
+logic power with fill, mW          21.401 (21.506)  20.705 (20.706)   23.583 (24.597)  23.510 (24.580)
+headroom on the logic aim, mW      0.361 (0.256)    0.783 (0.782)     1.049 (0.035)    1.180 (0.110)
 =================================  ===============  ================  ===============  ====================
 
-Release 1.7's figures are in parentheses; the record of run ``signoff-1.8``
-gives the rest. Every layout keeps 0.2 ns of setup slack with fill, hold at
-the fast corner and 0.2 mW of headroom on the release 1.5 power aim. The
-160 MHz layouts draw about 1 mW less than in release 1.7. Three targets of
-this release are missed by less than the 0.1 mW spread between builds and
-stand pending: ``tical_narrow_160``'s clock network (0.037 mW above release
-1.6's), ``tical_narrow``'s logic and total power (0.025 and 0.023 mW above
-release 1.7's) and ``tical``'s SRAM power, equal to release 1.7's at the
-three decimals of its record.
+Release 1.7's figures are in parentheses; the record of run
+``signoff-1.8-final`` gives the rest. Every layout keeps 0.2 ns of setup
+slack with fill, hold at the fast corner and 0.2 mW of headroom on the
+release 1.5 power aim. The 160 MHz layouts draw about 1 mW less than in
+release 1.7. Every logic, SRAM and total figure is at or below release
+1.7's but ``tical``'s SRAM power, 0.0002 mW above it (18.981794 against
+18.981593 mW, release 1.7 rebuilt in run ``power-1.8``); ``tical_narrow``
+meets its logic and total by 0.001 and 0.003 mW, within the 0.1 mW spread
+between builds. ``tical_narrow_160``'s clock network stays 0.034 mW above
+release 1.6's.
 
 Runs
 ~~~~
@@ -112,27 +122,32 @@ run                      result
 ``fuse-bank-drc``        no DRC marker between the block and the stand-in on release 1.7's layouts
 ``fuse-bank-faults``     release 1.6's GDS and an nBuLay grown 0.5 um fail
 ``slew-bound-1.8``       first clean build: ``tical_160`` +0.168 ns with fill; the ECO slew bound
-``signoff-1.8``          SIGNOFF PASS on all four filled layouts; own checks 9 of 9 each
-``handoff-1.8``          views of all four pass their checks; LEF as release 1.4
-``release-1.8``          ``--release``: SIGNOFF PASS on all four
+``signoff-1.8``          SIGNOFF PASS on all four filled layouts (commit ``f3bb45f``)
+``handoff-1.8``          views of the layouts of ``signoff-1.8``; LEF as release 1.4
+``release-1.8``          ``--release`` on the layouts of ``signoff-1.8``
+``power-1.8``            attempts on ``tical_narrow``'s power; the power recovery taken back whole
+``signoff-1.8-final``    SIGNOFF PASS on all four filled layouts of ``a786c4f``; own checks 9 of 9 each
+``handoff-1.8-final``    views of all four pass their checks; LEF as release 1.4
+``release-1.8-final``    ``--release``: SIGNOFF PASS on all four
 =======================  ==============================================================
 
 Open items
 ~~~~~~~~~~
 
 - The fill's cost stays over its budget in every layout (pending row
-  ``fill-cost``): 0.068 to 0.137 ns on the worst slack against 0.05 ns, and
-  up to 0.362 ns on one endpoint against 0.10 ns.
-- ``tical_narrow_160``'s clock network is 0.037 mW above release 1.6's
-  (pending row ``clock-tical_narrow_160``); ``tical_narrow``'s logic and
-  total power are 0.025 and 0.023 mW above release 1.7's, and ``tical``'s
-  SRAM power is not shown to be below release 1.7's (pending row
-  ``power-1.7``).
+  ``fill-cost``): 0.070 to 0.184 ns on the worst slack against 0.05 ns, and
+  up to 0.333 ns on one endpoint against 0.10 ns.
+- ``tical_narrow_160``'s clock network is 0.034 mW above release 1.6's
+  (pending row ``clock-tical_narrow_160``); ``tical``'s SRAM power is 0.0002
+  mW above release 1.7's (pending row ``power-1.7``).
 - The sign-off's extraction still leaves the fill out, tried again on this
   release's ``tical`` (pending row ``fill-extraction``).
-- Two global density minimums are reported, not met: Metal5 34.96% in
-  ``tical_160`` and Metal3 34.88% in ``tical_narrow_160``, each within 0.5
-  points of release 1.7's.
+- Three global density minimums are reported, not met: Metal5 34.99% in
+  ``tical_160``, Metal3 34.91% and Metal5 34.97% in ``tical_narrow_160``,
+  each within 0.5 points of release 1.7's.
+- ``tical_narrow``'s setup slack with fill, +0.281 ns, is the thinnest of
+  the four, and its power meets release 1.7's by 0.001 mW only because the
+  build repeats exactly.
 - The fuse-bank stand-in holds no ThickGateOx or PWell:block shapes.
 - Carried from earlier releases: GatPoly unmarked, Metal5 straps only over
   SRAMs and ring, three mutant survivors, saturation branch excluded, the

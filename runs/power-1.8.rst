@@ -175,5 +175,7 @@ stays in the pending row ``power-1.7``.
 Outcome
 -------
 
-The release run ``signoff-1.8-final`` builds all four layouts from commit
-``a786c4f`` on; its figures are the release's.
+Run ``signoff-1.8-final``, a clean ``make signoff`` of commit ``a786c4f``,
+built all four layouts again and gave every ECO, timing and power figure of
+the builds above to the last digit, with SIGNOFF PASS on all four. Its
+figures are the release's.

@@ -168,3 +168,5 @@ handoff-1.8,2026-12-26,f3bb45f,handoff,,,,,,,,,"make handoff and handoff-compare
 release-1.8,2026-12-26,f3bb45f,signoff,0.458,0,0.064,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.8: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; signoff lock passes; see release-1.8.rst"
 power-1.8,2026-12-27,a786c4f,eco,0.281,0,,,,,,,"power attempts on tical_narrow from run signoff-1.8's databases at seven threads: inverter tree at 0.20 ns -0.016 mW of logic, margin 0.40 ns +0.018, clock-net fill keep-back -0.035 mW but Metal2 33.42% (dropped), both first two 20.705 mW logic and 39.682 mW total with +0.281 ns with fill (kept); the ECO power recovery had been taken back whole in tical and had no slack in the 160 MHz layouts, now retried 0.01 ns higher (tical logic -0.095 mW); release 1.7's tical rebuilt at 19b6bc3 gives its SRAM power 18.981593 mW, 0.0002 below release 1.8's; see power-1.8.rst"
 signoff-1.8-final,2026-12-27,a786c4f,signoff,0.281,0,0.075,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 149 min (release runs beside it), exit 0: SIGNOFF PASS on all four filled layouts, own checks 9 of 9 each, ECO correlation within 0.01 ns, fill-repeat same fill; with fill setup +0.463/+0.281/+0.394/+0.514 ns, logic 21.401/20.705/23.583/23.510 mW, total 40.383/39.682/45.267/45.189 mW, all at or below release 1.7 but tical's SRAMs (+0.0002 mW, pending); see signoff-1.8-final.rst"
+handoff-1.8-final,2026-12-27,a786c4f,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.8-final: 40, 42, 40 and 42 items pass, netlists proved equal, models within 8.0 ps, LEF size, pins and obstructions equal to release 1.4, fill net lists handed off; see handoff-1.8-final.rst"
+release-1.8-final,2026-12-27,a786c4f,signoff,0.464,0,0.070,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.8-final: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.8-final.rst"

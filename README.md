@@ -17,76 +17,75 @@ die, pins and abstract, so the chip can take either grade.
 
 ![Routed layout of tical](doc/layout.png)
 
-The routed wide outline of run `signoff-1.8-final` (`make layout-image`),
-1,821 x 1,138 um, cells coloured by unit, the fuse-bank keep-out grey and
-the spare groups white. `doc/keepout_clearance_corner.png` shows the
+Run `signoff-1.8-final`'s wide outline (`make layout-image`),
+1,821 x 1,138 um, cells by unit, keep-out grey, spare groups white. `doc/keepout_clearance_corner.png` shows the
 keep-out's clearance (`make -f flow/flow.mk keepout-picture`).
 
 ## Release 1.8
 
 Release 1.8 builds all four layouts again from the RTL, pins and floorplan
-of release 1.7: buffer trees aimed at 0.20 ns of slew, an ECO stage that
-times as the sign-off does, recovers power and bounds every data net's slew
-at about a tenth of the clock period, margins of 0.2 ns plus the measured
-fill cost, Metal1 fill kept back from the critical nets, and the kit's DRC
-of each layout against a fuse-bank stand-in. Detail is in the release notes
-(`doc/release.rst`).
+of release 1.7: trees aimed at 0.20 ns of slew, an ECO stage that times as
+the sign-off does, recovers power (tried again when the router takes a
+recovery back) and bounds every data net's slew at about a tenth of the
+clock period, margins of 0.2 ns plus the measured fill cost, Metal1 fill
+kept back from the critical nets, and the kit's DRC of each layout against a
+fuse-bank stand-in. Detail is in the release notes (`doc/release.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-1.8`, a clean `make signoff` of commit `f3bb45f`.
-Timing and power with fill come from the project's own extraction, which
-counts the fill as ground wiring, because the sign-off's extraction leaves
-it out. Power: typical corner, workload's running section; release 1.7 in
-parentheses (clock network: its target).
+Figures from run `signoff-1.8-final`, a clean `make signoff` of commit
+`a786c4f`. Timing and power with fill come from the project's own
+extraction, which counts the fill as ground wiring, because the sign-off's
+extraction leaves it out. Power: typical corner, workload's running section;
+release 1.7 in parentheses (clock network: its target).
 
 | target | specification | `tical` | `tical_narrow` | `tical_160` | `tical_narrow_160` |
 |---|---|---|---|---|---|
-| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.848 ns | +0.404 ns | +0.390 ns | +0.516 ns |
-| hold, fast corner, with fill | positive | +0.076 ns | +0.066 ns | +0.087 ns | +0.086 ns |
-| scan shift, 25 MHz, with fill | met | +1.656 ns | +1.250 ns | +0.896 ns | +1.119 ns |
+| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.463 ns | +0.281 ns | +0.394 ns | +0.514 ns |
+| hold, fast corner, with fill | positive | +0.075 ns | +0.090 ns | +0.086 ns | +0.086 ns |
+| scan shift, 25 MHz, with fill | met | +1.754 ns | +1.499 ns | +0.876 ns | +1.111 ns |
 | block cycles | at most 2,380 | 2,376 | 2,376 | 2,376 | 2,376 |
 | keep-out, fuse-bank DRC | clearances kept, 0 markers | 0 | 0 | 0 | 0 |
-| density | windows and maximums met, minimums met or reported | met | met | Metal5 34.96% reported | Metal3 34.88% reported |
+| density | windows and maximums met, minimums met or reported | met | met | Metal5 34.99% reported | Metal3 34.91%, Metal5 34.97% reported |
 | IR drop | 3% per rail | 0.08% | 0.08% | 0.10% | 0.09% |
 | DRC, LVS | clean with fill | clean | clean | clean | clean |
-| power, total | not above 1.7 | 40.477 mW (40.488) | 39.708 (39.685) | 45.276 (46.283) | 45.200 (46.262) |
-| power, SRAMs | not above 1.7 | 18.982 mW (18.982) | 18.977 (18.979) | 21.683 (21.685) | 21.680 (21.681) |
-| power, logic | 10% below 1.4, 0.2 mW headroom, not above 1.7 | 21.496 mW, -11.1% (21.506) | 20.731, -13.2% (20.706) | 23.593, -13.8% (24.597) | 23.520, -14.3% (24.580) |
-| clock network, with fill | at most 1.6's (+0.1 mW at 140 MHz) | 4.700 mW (4.851) | 4.183 (4.196) | 4.322 (5.082) | 4.384 (4.347) |
-| fill cost | 0.05 ns worst, 0.10 ns an endpoint | 0.095 / 0.160 ns | 0.137 / 0.362 | 0.068 / 0.173 | 0.087 / 0.178 |
+| power, total | not above 1.7 | 40.383 mW (40.488) | 39.682 (39.685) | 45.267 (46.283) | 45.189 (46.262) |
+| power, SRAMs | not above 1.7 | 18.9818 mW (18.9816) | 18.977 (18.979) | 21.683 (21.685) | 21.679 (21.681) |
+| power, logic | 10% below 1.4, 0.2 mW headroom, not above 1.7 | 21.401 mW, -11.5% (21.506) | 20.705, -13.3% (20.706) | 23.583, -13.8% (24.597) | 23.510, -14.3% (24.580) |
+| clock network, with fill | at most 1.6's (+0.1 mW at 140 MHz) | 4.705 mW (4.851) | 4.171 (4.196) | 4.320 (5.082) | 4.381 (4.347) |
+| fill cost | 0.05 ns worst, 0.10 ns an endpoint | 0.119 / 0.245 ns | 0.184 / 0.242 | 0.070 / 0.333 | 0.100 / 0.177 |
 | ECO stage against sign-off | within 0.01 ns | met | met | met | met |
-| spare groups | every cell within 150 um | 145.7 um | 146.1 um | 144.4 um | 145.8 um |
+| spare groups | every cell within 150 um | 145.1 um | 146.0 um | 144.4 um | 145.8 um |
 
-Cells: 42,537 synthesized (43,318 at 160 MHz), 50,324 to 52,123 placed, against a
+Cells: 42,537 synthesized (43,318 at 160 MHz), 50,325 to 52,122 placed, against a
 planned 32,000 (release notes, section Release 1.0).
 
 ## Status
 
-Closed in run `signoff-1.8`: `SIGNOFF PASS` for `tical`, `tical_narrow`,
-`tical_160` and `tical_narrow_160` on the filled layouts, every own check
-passing (9 of 9 each), `make signoff` exit status 0, and `signoff lock`
-passing. Run `handoff-1.8` gave the views of all four with their equivalence
-proofs, and run `release-1.8` the release sign-off. The ECO stage's timing
-agrees with the sign-off, the fuse-bank DRC is clean (and fails on release
-1.6's GDS, run `fuse-bank-faults`), and the 160 MHz trees draw less than
-release 1.7's. CI runs `make test` (`.ci/run`).
+Closed in run `signoff-1.8-final`: `SIGNOFF PASS` for `tical`,
+`tical_narrow`, `tical_160` and `tical_narrow_160` on the filled layouts,
+every own check passing (9 of 9 each), `make signoff` exit status 0, and
+`signoff lock` passing. Run `handoff-1.8-final` gave the views of all four
+with their equivalence proofs, and run `release-1.8-final` the release
+sign-off. The ECO stage's timing agrees with the sign-off, the fuse-bank DRC
+is clean (and fails on release 1.6's GDS, run `fuse-bank-faults`), and the
+power attempts are in run `power-1.8`. CI runs `make test` (`.ci/run`).
 
 Open (rows in `signoff/pending`):
 
-- `fill-cost`: the fill's cost is over its budget in every layout (table).
-- `clock-tical_narrow_160`: 0.037 mW above release 1.6's clock network.
-- `power-1.7`: `tical_narrow`'s logic and total 0.025 and 0.023 mW above
-  release 1.7, `tical`'s SRAM power equal to it at three decimals.
+- `fill-cost`: the fill's cost is over budget in every layout (table).
+- `clock-tical_narrow_160`: 0.034 mW above release 1.6's clock network.
+- `power-1.7`: `tical`'s SRAMs 0.0002 mW above release 1.7's;
+  `tical_narrow` meets 1.7's logic by 0.001 mW.
 - `fill-extraction` (`tool:`): the sign-off's extraction leaves the fill
-  out, tried again on this release; the own extraction stands in.
-- Two global density minimums reported, not met (table).
-- The fuse-bank stand-in holds no ThickGateOx or PWell:block shapes.
-- Carried: Activ and GatPoly fill in no extraction, GatPoly unmarked, Metal5
+  out, tried again; the own extraction stands in.
+- Three global density minimums reported, not met (table).
+- Fuse-bank stand-in without ThickGateOx or PWell:block.
+- Carried: Activ/GatPoly fill in no extraction, GatPoly unmarked, Metal5
   straps only over SRAMs and ring, three mutant survivors, saturation branch
-  excluded from coverage, frames BUSY at exactly two thirds of the
-  `ring_clk` period, SG-3 not implemented, LEF antenna data listed only,
-  power without glitches, `clk` bounds at a 50 MHz `ring_clk` derived.
+  excluded, BUSY at exactly 2/3 of `ring_clk`, SG-3 not implemented, LEF
+  antenna data listed only, power without glitches, `clk` bounds at a
+  50 MHz `ring_clk` derived.
 
 ## Using the repository
 
