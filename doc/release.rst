@@ -34,8 +34,9 @@ What changed
 ~~~~~~~~~~~~
 
 - Every tree aims at 0.20 ns of slew at the slow corner in place of
-  0.15 ns, ``tical_narrow``'s inverter tree too (run ``power-1.8``). Release 1.7's 160 MHz trees had grown deeper than release 1.6's,
-  and every register followed the later SRAM branches by the 0.7 ns lead,
+  0.15 ns, ``tical_narrow``'s inverter tree too (run ``power-1.8``).
+  Release 1.7's 160 MHz trees had grown deeper than release 1.6's, and
+  every register followed the later SRAM branches by the 0.7 ns lead,
   with larger cells and twice the padding (run ``tree-1.8``). The clock
   network with fill now draws 4.705, 4.171, 4.320 and 4.381 mW against
   release 1.6's 4.751, 4.096, 5.082 and 4.347 mW and release 1.7's 4.735,

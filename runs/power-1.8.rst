@@ -166,8 +166,12 @@ SRAM                    release 1.7     release 1.8     change, mW
 ``u_win_ram``           0.260376        0.260376        0.000000
 ======================  ==============  ==============  ===========
 
-No cause larger than the pins' slews between two placements was found, and
-no measure that acts on them was built. ``tical``'s SRAMs drew 18.980 mW in
+No cause larger than the pins' slews between two placements was found.
+The two macros that rose most, ``u_stage_ram0`` and ``u_stage_ram2``, see
+sharper clock edges than in release 1.7 (62 and 25 ps against 91 ps at the
+typical corner, read in the same sessions), so slower edges at those clock
+pins would likely take the miss back; they would also move the SRAMs' clock
+lead, and no such measure was built. No attempt was made on this miss. ``tical``'s SRAMs drew 18.980 mW in
 the release's first clean build (run ``slew-bound-1.8``) and 18.9818 mW in
 run ``signoff-1.8`` and in this build, which share the placement. The miss
 stays in the pending row ``power-1.7``.
