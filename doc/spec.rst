@@ -183,8 +183,9 @@ Peak search
 ~~~~~~~~~~~
 
 The peak search sees the first output ``X[i]`` of every stage-9 butterfly,
-that is bins 0 to 255 in order, and considers bins 1 to 255. For every bin it
-forms the magnitude estimate
+that is bins 0 to 255 in order, and considers bins 1 to 255 for tones. It also
+takes bin 256, the second output of the first butterfly, for the offset flag
+alone. For every bin it forms the magnitude estimate
 
 .. code-block:: text
 
@@ -216,7 +217,7 @@ magnitude until ``TONES`` slots are used. Unused slots hold bin 0 and stay
 empty. ``D`` is the ``GUARD`` register.
 
 In every spectrum, the peak search also raises the offset flag if any bin
-``b`` from 1 to 255 with ``|b - 64m| <= G`` for some ``m`` has
+``b`` from 1 to 256 with ``|b - 64m| <= G`` for some ``m`` has
 ``M(b) > 16 * OFFSET_LIMIT``, where ``G`` is the ``OFFSET_GUARD`` register. Such a line would leak into the offset group.
 Bins that are exact multiples of 64 count too, since a tone there cannot be
 told from an offset pattern, so ``OFFSET_LIMIT`` must be set above the largest

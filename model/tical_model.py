@@ -140,7 +140,8 @@ def distance_to_multiple(value, period):
 
 
 def offset_flag(spectrum, offset_guard, offset_limit):
-    for b in range(1, 256):
+    # Bin 256 is an offset bin too, though the peak search streams only 0 to 255
+    for b in range(1, 257):
         if distance_to_multiple(b, 64) <= offset_guard:
             if magnitude(*spectrum[b]) > 16 * offset_limit:
                 return True

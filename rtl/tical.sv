@@ -129,6 +129,8 @@ module tical #(
   logic [7:0]   stream_bin;
   logic [15:0]  stream_re;
   logic [15:0]  stream_im;
+  logic [15:0]  stream_upper_re;
+  logic [15:0]  stream_upper_im;
   logic         spectrum_read;
   logic [8:0]   spectrum_bin_a;
   logic [8:0]   spectrum_bin_b;
@@ -165,6 +167,8 @@ module tical #(
     .stream_bin            (stream_bin),
     .stream_re             (stream_re),
     .stream_im             (stream_im),
+    .stream_upper_re       (stream_upper_re),
+    .stream_upper_im       (stream_upper_im),
     .spectrum_read         (spectrum_read),
     .spectrum_bin_a        (spectrum_bin_a),
     .spectrum_bin_b        (spectrum_bin_b),
@@ -231,22 +235,24 @@ module tical #(
   tical_peak #(
     .TONES (TONES)
   ) u_peak (
-    .clk           (clk),
-    .rst_n         (main_rst_n),
-    .scan_en       (scan_en),
-    .stream_valid  (stream_valid),
-    .stream_bin    (stream_bin),
-    .stream_re     (stream_re),
-    .stream_im     (stream_im),
-    .spectrum_done (spectrum_done),
-    .guard         (guard),
-    .tone_floor    (tone_floor),
-    .offset_limit  (offset_limit),
-    .offset_guard  (offset_guard),
-    .survey        (survey),
-    .list_valid    (list_valid),
-    .tone_bins     (tone_bins),
-    .offset_flag   (offset_flag)
+    .clk             (clk),
+    .rst_n           (main_rst_n),
+    .scan_en         (scan_en),
+    .stream_valid    (stream_valid),
+    .stream_bin      (stream_bin),
+    .stream_re       (stream_re),
+    .stream_im       (stream_im),
+    .stream_upper_re (stream_upper_re),
+    .stream_upper_im (stream_upper_im),
+    .spectrum_done   (spectrum_done),
+    .guard           (guard),
+    .tone_floor      (tone_floor),
+    .offset_limit    (offset_limit),
+    .offset_guard    (offset_guard),
+    .survey          (survey),
+    .list_valid      (list_valid),
+    .tone_bins       (tone_bins),
+    .offset_flag     (offset_flag)
   );
 
   // Readout and accumulators

@@ -30,6 +30,8 @@ module tical_fft (
   output logic [7:0]   stream_bin,
   output logic [15:0]  stream_re,
   output logic [15:0]  stream_im,
+  output logic [15:0]  stream_upper_re,
+  output logic [15:0]  stream_upper_im,
   input  logic         spectrum_read,
   input  logic [8:0]   spectrum_bin_a,
   input  logic [8:0]   spectrum_bin_b,
@@ -465,8 +467,11 @@ module tical_fft (
     end
   end
 
+  // The second output of each stage-9 butterfly is bin + 256
   assign stream_re = sum_re;
   assign stream_im = sum_im;
+  assign stream_upper_re = difference_re;
+  assign stream_upper_im = difference_im;
 
   // Serve spectrum reads
   logic [2:0] spectrum_select [3];

@@ -11,6 +11,8 @@ module tical_peak #(
   input  logic [7:0]         stream_bin,
   input  logic [15:0]        stream_re,
   input  logic [15:0]        stream_im,
+  input  logic [15:0]        stream_upper_re,
+  input  logic [15:0]        stream_upper_im,
   input  logic               spectrum_done,
 
   input  logic [4:0]         guard,
@@ -205,11 +207,43 @@ module tical_peak #(
     end
   end
 
+  // Take bin 256 from the first stage-9 butterfly beside bin 0
+  // Bin 256 is the butterfly's second output, so it never enters the stream,
+  // yet it is an offset bin and a tone there must raise the flag.
+  logic        upper_valid;
+  logic        upper_level_valid;
+  logic [15:0] upper_abs_re;
+  logic [15:0] upper_abs_im;
+  logic [15:0] upper_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_valid <= 1'b0;
+      upper_level_valid <= 1'b0;
+    end else begin
+      upper_valid <= stream_valid && stream_bin == 8'd0;
+      upper_level_valid <= upper_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (stream_valid && stream_bin == 8'd0) begin
+      upper_abs_re <= absolute(stream_upper_re);
+      upper_abs_im <= absolute(stream_upper_im);
+    end
+    if (upper_valid) begin
+      upper_level <= upper_abs_re > upper_abs_im ? upper_abs_re + (upper_abs_im >> 1)
+                                                 : upper_abs_im + (upper_abs_re >> 1);
+    end
+  end
+
   // Raise the offset flag from the level stage, two cycles after the bin
   logic offset_hit;
+  logic upper_hit;
   logic offset_seen;
 
   assign offset_hit = level_valid && level_near && level > {4'd0, spectrum_offset_limit, 4'd0};
+  assign upper_hit = upper_level_valid && upper_level > {4'd0, spectrum_offset_limit, 4'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,8 +251,8 @@ module tical_peak #(
       offset_flag <= 1'b0;
     end else if (spectrum_done) begin
       offset_seen <= 1'b0;
-      offset_flag <= offset_seen || offset_hit;
-    end else if (offset_hit) begin
+      offset_flag <= offset_seen || offset_hit || upper_hit;
+    end else if (offset_hit || upper_hit) begin
       offset_seen <= 1'b1;
     end
   end
