@@ -719,6 +719,7 @@ if args.clk_period is not None:
         stale_values = [args.default_period, args.default_period / 2]
     wrong = Counter()
     bounds = 0
+    handshake_bounds = []
     scan_delays = 0
     for mode, sdc in sorted(constraints.items()):
         for line in sdc.replace("\\\n", " ").splitlines():
@@ -729,6 +730,8 @@ if args.clk_period is not None:
                 value = float(re.search(r"-period ([0-9.]+)", line).group(1))
                 if not same(value, period):
                     wrong[f"func clk period {value:g}"] += 1
+            elif words[0] == "set_max_delay" and re.search(r" -to \[get_(cells|pins) ", line):
+                handshake_bounds.append((mode, float(words[-1])))
             elif words[0] == "set_max_delay":
                 bounds += 1
                 if not same(float(words[-1]), period):
@@ -746,6 +749,15 @@ if args.clk_period is not None:
     elif not bounds or not scan_delays:
         wrong[f"{bounds} set_max_delay and {scan_delays} scan input delays found"] += 1
     searched = f"; no {' or '.join(f'{value:g}' for value in stale_values)}" if stale_values else ""
+
+    # Hold the two handshake bounds to one value below the period, in func alone
+    handshake_values = sorted({value for _, value in handshake_bounds})
+    if [mode for mode, _ in handshake_bounds] != ["func", "func"] or len(handshake_values) != 1:
+        wrong[f"handshake bounds {handshake_bounds}, expected two equal ones in func"] += 1
+    elif not 0 < handshake_values[0] < period:
+        wrong[f"handshake bound {handshake_values[0]:g} not below the period"] += 1
+    else:
+        searched += f"; both handshake synchronizers at {handshake_values[0]:g} ns in func"
     report("sdc clock period", not wrong,
            f"{', '.join(f'{count} x {item}' for item, count in wrong.items())} against clk at {period:g} ns"
            if wrong else

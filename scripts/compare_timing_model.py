@@ -144,7 +144,7 @@ def read_constraints(path):
         text = file.read().replace("\\\n", " ")
     constraints = {"uncertainty": {}, "derate": {}, "load": {}, "input_clock": {}, "case": {},
                    "false_hold_ports": set(), "false_hold_clocks": set(), "false_to_ports": set(),
-                   "bounded_ports": set(), "bounded_clocks": set()}
+                   "bounded_ports": set(), "bounded_clocks": set(), "bounded_cells": set()}
     for line in text.splitlines():
         line = line.strip()
         if not line or line.startswith("#"):
@@ -193,6 +193,11 @@ def read_constraints(path):
             constraints["bounded_ports"].update(from_ports)
         elif command == "set_max_delay" and len(from_clocks) == len(to_clocks) == 1:
             constraints["bounded_clocks"].add((from_clocks[0], to_clocks[0]))
+        elif (command == "set_max_delay" and len(from_clocks) == 1 and end and not to_ports
+              and re.search(r"get_(cells|pins) ", end.group(1))):
+            # Bounds on internal registers, such as the handshake synchronizers,
+            # touch no port and leave the port timing alone
+            constraints["bounded_cells"].add(from_clocks[0])
         else:
             fail(f"the comparison cannot follow \"{line}\"")
     for mode in ("early", "late"):
