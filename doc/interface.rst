@@ -132,7 +132,7 @@ byte  content              use
 
 Frames are separated by at least one idle cycle, and the first valid byte after
 an idle cycle starts a frame. Valid bytes after the fourth, before the next
-idle cycle, belong to no frame. A frame that ends before its fourth byte is
+idle cycle, belong to no frame and are forwarded unchanged. A frame that ends before its fourth byte is
 discarded by every node.
 
 The node forwards every byte it parses, one cycle later, on ``ring_out_*``.
@@ -185,6 +185,7 @@ Registers
 
 All registers are 8 bits wide and in the main domain. A write to a read-only
 or unused address is ignored, and a read of an unused address returns 0.
+Bits outside a register's fields, and a read of WINDOW_DATA_HIGH, read as 0.
 
 =====  ==================  ======  =======  ===========================================
 addr   name                access  reset    fields
@@ -201,7 +202,7 @@ addr   name                access  reset    fields
 0x09   WINDOW_DATA_LOW     RW      0x00     low byte of the next window word
 0x0A   WINDOW_DATA_HIGH    WO               high byte; a write stores the word
 0x0B   TONE_SELECT         RW      0x00     bits 4:0, list slot 1 to TONES for TONE_BIN
-0x0C   TONE_BIN            RO      0x00     bin of the held list's selected slot, 0 if empty or no list
+0x0C   TONE_BIN            RO      0x00     bin of the held list's selected slot, 0 if the slot is empty, no list is held or TONE_SELECT is outside 1 to TONES
 0x0D   BLOCK_COUNT         RO      0x00     spectra completed, modulo 256
 0x0E   SKIPPED_SOLVES      RO      0x00     solves skipped, saturates at 255
 0x0F   SOLVE_COUNT         RO      0x00     solves completed, modulo 256
@@ -261,15 +262,17 @@ disturb the window SRAM. The window must therefore be loaded again after every
 Run control
 ~~~~~~~~~~~
 
-Setting RUN while the engine is idle starts it, and it begins with the next
-snapshot that arrives after that. If RUN is cleared and set again while a
+Changing RUN from 0 to 1 while the engine is idle starts it, and it begins
+with the next snapshot that arrives after that. A write that leaves RUN set
+neither restarts the engine nor re-arms the capture. If RUN is cleared and set again while a
 block is running, the engine goes on with the snapshot taken after that
 block's stage 1, which may have begun before RUN was set again. Clearing RUN lets the current block finish and starts no
 other. ACCUMULATE lets runs start. Clearing it lets the current run finish,
 including its solve. The held tone list can be read back in every block through
 TONE_SELECT and TONE_BIN. It changes only at the survey of a new run.
 RUN_ACTIVE rises at the survey and falls when the run's sums are complete,
-whether the solve then starts or is skipped.
+whether the solve then starts or is skipped. An averaging run in progress goes
+on when RUN is set again.
 
 
 Where requests meet
@@ -319,12 +322,20 @@ event                     what happens
                           ``smp_valid`` is ignored. The ring node's copy of the
                           reset clears at once. From the first ``ring_clk`` edge
                           after the fall, the node answers frames for this node
-                          with NOT_READY and executes none of them, withdraws an
-                          open request and reports it as DROPPED, and forwards all
-                          other frames.
+                          with NOT_READY and executes none of them, withdraws a
+                          request whose acknowledge it has not yet seen and
+                          reports it as DROPPED, and forwards all other frames.
+                          An access whose acknowledge the node has seen
+                          completes, a read with its data.
 ``ring_rst_n`` low        ``ring_out_valid`` is low. The main domain completes an
                           access whose request it has already seen, with the held
                           fields, or never starts it. No write is partial.
+                          Posted read data and a pending DROPPED report are
+                          cleared, so a read whose data has not come back must
+                          be repeated. WINDOW_ADDRESS reads the current pointer,
+                          which tells whether a WINDOW_DATA_HIGH write whose
+                          status byte the reset cut was stored. Repeating a
+                          stored one stores the word twice.
 after ``ring_rst_n``      the node neither parses nor forwards bytes until it has
                           seen an idle input cycle, so a frame cut by the reset is
                           never passed on as a shorter frame.

@@ -1133,8 +1133,8 @@ WINDOW_VALID is set                    pointer, adds it to the window  pointer, 
 =====================================  ==============================  ==============================
 
 Firmware that writes exactly 256 words after each WINDOW_ADDRESS write sees
-no difference. A word too many, such as a retried ring frame, now shows in
-STATUS.WINDOW_ERROR and leaves the window intact.
+no difference. A word too many now shows in STATUS.WINDOW_ERROR, and the
+window must then be loaded again from WINDOW_ADDRESS.
 
 The ECO
 ~~~~~~~

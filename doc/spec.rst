@@ -53,11 +53,13 @@ high. A cycle with ``smp_valid`` low, while a snapshot is being taken,
 restarts the snapshot at the next valid cycle, because a gap breaks the uniform
 sampling that the spur analysis relies on.
 
-The capture unit is armed when the engine starts and again as soon as stage 1
-of a block has read the capture memories. Once armed, it takes the next 64
+The capture unit is armed when the engine starts and again when stage 1 of a
+block has read the capture memories. Once armed, it takes the next 64
 consecutive valid cycles, and then holds the snapshot until it is armed again.
-A block starts when the engine is running, the previous block has finished and
-a snapshot is held. A block is numbered by the snapshot it transforms, and its
+A block starts two cycles after its snapshot's last bus cycle, or when the
+block before it ends if that is later. The capture unit takes the next
+snapshot from the bus cycle 258 cycles after a block starts, or from the first
+valid cycle after it. A block is numbered by the snapshot it transforms, and its
 result is called the spectrum of that block.
 
 Block timing
@@ -70,9 +72,11 @@ arriving without gaps, blocks start every 2,376 cycles, which is the sustained
 throughput of the block. The specification's bound is 2,380 cycles between two
 block starts, and the workload run prints the longest interval it sees.
 
-Because the capture unit is re-armed right after stage 1, the next snapshot is
-complete about 330 cycles into a block, long before the block ends. Back-to-back
-snapshots therefore start exactly 2,376 cycles, or 19,008 samples, apart.
+Because the capture unit is re-armed right after stage 1, the next snapshot's
+last bus cycle is 321 cycles into a block, long before the block ends. With samples
+arriving without gaps, the second snapshot after RUN is set starts 260 cycles
+after the first snapshot's last bus cycle, and every later one exactly 2,376
+cycles, or 19,008 samples, after the one before.
 
 Capture memories
 ~~~~~~~~~~~~~~~~
@@ -291,8 +295,9 @@ counts as 1.
 
 When the last block of a run has been accumulated, the solver starts, unless
 the coefficient port still holds unsent words from the previous solve. In that
-case the solve is skipped, and ``SKIPPED_SOLVES`` counts it. The spectrum that
-completes while the solver works is the next run's survey. A run starts at the
+case the solve is skipped, and ``SKIPPED_SOLVES`` counts it. While
+``CTRL.ACCUMULATE`` stays set, the spectrum after a run's last one is the next
+run's survey. A run starts at the
 first spectrum that completes with ``CTRL.ACCUMULATE`` set and the solver
 idle.
 
@@ -364,7 +369,7 @@ gives ``Z_c = o * WSUM / 2^20`` in each block.
 
 A result has data when its denominator is nonzero. A result without data is
 not sent as zero: the channel's last value that had data is sent again, or zero
-before the first one. Gain error and skew are relative to the mean of the eight
+before the first one since ``rst_n``. Gain error and skew are relative to the mean of the eight
 channels, so they add up to zero over the channels apart from rounding. A
 positive skew means that the channel samples late.
 
