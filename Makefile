@@ -7,12 +7,12 @@ include scripts/fuse_bank.mk
 THREADS ?= 8
 CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci model-test function function-160 sim tones-check flow-ci signoff signoff-grade
+.PHONY: test ci model-test function function-160 sim tones-check extra-cases flow-ci signoff signoff-grade
 
 # Run what continuous integration runs
 test: ci
 
-ci: model-test function function-160 unit-tests keepout-clearance fuse-bank-standin flow-ci
+ci: model-test function function-160 extra-cases unit-tests keepout-clearance fuse-bank-standin flow-ci
 
 # Test the reference model
 model-test:
@@ -38,6 +38,10 @@ sim:
 # Compare the smallest and largest tone counts with the reference model
 tones-check:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/tones_check.sh $(PROJECT_ROOT)/build/tones
+
+# Run the extra cases under the bench runs that carry them, at 16 and 24 tones
+extra-cases:
+	SIM_BENCH="$(SIM_BENCH)" bash scripts/extra_cases.sh $(PROJECT_ROOT)/build/extra
 
 # Rebuild both outlines of both grades to GDS, run the sign-off command and every own check
 # The grades build in folders of their own, so they run side by side on half

@@ -586,6 +586,29 @@ def test_tone_at_64_raises_offset_flag():
     assert listed(record["bins"]) == [13]
 
 
+# Bin 256 leaves the peak search's stream but is read by the offset group
+def test_tone_at_256_raises_offset_flag():
+    progress("tone at bin 256 with a flat window")
+    assert model.offset_flag(spectrum_with({256: 161}), offset_guard=0, offset_limit=10)
+    assert not model.offset_flag(spectrum_with({256: 160}), offset_guard=0, offset_limit=10)
+
+    # Keep the window flat, since a Hann window leaks the tone into bin 255
+    window = model.flat_window()
+    snapshots = model.make_snapshots(3, [(37, 800, 0.4), (256, 600, 0.9)], noise=0.5, seed=5)
+    for samples in snapshots:
+        spectrum = model.fft512(samples, window)
+        spectrum[256] = (0, 0)
+        assert not model.offset_flag(spectrum, offset_guard=8, offset_limit=16)
+
+    tical = model.Tical(average=1, guard=2, window=window)
+    events = tical.process(snapshots)
+    record = scenarios.solves(events)[-1]
+    assert all(event["offset_flag"] for event in events)
+    assert record["count0"] == 0
+    assert not record["offset_data"]
+    assert listed(record["bins"]) == [37]
+
+
 def test_last_valid_values_are_sent():
     progress("clean run, tone at 67 with D 4, input below the floor, weak tone at 67")
     tical, events, mismatch = scenarios.case_last_valid(3)

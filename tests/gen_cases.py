@@ -14,6 +14,7 @@ import scenarios
 import tical_model as model
 
 CASES = os.path.join(ROOT, "tests", "cases")
+EXTRA = os.path.join(ROOT, "tests", "extra")
 COMMAND = "python3 tests/gen_cases.py"
 
 # Cycles between snapshot starts in the bench
@@ -784,6 +785,70 @@ def case_window():
     return case
 
 
+# Tone exactly at bin 256, which the offset group reads but the peak search's stream leaves out
+# The window is flat because a Hann window leaks the tone into bin 255,
+# which raises the offset flag even without bin 256.
+NYQUIST_PHASE_LIMIT = 0.5
+
+
+def case_nyquist():
+    case = Case("nyquist", "tone at bin 37 with channel offsets, then the same input with a tone"
+                           " exactly at bin 256, flat window")
+    generator = numpy.random.default_rng(135)
+    offsets = generator.uniform(5, 20, model.CHANNELS) * generator.choice([-1, 1], model.CHANNELS)
+    mismatch = (offsets, numpy.zeros(model.CHANNELS), numpy.zeros(model.CHANNELS))
+    phase = generator.uniform(0, 2 * math.pi)
+    nyquist_phase = generator.uniform(0, 2 * math.pi)
+    assert abs(math.cos(nyquist_phase)) >= NYQUIST_PHASE_LIMIT, nyquist_phase
+    window = model.flat_window()
+    first_segment = case.segment(window, average=1, guard=2)
+    clean = model.make_snapshots(3, [(37, 800, phase)], *mismatch, noise=0.5, seed=135)
+    loaded = model.make_snapshots(3, [(37, 800, phase), (256, 600, nyquist_phase)], *mismatch,
+                                  noise=0.5, seed=136, start=3 * model.SNAPSHOT_SPACING)
+    case.add(clean)
+    case.add(loaded)
+    case.run_model()
+
+    # Offsets of the clean run
+    first, second = solved(case)
+    assert_estimates(first, mismatch, 37)
+    assert listed(first["bins"]) == [37] and first["count0"] == 2
+    offset_error = max(abs(result[0] / 256 - offset) for result, offset in zip(first["results"], offsets))
+    assert offset_error <= 0.4, offset_error
+
+    # The flag in every block with the tone, and the clean run's offsets sent again
+    blocks = case.blocks()
+    assert not any(block.event["offset_flag"] for block in blocks[:3])
+    assert all(block.event["offset_flag"] for block in blocks[3:])
+    assert all(0 in block.event["skipped_groups"] for block in blocks[4:])
+    assert second["count0"] == 0 and not second["offset_data"] and second["tone_data"]
+    assert listed(second["bins"]) == [37]
+    assert [r[0] for r in second["results"]] == [r[0] for r in first["results"]]
+    assert_estimates(second, mismatch, 37, offsets=False)
+
+    # Check that bin 256 alone raises the flag and that missing it would move every offset
+    registers = first_segment.registers
+    limit = 16 * registers[OFFSET_LIMIT]
+    total = [(0, 0)] * model.CHANNELS
+    for index, block in enumerate(blocks):
+        spectrum = model.fft512(block.samples, window)
+        level = model.magnitude(*spectrum[256])
+        assert (level > limit) == (index >= 3), (index, level, limit)
+        if index >= 4:
+            amplitudes, _ = model.readout_group(spectrum, 0, registers[SKIP_FRACTION])
+            total = [(re + a_re, im + a_im) for (re, im), (a_re, a_im) in zip(total, amplitudes)]
+        spectrum[256] = (0, 0)
+        assert not model.offset_flag(spectrum, registers[OFFSET_GUARD], registers[OFFSET_LIMIT])
+    missed, _ = model.solve([total], [], 2, sum(window))
+    shifts = [result[0] / 256 - offset for result, offset in zip(missed, offsets)]
+    expected = [600 * math.cos(nyquist_phase) * (-1) ** c for c in range(model.CHANNELS)]
+    progress(f"  without bin 256 the offsets would move by {min(map(abs, shifts)):.1f} to"
+             f" {max(map(abs, shifts)):.1f} LSB")
+    assert all(abs(shift - value) <= 1.0 for shift, value in zip(shifts, expected)), shifts
+    assert min(map(abs, shifts)) >= 600 * NYQUIST_PHASE_LIMIT - 1.0
+    return case
+
+
 # Runs without case data, which read only the tone count
 def write_tones_only(name, note):
     folder = os.path.join(CASES, name)
@@ -870,6 +935,11 @@ MAKERS = {
     "window": case_window,
 }
 
+# Cases outside the default set, written only when named
+EXTRA_MAKERS = {
+    "nyquist": case_nyquist,
+}
+
 # Runs whose folder holds the tone count alone
 REGISTER_RUNS = {
     "ring": "register ring, tone count only",
@@ -880,28 +950,32 @@ REGISTER_RUNS = {
 def main(arguments):
     global TONES, CASES, COMMAND
     parser = argparse.ArgumentParser(description="write the testbench cases")
-    parser.add_argument("--case", choices=sorted(MAKERS) + sorted(REGISTER_RUNS) + ["workload"],
-                        action="append")
+    parser.add_argument("--case", choices=sorted(MAKERS) + sorted(REGISTER_RUNS) + ["workload"]
+                        + sorted(EXTRA_MAKERS), action="append")
     parser.add_argument("--tones", type=int, default=TONES, choices=range(8, 25), metavar="N",
                         help="tone count of the design, 8 to 24 (default %(default)s)")
-    parser.add_argument("--out", default=CASES, metavar="DIR",
-                        help="folder of the case folders (default tests/cases)")
+    parser.add_argument("--out", metavar="DIR",
+                        help="folder of the case folders (default tests/cases, and tests/extra"
+                             " for an extra case)")
     options = parser.parse_args(arguments)
     names = options.case or sorted(MAKERS) + sorted(REGISTER_RUNS) + ["workload"]
 
-    # Set the tone count and the output folder for every case
+    # Set the tone count for every case
     TONES = options.tones
-    CASES = os.path.abspath(options.out)
     if TONES != 16:
         COMMAND = f"{COMMAND} --tones {TONES}"
-    progress(f"{TONES} tones, cases in {CASES}")
+    progress(f"{TONES} tones")
 
+    default = CASES
     for name in names:
-        progress(f"case {name}")
+        CASES = os.path.abspath(options.out or (EXTRA if name in EXTRA_MAKERS else default))
+        progress(f"case {name} in {CASES}")
         if name == "workload":
             write_workload()
         elif name in REGISTER_RUNS:
             write_tones_only(name, REGISTER_RUNS[name])
+        elif name in EXTRA_MAKERS:
+            EXTRA_MAKERS[name]().write()
         else:
             MAKERS[name]().write()
     return 0
