@@ -39,12 +39,37 @@ set setup_margin 0
 if {[info exists ::env(SETUP_SLACK_MARGIN)]} {
     set setup_margin $::env(SETUP_SLACK_MARGIN)
 }
-set setup_slack [sta::worst_slack_cmd max]
+
+# Take the worst setup slack apart from the handshake crossings
+# The constraints bound the two handshake synchronizers' data pins at 0.8 ns,
+# which leaves them about 0.1 ns of slack and no room for a margin. They
+# would otherwise hold every repair round open and stop the power recovery,
+# which cannot change them, so the margin is judged without them. They are
+# repaired like any other endpoint, and the sign-off holds them to the bound.
+set handshake_pins [lmap pin [get_pins {u_regs.u_request_sync.stage$*/D u_ring_node.u_acknowledge_sync.stage$*/D}] {
+    get_full_name $pin
+}]
+if {[llength $handshake_pins] != 2} {
+    puts "eco: FAIL [llength $handshake_pins] handshake synchronizer pins found, expected 2"
+    exit 1
+}
+proc margin_slack {} {
+    set worst 1.0
+    foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+        if {[get_full_name [$path pin]] ni $::handshake_pins} {
+            set worst [expr {min($worst, [$path slack])}]
+        }
+    }
+    return $worst
+}
+
+set setup_slack [margin_slack]
 set hold_slack [sta::worst_slack_cmd min]
 set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                             + [sta::max_fanout_violation_count]}]
-puts [format "eco: before setup %.3f ns (margin %.2f ns), hold %.3f ns, %d slew, capacitance or fanout misses" \
-          [expr {$setup_slack * 1e9}] $setup_margin [expr {$hold_slack * 1e9}] $electrical_count]
+puts [format "eco: before setup %.3f ns (margin %.2f ns), handshake crossings %.3f ns, hold %.3f ns, %d slew, capacitance or fanout misses" \
+          [expr {$setup_slack * 1e9}] $setup_margin [expr {[sta::worst_slack_cmd max] * 1e9}] \
+          [expr {$hold_slack * 1e9}] $electrical_count]
 
 # Leave a clean design as it is
 # ECO_RECOVER_POWER, a percentage, has the stage give the setup slack above
@@ -84,7 +109,7 @@ proc net_pins {} {
 for {set round 1} {$round <= 3} {incr round} {
     if {$round > 1} {
         set_case_analysis 0 [get_ports scan_en]
-        set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+        set setup_slack [expr {[margin_slack] * 1e9}]
         set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
         if {$setup_slack >= $setup_margin - 0.005 && $hold_slack >= 0} {
             break
@@ -128,14 +153,14 @@ for {set round 1} {$round <= 3} {incr round} {
         # 0.01 ns higher, up to five times. A layout whose worst slack is not
         # above the aim has no slack to give back (run power-1.8).
         set target [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
-        set slack_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+        set slack_before [expr {[margin_slack] * 1e9}]
         if {$slack_before < $target + 0.01} {
             puts [format "eco: no power recovery, worst setup %.3f ns is not above the aim of %.2f ns" \
                       $slack_before $target]
         }
         for {set try 1} {$try <= 5 && $slack_before >= $target + 0.01} {incr try} {
             repair_timing -recover_power $recover_power -setup_margin $target
-            set slack_after [expr {[sta::worst_slack_cmd max] * 1e9}]
+            set slack_after [expr {[margin_slack] * 1e9}]
             puts [format "eco: power recovery aimed at %.2f ns, worst setup %.3f ns before and %.3f ns after" \
                       $target $slack_before $slack_after]
             if {$slack_after < $slack_before - 0.001} {
@@ -197,8 +222,8 @@ for {set round 1} {$round <= 3} {incr round} {
     # Report the repaired design
     set_case_analysis 0 [get_ports scan_en]
     eco_parasitics $out_dir eco_output
-    puts [format "eco: after setup %.3f ns, hold %.3f ns, %d slew misses" \
-              [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
-              [sta::max_slew_violation_count]]
+    puts [format "eco: after setup %.3f ns apart from the handshake crossings, %.3f ns with them, hold %.3f ns, %d slew misses" \
+              [expr {[margin_slack] * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}] \
+              [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::max_slew_violation_count]]
 }
 orfs_write_db $out_dir/6_1_fill.odb
