@@ -60,7 +60,7 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 HANDOFF_TARGETS = $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 .PHONY: handoff $(HANDOFF_TARGETS) handoff-collect handoff-abstract handoff-timing handoff-equivalence \
-        check-handoff handoff-model-check handoff-compare abstract-records
+        check-handoff handoff-model-check handoff-clocks handoff-compare abstract-records
 
 # Make the wide outline's views first
 # The narrow outline's check compares its pins with the wide abstract.
@@ -79,6 +79,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-equivalence HANDOFF_OUTLINE=$*
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk check-handoff HANDOFF_OUTLINE=$*
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-model-check HANDOFF_OUTLINE=$*
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk handoff-clocks HANDOFF_OUTLINE=$*
 
 # Collect the layout, constraints, parasitics, fill net list and spare-cell list
 # The own extraction with the fill is brought up to date with the layout
@@ -183,6 +184,24 @@ handoff-model-check:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call time_ports,$(corner)))
 	cd $(PROJECT_ROOT) && python3 scripts/compare_timing_model.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	    --corners $(HANDOFF_CORNERS) --table $(HANDOFF_WORK)/model_check.csv
+
+# Measure the clock arrivals and the handshake crossings at the slow and fast corners
+# The layout is timed with the parasitics of the views, one corner a session,
+# and the integration notes take their clock figures from these reports.
+CLOCK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+define report_clocks
+	cd $(PROJECT_ROOT) && CLK_PERIOD_NS=$(CLK_PERIOD_NS) SCAN_ENABLE_FREE=1 CLOCK_CORNER=$(1) \
+	CLOCK_LIBS="$(call corner_libs,$(1))" CLOCK_DB=$(HANDOFF_LAYOUT)/6_final.odb CLOCK_SDC=$(FUNC_SDC) \
+	CLOCK_SPEF=$(HANDOFF_DIR)/tical_$(1).spef CLOCK_REPORT=$(HANDOFF_WORK)/clocks_$(1).txt \
+	$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/clock_report.tcl > $(HANDOFF_WORK)/clocks_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/clocks_$(1).log; exit 1; }
+	grep "^clock_report:" $(HANDOFF_WORK)/clocks_$(1).log
+
+endef
+
+handoff-clocks:
+	rm -f $(HANDOFF_WORK)/clocks_*
+	$(foreach corner,$(CLOCK_CORNERS),$(call report_clocks,$(corner)))
 
 # Compare the abstract of both outlines with release 1.4
 # Each record keeps the die, the pins and the abstract of one level of
