@@ -32,9 +32,15 @@ proc figure {name value} {
 
 # Take the register arrivals that the port budgets count from
 # Each is midway between the early and the late arrival, as the constraints'
-# mean_clock_arrival takes it.
+# mean_clock_arrival takes it. The SRAM clock pins, which the tree clocks
+# early on purpose, are left out here and measured on their own below.
 foreach clock {clk ring_clk} {
-    set arrivals [dict values [dict get [::clock_arrival::sinks $clock] $corner]]
+    set arrivals {}
+    dict for {pin arrival} [dict get [::clock_arrival::sinks $clock] $corner] {
+        if {![string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+            lappend arrivals $arrival
+        }
+    }
     if {[llength $arrivals] == 0} {
         fail "no register of $clock"
     }
