@@ -7,7 +7,7 @@ include scripts/fuse_bank.mk
 THREADS ?= 8
 CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci model-test function function-160 sim tones-check extra-cases flow-ci signoff signoff-grade
+.PHONY: test ci model-test function function-160 sim tones-check extra-cases clock-figures flow-ci signoff signoff-grade
 
 # Run what continuous integration runs
 test: ci
@@ -42,6 +42,13 @@ tones-check:
 # Run the extra cases under the bench runs that carry them, at 16 and 24 tones
 extra-cases:
 	SIM_BENCH="$(SIM_BENCH)" bash scripts/extra_cases.sh $(PROJECT_ROOT)/build/extra
+
+# Write the integration notes' clock and timing-model tables from both grades' hand-offs
+# FIGURES_RUN names the run that made the views, for the tables' header.
+clock-figures:
+	@[ -n "$(FIGURES_RUN)" ] || { echo "clock-figures: set FIGURES_RUN to the run that made the views"; exit 1; }
+	python3 scripts/clock_figures.py --build $(PROJECT_ROOT)/build --run $(FIGURES_RUN) \
+	    --clocks-out doc/clock_figures.rst --models-out doc/model_figures.rst
 
 # Rebuild both outlines of both grades to GDS, run the sign-off command and every own check
 # The grades build in folders of their own, so they run side by side on half

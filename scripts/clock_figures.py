@@ -50,9 +50,11 @@ def read_liberty(path):
             name, separator = tokens[position], tokens[position + 1]
             position += 2
             if separator == ":":
-                end = tokens.index(";", position)
-                attributes[name] = " ".join(word.strip('"') for word in tokens[position:end])
-                position = end + 1
+                # A simple attribute holds one value, and its semicolon may be missing
+                attributes[name] = tokens[position].strip('"')
+                position += 1
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
             elif separator == "(":
                 end = tokens.index(")", position)
                 values = [word.strip('"') for word in tokens[position:end] if word != ","]
