@@ -50,13 +50,14 @@ set_output_delay {*}$main_clock -min 0.0 $coefficient_outputs
 # An access must close within 8 ring_clk cycles, so three clk periods and the
 # request and acknowledge crossings must fit into two ring_clk periods
 # (specification, section Register-ring crossing). Each of the two crossings
-# is bounded at 0.8 ns, so the timing holds up to a clk period of 12.8 ns with
-# ring_clk at 50 MHz. The bound ends at the data pin alone, since scan_en
-# reaches the same flip-flop from a clk budget. A pattern that finds no
-# synchronizer stops the run, because the bound would otherwise fall on every
-# crossing.
+# is bounded at 1.25 ns, so the timing holds up to a clk period of 12.5 ns
+# with ring_clk at 50 MHz, and the crossings keep about 0.5 ns of slack for a
+# metal-only change, as the clocked paths keep 0.2 ns. The bound ends at the
+# data pin alone, since scan_en reaches the same flip-flop from a clk budget.
+# A pattern that finds no synchronizer stops the run, because the bound would
+# otherwise fall on every crossing.
 set ring_period [get_property [get_clocks ring_clk] period]
-set longest_clk_period 12.8
+set longest_clk_period 12.5
 set handshake_bound [format %.3f [expr {(2 * $ring_period - 3 * $longest_clk_period) / 2}]]
 set request_stage [get_pins {u_regs.u_request_sync.stage$*/D}]
 set acknowledge_stage [get_pins {u_ring_node.u_acknowledge_sync.stage$*/D}]

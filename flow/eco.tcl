@@ -41,11 +41,13 @@ if {[info exists ::env(SETUP_SLACK_MARGIN)]} {
 }
 
 # Take the worst setup slack apart from the handshake crossings
-# The constraints bound the two handshake synchronizers' data pins at 0.8 ns,
-# which leaves them about 0.1 ns of slack and no room for a margin. They
-# would otherwise hold every repair round open and stop the power recovery,
-# which cannot change them, so the margin is judged without them. They are
-# repaired like any other endpoint, and the sign-off holds them to the bound.
+# The constraints bound the two handshake synchronizers' data pins at a fixed
+# delay (Register ring). Their slack against it is not clock slack: each is a
+# direct flip-flop to flip-flop path that the repairs can barely change and
+# the power recovery cannot give back. Judged with them, the margin could
+# hold every repair round open and stop the recovery, as at a 0.8 ns bound,
+# so it is judged without them. They are repaired like any other endpoint,
+# and the sign-off holds them to the bound.
 set handshake_pins [lmap pin [get_pins {u_regs.u_request_sync.stage$*/D u_ring_node.u_acknowledge_sync.stage$*/D}] {
     get_full_name $pin
 }]
