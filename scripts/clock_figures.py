@@ -98,6 +98,7 @@ def find_pin(library, name):
 
 
 # Take the first value of a table, that is at the smallest slew and load
+# Of several tables or arcs, the largest value is taken.
 def first_value(timing, tables):
     values = []
     for child in timing[3]:
@@ -116,9 +117,9 @@ def arc(library, pin_name, timing_type, tables, related="clk"):
     arcs = [child for child in pin[3] if child[0] == "timing"
             and child[2].get("timing_type") == timing_type
             and child[2].get("related_pin", related) == related]
-    if len(arcs) != 1:
-        fail(f"{pin_name}: {len(arcs)} arcs of type {timing_type}")
-    return first_value(arcs[0], tables)
+    if not arcs:
+        fail(f"{pin_name}: no arc of type {timing_type}")
+    return max(first_value(timing, tables) for timing in arcs)
 
 
 def cells(values, digits=3):
