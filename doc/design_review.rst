@@ -160,8 +160,12 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        accumulated coherently as an offset.
      - serious
      - The offset flag, raised by any line within D of a multiple of 64 above
-       ``OFFSET_LIMIT``, skips the offset group in that block.
-     - ``+test=offset`` (tone at bin 64 with D = 4); model test
+       ``OFFSET_LIMIT``, skips the offset group in that block. From release
+       1.9 the flag also takes bin 256, the second output of the first
+       stage-9 butterfly, which the offset group reads.
+     - ``+test=offset`` (tone at bin 64 with D = 4); extra case ``nyquist``
+       (tone exactly at bin 256 through a flat window, which fails on the
+       RTL before release 1.9, run ``nyquist-case-1.9``); model tests
    * - R2-3
      - A correction with no data is sent as zero or as 0/0 and replaces a good
        one.
@@ -635,6 +639,20 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        that it changes (specification, section Metal fill).
      - The fill-repeat check with its net list (run ``signoff-1.8``); the
        stage on a given list gives the same fill (run ``fill-keepback-1.8``)
+   * - CK-1
+     - The longest ``clk`` period of each layout was measured on release
+       1.5's layouts, and the one-period bound on every crossing guaranteed
+       the ring timing only up to 8.57 ns, so a later layout could miss the
+       stated range.
+     - serious
+     - The constraints bound the request and the acknowledge crossing at
+       1.25 ns each, so three periods of 12.5 ns and both crossings fit into
+       two ``ring_clk`` periods in every layout that passes sign-off
+       (specification, section Register-ring crossing). The integration
+       notes take their clock figures from the delivered layouts.
+     - The sign-off's path-delay timing of every layout; the hand-off's
+       clock report of both crossings and the view check of the bounds
+       (runs ``signoff-1.9-final`` and ``handoff-1.9``)
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the

@@ -69,16 +69,15 @@ levels                                  ``tical``,              ``tical_160``, `
 shortest ``clk`` period                 7.142 ns                6.25 ns
 ``clk`` over ``ring_clk``, shortest     0.357                   0.3125
 longest ``clk`` period, RTL             below 13.333 ns         below 13.333 ns
-longest ``clk`` period, layout          12.8 ns (78 MHz)        12.5 ns (80 MHz)
+longest ``clk`` period, layout          12.5 ns (80 MHz)        12.5 ns (80 MHz)
 scan input delay in mode ``func``       3.571 ns                3.125 ns
 ======================================  ======================  ==============================================
 
 The RTL bound is two thirds of the ``ring_clk`` period, and the period must
-stay strictly below it. The layout bounds come from the two crossings' delays
-at the slow corner (run ``signoff-1.5``), 1.48 to 1.51 ns together in
-``tical``, ``tical_narrow`` and ``tical_160`` and 2.40 ns in
-``tical_narrow_160``. For the 160 MHz grade the table gives the narrow
-outline's bound, and the wide outline allows up to 12.8 ns.
+stay strictly below it. The layout bound holds in every layout because the
+constraints bound the request and the acknowledge crossing at 1.25 ns each at
+the slow corner, so three ``clk`` periods and both crossings fit into two
+``ring_clk`` periods (specification, section Register-ring crossing).
 
 The tester changes ``scan_in`` and ``scan_en`` at mid-cycle, so the
 constraints of mode ``func``, and the timing models made from them, give both

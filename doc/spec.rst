@@ -403,9 +403,7 @@ clock          period    use
 ``clk``        7.142 ns  every unit but the ring node, 140 MHz grade
 ``clk``        6.25 ns   every unit but the ring node, 160 MHz grade
 ``ring_clk``   20 ns     ring node; asynchronous to ``clk``
-``clk``, slow  12.8 ns   longest period in ``tical``, ``tical_narrow`` and
-                         ``tical_160`` (Register-ring crossing)
-``clk``, slow  12.5 ns   longest period in ``tical_narrow_160``
+``clk``, slow  12.5 ns   longest period in every layout (Register-ring crossing)
 both, shift    40 ns     scan shift at 25 MHz
 =============  ========  ===============================================
 
@@ -456,17 +454,15 @@ The main domain answers each edge of the request within three ``clk`` cycles
 periods fit into two ``ring_clk`` periods, each half of the round trip takes
 at most four ``ring_clk`` cycles, so an access closes within 8 cycles and a
 reset of four ``ring_clk`` cycles finds every handshake idle. Each half also
-carries both crossings' register delay, wire and setup, each taken as the
-bound of one ``clk`` period less the crossing's slack at the slow corner. In
-the layouts of release 1.5 the request and the acknowledge take 0.79 and
-0.73 ns in ``tical``, 0.74 and 0.74 ns in ``tical_narrow``, 0.75 and 0.76 ns
-in ``tical_160``, and 0.78 and 1.62 ns in ``tical_narrow_160`` (run
-``signoff-1.5``). The acknowledge of ``tical_narrow_160`` is slow because its
-flip-flop drives about 0.13 pF to the ring node without a buffer. Three
-``clk`` periods and both crossings (1.51, 1.48, 1.51 and 2.40 ns) must fit
-into two ``ring_clk`` periods. At a 50 MHz ``ring_clk`` the first three
-layouts therefore hold the ring timing up to a ``clk`` period of 12.8 ns
-(78 MHz), and ``tical_narrow_160`` up to 12.5 ns (80 MHz). A slower main clock
+carries both handshake crossings, that is register delay, wire and setup at
+the slow corner from the ring node's request register to the first flip-flop
+of the main domain's request synchronizer, and from the acknowledge register
+to the first flip-flop of the ring node's synchronizer. The constraints bound
+each of the two at 1.25 ns, so three ``clk`` periods of 12.5 ns and both
+crossings fit into two ``ring_clk`` periods (3 x 12.5 + 2 x 1.25 = 40 ns). Every
+layout that passes sign-off therefore holds the ring timing up to a ``clk``
+period of 12.5 ns (80 MHz) at a 50 MHz ``ring_clk``. The other paths between
+the domains keep the bound of one ``clk`` period. A slower main clock
 keeps an access open longer, and frames 8 cycles apart can then come back
 BUSY, so for bring-up you slow ``ring_clk`` down with ``clk``. Beyond one
 ``ring_clk`` period, a reset of four ``ring_clk`` cycles can also end before
