@@ -665,6 +665,8 @@ never touches the other's build. Its steps are:
    setup-repair buffers where the worst slack lies above that aim (a
    recovery that the router took back whole is tried again 0.01 ns higher,
    run ``power-1.8``), repairs setup to the margin and hold with 0.02 ns,
+   judging the margin without the two handshake crossings, whose slack is
+   taken against their own bound (section Register-ring crossing),
    on the scan paths too, and mends every data net whose slew at the slow
    corner exceeds about a tenth of the clock period (``ECO_MAX_SLEW``,
    0.70 ns at 140 MHz and 0.62 ns at 160 MHz), then the spare groups, placed in the
