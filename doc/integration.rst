@@ -41,11 +41,11 @@ grade                   levels                            ``clk``      sample ra
 ======================  ================================  ===========  ===========================
 
 Each grade is signed off at its own period only, and its figures below are
-those of that period. Both grades are built from the release 1.5 RTL by the
-same flow, but each has its own netlist, so each has its own models and masks.
-Over the workload's running section ``tical_160`` draws 45.616 mW against
-40.205 mW for ``tical`` (run ``signoff-1.5``), because a block takes about the
-same energy in a shorter time.
+those of that period. Both grades are built from the same RTL by the same
+flow, but each has its own netlist, so each has its own models and masks.
+Over the workload's running section ``tical_160`` draws 45.610 mW against
+39.582 mW for ``tical`` (sign-off without fill, run ``signoff-1.9-final``),
+because a block takes about the same energy in a shorter time.
 
 
 Delivered views
@@ -96,7 +96,8 @@ view                   160 MHz grade against 140 MHz
                        layout and constraints, with the same pins and area
 ``tical_CORNER.spef``  own parasitics, from the grade's route
 ``tical_func.sdc``     ``clk`` at 6.25 ns, crossing and reset bounds at 6.25 ns, scan inputs
-                       at 3.125 ns, every port budget as at 140 MHz
+                       at 3.125 ns, every port budget and both handshake bounds (1.25 ns)
+                       as at 140 MHz
 ``tical_shift.sdc``    the same 25 MHz clocks, crossing bounds at 6.25 ns
 ``tical.v``,           own netlist from the grade's synthesis, with its own cells, instance
 ``tical.pg.v``         names and spare cells
@@ -116,6 +117,37 @@ obstructions. The record holds no antenna data, and each layout routes its
 own wires to the pins, so the comparison lists the antenna data that the LEF
 carries. If your top runs an antenna check across the block's edge, run it
 with the LEF of the level that you use.
+
+
+Release 1.9 views
+-----------------
+
+Release 1.9 builds all four layouts again from new RTL (the offset flag
+takes bin 256) and constraints (the handshake crossings bounded at 1.25 ns),
+with release 1.8's floorplan, keep-out clearance, trees, margins and fill
+rules. Against release 1.8 the views change as follows:
+
+=========================  ======================================================================
+view                       release 1.9 against release 1.8
+=========================  ======================================================================
+``tical.lef``              the same size, pins and obstructions (release 1.4's records)
+``tical_CORNER.lib``       arcs and clock tree delays of the new layout, from parasitics
+                           with the fill
+``tical_CORNER.spef``      the own extraction of the new layout with the fill as ground wiring
+``tical_func.sdc``         two new ``set_max_delay`` of 1.25 ns, on the data pins of the
+                           request and acknowledge synchronizers' first flip-flops
+``tical.v``,               new in every layout: the peak search's bin-256 check, new clock
+``tical.pg.v``             cells and repair buffers, each netlist proved equal to the RTL
+``tical.gds``              new placement, route and fill
+``tical_fill_nets.txt``    the nets whose fill was kept back in the new layout
+``tical_spares.csv``       new places of the spare groups
+=========================  ======================================================================
+
+Run ``handoff-1.9`` checked the views of all four layouts of commit
+``86d7b0e`` (40, 42, 40 and 42 items), proved each netlist equal to the RTL,
+found every timing model within 7.8 ps of the block's own timing with fill,
+and found each LEF's size, pins and obstructions equal to release 1.4's
+records.
 
 
 Release 1.8 views
@@ -313,24 +345,26 @@ at 50 MHz the main clock can therefore run in these ranges:
      - scan input delay in ``func``, ns
    * - ``tical``
      - 7.142
-     - 12.8
+     - 12.5
      - 3.571
    * - ``tical_narrow``
      - 7.142
-     - 12.8
+     - 12.5
      - 3.571
    * - ``tical_160``
      - 6.25
-     - 12.8
+     - 12.5
      - 3.125
    * - ``tical_narrow_160``
      - 6.25
      - 12.5
      - 3.125
 
-The longest period is that at which three ``clk`` periods and the delays of
-both crossings still fit into two ``ring_clk`` periods, from the crossings'
-delays at the slow corner in run ``signoff-1.5``.
+The longest period is the one at which three ``clk`` periods and the two
+handshake crossings fit into two ``ring_clk`` periods. The constraints bound
+each crossing at 1.25 ns at the slow corner, and the sign-off holds every
+layout to that bound. Each layout's crossings are in the table of clock
+figures below.
 
 The scan input delay is half the ``clk`` period, since the tester changes
 ``scan_in`` and ``scan_en`` at mid-cycle. Scan shift runs both clocks at
@@ -338,45 +372,17 @@ The scan input delay is half the ``clk`` period, since the tester changes
 
 The clock latency inside the block is long, and you must plan the top's
 clock for it. Each layout has its own tree, so a top that changes level must
-take its clock figures from that level's models. The figures below are the
-mean arrivals at the registers that the sign-off measures on each layout, and
-the SRAM lead comes from the clock check of the own checks, both in run
-``signoff-1.5``.
+take its clock figures from that level's models. The table below is measured
+on the delivered layouts with the parasitics of their views, at the slow and
+the fast corner (``make handoff``, step ``handoff-clocks``, run
+``handoff-1.9``, tables written by ``make clock-figures``). An arrival at the
+registers is the mean over the rising-edge registers of that clock, each
+taken midway between its early and late arrival, as the port budgets of the
+constraints count it. The spread is the latest less the earliest ``clk``
+arrival, and the SRAM clock lead is the register mean less each SRAM clock
+pin's arrival. A crossing's delay is its bound less its slack.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 32 17 17 17 17
-
-   * - figure
-     - ``tical``
-     - ``tical_narrow``
-     - ``tical_160``
-     - ``tical_narrow_160``
-   * - ``clk`` at the registers, slow, ns
-     - 1.621
-     - 1.380
-     - 1.503
-     - 1.603
-   * - ``clk`` at the registers, fast, ns
-     - 0.734
-     - 0.646
-     - 0.666
-     - 0.743
-   * - ``ring_clk`` at the registers, slow, ns
-     - 0.765
-     - 0.516
-     - 0.755
-     - 0.642
-   * - ``clk`` register skew, ns
-     - 0.164
-     - 0.175
-     - 0.125
-     - 0.297
-   * - SRAM clock lead at slow, ns
-     - 0.623 to 0.711
-     - 0.676 to 0.756
-     - 0.656 to 0.699
-     - 0.584 to 0.757
+.. include:: clock_figures.rst
 
 The SRAM clock pins are clocked ahead of the block's registers, by about
 0.7 ns at the slow corner and 0.3 ns at the fast corner. This schedule is
@@ -389,49 +395,13 @@ without a register in between. The SRAM lead is measured by
 Timing figures
 --------------
 
-The figures below are read from the timing models of release 1.5 (run
-``handoff-1.5``) at the smallest input slew and load, in ns. Setup and hold
-are against the rising edge of ``clk`` at its port.
+The figures below are read from the timing models of the delivered layouts
+(run ``handoff-1.9``) at the smallest input slew and load, in ns, the larger
+of rise and fall. The
+tree delay is the model's longest clock tree path to a rising edge. Setup and
+hold are against the rising edge of ``clk`` at its port.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 32 17 17 17 17
-
-   * - figure
-     - ``tical``
-     - ``tical_narrow``
-     - ``tical_160``
-     - ``tical_narrow_160``
-   * - ``clk`` tree delay in the model, slow
-     - 1.655
-     - 1.407
-     - 1.511
-     - 1.722
-   * - ``clk`` tree delay in the model, fast
-     - 0.759
-     - 0.694
-     - 0.718
-     - 0.817
-   * - ``smp_data[0]`` setup, slow
-     - -0.471
-     - -0.526
-     - -0.631
-     - -0.434
-   * - ``smp_data[0]`` hold, fast
-     - 0.394
-     - 0.446
-     - 0.424
-     - 0.405
-   * - ``coef_data[0]`` clock to output, slow
-     - 2.067
-     - 1.892
-     - 2.345
-     - 2.119
-   * - ``coef_data[0]`` clock to output, fast
-     - 0.887
-     - 0.838
-     - 0.961
-     - 0.890
+.. include:: model_figures.rst
 
 The block's inputs need hold after the edge at the clock pin, because the
 block's own tree delays the edge at its registers. The models carry the tree
@@ -504,8 +474,8 @@ bank drawn by the project from a table (``tests/cases/fuse_bank_standin.csv``):
 nBuLay, NWell, PWell, Activ, implants, GatPoly, contacts and Metal1 to Metal4
 on nets of their own, up to both edges, as an isolated PWell, poly fuses with
 their pads, a substrate tie and PFETs in NWell. It finds no marker within 30
-um of the keep-out in any layout of release 1.8 (``make check-fuse-bank``, runs
-``signoff-1.8`` and ``signoff-1.8-final``), and fails on release 1.6's GDS and on the stand-in's nBuLay
+um of the keep-out in any layout of releases 1.8 and 1.9 (``make
+check-fuse-bank``, runs ``signoff-1.8-final`` and ``signoff-1.9-final``), and fails on release 1.6's GDS and on the stand-in's nBuLay
 grown 0.5 um past the edge (runs ``fuse-bank-drc`` and ``fuse-bank-faults``).
 The stand-in holds no ThickGateOx or PWell:block, so the rules between those
 layers and the block are covered only by the clearance table above.
@@ -538,9 +508,9 @@ and bumps the other 2%. TopMetal2 lines of each net must cross the straps at
 most 302.4 um apart (3.86 to 5.0 um wide), or at most 151.2 um apart if
 narrower, and keep 5 um between lines wider than 5 um that run side by side
 for over 50 um (the kit's TM2.bR). With every strap taken as a supply point,
-the sign-off measured a static drop of 1.19 mV (0.1%) in ``tical``,
-1.00 mV in ``tical_narrow``, 1.13 mV in ``tical_160`` and 1.24 mV in
-``tical_narrow_160`` (run ``signoff-1.5``). The drop through TopVia2 and along the straps between chip
+the sign-off measured a static drop of 0.96 mV (0.08%) in ``tical``,
+0.91 mV in ``tical_narrow``, 1.34 mV in ``tical_160`` and 1.26 mV in
+``tical_narrow_160`` (run ``signoff-1.9-final``). The drop through TopVia2 and along the straps between chip
 feeds is in the derivation, not in these figures.
 
 
@@ -573,28 +543,26 @@ spacing (1.0 um on Metal1 to Metal5, 4.9 um on TopMetal1, 1.5 um on Activ and
 pins keep their spacing at an abutted edge.
 
 The block meets every 800 um window rule and every global maximum of the
-kit's density rules. Each global minimum over its own area is met but three,
-which the chip's own fill must make up elsewhere: Metal5 in ``tical_160``
-and Metal3 and Metal5 in ``tical_narrow_160``, each within 0.5 points of
-release 1.7's figure (run ``signoff-1.8-final``, ``make density-report``):
+kit's density rules. Each global minimum over its own area is met but one,
+which the chip's own fill must make up elsewhere: Metal5 in ``tical_160``,
+34.78%, within 0.5 points of release 1.7's figure (run
+``signoff-1.9-final``, ``make density-report``):
 
 ==========  =======  =========  ================  =============  ====================
 layer       minimum  ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_160``
 ==========  =======  =========  ================  =============  ====================
-Activ       35%      35.3%      35.8%             35.3%          35.8%
-GatPoly     15%      19.3%      18.3%             19.3%          18.2%
-Metal1      35%      37.5%      37.4%             37.3%          37.1%
-Metal2      35%      37.3%      35.9%             37.2%          35.6%
-Metal3      35%      36.6%      35.7%             36.3%          34.9%
-Metal4      35%      39.3%      38.9%             38.7%          37.6%
-Metal5      35%      35.7%      36.4%             35.0%          35.0%
+Activ       35%      35.4%      35.8%             35.4%          35.9%
+GatPoly     15%      19.2%      18.2%             19.1%          18.2%
+Metal1      35%      37.5%      37.4%             37.2%          37.0%
+Metal2      35%      37.0%      35.8%             36.9%          35.7%
+Metal3      35%      36.3%      35.1%             36.1%          35.2%
+Metal4      35%      38.8%      38.3%             38.5%          38.4%
+Metal5      35%      35.7%      36.7%             34.8%          35.8%
 TopMetal1   25%      26.9%      26.9%             26.9%          26.9%
 ==========  =======  =========  ================  =============  ====================
 
-Metal5 of ``tical_160`` is 34.99%, and Metal3 and Metal5 of
-``tical_narrow_160`` 34.91% and 34.97%, below the 35% minimum before
-rounding. Metal1 lost about half a point to the keep-back beside the
-critical Metal2 wires.
+Metal1 lost about half a point to the keep-back beside the critical Metal2
+wires.
 
 TopMetal2 is 0% in every layout and is left to the chip, so the sign-off's
 own density option, whose deck also holds the block to the TopMetal2
@@ -624,19 +592,19 @@ group of 15 logic cells, a scan flip-flop among them, and five tie cells
 flow after its ECO stage, on a grid over the standard-cell rows, so every
 logic cell lies within 150 um of a group, and none stands in the keep-out, on
 an SRAM or its halo, or in the channel east of the stage banks. No spare is
-used in release 1.5.
+used in any layout.
 
 =====================  ==============  ===============
 level                  groups, cells   worst reach, um
 =====================  ==============  ===============
-``tical``              70, 1,400       143.2
-``tical_narrow``       74, 1,480       144.0
-``tical_160``          70, 1,400       143.0
-``tical_narrow_160``   75, 1,500       147.2
+``tical``              69, 1,380       146.3
+``tical_narrow``       72, 1,440       142.4
+``tical_160``          69, 1,380       147.0
+``tical_narrow_160``   70, 1,400       146.5
 =====================  ==============  ===============
 
 The figures come from the spare check of the own checks in run
-``signoff-1.5``.
+``signoff-1.9-final``.
 ``tical_spares.csv`` lists each spare with its place, and the netlists hold
 the spares as cells whose inputs are tied low and whose outputs are open.
 Every spare's name begins with ``spare_``. The spares add no pin to the
