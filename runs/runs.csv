@@ -172,3 +172,6 @@ handoff-1.8-final,2026-12-27,a786c4f,handoff,,,,,,,,,"make handoff and handoff-c
 release-1.8-final,2026-12-27,a786c4f,signoff,0.464,0,0.070,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.8-final: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.8-final.rst"
 nyquist-case-1.9,2026-12-27,d73c70e,sim,,,,,,,,,"extra case nyquist (flat window, channel offsets, tone exactly at bin 256) as the bench's case run offset: fails 13 of 2,779 checks at 16 tones and 13 of 3,003 at 24 on the RTL of c0088c1, passes on d071775's; model test fails on a flag scanning bins 1 to 255; see nyquist-case-1.9.rst"
 signoff-1.9,2026-12-27,75463d8,signoff,0.065,0,,,0,,,,"first builds of release 1.9 at a 0.8 ns handshake bound: two stopped tries (bound on the whole flip-flop caught scan_en, -3.329 ns; ECO margin judged with the crossings, no power recovery); clean clone of 75463d8, 119 min, exit 2: SIGNOFF PASS on all four, tical_narrow_160 placement density 65.1% over the floorplan check's 65%, crossings the worst paths with fill at +0.065 to +0.102 ns (below 0.2 ns), so the bound moved to 1.25 ns; see signoff-1.9.rst"
+signoff-1.9-final,2026-12-27,86d7b0e,signoff,0.235,0,0.082,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone at a 1.25 ns handshake bound, 114 min (release runs beside it), exit 2 on one own check: SIGNOFF PASS on all four filled layouts, tical_narrow_160 placement density 65.3% over the floorplan check's 65% (pending), ECO correlation within 0.01 ns, fill-repeat same fill; with fill setup +0.387/+0.235/+0.337/+0.447 ns, logic 20.994/21.058/24.340/23.996 mW, total 39.973/40.034/46.039/45.679 mW; crossings 1.35 to 1.44 ns together; see signoff-1.9-final.rst"
+handoff-1.9,2026-12-27,86d7b0e,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.9-final: 40, 42, 40 and 42 items pass, both handshake bounds at 1.25 ns in the views, netlists proved equal, models within 7.8 ps, LEF equal to release 1.4; clock report and make clock-figures write the integration notes' tables; see handoff-1.9.rst"
+release-1.9,2026-12-27,86d7b0e,signoff,0.405,0,0.075,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.9-final: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.9.rst"
