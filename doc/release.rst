@@ -5,7 +5,131 @@ Lauter-TICAL is handed to chip integration as a hard macro in two outlines,
 the wide ``tical`` and the narrow ``tical_narrow``, and since release 1.4 in
 two speed grades, 140 MHz and 160 MHz. Both outlines are delivered until the
 floorplan owner approves the outline change for the east neighbour. Release
-1.8 is the current release.
+1.9 is the current release.
+
+
+Release 1.9
+-----------
+
+Release 1.9 mends the offset flag, which missed a tone exactly at bin 256
+(fs/2), and makes the stated ``clk`` range true of the delivered layouts. All
+four layouts are built again from the new RTL and constraints, signed off,
+handed off and released. The figures come from commit ``86d7b0e``, which run
+``signoff-1.9-final`` rebuilt from a clean clone; run ``signoff-1.9`` holds
+the release's first builds, at a 0.8 ns bound.
+
+What changed
+~~~~~~~~~~~~
+
+- The peak search now takes bin 256, the second output of the first stage-9
+  butterfly, beside bin 0, and raises the offset flag when its magnitude
+  estimate exceeds ``16 * OFFSET_LIMIT``, as for bins 64, 128 and 192. A
+  tone exactly at fs/2 was accumulated into the offset group before and sent
+  out as channel offsets of ``o[c] + A cos(p) (-1)^c``; the flag now skips
+  the group, RESULT bit 0 reads 0, and the last offsets are sent again. The
+  reference model and the specification's rule (bins 1 to 256, section Peak
+  search) follow. The committed cases are unchanged. The extra case
+  ``nyquist`` (``make extra-cases``, in CI) fails 13 of 2,779 checks on the
+  release 1.8 RTL and passes now (run ``nyquist-case-1.9``, design review
+  R2-2).
+- The constraints bound the request and the acknowledge crossing of the
+  register ring at 1.25 ns each, so three ``clk`` periods of 12.5 ns and both
+  crossings fit into two ``ring_clk`` periods in every layout that passes
+  sign-off. The longest ``clk`` period is 12.5 ns (80 MHz) in every layout.
+  Releases 1.5 to 1.8 stated 12.8 ns for three layouts from release 1.5's
+  measured delays, which no later run checked (design review CK-1). At a
+  0.8 ns bound (12.8 ns) the crossings ended at +0.065 to +0.102 ns with
+  fill, below the 0.2 ns that every path keeps (run ``signoff-1.9``). In
+  release 1.9 they take 1.35 to 1.44 ns together at the slow corner.
+- The ECO stage judges its margin without the two handshake crossings, whose
+  slack is taken against their own bound; judged with them, it left out the
+  power recovery and ran every repair round.
+- The hand-off reports each layout's clock arrivals, SRAM clock lead and
+  handshake crossings (step ``handoff-clocks``), and ``make clock-figures``
+  writes the integration notes' clock and timing-model tables from the
+  delivered layouts (run ``handoff-1.9``), which had been release 1.5's.
+- The interface description and the specification state the points that
+  were left open: bytes past a frame's fourth are forwarded, bits outside a
+  field and WINDOW_DATA_HIGH read 0, TONE_BIN reads 0 for a TONE_SELECT
+  outside 1 to TONES, only a change of RUN from 0 to 1 starts the engine,
+  a halted averaging run goes on, the exact re-arm cycle of the capture,
+  what each reset does to an acknowledged access, to posted data and to a
+  pending DROPPED, and that ``rst_n`` clears the last results. The
+  specification's survey sentence and release 1.1's note on a word too many
+  are corrected.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The ports, registers, pins, die, SRAM positions, grid, keep-out and its
+clearance, the trees' settings, the repair margins and the fill rules are
+those of release 1.8. The testbench, its cases and the limits are locked
+and unchanged. Each LEF's size, pins and obstructions equal release 1.4's
+records.
+
+Timing and power with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===============  ================  ===============  ====================
+figure                             ``tical``        ``tical_narrow``  ``tical_160``    ``tical_narrow_160``
+=================================  ===============  ================  ===============  ====================
+setup slack with fill, ns          +0.387 (+0.463)  +0.235 (+0.281)   +0.337 (+0.394)  +0.447 (+0.514)
+hold slack with fill, fast, ns     +0.087 (+0.075)  +0.088 (+0.090)   +0.082 (+0.086)  +0.088 (+0.086)
+power with fill, mW                39.973 (40.383)  40.034 (39.682)   46.039 (45.267)  45.679 (45.189)
+SRAM power with fill, mW           18.979 (18.982)  18.976 (18.977)   21.699 (21.683)  21.683 (21.679)
+clock network with fill, mW        4.139 (4.705)    4.230 (4.171)     4.889 (4.320)    4.686 (4.381)
+logic power with fill, mW          20.994 (21.401)  21.058 (20.705)   24.340 (23.583)  23.996 (23.510)
+headroom on the logic aim, mW      0.768 (0.361)    0.430 (0.783)     0.292 (1.049)    0.694 (1.180)
+=================================  ===============  ================  ===============  ====================
+
+Release 1.8's figures are in parentheses; the record of run
+``signoff-1.9-final`` gives the rest. Every layout keeps 0.2 ns of setup
+slack with fill, hold at the fast corner and 0.2 mW of headroom on the
+release 1.5 power aim. The new RTL, synthesis and placements moved the
+power by up to 0.77 mW. Release 1.8's power targets are met in ``tical``
+only: ``tical_narrow``'s logic and total and the 160 MHz layouts' SRAM power
+are above release 1.7's, and ``tical_narrow_160``'s clock network is above
+release 1.6's. No attempt was made on them in this release.
+
+Runs
+~~~~
+
+=======================  ==============================================================
+run                      result
+=======================  ==============================================================
+``nyquist-case-1.9``     the extra case fails on the release 1.8 RTL and passes now
+``signoff-1.9``          two stopped tries; at a 0.8 ns bound SIGNOFF PASS, crossings
+                         +0.065 to +0.102 ns with fill
+``signoff-1.9-final``    SIGNOFF PASS on all four filled layouts of ``86d7b0e``; one own
+                         check fails (``tical_narrow_160``'s placement density)
+``handoff-1.9``          views of all four pass their checks; LEF as release 1.4
+``release-1.9``          ``--release``: SIGNOFF PASS on all four
+=======================  ==============================================================
+
+Open items
+~~~~~~~~~~
+
+- ``tical_narrow_160``'s placed cells take 65.3% of the area outside the
+  keep-out and halos, over the floorplan check's 65%, so ``make signoff``
+  exits with status 2 (pending row ``floorplan-density-tical_narrow_160``).
+- Power against release 1.8's targets (pending rows ``power-1.7`` and
+  ``clock-tical_narrow_160``), above.
+- The fill's cost stays over its budget in every layout (pending row
+  ``fill-cost``): 0.107 to 0.170 ns on the worst slack against 0.05 ns, and
+  up to 0.287 ns on one endpoint against 0.10 ns.
+- The sign-off's extraction still leaves the fill out, tried again on this
+  release's ``tical`` (pending row ``fill-extraction``).
+- Metal5 of ``tical_160`` is 34.78%, below the 35% global minimum and
+  reported.
+- The imaginary-major arm of bin 256's magnitude estimate is reached by no
+  run, since bin 256 of a real input is real up to rounding; the sign-off's
+  coverage lists it. The extra case runs outside the sign-off, which judges
+  the locked bench alone.
+- Carried from earlier releases: GatPoly unmarked, Metal5 straps only over
+  SRAMs and ring, three mutant survivors, saturation branch excluded, the
+  exact 2/3 clock ratio, SG-3, LEF antenna data listed only, power measured
+  without glitches, the fuse-bank stand-in without ThickGateOx or
+  PWell:block.
 
 
 Release 1.8
