@@ -693,3 +693,19 @@ def test_vector_files(tmp_path):
     assert len(samples) == 6 * 64
     assert len(words) == 8
     assert "solve 1 skipped" in (tmp_path / "events.txt").read_text()
+
+
+def test_bin_256_is_real():
+    progress("bins 0 and 256 of real inputs have imaginary parts of exactly 0")
+    # The peak search compares |Re X[256]| with the limit, since every
+    # butterfly on the paths to bins 0 and 256 multiplies by the twiddle 1.
+    generator = numpy.random.default_rng(256)
+    windows = [model.flat_window(), model.hann_window(), model.blackman_harris_window(),
+               [int(value) for value in generator.integers(0, 65536, 256)]]
+    inputs = [[int(value) for value in generator.integers(-2048, 2048, 512)] for _ in range(40)]
+    inputs += [[2047 if n % 2 else -2048 for n in range(512)], [2047] * 512, [-2048] * 512]
+    inputs += model.make_snapshots(4, [(256, 1500, 0.3), (255, 900, 0.1)], offsets=[30] * 8, seed=9)
+    for window in windows:
+        for samples in inputs:
+            spectrum = model.fft512(samples, window)
+            assert spectrum[0][1] == 0 and spectrum[256][1] == 0

@@ -130,7 +130,6 @@ module tical #(
   logic [15:0]  stream_re;
   logic [15:0]  stream_im;
   logic [15:0]  stream_upper_re;
-  logic [15:0]  stream_upper_im;
   logic         spectrum_read;
   logic [8:0]   spectrum_bin_a;
   logic [8:0]   spectrum_bin_b;
@@ -168,7 +167,6 @@ module tical #(
     .stream_re             (stream_re),
     .stream_im             (stream_im),
     .stream_upper_re       (stream_upper_re),
-    .stream_upper_im       (stream_upper_im),
     .spectrum_read         (spectrum_read),
     .spectrum_bin_a        (spectrum_bin_a),
     .spectrum_bin_b        (spectrum_bin_b),
@@ -243,7 +241,6 @@ module tical #(
     .stream_re       (stream_re),
     .stream_im       (stream_im),
     .stream_upper_re (stream_upper_re),
-    .stream_upper_im (stream_upper_im),
     .spectrum_done   (spectrum_done),
     .guard           (guard),
     .tone_floor      (tone_floor),

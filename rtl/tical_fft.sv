@@ -31,7 +31,6 @@ module tical_fft (
   output logic [15:0]  stream_re,
   output logic [15:0]  stream_im,
   output logic [15:0]  stream_upper_re,
-  output logic [15:0]  stream_upper_im,
   input  logic         spectrum_read,
   input  logic [8:0]   spectrum_bin_a,
   input  logic [8:0]   spectrum_bin_b,
@@ -471,7 +470,6 @@ module tical_fft (
   assign stream_re = sum_re;
   assign stream_im = sum_im;
   assign stream_upper_re = difference_re;
-  assign stream_upper_im = difference_im;
 
   // Serve spectrum reads
   logic [2:0] spectrum_select [3];

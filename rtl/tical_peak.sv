@@ -12,7 +12,6 @@ module tical_peak #(
   input  logic [15:0]        stream_re,
   input  logic [15:0]        stream_im,
   input  logic [15:0]        stream_upper_re,
-  input  logic [15:0]        stream_upper_im,
   input  logic               spectrum_done,
 
   input  logic [4:0]         guard,
@@ -209,41 +208,25 @@ module tical_peak #(
 
   // Take bin 256 from the first stage-9 butterfly beside bin 0
   // Bin 256 is the butterfly's second output, so it never enters the stream,
-  // yet it is an offset bin and a tone there must raise the flag.
-  logic        upper_valid;
-  logic        upper_level_valid;
-  logic [15:0] upper_abs_re;
-  logic [15:0] upper_abs_im;
-  logic [15:0] upper_level;
+  // yet it is an offset bin and a tone there must raise the flag. Bin 256 of
+  // a real input is real: every butterfly on its path multiplies by the
+  // twiddle factor 1, so its imaginary part is 0 and M(X[256]) is |Re X[256]|.
+  // For v >= 0, {v, 0} > {limit, 0} holds when v > limit; for v < 0,
+  // {~v, 1} > {limit, 0} holds when ~v = -v - 1 >= limit, that is |v| > limit.
+  // The limit is the register's own, which bin 0 latches for the spectrum.
+  logic [15:0] upper_folded;
+  logic        upper_hit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      upper_valid <= 1'b0;
-      upper_level_valid <= 1'b0;
-    end else begin
-      upper_valid <= stream_valid && stream_bin == 8'd0;
-      upper_level_valid <= upper_valid;
-    end
-  end
+  assign upper_folded = stream_upper_re ^ {16{stream_upper_re[15]}};
+  assign upper_hit = stream_valid && stream_bin == 8'd0
+                     && {upper_folded, stream_upper_re[15]} > {4'd0, offset_limit, 4'd0, 1'b0};
 
-  always_ff @(posedge gated_clk) begin
-    if (stream_valid && stream_bin == 8'd0) begin
-      upper_abs_re <= absolute(stream_upper_re);
-      upper_abs_im <= absolute(stream_upper_im);
-    end
-    if (upper_valid) begin
-      upper_level <= upper_abs_re > upper_abs_im ? upper_abs_re + (upper_abs_im >> 1)
-                                                 : upper_abs_im + (upper_abs_re >> 1);
-    end
-  end
-
-  // Raise the offset flag from the level stage, two cycles after the bin
+  // Raise the offset flag from the level stage, two cycles after the bin,
+  // and from bin 256 as bin 0 streams
   logic offset_hit;
-  logic upper_hit;
   logic offset_seen;
 
   assign offset_hit = level_valid && level_near && level > {4'd0, spectrum_offset_limit, 4'd0};
-  assign upper_hit = upper_level_valid && upper_level > {4'd0, spectrum_offset_limit, 4'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -52,8 +52,8 @@ for tones in ${TONE_COUNTS:-16 24}; do
         echo "extra_cases: case $name written as run $run: $(head -1 "$root/tests/cases/$run/setup.hex")"
 
         # Compare the committed case with the generator's at the default tone count
-        if [ "$tones" -eq 16 ] && ! diff -rq "tests/extra/$name" "$root/tests/cases/$run"; then
-            echo "extra_cases: the committed case tests/extra/$name differs from what tests/gen_cases.py writes"
+        if [ "$tones" -eq 16 ] && ! diff -rq "tests/cases/$name" "$root/tests/cases/$run"; then
+            echo "extra_cases: the committed case tests/cases/$name differs from what tests/gen_cases.py writes"
             failed=$((failed + 1))
             continue
         fi

@@ -14,7 +14,6 @@ import scenarios
 import tical_model as model
 
 CASES = os.path.join(ROOT, "tests", "cases")
-EXTRA = os.path.join(ROOT, "tests", "extra")
 COMMAND = "python3 tests/gen_cases.py"
 
 # Cycles between snapshot starts in the bench
@@ -955,8 +954,7 @@ def main(arguments):
     parser.add_argument("--tones", type=int, default=TONES, choices=range(8, 25), metavar="N",
                         help="tone count of the design, 8 to 24 (default %(default)s)")
     parser.add_argument("--out", metavar="DIR",
-                        help="folder of the case folders (default tests/cases, and tests/extra"
-                             " for an extra case)")
+                        help="folder of the case folders (default tests/cases)")
     options = parser.parse_args(arguments)
     names = options.case or sorted(MAKERS) + sorted(REGISTER_RUNS) + ["workload"]
 
@@ -968,7 +966,7 @@ def main(arguments):
 
     default = CASES
     for name in names:
-        CASES = os.path.abspath(options.out or (EXTRA if name in EXTRA_MAKERS else default))
+        CASES = os.path.abspath(options.out or default)
         progress(f"case {name} in {CASES}")
         if name == "workload":
             write_workload()
