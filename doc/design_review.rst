@@ -160,12 +160,15 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        accumulated coherently as an offset.
      - serious
      - The offset flag, raised by any line within D of a multiple of 64 above
-       ``OFFSET_LIMIT``, skips the offset group in that block. From release
-       1.9 the flag also takes bin 256, the second output of the first
-       stage-9 butterfly, which the offset group reads.
+       ``OFFSET_LIMIT``, skips the offset group in that block. The flag
+       also takes bin 256, the second output of the first stage-9
+       butterfly, which the offset group reads; bin 256 of a real input is
+       real, so its ``|re|`` is compared with the limit.
      - ``+test=offset`` (tone at bin 64 with D = 4); extra case ``nyquist``
-       (tone exactly at bin 256 through a flat window, which fails on the
-       RTL before release 1.9, run ``nyquist-case-1.9``); model tests
+       in ``tests/cases/nyquist`` (tone exactly at bin 256 through a flat
+       window, which fails on release 1.8's RTL, runs ``nyquist-case-1.9``
+       and ``nyquist-case-1.10``); model tests
+       ``test_tone_at_256_raises_offset_flag`` and ``test_bin_256_is_real``
    * - R2-3
      - A correction with no data is sent as zero or as 0/0 and replaces a good
        one.

@@ -223,6 +223,11 @@ empty. ``D`` is the ``GUARD`` register.
 In every spectrum, the peak search also raises the offset flag if any bin
 ``b`` from 1 to 256 with ``|b - 64m| <= G`` for some ``m`` has
 ``M(b) > 16 * OFFSET_LIMIT``, where ``G`` is the ``OFFSET_GUARD`` register. Such a line would leak into the offset group.
+Bin 256 of a real input is real: stage 1 writes real values, and every
+butterfly on the path to bins 0 and 256 multiplies by the twiddle factor 1,
+so its imaginary part is exactly 0 and ``M(256) = |re|``. The peak search
+therefore compares ``|re|`` of bin 256 with ``16 * OFFSET_LIMIT`` in the cycle
+that bin 0 streams, with no magnitude estimate of its own.
 Bins that are exact multiples of 64 count too, since a tone there cannot be
 told from an offset pattern, so ``OFFSET_LIMIT`` must be set above the largest
 offset spur that you expect.
