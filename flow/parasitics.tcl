@@ -121,10 +121,50 @@ proc eco_reference_pins {out_dir name} {
         lappend swaps "-reference_pin \[get_pins {$pin}\]" "-reference_pin \[get_pins {$chosen}\]"
     }
 
+    # Count the output ports' hold budgets from the pin's early arrival
+    # The router times an output port's hold against its reference pin's
+    # late clock arrival less the reconvergence credit, the sign-off against
+    # the pin's early arrival with no credit, so the router saw such a path
+    # up to 0.05 ns worse (tical_160 of run signoff-1.10, 0.072 against
+    # 0.125 ns at coef_data[49]). Each minimum output delay therefore counts
+    # from the ideal clock edge, plus the fast corner's early arrival of the
+    # pin, where hold binds. The maximum delays and the input delays keep
+    # their pins.
+    set text [string map $swaps $text]
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp -- {^set_output_delay (\S+) (-clock \[get_clocks \{[^\}]+\}\])(.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+                 $line -> delay clock middle pin ports]} {
+            set sides [expr {[string match "* -min*" $middle] ? "min" : [string match "* -max*" $middle] ? "max" : "both"}]
+            if {$sides ne "max"} {
+                set early [eco_early_arrival $pin fast]
+                set rest [string map {" -min" "" " -max" ""} $middle]
+                lappend lines [format "set_output_delay %.6f %s -min%s %s" [expr {$delay + $early}] $clock $rest $ports]
+                if {$sides eq "both"} {
+                    lappend lines "set_output_delay $delay $clock -max$rest -reference_pin \[get_pins {$pin}\] $ports"
+                }
+                continue
+            }
+        }
+        lappend lines $line
+    }
+
     # Read the constraints again with the new pins
     set channel [open $sdc w]
-    puts -nonewline $channel [string map $swaps $text]
+    puts -nonewline $channel [join $lines "\n"]
     close $channel
     set_mode func
     read_sdc $sdc
+}
+
+
+# The early clock arrival of a pin at one corner, in ns
+proc eco_early_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    set head "([get_name [lindex [get_property [get_pins $pin] clocks] 0]] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "parasitics: no rising clock arrival at $pin at the $corner corner"
+    }
+    return $early
 }
