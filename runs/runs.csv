@@ -175,3 +175,5 @@ signoff-1.9,2026-12-27,75463d8,signoff,0.065,0,,,0,,,,"first builds of release 1
 signoff-1.9-final,2026-12-27,86d7b0e,signoff,0.235,0,0.082,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone at a 1.25 ns handshake bound, 114 min (release runs beside it), exit 2 on one own check: SIGNOFF PASS on all four filled layouts, tical_narrow_160 placement density 65.3% over the floorplan check's 65% (pending), ECO correlation within 0.01 ns, fill-repeat same fill; with fill setup +0.387/+0.235/+0.337/+0.447 ns, logic 20.994/21.058/24.340/23.996 mW, total 39.973/40.034/46.039/45.679 mW; crossings 1.35 to 1.44 ns together; see signoff-1.9-final.rst"
 handoff-1.9,2026-12-27,86d7b0e,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.9-final: 40, 42, 40 and 42 items pass, both handshake bounds at 1.25 ns in the views, netlists proved equal, models within 7.8 ps, LEF equal to release 1.4; clock report and make clock-figures write the integration notes' tables; see handoff-1.9.rst"
 release-1.9,2026-12-27,86d7b0e,signoff,0.405,0,0.075,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.9-final: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.9.rst"
+nyquist-case-1.10,2026-12-27,f4ec02e,sim,,,,,,,,,"extra case nyquist from tests/cases/nyquist on the RTL that keeps only the deciding bin-256 logic: PASS at 16 (2,779 checks) and 24 tones (3,003); release 1.8's RTL fails 13 of 2,779; model test test_bin_256_is_real fails with the sine of twiddle 0 set to 100; see nyquist-case-1.10.rst"
+signoff-1.10,2026-12-27,f4ec02e,signoff,0.298,0,0.076,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 87 min, exit 2: SIGNOFF PASS on all four, placement density 57.3/64.1/58.1/64.4%, tical_160 ECO correlation FAIL (router's port hold 0.0721 against 0.0847 ns), no power recovery in any layout; tical_narrow logic 20.751 and total 39.729 mW over 20.706/39.685, tical_narrow_160 clock network 4.461 over 4.381 mW; see signoff-1.10.rst"
