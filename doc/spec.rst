@@ -665,11 +665,13 @@ never touches the other's build. Its steps are:
    the pins of the wide layout's final DEF.
 4. The ECO stage of each outline, which times the layout as the sign-off
    does (its extractor, its rules and the port budgets' reference pins picked
-   again on the extracted wires), gives the setup slack above the layout's
-   margin plus 0.05 ns back for power by sizing cells down and taking out
-   setup-repair buffers where the worst slack lies above that aim (a
-   recovery that the router took back whole is tried again 0.01 ns higher,
-   run ``power-1.8``), repairs setup to the margin and hold with 0.02 ns,
+   again on the extracted wires, with each output port's hold budget counted
+   from the fast corner's early arrival of its pin, as the sign-off counts
+   it), gives the setup slack above the layout's margin plus 0.05 ns back for
+   power by sizing cells down and taking out setup-repair buffers where the
+   worst slack lies above that aim (a recovery that the router took back
+   whole is tried again 0.01 ns higher, run ``power-1.8``), repairs setup to
+   the margin and hold with 0.02 ns,
    judging the margin without the two handshake crossings, whose slack is
    taken against their own bound (section Register-ring crossing),
    on the scan paths too, and mends every data net whose slew at the slow
@@ -690,9 +692,8 @@ ns for the spread between builds: 0.50 and 0.45 ns. ``tical_narrow_160``
 keeps 0.65 ns, because at 0.45 ns its reset net from
 ``u_main_reset.released`` lost 0.252 ns to the fill and the layout ended at
 +0.1996 ns with fill (run ``slew-bound-1.8``). ``tical_narrow`` counts the
-fill's cost on its worst slack, 0.137 ns, since its largest cost on one
-endpoint lay on a path with slack to spare: 0.40 ns, which also brought its
-power to release 1.7's (run ``power-1.8``). A weak driver on a long wire
+fill's cost on its worst slack, since its largest cost on one endpoint lay
+on a path with slack to spare: 0.135 ns in run ``signoff-1.10``, so 0.39 ns. A weak driver on a long wire
 loses the most to the fill, so the ECO stage's slew bound keeps that cost at
 about 0.17 to 0.36 ns (runs ``slew-bound-1.8`` and ``signoff-1.8``). The
 power recovery never takes out a hold buffer, a clock network cell or a port

@@ -152,24 +152,10 @@ for {set round 1} {$round <= 3} {incr round} {
         # under its aim, even by a picosecond, which left tical, tical_160
         # and tical_narrow_160 of run signoff-1.8 with no recovery at all: a
         # recovery that left the worst slack where it was is tried again
-        # 0.01 ns higher, up to five times. A layout whose worst slack stays
-        # below the aim is left without a recovery (run power-1.8).
+        # 0.01 ns higher, up to five times. A layout whose worst slack is not
+        # above the aim has no slack to give back (run power-1.8).
         set target [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
         set slack_before [expr {[margin_slack] * 1e9}]
-
-        # A layout that meets its margin but not the aim is held from the
-        # recovery by the few paths between the two, while most paths have
-        # slack to give back (tical_narrow of run signoff-1.10: 0.437 ns
-        # against a 0.45 ns aim, and no recovery). Those paths are repaired
-        # to 0.01 ns above the aim first. A layout below its margin is
-        # repaired to the margin afterwards, as before.
-        if {$slack_before >= $setup_margin && $slack_before < $target + 0.01} {
-            repair_timing -setup -setup_margin [expr {$target + 0.01}] -repair_tns 100
-            set slack_repaired [expr {[margin_slack] * 1e9}]
-            puts [format "eco: setup repaired to %.2f ns for the recovery, worst setup %.3f ns before and %.3f ns after" \
-                      [expr {$target + 0.01}] $slack_before $slack_repaired]
-            set slack_before $slack_repaired
-        }
         if {$slack_before < $target + 0.01} {
             puts [format "eco: no power recovery, worst setup %.3f ns is not above the aim of %.2f ns" \
                       $slack_before $target]

@@ -33,14 +33,6 @@ export ECO_MAX_SLEW = 0.62
 # the clock network's workload power in every buffer tree (run tree-1.8).
 CTS_MAX_SLEW = 0.20
 
-# The narrow outline's tree aims at 0.25 ns. At 0.20 ns its clock network
-# drew 4.461 mW with fill against release 1.8's 4.381 mW (run
-# signoff-1.10), and the step from 0.15 to 0.20 ns took 12% out of this
-# outline's tree estimate (run tree-1.8). The registers' own power rises a
-# little with the slower edges; this layout's logic keeps 0.7 mW below its
-# release 1.7 figure.
-CTS_MAX_SLEW_tical_narrow = 0.25
-
 # Netlist
 export VERILOG_FILES = $(PROJECT_ROOT)/build/grade_160/synth/tical.v
 
