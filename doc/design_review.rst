@@ -29,7 +29,8 @@ release 1.6 records and the kit's rules, which gave KO-1 to KO-4. Release
 and recovers power, had a review of its plan, given the requirements, the plan
 with its section Fill kept from the critical nets, the landed fill, ECO and
 fill-timing scripts, the grade settings and the release 1.5 to 1.7 records,
-which gave TF-1 to TF-5.
+which gave TF-1 to TF-5. CK-1 was found in release 1.8's stated ``clk``
+range, and EC-1 by the ECO correlation check of run ``signoff-1.10``.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -611,7 +612,8 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        aim: the stage now tries a recovery that changed nothing 0.01 ns
        higher and leaves it out where the worst slack is not above the aim,
        and ``tical``'s logic fell by 0.095 mW. ``tical_narrow`` repairs to
-       0.40 ns, 0.2 ns plus the fill's cost on its worst slack plus 0.05 ns.
+       0.39 ns, 0.2 ns plus the fill's cost on its worst slack (0.135 ns in
+       run ``signoff-1.10``) plus 0.05 ns.
      - The sign-off's hold in both modes at the fast corner and the power
        breakdown's repair-buffer class (runs ``signoff-1.8`` and
        ``signoff-1.8-final``); the first build and the slew bound (run
@@ -656,6 +658,19 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - The sign-off's path-delay timing of every layout; the hand-off's
        clock report of both crossings and the view check of the bounds
        (runs ``signoff-1.9-final`` and ``handoff-1.9``)
+   * - EC-1
+     - The ECO stage timed an output port's hold against the late clock
+       arrival of the port's reference pin, less the reconvergence credit,
+       where the sign-off takes the pin's early arrival: up to 0.05 ns
+       apart, so the stage repaired against other figures than those judged,
+       and ``tical_160``'s ECO correlation failed (0.0721 against 0.0847 ns).
+     - minor
+     - The stage's minimum output delays count from the ideal clock edge
+       plus the fast corner's early arrival of the pin (specification,
+       section Building a grade).
+     - ``make signoff``'s ECO correlation of every layout (fails in run
+       ``signoff-1.10``, passes in its second build and in
+       ``signoff-1.10-final``)
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the

@@ -112,3 +112,42 @@ Changes for the next build
 The other three layouts keep their settings; ``tical`` and ``tical_160`` are
 below their margins before the recovery, so the new repair does not apply
 to them.
+
+Second build (commit ``6569dc3``)
+---------------------------------
+
+A clean clone of ``6569dc3`` with the three changes above, stopped after the
+fill analysis of all four layouts (the fill-repeat, tone and simulator steps
+were not run; nothing they judge had changed).
+
+- SIGNOFF PASS on all four; every floorplan check passes; the ECO correlation
+  passes in all four, ``tical_160``'s fast hold now 0.0847 ns in both.
+- ``tical`` and ``tical_160`` came out as in the first build: the ECO stage
+  routed the same nets again, and their power and timing with fill are the
+  same to the last digit (39.700 and 45.781 mW).
+- ``tical_narrow``: the repair before the recovery took the worst slack from
+  0.437 to 0.571 ns, and the recovery then sized no cell at aims of 0.45 to
+  0.49 ns; the layout ended at 0.566 ns before fill and +0.452 ns with fill,
+  logic 20.743 mW and total 39.720 mW, still above 20.706 and 39.685 mW.
+- ``tical_narrow_160`` with the 0.25 ns tree: clock network 4.599 mW with
+  fill, above the 0.20 ns tree's 4.461 mW, SRAMs 21.679 mW, setup +0.329 ns
+  with fill. The slower aim did not take power out of this tree.
+
+Both measures were withdrawn (commit ``0933973``).
+
+The power recovery on tical_narrow
+----------------------------------
+
+On the first build's ``tical_narrow`` the ECO stage was run again with the
+recovery's aim lowered (``ECO_RECOVERY_ALLOWANCE`` -0.05 and -0.15, aims of
+0.35 to 0.39 and 0.25 to 0.29 ns against a worst slack of 0.437 ns) and with
+the two handshake bounds lifted during the recovery. The router's recovery
+sized no cell in any try (its table: 0 cells resized in the sizing row). On
+a rebuild of that layout with a 0.39 ns margin at four threads the recovery
+was taken back at 0.44 to 0.48 ns, with the acknowledge synchronizer's data
+pin (0.513 ns against its bound) as the worst endpoint. No cause was found
+for the recovery sizing nothing; it is listed as open.
+
+The same 0.39 ns rebuild at four threads gave logic 20.727 mW and total
+39.704 mW with fill, and +0.511 ns of setup slack with fill. The final build
+runs at seven threads, so its figures are its own.
