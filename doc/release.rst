@@ -5,7 +5,123 @@ Lauter-TICAL is handed to chip integration as a hard macro in two outlines,
 the wide ``tical`` and the narrow ``tical_narrow``, and since release 1.4 in
 two speed grades, 140 MHz and 160 MHz. Both outlines are delivered until the
 floorplan owner approves the outline change for the east neighbour. Release
-1.9 is the current release.
+1.10 is the current release.
+
+
+Release 1.10
+------------
+
+Release 1.10 keeps only the bin-256 logic that decides and builds all four
+layouts again, which brings ``tical_narrow_160``'s placement density back
+under the floorplan check's 65% and ``make signoff`` back to a clean exit.
+The figures come from commit ``0933973``, which run ``signoff-1.10-final``
+rebuilt from a clean clone; run ``signoff-1.10`` holds the release's first
+build and the second, whose measures were withdrawn.
+
+What changed
+~~~~~~~~~~~~
+
+- Bin 256 of a real input is real: every butterfly on its path multiplies by
+  the twiddle factor 1, so its imaginary part is exactly 0 and its magnitude
+  estimate is ``|re|``. The peak search now compares ``|re|`` of the first
+  stage-9 butterfly's second output with ``16 * OFFSET_LIMIT`` in the cycle
+  that bin 0 streams, with no register. Release 1.9's imaginary input, its
+  absolute-value registers, the comparison of the parts, the magnitude
+  adders and the level and valid registers are gone; the function and the
+  specification's rule (bins 1 to 256) are unchanged. The 140 MHz netlist has
+  59 synthesized cells more than release 1.8's (647 in release 1.9), the
+  160 MHz one 175 (427). The model test ``test_bin_256_is_real`` checks that
+  bins 0 and 256 of real inputs have imaginary parts of 0.
+- The extra case ``nyquist`` moved to ``tests/cases/nyquist``, a folder that
+  no bench run uses. It fails 13 of 2,779 checks on release 1.8's RTL and
+  passes now (run ``nyquist-case-1.10``).
+- The ECO stage counts each output port's hold budget from the fast
+  corner's early clock arrival of its reference pin, as the sign-off does;
+  the router counted it from the late arrival less the reconvergence credit,
+  up to 0.05 ns apart, and ``tical_160``'s ECO correlation failed (design
+  review EC-1, run ``signoff-1.10``).
+- ``tical_narrow`` repairs to 0.39 ns above the clock, 0.2 ns plus this
+  release's fill cost on its worst slack, 0.135 ns, plus 0.05 ns.
+- The scripts and patches of release 1.1's functional ECO, release 1.2's
+  spares and release 1.3's metal-only change are back in the tree, under
+  ``retired/`` and ``tools/retired/``, as they stood at commit ``3b6288e``
+  where they run; nothing in the build or CI reads them.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The ports, registers, pins, die, SRAM positions, grid, keep-out and its
+clearance, the constraints, the trees' settings, the other layouts' margins
+and the fill rules are those of release 1.9. The testbench, its cases and
+the limits are locked and unchanged. Each LEF's size, pins and obstructions
+equal release 1.4's records.
+
+Timing and power with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===============  ================  ===============  ====================
+figure                             ``tical``        ``tical_narrow``  ``tical_160``    ``tical_narrow_160``
+=================================  ===============  ================  ===============  ====================
+placement density                  57.3% (57.9%)    64.1% (64.5%)     58.1% (58.8%)    64.4% (65.3%)
+setup slack with fill, ns          +0.332 (+0.387)  +0.511 (+0.235)   +0.378 (+0.337)  +0.334 (+0.447)
+hold slack with fill, fast, ns     +0.082 (+0.087)  +0.077 (+0.088)   +0.076 (+0.082)  +0.089 (+0.088)
+power with fill, mW                39.700 (39.973)  39.704 (40.034)   45.781 (46.039)  45.540 (45.679)
+SRAM power with fill, mW           18.974 (18.979)  18.977 (18.976)   21.674 (21.699)  21.679 (21.683)
+clock network with fill, mW        4.070 (4.139)    4.091 (4.230)     4.682 (4.889)    4.461 (4.686)
+logic power with fill, mW          20.726 (20.994)  20.727 (21.058)   24.107 (24.340)  23.861 (23.996)
+headroom on the logic aim, mW      1.036 (0.768)    0.761 (0.430)     0.525 (0.292)    0.829 (0.694)
+=================================  ===============  ================  ===============  ====================
+
+Release 1.9's figures are in parentheses; the record of run
+``signoff-1.10-final`` gives the rest. Release 1.8's power targets (release
+1.7's figures) are met in every layout but two figures: ``tical_narrow``'s
+logic and total power are 0.021 and 0.019 mW above release 1.7's, and
+``tical_narrow_160``'s clock network draws 4.461 mW against release 1.8's
+4.381 mW. The 160 MHz layouts' SRAM power, over in release 1.9, is met.
+
+Runs
+~~~~
+
+=========================  ==============================================================
+run                        result
+=========================  ==============================================================
+``nyquist-case-1.10``      the extra case from ``tests/cases`` fails on release 1.8's RTL
+                           and passes now; the model test fails on a wrong twiddle
+``signoff-1.10``           first build: SIGNOFF PASS, every floorplan check passes,
+                           ``tical_160``'s ECO correlation fails, two power misses; the
+                           second build's measures (a repair before the power recovery,
+                           a 0.25 ns tree in ``tical_narrow_160``) withdrawn
+``signoff-1.10-final``     SIGNOFF PASS on all four filled layouts of ``0933973``, every
+                           own check passing but the fill cost (pending)
+``handoff-1.10``           views of all four pass their checks (40, 42, 40, 42); netlists
+                           proved equal; models within 8.7 ps; LEF as release 1.4
+``release-1.10``           ``--release``: SIGNOFF PASS on all four, record 18 of 18
+=========================  ==============================================================
+
+Open items
+~~~~~~~~~~
+
+- ``tical_narrow``'s logic and total power, 20.727 and 39.704 mW against
+  release 1.7's 20.706 and 39.685 mW (pending row ``power-1.7``). The ECO
+  stage's power recovery sized no cell in this release's layouts at any aim
+  tried, for a cause not found, and the layout keeps +0.511 ns of setup slack
+  with fill that a working recovery could give back.
+- ``tical_narrow_160``'s clock network, 4.461 mW against 4.381 mW (pending
+  row ``clock-tical_narrow_160``); a 0.25 ns tree drew more.
+- The fill's cost stays over its budget in every layout (pending row
+  ``fill-cost``): up to 0.166 ns on the worst slack against 0.05 ns, and up
+  to 0.266 ns on one endpoint against 0.10 ns.
+- The sign-off's extraction still leaves the fill out, tried again on this
+  release's ``tical`` (pending row ``fill-extraction``).
+- Metal3 of ``tical_narrow_160`` is 34.83%, below the 35% global minimum and
+  reported.
+- The extra case runs outside the sign-off, which judges the locked bench
+  alone.
+- Carried from earlier releases: GatPoly unmarked, Metal5 straps only over
+  SRAMs and ring, three mutant survivors, saturation branch excluded, the
+  exact 2/3 clock ratio, SG-3, LEF antenna data listed only, power measured
+  without glitches, the fuse-bank stand-in without ThickGateOx or
+  PWell:block.
 
 
 Release 1.9

@@ -178,3 +178,5 @@ release-1.9,2026-12-27,86d7b0e,signoff,0.405,0,0.075,,0,,,,"signoff run --releas
 nyquist-case-1.10,2026-12-27,f4ec02e,sim,,,,,,,,,"extra case nyquist from tests/cases/nyquist on the RTL that keeps only the deciding bin-256 logic: PASS at 16 (2,779 checks) and 24 tones (3,003); release 1.8's RTL fails 13 of 2,779; model test test_bin_256_is_real fails with the sine of twiddle 0 set to 100; see nyquist-case-1.10.rst"
 signoff-1.10,2026-12-27,f4ec02e,signoff,0.298,0,0.076,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 87 min, exit 2: SIGNOFF PASS on all four, placement density 57.3/64.1/58.1/64.4%, tical_160 ECO correlation FAIL (router's port hold 0.0721 against 0.0847 ns), no power recovery in any layout; tical_narrow logic 20.751 and total 39.729 mW over 20.706/39.685, tical_narrow_160 clock network 4.461 over 4.381 mW; see signoff-1.10.rst"
 signoff-1.10-final,2026-12-27,0933973,signoff,0.332,0,0.076,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 80 min, every step of the target passing (the exit status line was lost when its wrapper shell was stopped): SIGNOFF PASS on all four filled layouts, ECO correlation within 0.01 ns in all four, placement density 57.3/64.1/58.1/64.4%; with fill setup +0.332/+0.511/+0.378/+0.334 ns, logic 20.726/20.727/24.107/23.861 mW, total 39.700/39.704/45.781/45.540 mW; tical_narrow's logic and total 0.021/0.019 mW and tical_narrow_160's clock network 0.080 mW above their targets (pending); see signoff-1.10-final.rst"
+handoff-1.10,2026-12-27,0933973,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.10-final: 40, 42, 40 and 42 items pass, both handshake bounds at 1.25 ns in the views, netlists proved equal, models within 8.7 ps, LEF equal to release 1.4; crossings 0.660 to 0.916 ns; make clock-figures writes the integration notes' tables; see handoff-1.10.rst"
+release-1.10,2026-12-27,0933973,signoff,0.332,0,0.076,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.10-final: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.10.rst"

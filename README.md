@@ -17,70 +17,71 @@ die, pins and abstract, so the chip can take either grade.
 
 ![Routed layout of tical](doc/layout.png)
 
-Run `signoff-1.9-final`'s wide outline (`make layout-image`), 1,821 x 1,138
+Run `signoff-1.10-final`'s wide outline (`make layout-image`), 1,821 x 1,138
 um, cells by unit, keep-out grey, spare groups white;
 `doc/keepout_clearance_corner.png` shows the keep-out's clearance.
 
-## Release 1.9
+## Release 1.10
 
-Release 1.9 mends the offset flag, which missed a tone exactly at bin 256
-(fs/2), checked by the extra case `nyquist`. The constraints bound the ring's
-two handshake crossings at 1.25 ns, so every signed-off layout holds the ring
-timing up to a `clk` period of 12.5 ns, and the integration notes' clock
-figures come from the delivered layouts. All four layouts are new. Detail is
-in the release notes (`doc/release.rst`).
+Release 1.10 keeps only the bin-256 logic that decides (bin 256 of a real
+input is real, so the offset flag compares its `|re|`), moves the extra case
+`nyquist` into `tests/cases/`, makes the ECO stage time output-port hold as
+the sign-off does, and builds all four layouts again. Detail is in the
+release notes (`doc/release.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-1.9-final`, a clean `make signoff` of commit
-`86d7b0e`. Timing and power with fill come from the project's own
-extraction (fill as ground wiring), as the sign-off's leaves the fill out. Power: typical corner, workload's running section;
-release 1.8 in parentheses (clock network: its target).
+Figures from run `signoff-1.10-final`, a clean `make signoff` of commit
+`0933973`. Timing and power with fill come from the project's own
+extraction (fill as ground wiring), as the sign-off's leaves the fill out.
+Power: typical corner, workload's running section; target in parentheses
+(release 1.7's figure; clock network: release 1.6's, 1.8's for
+`tical_narrow_160`).
 
 | target | specification | `tical` | `tical_narrow` | `tical_160` | `tical_narrow_160` |
 |---|---|---|---|---|---|
-| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.387 ns | +0.235 ns | +0.337 ns | +0.447 ns |
-| hold, fast corner, with fill | positive | +0.087 ns | +0.088 ns | +0.082 ns | +0.088 ns |
-| scan shift, 25 MHz, with fill | met | +1.108 ns | +1.207 ns | +1.109 ns | +1.112 ns |
-| handshake crossings, slow, with fill | 1.25 ns each (`clk` up to 12.5 ns) | 0.687 / 0.739 ns | 0.692 / 0.748 | 0.690 / 0.741 | 0.656 / 0.698 |
+| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.332 ns | +0.511 ns | +0.378 ns | +0.334 ns |
+| hold, fast corner, with fill | positive | +0.082 ns | +0.077 ns | +0.076 ns | +0.089 ns |
+| scan shift, 25 MHz, with fill | met | +1.358 ns | +1.672 ns | +0.927 ns | +1.408 ns |
+| handshake crossings, slow, with fill | 1.25 ns each (`clk` up to 12.5 ns) | 0.702 / 0.724 ns | 0.682 / 0.739 | 0.660 / 0.766 | 0.916 / 0.733 |
 | block cycles | at most 2,380 | 2,376 | 2,376 | 2,376 | 2,376 |
 | keep-out, fuse-bank DRC | clearances kept, 0 markers | 0 | 0 | 0 | 0 |
-| placement density | at most 65% | 57.9% | 64.5% | 58.8% | 65.3%, missed |
-| density | windows and maximums met, minimums met or reported | met | met | Metal5 34.78% reported | met |
-| IR drop | 3% per rail | 0.08% | 0.08% | 0.11% | 0.10% |
+| placement density | at most 65% | 57.3% | 64.1% | 58.1% | 64.4% |
+| density | windows and maximums met, minimums met or reported | met | met | met | Metal3 34.83% reported |
+| IR drop | 3% per rail | 0.09% | 0.14% | 0.09% | 0.09% |
 | DRC, LVS | clean with fill | clean | clean | clean | clean |
-| power, total | not above 1.7 | 39.973 mW (40.383) | 40.034 (39.682), missed | 46.039 (45.267) | 45.679 (45.189) |
-| power, SRAMs | not above 1.7 | 18.979 mW (18.982) | 18.976 (18.977) | 21.699 (21.683), missed | 21.683 (21.679), missed |
-| power, logic | 10% below 1.4, 0.2 mW headroom, not above 1.7 | 20.994 mW, -13.2% (21.401) | 21.058, -11.8%, missed (20.705) | 24.340, -11.1% (23.583) | 23.996, -12.5% (23.510) |
-| clock network, with fill | at most 1.6's (+0.1 mW at 140 MHz) | 4.139 mW (4.851) | 4.230 (4.196) | 4.889 (5.082) | 4.686 (4.347), missed |
-| fill cost | 0.05 ns worst, 0.10 ns an endpoint | 0.125 / 0.287 ns | 0.170 / 0.178 | 0.128 / 0.263 | 0.107 / 0.182 |
+| power, total | not above 1.7 | 39.700 mW (40.488) | 39.704 (39.685), missed | 45.781 (46.283) | 45.540 (46.262) |
+| power, SRAMs | not above 1.7 | 18.974 mW (18.982) | 18.977 (18.979) | 21.674 (21.685) | 21.679 (21.681) |
+| power, logic | 10% below 1.4, 0.2 mW headroom, not above 1.7 | 20.726 mW, -14.3% (21.506) | 20.727, -13.2% (20.706), missed | 24.107, -11.9% (24.597) | 23.861, -13.0% (24.580) |
+| clock network, with fill | at most the target (+0.1 mW at 140 MHz) | 4.070 mW (4.851) | 4.091 (4.196) | 4.682 (5.082) | 4.461 (4.381), missed |
+| fill cost | 0.05 ns worst, 0.10 ns an endpoint | 0.166 / 0.266 ns | 0.002 / 0.171 | 0.101 / 0.244 | 0.018 / 0.209 |
 | ECO stage against sign-off | within 0.01 ns | met | met | met | met |
-| spare groups | every cell within 150 um | 146.3 um | 142.4 um | 147.0 um | 146.5 um |
+| spare groups | every cell within 150 um | 144.2 um | 147.1 um | 147.4 um | 147.6 um |
 
-Cells: 43,184 synthesized (43,745 at 160 MHz), 51,077 to 52,660 placed,
+Cells: 42,596 synthesized (43,493 at 160 MHz), 50,648 to 51,676 placed,
 against a planned 32,000 (release notes, Release 1.0).
 
 ## Status
 
-Closed in run `signoff-1.9-final`: `SIGNOFF PASS` for `tical`,
+Closed in run `signoff-1.10-final`: `SIGNOFF PASS` for `tical`,
 `tical_narrow`, `tical_160` and `tical_narrow_160` on the filled layouts,
-and `signoff lock` passing. Run `handoff-1.9` gave the views of all four
-with their equivalence proofs and clock figures, and run `release-1.9` the
-release sign-off. The extra case `nyquist` fails on the release 1.8 RTL
-(run `nyquist-case-1.9`). CI runs `make test` (`.ci/run`).
+every own check passing but the fill cost (pending), and `signoff lock`
+passing. Run `handoff-1.10` gave the views of all four with their
+equivalence proofs and clock figures, and run `release-1.10` the release
+sign-off. The extra case `nyquist` fails on release 1.8's RTL (run
+`nyquist-case-1.10`). CI runs `make test` (`.ci/run`).
 
 Open (rows in `signoff/pending`):
 
-- `floorplan-density-tical_narrow_160`: the own floorplan check fails at
-  65.3% placement density, so `make signoff` exits with status 2; every
-  other own check passes (9 of 9 in the other layouts).
-- `power-1.7`, `clock-tical_narrow_160`: release 1.8's power targets,
-  missed where the table says; not attempted.
+- `power-1.7`: `tical_narrow`'s logic and total power, 0.021 and 0.019 mW
+  above release 1.7's; the ECO stage's power recovery sized no cell in this
+  release's layouts, for a cause not found.
+- `clock-tical_narrow_160`: its clock network, 0.080 mW above release
+  1.8's; a 0.25 ns tree drew more.
 - `fill-cost`: the fill's cost is over budget in every layout (table).
 - `fill-extraction` (`tool:`): the sign-off's extraction leaves the fill
   out, tried again; the own extraction stands in.
 - One global density minimum reported, not met (table).
-- Bin 256's imaginary-major magnitude arm is reached by no run.
 - Carried: Activ/GatPoly fill in no extraction, GatPoly unmarked, Metal5
   straps over SRAMs and ring only, three mutant survivors, saturation branch
   excluded, BUSY at exactly 2/3 of `ring_clk`, SG-3 not implemented, LEF
@@ -103,10 +104,11 @@ sign-off. Results go to `build/`, never committed.
 | `make clock-figures FIGURES_RUN=run` | integration notes' clock tables from the views |
 | `make keepout-clearance` | the clearance derived again and compared with the settings |
 
-Release 1.8 is `a786c4f`, 1.7 `19b6bc3`, 1.6 `0433f3f`, 1.5 `f70e8d0`, 1.4 `3b6288e`;
-check one out in a clone with its history and run `make signoff`. The
-functional ECO of release 1.1, the spares of 1.2 and the metal-only change
-of 1.3 left the build in release 1.5 and run at `3b6288e`. The specification,
+Release 1.9 is `86d7b0e`, 1.8 `a786c4f`, 1.7 `19b6bc3`, 1.6 `0433f3f`, 1.5
+`f70e8d0`, 1.4 `3b6288e`; check one out in a clone with its history and run
+`make signoff`. The scripts and patches of release 1.1's functional ECO,
+1.2's spares and 1.3's metal-only change are kept in `retired/`, outside the
+build and CI, and run at `3b6288e` (`retired/README.rst`). The specification,
 interface, floorplan guide, integration notes, release notes and design
 review are in `doc/`; `runs/` holds a record of each run that decided
 something.
