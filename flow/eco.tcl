@@ -130,10 +130,10 @@ for {set round 1} {$round <= 3} {incr round} {
 
     # Recover power on the paths above the margin
     # Cells are sized down and setup-repair buffers taken out, never a hold
-    # buffer, a clock network cell or a port buffer (design review TF-3). The
-    # recovery stops ECO_RECOVERY_ALLOWANCE above the margin, for the spare
-    # cells and the fill. Hold is repaired afterwards at both corners, and its
-    # buffers count in the power.
+    # buffer, a clock network cell, a register or a port buffer (design
+    # review TF-3). The recovery stops ECO_RECOVERY_ALLOWANCE above the
+    # margin, for the spare cells and the fill. Hold is repaired afterwards at
+    # both corners, and its buffers count in the power.
     if {$recover_power > 0} {
         set kept {}
         foreach pin [get_pins -hierarchical * -filter "direction == output"] {
@@ -144,8 +144,18 @@ for {set round 1} {$round <= 3} {incr round} {
         foreach cell [get_cells -quiet {hold* input_* output*}] {
             dict set kept [get_full_name $cell] 1
         }
-        set kept_cells [get_cells [dict keys $kept]]
-        set_dont_touch $kept_cells
+
+        # Keep the registers out of the recovery
+        # The recovery saves area, not power, and it sized flip-flops up to
+        # size their logic down: in tical_narrow it took the flip-flops of
+        # drive 2 from 87 to 259. A register's clock pin switches at every
+        # edge, so each such flip-flop costs power in every cycle, and with
+        # the registers kept the recovery's cells drew less power, not more
+        # (run power-1.11).
+        set registers [all_registers -cells]
+        foreach cell $registers {
+            dict set kept [get_full_name $cell] 1
+        }
         set count_before [llength [get_cells *]]
 
         # The router takes the whole recovery back when one endpoint ends
@@ -156,6 +166,55 @@ for {set round 1} {$round <= 3} {incr round} {
         # above the aim has no slack to give back (run power-1.8).
         set target [expr {$setup_margin + $::env(ECO_RECOVERY_ALLOWANCE)}]
         set slack_before [expr {[margin_slack] * 1e9}]
+
+        # Leave the handshake crossings out of the recovery
+        # The router also took back every recovery of tical_narrow while a
+        # crossing was the worst endpoint (+0.513 ns, run
+        # signoff-1.10-final): aimed below it, the recovery ended under the
+        # crossing's slack; aimed above it, the crossing missed the aim, and
+        # the recovery sized nothing. With the two endpoints out of its view
+        # the recovery sized 1,375 cells of that layout and ended at the aim
+        # (run power-1.11). The recovery cannot shorten these direct paths
+        # either way, and the exception holds in this session only: it is
+        # taken off before the setup and hold repair below, and the sign-off
+        # holds the crossings to their bound.
+        set_false_path -to [get_pins $::handshake_pins]
+
+        # Size the registers of a larger drive down
+        # The repairs before this stage sized some flip-flops up for their
+        # paths. Each goes back to drive 1 where every pin of it keeps the
+        # recovery's aim, and stays as it is where one does not or where its
+        # slack cannot be read.
+        set sized 0
+        set larger 0
+        if {$slack_before >= $target + 0.01} {
+            foreach cell $registers {
+                set master [get_property $cell ref_name]
+                if {![regexp {^(.*_)([0-9]+)$} $master -> family drive] || $drive == 1
+                    || [llength [get_lib_cells -quiet */${family}1]] == 0} {
+                    continue
+                }
+                incr larger
+                replace_cell $cell ${family}1
+                set worst ""
+                foreach pin [get_pins -of_objects $cell] {
+                    set slack [get_property $pin slack_max]
+                    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+                        set worst $slack
+                    }
+                }
+                if {$worst eq "" || $worst * 1e9 < $target} {
+                    replace_cell $cell $master
+                } else {
+                    incr sized
+                }
+            }
+            puts [format "eco: %d of %d registers of a larger drive sized to drive 1, worst setup %.3f ns" \
+                      $sized $larger [expr {[margin_slack] * 1e9}]]
+            set slack_before [expr {[margin_slack] * 1e9}]
+        }
+        set kept_cells [get_cells [dict keys $kept]]
+        set_dont_touch $kept_cells
         if {$slack_before < $target + 0.01} {
             puts [format "eco: no power recovery, worst setup %.3f ns is not above the aim of %.2f ns" \
                       $slack_before $target]
@@ -170,8 +229,9 @@ for {set round 1} {$round <= 3} {incr round} {
             }
             set target [expr {$target + 0.01}]
         }
+        unset_path_exceptions -to [get_pins $::handshake_pins]
         unset_dont_touch $kept_cells
-        puts [format "eco: power recovery kept %d hold, clock and port cells, %d instances before and %d after" \
+        puts [format "eco: power recovery kept %d hold, clock network, register and port cells, %d instances before and %d after" \
                   [dict size $kept] $count_before [llength [get_cells *]]]
 
         # Mend the slew that a downsized driver left above the bound
