@@ -613,12 +613,21 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
        higher and leaves it out where the worst slack is not above the aim,
        and ``tical``'s logic fell by 0.095 mW. ``tical_narrow`` repairs to
        0.39 ns, 0.2 ns plus the fill's cost on its worst slack (0.135 ns in
-       run ``signoff-1.10``) plus 0.05 ns.
+       run ``signoff-1.10``) plus 0.05 ns. In release 1.10 its recovery
+       sized nothing, because a handshake crossing was its worst endpoint:
+       aimed below the crossing's slack the recovery was taken back, aimed
+       above it the crossing missed the aim. The two crossing endpoints are
+       now excepted for the recovery alone. The recovery then sized 172
+       flip-flops up to drive 2 to size their logic down and cost power, so
+       the registers are kept too, and each flip-flop of a larger drive is
+       sized to drive 1 first where all its pins keep the aim.
      - The sign-off's hold in both modes at the fast corner and the power
        breakdown's repair-buffer class (runs ``signoff-1.8`` and
        ``signoff-1.8-final``); the first build and the slew bound (run
        ``slew-bound-1.8``); the recovery's fault and the attempts on
-       ``tical_narrow``'s power (run ``power-1.8``)
+       ``tical_narrow``'s power (run ``power-1.8``); the crossing, the
+       probes of the recovery and the build with the change (run
+       ``power-1.11``)
    * - TF-4
      - Release 1.7 was below the 35% global minimum on Metal5 in
        ``tical_160`` and on Metal3 and Metal5 in ``tical_narrow_160``, and

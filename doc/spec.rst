@@ -668,10 +668,14 @@ never touches the other's build. Its steps are:
    again on the extracted wires, with each output port's hold budget counted
    from the fast corner's early arrival of its pin, as the sign-off counts
    it), gives the setup slack above the layout's margin plus 0.05 ns back for
-   power by sizing cells down and taking out setup-repair buffers where the
-   worst slack lies above that aim (a recovery that the router took back
-   whole is tried again 0.01 ns higher, run ``power-1.8``), repairs setup to
-   the margin and hold with 0.02 ns,
+   power where the worst slack lies above that aim: it first sizes each
+   flip-flop of a larger drive to drive 1 where all its pins keep the aim,
+   then sizes logic cells down and takes out setup-repair buffers, with the
+   registers, hold buffers, clock network cells and port buffers kept and
+   the two handshake endpoints excepted for the recovery alone (a recovery
+   that the router took back whole is tried again 0.01 ns higher; runs
+   ``power-1.8`` and ``power-1.11``), repairs setup to the margin and hold
+   with 0.02 ns,
    judging the margin without the two handshake crossings, whose slack is
    taken against their own bound (section Register-ring crossing),
    on the scan paths too, and mends every data net whose slew at the slow
@@ -692,12 +696,13 @@ ns for the spread between builds: 0.50 and 0.45 ns. ``tical_narrow_160``
 keeps 0.65 ns, because at 0.45 ns its reset net from
 ``u_main_reset.released`` lost 0.252 ns to the fill and the layout ended at
 +0.1996 ns with fill (run ``slew-bound-1.8``). ``tical_narrow`` counts the
-fill's cost on its worst slack, since its largest cost on one endpoint lay
-on a path with slack to spare: 0.135 ns in run ``signoff-1.10``, so 0.39 ns. A weak driver on a long wire
+fill's cost on its worst slack, 0.135 ns in run ``signoff-1.10``, so
+0.39 ns, and its recovery stops at 0.44 ns, which covers the largest cost on
+one endpoint (0.171 ns in run ``signoff-1.10-final``). A weak driver on a long wire
 loses the most to the fill, so the ECO stage's slew bound keeps that cost at
 about 0.17 to 0.36 ns (runs ``slew-bound-1.8`` and ``signoff-1.8``). The
 power recovery never takes out a hold buffer, a clock network cell or a port
-buffer. Every tree aims at 0.20 ns of slew at the slow corner, the inverter
+buffer, and never sizes a register. Every tree aims at 0.20 ns of slew at the slow corner, the inverter
 tree of the narrow 140 MHz layout too since the power attempts of release
 1.8 (floorplan guide, section Clock tree). ``make grade-signoff OUTLINE=tical GRADE=140`` (and
 ``OUTLINE=tical_narrow``, and ``GRADE=160``) judges one of them with its
