@@ -55,6 +55,38 @@ if {[llength $handshake_pins] != 2} {
     puts "eco: FAIL [llength $handshake_pins] handshake synchronizer pins found, expected 2"
     exit 1
 }
+# The setup slack of each handshake pin, in ns
+proc handshake_slack {} {
+    lmap pin $::handshake_pins {
+        get_property [get_pins $pin] slack_max
+    }
+}
+
+# Find the constraints that end on the handshake pins
+# They are read from the constraints that the session wrote, with each
+# command on one line, so that they can be set again unchanged.
+proc handshake_exceptions {sdc} {
+    set channel [open $sdc r]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set commands {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path) } $line]} {
+            continue
+        }
+        foreach pin $::handshake_pins {
+            if {[string first "-to \[get_pins {$pin}\]" $line] >= 0} {
+                lappend commands $line
+                break
+            }
+        }
+    }
+    if {[llength $commands] != [llength $::handshake_pins]} {
+        puts "eco: FAIL [llength $commands] bounds found on the handshake pins in $sdc, expected [llength $::handshake_pins]"
+        exit 1
+    }
+    return $commands
+}
 proc margin_slack {} {
     set worst 1.0
     foreach path [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
@@ -178,6 +210,8 @@ for {set round 1} {$round <= 3} {incr round} {
         # either way, and the exception holds in this session only: it is
         # taken off before the setup and hold repair below, and the sign-off
         # holds the crossings to their bound.
+        set handshake_bounds [handshake_exceptions $out_dir/eco_input_ports.sdc]
+        set handshake_slacks [handshake_slack]
         set_false_path -to [get_pins $::handshake_pins]
 
         # Size the registers of a larger drive down
@@ -203,7 +237,7 @@ for {set round 1} {$round <= 3} {incr round} {
                         set worst $slack
                     }
                 }
-                if {$worst eq "" || $worst * 1e9 < $target} {
+                if {$worst eq "" || $worst < $target} {
                     replace_cell $cell $master
                 } else {
                     incr sized
@@ -229,7 +263,21 @@ for {set round 1} {$round <= 3} {incr round} {
             }
             set target [expr {$target + 0.01}]
         }
+        # Put the crossings' own bounds back
+        # Taking the exception off also takes off the bounds that end on the
+        # same pins, so they are set again as the session's constraints gave
+        # them. The recovery changes no cell on these direct paths, so a
+        # crossing whose slack moved by more than 0.05 ns lost its bound.
         unset_path_exceptions -to [get_pins $::handshake_pins]
+        foreach command $handshake_bounds {
+            eval $command
+        }
+        foreach pin $::handshake_pins before $handshake_slacks after [handshake_slack] {
+            if {![string is double -strict $after] || abs($after - $before) > 0.05} {
+                puts "eco: FAIL the bound of $pin is not back (slack $before before the recovery, $after after)"
+                exit 1
+            }
+        }
         unset_dont_touch $kept_cells
         puts [format "eco: power recovery kept %d hold, clock network, register and port cells, %d instances before and %d after" \
                   [dict size $kept] $count_before [llength [get_cells *]]]
