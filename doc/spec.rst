@@ -697,8 +697,9 @@ keeps 0.65 ns, because at 0.45 ns its reset net from
 ``u_main_reset.released`` lost 0.252 ns to the fill and the layout ended at
 +0.1996 ns with fill (run ``slew-bound-1.8``). ``tical_narrow`` counts the
 fill's cost on its worst slack, 0.135 ns in run ``signoff-1.10``, so
-0.39 ns, and its recovery stops at 0.44 ns, which covers the largest cost on
-one endpoint (0.171 ns in run ``signoff-1.10-final``). A weak driver on a long wire
+0.39 ns, and its recovery stops at 0.44 ns. In run ``signoff-1.11`` the fill
+took 0.155 ns from its worst slack, which kept +0.284 ns, and up to 0.320 ns
+from one endpoint with slack to spare. A weak driver on a long wire
 loses the most to the fill, so the ECO stage's slew bound keeps that cost at
 about 0.17 to 0.36 ns (runs ``slew-bound-1.8`` and ``signoff-1.8``). The
 power recovery never takes out a hold buffer, a clock network cell or a port

@@ -89,6 +89,20 @@ clock network with fill, mW         4.091                    4.098
 setup with fill, slow corner, ns    +0.511 (a crossing)      +0.282
 ==================================  =======================  ==================
 
+Two faults of this change came out in the first clean build (run
+``signoff-1.11``) and were mended in commit ``bdcd6d1``. Taking the
+exception off the two pins also took off the 1.25 ns bounds that end on
+them, so the rest of each ECO stage repaired against the clock-to-clock
+bound; the stage now sets the two bounds again from the constraints that
+the session wrote and stops if a crossing's slack moved by more than
+0.05 ns. With the bounds left off on purpose the check stopped the stage on
+``tical_narrow`` (request crossing +0.573 ns before the recovery, +6.463 ns
+after). The register sizing compared the timer's pin slack, which is in ns,
+as if it were in seconds, so it sized every register down whatever its
+slack; with the comparison in ns it still sizes 87 of 87 in
+``tical_narrow`` at the aim of 0.44 ns, and at an aim of 0.62 ns
+(``ECO_RECOVERY_ALLOWANCE`` 0.23 in a probe) it kept one of the 87.
+
 Both of release 1.7's figures (20.706 and 39.685 mW) are met in this build,
 by 0.022 and 0.024 mW, below the spread between builds; the clean build of
 run ``signoff-1.11`` gives the release's figures.

@@ -34,19 +34,19 @@ tical_160,wire_length_um,2.35898e+06
 tical_narrow,bench_block_cycles,2376
 tical_narrow,bench_workload_end_ns,305481
 tical_narrow,bench_workload_start_ns,44041
-tical_narrow,cell_area_um2,796015
+tical_narrow,cell_area_um2,795301
 tical_narrow,core_area_um2,1.81377e+06
 tical_narrow,die_area_um2,1.93495e+06
 tical_narrow,excepted_endpoints,764
 tical_narrow,exceptions,13
-tical_narrow,hold_slack_ns,0.082113
+tical_narrow,hold_slack_ns,0.082867
 tical_narrow,max_delays_ns,8.392
 tical_narrow,period_ns,7.142
-tical_narrow,power_mw,39.3198
-tical_narrow,setup_slack_ns,0.513258
+tical_narrow,power_mw,39.2777
+tical_narrow,setup_slack_ns,0.438953
 tical_narrow,synth_cells,42596
 tical_narrow,timed_endpoints,26207
-tical_narrow,wire_length_um,2.20477e+06
+tical_narrow,wire_length_um,2.20632e+06
 tical_narrow_160,bench_block_cycles,2376
 tical_narrow_160,bench_workload_end_ns,272521
 tical_narrow_160,bench_workload_start_ns,44041
