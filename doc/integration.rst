@@ -44,7 +44,7 @@ Each grade is signed off at its own period only, and its figures below are
 those of that period. Both grades are built from the same RTL by the same
 flow, but each has its own netlist, so each has its own models and masks.
 Over the workload's running section ``tical_160`` draws 45.334 mW against
-39.316 mW for ``tical`` (sign-off without fill, run ``signoff-1.10-final``),
+39.316 mW for ``tical`` (sign-off without fill, run ``signoff-1.11``),
 because a block takes about the same energy in a shorter time.
 
 
@@ -117,6 +117,47 @@ obstructions. The record holds no antenna data, and each layout routes its
 own wires to the pins, so the comparison lists the antenna data that the LEF
 carries. If your top runs an antenna check across the block's edge, run it
 with the LEF of the level that you use.
+
+
+Release 1.11 views
+------------------
+
+Release 1.11 changes only the ECO stage's power recovery, which sizes
+``tical_narrow``'s logic cells down and its flip-flops of drive 2 to drive 1.
+``tical``, ``tical_160`` and ``tical_narrow_160`` are release 1.10's layouts,
+built again to the same figures, and their views are those of release 1.10.
+Against release 1.10 the views of ``tical_narrow`` change as follows:
+
+=========================  ======================================================================
+view                       release 1.11 against release 1.10, ``tical_narrow``
+=========================  ======================================================================
+``tical.lef``              the same size, pins and obstructions (release 1.4's records)
+``tical_CORNER.lib``       arcs and clock tree delays of the changed layout, from parasitics
+                           with the fill
+``tical_CORNER.spef``      the own extraction of the changed layout with the fill as ground
+                           wiring
+``tical_func.sdc``,        unchanged constraints
+``tical_shift.sdc``
+``tical.v``,               87 flip-flops of drive 1 in place of drive 2, 1,096 cells resized by
+``tical.pg.v``             the recovery (780 down, 316 up), 5 buffers more; proved equal to
+                           the RTL
+``tical.gds``              release 1.10's placement with the changed cells legalized, 3,059
+                           nets routed again, new spare groups and fill
+``tical_fill_nets.txt``    the nets whose fill was kept back in the changed layout
+``tical_spares.csv``       the spare groups of the changed layout
+=========================  ======================================================================
+
+With the fill ``tical_narrow`` draws 39.661 mW at the typical corner over the
+workload's running section (release 1.10: 39.704 mW), of which the SRAMs draw
+18.976 mW, and keeps +0.284 ns of setup slack at the slow corner (run
+``signoff-1.11``).
+
+Run ``handoff-1.11`` checked the views of all four layouts of commit
+``bdcd6d1`` (40, 42, 40 and 42 items), proved each netlist equal to the RTL,
+found every timing model within 8.7 ps of the block's own timing with fill,
+and found each LEF's size, pins and obstructions equal to release 1.4's
+records. The views of ``tical``, ``tical_160`` and ``tical_narrow_160`` come
+from the same layouts as release 1.10's.
 
 
 Release 1.10 views
@@ -406,7 +447,7 @@ clock for it. Each layout has its own tree, so a top that changes level must
 take its clock figures from that level's models. The table below is measured
 on the delivered layouts with the parasitics of their views, at the slow and
 the fast corner (``make handoff``, step ``handoff-clocks``, run
-``handoff-1.10``, tables written by ``make clock-figures``). An arrival at the
+``handoff-1.11``, tables written by ``make clock-figures``). An arrival at the
 registers is the mean over the rising-edge registers of that clock, each
 taken midway between its early and late arrival, as the port budgets of the
 constraints count it. The spread is the latest less the earliest ``clk``
@@ -427,7 +468,7 @@ Timing figures
 --------------
 
 The figures below are read from the timing models of the delivered layouts
-(run ``handoff-1.10``) at the smallest input slew and load, in ns, the larger
+(run ``handoff-1.11``) at the smallest input slew and load, in ns, the larger
 of rise and fall. The
 tree delay is the model's longest clock tree path to a rising edge. Setup and
 hold are against the rising edge of ``clk`` at its port.
@@ -505,9 +546,9 @@ bank drawn by the project from a table (``tests/cases/fuse_bank_standin.csv``):
 nBuLay, NWell, PWell, Activ, implants, GatPoly, contacts and Metal1 to Metal4
 on nets of their own, up to both edges, as an isolated PWell, poly fuses with
 their pads, a substrate tie and PFETs in NWell. It finds no marker within 30
-um of the keep-out in any layout of releases 1.8 to 1.10 (``make
-check-fuse-bank``, runs ``signoff-1.8-final``, ``signoff-1.9-final`` and
-``signoff-1.10-final``), and fails on release 1.6's GDS and on the stand-in's nBuLay
+um of the keep-out in any layout of releases 1.8 to 1.11 (``make
+check-fuse-bank``, runs ``signoff-1.8-final``, ``signoff-1.9-final``,
+``signoff-1.10-final`` and ``signoff-1.11``), and fails on release 1.6's GDS and on the stand-in's nBuLay
 grown 0.5 um past the edge (runs ``fuse-bank-drc`` and ``fuse-bank-faults``).
 The stand-in holds no ThickGateOx or PWell:block, so the rules between those
 layers and the block are covered only by the clearance table above.
@@ -541,8 +582,8 @@ most 302.4 um apart (3.86 to 5.0 um wide), or at most 151.2 um apart if
 narrower, and keep 5 um between lines wider than 5 um that run side by side
 for over 50 um (the kit's TM2.bR). With every strap taken as a supply point,
 the sign-off measured a static drop of 1.10 mV (0.09%) in ``tical``,
-1.74 mV in ``tical_narrow``, 1.12 mV in ``tical_160`` and 1.11 mV in
-``tical_narrow_160`` (run ``signoff-1.10-final``). The drop through TopVia2 and along the straps between chip
+1.70 mV in ``tical_narrow``, 1.12 mV in ``tical_160`` and 1.11 mV in
+``tical_narrow_160`` (run ``signoff-1.11``). The drop through TopVia2 and along the straps between chip
 feeds is in the derivation, not in these figures.
 
 
@@ -577,7 +618,7 @@ pins keep their spacing at an abutted edge.
 The block meets every 800 um window rule and every global maximum of the
 kit's density rules. Each global minimum over its own area is met but one,
 which the chip's own fill must make up elsewhere: Metal3 in
-``tical_narrow_160``, 34.83% (run ``signoff-1.10-final``, ``make
+``tical_narrow_160``, 34.83% (run ``signoff-1.11``, ``make
 density-report``):
 
 ==========  =======  =========  ================  =============  ====================
@@ -585,11 +626,11 @@ layer       minimum  ``tical``  ``tical_narrow``  ``tical_160``  ``tical_narrow_
 ==========  =======  =========  ================  =============  ====================
 Activ       35%      35.3%      35.8%             35.3%          35.8%
 GatPoly     15%      19.3%      18.3%             19.3%          18.2%
-Metal1      35%      37.6%      37.5%             37.3%          37.3%
-Metal2      35%      37.4%      36.1%             37.1%          35.7%
-Metal3      35%      36.8%      35.7%             36.3%          34.8%
-Metal4      35%      39.1%      38.7%             38.3%          37.6%
-Metal5      35%      36.0%      36.8%             35.4%          35.6%
+Metal1      35%      37.6%      37.3%             37.3%          37.3%
+Metal2      35%      37.4%      36.0%             37.1%          35.7%
+Metal3      35%      36.8%      35.6%             36.3%          34.8%
+Metal4      35%      39.1%      38.6%             38.3%          37.6%
+Metal5      35%      36.0%      36.6%             35.4%          35.6%
 TopMetal1   25%      26.9%      26.9%             26.9%          26.9%
 ==========  =======  =========  ================  =============  ====================
 
@@ -630,13 +671,13 @@ used in any layout.
 level                  groups, cells   worst reach, um
 =====================  ==============  ===============
 ``tical``              70, 1,400       144.2
-``tical_narrow``       66, 1,320       147.1
+``tical_narrow``       68, 1,360       143.3
 ``tical_160``          70, 1,400       147.4
 ``tical_narrow_160``   64, 1,280       147.6
 =====================  ==============  ===============
 
 The figures come from the spare check of the own checks in run
-``signoff-1.10-final``.
+``signoff-1.11``.
 ``tical_spares.csv`` lists each spare with its place, and the netlists hold
 the spares as cells whose inputs are tied low and whose outputs are open.
 Every spare's name begins with ``spare_``. The spares add no pin to the

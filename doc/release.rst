@@ -5,7 +5,108 @@ Lauter-TICAL is handed to chip integration as a hard macro in two outlines,
 the wide ``tical`` and the narrow ``tical_narrow``, and since release 1.4 in
 two speed grades, 140 MHz and 160 MHz. Both outlines are delivered until the
 floorplan owner approves the outline change for the east neighbour. Release
-1.10 is the current release.
+1.11 is the current release.
+
+
+Release 1.11
+------------
+
+Release 1.11 makes the ECO stage's power recovery work, which brings
+``tical_narrow``'s logic and total power under release 1.7's figures. The
+figures come from commit ``bdcd6d1``, which run ``signoff-1.11`` rebuilt
+from a clean clone; run ``power-1.11`` holds the cause, the probes and the
+attempts on ``tical_narrow_160``'s clock network.
+
+What changed
+~~~~~~~~~~~~
+
+- The router takes a power recovery back whole when the worst slack of all
+  endpoints ends lower than it began, and in ``tical_narrow`` a handshake
+  crossing (+0.513 ns against its bound) was that worst slack: aimed below
+  it the recovery was taken back, aimed above it the crossing missed the aim
+  and nothing was sized. The ECO stage now excepts the two crossing
+  endpoints for the recovery alone, sets their bounds again afterwards from
+  the constraints that the session wrote, and stops if a crossing's slack
+  moved by more than 0.05 ns.
+- The recovery saves area, not power: with the crossings excepted it sized
+  172 flip-flops up to drive 2 to size their logic down, and the logic power
+  rose. The registers are now kept out of it, and the stage first sizes each
+  flip-flop of a larger drive to drive 1 where all its pins keep the aim (87
+  of 87 in ``tical_narrow``).
+- ``tical``, ``tical_160`` and ``tical_narrow_160`` have no slack above their
+  aims, take neither step, and are the same layouts as in release 1.10.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The RTL, ports, registers, pins, die, SRAM positions, grid, keep-out and its
+clearance, the constraints, the trees, the margins and the fill rules are
+those of release 1.10. The testbench, its cases and the limits are locked
+and unchanged. Each LEF's size, pins and obstructions equal release 1.4's
+records.
+
+Timing and power with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===============  ================  ===============  ====================
+figure                             ``tical``        ``tical_narrow``  ``tical_160``    ``tical_narrow_160``
+=================================  ===============  ================  ===============  ====================
+setup slack with fill, ns          +0.332           +0.284 (+0.511)   +0.378           +0.334
+hold slack with fill, fast, ns     +0.082           +0.083 (+0.077)   +0.076           +0.089
+power with fill, mW                39.700           39.661 (39.704)   45.781           45.540
+SRAM power with fill, mW           18.974           18.976 (18.977)   21.674           21.679
+clock network with fill, mW        4.070            4.100 (4.091)     4.682            4.461
+logic power with fill, mW          20.726           20.685 (20.727)   24.107           23.861
+headroom on the logic aim, mW      1.036            0.803 (0.761)     0.525            0.829
+=================================  ===============  ================  ===============  ====================
+
+``tical_narrow``'s release 1.10 figures are in parentheses; the other three
+layouts are release 1.10's, byte for byte. Release 1.8's power targets
+(release 1.7's figures) are met in every layout; ``tical_narrow``'s logic
+and total power are 0.021 and 0.024 mW below them, less than the spread
+between builds. ``tical_narrow_160``'s clock network still draws 4.461 mW
+against release 1.8's 4.381 mW. ``tical_narrow``'s worst slack with fill is
+now a clock path; release 1.10's was a handshake crossing.
+
+Runs
+~~~~
+
+=========================  ==============================================================
+run                        result
+=========================  ==============================================================
+``power-1.11``             why the recovery sized nothing, the probes that showed it
+                           sizing flip-flops up, the changed stage on release 1.10's
+                           databases, three clock-tree measures on ``tical_narrow_160``,
+                           none lower
+``signoff-1.11``           SIGNOFF PASS on all four filled layouts of ``bdcd6d1``, exit
+                           0, every own check passing but the fill cost (pending); a
+                           first build lost the crossings' bounds after the recovery
+``handoff-1.11``           views of all four pass their checks (40, 42, 40, 42); netlists
+                           proved equal; models within 8.7 ps; LEF as release 1.4
+``release-1.11``           ``--release``: SIGNOFF PASS on all four, record 18 of 18
+=========================  ==============================================================
+
+Open items
+~~~~~~~~~~
+
+- ``tical_narrow_160``'s clock network, 4.461 mW against 4.381 mW (pending
+  row ``clock-tical_narrow_160``): a tree of inverters drew 4.664 mW and a
+  tree without the non-default rule 4.477 mW; the ``ring_clk`` tree runs
+  about 1 mm from its pin to the ring registers.
+- The fill's cost stays over its budget in every layout (pending row
+  ``fill-cost``): up to 0.166 ns on the worst slack against 0.05 ns, and up
+  to 0.320 ns on one endpoint against 0.10 ns.
+- The sign-off's extraction still leaves the fill out, tried again on this
+  release's ``tical_narrow`` (pending row ``fill-extraction``).
+- Metal3 of ``tical_narrow_160`` is 34.83%, below the 35% global minimum and
+  reported.
+- The extra case runs outside the sign-off, which judges the locked bench
+  alone.
+- Carried from earlier releases: GatPoly unmarked, Metal5 straps only over
+  SRAMs and ring, three mutant survivors, saturation branch excluded, the
+  exact 2/3 clock ratio, SG-3, LEF antenna data listed only, power measured
+  without glitches, the fuse-bank stand-in without ThickGateOx or
+  PWell:block.
 
 
 Release 1.10

@@ -182,3 +182,5 @@ handoff-1.10,2026-12-27,0933973,handoff,,,,,,,,,"make handoff and handoff-compar
 release-1.10,2026-12-27,0933973,signoff,0.332,0,0.076,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.10-final: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.10.rst"
 power-1.11,2026-12-27,8072300,eco,,,,,,,,,"ECO recovery on tical_narrow: the router took back every recovery while a handshake crossing (+0.513 ns) was the worst endpoint; with the crossings excepted it sized 172 flip-flops up and logic power with fill rose 20.727 to 20.753 mW; with the registers kept and those of drive 2 sized to drive 1 first: logic 20.684, total 39.661 mW, setup with fill +0.282 ns; tical_narrow_160 clock network: inverter tree 4.664, no non-default rule 4.477 mW (release 1.10: 4.461), tree balance option no change; see power-1.11.rst"
 signoff-1.11,2026-12-28,bdcd6d1,signoff,0.284,0,0.076,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 119 min, exit 0: SIGNOFF PASS on all four filled layouts, ECO correlation within 0.01 ns in all four, tical, tical_160 and tical_narrow_160 byte for byte release 1.10's layouts; tical_narrow with fill: setup +0.284 ns, logic 20.685, total 39.661 mW (targets 20.706, 39.685); tical_narrow_160 clock network 4.461 mW, 0.080 above its target (pending); a first build of 34c6618 lost the handshake bounds in the ECO stage after the recovery (mended in bdcd6d1); see signoff-1.11.rst"
+handoff-1.11,2026-12-28,bdcd6d1,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.11: 40, 42, 40 and 42 items pass, both handshake bounds at 1.25 ns in the views, netlists proved equal, models within 8.7 ps, LEF equal to release 1.4; tical_narrow's crossings 0.673/0.738 ns; make clock-figures writes the integration notes' tables; see handoff-1.11.rst"
+release-1.11,2026-12-28,bdcd6d1,signoff,0.284,0,0.076,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.11: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.11.rst"

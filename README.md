@@ -17,22 +17,22 @@ die, pins and abstract, so the chip can take either grade.
 
 ![Routed layout of tical](doc/layout.png)
 
-Run `signoff-1.10-final`'s wide outline (`make layout-image`), 1,821 x 1,138
+Run `signoff-1.11`'s wide outline (`make layout-image`), 1,821 x 1,138
 um, cells by unit, keep-out grey, spare groups white;
 `doc/keepout_clearance_corner.png` shows the keep-out's clearance.
 
-## Release 1.10
+## Release 1.11
 
-Release 1.10 keeps only the bin-256 logic that decides (bin 256 of a real
-input is real, so the offset flag compares its `|re|`), moves the extra case
-`nyquist` into `tests/cases/`, makes the ECO stage time output-port hold as
-the sign-off does, and builds all four layouts again. Detail is in the
-release notes (`doc/release.rst`).
+Release 1.11 makes the ECO stage's power recovery work: it excepts the two
+handshake crossings, keeps the registers and first sizes flip-flops of drive
+2 to drive 1, which brings `tical_narrow`'s logic and total power under
+release 1.7's. Release 1.10 kept only the bin-256 logic that decides. Detail
+is in the release notes (`doc/release.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-1.10-final`, a clean `make signoff` of commit
-`0933973`. Timing and power with fill come from the project's own
+Figures from run `signoff-1.11`, a clean `make signoff` of commit
+`bdcd6d1`. Timing and power with fill come from the project's own
 extraction (fill as ground wiring), as the sign-off's leaves the fill out.
 Power: typical corner, workload's running section; target in parentheses
 (release 1.7's figure; clock network: release 1.6's, 1.8's for
@@ -40,44 +40,42 @@ Power: typical corner, workload's running section; target in parentheses
 
 | target | specification | `tical` | `tical_narrow` | `tical_160` | `tical_narrow_160` |
 |---|---|---|---|---|---|
-| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.332 ns | +0.511 ns | +0.378 ns | +0.334 ns |
-| hold, fast corner, with fill | positive | +0.082 ns | +0.077 ns | +0.076 ns | +0.089 ns |
-| scan shift, 25 MHz, with fill | met | +1.358 ns | +1.672 ns | +0.927 ns | +1.408 ns |
-| handshake crossings, slow, with fill | 1.25 ns each (`clk` up to 12.5 ns) | 0.702 / 0.724 ns | 0.682 / 0.739 | 0.660 / 0.766 | 0.916 / 0.733 |
+| setup, slow corner, 5% OCV, with fill | at least 0.2 ns at 7.142 / 6.25 ns | +0.332 ns | +0.284 ns | +0.378 ns | +0.334 ns |
+| hold, fast corner, with fill | positive | +0.082 ns | +0.083 ns | +0.076 ns | +0.089 ns |
+| scan shift, 25 MHz, with fill | met | +1.358 ns | +1.759 ns | +0.927 ns | +1.408 ns |
+| handshake crossings, slow, with fill | 1.25 ns each (`clk` up to 12.5 ns) | 0.702 / 0.724 ns | 0.673 / 0.738 | 0.660 / 0.766 | 0.916 / 0.733 |
 | block cycles | at most 2,380 | 2,376 | 2,376 | 2,376 | 2,376 |
 | keep-out, fuse-bank DRC | clearances kept, 0 markers | 0 | 0 | 0 | 0 |
 | placement density | at most 65% | 57.3% | 64.1% | 58.1% | 64.4% |
 | density | windows and maximums met, minimums met or reported | met | met | met | Metal3 34.83% reported |
 | IR drop | 3% per rail | 0.09% | 0.14% | 0.09% | 0.09% |
 | DRC, LVS | clean with fill | clean | clean | clean | clean |
-| power, total | not above 1.7 | 39.700 mW (40.488) | 39.704 (39.685), missed | 45.781 (46.283) | 45.540 (46.262) |
-| power, SRAMs | not above 1.7 | 18.974 mW (18.982) | 18.977 (18.979) | 21.674 (21.685) | 21.679 (21.681) |
-| power, logic | 10% below 1.4, 0.2 mW headroom, not above 1.7 | 20.726 mW, -14.3% (21.506) | 20.727, -13.2% (20.706), missed | 24.107, -11.9% (24.597) | 23.861, -13.0% (24.580) |
-| clock network, with fill | at most the target (+0.1 mW at 140 MHz) | 4.070 mW (4.851) | 4.091 (4.196) | 4.682 (5.082) | 4.461 (4.381), missed |
-| fill cost | 0.05 ns worst, 0.10 ns an endpoint | 0.166 / 0.266 ns | 0.002 / 0.171 | 0.101 / 0.244 | 0.018 / 0.209 |
+| power, total | not above 1.7 | 39.700 mW (40.488) | 39.661 (39.685) | 45.781 (46.283) | 45.540 (46.262) |
+| power, SRAMs | not above 1.7 | 18.974 mW (18.982) | 18.976 (18.979) | 21.674 (21.685) | 21.679 (21.681) |
+| power, logic | 10% below 1.4, 0.2 mW headroom, not above 1.7 | 20.726 mW, -14.3% (21.506) | 20.685, -13.4% (20.706) | 24.107, -11.9% (24.597) | 23.861, -13.0% (24.580) |
+| clock network, with fill | at most the target (+0.1 mW at 140 MHz) | 4.070 mW (4.851) | 4.100 (4.196) | 4.682 (5.082) | 4.461 (4.381), missed |
+| fill cost | 0.05 ns worst, 0.10 ns an endpoint | 0.166 / 0.266 ns | 0.155 / 0.320 | 0.101 / 0.244 | 0.018 / 0.209 |
 | ECO stage against sign-off | within 0.01 ns | met | met | met | met |
-| spare groups | every cell within 150 um | 144.2 um | 147.1 um | 147.4 um | 147.6 um |
+| spare groups | every cell within 150 um | 144.2 um | 143.3 um | 147.4 um | 147.6 um |
 
-Cells: 42,596 synthesized (43,493 at 160 MHz), 50,648 to 51,676 placed,
+Cells: 42,596 synthesized (43,493 at 160 MHz), 50,704 to 51,676 placed,
 against a planned 32,000 (release notes, Release 1.0).
 
 ## Status
 
-Closed in run `signoff-1.10-final`: `SIGNOFF PASS` for `tical`,
-`tical_narrow`, `tical_160` and `tical_narrow_160` on the filled layouts,
-every own check passing but the fill cost (pending), and `signoff lock`
-passing. Run `handoff-1.10` gave the views of all four with their
-equivalence proofs and clock figures, and run `release-1.10` the release
-sign-off. The extra case `nyquist` fails on release 1.8's RTL (run
-`nyquist-case-1.10`). CI runs `make test` (`.ci/run`).
+Closed in run `signoff-1.11`: `SIGNOFF PASS` for `tical`, `tical_narrow`,
+`tical_160` and `tical_narrow_160` on the filled layouts, every own check
+passing but the fill cost (pending), `make signoff` exit 0, and `signoff
+lock` passing. Run `handoff-1.11` gave the views with their equivalence
+proofs and clock figures, and run `release-1.11` the release sign-off.
+`tical_narrow`'s power now meets release 1.7's (run `power-1.11`). CI runs
+`make test` (`.ci/run`).
 
 Open (rows in `signoff/pending`):
 
-- `power-1.7`: `tical_narrow`'s logic and total power, 0.021 and 0.019 mW
-  above release 1.7's; the ECO stage's power recovery sized no cell in this
-  release's layouts, for a cause not found.
 - `clock-tical_narrow_160`: its clock network, 0.080 mW above release
-  1.8's; a 0.25 ns tree drew more.
+  1.8's; a 0.25 ns tree, an inverter tree and a tree without the
+  non-default rule all drew more (run `power-1.11`).
 - `fill-cost`: the fill's cost is over budget in every layout (table).
 - `fill-extraction` (`tool:`): the sign-off's extraction leaves the fill
   out, tried again; the own extraction stands in.
@@ -104,7 +102,7 @@ sign-off. Results go to `build/`, never committed.
 | `make clock-figures FIGURES_RUN=run` | integration notes' clock tables from the views |
 | `make keepout-clearance` | the clearance derived again and compared with the settings |
 
-Release 1.9 is `86d7b0e`, 1.8 `a786c4f`, 1.7 `19b6bc3`, 1.6 `0433f3f`, 1.5
+Release 1.10 is `0933973`, 1.9 `86d7b0e`, 1.8 `a786c4f`, 1.7 `19b6bc3`, 1.6 `0433f3f`, 1.5
 `f70e8d0`, 1.4 `3b6288e`; check one out in a clone with its history and run
 `make signoff`. The scripts and patches of release 1.1's functional ECO,
 1.2's spares and 1.3's metal-only change are kept in `retired/`, outside the
