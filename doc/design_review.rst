@@ -30,7 +30,8 @@ and recovers power, had a review of its plan, given the requirements, the plan
 with its section Fill kept from the critical nets, the landed fill, ECO and
 fill-timing scripts, the grade settings and the release 1.5 to 1.7 records,
 which gave TF-1 to TF-5. CK-1 was found in release 1.8's stated ``clk``
-range, and EC-1 by the ECO correlation check of run ``signoff-1.10``.
+range, EC-1 by the ECO correlation check of run ``signoff-1.10``, and EC-2
+by the ECO logs of run ``signoff-1.11``'s first build.
 Every other fault below was fixed in the plan
 or in the specification, and the last column names
 the test or run that covers it. A run named ``+test=NAME`` is a run of the top-level testbench, and
@@ -680,6 +681,21 @@ the test or run that covers it. A run named ``+test=NAME`` is a run of the top-l
      - ``make signoff``'s ECO correlation of every layout (fails in run
        ``signoff-1.10``, passes in its second build and in
        ``signoff-1.10-final``)
+   * - EC-2
+     - The power recovery's exception on the two handshake pins, taken off
+       after the recovery, took the crossings' 1.25 ns bounds with it, so the
+       rest of the ECO stage repaired against the clock-to-clock bound:
+       ``tical_narrow_160``'s stage ran one round fewer and gave another
+       layout. The sign-off still held the crossings to their bounds.
+     - minor
+     - The stage reads the two bounds from the constraints that the session
+       wrote, sets them again after the recovery, and stops if a crossing's
+       slack moved by more than 0.05 ns (specification, section Building a
+       grade).
+     - The ECO logs of run ``signoff-1.11``'s first build (worst slack with
+       the crossings equal to that without them) and of its final build
+       (``tical_narrow_160`` as in release 1.10); the check stopped the
+       stage with the bounds left off (run ``power-1.11``)
 
 The same review also noted that at 6.25 ns the read of the 256x48 keeps about
 0.65 ns for its wire, once the 0.33 ns setup of the scan flip-flop and the

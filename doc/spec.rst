@@ -672,7 +672,8 @@ never touches the other's build. Its steps are:
    flip-flop of a larger drive to drive 1 where all its pins keep the aim,
    then sizes logic cells down and takes out setup-repair buffers, with the
    registers, hold buffers, clock network cells and port buffers kept and
-   the two handshake endpoints excepted for the recovery alone (a recovery
+   the two handshake endpoints excepted for the recovery alone, their
+   bounds set again after it and checked (a recovery
    that the router took back whole is tried again 0.01 ns higher; runs
    ``power-1.8`` and ``power-1.11``), repairs setup to the margin and hold
    with 0.02 ns,
