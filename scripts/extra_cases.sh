@@ -15,7 +15,7 @@ failed=0
 # Each extra case and the bench run that carries it
 # The bench knows its runs by name and reads tests/cases/RUN, so an extra case
 # runs under the name of a run whose files it shares.
-pairs=(nyquist:offset)
+pairs=(nyquist:offset twiddle:images)
 
 for tones in ${TONE_COUNTS:-16 24}; do
     folder="$build/$tones"

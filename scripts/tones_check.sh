@@ -42,9 +42,9 @@ for tones in ${TONE_COUNTS:-8 16 24}; do
 
     # Compare the committed cases with the generator's at the default tone count
     # The fuse-bank stand-in's table is a layout case, not a simulator case,
-    # and the generator does not write it. The extra case nyquist is written
-    # only when named, and make extra-cases compares it.
-    if [ "$tones" -eq 16 ] && ! diff -rq -x fuse_bank_standin.csv -x nyquist tests/cases "$root/tests/cases"; then
+    # and the generator does not write it. The extra cases nyquist and twiddle
+    # are written only when named, and make extra-cases compares them.
+    if [ "$tones" -eq 16 ] && ! diff -rq -x fuse_bank_standin.csv -x nyquist -x twiddle tests/cases "$root/tests/cases"; then
         echo "tones_check: the committed cases differ from what tests/gen_cases.py writes"
         failed=$((failed + 1))
     fi

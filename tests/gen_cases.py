@@ -848,6 +848,88 @@ def case_nyquist():
     return case
 
 
+# Twiddle table: the four table addresses that read octant entry 9
+# A stage-9 butterfly at address t gives bins t and t + 256, and a one-LSB
+# error in its twiddle moves them by up to b / 65536, where b is the butterfly's
+# second input. Only a full-scale tone at one of the two bins makes b large
+# enough to change their rounding often, and only bins of a tracked group reach
+# the coefficient words. The case therefore puts a tone at each address in turn.
+TWIDDLE_ENTRY = 9
+TWIDDLE_ADDRESSES = (9, 119, 137, 247)
+TWIDDLE_BLOCKS = 9
+TWIDDLE_SEED = 23
+
+
+def octant_fault(entry, part, delta, addresses=None):
+    """Tables with one octant entry off, folded as the hardware table folds it."""
+    cosines = [round(32767 * math.cos(2 * math.pi * t / model.POINTS)) for t in range(65)]
+    sines = [round(32767 * math.sin(2 * math.pi * t / model.POINTS)) for t in range(65)]
+    (sines if part == "sine" else cosines)[entry] += delta
+    table_cos, table_sin = list(model.TWIDDLE_COS), list(model.TWIDDLE_SIN)
+    for t in range(256):
+        if addresses is None or t in addresses:
+            table_cos[t], table_sin[t] = model.octant_twiddle(t, cosines, sines)
+    return table_cos, table_sin
+
+
+def twiddle_input():
+    case = Case("twiddle", "full-scale tones at bins 9, 119, 137 and 247 in turn, 9 blocks each,"
+                           " flat window, AVERAGE 1")
+    mismatch = scenarios.draw_mismatch(TWIDDLE_SEED)
+    case.segment(model.flat_window(), average=1)
+    for index, tone_bin in enumerate(TWIDDLE_ADDRESSES):
+        case.add(snapshots_for([(tone_bin, 1950)], TWIDDLE_BLOCKS, mismatch, TWIDDLE_SEED + index,
+                               start_block=index * TWIDDLE_BLOCKS))
+    return case, mismatch
+
+
+def changed_solves(tables):
+    """Solves whose results differ when the model runs with other twiddle tables."""
+    good, _ = twiddle_input()
+    good.run_model()
+    faulty, _ = twiddle_input()
+    saved = list(model.TWIDDLE_COS), list(model.TWIDDLE_SIN)
+    model.TWIDDLE_COS[:], model.TWIDDLE_SIN[:] = tables
+    try:
+        faulty.run_model()
+    finally:
+        model.TWIDDLE_COS[:], model.TWIDDLE_SIN[:] = saved
+    assert len(good.records) == len(faulty.records)
+    return [record for record, other in zip(good.records, faulty.records)
+            if (record["status"], record.get("results")) != (other["status"], other.get("results"))]
+
+
+def case_twiddle():
+    case, mismatch = twiddle_input()
+    case.run_model()
+    records = solved(case)
+    assert len(records) == len(case.records)
+    # Runs of three blocks, three to each tone
+    assert len(records) == len(TWIDDLE_ADDRESSES) * TWIDDLE_BLOCKS // 3
+    for record in records:
+        tone_bin = TWIDDLE_ADDRESSES[record["last_block"] // TWIDDLE_BLOCKS]
+        assert listed(record["bins"]) == [tone_bin], (tone_bin, listed(record["bins"]))
+        assert_estimates(record, mismatch, tone_bin)
+
+    # Each address's error alone changes a set that ends in its tone's blocks
+    for index, address in enumerate(TWIDDLE_ADDRESSES):
+        changed = changed_solves(octant_fault(TWIDDLE_ENTRY, "sine", 1, {address}))
+        ends = sorted({record["last_block"] // TWIDDLE_BLOCKS for record in changed})
+        progress(f"  sine of octant entry {TWIDDLE_ENTRY} one high at address {address} alone:"
+                 f" {len(changed)} sets change, in the blocks of tones"
+                 f" {[TWIDDLE_ADDRESSES[end] for end in ends]}")
+        assert index in ends, (address, ends)
+
+    # Either half of the entry one off, at all four addresses, changes a set
+    for part in ("sine", "cosine"):
+        for delta in (1, -1):
+            changed = changed_solves(octant_fault(TWIDDLE_ENTRY, part, delta))
+            progress(f"  {part} of octant entry {TWIDDLE_ENTRY} {delta:+d}: {len(changed)} of"
+                     f" {len(records)} sets change")
+            assert changed, (part, delta)
+    return case
+
+
 # Runs without case data, which read only the tone count
 def write_tones_only(name, note):
     folder = os.path.join(CASES, name)
@@ -937,6 +1019,7 @@ MAKERS = {
 # Cases outside the default set, written only when named
 EXTRA_MAKERS = {
     "nyquist": case_nyquist,
+    "twiddle": case_twiddle,
 }
 
 # Runs whose folder holds the tone count alone
