@@ -108,6 +108,21 @@ Open items
   without glitches, the fuse-bank stand-in without ThickGateOx or
   PWell:block.
 
+Tests added after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, layouts and views are release 1.11's; only the tests changed.
+
+- Extra case ``twiddle`` (tests' README, section Extra cases): full-scale
+  tones at bins 9, 119, 137 and 247 in turn, run as the bench's run
+  ``images`` at 16 and 24 tones in CI. It fails when the sine of the twiddle
+  table's entry 9 is one LSB high (72 and 40 failed checks), a fault that all
+  twelve runs of the bench pass (run ``twiddle-case``).
+- 150 of the 258 one-LSB errors of the table's first octant, in 44 entries,
+  change no case's expected data, so the bench cannot show them (run
+  ``twiddle-faults``, ``tests/twiddle_faults.py``). They are listed, not
+  tested.
+
 
 Release 1.10
 ------------

@@ -184,3 +184,5 @@ power-1.11,2026-12-27,8072300,eco,,,,,,,,,"ECO recovery on tical_narrow: the rou
 signoff-1.11,2026-12-28,bdcd6d1,signoff,0.284,0,0.076,,0,,,,"make signoff SIGNOFF_RECORD=--record on a clean clone, 119 min, exit 0: SIGNOFF PASS on all four filled layouts, ECO correlation within 0.01 ns in all four, tical, tical_160 and tical_narrow_160 byte for byte release 1.10's layouts; tical_narrow with fill: setup +0.284 ns, logic 20.685, total 39.661 mW (targets 20.706, 39.685); tical_narrow_160 clock network 4.461 mW, 0.080 above its target (pending); a first build of 34c6618 lost the handshake bounds in the ECO stage after the recovery (mended in bdcd6d1); see signoff-1.11.rst"
 handoff-1.11,2026-12-28,bdcd6d1,handoff,,,,,,,,,"make handoff and handoff-compare in both grades in the clone of signoff-1.11: 40, 42, 40 and 42 items pass, both handshake bounds at 1.25 ns in the views, netlists proved equal, models within 8.7 ps, LEF equal to release 1.4; tical_narrow's crossings 0.673/0.738 ns; make clock-figures writes the integration notes' tables; see handoff-1.11.rst"
 release-1.11,2026-12-28,bdcd6d1,signoff,0.284,0,0.076,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.11: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.11.rst"
+twiddle-case,2026-12-28,a0ed28d,test,,,,,,,,,"extra case twiddle (tones at bins 9, 119, 137, 247) as run images: PASS on the RTL with 7,139 checks at 16 tones and 8,483 at 24; with the sine of twiddle entry 9 one LSB high FAIL with 72 and 40 failures (9 and 5 coefficient sets), while all twelve bench runs pass on that fault; see twiddle-case.rst"
+twiddle-faults,2026-12-28,a0ed28d,test,,,,,,,,,"python3 -O tests/twiddle_faults.py: of 258 one-LSB errors of the twiddle table's first octant, 108 change some case's expected data and 150 in 44 entries change none; the twiddle case alone sees 14; see twiddle-case.rst"

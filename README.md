@@ -26,8 +26,8 @@ um, cells by unit, keep-out grey, spare groups white;
 Release 1.11 makes the ECO stage's power recovery work: it excepts the two
 handshake crossings, keeps the registers and first sizes flip-flops of drive
 2 to drive 1, which brings `tical_narrow`'s logic and total power under
-release 1.7's. Release 1.10 kept only the bin-256 logic that decides. Detail
-is in the release notes (`doc/release.rst`).
+release 1.7's. Tests added since: the extra case `twiddle`. Detail is in the
+release notes (`doc/release.rst`).
 
 ## Targets and results
 
@@ -80,6 +80,8 @@ Open (rows in `signoff/pending`):
 - `fill-extraction` (`tool:`): the sign-off's extraction leaves the fill
   out, tried again; the own extraction stands in.
 - One global density minimum reported, not met (table).
+- Tests: 150 of 258 one-LSB twiddle-table errors change no case's data (run
+  `twiddle-faults`); the extra case `twiddle` catches entry 9's.
 - Carried: Activ/GatPoly fill in no extraction, GatPoly unmarked, Metal5
   straps over SRAMs and ring only, three mutant survivors, saturation branch
   excluded, BUSY at exactly 2/3 of `ring_clk`, SG-3 not implemented, LEF
