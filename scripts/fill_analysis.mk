@@ -144,6 +144,23 @@ fill-cost:
 	    --worst-budget $(COST_WORST_BUDGET) --endpoint-budget $(COST_ENDPOINT_BUDGET) \
 	    --pending $(PROJECT_ROOT)/signoff/pending --key fill-cost
 
+# Hold the clock network power with fill to each layout's stated figure
+# The figures are those that the specification's power targets set (release
+# 1.6's clock network with fill, plus 0.1 mW in the 140 MHz layouts) and,
+# for tical_narrow_160, release 1.8's 4.381 mW, which release 1.10 made its
+# target. The clock network is every cell that drives a clock, with the
+# workload's activity at the typical corner (fill-power).
+CLOCK_TARGET_tical = 4.851
+CLOCK_TARGET_tical_narrow = 4.196
+CLOCK_TARGET_tical_160 = 5.082
+CLOCK_TARGET_tical_narrow_160 = 4.381
+
+.PHONY: fill-clock
+fill-clock: $(COST_FILLED_WORK)/power/power.txt
+	@[ -n "$(CLOCK_TARGET_$(ANALYSIS_LEVEL))" ] || { echo "fill-clock: FAIL no stated figure for $(ANALYSIS_LEVEL)"; exit 1; }
+	@$(ANALYSIS_PYTHON) $(PROJECT_ROOT)/scripts/fill_compare.py clock $(COST_FILLED_WORK) --level $(ANALYSIS_LEVEL) \
+	    --target $(CLOCK_TARGET_$(ANALYSIS_LEVEL))
+
 # Analyse both outlines of the grade with and without fill
 # The levels run one after another, each on at most ANALYSIS_JOBS sessions.
 # A level that fails leaves its figures out of the table, and the target
@@ -161,6 +178,8 @@ fill-analysis:
 	    tical$(ANALYSIS_GRADE_SUFFIX) tical_narrow$(ANALYSIS_GRADE_SUFFIX) || failed=$$((failed + 1)); \
 	for outline in tical tical_narrow; do \
 	    $(MAKE) --no-print-directory -f $(ANALYSIS_MAKEFILE) fill-cost GRADE=$(GRADE) OUTLINE=$$outline \
+	        || failed=$$((failed + 1)); \
+	    $(MAKE) --no-print-directory -f $(ANALYSIS_MAKEFILE) fill-clock GRADE=$(GRADE) OUTLINE=$$outline \
 	        || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "fill-analysis: FAIL, $$failed steps failed"; exit 1; fi

@@ -269,6 +269,18 @@ def cost(arguments):
         print(f"fill-cost: {arguments.level} PASS every cost within the budget")
 
 
+def clock(arguments):
+    # Hold the clock network power with fill to the layout's stated figure
+    path = arguments.work / "power" / "power.txt"
+    value = figure(read_figures(path), "clock_power_mw", path)
+    verdict = "PASS" if value <= arguments.target else "FAIL"
+    print(f"fill-clock: {arguments.level} clock network with fill {value:.3f} mW, stated figure "
+          f"{arguments.target:.3f} mW {verdict}")
+    if verdict == "FAIL":
+        raise Failure(f"{arguments.level}: the clock network with fill draws {value - arguments.target:.3f} mW "
+                      f"more than its stated figure")
+
+
 def pending_row(path, key):
     # Find a pending row by its key, whose reason must not be empty
     if not path.is_file():
@@ -311,6 +323,11 @@ def main():
     command.add_argument("--pending", type=Path, help="pending list whose row KEY leaves a miss open")
     command.add_argument("--key", default="fill-cost")
     command.set_defaults(run=cost)
+    command = commands.add_parser("clock", help="hold the clock network power with fill to its stated figure")
+    command.add_argument("work", type=Path, help="the filled layout's analysis folder")
+    command.add_argument("--level", required=True)
+    command.add_argument("--target", type=float, required=True, help="the stated figure in mW")
+    command.set_defaults(run=clock)
     arguments = parser.parse_args()
     try:
         arguments.run(arguments)
