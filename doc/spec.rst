@@ -795,6 +795,14 @@ endpoint's cost in that window and fails above the budget (``make -f
 scripts/fill_analysis.mk fill-cost``). In release 1.8 every layout misses it
 (pending row ``fill-cost``).
 
+The clock network's power with fill (typical corner, the workload's running
+section) may not exceed the figure stated for each layout: release 1.6's
+plus 0.1 mW in the 140 MHz layouts (4.851 and 4.196 mW), release 1.6's in
+``tical_160`` (5.082 mW) and release 1.8's in ``tical_narrow_160`` (4.381
+mW). The fill analysis fails above it (``make -f scripts/fill_analysis.mk
+fill-clock``); ``tical_narrow_160`` misses it (pending row
+``clock-tical_narrow_160``).
+
 A metal-only change removes the fill, makes its change and runs the stage
 again with ``FILL_NET_LIST`` set to the released ``fill_nets.txt`` with the
 nets that it rewires added, each kept back only on the layers that the change

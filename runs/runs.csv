@@ -186,3 +186,4 @@ handoff-1.11,2026-12-28,bdcd6d1,handoff,,,,,,,,,"make handoff and handoff-compar
 release-1.11,2026-12-28,bdcd6d1,signoff,0.284,0,0.076,,0,,,,"signoff run --release on all four filled layouts in the clone of signoff-1.11: SIGNOFF PASS tical (30), tical_narrow (31), tical_160 (30), tical_narrow_160 (31); record check 18 of 18 each; see release-1.11.rst"
 twiddle-case,2026-12-28,a0ed28d,test,,,,,,,,,"extra case twiddle (tones at bins 9, 119, 137, 247) as run images: PASS on the RTL with 7,139 checks at 16 tones and 8,483 at 24; with the sine of twiddle entry 9 one LSB high FAIL with 72 and 40 failures (9 and 5 coefficient sets), while all twelve bench runs pass on that fault; see twiddle-case.rst"
 twiddle-faults,2026-12-28,a0ed28d,test,,,,,,,,,"python3 -O tests/twiddle_faults.py: of 258 one-LSB errors of the twiddle table's first octant, 108 change some case's expected data and 150 in 44 entries change none; the twiddle case alone sees 14; see twiddle-case.rst"
+tree-1.12,2026-12-28,8884fd5,cts,,,,,,,,,"tical_narrow_160 of 37c28b9 rebuilt (clock network with fill 4.461 mW, fill-clock FAIL at 4.381) and release 1.8 rebuilt from a786c4f (4.381 mW, same 5,988 sinks); five tree measures: SRAM branch 5.696, buffers alone deeper (not built), rule on every level 4.442 (total +0.029), gate copies refused, small leaves 4.714 mW; none meets the figure; see tree-1.12.rst"

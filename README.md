@@ -24,8 +24,8 @@ um, cells by unit, keep-out grey, spare groups white;
 ## Release 1.11
 
 Release 1.11 makes the ECO stage's power recovery work: it excepts the two
-handshake crossings, keeps the registers and first sizes flip-flops of drive
-2 to drive 1, which brings `tical_narrow`'s logic and total power under
+handshake crossings, keeps the registers and sizes flip-flops of drive 2 to
+drive 1, which brings `tical_narrow`'s logic and total power under
 release 1.7's. Tests added since: the extra case `twiddle`. Detail is in the
 release notes (`doc/release.rst`).
 
@@ -63,25 +63,25 @@ against a planned 32,000 (release notes, Release 1.0).
 
 ## Status
 
-Closed in run `signoff-1.11`: `SIGNOFF PASS` for `tical`, `tical_narrow`,
-`tical_160` and `tical_narrow_160` on the filled layouts, every own check
-passing but the fill cost (pending), `make signoff` exit 0, and `signoff
-lock` passing. Run `handoff-1.11` gave the views with their equivalence
-proofs and clock figures, and run `release-1.11` the release sign-off.
-`tical_narrow`'s power now meets release 1.7's (run `power-1.11`). CI runs
-`make test` (`.ci/run`).
+Closed in run `signoff-1.11`: `SIGNOFF PASS` for all four filled layouts,
+every own check passing but the fill cost (pending), `make signoff` exit 0,
+`signoff lock` passing. Run `handoff-1.11` gave the views and their proofs,
+run `release-1.11` the release sign-off. Since `8884fd5` the fill analysis
+holds each clock network to its target (`fill-clock`); `tical_narrow_160`
+misses it, so `make signoff` now exits 1 (run `tree-1.12`). CI runs `make
+test` (`.ci/run`).
 
 Open (rows in `signoff/pending`):
 
 - `clock-tical_narrow_160`: its clock network, 0.080 mW above release
-  1.8's; a 0.25 ns tree, an inverter tree and a tree without the
-  non-default rule all drew more (run `power-1.11`).
+  1.8's; nine tree measures drew more or the same (runs `power-1.11`,
+  `tree-1.12`).
 - `fill-cost`: the fill's cost is over budget in every layout (table).
 - `fill-extraction` (`tool:`): the sign-off's extraction leaves the fill
   out, tried again; the own extraction stands in.
 - One global density minimum reported, not met (table).
 - Tests: 150 of 258 one-LSB twiddle-table errors change no case's data (run
-  `twiddle-faults`); the extra case `twiddle` catches entry 9's.
+  `twiddle-faults`).
 - Carried: Activ/GatPoly fill in no extraction, GatPoly unmarked, Metal5
   straps over SRAMs and ring only, three mutant survivors, saturation branch
   excluded, BUSY at exactly 2/3 of `ring_clk`, SG-3 not implemented, LEF
