@@ -36,8 +36,12 @@ as in run ``signoff-1.11``) it fails::
     fill-clock: tical_narrow_160 clock network with fill 4.461 mW, stated figure 4.381 mW FAIL
     fill_compare: FAIL tical_narrow_160: the clock network with fill draws 0.080 mW more than its stated figure
 
-``make signoff`` therefore exits 1 on the current tree until the figure is
-met.
+On ``tical_160`` of the same build it passes::
+
+    fill-clock: tical_160 clock network with fill 4.682 mW, stated figure 5.082 mW PASS
+
+``make signoff`` therefore exits 1 on the current tree until
+``tical_narrow_160``'s figure is met.
 
 Release 1.8 against release 1.11
 --------------------------------
